@@ -120,7 +120,7 @@ beat   bits    field           meaning
 0      14:12   layers          number of layers N\ :sub:`L` (1 to 4)
 0      15      reserved
 0      19:16   symbols         number of OFDM symbols of the allocation (1 to 14)
-0      23:20   hop_symbol      first symbol of the second hop; equal to ``symbols`` without hopping
+0      23:20   hop_symbol      first symbol of the second hop, equal to ``symbols`` without hopping
 0      29:24   payload_bits    part-1 payload length A (12 to 53)
 0      33:30   code_log        n, where the polar code length is N = 2\ :sup:`n` (5 to 9)
 0      35:34   rm_mode         0 repetition, 1 puncturing, 2 shortening (TS 38.212, section 5.4.1.1)
@@ -157,6 +157,7 @@ The block's behaviour for an illegal descriptor is not specified, beyond that it
 - ``rm_mode`` is repetition when E is at least N, and otherwise puncturing or shortening as TS 38.212, section 5.4.1.1 chooses.
 - The placement rules below place all of part 1 and, for each candidate, all of its part 2 in the resource elements of the hop that carries it.
 - ``select_offset + select_width`` is at most A.
+- ``hop_symbol`` is at most ``symbols``, and a candidate's part 2 is at most 65,535 LLRs in each hop.
 
 LLR stream and classification
 -----------------------------
@@ -179,7 +180,7 @@ Every other resource element is UL-SCH, those of symbols with ``uci`` clear incl
 This is the rule of TS 38.212, section 6.2.7 for CSI without HARQ-ACK, in which d = floor(M R / G) equals floor(M / q).
 
 The part-1 LLRs, in stream order, are the rate-matched part-1 sequence of TS 38.212, section 5.4.1 (the first hop's first).
-Every other LLR is stored in the slot buffer and leaves on ``p2_`` or ``sch_``.
+Every other LLR is stored in the slot buffer and leaves on ``p2_`` or ``sch_`` unchanged, -128 included.
 
 Output streams
 --------------
@@ -208,14 +209,14 @@ Part 1 is decoded as described in the specification.
 When the CRC of the chosen path passes, the selecting field gives the value v = a\ :sub:`o` 2\ :sup:`w-1` + a\ :sub:`o+1` 2\ :sup:`w-2` + ... + a\ :sub:`o+w-1` (o the offset, w the width, the first bit most significant), and the candidate is bits 2v+1:2v of ``cand_table``.
 When it fails, the candidate is ``fallback``, and the report carries the payload of the path with the smallest metric and ``crc_ok`` low.
 
-When part 1 is truncated (see Stall rule), the report has payload 0, ``crc_ok`` low, the fallback candidate and bit 8 of the tag set, and it is sent when the truncation happens.
+When part 1 is truncated (see Stall rule), the report has payload 0, ``rpt_length`` A, ``crc_ok`` low, the fallback candidate and bit 8 of the tag set, and it is sent when the truncation happens, after the reports of every earlier allocation.
 
 Timing at the ports
 -------------------
 
 - The first beat of the ``p2_`` packet is offered at most 8 ``clk`` cycles after the CRC verdict of its allocation, where the verdict is the cycle in which the report is first offered, provided that ``p2_ready`` is high and the ``p2_`` compactor has finished every earlier allocation.
 - The decoder's cycle count from the allocation's last part-1 LLR to the verdict is given in the specification as a function of N and ``PE_PER_PATH``.
-- Ingress sustains 16 LLRs a cycle. It holds ``in_llr_ready`` low only when the allocation's descriptor has not been received, when the slot buffer is full, or when a part 1 ends while three earlier codewords wait for the decoder.
+- Ingress sustains 16 LLRs a cycle. It holds ``in_llr_ready`` low only when the allocation's descriptor has not been received, when the slot buffer is full, or when a part 1 ends while the snapshot register and both channel-memory halves hold codewords (one of them possibly being decoded), so that the decoder is more than two allocations behind.
 
 Stall rule and truncation
 ~~~~~~~~~~~~~~~~~~~~~~~~~
