@@ -36,8 +36,8 @@ def decode_cycles(n_log, payload_bits, info_mask, pe_per_path):
     left_set = sum(1 for i in range(0, size, 2) if (info_mask >> i) & 1)
     cycles += size // 2 + left_set
 
-    # two sort cycles for each data leaf
-    cycles += 2 * data_bits
+    # three sort cycles for each data leaf
+    cycles += 3 * data_bits
 
     # start cycle and verdict
     return cycles + 4

@@ -70,7 +70,10 @@ def queue_figures(counts, e_total):
     head = (counts[:, head_end] - beats).max(axis=1)
     tail_start = np.maximum(e_total - beats * LANES, 0)
     tail = (counts[:, [e_total]] - counts[:, tail_start] - beats).max(axis=1)
-    return load, backlog, head, tail
+
+    # a whole allocation must add no more updates to a bank than it takes beats
+    whole = int(counts[:, e_total].max()) - beats.size
+    return load, backlog, head, tail, whole
 
 
 def rtl_constant(path, name):
@@ -93,7 +96,7 @@ def main():
     depth = arguments.depth if arguments.depth is not None else rtl_constant(arguments.rtl, "QUEUE_DEPTH")
     ports = arguments.ports if arguments.ports is not None else rtl_constant(arguments.rtl, "BANK_PORTS")
 
-    worst = {"load": (0, None), "backlog": (0, None)}
+    worst = {"load": (0, None), "backlog": (0, None), "whole": (-LANES, None)}
     head = np.full(BANKS, -LANES)
     tail = np.full(BANKS, -LANES)
     cases = 0
@@ -107,8 +110,8 @@ def main():
             if offset not in figures_by_offset:
                 counts = bank_counts((order + offset) % BANKS)
                 figures_by_offset[offset] = queue_figures(counts, e_total)
-            load, backlog, head_excess, tail_excess = figures_by_offset[offset]
-            for name, value in (("load", load), ("backlog", backlog)):
+            load, backlog, head_excess, tail_excess, whole = figures_by_offset[offset]
+            for name, value in (("load", load), ("backlog", backlog), ("whole", whole)):
                 if value > worst[name][0]:
                     worst[name] = (value, (e_total, length, mode))
             head = np.maximum(head, head_excess)
@@ -124,10 +127,14 @@ def main():
         value, case = worst[name]
         print(f"worst {text}: {value} at E={case[0]} N={case[1]} {case[2]}")
     print(f"worst queue entries across two allocations: {across}")
+    print(f"largest excess of updates over beats in one bank for a whole allocation: {worst['whole'][0]}")
     print(f"BANK_PORTS needed {worst['load'][0]}, RTL uses {ports}")
     print(f"QUEUE_DEPTH needed {bound}, RTL uses {depth}")
 
     failed = False
+    if worst["whole"][0] > 0:
+        print("FAIL: a whole allocation can add more updates to a bank than it takes cycles, so the bound across allocations does not hold")
+        failed = True
     if worst["load"][0] > ports:
         print("FAIL: a beat can put more updates in one bank than it has ports")
         failed = True

@@ -1,0 +1,62 @@
+NUM_CORES := 4
+REVISION ?= a
+BUILD ?= build/ucidmx$(if $(filter b,$(REVISION)),-b)
+RTL_FILES ?= $(addprefix $(CURDIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
+
+export REVISION
+export RTL_FILES
+export NUM_CORES
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export MACRO_NAMES := fakeram7_256x256 fakeram_256x128 fakeram7_256x32 fakeram7_128x64
+export FLOW_DIR := $(CURDIR)/flow
+export BUILD_DIR := $(CURDIR)/$(BUILD)
+
+# revision B keeps revision A's netlist
+SYNTH_DIR ?= $(CURDIR)/build/ucidmx/orfs
+export SYNTH_NETLIST := $(SYNTH_DIR)/results/asap7/ucidmx/base/1_2_yosys.v
+export SYNTH_RTLIL := $(SYNTH_DIR)/results/asap7/ucidmx/base/1_1_yosys_canonicalize.rtlil
+
+STAGE := scripts/stage.sh
+OPENROAD := openroad -threads $(NUM_CORES) -no_init -exit
+
+# DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS itself, so the
+# list is given on the command line.
+ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(SYNTH_DIR) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+
+.PHONY: synth scan floorplan pdn global_place stitch place check-floorplan ci-flow
+
+synth:
+	@$(STAGE) synth $(SYNTH_NETLIST) flow/config.mk $(RTL_FILES) -- \
+		sh -c '$(ORFS) clean_synth && $(ORFS) synth && cp $(SYNTH_NETLIST) $(BUILD_DIR)/1_synth.v'
+
+scan: synth
+	@$(STAGE) scan $(BUILD_DIR)/2_1_scan.odb flow/scan.tcl flow/corners.tcl $(SYNTH_NETLIST) $(SYNTH_RTLIL) -- \
+		$(OPENROAD) flow/scan.tcl
+
+floorplan: scan
+	@$(STAGE) floorplan $(BUILD_DIR)/2_2_floorplan.odb flow/floorplan.tcl flow/settings.tcl $(BUILD_DIR)/2_1_scan.odb $(SYNTH_RTLIL) -- \
+		$(OPENROAD) flow/floorplan.tcl
+
+pdn: floorplan
+	@$(STAGE) pdn $(BUILD_DIR)/2_3_pdn.odb flow/pdn.tcl flow/settings.tcl $(BUILD_DIR)/2_2_floorplan.odb -- \
+		$(OPENROAD) flow/pdn.tcl
+
+global_place: pdn
+	@$(STAGE) global_place $(BUILD_DIR)/3_1_global_place.odb flow/global_place.tcl flow/settings.tcl flow/corners.tcl constraints/flow.sdc \
+		$(BUILD_DIR)/2_3_pdn.odb -- $(OPENROAD) flow/global_place.tcl
+
+stitch: global_place
+	@$(STAGE) stitch $(BUILD_DIR)/3_2_stitch.odb flow/stitch.tcl flow/settings.tcl flow/corners.tcl constraints/flow.sdc \
+		$(BUILD_DIR)/3_1_global_place.odb -- $(OPENROAD) flow/stitch.tcl
+
+place: stitch
+	@$(STAGE) place $(BUILD_DIR)/3_3_place.odb flow/place.tcl flow/corners.tcl constraints/flow.sdc \
+		$(BUILD_DIR)/3_2_stitch.odb -- $(OPENROAD) flow/place.tcl
+
+check-floorplan: stitch
+	@CHECKED_DB=$(BUILD_DIR)/3_2_stitch.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+ci-flow: check-floorplan
+include flow/back.mk

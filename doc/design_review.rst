@@ -1,0 +1,81 @@
+Design review
+=============
+
+The plan of UCIDMX was read against the requirements by reviewers who had no part in it, and again later from the plan alone.
+Each finding below is a case that fails under the plan as first written, with the fix that the design took and the test or run that shows it closed.
+Findings 11 to 13 come from the second reading, in which nothing was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - serious
+     - A DMRS symbol that carries only UL-SCH ahead of the CSI symbols (mapping type B, 273 PRBs, Q\ :sub:`m` 8) puts 409 words of UL-SCH before the first part-2 LLR. Fetching from word 0 after the verdict gives the first ``p2_`` beat about 819 cycles late, against 8.
+     - Each map builder records the word of its candidate's first part-2 LLR. The selector prefetches that word and its map word for all four candidates before the verdict, and the two compactors have their own read pointers.
+     - bench run ``test=ulsch_lead``, which asserts at most 8 cycles from verdict to the first ``p2_`` beat
+   * - DR-2
+     - serious
+     - The 128-cycle copy of the accumulator into the channel memory holds the only accumulator, so a 72-cycle allocation followed by one whose part 1 starts in its first beat stalls ingress for about 79 cycles with the slot buffer almost empty.
+     - A snapshot register frees the accumulator in one cycle, and the copy uses the channel-memory cycles that the decoder leaves free. Ingress stalls only on a full slot buffer or an outlasted codeword store.
+     - bench run ``test=short``, which counts ingress stalls over back-to-back short allocations
+   * - DR-3
+     - serious
+     - With single-port macros, a memory stage at ``PE_PER_PATH`` 4 needs 1.5 port cycles per cycle and the root needs 8 channel LLRs a cycle from a 4-LLR port, which makes a 512-bit decode about 2,400 cycles, past the 2,048-cycle slot buffer.
+     - The decode schedule is derived from port accesses, stages of up to 32 LLRs per path are held in registers, and root passes take N/4 cycles. The cycle count is given as a formula of N and ``PE_PER_PATH``.
+     - bench run ``test=sizes``, which compares the measured decode cycles with the formula for N from 32 to 512
+   * - DR-4
+     - serious
+     - The 64-bit path-memory port feeds at most four processing elements, so ``PE_PER_PATH`` 8 decodes no faster than 4. Choosing the parameter by cell count alone could add idle logic.
+     - The parameter is chosen among the values whose processing elements the ports keep busy, and a remaining difference from 50,000 cells corrects the planned size.
+     - first-synthesis cell counts and decode cycles for each value, in runs/
+   * - DR-5
+     - serious
+     - ``in_llr_ready`` is registered, so if ``rst_n`` falls between edges ready is still high at the next edge, and the demapper counts a beat that the reset drops. The same holds for ``in_desc_`` and the ring under ``cfg_rst_n``.
+     - Every ``valid`` and ``ready`` output is forced low by its domain's synchronized reset after its register.
+     - bench runs ``test=reset_core``, ``test=reset_cfg`` and ``test=reset_both``
+   * - DR-6
+     - serious
+     - The clock-gated accumulator banks reset synchronously, but a core reset during part 1 raises no gate enable, so they keep their partial sums and the next allocation fails its CRC.
+     - The synchronized reset is ORed into every clock-gate enable, and the minimum reset length covers the gate's latch and one edge.
+     - bench run ``test=reset_core`` (reset in mid-accumulation, then an allocation that must decode) and the four-state simulation
+   * - DR-7
+     - serious
+     - Revision B removes a 45 um strip from the east edge, which leaves 80 um east of the corner, too little for four facing maps (112 um) and the path memories.
+     - The floorplan is drawn in revision B's outline and used unchanged in revision A. The maps lie west of the corner, and only the decoder, its path memories and the report stay east of it.
+     - the floorplan check in CI, which finds no macro and no north, west or south pin in the strip
+   * - DR-8
+     - minor
+     - ``scan_en`` held at 1 in the shift SDC drives every ICG's test enable, and OpenSTA then passes no rising edge, so the flow would leave the gated registers untimed in shift and never repair hold on their chain links.
+     - The flow's repair reads one SDC in which ``scan_en`` and ``test_mode`` are free. The mode SDCs serve sign-off.
+     - sign-off hold in shift mode at FF
+   * - DR-9
+     - minor
+     - About 9,600 taps add 280 um\ :sup:`2`, so a core sized from cells and macros alone sits at 50.5% in revision A and 55.6% in revision B.
+     - Both cores are sized from cells, taps and macros.
+     - the floorplan check's utilization on the placed database of each revision
+   * - DR-10
+     - minor
+     - Banking the accumulator by codeword index mod 16 makes N 256 with repetition (K 18, E 6,788) need 21 entries of backlog in one bank. The first descriptor also lacked layers, PT-RS and frequency hopping, so a two-layer allocation would be misclassified.
+     - Banks follow the circular-buffer index, and the descriptor gives per-symbol resource-element counts, layers and per-hop sizes.
+     - the exhaustive sweep of ``model/p1_sweep.py`` and bench run ``test=sizes`` (two layers, PT-RS, hopping)
+   * - DR-11
+     - serious
+     - A hopped allocation of 100 PRBs, 64QAM, one layer and six data symbols in the first hop stores 43,200 LLRs before the rest of part 1 arrives in the second hop. After 32,768 the slot buffer is full, part 1 can never complete, no candidate is chosen, no word is freed, and the block hangs. One wide symbol (273 PRBs, 256QAM, two layers) does the same without hopping.
+     - When the buffer is full and the oldest allocation in it is the arriving one with part 1 incomplete, ingress truncates part 1: the allocation is released with its fallback candidate, the report and stream tags say so, and its later part-1 LLRs are discarded.
+     - bench run ``test=full_truncate``
+   * - DR-12
+     - minor
+     - The shift SDC held ``scan_en`` at 1, which is the test enable of every clock gate, so no sign-off mode timed a scan hop into or out of a gated register. A hold miss on such a hop would pass sign-off and corrupt the chain in silicon.
+     - ``constraints/shift.sdc`` holds ``test_mode`` at 1 and leaves ``scan_en`` free, so the scan inputs of every scan flip-flop, gated or not, are timed at each corner.
+     - sign-off timing in shift mode at SS and FF
+   * - DR-13
+     - serious
+     - With reset asserted asynchronously, ``rst_n`` falling just before a ``clk`` edge pulls ``p2_valid`` (and the other handshake outputs, the synchronous resets and the clock-gate enables) low inside the setup window of the receiving registers, so a neighbour can see half a transfer. Zero-delay simulation cannot show it.
+     - Each reset is synchronized for assertion as well as release by two flip-flops in its domain, and port gating, synchronous resets and clock-gate enables come only from the second. The minimum reset length counts these cycles.
+     - bench runs ``test=reset_core`` and ``test=reset_both`` (reset takes effect at the second edge), and sign-off timing of the synchronized reset as an ordinary path

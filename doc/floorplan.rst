@@ -1,0 +1,158 @@
+Floorplan
+=========
+
+UCIDMX is an L-shaped block: a box of 3:2 with its north-east corner cut out for the channel estimator.
+Revision A and revision B share one floorplan.
+Every macro and every north, west and south pin lies inside revision B's outline, so revision B differs from revision A only by a full-height strip off the east edge and by the position of the east pins, which keep their order.
+The floorplan is written by ``flow/floorplan.tcl`` from the synthesized netlist after scan insertion, and every size below is computed there from the measured areas, so that a change of the netlist moves the outline without a change of the script.
+
+Outline
+-------
+
+Let W and H be the width and height of the core's box.
+The notch is 0.4 W wide and 0.5 H high, so the L has an area of 0.8 W H = 1.2 H\ :sup:`2`.
+The L is sized so that standard cells after scan insertion, taps and macros fill 50% of it:
+
+    A\ :sub:`L` = (A\ :sub:`cells` + A\ :sub:`taps` + A\ :sub:`macros`) / 0.50, H = (A\ :sub:`L` / 1.2)\ :sup:`1/2`, W = 1.5 H
+
+The tap area depends on the rows that the macros leave, so the script places the macros and taps once in a trial outline, measures the taps, and sizes the final outline with them.
+H and the notch's lower edge are rounded down to 0.54 um (two rows), and W and the notch's west edge to 0.432 um (a common multiple of the site and of the M5 track pitch).
+A margin of 2.16 um separates the core from the die on every side.
+
+Revision B removes a full-height strip of width s from the east edge so that the same cells, taps and macros fill 55%.
+The north half of the strip already lies in the notch, so only the south arm shrinks:
+
+    s = A\ :sub:`L` (1 - 0.50 / 0.55) / (0.5 H) = A\ :sub:`L` / (5.5 H)
+
+The strip is narrower than the notch, so revision B is still an L, with a narrower notch.
+
+The figures below are from run floorplan-a-1 (runs/floorplan-a-1.rst), the first floorplan of the complete RTL.
+The cell area is about five times the plan's estimate of 7,500 um\ :sup:`2`, so the block is about twice the planned size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - run floorplan-a-1
+   * - A\ :sub:`cells` after scan (46,390 scan flops)
+     - 38,039 um\ :sup:`2`
+   * - A\ :sub:`macros` (13 macros)
+     - 18,586 um\ :sup:`2`
+   * - A\ :sub:`taps` (trial pass)
+     - 365 um\ :sup:`2`
+   * - box W x H
+     - 461.376 x 307.800 um
+   * - notch, width x height (west edge, lower edge)
+     - 184.896 x 153.900 um (x 276.480, y 153.900)
+   * - A\ :sub:`L`
+     - 113,556 um\ :sup:`2`, 50.2% used
+   * - strip s of revision B
+     - 64.368 um, leaving 103,650 um\ :sup:`2`, 55.0% used
+
+The notch holds no row, cell, pin, wire or strap.
+It has a placement blockage and a routing obstruction on every layer from M1 to M9.
+
+Macros
+------
+
+The macros are found by master name and placed from the outline's dimensions, in the order of their instance names.
+None is rotated, because their pins are M4 bars on one vertical edge, and a rotation would turn them across the M4 direction.
+Each pin edge faces a channel of at least 15 um or the logic that the macro serves, and each other edge is flush with a core edge or keeps a 15 um channel.
+A halo of 2 um around every macro holds no row.
+
+============================== ========================== ============ =======================================================
+macros                         region                     orientation  rule
+============================== ========================== ============ =======================================================
+4 x ``fakeram7_256x256``       north-west arm             MY, R0       two facing pairs flush with the north edge, the west pair flush with the west edge, the east pair flush with the notch, pin channel up to 25 um, north pins in the gap between the pairs (at least 20 um)
+1 x ``fakeram7_256x32``        west edge, middle          MY           flush with the west edge, 15 um below the banks, pins facing east
+4 x ``fakeram_256x128``        south arm, west of corner  MY, R0       two facing pairs flush with the south edge, starting 15 um east of the channel memory, with 15 um channels
+4 x ``fakeram7_128x64``        south arm, east of corner  MY, R0       two facing pairs stacked on the south edge, centred between the corner and revision B's east edge
+============================== ========================== ============ =======================================================
+
+The placement follows the data flow.
+Ingress and part-1 recovery sit at the west edge between the LLR pins and the channel memory.
+The slot-buffer banks take the 256-bit words of ingress from below, and their words turn south through the pin channels and the gap toward the compactors.
+The maps lie close to the map builders at the west edge and to the selector and compactors east of them, which sit above the ``p2_`` and ``sch_`` pins.
+The polar decoder and its path memories occupy the south arm east of the corner, where the verdict starts its way west to the selector and the report leaves on the east edge.
+The maps never extend past the corner, so the decoder keeps the whole region from the corner to revision B's east edge (120.5 um wide in run floorplan-a-1) in both revisions.
+
+Decoder region
+~~~~~~~~~~~~~~
+
+The decoder's path-copy selects and survivor sort form a dense, high-fanout cluster.
+The cells of ``polar_dec`` are kept in a region from the corner to revision B's east edge over the south arm, and a partial placement blockage caps the density there at 70%, so that the cluster spreads around the path memories.
+
+Pins
+----
+
+Pins are placed on routing tracks, alternately on the two layers of their edge, spread evenly over the span of their interface in the order of their names.
+
+============================ ====== ========== =====================================================================
+ports                        edge   layers     span
+============================ ====== ========== =====================================================================
+``in_llr_*``, ``in_desc_*``  west   M4, M6     from 5 um above the south core edge to 5 um below the channel memory
+``p2_*``, ``sch_*``          south  M5, M7     from 5 um east of the maps to 5 um west of the corner
+``rpt_*``                    east   M4, M6     the south arm's east edge, 5 um from each end
+ring, clocks, resets, test   north  M5, M7     the gap between the two pairs of banks
+============================ ====== ========== =====================================================================
+
+Revision B keeps every north, west and south pin at the same position and layer.
+Its east pins keep their positions along the edge and their order, and move west with the edge.
+
+Power grid
+----------
+
+``flow/pdn.tcl`` builds the grid after the floorplan.
+
+======== ========== ======== ======== ===============================================
+layer    direction  width    pitch    use
+======== ========== ======== ======== ===============================================
+M1, M2   horizontal 0.018    0.54     rails along the rows
+M9       vertical   1.0      5.4      straps over the whole L, supply pins of the block
+M8       horizontal 1.0      8.64     straps over the macros only
+======== ========== ======== ======== ===============================================
+
+The rails rise to the M9 straps through via stacks at every crossing, and the SRAMs' M4 supply bars join the M9 straps through via stacks as well.
+Every stack uses a cut pitch of 0.114 um, which meets the spacing of each via layer up to V8.
+M3 to M7 carry only the pads of these stacks and are otherwise left to the signals.
+M8 runs parallel to the rails, and an M8 strap over the rows would stop the stacks of every rail of the other net beneath it.
+The first grid had M8 straps over the rows and failed in the grid generator (PDN-0179, unrepairable channels), so M8 straps are kept to the macros.
+The 5.4 um pitch of the M9 pairs puts both nets over every macro and every channel between macros, the narrowest being the 8.36 um channel memory.
+No strap enters the notch.
+
+Scan
+----
+
+``flow/scan.tcl`` replaces every flip-flop by its scan twin (``DFFHQNx1`` by ``SDFHx1``) before the floorplan, except the flip-flops of ``sync_2ff`` and ``reset_sync``, which are found by their instance paths in the elaborated design.
+The scan enable of every new flip-flop is ``scan_en``.
+``flow/stitch.tcl`` stitches 16 chains after global placement.
+The scan flops are cut into 16 vertical bands of equal count, and each chain runs down the west half of its band and back up the east half, so that it starts and ends near the north edge where ``scan_in`` and ``scan_out`` lie.
+The chains invert, because ``SDFHx1`` has only ``QN``.
+A synchronizer flip-flop never joins a chain, so no chain ends on a synchronizer's first stage.
+
+Placement
+---------
+
+``flow/global_place.tcl`` reads the flow SDC, which leaves ``scan_en`` and ``test_mode`` free, and stops if any name in it matches nothing.
+Global placement is timing- and routability-driven at a target density of 0.55, about twice the share of the free rows that the cells take, so that each unit stays near its memories.
+``flow/stitch.tcl`` stops if the SDC leaves an endpoint unconstrained or an input or output without a delay.
+``flow/place.tcl`` repairs slew, capacitance and setup at the slow and fast corners and legalizes.
+Hold is repaired after the clock tree, once the tree's skew is known.
+
+Checks
+------
+
+``scripts/check_floorplan.tcl`` reads the placed database and ``flow/settings.tcl`` and fails on any of the rules below.
+
+================================ ===========================================================================
+rule                             tolerance
+================================ ===========================================================================
+box 3:2, notch 40% by 50%        0.01 on the ratio, 0.5 points on each share
+utilization of the L             50% in revision A, 55% in revision B, within 0.5 points
+notch                            no cell, pin, supply or signal wire
+macro halos                      no row within 2 um of a macro
+macros                           13, fixed, on the manufacturing grid, allowed orientations only, inside revision B's outline
+pins                             each interface on its edge and layers, none but the east pins in revision B's strip
+layers                           pins and signal routing up to M7, supply straps on M1, M2, M8 and M9 (stack pads aside)
+scan                             16 chains from ``scan_in`` to ``scan_out``, every scan flop in a chain, synchronizer flops in none
+================================ ===========================================================================

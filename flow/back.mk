@@ -1,0 +1,97 @@
+KLAYOUT := klayout
+FINAL_CORNERS := SS TT FF
+
+.PHONY: cts global_route detail_route finish stream images gds signoff own-checks \
+	scan-shift reset-unknowns slvt-share leaf-loop p2-latency clock-arrival
+
+cts: place
+	@$(STAGE) cts $(BUILD_DIR)/4_cts.odb flow/cts.tcl flow/settings.tcl flow/corners.tcl constraints/flow.sdc \
+		$(BUILD_DIR)/3_3_place.odb -- $(OPENROAD) flow/cts.tcl
+
+global_route: cts
+	@$(STAGE) global_route $(BUILD_DIR)/5_1_global_route.odb flow/global_route.tcl flow/settings.tcl flow/corners.tcl \
+		constraints/flow.sdc $(BUILD_DIR)/4_cts.odb -- $(OPENROAD) flow/global_route.tcl
+
+detail_route: global_route
+	@$(STAGE) detail_route $(BUILD_DIR)/5_2_route.odb flow/detail_route.tcl flow/settings.tcl \
+		$(BUILD_DIR)/5_1_global_route.odb -- $(OPENROAD) flow/detail_route.tcl
+
+finish: detail_route
+	@$(STAGE) finish $(BUILD_DIR)/6_final.odb flow/finish.tcl flow/corners.tcl constraints/flow.sdc \
+		$(BUILD_DIR)/5_2_route.odb -- $(OPENROAD) flow/finish.tcl
+
+# GDS
+# The technology file is written next to the DEF, because KLayout finds the
+# LEFs relative to the DEF's folder and drops the vias of any it misses.
+# The SRAMs have no layout in the kit and stay empty cells.
+stream: finish
+	@$(STAGE) stream $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.def -- sh -c '\
+		$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+			--template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+			--output $(BUILD_DIR)/klayout.lyt \
+			--lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+				$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+				$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+				$(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef) \
+			--reference-dir $(BUILD_DIR) && \
+		GDS_ALLOW_EMPTY="fakeram.*" $(KLAYOUT) -zz \
+			-rd design_name=ucidmx \
+			-rd in_def=$(BUILD_DIR)/6_final.def \
+			-rd in_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+			-rd seal_file= \
+			-rd out_file=$(BUILD_DIR)/6_final.gds \
+			-rd tech_file=$(BUILD_DIR)/klayout.lyt \
+			-rd layer_map= \
+			-r $(FLOW_HOME)/util/def2stream.py'
+
+images: finish
+	@mkdir -p $(BUILD_DIR)/images
+	IMAGE_DB=$(BUILD_DIR)/3_3_place.odb IMAGE_FILE=$(BUILD_DIR)/images/placed.png QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) scripts/layout_image.tcl
+	IMAGE_DB=$(BUILD_DIR)/6_final.odb IMAGE_FILE=$(BUILD_DIR)/images/final.png QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) scripts/layout_image.tcl
+
+gds: stream images
+
+# sign-off
+# The command's verdict and the project's own checks are both run, and
+# either failing fails the target.
+signoff: gds
+	@status=0; \
+	signoff run signoff/ucidmx.toml || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# own checks
+OWN_CHECKS := check-floorplan scan-shift reset-unknowns slvt-share leaf-loop p2-latency clock-arrival
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+scan-shift:
+	python3 scripts/scan_shift.py $(BUILD_DIR)/6_final.v --work $(BUILD_DIR)/checks/scan_shift --jobs $(NUM_CORES)
+
+reset-unknowns:
+	scripts/reset_unknowns.sh $(BUILD_DIR)/checks/reset_unknowns
+
+slvt-share:
+	python3 scripts/slvt_share.py $(BUILD_DIR)/6_final.v
+
+leaf-loop:
+	CHECKED_DB=$(BUILD_DIR)/6_final.odb CHECKED_SPEF=$(BUILD_DIR)/6_final_slow.spef $(OPENROAD) scripts/leaf_loop.tcl
+
+p2-latency:
+	python3 scripts/p2_latency.py build/signoff/ucidmx/report.json
+
+clock-arrival:
+	@status=0; \
+	for corner in $(FINAL_CORNERS); do \
+		CHECKED_CORNER=$$corner CHECKED_DB=$(BUILD_DIR)/6_final.odb CHECKED_SPEF=$(BUILD_DIR)/6_final_slow.spef \
+			$(OPENROAD) scripts/clock_arrival.tcl || status=1; \
+	done; \
+	exit $$status

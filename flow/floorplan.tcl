@@ -1,0 +1,321 @@
+source $::env(FLOW_DIR)/settings.tcl
+read_db $::env(BUILD_DIR)/2_1_scan.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set revision $::env(REVISION)
+
+proc snap {value grid} {
+  expr {round(floor($value / $grid + 1e-6)) * $grid}
+}
+
+# areas
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+puts [format "cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
+
+# macros by master
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  set names [lsort -dictionary [lmap inst $found {$inst getName}]]
+  lmap name $names {[ord::get_db_block] findInst $name}
+}
+set banks [macros_of fakeram7_256x256]
+set maps [macros_of fakeram_256x128]
+set channel_memory [macros_of fakeram7_256x32]
+set path_memories [macros_of fakeram7_128x64]
+if {[llength $banks] != 4 || [llength $maps] != 4 || [llength $channel_memory] != 1 || [llength $path_memories] != 4} {
+  error "expected 4 banks, 4 maps, 1 channel memory and 4 path memories"
+}
+
+proc place_macro_at {inst x y orient} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setPlacementStatus PLACED
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+}
+
+proc width_of {inst} {
+  expr {[[$inst getMaster] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc height_of {inst} {
+  expr {[[$inst getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# outline
+# The L is sized from revision A: box 3:2 with the north-east notch cut out,
+# core = (cells + taps + macros) / utilization. Revision B removes a full-height
+# strip from the east edge, which only shortens the south arm because the
+# notch already spans the north half. Everything but the east pins is placed
+# inside revision B's outline, so both revisions share it.
+proc outline {core_area revision} {
+  global aspect_ratio notch_width notch_height core_margin
+  global used_area revision_b_utilization
+  set height [expr {sqrt($core_area / ($aspect_ratio * (1.0 - $notch_width * $notch_height)))}]
+  set height [snap $height 0.54]
+  set width [snap [expr {$height * $aspect_ratio}] 0.432]
+  set notch_x [snap [expr {$width * (1.0 - $notch_width)}] 0.432]
+  set notch_y [snap [expr {$height * (1.0 - $notch_height)}] 0.54]
+  set area_a [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]
+  set strip [expr {($area_a - $used_area / $revision_b_utilization) / $notch_y}]
+  set strip [snap $strip 0.432]
+  set east [expr {$revision eq "b" ? $width - $strip : $width}]
+
+  set m $core_margin
+  set die [list 0 0 [expr {$east + 2 * $m}] 0 [expr {$east + 2 * $m}] [expr {$notch_y + 2 * $m}] \
+    [expr {$notch_x + 2 * $m}] [expr {$notch_y + 2 * $m}] [expr {$notch_x + 2 * $m}] [expr {$height + 2 * $m}] \
+    0 [expr {$height + 2 * $m}]]
+  set core [list $m $m [expr {$east + $m}] $m [expr {$east + $m}] [expr {$notch_y + $m}] \
+    [expr {$notch_x + $m}] [expr {$notch_y + $m}] [expr {$notch_x + $m}] [expr {$height + $m}] \
+    $m [expr {$height + $m}]]
+  initialize_floorplan -die_area $die -core_area $core -site asap7sc7p5t
+  source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+  dict create width $width height $height notch_x $notch_x notch_y $notch_y strip $strip east $east
+}
+
+# outline, macros and taps
+# The tap count follows the rows that the macros leave, so a trial pass with
+# the macros in place measures the taps, and the final pass sizes the core
+# with them. The trial is always revision A's outline, so that revision B
+# gets the same box, strip and positions.
+set tap_area 0.0
+foreach pass {trial final} outline_revision [list a $revision] {
+  set used_area [expr {$cell_area + $macro_area + $tap_area}]
+  set shape [outline [expr {$used_area / $utilization}] $outline_revision]
+  dict with shape {}
+  set m $core_margin
+  set east_b [expr {$width - $strip}]
+
+  # slot-buffer banks
+  # Two facing pairs under the north edge, MY beside R0 so that each pair's pins
+  # share one channel. The west pair is flush with the west edge and the east
+  # pair with the notch, and the north pins use the gap between the pairs.
+  set bank_width [width_of [lindex $banks 0]]
+  set bank_height [height_of [lindex $banks 0]]
+  set channel [expr {min($bank_channel, ($notch_x - 4 * $bank_width - $north_pin_gap) / 2.0)}]
+  set channel [snap $channel 0.432]
+  if {$channel < $macro_channel} {
+    error "the north-west arm is too narrow for the banks: channel $channel um"
+  }
+  set bank_y [snap [expr {$m + $height - $bank_height}] 0.048]
+  set pair_width [expr {2 * $bank_width + $channel}]
+  set west_pair_x $m
+  set east_pair_x [expr {$m + $notch_x - $pair_width}]
+  place_macro_at [lindex $banks 0] $west_pair_x $bank_y MY
+  place_macro_at [lindex $banks 1] [expr {$west_pair_x + $bank_width + $channel}] $bank_y R0
+  place_macro_at [lindex $banks 2] $east_pair_x $bank_y MY
+  place_macro_at [lindex $banks 3] [expr {$east_pair_x + $bank_width + $channel}] $bank_y R0
+  set north_pin_span [list [expr {$west_pair_x + $pair_width + 1}] [expr {$east_pair_x - 1}]]
+
+  # channel memory
+  # West edge, below the banks with a channel, pins facing the logic.
+  set channel_height [height_of $channel_memory]
+  set channel_width [width_of $channel_memory]
+  set channel_y [snap [expr {$bank_y - $macro_channel - $channel_height}] 0.048]
+  place_macro_at $channel_memory $m $channel_y MY
+  set west_pin_span [list [expr {$m + 5}] [expr {$channel_y - 5}]]
+
+  # candidate maps
+  # Two facing pairs on the south edge of the south arm, west of the corner,
+  # next to the channel memory and the map builders.
+  set map_width [width_of [lindex $maps 0]]
+  set map_x [snap [expr {$m + $channel_width + $macro_channel}] 0.432]
+  foreach inst $maps orient {MY R0 MY R0} {
+    place_macro_at $inst $map_x $m $orient
+    set map_x [expr {$map_x + $map_width + $macro_channel}]
+  }
+  set map_east [expr {$map_x - $macro_channel}]
+  set south_pin_span [list [expr {$map_east + 5}] [expr {$m + $notch_x - 5}]]
+  if {$map_east + $macro_channel > $m + $notch_x} {
+    error "the maps reach past the corner"
+  }
+
+  # path memories
+  # East of the corner and inside revision B's outline, as two facing pairs
+  # stacked on the south edge, with the decoder around them.
+  set path_width [width_of [lindex $path_memories 0]]
+  set path_height [height_of [lindex $path_memories 0]]
+  set decoder_west [expr {$m + $notch_x}]
+  set decoder_east [expr {$m + $east_b}]
+  set path_x [snap [expr {($decoder_west + $decoder_east - 2 * $path_width - $macro_channel) / 2.0}] 0.432]
+  foreach inst $path_memories column {0 1 0 1} row {0 0 1 1} orient {MY R0 MY R0} {
+    place_macro_at $inst [expr {$path_x + $column * ($path_width + $macro_channel)}] \
+      [snap [expr {$m + $row * ($path_height + $macro_channel)}] 0.048] $orient
+  }
+
+  cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+  tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
+
+  if {$pass eq "trial"} {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP}} {
+        set master [$inst getMaster]
+        set tap_area [expr {$tap_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+      }
+    }
+    tapcell_ripup -tap_prefix TAP_ -endcap_prefix PHY_EDGE_
+    puts [format "taps %.0f um2" $tap_area]
+  }
+}
+puts [format "revision %s: box %.3f x %.3f um, notch from x %.3f y %.3f, strip %.3f um, east edge %.3f" \
+  $revision $width $height $notch_x $notch_y $strip $east]
+
+# decoder region
+# The path-copy selects and the survivor sort are a dense, high-fanout cluster.
+# They are kept east of the corner, and the density there is capped so that
+# the cluster spreads around the path memories instead of piling up.
+set decoder_prefix ""
+set rtlil [open $::env(SYNTH_RTLIL)]
+while {[gets $rtlil line] >= 0} {
+  regexp {^module \\polar_dec\$ucidmx\.(\S+)$} $line -> decoder_prefix
+}
+close $rtlil
+if {$decoder_prefix eq ""} {
+  error "no polar_dec instance in $::env(SYNTH_RTLIL)"
+}
+set region [odb::dbRegion_create $block decoder]
+odb::dbBox_create $region [expr {round($decoder_west * $dbu)}] [expr {round($m * $dbu)}] \
+  [expr {round($decoder_east * $dbu)}] [expr {round(($m + $notch_y) * $dbu)}]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string first "$decoder_prefix." [$inst getName]] == 0} {
+    $region addInst $inst
+    incr members
+  }
+}
+puts "decoder region: $members cells of $decoder_prefix"
+create_blockage -region [list $decoder_west $m $decoder_east [expr {$m + $notch_y}]] -max_density 70
+
+# outline record
+# The floorplan check reads the box, the notch and revision B's east edge (in
+# core coordinates, um) from the database.
+odb::dbStringProperty_create $block outline [list width $width height $height notch_x $notch_x \
+  notch_y $notch_y east_b $east_b margin $m revision $revision]
+
+# notch
+# No cell or wire may enter the notch, so it gets a placement blockage and
+# every layer is obstructed there.
+odb::dbBlockage_create $block [expr {round(($notch_x + 2 * $m) * $dbu)}] [expr {round(($notch_y + 2 * $m) * $dbu)}] \
+  [expr {round(($east + 2 * $m) * $dbu)}] [expr {round(($height + 2 * $m) * $dbu)}]
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    [expr {round(($notch_x + 2 * $m) * $dbu)}] [expr {round(($notch_y + 2 * $m) * $dbu)}] \
+    [expr {round(($east + 2 * $m) * $dbu)}] [expr {round(($height + 2 * $m) * $dbu)}]
+}
+
+# pins
+# Pins sit on tracks, alternating between the two layers of their edge, and
+# spread evenly over the span of their interface.
+proc place_edge_pins {patterns edge span layers} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach pattern $patterns {
+    set group {}
+    foreach bterm [$block getBTerms] {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend group [$bterm getName]
+      }
+    }
+    if {![llength $group]} {
+      error "no port matches $pattern"
+    }
+    lappend names {*}[lsort -dictionary $group]
+  }
+  lassign $span from to
+  set step [expr {($to - $from) / [llength $names]}]
+  if {$step < 0.1} {
+    error "the $edge span from $from to $to um is too short for [llength $names] pins"
+  }
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set index 0
+  foreach name $names {
+    set layer [lindex $layers [expr {$index % 2}]]
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set pitch [expr {[$tech_layer getPitch] / double($dbu)}]
+    set width [expr {[$tech_layer getWidth] / double($dbu)}]
+    set offset [expr {$layer in {M4 M5} ? 0.012 : 0.016}]
+    set along [expr {$from + ($index + 0.5) * $step}]
+    set along [expr {$offset + round(($along - $offset) / $pitch) * $pitch}]
+    switch $edge {
+      west  { set location [list [expr {[$die xMin] / double($dbu)}] $along]; set size [list 0.3 $width] }
+      east  { set location [list [expr {[$die xMax] / double($dbu)}] $along]; set size [list 0.3 $width] }
+      south { set location [list $along [expr {[$die yMin] / double($dbu)}]]; set size [list $width 0.3] }
+      north { set location [list $along [expr {[$die yMax] / double($dbu)}]]; set size [list $width 0.3] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    incr index
+  }
+}
+
+# west: demapper
+place_edge_pins {in_llr_* in_desc_*} west $west_pin_span $vertical_edge_layers
+
+# south: part-2 and UL-SCH streams
+place_edge_pins {p2_* sch_*} south $south_pin_span $horizontal_edge_layers
+
+# east: report, spread over the south arm's east edge
+place_edge_pins {rpt_*} east [list [expr {$m + 5}] [expr {$m + $notch_y - 5}]] $vertical_edge_layers
+
+# north: ring, clocks, resets and test
+place_edge_pins {ring_in_* ring_out_* clk rst_n cfg_clk cfg_rst_n scan_clk test_mode scan_en scan_in* scan_out*} \
+  north $north_pin_span $horizontal_edge_layers
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[[lindex [$bterm getBPins] 0] getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced]} {
+  error "[llength $unplaced] pins are not placed, the first [lindex $unplaced 0]"
+}
+
+# macro legality
+proc overlap {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}
+}
+proc box_of {inst} {
+  set box [$inst getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+set macros [concat $banks $maps $channel_memory $path_memories]
+set core_box [$block getCoreArea]
+set core_box [list [$core_box xMin] [$core_box yMin] [$core_box xMax] [$core_box yMax]]
+set notch_box [list [expr {round(($notch_x + $m) * $dbu)}] [expr {round(($notch_y + $m) * $dbu)}] \
+  [expr {round(($east + 2 * $m) * $dbu)}] [expr {round(($height + 2 * $m) * $dbu)}]]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+foreach inst $macros {
+  lassign [box_of $inst] x1 y1 x2 y2
+  lassign $core_box cx1 cy1 cx2 cy2
+  if {$x1 < $cx1 || $y1 < $cy1 || $x2 > $cx2 || $y2 > $cy2 || [overlap [box_of $inst] $notch_box]} {
+    error "[$inst getName] lies outside the core"
+  }
+  if {$x1 % $grid || $y1 % $grid} {
+    error "[$inst getName] is off the manufacturing grid"
+  }
+  foreach other $macros {
+    if {$other ne $inst && [overlap [box_of $inst] [box_of $other]]} {
+      error "[$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+
+write_db $::env(BUILD_DIR)/2_2_floorplan.odb

@@ -1,0 +1,25 @@
+source $::env(FLOW_DIR)/settings.tcl
+read_db $::env(BUILD_DIR)/2_3_pdn.odb
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# constraints
+# Every name in the SDC must match an object, so a warning from the reader stops the flow.
+utl::teeStringBegin
+read_sdc constraints/flow.sdc
+set messages [utl::teeStringEnd]
+set unmatched [regexp -all -inline -line {^.*WARNING STA-.* not found\.$} $messages]
+if {[llength $unmatched]} {
+  error "constraints match nothing:\n[join $unmatched \n]"
+}
+
+# routing layers
+# M1 holds the cells' pins and the rails, so signal routing starts on M2.
+set_routing_layers -signal M2-[lindex $signal_layers 1] -clock M4-[lindex $signal_layers 1]
+
+# global placement
+# The cells take about a quarter of the free rows, so the target density
+# keeps each unit close to its memories instead of spreading it over the L.
+global_placement -density 0.55 -timing_driven -routability_driven -pad_left 1 -pad_right 1
+
+write_db $::env(BUILD_DIR)/3_1_global_place.odb

@@ -1,0 +1,90 @@
+source $::env(FLOW_DIR)/settings.tcl
+read_db $::env(BUILD_DIR)/4_cts.odb
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+set_propagated_clock [all_clocks]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# routing resources
+# M2 carries the cells' pin access and a via-stack pad at every rail and
+# strap crossing, so it gets the largest reduction. M4 holds the SRAM pins,
+# which crowd the channels between the banks and between the maps. M5 to M7
+# are nearly free of supply shapes and take the long buses.
+set_routing_layers -signal M2-[lindex $signal_layers 1] -clock M4-[lindex $signal_layers 1]
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4 0.30
+set_global_routing_layer_adjustment M5 0.20
+set_global_routing_layer_adjustment M6 0.20
+set_global_routing_layer_adjustment M7 0.20
+
+# global route
+# Overflow stops the flow at the end of this stage, because detailed routing
+# of an overflowing design does not converge. The router runs on with
+# congestion so that the database and the congestion map can be read.
+proc routed_overflow {args} {
+  utl::teeStringBegin
+  global_route {*}$args
+  set text [utl::teeStringEnd]
+  if {![regexp -line {^Total\s.*\s(\d+)\s*$} $text -> overflow]} {
+    error "no total overflow in the router's report"
+  }
+  return $overflow
+}
+
+file mkdir $::env(BUILD_DIR)/reports
+pin_access
+set overflow [routed_overflow -congestion_iterations 50 -allow_congestion -verbose \
+  -congestion_report_file $::env(BUILD_DIR)/reports/congestion.rpt]
+puts "global route overflow: $overflow"
+
+estimate_parasitics -global_routing
+puts "after global route"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# repair on global-route parasitics
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+set overflow [routed_overflow -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/congestion_repair_design.rpt]
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 15 -verbose
+global_route -start_incremental
+detailed_placement
+set overflow [routed_overflow -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/congestion_repair_timing.rpt]
+
+# antennas
+# The ASAP7 technology file has no antenna rules, so this finds nothing
+# today. It stays so that a rule set added to the kit is honoured.
+repair_antennas -iterations 5
+check_placement -verbose
+check_antennas
+
+# results
+estimate_parasitics -global_routing
+report_clock_skew
+foreach corner {slow fast} {
+  puts "corner $corner"
+  report_worst_slack -max -corner $corner -digits 1
+  report_worst_slack -min -corner $corner -digits 1
+}
+report_tns -digits 1
+report_checks -path_delay max -corner slow -group_path_count 10 -format end
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -corner fast -digits 1
+report_design_area
+
+puts "global route overflow after repair: $overflow"
+if {$overflow > 0} {
+  write_db $::env(BUILD_DIR)/5_1_global_route_overflow.odb
+  error "global route leaves $overflow overflow, see $::env(BUILD_DIR)/reports"
+}
+write_guides $::env(BUILD_DIR)/route.guide
+write_db $::env(BUILD_DIR)/5_1_global_route.odb

@@ -1,0 +1,96 @@
+source $::env(FLOW_DIR)/settings.tcl
+read_db $::env(BUILD_DIR)/3_1_global_place.odb
+set block [ord::get_db_block]
+
+# scan flops by location
+# The block is cut into one vertical band a chain, each with the same number
+# of flops. A chain runs down the west half of its band and back up the east
+# half, so that it starts and ends near the north edge, where its ports are.
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $x $y]
+  }
+}
+set flops [lsort -integer -index 1 $flops]
+set count [llength $flops]
+if {$count < $scan_chains} {
+  error "only $count scan flops for $scan_chains chains"
+}
+
+proc net_of {block bterm_name} {
+  set bterm [$block findBTerm $bterm_name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $bterm_name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+set lengths {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set first [expr {$chain * $count / $scan_chains}]
+  set last [expr {($chain + 1) * $count / $scan_chains - 1}]
+  set band [lrange $flops $first $last]
+  set half [expr {[llength $band] / 2}]
+  set down [lsort -integer -decreasing -index 2 [lrange $band 0 [expr {$half - 1}]]]
+  set up [lsort -integer -increasing -index 2 [lrange $band $half end]]
+  set order [concat $down $up]
+
+  # scan_in to the first flop, each QN to the next SI
+  set previous [net_of $block "scan_in\[$chain\]"]
+  foreach entry $order {
+    set inst [lindex $entry 0]
+    [$inst findITerm SI] connect $previous
+    set output [$inst findITerm QN]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+      $output connect $previous
+    }
+  }
+
+  # last QN to scan_out
+  # The RTL ties scan_out low until the chains exist, so the tie is taken off
+  # the port and removed once it drives nothing else.
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$port getNet]
+  if {$tied ne "NULL"} {
+    $port disconnect
+    if {[llength [$tied getITerms]] == 1 && [llength [$tied getBTerms]] == 0} {
+      set tie [[lindex [$tied getITerms] 0] getInst]
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $tied
+    }
+  }
+  $port connect $previous
+  lappend lengths [llength $order]
+}
+puts "scan chains: $scan_chains, flops [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] a chain"
+
+# unconnected scan inputs
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    foreach pin {SI SE} {
+      if {[[$inst findITerm $pin] getNet] eq "NULL"} {
+        error "[$inst getName]/$pin is unconnected"
+      }
+    }
+  }
+}
+
+# unconstrained endpoints
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_sdc constraints/flow.sdc
+estimate_parasitics -placement
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops -generated_clocks
+set messages [utl::teeStringEnd]
+if {[regexp -line {^Warning: There (is|are) } $messages]} {
+  error "the flow SDC leaves paths unconstrained, see the lines above"
+}
+
+write_db $::env(BUILD_DIR)/3_2_stitch.odb

@@ -1,0 +1,715 @@
+module cand_select (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+
+  input  logic         rec_valid,
+  output logic         rec_ready,
+  input  logic [10:0]  rec_start,
+  input  logic [20:0]  rec_stored,
+  input  logic [83:0]  rec_p2_count,
+  input  logic [7:0]   rec_tag,
+  input  logic [5:0]   rec_payload_bits,
+  input  logic [1:0]   rec_fallback,
+  input  logic [31:0]  rec_table,
+  input  logic [5:0]   rec_select_offset,
+  input  logic [2:0]   rec_select_width,
+
+  input  logic         dec_valid,
+  output logic         dec_ready,
+  input  logic [52:0]  dec_payload,
+  input  logic         dec_crc_ok,
+  input  logic         trunc_valid,
+  output logic         trunc_ready,
+
+  output logic         report_push,
+  output logic [52:0]  report_payload,
+  output logic [5:0]   report_length,
+  output logic         report_crc_ok,
+  output logic [1:0]   report_cand,
+  output logic [8:0]   report_tag,
+  input  logic         report_space,
+
+  input  logic [10:0]  sb_written,
+  output logic [10:0]  sb_release,
+
+  input  logic [3:0]   first_valid,
+  output logic [3:0]   first_ready,
+  input  logic [43:0]  first_word,
+  input  logic [3:0]   first_empty,
+  input  logic [35:0]  map_written,
+  output logic [3:0]   map_read,
+  input  logic [3:0]   map_read_ready,
+  output logic [31:0]  map_address,
+  input  logic [511:0] map_data,
+
+  output logic         prefetch_read,
+  output logic [9:0]   prefetch_address,
+  input  logic         prefetch_grant,
+  input  logic [255:0] prefetch_data,
+
+  output logic         p2_job_valid,
+  input  logic         p2_job_ready,
+  output logic [10:0]  p2_job_start,
+  output logic [20:0]  p2_job_target,
+  output logic [1:0]   p2_job_cand,
+  output logic [11:0]  p2_job_tag,
+  output logic         p2_job_preload,
+  output logic [255:0] p2_job_word,
+  output logic [31:0]  p2_job_classes,
+  output logic [5:0]   p2_job_first_count,
+  output logic [127:0] p2_job_row,
+  output logic [23:0]  p2_job_row_counts,
+  input  logic         p2_job_done,
+  input  logic         p2_busy,
+  input  logic [10:0]  p2_pointer,
+  input  logic         p2_map_read,
+  input  logic [7:0]   p2_map_address,
+  output logic         p2_map_grant,
+
+  output logic         sch_job_valid,
+  input  logic         sch_job_ready,
+  output logic [10:0]  sch_job_start,
+  output logic [20:0]  sch_job_target,
+  output logic [1:0]   sch_job_cand,
+  output logic [11:0]  sch_job_tag,
+  input  logic         sch_job_done,
+  input  logic         sch_busy,
+  input  logic [10:0]  sch_pointer,
+  input  logic         sch_map_read,
+  input  logic [7:0]   sch_map_address,
+  output logic         sch_map_grant,
+
+  output logic         select_idle
+);
+
+  localparam int RECORDS = 8;
+  localparam int CANDIDATES = 4;
+
+  function automatic logic [5:0] count_ones(input logic [31:0] bits);
+    logic [1:0] pairs [16];
+    logic [2:0] quads [8];
+    logic [3:0] octets [4];
+    logic [4:0] halves [2];
+    for (int i = 0; i < 16; i++) begin
+      pairs[i] = {1'b0, bits[2*i]} + {1'b0, bits[2*i+1]};
+    end
+    for (int i = 0; i < 8; i++) begin
+      quads[i] = {1'b0, pairs[2*i]} + {1'b0, pairs[2*i+1]};
+    end
+    for (int i = 0; i < 4; i++) begin
+      octets[i] = {1'b0, quads[2*i]} + {1'b0, quads[2*i+1]};
+    end
+    for (int i = 0; i < 2; i++) begin
+      halves[i] = {1'b0, octets[2*i]} + {1'b0, octets[2*i+1]};
+    end
+    return {1'b0, halves[0]} + {1'b0, halves[1]};
+  endfunction
+
+  // record queue
+  logic [10:0] record_start [RECORDS];
+  logic [83:0] record_p2_count [RECORDS];
+  logic [7:0]  record_tag [RECORDS];
+  logic [5:0]  record_payload_bits [RECORDS];
+  logic [1:0]  record_fallback [RECORDS];
+  logic [31:0] record_table [RECORDS];
+  logic [5:0]  record_offset [RECORDS];
+  logic [2:0]  record_width [RECORDS];
+  logic [1:0]  record_cand [RECORDS];
+  logic        record_failed [RECORDS];
+  logic        record_truncated [RECORDS];
+  logic [20:0] record_p2_target [RECORDS];
+  logic [20:0] record_sch_target [RECORDS];
+
+  logic [RECORDS-1:0] record_valid;
+  logic [RECORDS-1:0] record_decided;
+  logic [RECORDS-1:0] record_p2_finished;
+  logic [RECORDS-1:0] record_sch_finished;
+
+  logic [2:0] tail;
+  logic [2:0] head;
+  logic [2:0] decide_index;
+  logic [2:0] p2_next;
+  logic [2:0] p2_active;
+  logic [2:0] sch_next;
+  logic [2:0] sch_active;
+  logic       record_push;
+  logic       retire;
+  logic       decide_write;
+
+  assign rec_ready = !record_valid[tail];
+  assign record_push = rec_valid && rec_ready;
+  assign retire = record_valid[head] && record_p2_finished[head] && record_sch_finished[head];
+
+  // record fields and decisions
+  logic [1:0]  chosen;
+  logic [20:0] chosen_p2_count;
+  logic        decide_crc_ok;
+  logic        decide_truncated;
+
+  for (genvar r = 0; r < RECORDS; r++) begin : g_record
+    logic        push_clk;
+    logic        decide_clk;
+    logic [10:0] start;
+    logic [20:0] stored;
+    logic [83:0] p2_count;
+    logic [7:0]  tag;
+    logic [5:0]  payload_bits;
+    logic [1:0]  fallback;
+    logic [31:0] table_bits;
+    logic [5:0]  offset;
+    logic [2:0]  width;
+    logic [1:0]  cand;
+    logic        failed;
+    logic        truncated;
+    logic [20:0] p2_target;
+    logic [20:0] sch_target;
+
+    clock_gate u_push_gate (
+      .clk         (clk),
+      .enable      ((record_push && tail == r) | reset),
+      .test_enable (scan_en),
+      .gated_clk   (push_clk)
+    );
+
+    always_ff @(posedge push_clk) begin
+      start <= rec_start;
+      stored <= rec_stored;
+      p2_count <= rec_p2_count;
+      tag <= rec_tag;
+      payload_bits <= rec_payload_bits;
+      fallback <= rec_fallback;
+      table_bits <= rec_table;
+      offset <= rec_select_offset;
+      width <= rec_select_width;
+    end
+
+    clock_gate u_decide_gate (
+      .clk         (clk),
+      .enable      ((decide_write && decide_index == r) | reset),
+      .test_enable (scan_en),
+      .gated_clk   (decide_clk)
+    );
+
+    always_ff @(posedge decide_clk) begin
+      cand <= chosen;
+      failed <= !(decide_crc_ok && !decide_truncated);
+      truncated <= decide_truncated;
+      p2_target <= chosen_p2_count;
+      sch_target <= stored - chosen_p2_count;
+    end
+
+    assign record_start[r] = start;
+    assign record_p2_count[r] = p2_count;
+    assign record_tag[r] = tag;
+    assign record_payload_bits[r] = payload_bits;
+    assign record_fallback[r] = fallback;
+    assign record_table[r] = table_bits;
+    assign record_offset[r] = offset;
+    assign record_width[r] = width;
+    assign record_cand[r] = cand;
+    assign record_failed[r] = failed;
+    assign record_truncated[r] = truncated;
+    assign record_p2_target[r] = p2_target;
+    assign record_sch_target[r] = sch_target;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tail <= '0;
+      head <= '0;
+      record_valid <= '0;
+      record_decided <= '0;
+      record_p2_finished <= '0;
+      record_sch_finished <= '0;
+    end else begin
+      if (record_push) begin
+        tail <= tail + 3'd1;
+      end
+      if (retire) begin
+        head <= head + 3'd1;
+      end
+      for (int r = 0; r < RECORDS; r++) begin
+        if (record_push && tail == r[2:0]) begin
+          record_valid[r] <= 1'b1;
+          record_decided[r] <= 1'b0;
+          record_p2_finished[r] <= 1'b0;
+          record_sch_finished[r] <= 1'b0;
+        end else begin
+          if (retire && head == r[2:0]) begin
+            record_valid[r] <= 1'b0;
+          end
+          if (decide_write && decide_index == r[2:0]) begin
+            record_decided[r] <= 1'b1;
+          end
+          if (p2_job_done && p2_active == r[2:0]) begin
+            record_p2_finished[r] <= 1'b1;
+          end
+          if (sch_job_done && sch_active == r[2:0]) begin
+            record_sch_finished[r] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // verdicts
+  logic        undecided;
+  logic        verdict_accept;
+  logic        verdict_busy;
+  logic [1:0]  verdict_stage;
+  logic [52:0] verdict_payload;
+  logic        verdict_crc_ok;
+  logic        verdict_truncated;
+
+  assign undecided = record_valid[decide_index] && !record_decided[decide_index];
+  assign verdict_busy = |verdict_stage;
+  assign dec_ready = undecided && report_space && !verdict_busy;
+  assign trunc_ready = dec_ready && !dec_valid;
+  assign verdict_accept = (dec_valid || trunc_valid) && dec_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      verdict_stage <= '0;
+      decide_index <= '0;
+    end else begin
+      verdict_stage <= {verdict_stage[0], verdict_accept};
+      if (decide_write) begin
+        decide_index <= decide_index + 3'd1;
+      end
+    end
+  end
+
+  logic verdict_clk;
+
+  clock_gate u_verdict_gate (
+    .clk         (clk),
+    .enable      (verdict_accept | reset),
+    .test_enable (scan_en),
+    .gated_clk   (verdict_clk)
+  );
+
+  always_ff @(posedge verdict_clk) begin
+    verdict_payload <= dec_valid ? dec_payload : '0;
+    verdict_crc_ok <= dec_valid && dec_crc_ok;
+    verdict_truncated <= !dec_valid;
+  end
+
+  // selecting field and candidate
+  logic [52:0] payload_mask;
+  logic [3:0]  field_bits;
+  logic [3:0]  field_value;
+  logic [1:0]  field_cand;
+  logic [52:0] masked_payload;
+
+  always_comb begin
+    for (int i = 0; i < 53; i++) begin
+      payload_mask[i] = i < record_payload_bits[decide_index];
+    end
+  end
+
+  assign field_bits = 4'(verdict_payload >> record_offset[decide_index]);
+
+  // the first payload bit of the field is its most significant bit
+  always_comb begin
+    case (record_width[decide_index])
+      3'd1: field_value = {3'd0, field_bits[0]};
+      3'd2: field_value = {2'd0, field_bits[0], field_bits[1]};
+      3'd3: field_value = {1'd0, field_bits[0], field_bits[1], field_bits[2]};
+      default: field_value = {field_bits[0], field_bits[1], field_bits[2], field_bits[3]};
+    endcase
+  end
+
+  assign field_cand = (verdict_crc_ok && !verdict_truncated) ? record_table[decide_index][2*field_value +: 2]
+                                                             : record_fallback[decide_index];
+
+  logic field_clk;
+
+  clock_gate u_field_gate (
+    .clk         (clk),
+    .enable      (verdict_stage[0] | reset),
+    .test_enable (scan_en),
+    .gated_clk   (field_clk)
+  );
+
+  always_ff @(posedge field_clk) begin
+    chosen <= field_cand;
+    chosen_p2_count <= record_p2_count[decide_index][21*field_cand +: 21];
+    masked_payload <= verdict_payload & payload_mask;
+    decide_crc_ok <= verdict_crc_ok;
+    decide_truncated <= verdict_truncated;
+  end
+
+  assign decide_write = verdict_stage[1];
+
+  assign report_push = decide_write;
+  assign report_payload = masked_payload;
+  assign report_length = record_payload_bits[decide_index];
+  assign report_crc_ok = decide_crc_ok;
+  assign report_cand = chosen;
+  assign report_tag = {decide_truncated, record_tag[decide_index]};
+
+  // prefetch slot
+  logic [CANDIDATES-1:0] slot_arrived;
+  logic [CANDIDATES-1:0] slot_empty;
+  logic [10:0]           slot_word [CANDIDATES];
+  logic [CANDIDATES-1:0] slot_word_done;
+  logic [CANDIDATES-1:0] slot_map_done;
+  logic [CANDIDATES-1:0] slot_next_done;
+  logic [2:0]            owed [CANDIDATES];
+  logic                  slot_open;
+  logic                  slot_decided;
+  logic [1:0]            slot_cand;
+  logic [CANDIDATES-1:0] slot_cand_select;
+  logic [CANDIDATES-1:0] arriving;
+  logic                  p2_job_accept;
+
+  // a record that the part-2 compactor has finished is one that the UL-SCH compactor still holds, not the next allocation
+  assign slot_open = record_valid[p2_next] && !record_p2_finished[p2_next];
+  assign slot_decided = slot_open && record_decided[p2_next];
+  assign slot_cand = record_cand[p2_next];
+  assign p2_job_accept = p2_job_valid && p2_job_ready;
+
+  always_comb begin
+    for (int c = 0; c < CANDIDATES; c++) begin
+      slot_cand_select[c] = slot_cand == c[1:0];
+      first_ready[c] = owed[c] != 3'd0 || (slot_open && !slot_arrived[c]);
+      arriving[c] = first_valid[c] && first_ready[c];
+    end
+  end
+
+  // an allocation handed on before one of its entries arrived owes that entry, which is dropped on arrival
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CANDIDATES; c++) begin
+      if (reset) begin
+        owed[c] <= '0;
+        slot_arrived[c] <= 1'b0;
+      end else if (p2_job_accept) begin
+        owed[c] <= owed[c] - {2'd0, arriving[c] && owed[c] != 3'd0}
+                   + {2'd0, !(slot_arrived[c] || (arriving[c] && owed[c] == 3'd0))};
+        slot_arrived[c] <= 1'b0;
+      end else if (arriving[c]) begin
+        if (owed[c] != 3'd0) begin
+          owed[c] <= owed[c] - 3'd1;
+        end else begin
+          slot_arrived[c] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CANDIDATES; c++) begin
+      if (arriving[c] && owed[c] == 3'd0) begin
+        slot_word[c] <= first_word[11*c +: 11];
+        slot_empty[c] <= first_empty[c];
+      end
+    end
+  end
+
+  // prefetch requests
+  // a first word that ends its map row also fetches the next row, so the word after it can be read at once
+  logic [CANDIDATES-1:0] word_wanted;
+  logic [CANDIDATES-1:0] map_wanted;
+  logic [CANDIDATES-1:0] row_wanted;
+  logic [CANDIDATES-1:0] next_wanted;
+  logic [CANDIDATES-1:0] word_pick;
+  logic [CANDIDATES-1:0] word_pending;
+  logic [CANDIDATES-1:0] map_pending;
+  logic [CANDIDATES-1:0] next_pending;
+  logic [CANDIDATES-1:0] row_end;
+  logic [10:0]           written_lead [CANDIDATES];
+  logic [8:0]            map_lead [CANDIDATES];
+  logic [8:0]            map_row [CANDIDATES];
+
+  always_comb begin
+    for (int c = 0; c < CANDIDATES; c++) begin
+      row_end[c] = slot_word[c][1:0] == 2'd3;
+      written_lead[c] = sb_written - slot_word[c];
+      map_row[c] = slot_word[c][10:2] + {8'd0, slot_map_done[c]};
+      map_lead[c] = map_written[9*c +: 9] - map_row[c];
+      word_wanted[c] = slot_arrived[c] && !slot_empty[c] && !slot_word_done[c] && !word_pending[c]
+                       && (!slot_decided || slot_cand_select[c])
+                       && written_lead[c] != 11'd0 && written_lead[c] <= 11'd1024;
+      row_wanted[c] = !slot_map_done[c] || (row_end[c] && !slot_next_done[c]);
+      map_wanted[c] = slot_arrived[c] && !slot_empty[c] && row_wanted[c] && !map_pending[c] && !next_pending[c]
+                      && (!slot_decided || slot_cand_select[c])
+                      && map_lead[c] != 9'd0 && map_lead[c] <= 9'd256;
+      next_wanted[c] = map_wanted[c] && slot_map_done[c];
+    end
+    word_pick = word_wanted & ~(word_wanted - 4'd1);
+  end
+
+  always_comb begin
+    prefetch_address = '0;
+    for (int c = 0; c < CANDIDATES; c++) begin
+      prefetch_address = prefetch_address | ({10{word_pick[c]}} & slot_word[c][9:0]);
+    end
+  end
+
+  assign prefetch_read = |word_wanted;
+
+  always_ff @(posedge clk) begin
+    if (reset || p2_job_accept) begin
+      slot_word_done <= '0;
+      slot_map_done <= '0;
+      slot_next_done <= '0;
+      word_pending <= '0;
+      map_pending <= '0;
+      next_pending <= '0;
+    end else begin
+      word_pending <= prefetch_grant ? word_pick : '0;
+      map_pending <= map_wanted & ~next_wanted & map_read_ready;
+      next_pending <= next_wanted & map_read_ready;
+      slot_word_done <= slot_word_done | word_pending;
+      slot_map_done <= slot_map_done | map_pending;
+      slot_next_done <= slot_next_done | next_pending;
+    end
+  end
+
+  // map port arbitration
+  logic [1:0]            p2_cand;
+  logic [1:0]            sch_cand;
+  logic [CANDIDATES-1:0] p2_map_wanted;
+  logic [CANDIDATES-1:0] sch_map_wanted;
+
+  always_comb begin
+    for (int c = 0; c < CANDIDATES; c++) begin
+      p2_map_wanted[c] = p2_map_read && p2_cand == c[1:0] && !map_wanted[c];
+      sch_map_wanted[c] = sch_map_read && sch_cand == c[1:0] && !map_wanted[c] && !p2_map_wanted[c];
+      map_read[c] = map_wanted[c] || p2_map_wanted[c] || sch_map_wanted[c];
+      if (map_wanted[c]) begin
+        map_address[8*c +: 8] = map_row[c][7:0];
+      end else if (p2_map_wanted[c]) begin
+        map_address[8*c +: 8] = p2_map_address;
+      end else begin
+        map_address[8*c +: 8] = sch_map_address;
+      end
+    end
+  end
+
+  assign p2_map_grant = |(p2_map_wanted & map_read_ready);
+  assign sch_map_grant = |(sch_map_wanted & map_read_ready);
+
+  // prefetched words and map rows
+  logic [255:0] slot_data [CANDIDATES];
+  logic [31:0]  slot_classes [CANDIDATES];
+  logic [5:0]   slot_first_count [CANDIDATES];
+  logic [127:0] slot_row [CANDIDATES];
+  logic [23:0]  slot_counts [CANDIDATES];
+
+  for (genvar c = 0; c < CANDIDATES; c++) begin : g_prefetch
+    logic [255:0] word_data;
+    logic [31:0]  word_classes;
+    logic [5:0]   word_count;
+    logic [127:0] row_data;
+    logic [23:0]  row_counts;
+    logic [127:0] arriving_row;
+    logic [23:0]  arriving_counts;
+
+    assign arriving_row = map_data[128*c +: 128];
+
+    always_comb begin
+      for (int i = 0; i < 4; i++) begin
+        arriving_counts[6*i +: 6] = count_ones(arriving_row[32*i +: 32]);
+      end
+    end
+
+    logic word_clk;
+    logic classes_clk;
+    logic row_clk;
+
+    clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (word_pending[c] | reset),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    clock_gate u_classes_gate (
+      .clk         (clk),
+      .enable      (map_pending[c] | reset),
+      .test_enable (scan_en),
+      .gated_clk   (classes_clk)
+    );
+
+    clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (next_pending[c] | (map_pending[c] & !row_end[c]) | reset),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word_data <= prefetch_data;
+    end
+
+    always_ff @(posedge classes_clk) begin
+      word_classes <= arriving_row[32*slot_word[c][1:0] +: 32];
+      word_count <= arriving_counts[6*slot_word[c][1:0] +: 6];
+    end
+
+    always_ff @(posedge row_clk) begin
+      row_data <= arriving_row;
+      row_counts <= arriving_counts;
+    end
+
+    assign slot_data[c] = word_data;
+    assign slot_classes[c] = word_classes;
+    assign slot_first_count[c] = word_count;
+    assign slot_row[c] = row_data;
+    assign slot_counts[c] = row_counts;
+  end
+
+  // part-2 job
+  logic [CANDIDATES-1:0] slot_ready;
+  logic                  chosen_ready;
+
+  // the next row is not waited for when the packet ends in the first word, because it may belong to an allocation not yet sent
+  always_comb begin
+    for (int c = 0; c < CANDIDATES; c++) begin
+      slot_ready[c] = slot_arrived[c] && (slot_empty[c] || (slot_word_done[c] && slot_map_done[c]
+                      && (!row_end[c] || slot_next_done[c] || record_p2_target[p2_next] <= {15'd0, slot_first_count[c]})));
+    end
+  end
+
+  assign chosen_ready = |(slot_cand_select & slot_ready);
+  assign p2_job_valid = slot_decided && (record_p2_target[p2_next] == 21'd0 || chosen_ready);
+  assign p2_job_target = record_p2_target[p2_next];
+  assign p2_job_cand = slot_cand;
+  assign p2_job_tag = {record_truncated[p2_next], record_failed[p2_next], slot_cand, record_tag[p2_next]};
+  assign p2_job_preload = record_p2_target[p2_next] != 21'd0;
+
+  always_comb begin
+    p2_job_start = '0;
+    p2_job_word = '0;
+    p2_job_classes = '0;
+    p2_job_first_count = '0;
+    p2_job_row = '0;
+    p2_job_row_counts = '0;
+    for (int c = 0; c < CANDIDATES; c++) begin
+      p2_job_start = p2_job_start | ({11{slot_cand_select[c]}} & slot_word[c]);
+      p2_job_word = p2_job_word | ({256{slot_cand_select[c]}} & slot_data[c]);
+      p2_job_classes = p2_job_classes | ({32{slot_cand_select[c]}} & slot_classes[c]);
+      p2_job_first_count = p2_job_first_count | ({6{slot_cand_select[c]}} & slot_first_count[c]);
+      p2_job_row = p2_job_row | ({128{slot_cand_select[c]}} & slot_row[c]);
+      p2_job_row_counts = p2_job_row_counts | ({24{slot_cand_select[c]}} & slot_counts[c]);
+    end
+  end
+
+  // UL-SCH job
+  logic sch_job_accept;
+
+  assign sch_job_valid = record_valid[sch_next] && record_decided[sch_next] && !record_sch_finished[sch_next];
+  assign sch_job_start = record_start[sch_next];
+  assign sch_job_target = record_sch_target[sch_next];
+  assign sch_job_cand = record_cand[sch_next];
+  assign sch_job_tag = {record_truncated[sch_next], record_failed[sch_next], record_cand[sch_next], record_tag[sch_next]};
+  assign sch_job_accept = sch_job_valid && sch_job_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      p2_next <= '0;
+      p2_active <= '0;
+      sch_next <= '0;
+      sch_active <= '0;
+      p2_cand <= '0;
+      sch_cand <= '0;
+    end else begin
+      if (p2_job_accept) begin
+        p2_next <= p2_next + 3'd1;
+        p2_active <= p2_next;
+        p2_cand <= slot_cand;
+      end
+      if (sch_job_accept) begin
+        sch_next <= sch_next + 3'd1;
+        sch_active <= sch_next;
+        sch_cand <= record_cand[sch_next];
+      end
+    end
+  end
+
+  // release
+  logic [10:0] next_start;
+  logic [10:0] candidate_need [CANDIDATES];
+  logic [10:0] candidate_offset [CANDIDATES];
+  logic [CANDIDATES-1:0] candidate_counts;
+  logic [10:0] low_pair_need;
+  logic [10:0] high_pair_need;
+  logic [10:0] low_pair_offset;
+  logic [10:0] high_pair_offset;
+  logic [10:0] slot_need;
+  logic [10:0] p2_need;
+  logic [10:0] sch_need;
+  logic [10:0] p2_need_held;
+  logic [10:0] sch_need_held;
+  logic [10:0] p2_offset;
+  logic [10:0] sch_offset;
+
+  assign next_start = (record_valid[p2_next + 3'd1] && !record_p2_finished[p2_next + 3'd1]) ? record_start[p2_next + 3'd1] : sb_written;
+
+  // needs are compared by their distance from the current release, so the comparison is right across the wrap
+  always_comb begin
+    for (int c = 0; c < CANDIDATES; c++) begin
+      if (!slot_arrived[c]) begin
+        candidate_need[c] = sb_written;
+      end else if (slot_empty[c]) begin
+        candidate_need[c] = next_start;
+      end else begin
+        candidate_need[c] = slot_word[c];
+      end
+      candidate_counts[c] = !slot_decided || slot_cand_select[c];
+      candidate_offset[c] = candidate_counts[c] ? candidate_need[c] - sb_release : 11'h7ff;
+    end
+    if (candidate_offset[1] < candidate_offset[0]) begin
+      low_pair_need = candidate_need[1];
+      low_pair_offset = candidate_offset[1];
+    end else begin
+      low_pair_need = candidate_need[0];
+      low_pair_offset = candidate_offset[0];
+    end
+    if (candidate_offset[3] < candidate_offset[2]) begin
+      high_pair_need = candidate_need[3];
+      high_pair_offset = candidate_offset[3];
+    end else begin
+      high_pair_need = candidate_need[2];
+      high_pair_offset = candidate_offset[2];
+    end
+    slot_need = (high_pair_offset < low_pair_offset) ? high_pair_need : low_pair_need;
+    if (p2_busy) begin
+      p2_need = p2_pointer;
+    end else if (!slot_open) begin
+      p2_need = sb_written;
+    end else if (slot_decided && record_p2_target[p2_next] == 21'd0) begin
+      p2_need = next_start;
+    end else begin
+      p2_need = slot_need;
+    end
+    if (sch_busy) begin
+      sch_need = sch_pointer;
+    end else if (record_valid[sch_next] && !record_sch_finished[sch_next]) begin
+      sch_need = record_start[sch_next];
+    end else begin
+      sch_need = sb_written;
+    end
+  end
+
+  // the needs are registered first, so the release lags by a cycle, which only holds words longer
+  assign p2_offset = p2_need_held - sb_release;
+  assign sch_offset = sch_need_held - sb_release;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      p2_need_held <= '0;
+      sch_need_held <= '0;
+      sb_release <= '0;
+    end else begin
+      p2_need_held <= p2_need;
+      sch_need_held <= sch_need;
+      sb_release <= (p2_offset < sch_offset) ? p2_need_held : sch_need_held;
+    end
+  end
+
+  assign select_idle = record_valid == '0 && !verdict_busy;
+
+endmodule

@@ -1,0 +1,111 @@
+module p1_report (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+
+  input  logic        push_valid,
+  input  logic [52:0] push_payload,
+  input  logic [5:0]  push_length,
+  input  logic        push_crc_ok,
+  input  logic [1:0]  push_cand,
+  input  logic [8:0]  push_tag,
+  output logic        push_space,
+  output logic        queue_empty,
+
+  output logic        rpt_valid,
+  input  logic        rpt_ready,
+  output logic [52:0] rpt_payload,
+  output logic [5:0]  rpt_length,
+  output logic        rpt_crc_ok,
+  output logic [1:0]  rpt_cand,
+  output logic [8:0]  rpt_tag,
+
+  output logic [31:0] allocs,
+  output logic [31:0] crc_fails,
+  output logic [31:0] truncs
+);
+
+  localparam int DEPTH = 4;
+  localparam int ENTRY_BITS = 71;
+
+  logic [ENTRY_BITS-1:0] entries [DEPTH];
+  logic [DEPTH-1:0]      filled;
+  logic [ENTRY_BITS-1:0] push_entry;
+  logic                  pop;
+  logic [DEPTH-1:0]      filled_after_pop;
+
+  assign push_entry = {push_tag, push_cand, push_crc_ok, push_length, push_payload};
+  assign pop = filled[0] && rpt_ready;
+  assign filled_after_pop = pop ? (filled >> 1) : filled;
+
+  // shift queue, head in entry 0
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic                  push_here;
+    logic                  shift_here;
+    logic                  entry_clk;
+    logic [ENTRY_BITS-1:0] entry;
+
+    if (i == 0) begin : g_head
+      assign push_here = push_valid && !filled_after_pop[0];
+    end else begin : g_rest
+      assign push_here = push_valid && !filled_after_pop[i] && filled_after_pop[i-1];
+    end
+
+    if (i == DEPTH - 1) begin : g_last
+      assign shift_here = 1'b0;
+    end else begin : g_inner
+      assign shift_here = pop;
+    end
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (push_here | shift_here | reset),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (push_here) begin
+        entry <= push_entry;
+      end else begin
+        entry <= entries[(i + 1) % DEPTH];
+      end
+    end
+
+    assign entries[i] = entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      filled <= '0;
+    end else if (push_valid) begin
+      filled <= {filled_after_pop[DEPTH-2:0], 1'b1};
+    end else begin
+      filled <= filled_after_pop;
+    end
+  end
+
+  assign push_space = !filled[DEPTH-1];
+  assign queue_empty = !filled[0];
+
+  assign rpt_valid = filled[0];
+  assign rpt_payload = entries[0][52:0];
+  assign rpt_length = entries[0][58:53];
+  assign rpt_crc_ok = entries[0][59];
+  assign rpt_cand = entries[0][61:60];
+  assign rpt_tag = entries[0][70:62];
+
+  // counters
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      allocs <= '0;
+      crc_fails <= '0;
+      truncs <= '0;
+    end else if (pop) begin
+      allocs <= allocs + 32'd1;
+      crc_fails <= crc_fails + {31'd0, !rpt_crc_ok};
+      truncs <= truncs + {31'd0, rpt_tag[8]};
+    end
+  end
+
+endmodule

@@ -1,0 +1,372 @@
+source $::env(FLOW_DIR)/settings.tcl
+read_db $::env(CHECKED_DB)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc fail {message} {
+  global failures
+  puts "FAIL $message"
+  incr failures
+}
+
+proc pass {message} {
+  puts "pass $message"
+}
+
+proc overlap {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}
+}
+
+proc box_of {object} {
+  set box [$object getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+proc shape_box {shape} {
+  list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+}
+
+proc um {value} {
+  expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# outline
+set record [odb::dbStringProperty_find $block outline]
+if {$record eq "NULL"} {
+  error "the database has no outline record from the floorplan"
+}
+set outline [$record getValue]
+dict with outline {}
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_x [um [$core xMin]]
+set core_y [um [$core yMin]]
+set east [expr {$revision eq "b" ? $east_b : $width}]
+if {abs([um [$core xMax]] - $core_x - $east) > 0.001 || abs([um [$core yMax]] - $core_y - $height) > 0.001} {
+  fail "the core is not the recorded box"
+}
+set ratio [expr {$width / $height}]
+if {abs($ratio - $aspect_ratio) > 0.01} {
+  fail [format "box is %.3f:1, not %.2f:1" $ratio $aspect_ratio]
+} else {
+  pass [format "box %.3f x %.3f um, %.3f:1" $width $height $ratio]
+}
+set notch_share_x [expr {($width - $notch_x) / $width}]
+set notch_share_y [expr {($height - $notch_y) / $height}]
+if {abs($notch_share_x - $notch_width) > 0.005 || abs($notch_share_y - $notch_height) > 0.005} {
+  fail [format "notch is %.3f of the width and %.3f of the height" $notch_share_x $notch_share_y]
+} else {
+  pass [format "notch %.1f%% of the width, %.1f%% of the height" [expr {100 * $notch_share_x}] [expr {100 * $notch_share_y}]]
+}
+
+# utilization
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set area_a [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]
+set area_b [expr {$area_a - ($width - $east_b) * $notch_y}]
+set area [expr {$revision eq "b" ? $area_b : $area_a}]
+set target [expr {$revision eq "b" ? $revision_b_utilization : $utilization}]
+set measured [expr {$used / $area}]
+if {abs($measured - $target) > $utilization_tolerance} {
+  fail [format "utilization %.2f%% against %.0f%%" [expr {100 * $measured}] [expr {100 * $target}]]
+} else {
+  pass [format "utilization %.2f%% (cells, taps and macros %.0f um2 in %.0f um2)" [expr {100 * $measured}] $used $area]
+}
+set measured_b [expr {$used / $area_b}]
+if {abs($measured_b - $revision_b_utilization) > $utilization_tolerance} {
+  fail [format "revision B would be at %.2f%%" [expr {100 * $measured_b}]]
+} else {
+  pass [format "revision B at %.2f%%, strip %.3f um" [expr {100 * $measured_b}] [expr {$width - $east_b}]]
+}
+
+# keep-outs
+set notch_box [list [expr {round(($notch_x + 2 * $margin) * $dbu)}] [expr {round(($notch_y + 2 * $margin) * $dbu)}] \
+  [expr {round(($east + 2 * $margin) * $dbu)}] [expr {round(($height + 2 * $margin) * $dbu)}]]
+set strip_box [list [expr {round(($core_x + $east_b) * $dbu)}] [$die yMin] [$die xMax] [$die yMax]]
+set in_notch 0
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[overlap [box_of $inst] $notch_box]} {
+    incr in_notch
+  }
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [list $inst [box_of $inst]]
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[overlap [shape_box $shape] $notch_box]} {
+        incr in_notch
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [overlap [box_of $wire] $notch_box]} {
+    incr in_notch
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[overlap [shape_box $box] $notch_box]} {
+        incr in_notch
+      }
+    }
+  }
+}
+if {$in_notch} {
+  fail "$in_notch cells, wires or pins lie in the notch"
+} else {
+  pass "the notch is empty"
+}
+
+set halo [expr {round($macro_halo * $dbu)}]
+set in_halo 0
+foreach row [$block getRows] {
+  foreach entry $macro_boxes {
+    lassign [lindex $entry 1] x1 y1 x2 y2
+    if {[overlap [box_of $row] [list [expr {$x1 - $halo}] [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}]]]} {
+      incr in_halo
+    }
+  }
+}
+if {$in_halo} {
+  fail "$in_halo rows reach into a macro halo"
+} else {
+  pass "no row within $macro_halo um of a macro"
+}
+
+# macros
+set orientations {fakeram7_256x256 {MY R0} fakeram_256x128 {MY R0} fakeram7_256x32 {MY} fakeram7_128x64 {MY R0}}
+set grid [$tech getManufacturingGrid]
+set macro_faults 0
+set counts {}
+foreach entry $macro_boxes {
+  lassign $entry inst box
+  set name [[$inst getMaster] getName]
+  dict incr counts $name
+  if {![dict exists $orientations $name] || [$inst getOrient] ni [dict get $orientations $name]} {
+    fail "[$inst getName] ($name) is placed [$inst getOrient]"
+    incr macro_faults
+  }
+  if {[lindex $box 0] % $grid || [lindex $box 1] % $grid} {
+    fail "[$inst getName] is off the manufacturing grid"
+    incr macro_faults
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    fail "[$inst getName] is not fixed"
+    incr macro_faults
+  }
+  if {[overlap $box $strip_box] || [overlap $box $notch_box]} {
+    fail "[$inst getName] lies outside revision B's outline"
+    incr macro_faults
+  }
+}
+foreach {name expected} {fakeram7_256x256 4 fakeram_256x128 4 fakeram7_256x32 1 fakeram7_128x64 4} {
+  if {![dict exists $counts $name] || [dict get $counts $name] != $expected} {
+    fail "expected $expected of $name"
+    incr macro_faults
+  }
+}
+if {!$macro_faults} {
+  pass "13 macros fixed, on grid, facing the logic and inside revision B's outline"
+}
+
+# pins
+# edge, layers and the ports that belong there
+set sides {
+  west {M4 M6} {in_llr_* in_desc_*}
+  south {M5 M7} {p2_* sch_*}
+  east {M4 M6} {rpt_*}
+  north {M5 M7} {ring_in_* ring_out_* clk rst_n cfg_clk cfg_rst_n scan_clk test_mode scan_en scan_in* scan_out*}
+}
+set pin_faults 0
+set pins 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set side ""
+  foreach {edge layers patterns} $sides {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set side $edge
+        set allowed $layers
+      }
+    }
+  }
+  if {$side eq ""} {
+    fail "$name belongs to no interface"
+    incr pin_faults
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    incr pins
+    set box [lindex [$bpin getBoxes] 0]
+    set layer [[$box getTechLayer] getName]
+    lassign [shape_box $box] x1 y1 x2 y2
+    switch $side {
+      west  { set on_edge [expr {$x1 == [$die xMin]}] }
+      east  { set on_edge [expr {$x2 == [$die xMax] && $y2 <= round(($notch_y + 2 * $margin) * $dbu)}] }
+      south { set on_edge [expr {$y1 == [$die yMin]}] }
+      north { set on_edge [expr {$y2 == [$die yMax]}] }
+    }
+    if {!$on_edge || $layer ni $allowed} {
+      fail "$name is on $layer away from the $side edge"
+      incr pin_faults
+    }
+    if {$side ne "east" && [overlap [shape_box $box] $strip_box]} {
+      fail "$name lies in revision B's strip"
+      incr pin_faults
+    }
+  }
+}
+if {!$pin_faults} {
+  pass "$pins pins on their edges and layers, none but the east pins in revision B's strip"
+}
+
+# layers
+# Signals and pins stay on M1 to M7, and supply wires use only M1, M2, M8 and
+# M9. A supply shape on M3 to M7 is allowed only as the pad of a via stack,
+# no larger than an M9 strap is wide.
+set signal_top [[$tech findLayer [lindex $signal_layers 1]] getRoutingLevel]
+set pad_limit [expr {round(1.2 * $dbu)}]
+set layer_faults 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $signal_top} {
+        fail "[$bterm getName] is above [lindex $signal_layers 1]"
+        incr layer_faults
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] in {M1 M2 M8 M9}} {
+          continue
+        }
+        if {[$shape getDX] > $pad_limit || [$shape getDY] > $pad_limit} {
+          incr layer_faults
+        }
+      }
+    }
+  }
+}
+if {[$block getMaxRoutingLayer] > $signal_top} {
+  fail "the block's signal routing reaches above [lindex $signal_layers 1]"
+  incr layer_faults
+}
+foreach variable {signal_layers supply_layers} expected {{M1 M7} {M8 M9}} {
+  if {[set $variable] ne $expected} {
+    fail "$variable is [set $variable]"
+    incr layer_faults
+  }
+}
+if {$layer_faults} {
+  fail "$layer_faults pins, wires or straps are on the wrong layers"
+} else {
+  pass "signals on [join $signal_layers { to }], supply straps on [join $supply_layers { and }]"
+}
+
+# scan chains
+# Each chain is traced from scan_in through the SI pins to scan_out, across any
+# buffers that repair has put on it.
+proc next_sinks {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+set chain_faults 0
+set lengths {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set start [$block findBTerm "scan_in\[$chain\]"]
+  set end [$block findBTerm "scan_out\[$chain\]"]
+  if {$start eq "NULL" || $end eq "NULL" || [$start getNet] eq "NULL" || [$end getNet] eq "NULL"} {
+    fail "chain $chain has no ports or no nets"
+    incr chain_faults
+    continue
+  }
+  set net [$start getNet]
+  set length 0
+  set last ""
+  set steps 0
+  while {$net ne [$end getNet] && $steps < 100000} {
+    incr steps
+    set next ""
+    foreach iterm [next_sinks $net] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        set next [[$inst findITerm QN] getNet]
+        set last $inst
+        incr length
+        break
+      }
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            set next [$output getNet]
+          }
+        }
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} {
+      break
+    }
+    set net $next
+  }
+  if {$net ne [$end getNet] || $length == 0} {
+    fail "chain $chain does not reach scan_out\[$chain\]"
+    incr chain_faults
+    continue
+  }
+  lappend lengths $length
+}
+
+# A synchronizer keeps its plain flops, so one in a chain or at its end shows as
+# a flop without a scan input.
+set scan_flops 0
+set plain_flops 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    incr scan_flops
+  } elseif {[string match DFF* $master]} {
+    incr plain_flops
+  }
+}
+set chained [expr {[llength $lengths] ? [tcl::mathop::+ {*}$lengths] : 0}]
+if {$chained != $scan_flops} {
+  fail "$chained of $scan_flops scan flops are in chains"
+  incr chain_faults
+}
+if {!$chain_faults} {
+  pass [format "%d chains of %d to %d flops, %d scan flops, %d synchronizer flops outside the chains" \
+    [llength $lengths] [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] $scan_flops $plain_flops]
+}
+
+if {$failures} {
+  puts "floorplan check: $failures failures"
+  exit 1
+}
+puts "floorplan check: passed"
