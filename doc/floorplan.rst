@@ -134,7 +134,7 @@ Placement
 ---------
 
 ``flow/global_place.tcl`` reads the flow SDC, which leaves ``scan_en`` and ``test_mode`` free, and stops if any name in it matches nothing.
-Global placement is timing- and routability-driven at a target density of 0.55, about twice the share of the free rows that the cells take, so that each unit stays near its memories.
+Global placement is timing- and routability-driven at a target density of 0.55, above the cells' share of the free rows (about 42% in run floorplan-a-1), so that each unit stays near its memories instead of spreading evenly over the L.
 ``flow/stitch.tcl`` stops if the SDC leaves an endpoint unconstrained or an input or output without a delay.
 ``flow/place.tcl`` repairs slew, capacitance and setup at the slow and fast corners and legalizes.
 Hold is repaired after the clock tree, once the tree's skew is known.

@@ -244,7 +244,7 @@ bits   field
 A write or read whose hop count is not zero is passed on with the count lowered by one.
 A write or read whose hop count is zero is for this node: the register is accessed and the packet is replaced by a response with hop count 0, the same address, and the register's value after the access.
 Responses and kind 0 packets pass on unchanged.
-Every packet passes through one output register, so a node adds one cycle, and a new packet is accepted in every cycle in which the output register is empty or being emptied.
+Every packet passes through one output register, so a node adds one cycle. A node holds at most two packets, the output register and one spare entry, and ``ring_in_ready`` is high whenever the spare entry is empty, so a stream of packets passes at one a cycle while ``ring_out_ready`` stays high. Ready comes from a register, so it never depends on ``ring_out_ready`` in the same cycle.
 While ``cfg_rst_n`` is asserted both ``ring_in_ready`` and ``ring_out_valid`` are low, and a packet held in the node is lost.
 
 Registers

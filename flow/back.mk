@@ -5,11 +5,11 @@ FINAL_CORNERS := SS TT FF
 	scan-shift reset-unknowns slvt-share leaf-loop p2-latency clock-arrival
 
 cts: place
-	@$(STAGE) cts $(BUILD_DIR)/4_cts.odb flow/cts.tcl flow/settings.tcl flow/corners.tcl constraints/flow.sdc \
+	@$(STAGE) cts $(BUILD_DIR)/4_cts.odb flow/cts.tcl flow/clock_report.tcl flow/settings.tcl flow/corners.tcl constraints/flow.sdc \
 		$(BUILD_DIR)/3_3_place.odb -- $(OPENROAD) flow/cts.tcl
 
 global_route: cts
-	@$(STAGE) global_route $(BUILD_DIR)/5_1_global_route.odb flow/global_route.tcl flow/settings.tcl flow/corners.tcl \
+	@$(STAGE) global_route $(BUILD_DIR)/5_1_global_route.odb flow/global_route.tcl flow/clock_report.tcl flow/settings.tcl flow/corners.tcl \
 		constraints/flow.sdc $(BUILD_DIR)/4_cts.odb -- $(OPENROAD) flow/global_route.tcl
 
 detail_route: global_route
@@ -17,7 +17,7 @@ detail_route: global_route
 		$(BUILD_DIR)/5_1_global_route.odb -- $(OPENROAD) flow/detail_route.tcl
 
 finish: detail_route
-	@$(STAGE) finish $(BUILD_DIR)/6_final.odb flow/finish.tcl flow/corners.tcl constraints/flow.sdc \
+	@$(STAGE) finish $(BUILD_DIR)/6_final.odb flow/finish.tcl flow/clock_report.tcl flow/corners.tcl constraints/flow.sdc \
 		$(BUILD_DIR)/5_2_route.odb -- $(OPENROAD) flow/finish.tcl
 
 # GDS

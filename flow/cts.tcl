@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/settings.tcl
 read_db $::env(BUILD_DIR)/3_3_place.odb
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/clock_report.tcl
 set block [ord::get_db_block]
 
 # clock wires
@@ -56,14 +57,15 @@ clock_tree_synthesis \
   -sink_clustering_size 16 \
   -sink_clustering_max_diameter 30 \
   -distance_between_buffers 80 \
-  -balance_levels \
   -dont_use_dummy_load \
   -repair_clock_nets
 
 # SRAMs onto the register tree
-# Each SRAM takes the leaf net of its old clock's tree whose driver is
-# nearest to its clock pin. Only nets reached through buffers count, so a
-# gated branch never clocks an SRAM.
+# Each SRAM gets a buffer of its own just outside its clock pin, driven by
+# the net that feeds the leaf buffer nearest to that pin. It then sits at
+# the depth of the leaf buffers, and the long wire to the pin never loads a
+# register's leaf net. Only nets reached through buffers count, so a gated
+# branch never clocks an SRAM.
 proc leaf_nets {root} {
   set leaves {}
   set pending [list $root]
@@ -72,7 +74,7 @@ proc leaf_nets {root} {
     set pending [lrange $pending 1 end]
     set flops 0
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      if {[$iterm getIoType] ne "INPUT"} {
         continue
       }
       set master [[$iterm getInst] getMaster]
@@ -93,45 +95,65 @@ proc leaf_nets {root} {
   return $leaves
 }
 
-proc driver_location {net} {
+proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getLocation]
+      return [$iterm getInst]
     }
   }
-  return {}
+  return ""
 }
 
+set dbu [$block getDbUnitsPerMicron]
 foreach entry $macro_clocks {
   lassign $entry iterm root_name
   set leaves [leaf_nets [$block findNet $root_name]]
-  if {![llength $leaves]} {
-    error "no leaf net of $root_name drives a register"
-  }
   set pin [$iterm getBBox]
   set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   set best ""
   set best_distance 0
   foreach net $leaves {
-    set location [driver_location $net]
-    if {![llength $location]} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
       continue
     }
-    set distance [expr {abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)}]
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $net
+      set best $driver
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "%s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  if {$best eq ""} {
+    error "no leaf buffer of $root_name drives a register"
+  }
+  set parent [[$best findITerm A] getNet]
+  set macro [$iterm getInst]
+  set outline [$macro getBBox]
+  if {$pin_x - [$outline xMin] < [$outline xMax] - $pin_x} {
+    set buffer_x [expr {[$outline xMin] / double($dbu) - 3.0}]
+  } else {
+    set buffer_x [expr {[$outline xMax] / double($dbu) + 3.0}]
+  }
+  set buffer_y [expr {$pin_y / double($dbu)}]
+  set name "[$macro getName].clock_buffer"
+  $iterm connect $parent
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$parent getName] -load_pins [list "[$macro getName]/[[$iterm getMTerm] getName]"] \
+    -location [list $buffer_x $buffer_y] -buffer_name [string map {. _} $name]_clock_buffer -net_name [string map {. _} [$macro getName]]_clock
+  puts [format "%s clocked beside %s, %.1f um away" [$macro getName] [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
 # legalization
 detailed_placement
 estimate_parasitics -placement
+
+# clock muxes
+# test_mode is free in the flow's constraints, so the timer infers a gating
+# check at each clock mux, which repair would try to meet with nanoseconds of
+# buffers on test_mode. test_mode is static while a clock runs, so the check
+# is disabled for the flow. The mode constraints hold test_mode constant.
+set clock_muxes [get_cells {u_core_clock_mux.u_mux u_ring_clock_mux.u_mux}]
 
 # constraints after the tree
 # The port budgets count from the registers' mean clock arrival, which is
@@ -139,10 +161,11 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 set_propagated_clock [all_clocks]
+set_disable_clock_gating_check $clock_muxes
 estimate_parasitics -placement
 
 puts "before repair"
-report_clock_skew
+report_clock_latency
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -156,37 +179,17 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+write_db $::env(BUILD_DIR)/4_cts.odb
+
 # results
-report_clock_skew
 report_clock_latency
+report_clock_slew
 foreach corner {slow fast} {
   puts "corner $corner"
   report_worst_slack -max -corner $corner -digits 1
-  report_tns -max -digits 1
   report_worst_slack -min -corner $corner -digits 1
 }
+report_tns -digits 1
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -corner fast -digits 1
-
-set worst_slew 0.0
-set worst_pin ""
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} {
-      continue
-    }
-    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    set slew [get_property $pin slew_max]
-    if {$slew > $worst_slew} {
-      set worst_slew $slew
-      set worst_pin [get_full_name $pin]
-    }
-  }
-}
-puts [format "worst clock-tree slew %.1f ps at %s" $worst_slew $worst_pin]
 report_design_area
-
-write_db $::env(BUILD_DIR)/4_cts.odb

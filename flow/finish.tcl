@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/settings.tcl
 read_db $::env(BUILD_DIR)/5_2_route.odb
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/clock_report.tcl
 set block [ord::get_db_block]
 
 # filler cells
@@ -43,8 +44,10 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 set_propagated_clock [all_clocks]
-report_clock_skew
+# the flow-only gating exception, as in the clock-tree stage
+set_disable_clock_gating_check [get_cells {u_core_clock_mux.u_mux u_ring_clock_mux.u_mux}]
 report_clock_latency
+report_clock_slew
 foreach corner {slow fast} {
   puts "corner $corner"
   report_worst_slack -max -corner $corner -digits 1

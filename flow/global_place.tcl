@@ -18,8 +18,8 @@ if {[llength $unmatched]} {
 set_routing_layers -signal M2-[lindex $signal_layers 1] -clock M4-[lindex $signal_layers 1]
 
 # global placement
-# The cells take about a quarter of the free rows, so the target density
-# keeps each unit close to its memories instead of spreading it over the L.
+# The target density lies above the cells' share of the free rows (about 42%),
+# so that each unit stays close to its memories instead of spreading over the L.
 global_placement -density 0.55 -timing_driven -routability_driven -pad_left 1 -pad_right 1
 
 write_db $::env(BUILD_DIR)/3_1_global_place.odb

@@ -2,10 +2,13 @@ source $::env(FLOW_DIR)/settings.tcl
 read_db $::env(BUILD_DIR)/4_cts.odb
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/clock_report.tcl
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 set_propagated_clock [all_clocks]
+# the flow-only gating exception, as in the clock-tree stage
+set_disable_clock_gating_check [get_cells {u_core_clock_mux.u_mux u_ring_clock_mux.u_mux}]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
@@ -69,7 +72,8 @@ check_antennas
 
 # results
 estimate_parasitics -global_routing
-report_clock_skew
+report_clock_latency
+report_clock_slew
 foreach corner {slow fast} {
   puts "corner $corner"
   report_worst_slack -max -corner $corner -digits 1

@@ -20,12 +20,12 @@ CASES = {
         Plan(prbs=4, symbols=12, payload_bits=12, e_part1=36, part2=(96, 192, 288, 384), candidate=2, fallback=2),
         Plan(prbs=6, qm=6, dmrs=(2, 11), payload_bits=19, e_part1=36, part2=(1200, 2400, 600, 0), candidate=0, fallback=3),
         Plan(prbs=6, qm=4, payload_bits=14, e_part1=32, part2=(400, 800, 1200, 1600), candidate=2, fallback=0),
-        Plan(prbs=3, payload_bits=12, e_part1=32, part2=(60, 120, 180, 240), candidate=3, fallback=1),
+        Plan(prbs=4, payload_bits=12, e_part1=32, part2=(60, 120, 180, 240), candidate=3, fallback=1),
         Plan(prbs=12, hopping=True, payload_bits=20, e_part1=64, part2=(600, 1200, 1800, 304), candidate=1, fallback=0),
         Plan(prbs=3, qm=4, layers=2, payload_bits=12, e_part1=32, part2=(800, 1600, 400, 1200), candidate=0, fallback=2),
         Plan(prbs=4, payload_bits=13, e_part1=34, part2=(200, 400, 100, 0), candidate=2, fallback=3),
         Plan(prbs=16, payload_bits=15, e_part1=32, part2=(300, 600, 900, 150), candidate=3, fallback=0),
-        Plan(prbs=14, symbols=12, dmrs=(2, 9), ptrs=(2, 1), payload_bits=12, e_part1=36, part2=(700, 1400, 350, 1050), candidate=1, fallback=1),
+        Plan(prbs=15, symbols=12, dmrs=(2, 9), ptrs=(2, 1), payload_bits=12, e_part1=36, part2=(700, 1400, 350, 1050), candidate=1, fallback=1),
         Plan(prbs=4, qm=8, payload_bits=12, e_part1=32, part2=(400, 800, 1200, 160), candidate=0, fallback=2),
     ]),
     "sizes": (102, [
@@ -158,6 +158,9 @@ def build_case(name, seed, plans, folder):
         if problems:
             raise RuntimeError("%s: illegal descriptor %d (%s)" % (name, index, ", ".join(problems)))
         llrs = draw_part1(descriptor, code, payload, plan, rng)
+        # the throughput figure counts LLRs, so workload allocations fill whole beats
+        if name == "workload" and len(llrs) % LANES:
+            raise RuntimeError("%s: allocation %d ends in a partial beat" % (name, index))
         beats = desc.pack(descriptor)
         descriptor_words += [(int(i == len(beats) - 1) << 64) | beat for i, beat in enumerate(beats)]
         llr_words += llr_beats(llrs)
