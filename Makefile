@@ -60,3 +60,26 @@ check-floorplan: stitch
 
 ci-flow: check-floorplan
 include flow/back.mk
+
+# continuous integration
+# The function checks run beside the flow, each in its own output folder.
+.PHONY: ci ci-function ci-early model-check
+
+model-check:
+	python3 -m model.selftest
+	python3 model/p1_sweep.py
+
+ci-function:
+	signoff run signoff/ucidmx.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci-function
+
+ci-early: ci-flow
+	signoff run signoff/ucidmx.toml --early $(BUILD_DIR)/3_2_stitch.odb -j 4 --out build/signoff/ci-early
+
+ci:
+	@status=0; \
+	$(MAKE) --no-print-directory model-check || status=1; \
+	$(MAKE) --no-print-directory ci-function > build/ci-function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory ci-early || status=1; \
+	wait $$function || status=1; \
+	cat build/ci-function.log; \
+	exit $$status

@@ -100,7 +100,7 @@ Allocation flow
 
 Software sends one descriptor and then the allocation's LLRs.
 The descriptor of the next allocation can be sent at any time, also while the LLRs of earlier allocations are still arriving, and the block holds up to four allocations whose descriptor has been accepted and whose part 1 has not been decoded.
-The LLRs of an allocation are accepted only after its descriptor has been completely received.
+The LLRs of an allocation are accepted only after its descriptor has been completely received, and ingress may hold them back for up to 16 cycles after the descriptor's last beat while it prepares the placement. A descriptor sent ahead, while earlier LLRs still arrive, is prepared in that time, so back-to-back allocations see no such stall.
 Allocations leave in the order in which their descriptors arrived, one report on ``rpt_`` and one packet on each of ``p2_`` and ``sch_``.
 Reports and stream packets are separate interfaces and their relative order is free.
 
@@ -216,7 +216,7 @@ Timing at the ports
 
 - The first beat of the ``p2_`` packet is offered at most 8 ``clk`` cycles after the CRC verdict of its allocation, where the verdict is the cycle in which the report is first offered, provided that ``p2_ready`` is high and the ``p2_`` compactor has finished every earlier allocation.
 - The decoder's cycle count from the allocation's last part-1 LLR to the verdict is given in the specification as a function of N and ``PE_PER_PATH``.
-- Ingress sustains 16 LLRs a cycle. It holds ``in_llr_ready`` low only when the allocation's descriptor has not been received, when the slot buffer is full, or when a part 1 ends while the snapshot register and both channel-memory halves hold codewords (one of them possibly being decoded), so that the decoder is more than two allocations behind.
+- Ingress sustains 16 LLRs a cycle. It holds ``in_llr_ready`` low only when the allocation's descriptor has not been received or is in its preparation window, when the slot buffer is full, or when a part 1 ends while the snapshot register and both channel-memory halves hold codewords (one of them possibly being decoded), so that the decoder is more than two allocations behind.
 
 Stall rule and truncation
 ~~~~~~~~~~~~~~~~~~~~~~~~~

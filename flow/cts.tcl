@@ -61,11 +61,11 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 # SRAMs onto the register tree
-# Each SRAM gets a buffer of its own just outside its clock pin, driven by
-# the net that feeds the leaf buffer nearest to that pin. It then sits at
-# the depth of the leaf buffers, and the long wire to the pin never loads a
-# register's leaf net. Only nets reached through buffers count, so a gated
-# branch never clocks an SRAM.
+# Each SRAM gets a buffer of its own beside the leaf buffer nearest to its
+# clock pin, driven by the same net, so it sits at the depth of the leaf
+# buffers. It drives the long wire to the pin alone, which would otherwise
+# slow a leaf net's registers. Only nets reached through buffers count, so
+# a gated branch never clocks an SRAM.
 proc leaf_nets {root} {
   set leaves {}
   set pending [list $root]
@@ -105,9 +105,16 @@ proc driver_of {net} {
 }
 
 set dbu [$block getDbUnitsPerMicron]
+set leaves_of {}
+foreach entry $macro_clocks {
+  set root_name [lindex $entry 1]
+  if {![dict exists $leaves_of $root_name]} {
+    dict set leaves_of $root_name [leaf_nets [$block findNet $root_name]]
+  }
+}
 foreach entry $macro_clocks {
   lassign $entry iterm root_name
-  set leaves [leaf_nets [$block findNet $root_name]]
+  set leaves [dict get $leaves_of $root_name]
   set pin [$iterm getBBox]
   set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
@@ -130,17 +137,11 @@ foreach entry $macro_clocks {
   }
   set parent [[$best findITerm A] getNet]
   set macro [$iterm getInst]
-  set outline [$macro getBBox]
-  if {$pin_x - [$outline xMin] < [$outline xMax] - $pin_x} {
-    set buffer_x [expr {[$outline xMin] / double($dbu) - 3.0}]
-  } else {
-    set buffer_x [expr {[$outline xMax] / double($dbu) + 3.0}]
-  }
-  set buffer_y [expr {$pin_y / double($dbu)}]
-  set name "[$macro getName].clock_buffer"
+  lassign [$best getLocation] x y
+  set name [string map {. _} [$macro getName]]
   $iterm connect $parent
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$parent getName] -load_pins [list "[$macro getName]/[[$iterm getMTerm] getName]"] \
-    -location [list $buffer_x $buffer_y] -buffer_name [string map {. _} $name]_clock_buffer -net_name [string map {. _} [$macro getName]]_clock
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list "[$macro getName]/[[$iterm getMTerm] getName]"] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name ${name}_clock_buffer -net_name ${name}_clock
   puts [format "%s clocked beside %s, %.1f um away" [$macro getName] [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
@@ -148,20 +149,17 @@ foreach entry $macro_clocks {
 detailed_placement
 estimate_parasitics -placement
 
-# clock muxes
-# test_mode is free in the flow's constraints, so the timer infers a gating
-# check at each clock mux, which repair would try to meet with nanoseconds of
-# buffers on test_mode. test_mode is static while a clock runs, so the check
-# is disabled for the flow. The mode constraints hold test_mode constant.
-set clock_muxes [get_cells {u_core_clock_mux.u_mux u_ring_clock_mux.u_mux}]
-
 # constraints after the tree
 # The port budgets count from the registers' mean clock arrival, which is
 # only known now, so the SDC is read again with the tree marked as built.
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 set_propagated_clock [all_clocks]
-set_disable_clock_gating_check $clock_muxes
+# test_mode is free in the flow's constraints, so the timer infers a gating
+# check at each clock mux that repair would meet with nanoseconds of buffers.
+# test_mode is static while any clock runs and each mode's constraints hold
+# it constant, so it is left untimed in the flow.
+set_false_path -from [get_ports test_mode]
 estimate_parasitics -placement
 
 puts "before repair"
@@ -186,10 +184,10 @@ report_clock_latency
 report_clock_slew
 foreach corner {slow fast} {
   puts "corner $corner"
-  report_worst_slack -max -corner $corner -digits 1
-  report_worst_slack -min -corner $corner -digits 1
+  report_checks -path_delay max -scenes $corner -format slack_only -digits 1
+  report_checks -path_delay min -scenes $corner -format slack_only -digits 1
 }
 report_tns -digits 1
-report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -corner fast -digits 1
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -scenes fast -digits 1
 report_design_area

@@ -44,18 +44,18 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 set_propagated_clock [all_clocks]
-# the flow-only gating exception, as in the clock-tree stage
-set_disable_clock_gating_check [get_cells {u_core_clock_mux.u_mux u_ring_clock_mux.u_mux}]
+# test_mode is static, as in the clock-tree stage
+set_false_path -from [get_ports test_mode]
 report_clock_latency
 report_clock_slew
 foreach corner {slow fast} {
   puts "corner $corner"
-  report_worst_slack -max -corner $corner -digits 1
-  report_worst_slack -min -corner $corner -digits 1
+  report_checks -path_delay max -scenes $corner -format slack_only -digits 1
+  report_checks -path_delay min -scenes $corner -format slack_only -digits 1
 }
 report_tns -digits 1
-report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -corner fast -digits 1
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -scenes fast -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # power grid
@@ -63,6 +63,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # (PSM-0021), so they get the extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-analyze_power_grid -net VDD -corner slow
-analyze_power_grid -net VSS -corner slow
+analyze_power_grid -net VDD -scenes slow
+analyze_power_grid -net VSS -scenes slow
 report_design_area

@@ -20,6 +20,8 @@ set_routing_layers -signal M2-[lindex $signal_layers 1] -clock M4-[lindex $signa
 # global placement
 # The target density lies above the cells' share of the free rows (about 42%),
 # so that each unit stays close to its memories instead of spreading over the L.
-global_placement -density 0.55 -timing_driven -routability_driven -pad_left 1 -pad_right 1
+# Timing-driven placement is left off: at 260,000 cells its in-loop repair ran
+# for over half an hour a round, and timing is repaired once in the place stage.
+global_placement -density 0.55 -routability_driven -pad_left 1 -pad_right 1
 
 write_db $::env(BUILD_DIR)/3_1_global_place.odb

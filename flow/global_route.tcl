@@ -7,8 +7,8 @@ set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 set_propagated_clock [all_clocks]
-# the flow-only gating exception, as in the clock-tree stage
-set_disable_clock_gating_check [get_cells {u_core_clock_mux.u_mux u_ring_clock_mux.u_mux}]
+# test_mode is static, as in the clock-tree stage
+set_false_path -from [get_ports test_mode]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
@@ -29,20 +29,32 @@ set_global_routing_layer_adjustment M7 0.20
 # Overflow stops the flow at the end of this stage, because detailed routing
 # of an overflowing design does not converge. The router runs on with
 # congestion so that the database and the congestion map can be read.
-proc routed_overflow {args} {
+# An incremental route prints no congestion table. It writes its congestion
+# report only where overflow remains, so the markers in that file are
+# counted instead.
+proc routed_overflow {report args} {
+  file delete $report
   utl::teeStringBegin
-  global_route {*}$args
+  global_route -congestion_report_file $report {*}$args
   set text [utl::teeStringEnd]
-  if {![regexp -line {^Total\s.*\s(\d+)\s*$} $text -> overflow]} {
+  if {[regexp -line {^Total\s.*\s(\d+)\s*$} $text -> overflow]} {
+    return $overflow
+  }
+  if {[lsearch $args -end_incremental] < 0} {
     error "no total overflow in the router's report"
   }
-  return $overflow
+  if {![file exists $report]} {
+    return 0
+  }
+  set channel [open $report]
+  set markers [regexp -all {<item>} [read $channel]]
+  close $channel
+  return [expr {max($markers, 1)}]
 }
 
 file mkdir $::env(BUILD_DIR)/reports
 pin_access
-set overflow [routed_overflow -congestion_iterations 50 -allow_congestion -verbose \
-  -congestion_report_file $::env(BUILD_DIR)/reports/congestion.rpt]
+set overflow [routed_overflow $::env(BUILD_DIR)/reports/congestion.rpt -congestion_iterations 50 -allow_congestion -verbose]
 puts "global route overflow: $overflow"
 
 estimate_parasitics -global_routing
@@ -54,14 +66,14 @@ report_worst_slack -min -digits 1
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
-set overflow [routed_overflow -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/congestion_repair_design.rpt]
+set overflow [routed_overflow $::env(BUILD_DIR)/reports/congestion_repair_design.rpt -end_incremental]
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 15 -verbose
 global_route -start_incremental
 detailed_placement
-set overflow [routed_overflow -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/congestion_repair_timing.rpt]
+set overflow [routed_overflow $::env(BUILD_DIR)/reports/congestion_repair_timing.rpt -end_incremental]
 
 # antennas
 # The ASAP7 technology file has no antenna rules, so this finds nothing
@@ -76,13 +88,13 @@ report_clock_latency
 report_clock_slew
 foreach corner {slow fast} {
   puts "corner $corner"
-  report_worst_slack -max -corner $corner -digits 1
-  report_worst_slack -min -corner $corner -digits 1
+  report_checks -path_delay max -scenes $corner -format slack_only -digits 1
+  report_checks -path_delay min -scenes $corner -format slack_only -digits 1
 }
 report_tns -digits 1
-report_checks -path_delay max -corner slow -group_path_count 10 -format end
-report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -corner fast -digits 1
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -scenes fast -digits 1
 report_design_area
 
 puts "global route overflow after repair: $overflow"

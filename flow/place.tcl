@@ -25,12 +25,14 @@ detailed_placement
 optimize_mirroring
 check_placement
 
+write_db $::env(BUILD_DIR)/3_3_place.odb
+
 # results
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1
-report_checks -path_delay max -corner slow -group_path_count 10 -format end
-report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
 report_design_area
 
 set cells 0
@@ -47,4 +49,3 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts [format "cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
 
-write_db $::env(BUILD_DIR)/3_3_place.odb

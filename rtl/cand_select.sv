@@ -495,25 +495,19 @@ module cand_select (
   logic [255:0] slot_data [CANDIDATES];
   logic [31:0]  slot_classes [CANDIDATES];
   logic [5:0]   slot_first_count [CANDIDATES];
-  logic [127:0] slot_row [CANDIDATES];
-  logic [23:0]  slot_counts [CANDIDATES];
+  logic [31:0]  slot_next_classes [CANDIDATES];
 
   for (genvar c = 0; c < CANDIDATES; c++) begin : g_prefetch
     logic [255:0] word_data;
     logic [31:0]  word_classes;
     logic [5:0]   word_count;
-    logic [127:0] row_data;
-    logic [23:0]  row_counts;
+    logic [31:0]  next_classes;
     logic [127:0] arriving_row;
-    logic [23:0]  arriving_counts;
+    logic [1:0]   next_index;
 
+    // the word after the first lies in the same row, or is word 0 of the next row when the first ends its row
     assign arriving_row = map_data[128*c +: 128];
-
-    always_comb begin
-      for (int i = 0; i < 4; i++) begin
-        arriving_counts[6*i +: 6] = count_ones(arriving_row[32*i +: 32]);
-      end
-    end
+    assign next_index = slot_word[c][1:0] + 2'd1;
 
     logic word_clk;
     logic classes_clk;
@@ -546,24 +540,27 @@ module cand_select (
 
     always_ff @(posedge classes_clk) begin
       word_classes <= arriving_row[32*slot_word[c][1:0] +: 32];
-      word_count <= arriving_counts[6*slot_word[c][1:0] +: 6];
+      word_count <= count_ones(arriving_row[32*slot_word[c][1:0] +: 32]);
     end
 
     always_ff @(posedge row_clk) begin
-      row_data <= arriving_row;
-      row_counts <= arriving_counts;
+      next_classes <= arriving_row[32*next_index +: 32];
     end
 
     assign slot_data[c] = word_data;
     assign slot_classes[c] = word_classes;
     assign slot_first_count[c] = word_count;
-    assign slot_row[c] = row_data;
-    assign slot_counts[c] = row_counts;
+    assign slot_next_classes[c] = next_classes;
   end
 
   // part-2 job
   logic [CANDIDATES-1:0] slot_ready;
   logic                  chosen_ready;
+  logic [31:0]           p2_job_next_classes;
+
+  // the compactor takes the next word's class bits from the group of that word, so they are repeated in every group
+  assign p2_job_row = {4{p2_job_next_classes}};
+  assign p2_job_row_counts = '0;
 
   // the next row is not waited for when the packet ends in the first word, because it may belong to an allocation not yet sent
   always_comb begin
@@ -585,15 +582,13 @@ module cand_select (
     p2_job_word = '0;
     p2_job_classes = '0;
     p2_job_first_count = '0;
-    p2_job_row = '0;
-    p2_job_row_counts = '0;
+    p2_job_next_classes = '0;
     for (int c = 0; c < CANDIDATES; c++) begin
       p2_job_start = p2_job_start | ({11{slot_cand_select[c]}} & slot_word[c]);
       p2_job_word = p2_job_word | ({256{slot_cand_select[c]}} & slot_data[c]);
       p2_job_classes = p2_job_classes | ({32{slot_cand_select[c]}} & slot_classes[c]);
       p2_job_first_count = p2_job_first_count | ({6{slot_cand_select[c]}} & slot_first_count[c]);
-      p2_job_row = p2_job_row | ({128{slot_cand_select[c]}} & slot_row[c]);
-      p2_job_row_counts = p2_job_row_counts | ({24{slot_cand_select[c]}} & slot_counts[c]);
+      p2_job_next_classes = p2_job_next_classes | ({32{slot_cand_select[c]}} & slot_next_classes[c]);
     end
   end
 
@@ -632,6 +627,8 @@ module cand_select (
   // release
   logic [10:0] next_start;
   logic [10:0] candidate_need [CANDIDATES];
+  logic [10:0] need_held [CANDIDATES];
+  logic [CANDIDATES-1:0] counts_held;
   logic [10:0] candidate_offset [CANDIDATES];
   logic [CANDIDATES-1:0] candidate_counts;
   logic [10:0] low_pair_need;
@@ -648,10 +645,13 @@ module cand_select (
 
   assign next_start = (record_valid[p2_next + 3'd1] && !record_p2_finished[p2_next + 3'd1]) ? record_start[p2_next + 3'd1] : sb_written;
 
-  // needs are compared by their distance from the current release, so the comparison is right across the wrap
+  // each candidate's need is registered before the comparison, which is safe because it only grows
+  // an arriving entry is taken at once, because its word can lie below sb_written
   always_comb begin
     for (int c = 0; c < CANDIDATES; c++) begin
-      if (!slot_arrived[c]) begin
+      if (arriving[c] && owed[c] == 3'd0) begin
+        candidate_need[c] = first_empty[c] ? next_start : first_word[11*c +: 11];
+      end else if (!slot_arrived[c]) begin
         candidate_need[c] = sb_written;
       end else if (slot_empty[c]) begin
         candidate_need[c] = next_start;
@@ -659,20 +659,37 @@ module cand_select (
         candidate_need[c] = slot_word[c];
       end
       candidate_counts[c] = !slot_decided || slot_cand_select[c];
-      candidate_offset[c] = candidate_counts[c] ? candidate_need[c] - sb_release : 11'h7ff;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      counts_held <= '0;
+    end else begin
+      counts_held <= candidate_counts;
+    end
+    for (int c = 0; c < CANDIDATES; c++) begin
+      need_held[c] <= candidate_need[c];
+    end
+  end
+
+  // needs are compared by their distance from the current release, so the comparison is right across the wrap
+  always_comb begin
+    for (int c = 0; c < CANDIDATES; c++) begin
+      candidate_offset[c] = counts_held[c] ? need_held[c] - sb_release : 11'h7ff;
     end
     if (candidate_offset[1] < candidate_offset[0]) begin
-      low_pair_need = candidate_need[1];
+      low_pair_need = need_held[1];
       low_pair_offset = candidate_offset[1];
     end else begin
-      low_pair_need = candidate_need[0];
+      low_pair_need = need_held[0];
       low_pair_offset = candidate_offset[0];
     end
     if (candidate_offset[3] < candidate_offset[2]) begin
-      high_pair_need = candidate_need[3];
+      high_pair_need = need_held[3];
       high_pair_offset = candidate_offset[3];
     end else begin
-      high_pair_need = candidate_need[2];
+      high_pair_need = need_held[2];
       high_pair_offset = candidate_offset[2];
     end
     slot_need = (high_pair_offset < low_pair_offset) ? high_pair_need : low_pair_need;
@@ -694,7 +711,7 @@ module cand_select (
     end
   end
 
-  // the needs are registered first, so the release lags by a cycle, which only holds words longer
+  // the part-2 and UL-SCH needs are registered again, so the release lags by up to three cycles, which only holds words longer
   assign p2_offset = p2_need_held - sb_release;
   assign sch_offset = sch_need_held - sb_release;
 

@@ -41,28 +41,27 @@ module compactor #(
   output logic [11:0]  out_tag
 );
 
-  localparam int LANES = 32;
-  localparam int WORD_SLOTS = 4;
-  localparam int BUFFER_LANES = 48;
+  localparam int HALF = 16;
+  localparam int SLOTS = 3;
 
-  function automatic logic [5:0] count_ones(input logic [31:0] bits);
-    logic [1:0] pairs [16];
-    logic [2:0] quads [8];
-    logic [3:0] octets [4];
-    logic [4:0] halves [2];
-    for (int i = 0; i < 16; i++) begin
+  function automatic logic [4:0] count_ones(input logic [15:0] bits);
+    logic [1:0] pairs [8];
+    logic [2:0] quads [4];
+    logic [3:0] octets [2];
+    for (int i = 0; i < 8; i++) begin
       pairs[i] = {1'b0, bits[2*i]} + {1'b0, bits[2*i+1]};
     end
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 4; i++) begin
       quads[i] = {1'b0, pairs[2*i]} + {1'b0, pairs[2*i+1]};
     end
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 2; i++) begin
       octets[i] = {1'b0, quads[2*i]} + {1'b0, quads[2*i+1]};
     end
-    for (int i = 0; i < 2; i++) begin
-      halves[i] = {1'b0, octets[2*i]} + {1'b0, octets[2*i+1]};
-    end
-    return {1'b0, halves[0]} + {1'b0, halves[1]};
+    return {1'b0, octets[0]} + {1'b0, octets[1]};
+  endfunction
+
+  function automatic logic [5:0] count_word(input logic [31:0] bits);
+    return {1'b0, count_ones(bits[15:0])} + {1'b0, count_ones(bits[31:16])};
   endfunction
 
   logic         job_accept;
@@ -106,17 +105,20 @@ module compactor #(
   end
 
   // map rows
+  // a preloaded job brings only the class bits of its second word, so that row is used for one word and fetched again
   logic [127:0] head_row;
   logic [23:0]  head_counts;
   logic [127:0] next_row;
   logic [23:0]  next_counts;
+  logic [23:0]  arrive_counts;
+  logic [5:0]   job_row_count;
   logic [1:0]   row_filled;
   logic         row_pending;
+  logic         head_single;
   logic [8:0]   fetch_row;
   logic [8:0]   map_lead;
   logic         row_pop;
   logic         row_arrive;
-  logic [23:0]  arrive_counts;
   logic         launch_done;
 
   assign map_lead = selected_map_written - fetch_row;
@@ -124,10 +126,12 @@ module compactor #(
                     && map_lead != 9'd0 && map_lead <= 9'd256;
   assign map_address = fetch_row[7:0];
   assign row_arrive = row_pending;
+  assign job_row_count = count_word(SELECT_CLASS ? job_row[32*after_start[1:0] +: 32] : ~job_row[32*after_start[1:0] +: 32]);
 
+  // selected lanes of each word, counted as the row arrives so the launch only subtracts
   always_comb begin
-    for (int i = 0; i < WORD_SLOTS; i++) begin
-      arrive_counts[6*i +: 6] = count_ones(SELECT_CLASS ? selected_map_data[LANES*i +: LANES] : ~selected_map_data[LANES*i +: LANES]);
+    for (int i = 0; i < 4; i++) begin
+      arrive_counts[6*i +: 6] = count_word(SELECT_CLASS ? selected_map_data[32*i +: 32] : ~selected_map_data[32*i +: 32]);
     end
   end
 
@@ -141,24 +145,28 @@ module compactor #(
 
   always_ff @(posedge clk) begin
     if (job_accept) begin
-      fetch_row <= preload ? after_start[10:2] + 9'd1 : job_start[10:2];
+      fetch_row <= preload ? after_start[10:2] + {8'd0, after_start[1:0] == 2'd3} : job_start[10:2];
     end else if (map_read && map_grant) begin
       fetch_row <= fetch_row + 9'd1;
     end
   end
 
-  // row queue
   always_ff @(posedge clk) begin
     if (reset) begin
       row_filled <= '0;
+      head_single <= 1'b0;
     end else if (job_accept) begin
       row_filled <= {1'b0, preload};
+      head_single <= preload;
     end else begin
       case ({row_arrive, row_pop})
         2'b10: row_filled <= {row_filled[0], 1'b1};
         2'b01: row_filled <= {1'b0, row_filled[1]};
         default: row_filled <= row_filled;
       endcase
+      if (row_pop) begin
+        head_single <= 1'b0;
+      end
     end
   end
 
@@ -187,7 +195,7 @@ module compactor #(
   always_ff @(posedge head_row_clk) begin
     if (job_accept) begin
       head_row <= job_row;
-      head_counts <= job_row_counts;
+      head_counts <= {4{job_row_count}};
     end else if (row_pop && row_filled[1]) begin
       head_row <= next_row;
       head_counts <= next_counts;
@@ -205,26 +213,33 @@ module compactor #(
   // word launch
   logic [10:0]  pointer;
   logic [20:0]  remaining;
-  logic [2:0]   credits;
   logic [10:0]  written_lead;
   logic         word_written;
-  logic [5:0]   word_count;
   logic [31:0]  word_classes;
+  logic [31:0]  word_select;
+  logic [4:0]   word_low_count;
+  logic [5:0]   word_count;
+  logic         word_final;
+  logic         keep_high;
   logic         launch_ready;
+  logic         word_free;
   logic         skip;
   logic         launch;
-  logic         fifo_pop;
 
   assign written_lead = sb_written - pointer;
   assign word_written = written_lead != 11'd0 && written_lead <= 11'd1024;
+  assign word_classes = head_row[32*pointer[1:0] +: 32];
+  assign word_select = SELECT_CLASS ? word_classes : ~word_classes;
+  assign word_low_count = count_ones(word_select[15:0]);
   assign word_count = head_counts[6*pointer[1:0] +: 6];
-  assign word_classes = head_row[LANES*pointer[1:0] +: LANES];
+  assign word_final = remaining <= {15'd0, word_count};
+  assign keep_high = !(word_final && remaining <= {16'd0, word_low_count});
   assign launch_ready = busy && !launch_done && row_filled[0] && word_written;
-  assign skip = launch_ready && word_count == 6'd0;
-  assign sb_read = launch_ready && word_count != 6'd0 && credits != 3'd0;
+  assign skip = launch_ready && word_select == 32'd0;
+  assign sb_read = launch_ready && word_select != 32'd0 && word_free;
   assign sb_read_address = pointer[9:0];
   assign launch = sb_read && sb_read_grant;
-  assign row_pop = (skip || launch) && pointer[1:0] == 2'd3;
+  assign row_pop = (skip || launch) && (pointer[1:0] == 2'd3 || head_single);
   assign read_pointer = pointer;
 
   always_ff @(posedge clk) begin
@@ -243,22 +258,14 @@ module compactor #(
     end else if (job_accept) begin
       launch_done <= preload ? (job_target <= {15'd0, job_first_count}) : (job_target == 21'd0);
     end else if (launch) begin
-      launch_done <= (remaining <= {15'd0, word_count});
-    end
-  end
-
-  // words in flight or queued never exceed the four queue entries
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      credits <= 3'd4;
-    end else begin
-      credits <= credits - {2'd0, launch || (job_accept && preload)} + {2'd0, fifo_pop};
+      launch_done <= word_final;
     end
   end
 
   // read return
   logic         read_pending;
-  logic [31:0]  pending_classes;
+  logic [31:0]  pending_select;
+  logic [1:0]   pending_halves;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -270,49 +277,29 @@ module compactor #(
 
   always_ff @(posedge clk) begin
     if (launch) begin
-      pending_classes <= word_classes;
+      pending_select <= word_select;
+      pending_halves <= {keep_high && word_select[31:16] != 16'd0, word_select[15:0] != 16'd0};
     end
   end
 
-  // word stage
-  // the shift amounts come from the class bits while the word is read, which saves a stage before the first beat
-  logic         word_valid;
+  // word stage, one half compacted a cycle
+  logic [255:0] word_data;
+  logic [31:0]  word_lanes;
+  logic [1:0]   word_halves;
   logic         word_load;
-  logic [31:0]  incoming_select;
-  logic [4:0]   unselected_below [LANES];
-  logic [255:0] shift_data;
-  logic [31:0]  shift_select;
-  logic [4:0]   shift_amount [LANES];
-  logic [5:0]   shift_count;
+  logic [31:0]  job_select;
+  logic [1:0]   job_halves;
   logic         word_clk;
+  logic         half;
+  logic         half_take;
+  logic [1:0]   halves_after;
 
+  assign job_select = SELECT_CLASS ? job_classes : ~job_classes;
+  assign job_halves = {job_select[31:16] != 16'd0 && job_target > {16'd0, count_ones(job_select[15:0])},
+                       job_select[15:0] != 16'd0};
   assign word_load = read_pending || (job_accept && preload);
-  assign incoming_select = read_pending ? (SELECT_CLASS ? pending_classes : ~pending_classes)
-                                        : (SELECT_CLASS ? job_classes : ~job_classes);
-
-  // prefix count as a tree of five adder levels, so its depth grows with the log of the lane count
-  logic [1:0] scan_two [LANES];
-  logic [2:0] scan_four [LANES];
-  logic [3:0] scan_eight [LANES];
-  logic [4:0] scan_sixteen [LANES];
-
-  always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      scan_two[k] = {1'b0, k >= 1 && !incoming_select[k-1]} + {1'b0, k >= 2 && !incoming_select[k-2]};
-    end
-    for (int k = 0; k < LANES; k++) begin
-      scan_four[k] = {1'b0, scan_two[k]} + ((k >= 2) ? {1'b0, scan_two[k-2]} : 3'd0);
-    end
-    for (int k = 0; k < LANES; k++) begin
-      scan_eight[k] = {1'b0, scan_four[k]} + ((k >= 4) ? {1'b0, scan_four[k-4]} : 4'd0);
-    end
-    for (int k = 0; k < LANES; k++) begin
-      scan_sixteen[k] = {1'b0, scan_eight[k]} + ((k >= 8) ? {1'b0, scan_eight[k-8]} : 5'd0);
-    end
-    for (int k = 0; k < LANES; k++) begin
-      unselected_below[k] = scan_sixteen[k] + ((k >= 16) ? scan_sixteen[k-16] : 5'd0);
-    end
-  end
+  assign half = !word_halves[0];
+  assign halves_after = half_take ? {word_halves[1] && word_halves[0], 1'b0} : word_halves;
 
   clock_gate u_word_gate (
     .clk         (clk),
@@ -321,286 +308,246 @@ module compactor #(
     .gated_clk   (word_clk)
   );
 
+  always_ff @(posedge word_clk) begin
+    word_data <= read_pending ? sb_read_data : job_word;
+    word_lanes <= read_pending ? pending_select : job_select;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      word_valid <= 1'b0;
+      word_halves <= '0;
+    end else if (word_load) begin
+      word_halves <= read_pending ? pending_halves : job_halves;
     end else begin
-      word_valid <= word_load;
+      word_halves <= halves_after;
     end
   end
 
-  always_ff @(posedge word_clk) begin
-    shift_data <= read_pending ? sb_read_data : job_word;
-    shift_select <= incoming_select;
-    shift_count <= count_ones(incoming_select);
-    for (int k = 0; k < LANES; k++) begin
-      shift_amount[k] <= unselected_below[k];
-    end
-  end
+  // compaction of one half
+  // lane k moves down by the unselected lanes below it, in steps of 1, 2, 4 and 8, so no two lanes meet
+  logic [15:0]  half_select;
+  logic [127:0] half_data;
+  logic [3:0]   unselected_below [HALF];
+  logic [1:0]   scan_two [HALF];
+  logic [2:0]   scan_four [HALF];
+  logic [3:0]   scan_eight [HALF];
+  logic [7:0]   step_lane [5][HALF];
+  logic [15:0]  step_present [5];
+  logic [3:0]   step_shift [5][HALF];
+  logic [127:0] packed_data;
+  logic [4:0]   packed_count;
 
-  // compaction, shifts of 1, 2 and 4 lanes
-  logic         low_valid;
-  logic [255:0] low_data;
-  logic [31:0]  low_lane_valid;
-  logic [1:0]   low_amount [LANES];
-  logic [5:0]   low_count;
-  logic [7:0]   low_lane [4][LANES];
-  logic [31:0]  low_present [4];
-  logic [4:0]   low_shift [4][LANES];
-  logic         low_clk;
+  assign half_select = half ? word_lanes[31:16] : word_lanes[15:0];
+  assign half_data = half ? word_data[255:128] : word_data[127:0];
+  assign packed_count = count_ones(half_select);
 
   always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      low_lane[0][k] = shift_data[8*k +: 8];
-      low_present[0][k] = shift_select[k];
-      low_shift[0][k] = shift_amount[k];
+    for (int k = 0; k < HALF; k++) begin
+      scan_two[k] = {1'b0, k >= 1 && !half_select[k-1]} + {1'b0, k >= 2 && !half_select[k-2]};
     end
-    for (int b = 0; b < 3; b++) begin
-      for (int k = 0; k < LANES; k++) begin
-        if (low_present[b][k] && !low_shift[b][k][b]) begin
-          low_lane[b+1][k] = low_lane[b][k];
-          low_present[b+1][k] = 1'b1;
-          low_shift[b+1][k] = low_shift[b][k];
-        end else if (k + (1 << b) < LANES && low_present[b][k + (1 << b)] && low_shift[b][k + (1 << b)][b]) begin
-          low_lane[b+1][k] = low_lane[b][k + (1 << b)];
-          low_present[b+1][k] = 1'b1;
-          low_shift[b+1][k] = low_shift[b][k + (1 << b)];
+    for (int k = 0; k < HALF; k++) begin
+      scan_four[k] = {1'b0, scan_two[k]} + ((k >= 2) ? {1'b0, scan_two[k-2]} : 3'd0);
+    end
+    for (int k = 0; k < HALF; k++) begin
+      scan_eight[k] = {1'b0, scan_four[k]} + ((k >= 4) ? {1'b0, scan_four[k-4]} : 4'd0);
+    end
+    for (int k = 0; k < HALF; k++) begin
+      unselected_below[k] = scan_eight[k] + ((k >= 8) ? scan_eight[k-8] : 4'd0);
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < HALF; k++) begin
+      step_lane[0][k] = half_data[8*k +: 8];
+      step_present[0][k] = half_select[k];
+      step_shift[0][k] = unselected_below[k];
+    end
+    for (int b = 0; b < 4; b++) begin
+      for (int k = 0; k < HALF; k++) begin
+        if (step_present[b][k] && !step_shift[b][k][b]) begin
+          step_lane[b+1][k] = step_lane[b][k];
+          step_present[b+1][k] = 1'b1;
+          step_shift[b+1][k] = step_shift[b][k];
+        end else if (k + (1 << b) < HALF && step_present[b][k + (1 << b)] && step_shift[b][k + (1 << b)][b]) begin
+          step_lane[b+1][k] = step_lane[b][k + (1 << b)];
+          step_present[b+1][k] = 1'b1;
+          step_shift[b+1][k] = step_shift[b][k + (1 << b)];
         end else begin
-          low_lane[b+1][k] = '0;
-          low_present[b+1][k] = 1'b0;
-          low_shift[b+1][k] = '0;
+          step_lane[b+1][k] = '0;
+          step_present[b+1][k] = 1'b0;
+          step_shift[b+1][k] = '0;
         end
       end
     end
+    for (int k = 0; k < HALF; k++) begin
+      packed_data[8*k +: 8] = step_lane[4][k];
+    end
   end
 
-  clock_gate u_low_gate (
+  // packed stage
+  logic         dense_valid;
+  logic [127:0] dense_data;
+  logic [4:0]   dense_count;
+  logic         dense_clk;
+  logic         dense_move;
+  logic [5:0]   buffered;
+  logic         dense_next_valid;
+  logic         room_next;
+
+  assign half_take = word_halves != 2'd0 && (!dense_valid || dense_move);
+
+  clock_gate u_dense_gate (
     .clk         (clk),
-    .enable      (word_valid | reset),
+    .enable      (half_take | reset),
     .test_enable (scan_en),
-    .gated_clk   (low_clk)
+    .gated_clk   (dense_clk)
   );
 
+  always_ff @(posedge dense_clk) begin
+    dense_data <= packed_data;
+    dense_count <= packed_count;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      low_valid <= 1'b0;
+      dense_valid <= 1'b0;
     end else begin
-      low_valid <= word_valid;
+      dense_valid <= dense_next_valid;
     end
   end
 
-  always_ff @(posedge low_clk) begin
-    low_count <= shift_count;
-    low_lane_valid <= low_present[3];
-    for (int k = 0; k < LANES; k++) begin
-      low_data[8*k +: 8] <= low_lane[3][k];
-      low_amount[k] <= low_shift[3][k][4:3];
-    end
-  end
-
-  // compaction, shifts of 8 and 16 lanes
-  logic [7:0]   high_lane [3][LANES];
-  logic [31:0]  high_present [3];
-  logic [1:0]   high_shift [3][LANES];
-  logic [255:0] dense_data;
+  // a read is launched only when the word stage is sure to be free as its data arrive
+  // the output may not drain next cycle, so the room check assumes it does not
+  assign dense_next_valid = half_take || (dense_valid && !dense_move);
+  assign room_next = {1'b0, buffered} + (dense_move ? {2'd0, dense_count} : 7'd0) <= 7'd32;
 
   always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      high_lane[0][k] = low_data[8*k +: 8];
-      high_present[0][k] = low_lane_valid[k];
-      high_shift[0][k] = low_amount[k];
-    end
-    for (int b = 0; b < 2; b++) begin
-      for (int k = 0; k < LANES; k++) begin
-        if (high_present[b][k] && !high_shift[b][k][b]) begin
-          high_lane[b+1][k] = high_lane[b][k];
-          high_present[b+1][k] = 1'b1;
-          high_shift[b+1][k] = high_shift[b][k];
-        end else if (k + (8 << b) < LANES && high_present[b][k + (8 << b)] && high_shift[b][k + (8 << b)][b]) begin
-          high_lane[b+1][k] = high_lane[b][k + (8 << b)];
-          high_present[b+1][k] = 1'b1;
-          high_shift[b+1][k] = high_shift[b][k + (8 << b)];
-        end else begin
-          high_lane[b+1][k] = '0;
-          high_present[b+1][k] = 1'b0;
-          high_shift[b+1][k] = '0;
-        end
-      end
-    end
-    for (int k = 0; k < LANES; k++) begin
-      dense_data[8*k +: 8] = high_lane[2][k];
-    end
+    logic [1:0] halves_next;
+    halves_next = read_pending ? pending_halves : halves_after;
+    word_free = halves_next == 2'd0
+                || (halves_next != 2'd3 && (!dense_next_valid || room_next));
   end
 
-  // compacted word queue
-  localparam int QUEUE_DEPTH = 4;
-
-  logic [255:0] queue_data [QUEUE_DEPTH];
-  logic [5:0]   queue_count [QUEUE_DEPTH];
-  logic [1:0]   queue_write;
-  logic [1:0]   queue_read;
-  logic [2:0]   queue_fill;
-
-  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue
-    logic         entry_load;
-    logic         entry_clk;
-    logic [255:0] entry_data;
-    logic [5:0]   entry_count;
-
-    assign entry_load = low_valid && queue_write == e;
-
-    clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (entry_load | reset),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entry_data <= dense_data;
-      entry_count <= low_count;
-    end
-
-    assign queue_data[e] = entry_data;
-    assign queue_count[e] = entry_count;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      queue_write <= '0;
-      queue_read <= '0;
-      queue_fill <= '0;
-    end else begin
-      queue_write <= queue_write + {1'b0, low_valid};
-      queue_read <= queue_read + {1'b0, fifo_pop};
-      queue_fill <= queue_fill + {2'd0, low_valid} - {2'd0, fifo_pop};
-    end
-  end
-
-  // merge into beats
-  logic [8*BUFFER_LANES-1:0] merge_buffer;
-  logic [5:0]   buffered;
+  // merge ring of three 16-lane slots
+  logic [SLOTS-1:0][HALF-1:0][7:0] ring;
+  logic [1:0]   head;
+  logic [SLOTS-1:0] head_select;
+  logic [1:0]   write_slot;
+  logic [1:0]   write_slot_next;
+  logic [3:0]   write_lane;
   logic [20:0]  merge_remaining;
   logic         complete;
-  logic         emit;
-  logic         emit_last;
-  logic [5:0]   buffered_after_emit;
-  logic [5:0]   head_count;
-  logic [255:0] head_data;
-  logic [5:0]   take;
-  logic [255:0] taken_data;
-  logic [8*BUFFER_LANES-1:0] placed_data;
-  logic [8*BUFFER_LANES-1:0] kept_data;
-  logic         out_space;
+  logic [4:0]   take;
+  logic [4:0]   lane_end;
+  logic [7:0]   rotated [HALF];
+  logic         handshake;
 
-  assign head_count = queue_count[queue_read];
-  assign head_data = queue_data[queue_read];
-  assign emit = busy && (buffered >= 6'd16 || complete) && out_space;
-  assign emit_last = complete && buffered <= 6'd16;
-  assign buffered_after_emit = !emit ? buffered : (buffered >= 6'd16 ? buffered - 6'd16 : 6'd0);
-  assign fifo_pop = queue_fill != 3'd0 && !complete && buffered_after_emit <= 6'd15;
-  assign take = (merge_remaining < {15'd0, head_count}) ? merge_remaining[5:0] : head_count;
+  assign dense_move = dense_valid && {1'b0, buffered} + {2'd0, dense_count} <= 7'd48;
+  assign take = (merge_remaining < {16'd0, dense_count}) ? merge_remaining[4:0] : dense_count;
+  assign lane_end = {1'b0, write_lane} + take;
+  assign write_slot_next = (write_slot == 2'd2) ? 2'd0 : write_slot + 2'd1;
 
   always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      taken_data[8*k +: 8] = (k < take) ? head_data[8*k +: 8] : 8'd0;
+    for (int s = 0; s < SLOTS; s++) begin
+      head_select[s] = head == s[1:0];
     end
   end
 
-  assign placed_data = {{8*(BUFFER_LANES-LANES){1'b0}}, taken_data} << (8 * buffered_after_emit[3:0]);
-  assign kept_data = emit ? {128'd0, merge_buffer[8*BUFFER_LANES-1:128]} : merge_buffer;
+  logic [7:0]   turn [5][HALF];
+
+  always_comb begin
+    for (int j = 0; j < HALF; j++) begin
+      turn[0][j] = dense_data[8*j +: 8];
+    end
+    for (int b = 0; b < 4; b++) begin
+      for (int j = 0; j < HALF; j++) begin
+        turn[b+1][j] = write_lane[b] ? turn[b][(j - (1 << b)) & (HALF - 1)] : turn[b][j];
+      end
+    end
+    for (int j = 0; j < HALF; j++) begin
+      rotated[j] = turn[4][j];
+    end
+  end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    for (genvar j = 0; j < HALF; j++) begin : g_lane
+      logic [3:0] offset;
+      logic       lane_write;
+      logic       lane_clk;
+
+      assign offset = 4'(j) - write_lane;
+      assign lane_write = dense_move && {1'b0, offset} < take
+                          && (j >= write_lane ? write_slot == s : write_slot_next == s);
+
+      clock_gate u_lane_gate (
+        .clk         (clk),
+        .enable      (lane_write | reset),
+        .test_enable (scan_en),
+        .gated_clk   (lane_clk)
+      );
+
+      always_ff @(posedge lane_clk) begin
+        ring[s][j] <= rotated[j];
+      end
+    end
+  end
+
+  assign out_valid = busy && (buffered >= 6'd16 || complete);
+  assign out_last = complete && buffered <= 6'd16;
+  assign out_count = (buffered >= 6'd16) ? 5'd16 : buffered[4:0];
+  assign out_tag = tag;
+  assign handshake = out_valid && out_ready;
+  assign job_done = handshake && out_last;
+
+  // lanes at and above the count are masked, because the ring keeps older lanes there
+  always_comb begin
+    for (int j = 0; j < HALF; j++) begin
+      out_data[8*j +: 8] = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        out_data[8*j +: 8] = out_data[8*j +: 8] | ({8{head_select[s] && j < out_count}} & ring[s][j]);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       buffered <= '0;
       complete <= 1'b0;
       busy <= 1'b0;
+      head <= '0;
+      write_slot <= '0;
+      write_lane <= '0;
     end else if (job_accept) begin
-      buffered <= '0;
       complete <= job_target == 21'd0;
       busy <= 1'b1;
+      write_slot <= head;
+      write_lane <= '0;
     end else begin
-      buffered <= buffered_after_emit + (fifo_pop ? take : 6'd0);
-      if (fifo_pop && take == merge_remaining[5:0] && merge_remaining[20:6] == '0) begin
+      buffered <= buffered + (dense_move ? {1'b0, take} : 6'd0) - (handshake ? {1'b0, out_count} : 6'd0);
+      if (dense_move && dense_count >= merge_remaining[4:0] && merge_remaining[20:5] == '0) begin
         complete <= 1'b1;
       end
-      if (emit && emit_last) begin
+      if (job_done) begin
         busy <= 1'b0;
+      end
+      if (handshake) begin
+        head <= (head == 2'd2) ? 2'd0 : head + 2'd1;
+      end
+      if (dense_move) begin
+        write_lane <= lane_end[3:0];
+        if (lane_end[4]) begin
+          write_slot <= write_slot_next;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (job_accept) begin
-      merge_buffer <= '0;
       merge_remaining <= job_target;
-    end else begin
-      merge_buffer <= kept_data | (fifo_pop ? placed_data : '0);
-      if (fifo_pop) begin
-        merge_remaining <= merge_remaining - {15'd0, take};
-      end
+    end else if (dense_move) begin
+      merge_remaining <= merge_remaining - {16'd0, take};
     end
   end
-
-  assign job_done = emit && emit_last;
-
-  // output register and spare entry
-  logic         out_full;
-  logic         spare_full;
-  logic [145:0] spare_beat;
-  logic [145:0] new_beat;
-  logic         out_taken;
-
-  assign new_beat = {tag, emit_last, (buffered >= 6'd16) ? 5'd16 : buffered[4:0], merge_buffer[127:0]};
-  assign out_taken = out_full && out_ready;
-  assign out_space = !spare_full;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      out_full <= 1'b0;
-      spare_full <= 1'b0;
-    end else begin
-      if (!out_full || out_taken) begin
-        out_full <= spare_full || emit;
-      end
-      if (spare_full) begin
-        spare_full <= !out_taken || emit;
-      end else begin
-        spare_full <= emit && out_full && !out_taken;
-      end
-    end
-  end
-
-  logic out_load;
-  logic spare_load;
-  logic out_clk;
-  logic spare_clk;
-
-  assign out_load = !out_full || out_taken;
-  assign spare_load = emit && (spare_full || (out_full && !out_taken));
-
-  clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (out_load | reset),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
-  );
-
-  clock_gate u_spare_gate (
-    .clk         (clk),
-    .enable      (spare_load | reset),
-    .test_enable (scan_en),
-    .gated_clk   (spare_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    {out_tag, out_last, out_count, out_data} <= spare_full ? spare_beat : new_beat;
-  end
-
-  always_ff @(posedge spare_clk) begin
-    spare_beat <= new_beat;
-  end
-
-  assign out_valid = out_full;
 
 endmodule

@@ -422,17 +422,63 @@ module descriptor_queue (
     end
   end
 
-  logic [3:0][3:0]        entry_log;
-  logic [3:0][5:0]        entry_payload_bits;
-  logic [3:0][15:0][63:0] entry_masks;
+  // slot 3 takes the beats, and an entry falls toward slot 0 while the slot ahead is free, so the head needs no read mux
+  logic [3:0]             slot_full;
+  logic [2:0]             slot_move;
+  logic [3:0][3:0]        slot_log;
+  logic [3:0][5:0]        slot_payload_bits;
+  logic [3:0][15:0][63:0] slot_masks;
 
-  for (genvar e = 0; e < 4; e++) begin : code_entry
-    logic       head_clk;
+  always_comb begin
+    slot_move[0] = slot_full[1] && (!slot_full[0] || code_release);
+    for (int k = 1; k < 3; k++) begin
+      slot_move[k] = slot_full[k + 1] && (!slot_full[k] || slot_move[k - 1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_full <= 4'd0;
+    end else begin
+      slot_full[0] <= slot_move[0] || (slot_full[0] && !code_release);
+      for (int k = 1; k < 3; k++) begin
+        slot_full[k] <= slot_move[k] || (slot_full[k] && !slot_move[k - 1]);
+      end
+      slot_full[3] <= code_commit || (slot_full[3] && !slot_move[2]);
+    end
+  end
+
+  // slot 3 is empty again within three cycles of a commit, well before beat 8 of the next descriptor
+  for (genvar e = 0; e < 4; e++) begin : code_slot
+    logic        head_clk;
     logic [15:0] mask_clk;
+    logic        head_load;
+    logic [15:0] word_load;
+    logic [3:0]  log_in;
+    logic [5:0]  payload_in;
+    logic [63:0] word_in [16];
+
+    if (e == 3) begin : write_side
+      assign head_load = accept && (received == 5'd8);
+      assign log_in = log_size;
+      assign payload_in = payload_bits;
+      for (genvar w = 0; w < 16; w++) begin : word
+        assign word_load[w] = accept && (received == 5'(8 + w));
+        assign word_in[w] = in_desc_data;
+      end
+    end else begin : move_side
+      assign head_load = slot_move[e];
+      assign log_in = slot_log[e + 1];
+      assign payload_in = slot_payload_bits[e + 1];
+      assign word_load = {16{slot_move[e]}};
+      for (genvar w = 0; w < 16; w++) begin : word
+        assign word_in[w] = slot_masks[e + 1][w];
+      end
+    end
 
     clock_gate head_gate (
       .clk         (clk),
-      .enable      ((accept && (received == 5'd0) && (code_tail == 2'(e))) || reset),
+      .enable      (head_load || reset),
       .test_enable (scan_en),
       .gated_clk   (head_clk)
     );
@@ -441,17 +487,17 @@ module descriptor_queue (
     logic [5:0] payload_word;
 
     always_ff @(posedge head_clk) begin
-      log_word <= in_desc_data[33:30];
-      payload_word <= in_desc_data[29:24];
+      log_word <= log_in;
+      payload_word <= payload_in;
     end
 
-    assign entry_log[e] = log_word;
-    assign entry_payload_bits[e] = payload_word;
+    assign slot_log[e] = log_word;
+    assign slot_payload_bits[e] = payload_word;
 
     for (genvar w = 0; w < 16; w++) begin : mask_word
       clock_gate word_gate (
         .clk         (clk),
-        .enable      ((accept && (received == 5'(8 + w)) && (code_tail == 2'(e))) || reset),
+        .enable      (word_load[w] || reset),
         .test_enable (scan_en),
         .gated_clk   (mask_clk[w])
       );
@@ -459,18 +505,18 @@ module descriptor_queue (
       logic [63:0] mask;
 
       always_ff @(posedge mask_clk[w]) begin
-        mask <= in_desc_data;
+        mask <= word_in[w];
       end
 
-      assign entry_masks[e][w] = mask;
+      assign slot_masks[e][w] = mask;
     end
   end
 
-  assign code_valid = (code_count != 3'd0) && !reset;
-  assign code_log = entry_log[code_head];
-  assign code_payload_bits = entry_payload_bits[code_head];
-  assign code_info_mask = entry_masks[code_head][7:0];
-  assign code_pc_mask = entry_masks[code_head][15:8];
+  assign code_valid = slot_full[0] && !reset;
+  assign code_log = slot_log[0];
+  assign code_payload_bits = slot_payload_bits[0];
+  assign code_info_mask = slot_masks[0][7:0];
+  assign code_pc_mask = slot_masks[0][15:8];
 
   // ready for the next beat
   logic receiving_next;

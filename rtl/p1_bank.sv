@@ -16,8 +16,7 @@ module p1_bank #(
 
   output logic [1:0]   generation,
   output logic         saved,
-  output logic [255:0] snapshot,
-  output logic [31:0]  snapshot_valid
+  output logic [255:0] snapshot
 );
 
   // update queue, each entry clocked only when written
@@ -257,7 +256,6 @@ module p1_bank #(
     for (int address = 0; address < 32; address++) begin
       snapshot[8 * address +: 8] <= accumulator[address];
     end
-    snapshot_valid <= accumulator_valid;
   end
 
 endmodule

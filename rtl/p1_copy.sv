@@ -4,10 +4,9 @@ module p1_copy (
 
   input  logic          start,
   input  logic [3:0]    code_log,
-  input  logic          shortening,
+  input  logic [1:0]    mode,
   input  logic [13:0]   e_total,
   input  logic [4095:0] snapshot,
-  input  logic [511:0]  snapshot_valid,
   output logic          ready,
   output logic          released,
 
@@ -18,6 +17,9 @@ module p1_copy (
   input  logic [7:0]    ch_address,
   output logic [31:0]   ch_data
 );
+
+  localparam logic [1:0] MODE_PUNCTURING = 2'd1;
+  localparam logic [1:0] MODE_SHORTENING = 2'd2;
 
   // sub-block interleaver pattern P of TS 38.212, section 5.4.1.1, inverted
   localparam logic [4:0] PATTERN_INVERSE [32] = '{
@@ -38,6 +40,8 @@ module p1_copy (
   logic [3:0] shift;
   logic       short_mode;
   logic [13:0] short_from;
+  logic       puncture_mode;
+  logic [8:0] puncture_below;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -56,8 +60,10 @@ module p1_copy (
       word <= 7'd0;
       last_word <= 7'((10'd1 << code_log) / 10'd4 - 10'd1);
       shift <= code_log - 4'd5;
-      short_mode <= shortening;
+      short_mode <= mode == MODE_SHORTENING;
       short_from <= e_total;
+      puncture_mode <= mode == MODE_PUNCTURING;
+      puncture_below <= 9'((10'd1 << code_log) - 10'(e_total));
     end else if (active && !stall) begin
       word <= word + 7'd1;
     end
@@ -66,6 +72,7 @@ module p1_copy (
   // buffer position of d(4w + q): n = P^-1(m / B) B + m mod B, with B = N/32
   logic [8:0] lane_position [4];
   logic       lane_short [4];
+  logic       lane_empty [4];
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -73,6 +80,7 @@ module p1_copy (
       codeword_index = {word, 2'(lane)};
       lane_position[lane] = 9'({4'd0, PATTERN_INVERSE[5'(codeword_index >> shift)]} << shift) | (codeword_index & 9'((10'd1 << shift) - 10'd1));
       lane_short[lane] = short_mode && {5'd0, lane_position[lane]} >= short_from;
+      lane_empty[lane] = puncture_mode && lane_position[lane] < puncture_below;
     end
   end
 
@@ -82,6 +90,7 @@ module p1_copy (
   logic [15:0] read_bank [4];
   logic [31:0] read_row [4];
   logic        read_short [4];
+  logic        read_empty [4];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -99,33 +108,31 @@ module p1_copy (
         read_bank[lane] <= 16'd1 << lane_position[lane][3:0];
         read_row[lane] <= 32'd1 << lane_position[lane][8:4];
         read_short[lane] <= lane_short[lane];
+        read_empty[lane] <= lane_empty[lane];
       end
     end
   end
 
-  // lane q only reaches positions n = q mod 4 and, for N up to 64, every position below 64
+  // lane q reaches n = q mod 4 for N of 128 and more, n = q mod 2 for N of 64, and any n for N of 32
   logic [31:0] gathered;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       logic [7:0] value;
-      logic       present;
       value = 8'd0;
-      present = 1'b0;
       for (int entry = 0; entry < 512; entry++) begin
-        if (entry % 4 == lane || entry < 64) begin
+        if (entry % 4 == lane || (entry < 64 && entry % 2 == lane % 2) || entry < 32) begin
           if (read_bank[lane][entry % 16] && read_row[lane][entry / 16]) begin
             value = value | snapshot[8 * entry +: 8];
-            present = present | snapshot_valid[entry];
           end
         end
       end
       if (read_short[lane]) begin
         gathered[8 * lane +: 8] = 8'd127;
-      end else if (present) begin
-        gathered[8 * lane +: 8] = value;
-      end else begin
+      end else if (read_empty[lane]) begin
         gathered[8 * lane +: 8] = 8'd0;
+      end else begin
+        gathered[8 * lane +: 8] = value;
       end
     end
   end

@@ -29,8 +29,6 @@ module p1_recover (
   // queue write of a last beat to the latest possible bank save, so every copy starts a fixed time after its last beat
   localparam int SETTLE_CYCLES = QUEUE_DEPTH + 4;
 
-  localparam logic [1:0] MODE_SHORTENING = 2'd2;
-
   // allocation bookkeeping at the input
   logic        open;
   logic [1:0]  input_gen;
@@ -260,9 +258,7 @@ module p1_recover (
 
   // banks
   logic [255:0]  bank_snapshot [16];
-  logic [31:0]   bank_snapshot_valid [16];
   logic [4095:0] snapshot;
-  logic [511:0]  snapshot_valid;
 
   for (genvar bank = 0; bank < 16; bank++) begin : g_bank
     p1_bank #(
@@ -281,13 +277,11 @@ module p1_recover (
       .save_allowed   (accepting && !saved_mask[bank]),
       .generation     (bank_generation[bank]),
       .saved          (saved_pulse[bank]),
-      .snapshot       (bank_snapshot[bank]),
-      .snapshot_valid (bank_snapshot_valid[bank])
+      .snapshot       (bank_snapshot[bank])
     );
 
     for (genvar address = 0; address < 32; address++) begin : g_entry
       assign snapshot[8 * (16 * address + bank) +: 8] = bank_snapshot[bank][8 * address +: 8];
-      assign snapshot_valid[16 * address + bank] = bank_snapshot_valid[bank][address];
     end
   end
 
@@ -375,10 +369,9 @@ module p1_recover (
     .reset        (reset),
     .start        (copy_start),
     .code_log     (save_code_log[0]),
-    .shortening   (save_mode[0] == MODE_SHORTENING),
+    .mode         (save_mode[0]),
     .e_total      (save_e[0]),
     .snapshot     (snapshot),
-    .snapshot_valid (snapshot_valid),
     .ready        (copy_ready),
     .released     (copy_released),
     .cw_valid     (cw_valid),

@@ -96,15 +96,34 @@ module p1_report (
   assign rpt_tag = entries[0][70:62];
 
   // counters
+  // The pop is registered first: rpt_ready arrives late in the cycle and
+  // would otherwise run straight into three 32-bit increments.
+  logic counted;
+  logic counted_fail;
+  logic counted_truncation;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      counted <= 1'b0;
+    end else begin
+      counted <= pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    counted_fail <= !rpt_crc_ok;
+    counted_truncation <= rpt_tag[8];
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       allocs <= '0;
       crc_fails <= '0;
       truncs <= '0;
-    end else if (pop) begin
+    end else if (counted) begin
       allocs <= allocs + 32'd1;
-      crc_fails <= crc_fails + {31'd0, !rpt_crc_ok};
-      truncs <= truncs + {31'd0, rpt_tag[8]};
+      crc_fails <= crc_fails + {31'd0, counted_fail};
+      truncs <= truncs + {31'd0, counted_truncation};
     end
   end
 

@@ -30,6 +30,12 @@ module polar_dec #(
   localparam int ROOT_COMPUTE = 7;
   localparam int ROOT_WRITE = ROOT_COMPUTE + COMPUTE;
   localparam int WINDOWS = 256 / LANES;
+  localparam int WRITE_WINDOWS = 32 / LANES;
+  localparam int LANE_LOG = (LANES == 2) ? 1 : (LANES == 4) ? 2 : 3;
+
+  if (!(PE_PER_PATH == 2 || PE_PER_PATH == 4 || PE_PER_PATH == 8)) begin : unsupported_lanes
+    $fatal(1, "PE_PER_PATH must be 2, 4 or 8");
+  end
 
   typedef enum logic [3:0] {
     PHASE_IDLE,
@@ -77,10 +83,10 @@ module polar_dec #(
   logic [3:0][6:0]       penalty_left;
   logic [3:0][6:0]       penalty_right;
   logic                  penalty_valid;
-  logic [3:0][4:0]       parity;
-  logic [3:0][10:0]      crc;
-  logic [3:0][52:0]      payload;
-  logic [3:0][8:1][1:0]  pointer;
+  logic [4:0]            parity [4];
+  logic [10:0]           crc [4];
+  logic [52:0]           payload [4];
+  logic [8:1][1:0]       pointer [4];
 
   logic [3:0][7:0]       sort_extra;
   logic [3:0][6:0]       sort_magnitude;
@@ -96,7 +102,9 @@ module polar_dec #(
   logic [1:0] period_last;
   logic [7:0] last_count;
   logic [9:2] stage_hot;
-  logic [3:0][3:0] source_hot;
+  logic [3:0] source_hot [4];
+  logic [3:0] pointer_hot [4];
+  logic [5:2] next_hot;
   logic       pass_last;
 
   logic       decode_start;
@@ -175,7 +183,8 @@ module polar_dec #(
   logic       memory_read;
   logic       hold_event;
   logic       pair_event;
-  logic [WINDOWS-1:0] window_hot;
+  logic [WINDOWS-1:0] fetch_hot;
+  logic [WRITE_WINDOWS-1:0] write_hot;
 
   assign issuing = phase == PHASE_PASS && group_pass && {1'b0, issue_group} < {1'b0, groups};
   assign token_start = issuing && issue_slot == 2'd0;
@@ -185,6 +194,51 @@ module polar_dec #(
   assign compute_active = root_pass ? |token[ROOT_COMPUTE +: COMPUTE] : |token[3 +: COMPUTE];
   assign compute_last = compute_active && compute_count == 2'(COMPUTE - 1);
   assign memory_write = root_pass ? (memory_destination && token[ROOT_WRITE]) : (memory_pass && token[MEMORY_WRITE]);
+
+  // operand fetch events
+  localparam int FETCH_WINDOWS = 16 / LANES;
+  logic                     register_fetch;
+  logic                     group_fetch;
+  logic [FETCH_WINDOWS-1:0] fetch_window;
+  logic                     fetch_leaf;
+  logic                     fetch_chain;
+  logic                     leaf_next;
+  logic                     chain_next;
+
+  assign register_fetch = phase == PHASE_PASS && register_pass && !pass_last;
+  assign group_fetch = phase == PHASE_PASS && group_pass && (pair_event || (compute_active && !compute_last));
+  assign fetch_window = fetch_hot[FETCH_WINDOWS-1:0];
+
+  // fetch selects, registered a cycle ahead
+  assign leaf_next = !pass_begin && !(phase == PHASE_PASS && !pass_last);
+  assign chain_next = pass_begin ? (begin_length == 8'd1) : (phase == PHASE_PASS && !pass_last && count + 8'd1 == last_count);
+
+  logic       fetch_stage;
+  logic [5:2] fetch_level;
+  logic [9:2] stage_next_hot;
+  logic       register_next;
+
+  always_comb begin
+    for (int level = 2; level <= 9; level++) begin
+      stage_next_hot[level] = pass_begin ? begin_stage == 4'(level) : stage_hot[level];
+    end
+    register_next = pass_begin ? (!begin_root && begin_stage < 4'd6) : register_pass;
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_leaf <= leaf_next;
+    fetch_chain <= chain_next;
+    fetch_stage <= leaf_next || chain_next || register_next;
+    for (int level = 2; level <= 5; level++) begin
+      if (leaf_next) begin
+        fetch_level[level] <= next_stage == 4'(level);
+      end else if (chain_next) begin
+        fetch_level[level] <= stage_next_hot[level + 1];
+      end else begin
+        fetch_level[level] <= stage_next_hot[level];
+      end
+    end
+  end
 
   // leaf decisions
   logic [3:0][7:0] leaf_a;
@@ -215,11 +269,12 @@ module polar_dec #(
   logic            update_data;
   logic [3:0]      bit_left;
   logic [3:0]      bit_right;
-  logic [3:0][3:0] parent;
+  logic [3:0]      parent [4];
   logic [3:0][6:0] decide_left;
   logic [3:0][6:0] decide_right;
   logic            sort_start;
   logic [3:0][7:0] select;
+  logic [7:0]      select_row [4];
   logic [3:0][15:0] survivor_metric;
 
   always_comb begin
@@ -287,12 +342,12 @@ module polar_dec #(
         node_done = sort_kind != SORT_LEFT;
         for (int path = 0; path < 4; path++) begin
           for (int other = 0; other < 4; other++) begin
-            parent[path][other] = select[path][2 * other] | select[path][2 * other + 1];
+            parent[path][other] = select_row[path][2 * other] | select_row[path][2 * other + 1];
           end
           if (sort_kind == SORT_LEFT) begin
-            bit_left[path] = select[path][1] | select[path][3] | select[path][5] | select[path][7];
+            bit_left[path] = select_row[path][1] | select_row[path][3] | select_row[path][5] | select_row[path][7];
           end else begin
-            bit_right[path] = select[path][1] | select[path][3] | select[path][5] | select[path][7];
+            bit_right[path] = select_row[path][1] | select_row[path][3] | select_row[path][5] | select_row[path][7];
           end
         end
       end
@@ -356,7 +411,12 @@ module polar_dec #(
           write_group <= write_group + 5'd1;
         end
         if (register_pass || compute_active) begin
-          window_hot <= {window_hot[WINDOWS-2:0], 1'b0};
+          write_hot <= {write_hot[WRITE_WINDOWS-2:0], 1'b0};
+        end
+        if (leaf_next || chain_next) begin
+          fetch_hot <= WINDOWS'(1);
+        end else if (register_fetch || group_fetch) begin
+          fetch_hot <= {fetch_hot[WINDOWS-2:0], 1'b0};
         end
       end
 
@@ -389,7 +449,11 @@ module polar_dec #(
         PHASE_NODE: begin
           if (sort_start) begin
             phase <= PHASE_COMPARE;
-            sort_kind <= left_data ? SORT_LEFT : SORT_COMBINED;
+            if (left_data) begin
+              sort_kind <= SORT_LEFT;
+            end else begin
+              sort_kind <= SORT_COMBINED;
+            end
           end else if (!node_done) begin
             phase <= PHASE_RIGHT;
           end
@@ -465,7 +529,10 @@ module polar_dec #(
         token <= '0;
         compute_count <= 2'd0;
         write_group <= 5'd0;
-        window_hot <= WINDOWS'(1);
+        write_hot <= WRITE_WINDOWS'(1);
+        if (!chain_next) begin
+          fetch_hot <= (begin_root || begin_stage >= 4'd6) ? WINDOWS'(1) : WINDOWS'(2);
+        end
       end
     end
   end
@@ -488,8 +555,8 @@ module polar_dec #(
   logic [6:0]       read_base;
   logic [6:0]       write_base;
   logic [6:0]       half_words;
-  logic [3:0][63:0] read_data;
-  logic [3:0][63:0] out_word;
+  logic [63:0]      read_data [4];
+  logic [63:0]      out_word [4];
 
   always_comb begin
     case (stage)
@@ -523,9 +590,9 @@ module polar_dec #(
   end
 
   // pair registers, one set for each path memory, set 0 also for the channel
-  logic [3:0][63:0] hold_word;
-  logic [3:0][63:0] pair_a;
-  logic [3:0][63:0] pair_b;
+  logic [63:0]      hold_word [4];
+  logic [63:0]      group_a [4];
+  logic [63:0]      group_b [4];
   logic [95:0]      root_words;
   logic             hold_clk;
   logic             root_clk;
@@ -553,7 +620,9 @@ module polar_dec #(
   );
 
   always_ff @(posedge hold_clk) begin
-    hold_word <= read_data;
+    for (int memory = 0; memory < 4; memory++) begin
+      hold_word[memory] <= read_data[memory];
+    end
   end
 
   // the first three channel words of a group
@@ -561,23 +630,59 @@ module polar_dec #(
     root_words <= {channel_word, root_words[95:32]};
   end
 
-  always_ff @(posedge pair_clk) begin
-    pair_a[0] <= root_pass ? root_words[63:0] : hold_word[0];
-    pair_b[0] <= root_pass ? {channel_word, root_words[95:64]} : read_data[0];
+  always_comb begin
+    group_a[0] = root_pass ? root_words[63:0] : hold_word[0];
+    group_b[0] = root_pass ? {channel_word, root_words[95:64]} : read_data[0];
     for (int memory = 1; memory < 4; memory++) begin
-      pair_a[memory] <= hold_word[memory];
-      pair_b[memory] <= read_data[memory];
+      group_a[memory] = hold_word[memory];
+      group_b[memory] = read_data[memory];
+    end
+  end
+
+  // lanes after the first P wait in the pair registers
+  logic [LANES-1:0][7:0] later_a [4];
+  logic [LANES-1:0][7:0] later_b [4];
+
+  if (LANES < 8) begin : pair_registers
+    logic [63:LANES*8] pair_a [4];
+    logic [63:LANES*8] pair_b [4];
+
+    always_ff @(posedge pair_clk) begin
+      for (int memory = 0; memory < 4; memory++) begin
+        pair_a[memory] <= group_a[memory][63:LANES*8];
+        pair_b[memory] <= group_b[memory][63:LANES*8];
+      end
+    end
+
+    always_comb begin
+      for (int memory = 0; memory < 4; memory++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          later_a[memory][lane] = 8'd0;
+          later_b[memory][lane] = 8'd0;
+          for (int step = 1; step < COMPUTE; step++) begin
+            later_a[memory][lane] = later_a[memory][lane] | ({8{compute_count == 2'(step - 1)}} & pair_a[memory][(step * LANES + lane) * 8 +: 8]);
+            later_b[memory][lane] = later_b[memory][lane] | ({8{compute_count == 2'(step - 1)}} & pair_b[memory][(step * LANES + lane) * 8 +: 8]);
+          end
+        end
+      end
+    end
+  end else begin : no_pair_registers
+    always_comb begin
+      for (int memory = 0; memory < 4; memory++) begin
+        later_a[memory] = '0;
+        later_b[memory] = '0;
+      end
     end
   end
 
   // stage registers of 2 to 32 LLRs
-  logic [3:0][LANES-1:0][7:0] lane_result;
-  logic [5:2][3:0][LANES-1:0][7:0] window_a;
-  logic [5:2][3:0][LANES-1:0][7:0] window_b;
+  logic [LANES-1:0][7:0] lane_result [4];
+  logic [LANES-1:0][7:0] window_a [5:2][4];
+  logic [LANES-1:0][7:0] window_b [5:2][4];
 
   for (genvar level = 1; level <= 5; level++) begin : stage_registers
     localparam int SIZE = 1 << level;
-    logic [3:0][SIZE-1:0][7:0] llr;
+    logic [SIZE-1:0][7:0]      llr [4];
     logic                      write_stage;
 
     assign write_stage = phase == PHASE_PASS && stage_hot[level + 1] && (register_pass || compute_active);
@@ -585,12 +690,12 @@ module polar_dec #(
     // one gate for each window of lanes, so the registers need no hold path
     for (genvar step = 0; step < (SIZE + LANES - 1) / LANES; step++) begin : window_registers
       localparam int WIDTH = (SIZE < LANES) ? SIZE : LANES;
-      logic [3:0][WIDTH-1:0][7:0] value;
+      logic [WIDTH-1:0][7:0]      value [4];
       logic                       gated_clk;
 
       clock_gate u_gate (
         .clk         (clk),
-        .enable      ((write_stage && window_hot[step]) | reset),
+        .enable      ((write_stage && write_hot[step]) | reset),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
       );
@@ -625,8 +730,8 @@ module polar_dec #(
             window_b[level][memory][lane] = 8'd0;
             for (int step = 0; step < (SIZE / 2 + LANES - 1) / LANES; step++) begin
               if (step * LANES + lane < SIZE / 2) begin
-                window_a[level][memory][lane] = window_a[level][memory][lane] | ({8{window_hot[step]}} & llr[memory][step * LANES + lane]);
-                window_b[level][memory][lane] = window_b[level][memory][lane] | ({8{window_hot[step]}} & llr[memory][step * LANES + lane + SIZE / 2]);
+                window_a[level][memory][lane] = window_a[level][memory][lane] | ({8{fetch_window[step]}} & llr[memory][step * LANES + lane]);
+                window_b[level][memory][lane] = window_b[level][memory][lane] | ({8{fetch_window[step]}} & llr[memory][step * LANES + lane + SIZE / 2]);
               end
             end
           end
@@ -636,7 +741,8 @@ module polar_dec #(
   end
 
   // partial sums of stages 0 to 8
-  logic [8:1][3:0][LANES-1:0] beta_window;
+  logic [LANES-1:0]          beta_window [8:1][4];
+  logic [LANES-1:0]          beta_first [4:1][4];
   logic                       state_clk;
 
   clock_gate u_state_gate (
@@ -648,8 +754,9 @@ module polar_dec #(
 
   for (genvar level = 0; level <= 8; level++) begin : partial_sums
     localparam int SIZE = 1 << level;
-    logic [3:0][SIZE-1:0] beta;
-    logic [3:0][SIZE-1:0] inherited;
+    logic [SIZE-1:0]      beta [4];
+    logic [SIZE-1:0]      inherited [4];
+    logic [SIZE-1:0]      beta_next [4];
     logic [SIZE-1:0]      left_row;
     logic [SIZE-1:0]      right_row;
     logic                 fresh;
@@ -680,12 +787,31 @@ module polar_dec #(
       end
     end
 
-    always_ff @(posedge state_clk) begin
+    always_comb begin
       for (int path = 0; path < 4; path++) begin
         if (level == 0) begin
-          beta[path] <= update_left ? SIZE'(bit_left[path]) : inherited[path];
+          beta_next[path] = update_left ? SIZE'(bit_left[path]) : inherited[path];
         end else begin
-          beta[path] <= (clear ? '0 : inherited[path]) ^ ({SIZE{update_left & bit_left[path]}} & left_row) ^ ({SIZE{update_right & bit_right[path]}} & right_row);
+          beta_next[path] = (clear ? '0 : inherited[path]) ^ ({SIZE{update_left & bit_left[path]}} & left_row) ^ ({SIZE{update_right & bit_right[path]}} & right_row);
+        end
+      end
+    end
+
+    always_ff @(posedge state_clk) begin
+      for (int path = 0; path < 4; path++) begin
+        beta[path] <= beta_next[path];
+      end
+    end
+
+    // the first window of a g pass is fetched in the cycle of the decision that completes it
+    if (level >= 1 && level <= 4) begin : first_window
+      for (genvar path = 0; path < 4; path++) begin : path_window
+        for (genvar lane = 0; lane < LANES; lane++) begin : lane_bit
+          if (lane < SIZE) begin : used
+            assign beta_first[level][path][lane] = beta_next[path][lane];
+          end else begin : unused
+            assign beta_first[level][path][lane] = 1'b0;
+          end
         end
       end
     end
@@ -701,7 +827,7 @@ module polar_dec #(
             beta_window[level][path][lane] = 1'b0;
             for (int step = 0; step < (SIZE + LANES - 1) / LANES; step++) begin
               if (step * LANES + lane < SIZE) begin
-                beta_window[level][path][lane] = beta_window[level][path][lane] | (window_hot[step] & beta[path][step * LANES + lane]);
+                beta_window[level][path][lane] = beta_window[level][path][lane] | (fetch_hot[step] & beta[path][step * LANES + lane]);
               end
             end
           end
@@ -710,24 +836,59 @@ module polar_dec #(
     end
   end
 
-  // lane inputs of each memory, before the paths pick one by pointer
-  logic [3:0][LANES-1:0][7:0] memory_a;
-  logic [3:0][LANES-1:0][7:0] memory_b;
+  // operand sources of each memory
+  logic [LANES-1:0][7:0] fetch_a [4];
+  logic [LANES-1:0][7:0] fetch_b [4];
+  logic [3:0]            fetch_source [4];
+  logic [3:0]            leaf_source [4];
+  logic                  forward_half;
+  logic                  forward_whole;
 
   always_comb begin
     for (int memory = 0; memory < 4; memory++) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        memory_a[memory][lane] = 8'd0;
-        memory_b[memory][lane] = 8'd0;
-        for (int step = 0; step < COMPUTE; step++) begin
-          memory_a[memory][lane] = memory_a[memory][lane] | ({8{group_pass && compute_count == 2'(step)}} & pair_a[memory][(step * LANES + lane) * 8 +: 8]);
-          memory_b[memory][lane] = memory_b[memory][lane] | ({8{group_pass && compute_count == 2'(step)}} & pair_b[memory][(step * LANES + lane) * 8 +: 8]);
-        end
-        for (int level = 2; level <= 5; level++) begin
-          memory_a[memory][lane] = memory_a[memory][lane] | ({8{register_pass && stage_hot[level]}} & window_a[level][memory][lane]);
-          memory_b[memory][lane] = memory_b[memory][lane] | ({8{register_pass && stage_hot[level]}} & window_b[level][memory][lane]);
+        fetch_a[memory][lane] = 8'd0;
+        fetch_b[memory][lane] = 8'd0;
+        if (fetch_stage) begin
+          for (int level = 2; level <= 5; level++) begin
+            fetch_a[memory][lane] = fetch_a[memory][lane] | ({8{fetch_level[level]}} & window_a[level][memory][lane]);
+            fetch_b[memory][lane] = fetch_b[memory][lane] | ({8{fetch_level[level]}} & window_b[level][memory][lane]);
+          end
+        end else if (pair_event) begin
+          fetch_a[memory][lane] = group_a[memory][lane * 8 +: 8];
+          fetch_b[memory][lane] = group_b[memory][lane * 8 +: 8];
+        end else begin
+          fetch_a[memory][lane] = later_a[memory][lane];
+          fetch_b[memory][lane] = later_b[memory][lane];
         end
       end
+    end
+  end
+
+  // after a decision the g pass reads through the parent's pointer
+  always_comb begin
+    for (int path = 0; path < 4; path++) begin
+      leaf_source[path] = 4'd0;
+      for (int other = 0; other < 4; other++) begin
+        leaf_source[path] = leaf_source[path] | ({4{parent[path][other]}} & pointer_hot[other]);
+      end
+      if (fetch_leaf) begin
+        fetch_source[path] = leaf_source[path];
+      end else if (fetch_chain) begin
+        fetch_source[path] = 4'b0001 << path;
+      end else begin
+        fetch_source[path] = source_hot[path];
+      end
+    end
+  end
+
+  // forwarding into the next pass
+  assign forward_half = phase == PHASE_PASS && pass_last && stage_hot[LANE_LOG + 2];
+
+  always_comb begin
+    forward_whole = 1'b0;
+    for (int level = 3; level <= LANE_LOG + 1; level++) begin
+      forward_whole = forward_whole | (phase == PHASE_PASS && pass_last && stage_hot[level]);
     end
   end
 
@@ -737,18 +898,46 @@ module polar_dec #(
       logic [7:0] a;
       logic [7:0] b;
       logic       partial;
+      logic [7:0] fetched_a;
+      logic [7:0] fetched_b;
+      logic [7:0] shifted_b;
+      logic       fetched_partial;
 
       always_comb begin
-        a = 8'd0;
-        b = 8'd0;
-        partial = 1'b0;
+        fetched_a = 8'd0;
+        fetched_b = 8'd0;
         for (int memory = 0; memory < 4; memory++) begin
-          a = a | ({8{source_hot[path][memory]}} & memory_a[memory][lane]);
-          b = b | ({8{source_hot[path][memory]}} & memory_b[memory][lane]);
+          fetched_a = fetched_a | ({8{fetch_source[path][memory]}} & fetch_a[memory][lane]);
+          fetched_b = fetched_b | ({8{fetch_source[path][memory]}} & fetch_b[memory][lane]);
         end
-        for (int level = 1; level <= 8; level++) begin
-          partial = partial | (stage_hot[level + 1] & beta_window[level][path][lane]);
+        shifted_b = 8'd0;
+        for (int level = 3; level <= LANE_LOG + 1; level++) begin
+          if (lane + (1 << (level - 2)) < LANES) begin
+            shifted_b = shifted_b | ({8{stage_hot[level]}} & lane_result[path][lane + (1 << (level - 2))]);
+          end
         end
+        fetched_partial = 1'b0;
+        if (fetch_leaf) begin
+          for (int level = 1; level <= 4; level++) begin
+            fetched_partial = fetched_partial | (next_hot[level + 1] & beta_first[level][path][lane]);
+          end
+        end else begin
+          for (int level = 1; level <= 8; level++) begin
+            fetched_partial = fetched_partial | (stage_hot[level + 1] & beta_window[level][path][lane]);
+          end
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        a <= forward_whole ? lane_result[path][lane] : fetched_a;
+        if (forward_half) begin
+          b <= lane_result[path][lane];
+        end else if (forward_whole) begin
+          b <= shifted_b;
+        end else begin
+          b <= fetched_b;
+        end
+        partial <= fetched_partial;
       end
 
       polar_pe u_pe (
@@ -795,10 +984,12 @@ module polar_dec #(
       .gated_clk   (gated_clk)
     );
 
-    logic [3:0][LANES-1:0][7:0] value;
+    logic [LANES-1:0][7:0] value [4];
 
     always_ff @(posedge gated_clk) begin
-      value <= lane_result;
+      for (int path = 0; path < 4; path++) begin
+        value[path] <= lane_result[path];
+      end
     end
 
     for (genvar path = 0; path < 4; path++) begin : path_values
@@ -838,14 +1029,18 @@ module polar_dec #(
     .survivor_metric (survivor_metric)
   );
 
+  for (genvar path = 0; path < 4; path++) begin : select_rows
+    assign select_row[path] = select[path];
+  end
+
   // path state
-  logic [3:0][4:0]  parity_inherited;
-  logic [3:0][4:0]  parity_left;
-  logic [3:0][4:0]  parity_next;
-  logic [3:0][10:0] crc_inherited;
-  logic [3:0][10:0] crc_next;
-  logic [3:0][52:0] payload_inherited;
-  logic [3:0][8:1][1:0] pointer_inherited;
+  logic [4:0]       parity_inherited [4];
+  logic [4:0]       parity_left [4];
+  logic [4:0]       parity_next [4];
+  logic [10:0]      crc_inherited [4];
+  logic [10:0]      crc_next [4];
+  logic [52:0]      payload_inherited [4];
+  logic [8:1][1:0]  pointer_inherited [4];
 
   always_comb begin
     for (int path = 0; path < 4; path++) begin
@@ -940,20 +1135,35 @@ module polar_dec #(
         end else if (phase == PHASE_PASS) begin
           source_hot[path] <= 4'b0001 << path;
         end else begin
-          source_hot[path] <= 4'b0001 << pointer_inherited[path][next_stage[3] ? 4'd8 : next_stage];
+          source_hot[path] <= leaf_source[path];
         end
       end
     end
   end
 
   // pointers follow the parent at a fork and the own path after a pass writes the stage
+  logic [8:1][1:0] pointer_next [4];
+
+  always_comb begin
+    for (int path = 0; path < 4; path++) begin
+      pointer_next[path] = pointer[path];
+      if (phase == PHASE_SELECT) begin
+        pointer_next[path] = pointer_inherited[path];
+      end else if (phase == PHASE_PASS && count == 8'd0) begin
+        pointer_next[path][stage - 4'd1] = 2'(path);
+      end
+    end
+  end
+
+  // the node number changes at least two cycles before the next decision, so the
+  // pointer of the next g pass's stage and that stage can be registered ahead
   always_ff @(posedge clk) begin
     for (int path = 0; path < 4; path++) begin
-      if (phase == PHASE_SELECT) begin
-        pointer[path] <= pointer_inherited[path];
-      end else if (phase == PHASE_PASS && count == 8'd0) begin
-        pointer[path][stage - 4'd1] <= 2'(path);
-      end
+      pointer[path] <= pointer_next[path];
+      pointer_hot[path] <= 4'b0001 << pointer_next[path][next_stage[3] ? 4'd8 : next_stage];
+    end
+    for (int level = 2; level <= 5; level++) begin
+      next_hot[level] <= next_stage == 4'(level);
     end
   end
 

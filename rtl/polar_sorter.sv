@@ -16,11 +16,11 @@ module polar_sorter (
   logic [7:0][15:0] sum;
   logic [7:0][15:0] candidate_metric;
   logic [7:0]       candidate_valid;
-  logic [7:0][7:0]  ahead;
+  logic [7:0]       ahead [8];
   logic [7:0][2:0]  rank;
   logic             gated_clk;
   logic             rank_clk;
-  logic [3:0][7:0]  ranked;
+  logic [7:0]       ranked [4];
   logic [3:0][15:0] ranked_metric;
 
   // candidate 2p + b is path p with bit b
@@ -88,7 +88,9 @@ module polar_sorter (
 
   // registered to keep the ranks away from the wide path copy
   always_ff @(posedge rank_clk) begin
-    select <= ranked;
+    for (int path = 0; path < 4; path++) begin
+      select[path] <= ranked[path];
+    end
     survivor_metric <= ranked_metric;
   end
 

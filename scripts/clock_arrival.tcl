@@ -33,19 +33,54 @@ proc arrival {pin} {
 }
 
 # registers on port paths
+# Found in the database by walking through combinational cells, because the
+# timer's fan-in search crashes on this netlist.
+proc port_registers {bterm} {
+  set found {}
+  set pending [list [$bterm getNet]]
+  set seen {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set inward [expr {[$bterm getIoType] eq "INPUT" ? [$iterm getIoType] eq "INPUT" : [$iterm getIoType] eq "OUTPUT"}]
+      if {!$inward} {
+        continue
+      }
+      if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+        dict set found [$inst getName] 1
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {[[$other getMTerm] getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {[$bterm getIoType] eq "INPUT" && [$other getIoType] eq "OUTPUT"} {
+          lappend pending [$other getNet]
+        } elseif {[$bterm getIoType] ne "INPUT" && [$other getIoType] eq "INPUT"} {
+          lappend pending [$other getNet]
+        }
+      }
+    }
+  }
+  dict keys $found
+}
+
 set port_registers {}
-foreach port [get_ports *] {
-  set name [get_full_name $port]
-  if {[regexp {^(clk|cfg_clk|scan_clk|rst_n|cfg_rst_n|test_mode|scan_en|scan_in|scan_out)} $name]} {
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(clk|cfg_clk|scan_clk|rst_n|cfg_rst_n|test_mode|scan_en|scan_in|scan_out)} [$bterm getName]]} {
     continue
   }
-  if {[get_property $port direction] eq "input"} {
-    set cells [get_fanout -from $port -endpoints_only -only_cells]
-  } else {
-    set cells [get_fanin -to $port -startpoints_only -only_cells]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
   }
-  foreach cell $cells {
-    dict set port_registers [get_full_name $cell] 1
+  foreach name [port_registers $bterm] {
+    dict set port_registers $name 1
   }
 }
 

@@ -431,10 +431,13 @@ module ucidmx_tb;
   longint packet_first_cycle [2][ALLOC_MAX];
   longint packet_last_cycle [2][ALLOC_MAX];
   logic [11:0] packet_tag [2][ALLOC_MAX];
-  longint first_offer_cycle;
   longint last_llr_accept_cycle;
   longint llrs_accepted;
   longint stall_cycles;
+  longint measure_start;
+
+  // ingress may hold an allocation's LLRs back while it prepares the descriptor
+  localparam int PREPARE_CYCLES = 16;
 
   // CTRL.enable = 0 must hold back every new descriptor once the crossing has delivered it
   bit enable_off_enforced = 0;
@@ -484,25 +487,26 @@ module ucidmx_tb;
       if (!hold) begin
         bit allowed;
         allowed = 1;
-        if (llr_wait_first_desc && alloc == 0 && !(desc_done_cycle[0] >= 0 && desc_done_cycle[0] < cycle))
+        if (llr_wait_first_desc && alloc == 0 && !(desc_done_cycle[0] >= 0 && desc_done_cycle[0] + PREPARE_CYCLES < cycle))
           allowed = 0;
         if (llr_wait_previous_report && alloc > 0 && !(rpt_accept_cycle[alloc - 1] >= 0 && rpt_accept_cycle[alloc - 1] < cycle))
           allowed = 0;
         in_llr_valid = allowed && !chance(llr_gap_percent);
         {in_llr_last, in_llr_data} = llr_mem[llr_beat_now][128:0];
       end
-      if (in_llr_valid && first_offer_cycle < 0)
-        first_offer_cycle = cycle;
-      if (in_llr_valid && !in_llr_ready && desc_done_cycle[alloc] >= 0 && desc_done_cycle[alloc] < cycle)
+      if (in_llr_valid && !in_llr_ready && desc_done_cycle[alloc] >= 0 && cycle > desc_done_cycle[alloc] + PREPARE_CYCLES)
         stall_cycles++;
+      if (in_llr_valid && measure_start < 0 && desc_done_cycle[0] >= 0 && cycle > desc_done_cycle[0] + PREPARE_CYCLES)
+        measure_start = cycle;
       if (in_llr_valid && in_llr_ready) begin
         if (llr_beat_now == alloc_last_part1_beat(alloc))
           part1_accept_cycle[alloc] = cycle;
         last_llr_accept_cycle = cycle;
         if (llr_beat_now == alloc_last_beat(alloc)) begin
-          llrs_accepted += longint'(alloc_last_count[alloc]);
+          if (measure_start >= 0)
+            llrs_accepted += longint'(alloc_last_count[alloc]);
           alloc++;
-        end else begin
+        end else if (measure_start >= 0) begin
           llrs_accepted += 16;
         end
         llr_beat_now++;
@@ -616,19 +620,19 @@ module ucidmx_tb;
     // the handshake is counted in the cycle before the edge that accepts the beat, while the unit documents count from edges
     handshake_to_edge = 1;
 
-    // the ingress document gives no cycle count from the port to the part-1 interface
-    ingress_to_part1 = 0;
+    // ingress, from the accepting edge to the p1 beat
+    ingress_to_part1 = 3;
 
     n = alloc_code_log(a);
     size = 1 << n;
-    part1_to_codeword = 28 + size / 4;
+    part1_to_codeword = 31 + size / 4;
 
     // decoder, root passes, inner passes, leaf pairs, data leaves, start and verdict
     data_leaves = alloc_payload_bits(a) + (alloc_payload_bits(a) <= 19 ? 6 : 11);
     even = 0;
     for (int i = 0; i < size; i += 2)
       even += int'(desc_mem[24 * a + 8 + i / 64][i % 64]);
-    decoder = 2 * (4 * (size / 16 - 1) + (n - 1 >= 6 ? 7 : 6) + 8 / PE_PER_PATH);
+    decoder = 2 * (4 * (size / 16 - 1) + (n >= 7 ? 8 : 7) + 8 / PE_PER_PATH);
     for (int s = 2; s <= n - 1; s++) begin
       int pass;
       if (s >= 7)
@@ -639,7 +643,7 @@ module ucidmx_tb;
         pass = ((1 << (s - 1)) + PE_PER_PATH - 1) / PE_PER_PATH;
       decoder += (1 << (n - s + 1)) * pass;
     end
-    decoder += size / 2 + even + 2 * data_leaves + 4;
+    decoder += size / 2 + even + 3 * data_leaves + 4;
 
     verdict_to_report = 3;
     return handshake_to_edge + ingress_to_part1 + part1_to_codeword + decoder + verdict_to_report;
@@ -656,10 +660,10 @@ module ucidmx_tb;
         packet_last_cycle[s][a] = -1;
       end
     end
-    first_offer_cycle = -1;
     last_llr_accept_cycle = -1;
     llrs_accepted = 0;
     stall_cycles = 0;
+    measure_start = -1;
     player_abort = 0;
     players_done = 0;
     desc_beat_now = 0;
@@ -1124,7 +1128,7 @@ module ucidmx_tb;
     if (!completed)
       return;
     $display("LLR beats stalled while their descriptor was in: %0d cycles", stall_cycles);
-    $display("FIGURE ingress_llrs_per_cycle %0.4f", real'(llrs_accepted) / real'(last_llr_accept_cycle - first_offer_cycle + 1));
+    $display("FIGURE ingress_llrs_per_cycle %0.4f", real'(llrs_accepted) / real'(last_llr_accept_cycle - measure_start + 1));
     $display("FIGURE decode_cycles_max %0d", decode_cycles_max);
     $display("FIGURE p2_latency_max %0d", p2_latency_max);
     if (p2_latency_checked == 0)
@@ -1133,6 +1137,7 @@ module ucidmx_tb;
 
   task automatic test_sizes();
     bit completed;
+    llr_wait_first_desc = 1;
     llr_wait_previous_report = 1;
     run_case("sizes", 0, 1, 1, completed);
     $display("FIGURE decode_cycles_max %0d", decode_cycles_max);

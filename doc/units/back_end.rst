@@ -12,7 +12,7 @@ module           function
 ================ ==================================================================================================
 slot_buffer      four banks of ``fakeram7_256x256``, bank arbitration, read data return
 cand_select      record queue, verdicts, candidate choice, report request, prefetch, map port arbitration, jobs, release
-compactor        read pointer, map rows, compaction of one word a cycle, beats, output queue (instances ``u_p2_compactor`` and ``u_sch_compactor``)
+compactor        read pointer, map rows, compaction of one half-word a cycle, merge ring, beats (instances ``u_p2_compactor`` and ``u_sch_compactor``)
 p1_report        report queue of four entries, ALLOCS, CRC_FAILS and TRUNCS
 ring_node        register ring packets, CTRL, SCRATCH, status registers
 cdc_handshake    continuous toggle handshake between ``clk`` and ``cfg_clk`` (instances ``u_ctrl_crossing`` and ``u_status_crossing``)
@@ -39,7 +39,9 @@ Writes are sequential and at most one a cycle, so a bank is written at most once
 Readers only address words below ``sb_written``, and ingress only writes words at and above it, so a read and a write of one word never meet.
 
 Ingress computes the free space from ``sb_written`` and ``sb_release``.
-The selector computes ``sb_release`` as the oldest word that either compactor may still read, from the rules below, and registers it, so it lags by one or two cycles, which only holds words longer.
+The selector computes ``sb_release`` as the oldest word that either compactor may still read, from the rules below, in three registered steps: each candidate's need, the part-2 and UL-SCH needs, and the release.
+The release therefore lags by up to three cycles, which only holds words longer, because every need only grows.
+A first-part-2 entry is taken into the candidate's registered need in the cycle in which it arrives, because its word can already lie below ``sb_written``.
 
 =========================================== ============================================================================
 state of the compactor                      oldest word still needed
@@ -90,17 +92,16 @@ Prefetch
 The prefetch serves the allocation that is next for the part-2 compactor.
 For each candidate it takes the allocation's entry from that map builder's first-part-2 queue and then reads, as soon as each is written, three items.
 
-======================== ================================================== ==============================
+======================== ================================================== =====================================
 item                     condition to read                                  kept
-======================== ================================================== ==============================
+======================== ================================================== =====================================
 first part-2 word        ``sb_written`` is past the word                    256 bits
-its map row              ``map_written`` is past the row                    the word's 32 class bits, their count
-next map row             the word is the last of its row, and that row is   128 bits and four counts
+its map row              ``map_written`` is past the row                    the word's 32 class bits and their count, the next word's 32 class bits
+next map row             the word is the last of its row, and that row is   the 32 class bits of its word 0
                          written
-======================== ================================================== ==============================
+======================== ================================================== =====================================
 
-When the word is not the last of its row, the next row kept is the word's own row.
-The kept row is the row of the word after the first, so the part-2 compactor can read that word without waiting for a map read.
+Only the class bits of the first word and of the word after it are kept, so the part-2 compactor can read the word after the first without waiting for a map read.
 After the verdict only the chosen candidate is read further.
 When the part-2 compactor takes the job, the prefetch moves to the next allocation.
 An entry that has not arrived by then is owed, and it is dropped when it arrives, so the four queues stay in step with the records.
@@ -109,8 +110,10 @@ Jobs
 ~~~~
 
 The part-2 job is offered when the record is decided and the chosen candidate's prefetch is complete, or at once when its part-2 count is zero.
-It carries the prefetched word, its class bits and count, the next row and the part-2 LLR count, all selected from the four candidates by a flat one-hot AND-OR select.
-The next row is not waited for when the packet ends within the first word, because that row may belong to an allocation that has not been sent.
+It carries the prefetched word, its class bits and count, the next word's class bits and the part-2 LLR count, all selected from the four candidates by a flat one-hot AND-OR select.
+The next word's class bits are repeated in all four lane groups of ``p2_job_row``, so the compactor finds them in the group of that word and counts them itself when it takes the job.
+``p2_job_row_counts`` is driven with zeros and not used by the compactor.
+The next word's class bits are not waited for when the packet ends within the first word, because the next row may belong to an allocation that has not been sent.
 The UL-SCH job is offered when the record is decided, and starts at the allocation's first word with a count of stored LLRs minus the chosen candidate's part-2 LLRs.
 
 Map ports
@@ -124,53 +127,65 @@ Verdict to first part-2 beat
 
 The table counts the cycles from V, the cycle in which the report is first offered, for an allocation whose prefetch completed before the verdict, with the part-2 compactor idle and ``p2_ready`` high.
 
-======= ===================================================== ====================================================
-cycle   prefetched first word                                 word after it
-======= ===================================================== ====================================================
-V       job offered, compactor idle, job accepted at the end
-V + 1   word stage holds the word and its shift amounts       read presented and granted
-V + 2   compaction stages of 1, 2 and 4 lanes                 read data from the bank, shift amounts computed
-V + 3   compaction of 8 and 16 lanes, written to the queue    word stage
-V + 4   merged into the beat buffer                           compaction of 1, 2 and 4 lanes
-V + 5   beat in the output register, ``p2_valid`` high        compaction of 8 and 16 lanes, queue
-V + 6                                                         merged into the beat buffer
-V + 7                                                         beat in the output register, ``p2_valid`` high
-======= ===================================================== ====================================================
+======= ============================================================ ============================================================
+cycle   prefetched first word                                        word after it
+======= ============================================================ ============================================================
+V       job offered and accepted, word stage loaded at the end
+V + 1   low half compacted                                           read presented and granted
+V + 2   low half in the packed stage and merged, high half compacted read data from the bank, loaded into the word stage
+V + 3   low half in the ring, ``p2_valid`` high if it completes a    low half compacted
+        beat, high half merged
+V + 4   high half in the ring                                        low half merged
+V + 5                                                                low half in the ring, high half merged
+V + 6                                                                high half in the ring, ``p2_valid`` high
+======= ============================================================ ============================================================
 
-The first beat is therefore offered at V + 5 when its 16 LLRs (or the whole packet) lie in the prefetched word, and at V + 7 when they need the next word too.
-A write to the next word's bank in cycle V + 1 delays that read by one cycle, giving V + 8.
-The bound of 8 cycles in UCIDMX interface, section Timing at the ports, therefore holds when the prefetch completed before the verdict (the chosen candidate's first part-2 word and its map rows were written and read) and the first beat's LLRs lie in the prefetched word and the word after it.
-A first beat that needs a third word is offered one cycle later for each further word, and a part 2 whose first LLRs are spread over many words cannot meet the bound with any beat of 16.
+The first beat is offered at V + 3 when its 16 LLRs (or the whole packet) lie in the low half of the prefetched word, at V + 4 when they lie in that word, and at V + 5 or V + 6 when they need the low or high half of the next word.
+A write to the next word's bank in cycle V + 1 delays that read by one cycle, giving at most V + 7, and only one such write can occur, because writes are sequential and both halves come from one read.
+The bound of 8 cycles in UCIDMX interface, section Timing at the ports, therefore holds exactly under these conditions:
+
+- the part-2 compactor has sent the last beat of every earlier allocation, and ``p2_ready`` is high,
+- before the verdict the selector had read the chosen candidate's first part-2 word and the class bits of that word and of the word after it (both written to the slot buffer and to the map),
+- the first 16 part-2 LLRs of the allocation, or all of them when there are fewer, lie in the first part-2 word and the word after it.
+
+A first beat that needs a third word is offered one or two cycles later for each further word (one for each half that holds selected LLRs), and a part 2 whose first LLRs are spread over many words cannot meet the bound with any beat of 16.
+The top-level bench of ``signoff run signoff/ucidmx.toml --only design,bench`` reports the largest verdict-to-first-beat count as figure ``bench_p2_latency_max``.
 
 Compactor
 ---------
 
 The compactor is instantiated twice, with ``SELECT_CLASS`` 1 for part 2 (map bit 1 selects an LLR) and 0 for UL-SCH (map bit 0 selects it).
 It takes one job at a time, reads words from the job's first word upward, and stops reading at the word that completes the job's LLR count.
-Padding lanes after an allocation's last stored LLR are counted as UL-SCH by the map, and the beat buffer drops them because they lie beyond the count.
+Padding lanes after an allocation's last stored LLR are counted as UL-SCH by the map, and the merge drops them because they lie beyond the count.
 
 ========== =========================================================================================================
 stage      function
 ========== =========================================================================================================
-launch     next word is written, its map row is at the head of the row queue, and a queue credit is free (a word with no selected LLR is skipped without a read)
-read       slot-buffer access, prefix count of the unselected lanes below each lane from the word's class bits
-word       word, selected lanes, shift amount of each lane (5 bits) and selected count, behind a clock gate
-low        compaction steps that move lanes down by 1, 2 and 4 lanes, behind a clock gate
-queue      compaction steps of 8 and 16 lanes, then four queue entries of 32 lanes and a count, each behind a clock gate
-merge      beat buffer of 48 lanes, new lanes placed after the buffered ones, one beat of 16 taken when 16 are buffered or the packet is complete
-output     output register and one spare entry, each behind a clock gate
+launch     next word is written, its map row is at the head of the row queue, and the word stage will be free when the data return (a word with no selected LLR is skipped without a read)
+read       slot-buffer access, class bits and the halves to compact held beside it
+word       word of 32 lanes and its selected lanes, behind a clock gate, one half of 16 lanes compacted a cycle
+packed     16 compacted lanes and their count, behind a clock gate
+ring       merge ring of three slots of 16 lanes, new lanes placed after the buffered ones by a rotation, each lane behind its own clock gate
+output     the head slot, masked above the count, drives ``out_data`` directly
 ========== =========================================================================================================
 
-A lane moves down by the number of unselected lanes below it, in steps of 1, 2, 4, 8 and 16 taken from the low bit up.
+A lane of a half moves down by the number of unselected lanes below it, in steps of 1, 2, 4 and 8 taken from the low bit up.
 Lanes never collide in this order, because two selected lanes keep their order and the difference of their shifts is smaller than their distance.
-A word is merged only when at most 15 lanes remain in the buffer after the beat of that cycle, so a word of 32 selected LLRs takes two cycles and the stream runs at 16 LLRs a cycle.
-The launch stage allows at most four words between launch and merge, and a credit returns when the merge takes a word.
-Map rows are read ahead into a queue of two rows, so a word whose row is at the head can be launched in every cycle.
-The launch stage subtracts each word's selected count from the job's count and stops after the word that reaches zero, so no word beyond the packet is read.
-The last beat carries ``count`` 0 to 16 and ``last``, and a job with a count of zero sends one beat with ``count`` 0, data 0 and ``last``.
-Every lane at and above ``count`` is zero, because the buffer holds zeros above its filled lanes.
+A half with no selected lane is skipped, and the high half of the last word is dropped when the low half completes the count, so a word takes one cycle when one half holds selected lanes and two when both do.
+Each half scanned yields up to 16 LLRs, so the stream runs at 16 LLRs a cycle when the selected lanes fill whole halves, while the compactor scans at most 16 lanes a cycle when both halves of a word hold selected lanes.
 
-``p2_ready`` and ``sch_ready`` only choose between the output register and the spare entry, and the merge stage sees the registered occupancy, so the ready inputs drive one multiplexer level and the clock-gate enable of the output register.
+The packed half enters the ring when the ring holds at most 48 lanes after it, counted before this cycle's beat leaves.
+A word is read only when the word stage is certain to be free when its data return, which is when the word stage holds at most one half after this cycle and the packed stage will be empty or able to enter the ring in the next cycle.
+That check assumes that no beat leaves in the current cycle, so the ready inputs never reach the read request.
+Map rows are read ahead into a queue of two rows, so a word whose row is at the head can be launched in every cycle.
+The selected lanes of each word are counted as its row arrives and kept with the row, so the launch stage only selects and subtracts a count.
+A preloaded job brings only the class bits of the word after the first, and its row is fetched again for the words after that.
+The launch stage subtracts each word's selected count from the job's count and stops after the word that reaches zero, so no word beyond the packet is read.
+
+A beat is offered when the ring holds 16 lanes or the packet is complete, and it takes the head slot, whose lanes at and above ``count`` are masked to zero because the ring keeps older lanes there.
+The last beat carries ``count`` 0 to 16 and ``last``, and a job with a count of zero sends one beat with ``count`` 0, data 0 and ``last``.
+``p2_ready`` and ``sch_ready`` only advance the head slot, the lane count and the busy flag.
+A new job is taken in the cycle after the last beat is accepted, and it places its first lane at the start of the head slot.
 
 Report queue
 ------------
@@ -259,12 +274,13 @@ Clock gates
 ================ ============================================= =============================================
 unit             registers                                     enable
 ================ ============================================= =============================================
-compactor        word stage, low stage, each queue entry        a word arrives, a word moves on, the entry is written
+compactor        word stage, packed stage                       a word arrives, a half is compacted
+compactor        each lane of the merge ring                    the lane is written
 compactor        head row, next row                             job start, row pop or arrival
-compactor        output register, spare entry                   output register free or taken, beat to the spare
 cand_select      each record (fields), each record (decision)   record pushed, record decided
 cand_select      verdict registers, field registers             verdict accepted, first verdict stage
-cand_select      each candidate's word, class bits, next row    prefetch data arriving
+cand_select      each candidate's word, class bits, next class  prefetch data arriving
+                 bits
 p1_report        each queue entry                              push into it, or pop
 ================ ============================================= =============================================
 

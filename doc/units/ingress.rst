@@ -59,7 +59,7 @@ Descriptors
 -----------
 
 ``descriptor_queue`` counts the 24 beats of a descriptor itself.
-Beats 0 to 7 go into staging registers, and beats 8 to 23 go straight into the free entry of the code-parameter queue.
+Beats 0 to 7 go into staging registers, and beats 8 to 23 go straight into slot 3 of the code-parameter queue.
 ``in_desc_ready`` is high during beats 1 to 23.
 Before beat 0 it also needs ``enable``, empty staging registers and a free code-parameter entry.
 
@@ -83,11 +83,23 @@ stored walker   the free element counts of each symbol, for the map builders' ch
 plan            the free element counts, ``uci`` and the part-2 sizes, for the map builders' placement
 =============== ========================================================================================
 
-The code-parameter queue holds four entries.
-``code_valid`` is high while it is not empty, and its head entry is on the ``code_*`` ports.
+The code-parameter queue holds four entries in four slots, and slot 0 is the head on the ``code_*`` ports, so the ports need no read multiplexer.
+Beats 8 to 23 are written into slot 3, with n and A from the staged beat 0 written together with beat 8.
+After beat 23 the entry is complete, and an entry moves one slot toward slot 0 in every cycle in which the slot ahead is empty or is being emptied.
+``code_valid`` is high while slot 0 holds an entry, so a descriptor reaches the ports 3 cycles after its last beat when the queue is empty.
+The decoder reads the parameters only when the part 1 of the allocation has been recovered, which is many cycles later.
 ``code_pop`` or a truncation removes the head.
 The two never meet, because a truncated allocation is the oldest one not yet decoded, so the decoder has no verdict to pop.
-The entries and the staging registers are written through clock gates, one for each beat of each entry.
+Beat 0 of a descriptor is accepted only while at most three entries are complete, so slot 3 has been emptied by the time beat 8 arrives.
+``code_head`` and the code index of each allocation count entries modulo 4, and the truncation compares the two.
+The slots and the staging registers are written through clock gates, one for each 64-bit word of each slot.
+
+======== ================================== ========================
+slot     written from                       enable
+======== ================================== ========================
+3        ``in_desc_data`` (beats 8 to 23)   the beat's word
+0 to 2   the slot behind                    the move into the slot
+======== ================================== ========================
 
 Placement
 ---------
@@ -150,6 +162,11 @@ output      part-1 beat register toward part-1 recovery, and word packing toward
 The record of an allocation is offered when its first beat enters stage 1.
 Part-1 beats carry E, n and the rate-matching mode of their allocation, ``p1_first`` on the beat with the first part-1 LLR and ``p1_last`` on the beat whose LLRs bring the count to E.
 
+A beat that meets no stall has ``p1_valid`` raised for its part-1 LLRs by the third rising edge after the edge that accepts it (input, stage 1, stage 2, output register).
+The latency from accepting the beat that holds the last part-1 LLR to the edge that offers that beat on ``p1_valid`` is therefore exactly 3 cycles.
+A low ``p1_ready`` or a stall of stage 2 for a slot-buffer word adds the cycles of the wait.
+The figure was measured with the unit testbench of ingress and the map builders (40 allocations of the random case and 24 of the short case, ``p1_ready`` held high), which logged 3 cycles for every allocation.
+
 Word packing
 ------------
 
@@ -172,7 +189,10 @@ A beat waits in the input queue, and ``in_llr_ready`` falls once the queue is fu
 - the part-1 output register is full and ``p1_ready`` is low,
 - a word is due and the slot buffer is full.
 
-From idle, the first beats of an allocation are accepted 2 to about 9 cycles after its descriptor's last beat, depending on how late the spaced symbol of the second hop lies, and the input then waits about four cycles for the first class bits.
+From idle, ``in_llr_ready`` is low for at least 2 cycles after the edge that accepts the descriptor's last beat (load of the allocation entry, then the registered ready), and for up to about 9 cycles when the spaced symbol of the second hop lies late.
+The first two beats then fill the input queue, and ``in_llr_ready`` is low for 4 more cycles until the first class bits arrive (walker start, walker output and the three classifier stages).
+The unit testbench measured exactly this for the first allocation of the short case, 2 cycles before the first beat and 4 after the second, 6 cycles in all.
+An allocation whose descriptor is prepared while ingress still works on earlier LLRs meets neither wait, because its class bits are produced while it waits.
 Allocations of about 34 beats or more can follow each other without a stall while their descriptors arrive ahead of their LLRs.
 Shorter ones are limited by the placement in the map builders, about 33 cycles an allocation with its handshake, and by the descriptor port, 24 cycles a descriptor.
 
@@ -202,4 +222,4 @@ Reset
 ``reset`` is synchronous.
 It empties the descriptor reception, the staging registers, the allocation entries, the code-parameter queue, the input queue, both pipeline stages, the class bits, the packing buffer and the walkers, sets the write pointer, ``sb_written`` and the next record's first word to 0, and clears ``desc_error`` and ``llr_error``.
 ``in_desc_ready``, ``in_llr_ready`` and every valid output are low during reset and in the first cycle after it.
-The clock gates of the queue entries are enabled during reset, and their data need no reset because every entry is written before it is marked valid.
+The clock gates of the queue entries and slots are enabled during reset, and their data need no reset because every entry is written before it is marked valid.

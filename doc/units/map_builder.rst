@@ -10,7 +10,36 @@ Ports
 -----
 
 The builder has the ports of the unit interface "Map builders to selector and compactors" in the specification, with ``clk`` and ``reset``.
-The plan and chunk ports are those of ingress (see the ingress unit), with ``plan_done`` and ``chunk_space`` as single bits, and ``sb_release`` comes from the selector.
+``sb_release`` comes from the selector.
+The plan and chunk signals below connect it to ingress, and every builder sees the same ``plan_*`` and ``chunk_*`` signals.
+
+==================== ======== ====== ================================================================================
+signal               from     width  meaning
+==================== ======== ====== ================================================================================
+plan_valid           ingress  1      the plan of the next allocation is on ``plan_*`` and held until ``plan_ack``
+plan_counts          ingress  168    free elements of symbol l (those part 1 did not take) in bits 12l+11:12l
+plan_uci             ingress  14     ``uci`` of each symbol
+plan_hop_symbol      ingress  4      first symbol of the second hop
+plan_chunk_elements  ingress  5      C, the elements of a full chunk
+plan_llrs            ingress  6      R, the LLRs of one element
+plan_shares          ingress  128    part-2 elements of candidate c in hop h in bits 16(2c+h)+15:16(2c+h)
+plan_done            builder  1      the builder has stored its placement of the plan, low again after ``plan_ack``
+plan_ack             ingress  1      pulse in the cycle after all four ``plan_done`` are high, the plan is withdrawn
+chunk_push           ingress  1      a chunk of stored elements, for every builder in the same cycle
+chunk_symbol         ingress  4      symbol of the chunk
+chunk_hop            ingress  1      hop of the chunk
+chunk_start          ingress  12     index j' of its first element among the symbol's free elements
+chunk_count          ingress  5      elements in the chunk, 1 to C (0 for an allocation without free elements)
+chunk_last           ingress  1      last chunk of the allocation
+chunk_space          builder  1      two more chunks can be taken
+==================== ======== ====== ================================================================================
+
+Every signal from ingress comes from a register, and so do ``plan_done`` and ``chunk_space``.
+Plans and chunks come from two readers of the same allocation entries, so the chunks of an allocation can arrive before its plan is placed, and they wait in the chunk queue.
+The chunks of one allocation are sent in symbol order, from the lowest symbol with free elements, with ``chunk_start`` 0 at the start of each symbol.
+An allocation without free elements sends one chunk with ``chunk_count`` 0 and ``chunk_last`` high, so every allocation ends with ``chunk_last``.
+Ingress pushes a chunk only in a cycle in which every builder's ``chunk_space`` is high, and ``chunk_space`` covers the chunk pushed in the cycle in which it falls.
+The next plan can be offered two cycles after ``plan_ack``.
 
 Placement of part 2
 -------------------

@@ -95,7 +95,7 @@ Allocations and closes
 Each allocation takes a 2-bit generation, which its updates carry.
 When the beat with ``p1_last`` reaches the queues, every bank is told that its current generation is closed.
 A bank closes its generation in the first cycle in which no update of it is left in its queue, fetch stage or add stage.
-It then copies its 32 entries and valid bits into the snapshot and clears the valid bits, while the first update of the next allocation may already be written.
+It then copies its 32 entries into the snapshot and clears the valid bits, while the first update of the next allocation may already be written.
 After ``p1_abort`` the open allocation is closed the same way, but it is dropped instead of saved.
 
 A bank saves only while the snapshot is free or being filled by the other banks and it has not saved into it yet.
@@ -114,8 +114,11 @@ The copy starts when the snapshot is full, a half of the channel memory is free,
 The last condition covers the slowest bank, so the copy of an allocation that finds the snapshot and a half free always starts at the same cycle.
 The copy writes word w of the half with d\ :sub:`4w` to d\ :sub:`4w+3`, for w from 0 to N/4 - 1.
 With B = N/32, d\ :sub:`m` is taken from position n = P\ :sup:`-1`\ (m div B) B + m mod B, where P is the pattern of TS 38.212, section 5.4.1.1.
-For N of 128 and more the four positions of a word are consecutive, so lane q of the word reads only positions with n mod 4 = q, and for N of 32 and 64 it reads any position below 64.
-A position at or above E holds 127 in shortening mode, and a position without a valid bit holds 0.
+For N of 128 and more the four positions of a word are consecutive, so lane q of the word reads only positions with n mod 4 = q.
+For N of 64 the word holds two pairs of consecutive positions, so lane q reads positions below 64 with n mod 2 = q mod 2, and for N of 32 it reads any position below 32.
+The snapshot holds no valid bits, because the written positions follow from the mode.
+Every position is written in repetition, n from N - E to N - 1 in puncturing and n from 0 to E - 1 in shortening.
+The copy therefore gives 0 for a position below N - E in puncturing mode and 127 for a position at or above E in shortening mode, and the snapshot value otherwise.
 
 The decoder's read always takes the port, and the word waiting to be written stays in its register, so each read during a copy delays the copy by one cycle.
 The snapshot is free again once its last word has been read, before that word is written.
@@ -144,6 +147,7 @@ Reset
 ``reset`` closes the open allocation, forgets every closed one, empties every queue, fetch stage and add stage, clears every valid bit of the accumulator, frees the snapshot, stops the copy and marks both halves free, so ``cw_valid`` is low.
 ``p1_ready`` is low while ``reset`` is high.
 Data registers of the pipeline, the queues and the snapshot are not reset, because every one of them is guarded by a valid bit, a count or a state that is.
+The beat pipeline is empty one edge after ``reset`` rises, so a reset of the specification's minimum length of 8 cycles leaves no update, close or copy of an earlier allocation behind.
 Every clock gate is enabled by ``reset``, so one edge of the synchronized reset clears the unit, and the minimum reset length of the specification covers it.
 The contents of the channel memory are not cleared.
 

@@ -5,10 +5,11 @@ Polar decoder
 It keeps four paths and gives every path ``PE_PER_PATH`` processing elements (written P below).
 The code tree is walked depth first, and every path takes the same pass in the same cycle.
 The root LLRs come from the channel memory, stages of 256, 128 and 64 LLRs lie in the path memories, and stages of 32 LLRs and less are held in registers.
-Leaf pairs have their own unit, which computes both leaves of a pair in one cycle when the left leaf is frozen.
+Each path has two more processing elements for its leaf pairs, which compute both leaves of a pair in one cycle when the left leaf is frozen.
 The result is exactly that of the rules in the specification's section Part-1 decoding.
 
 P must be 2, 4 or 8, so that it divides the eight LLRs of a path-memory word.
+Elaboration stops with an error for any other value.
 
 Structure
 ---------
@@ -16,7 +17,7 @@ Structure
 ================ ==============================================================================================
 module           function
 ================ ==============================================================================================
-polar_dec        schedule of passes and leaves, pair registers, stage registers, path memories, path state
+polar_dec        schedule of passes and leaves, operand fetch, stage registers, path memories, path state
 polar_pe         f or g of one LLR pair, limited to -127 to 127, with the magnitude and sign for a decision
 polar_sorter     candidate metrics, pairwise order, ranks and the one-hot select of each survivor
 polar_crc        one step of the CRC6 or CRC11 division
@@ -30,7 +31,7 @@ Paths share LLR stages by pointer.
 Each path has a pointer for each stage of 2 to 256 LLRs, which names the path whose storage holds its LLRs.
 A pass that computes stage s reads stage s + 1 through the pointers, writes stage s of every path into that path's own storage, and points every path at its own stage s.
 A survivor takes the pointers of its parent, so no LLR is copied at a fork, and paths that share a parent read the same memory word once.
-Partial sums (N - 1 bits a path), the parity-check register, the CRC register, the payload bits and the metric are copied from the parent through a flat one-hot AND-OR select in the cycle in which the survivors are chosen.
+Partial sums (N - 1 bits a path), the parity-check register, the CRC register, the payload bits and the metric are copied from the parent through a flat one-hot AND-OR select in the last cycle of the sort.
 
 Passes
 ------
@@ -51,9 +52,30 @@ n (root)        channel memory    registers         4               4(G - 1) + 7
 
 A root group reads four channel words, the two that hold LLRs 8j to 8j + 7 of the node and the two that hold LLRs N/2 + 8j to N/2 + 8j + 7.
 A path-memory group reads word j of the first half of the node and word j + 2\ :sup:`s-4` of its second half from every path memory.
-The eight pairs of each memory are held in its pair registers, every path takes the pairs of the memory that its pointer names, and the P elements of the path compute the eight results in 8/P cycles.
+Every path takes the pairs of the memory that its pointer names, and the P elements of the path compute the eight results in 8/P cycles.
 The results of a path go as one word into its own memory, or into its stage registers.
 The next pass starts in the cycle after the last result is written, so no stage is read before it is complete.
+
+Operand fetch
+~~~~~~~~~~~~~
+
+Every processing element reads its two LLRs and its partial-sum bit from registers, which are loaded in the cycle before the element computes.
+The selects by window, stage and pointer therefore lie in the cycle before the element, and the pass lengths are those of the table above.
+
+================================ ========================================================================
+fetch                            source of the operands
+================================ ========================================================================
+first window of an f pass        the stage registers, in the last cycle of the pass that wrote them
+first window of a g pass         the stage registers through the parent's pointer, in the decision cycle
+later window of a register pass  the stage registers, one window ahead
+first P pairs of a group         the memory read data or the channel words, as they arrive
+later pairs of a group           the pair registers, which keep the other 8 - P pairs (none for P 8)
+================================ ========================================================================
+
+A pass whose destination holds 2P LLRs writes the b half of the next pass's first window in its last cycle, and one whose destination holds P LLRs or fewer writes all of it.
+In these two cases the results go straight into the operand registers of the own path.
+The partial sums of a g pass's first window are taken from the partial-sum update of the decision cycle, so a decided bit still reaches the next g result one cycle later.
+The selects of a fetch are registered one cycle ahead, from the state that the next cycle will have.
 
 Memory schedule
 ---------------
@@ -91,14 +113,15 @@ LLR k of a word is in bits 8k + 7 to 8k.
 Leaves
 ------
 
-The leaf unit of a path reads the two LLRs of its stage-1 node.
+The leaf elements of a path read the two LLRs of its stage-1 node.
 When the left leaf is frozen, both leaves are computed in one cycle, the right one with a left bit of 0.
 Otherwise the left leaf takes one cycle, and the right leaf one more cycle once the left bit is known.
 A frozen or parity-check leaf is decided in the cycle in which its LLR is computed, and its metric penalty is added in the following cycle.
 
-A data leaf (an information leaf that is not a parity-check leaf) takes two more cycles.
+A data leaf (an information leaf that is not a parity-check leaf) takes three more cycles.
 The first forms the eight candidate metrics, with the pending penalty of a frozen left leaf, and compares every pair of them.
-The second counts the ranks, forms the one-hot select of each survivor, and loads every path's state from its parent with the new bit.
+The second counts the ranks and registers the one-hot select of each survivor, so the ranks do not drive the wide path copy in the same cycle.
+The third loads every path's state from its parent with the new bit.
 The partial sums are updated in that cycle, so the next g pass reads them in the following cycle.
 
 After the last leaf, one cycle adds the last penalty, one compares the final metrics, and one chooses the path and loads the verdict.
@@ -111,22 +134,22 @@ Channel and path-memory read latency are included.
 
 .. math::
 
-   C = 2 R + \sum_{s=2}^{n-1} 2^{n-s+1} D_s + \frac{N}{2} + E + 2K + 4
+   C = 2 R + \sum_{s=2}^{n-1} 2^{n-s+1} D_s + \frac{N}{2} + M + 3K + 4
 
 R is the length of a root pass and D\ :sub:`s` that of a pass at stage s, both from the table of passes.
-E is the number of even positions i at which u\ :sub:`i` is an information or parity-check bit, and K = A + L is the number of data leaves (L = 6 for A up to 19, 11 from 20 on).
+M is the number of even positions i at which u\ :sub:`i` is an information or parity-check bit, and K = A + L is the number of data leaves (L = 6 for A up to 19, 11 from 20 on).
 The 4 counts the start cycle and the three cycles of the verdict.
 The function ``decode_cycles`` of the model gives the same count.
 
-For N = 512 and A = 53 (K = 64) the formula gives 1,892 + E cycles at P = 4.
-With the code that TS 38.212, section 5.3.1.2 builds for E = 1,024 rate-matched bits (25 even positions set), it gives the counts below.
+For N = 512 and A = 53 (K = 64) the formula gives 1,956 + M cycles at P = 4.
+With the code that TS 38.212, section 5.3.1.2 builds for 1,024 rate-matched bits (M = 25), it gives the counts below.
 
 =============== ======== ==================
 ``PE_PER_PATH`` cycles   source
 =============== ======== ==================
-2               2,573    from the formula
-4               1,917    from the formula
-8               1,771    from the formula
+2               2,637    from the formula
+4               1,981    from the formula
+8               1,835    from the formula
 =============== ======== ==================
 
 P = 8 gains little over P = 4, because the path-memory passes are held to three port cycles for eight results.

@@ -1,0 +1,76 @@
+Clock tree
+==========
+
+UCIDMX has three clock ports, all on the north edge.
+``clk`` and ``cfg_clk`` each pass a ``clock_mux`` (an ``AO22x2`` kit cell), which selects ``scan_clk`` while ``test_mode`` is high, so every register of the block shifts on ``scan_clk``.
+The trees start at the mux outputs, the core clock and the ring clock.
+Behind them the core clock feeds the clock gates of the ``clock_gate`` wrapper (``ICGx1``), and each gated clock gets a tree of its own.
+``flow/cts.tcl`` builds the trees on the placed database and writes ``4_cts.odb``.
+
+Structure
+---------
+
+=========================== =====================================================================================
+item                        choice
+=========================== =====================================================================================
+buffer                      ``BUFx12_ASAP7_75t_L`` at every level, root included
+leaf clusters               at most 16 sinks within 30 um
+buffer distance             80 um on long branches
+dummy loads                 none (the tree builder finds no layout for its dummy inverters, CTS-0118)
+wire estimate               M5 resistance and capacitance (``set_wire_rc -clock -layer M5``)
+clock routing layers        M4 to M7
+SRAM clock pins             taken off the tree before it is built, then one ``BUFx12`` per SRAM at leaf depth
+=========================== =====================================================================================
+
+The platform estimates every clock wire at 51 ohm/um, while the tree routes on M4 to M7, where M5 has 19 ohm/um.
+The stock figure overstates the insertion delay by about 40% and builds the tree for the wrong load, so the clock wires are estimated as M5.
+
+One strong buffer type keeps the slew at every clock pin low at SS, where the tree is built to the 60 ps that sign-off allows at typical.
+Small leaf clusters keep the leaf wires short, because the leaf wire, not the buffer, sets the slew at a register.
+
+SRAM clock pins
+---------------
+
+The tree builder puts macros on a tree of their own, and on an earlier ASAP7 block this clocked the SRAMs up to 150 ps before the registers that exchange data with them, which turned into hold buffers on every SRAM input.
+The 13 SRAM clock pins are therefore disconnected before the tree is built.
+Afterwards each SRAM gets a ``BUFx12`` of its own, placed beside the leaf buffer nearest to its clock pin and driven by the same net, so it sits at the depth of the leaf buffers.
+It drives the long wire to the pin alone (up to about 75 um for the slot-buffer banks, whose pins lie on one long edge), which would otherwise slow every register on a leaf net.
+Only nets reached through buffers are candidates, so no SRAM is ever clocked from a gated branch.
+
+Timing after the tree
+---------------------
+
+The port budgets count from the registers' mean clock arrival, so the flow constraints are read again once the tree is built (``::clock_tree_built`` set).
+Setup is then repaired with a margin of 10 ps and hold with a margin of 15 ps, at the slow and fast corners together.
+The hold margin covers the difference between placement estimates and extracted wires at FF (6 ps on an earlier ASAP7 block) and the 4 to 6 ps that hold loses when the block is timed flat at the top.
+
+``test_mode`` is free in the flow constraints, so the timer infers a clock-gating check at each clock mux, whose hold side is missed by several nanoseconds and would be repaired with a long chain of buffers on ``test_mode``.
+``test_mode`` is static while any clock runs, and each mode's constraints hold it by case analysis, so the flow sets a false path from ``test_mode`` in its own sessions.
+This exception is in the flow scripts, not in a constraints file, and it is never seen by sign-off.
+
+In shift mode the ring tree and the core tree both carry ``scan_clk``, and a chain that passes from a ring register to a core register crosses from the short tree to the long one.
+Those hops are left to hold repair.
+
+Checks
+------
+
+``scripts/clock_arrival.tcl`` reads the final database with its extracted parasitics, one corner a session (SS, TT, FF), and prints for ``clk`` and ``cfg_clk`` the insertion delay and skew over all registers and over the registers on port paths.
+It fails when an SRAM clock pin lies further from the registers' mean arrival than 5% of the period or 30 ps, whichever is larger, or when a register has no propagated arrival.
+The port-register skew itself is judged by sign-off and only printed here.
+
+Figures
+-------
+
+No figure of the UCIDMX netlist is given yet, because its placed database did not exist when the clock-tree stage was written.
+The table is filled from the first run that reaches ``4_cts.odb`` and ``6_final.odb``, and names it.
+
+=============================== ====== ====== ====== =====
+figure                          SS     TT     FF     run
+=============================== ====== ====== ====== =====
+``clk`` insertion delay         --     --     --     --
+``clk`` skew, all registers     --     --     --     --
+``clk`` port-register spread    --     --     --     --
+``cfg_clk`` insertion delay     --     --     --     --
+worst clock-pin slew            --     --     --     --
+SRAM offset from register mean  --     --     --     --
+=============================== ====== ====== ====== =====
