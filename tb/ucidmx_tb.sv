@@ -1421,6 +1421,9 @@ module ucidmx_tb;
       begin
         assert_core_reset();
         release_core_reset(64);
+        wait_core_reset_end();
+        in_desc_valid = 0;
+        in_llr_valid = 0;
       end
       begin
         assert_cfg_reset();
@@ -1431,17 +1434,19 @@ module ucidmx_tb;
     clear_results_for_reset();
   endtask
 
+  // junk only while the core reset is in effect, because the core may accept beats as soon as its reset ends
   task automatic settle_after_resets(int kind);
     if (kind != 1) begin
-      offer_junk();
+      if (core_in_reset || !rst_n)
+        offer_junk();
       clear_results_for_reset();
     end
     wait_core_reset_end();
+    in_desc_valid = 0;
+    in_llr_valid = 0;
     while (cfg_in_reset || !cfg_rst_n)
       @(negedge clk);
     core_reset_window = 0;
-    in_desc_valid = 0;
-    in_llr_valid = 0;
     p2_ready = 0;
     sch_ready = 0;
     rpt_ready = 0;
