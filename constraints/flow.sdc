@@ -10,6 +10,12 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # pass both of their clocks, which never run together.
 set_clock_groups -logically_exclusive -group {clk cfg_clk} -group scan_clk
 
+# test_mode is a static strap, changed only while every clock is stopped, and
+# each sign-off mode holds it by case analysis. Left free here, it would
+# make the timer infer a clock-gating check at each clock mux, which hold
+# repair would try to meet by burying test_mode under delay buffers.
+set_false_path -from [get_ports test_mode]
+
 # drivers and loads
 # A neighbor's port buffer (BUFx4) drives every input. Each output sees about 3 fF,
 # one BUFx4 input (0.5 fF) and 15 um of wire at 0.17 fF/um across the abutment.

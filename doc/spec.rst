@@ -202,6 +202,26 @@ The decoder is a successive-cancellation list decoder with four paths on the cod
 - At an information leaf every path p of the P active ones offers bits 0 and 1, as candidates 2p and 2p + 1. The candidates are sorted by metric, then by candidate number, and the first min(2P, 4) survive. The survivor of rank r becomes path r with the state of its parent. Decoding starts with one path.
 - After the last leaf the paths are taken in order of metric, then path number. The bits at information positions that are not parity-check positions, in increasing position, are c\ :sub:`0` to c\ :sub:`K-1`. The first path whose c passes the CRC of TS 38.212, section 5.1 (CRC6 for A up to 19, CRC11 from 20) is chosen, with ``crc_ok`` high. If none passes, the first path is chosen with ``crc_ok`` low. The payload is c\ :sub:`0` to c\ :sub:`A-1`.
 
+Decode latency
+--------------
+
+An allocation's report is first offered 38 + N/4 + C cycles after the cycle in which the beat holding its last part-1 LLR is transferred on ``in_llr_``, when the decoder and the report queue are idle.
+The parts of this count are given by the units' sections.
+
+============================================ ==================
+step                                         cycles
+============================================ ==================
+transfer to the accepting edge               1
+ingress, to the part-1 beat                  3
+part-1 recovery, to ``cw_valid``             31 + N/4
+decoder, to ``dec_valid``                    C
+selector, to the first cycle of ``rpt_valid`` 3
+============================================ ==================
+
+C is the decoder's count, 2R + sum of 2\ :sup:`n-s+1` D\ :sub:`s` for s from 2 to n - 1, + N/2 + M + 3K + 4, with the pass lengths R and D\ :sub:`s`, the number M of even information or parity-check positions and the data leaves K as the decoder's section defines them (``model/decode_cycles.py`` computes it).
+At ``PE_PER_PATH`` = 4 a 512-bit code with A = 53 gives C = 1,981 and a report 2,147 cycles after the last part-1 beat (bench run ``test=sizes``), while the slot buffer holds 2,048 cycles of ingress at full rate. An allocation that keeps storing at full rate after a 512-bit part 1 can therefore stall ingress by up to about 100 cycles before its verdict frees words, which is the case the requirements allow, a decode that outlasts the buffer.
+The decoder takes the next codeword one cycle after its verdict is taken, and each decoder read of the channel memory during a copy adds one cycle to the part-1 recovery step.
+
 Reset and clocks
 ----------------
 

@@ -155,11 +155,6 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 set_propagated_clock [all_clocks]
-# test_mode is free in the flow's constraints, so the timer infers a gating
-# check at each clock mux that repair would meet with nanoseconds of buffers.
-# test_mode is static while any clock runs and each mode's constraints hold
-# it constant, so it is left untimed in the flow.
-set_false_path -from [get_ports test_mode]
 estimate_parasitics -placement
 
 puts "before repair"

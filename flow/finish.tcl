@@ -44,8 +44,6 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 set_propagated_clock [all_clocks]
-# test_mode is static, as in the clock-tree stage
-set_false_path -from [get_ports test_mode]
 report_clock_latency
 report_clock_slew
 foreach corner {slow fast} {

@@ -41,9 +41,15 @@ module reset_unknowns_bench;
   always #2 cfg_clk = ~cfg_clk;
 
   // control outputs
-  wire [116:0] control = {in_llr_ready, in_desc_ready,
-    p2_valid, p2_count, p2_last, p2_tag, sch_valid, sch_count, sch_last, sch_tag,
-    rpt_valid, rpt_crc_ok, rpt_tag, ring_in_ready, ring_out_valid, ring_out_data, scan_out};
+  // Handshakes must be known in every cycle. The fields that a beat carries
+  // (count, last, tags, crc_ok, ring data) need only be known while their
+  // valid is high, because a receiver ignores them otherwise.
+  wire [6:0] handshake = {in_llr_ready, in_desc_ready, p2_valid, sch_valid, rpt_valid, ring_in_ready, ring_out_valid};
+  wire [17:0] p2_fields = p2_valid ? {p2_count, p2_last, p2_tag} : 18'd0;
+  wire [17:0] sch_fields = sch_valid ? {sch_count, sch_last, sch_tag} : 18'd0;
+  wire [9:0] rpt_fields = rpt_valid ? {rpt_crc_ok, rpt_tag} : 10'd0;
+  wire [47:0] ring_fields = ring_out_valid ? ring_out_data : 48'd0;
+  wire [116:0] control = {handshake, p2_fields, sch_fields, rpt_fields, ring_fields, scan_out};
 
   integer errors = 0;
   integer samples = 0;
