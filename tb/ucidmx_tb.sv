@@ -1663,6 +1663,28 @@ module ucidmx_tb;
     wait_sample();
     check_counters();
     check_status(1);
+    if (!completed)
+      return;
+
+    // a report held at the port keeps the core from idle
+    // ulsch_lead has three allocations, so their reports fit the report queue
+    // and both streams can finish while every report waits.
+    ready_low_percent[2] = 100;
+    fork
+      run_case("ulsch_lead", 0, 0, 0, completed);
+      begin
+        logic [31:0] value;
+        wait (rpt_valid === 1'b1);
+        wait (beat_now[0] == beat_use[0] && beat_now[1] == beat_use[1]);
+        wait_sample();
+        ring_read(3, value);
+        if (value[0])
+          fail("STATUS.idle high while a report waits on rpt_");
+        ready_low_percent[2] = 0;
+      end
+    join
+    wait_sample();
+    check_status(1);
   endtask
 
   // watchdog and run selection
