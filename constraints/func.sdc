@@ -4,6 +4,14 @@ create_clock -name cfg_clk -period 4000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# on-chip variation
+# 5% early and late on every cell and net. The SRAM models have one typical
+# view that every corner reads, so the macros get 10% each way.
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {fakeram7_256x256/* fakeram_256x128/* fakeram7_256x32/* fakeram7_128x64/*}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {fakeram7_256x256/* fakeram_256x128/* fakeram7_256x32/* fakeram7_128x64/*}]
+
 # functional mode
 # test_mode low selects clk and cfg_clk at the clock muxes and enables the reset synchronizers
 set_case_analysis 0 [get_ports test_mode]

@@ -3,6 +3,14 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# on-chip variation
+# 5% early and late on every cell and net. The SRAM models have one typical
+# view that every corner reads, so the macros get 10% each way.
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {fakeram7_256x256/* fakeram_256x128/* fakeram7_256x32/* fakeram7_128x64/*}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {fakeram7_256x256/* fakeram_256x128/* fakeram7_256x32/* fakeram7_128x64/*}]
+
 # shift mode
 # test_mode high puts scan_clk on every register and bypasses the reset synchronizers
 set_case_analysis 1 [get_ports test_mode]

@@ -30,6 +30,10 @@ proc net_of {block bterm_name} {
 }
 
 set lengths {}
+set scan_enable [[$block findBTerm scan_en] getNet]
+set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set enable_run 24
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set first [expr {$chain * $count / $scan_chains}]
   set last [expr {($chain + 1) * $count / $scan_chains - 1}]
@@ -67,7 +71,42 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   $port connect $previous
   lappend lengths [llength $order]
+
+  # scan enable tree of the chain
+  # One net from scan_en to 46,000 scan enables makes repair_design rebuild a
+  # huge Steiner tree at every buffer it adds (over 40 minutes without an end).
+  # Each run of 24 flops along the chain gets a BUFx4 at its centre instead,
+  # and the chain's BUFx4s hang on one BUFx12 at the centre of the band.
+  set trunk [odb::dbNet_create $block "scan_en_chain_$chain"]
+  set trunk_buffer [odb::dbInst_create $block $trunk_master "scan_en_trunk_$chain"]
+  [$trunk_buffer findITerm A] connect $scan_enable
+  [$trunk_buffer findITerm Y] connect $trunk
+  set band_x 0
+  set band_y 0
+  set leaves 0
+  for {set start 0} {$start < [llength $order]} {incr start $enable_run} {
+    set run [lrange $order $start [expr {$start + $enable_run - 1}]]
+    set leaf [odb::dbNet_create $block "scan_en_chain_${chain}_$start"]
+    set leaf_buffer [odb::dbInst_create $block $leaf_master "scan_en_leaf_${chain}_$start"]
+    [$leaf_buffer findITerm A] connect $trunk
+    [$leaf_buffer findITerm Y] connect $leaf
+    set x [tcl::mathop::/ [tcl::mathop::+ {*}[lmap entry $run {lindex $entry 1}]] [llength $run]]
+    set y [tcl::mathop::/ [tcl::mathop::+ {*}[lmap entry $run {lindex $entry 2}]] [llength $run]]
+    $leaf_buffer setLocation $x $y
+    $leaf_buffer setPlacementStatus PLACED
+    incr band_x $x
+    incr band_y $y
+    incr leaves
+    foreach entry $run {
+      set enable [[lindex $entry 0] findITerm SE]
+      $enable disconnect
+      $enable connect $leaf
+    }
+  }
+  $trunk_buffer setLocation [expr {$band_x / $leaves}] [expr {$band_y / $leaves}]
+  $trunk_buffer setPlacementStatus PLACED
 }
+global_connect
 puts "scan chains: $scan_chains, flops [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] a chain"
 
 # unconnected scan inputs

@@ -296,10 +296,27 @@ module descriptor_queue (
   logic [20:0] total_llrs;
   logic [20:0] stored;
 
+  // count beats registered at the port, because the port's input delay leaves no time for the sum
+  logic        count_load;
+  logic        count_first;
+  logic [63:0] count_beat;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      count_load <= 1'b0;
+    end else begin
+      count_load <= accept && (received >= 5'd4) && (received < 5'd8);
+    end
+    count_first <= (received == 5'd4);
+    if (accept) begin
+      count_beat <= in_desc_data;
+    end
+  end
+
   always_comb begin
     beat_elements = 16'd0;
     for (int j = 0; j < 4; j++) begin
-      beat_elements = beat_elements + {4'd0, in_desc_data[16 * j +: 12]};
+      beat_elements = beat_elements + {4'd0, count_beat[16 * j +: 12]};
     end
   end
 
@@ -307,8 +324,8 @@ module descriptor_queue (
   logic [19:0] scaled_elements;
 
   always_ff @(posedge clk) begin
-    if (accept && (received >= 5'd4) && (received < 5'd8)) begin
-      total_elements <= ((received == 5'd4) ? 16'd0 : total_elements) + beat_elements;
+    if (count_load) begin
+      total_elements <= (count_first ? 16'd0 : total_elements) + beat_elements;
     end
     case (threes)
       2'd1: scaled_elements <= {4'd0, total_elements} + {3'd0, total_elements, 1'b0};

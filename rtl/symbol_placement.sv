@@ -59,14 +59,17 @@ module symbol_placement (
 
   // one restoring step a cycle
   logic [1:0][12:0] trial;
+  logic [1:0][13:0] difference;
   logic [1:0][11:0] after;
   logic [1:0]       quotient_bit;
 
+  // the borrow of the one subtraction is the comparison
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       trial[h] = {remainder[h], dividend[h][11]};
-      quotient_bit[h] = (trial[h] >= {1'b0, quota[h]});
-      after[h] = quotient_bit[h] ? 12'(trial[h] - {1'b0, quota[h]}) : trial[h][11:0];
+      difference[h] = {1'b0, trial[h]} - {2'b00, quota[h]};
+      quotient_bit[h] = !difference[h][13];
+      after[h] = quotient_bit[h] ? difference[h][11:0] : trial[h][11:0];
     end
   end
 

@@ -16,6 +16,44 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# ports beyond the specification's budgets
+# Clock ports carry no data, and scan_clk reaches only the unselected side of
+# the clock muxes in functional mode.
+[[timing.port]]
+name = "scan_clk"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "clk"
+modes = ["shift"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "cfg_clk"
+modes = ["shift"]
+input_ns = [0.0, 0.0]
+
+# scan ports are held in functional mode, and half a clk period keeps them timed
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# the tester drives and strobes every port within 2 ns of the 10 ns shift cycle
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# a neighbour's BUFx4 drives each input, and each output sees about 3 fF
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 3.0
+
 # kit macros
 [[macro]]
 name = "fakeram7_256x256"

@@ -69,6 +69,8 @@ While the masks arrive, the descriptor is prepared in three steps.
 2. The part-1 placement starts as soon as the first two counts are converted, and scans a symbol as soon as its beat has arrived.
 3. The total of LLRs is the sum of ``re_count`` times R, and the stored LLRs are that total less E.
 
+The element counts of beats 4 to 7 are summed from a register of the beat, one cycle after the beat is accepted, so no arithmetic lies on the path from ``in_desc_data``.
+
 A prepared descriptor moves into one of two allocation entries once its last beat is in and an entry is free, which frees the staging registers for the next descriptor.
 Each entry is read by five readers at their own pace, and it is free again when all five have passed it.
 The two walkers and the plan reader see their entries through registers, and a walker releases its entry from a register, so the queue's pointers stay off the paths of the units that read it.
