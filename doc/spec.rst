@@ -222,6 +222,27 @@ C is the decoder's count, 2R + sum of 2\ :sup:`n-s+1` D\ :sub:`s` for s from 2 t
 At ``PE_PER_PATH`` = 4 a 512-bit code with A = 53 gives C = 1,981 and a report 2,147 cycles after the last part-1 beat (bench run ``test=sizes``), while the slot buffer holds 2,048 cycles of ingress at full rate. An allocation that keeps storing at full rate after a 512-bit part 1 can therefore stall ingress by up to about 100 cycles before its verdict frees words, which is the case the requirements allow, a decode that outlasts the buffer.
 The decoder takes the next codeword one cycle after its verdict is taken, and each decoder read of the channel memory during a copy adds one cycle to the part-1 recovery step.
 
+Size
+----
+
+The plan expected about 50,000 cells. The first synthesis of the complete RTL gave 258,288 cells, and the RTL of the final run gives 224,985 (run synth-2, 44,149 flip-flops, 955 clock gates, 19,820 buffers), about 34,500 um\ :sup:`2` of standard cells before scan.
+The planned size is corrected to this figure, and nothing is padded or cut to meet the old one.
+The specification's limit on the synthesized netlist, 150,000 logic cells, is missed, and the miss is listed as open.
+
+Most of the excess is storage that the requirements fix, and the logic that reaches it at the rates they fix.
+
+===================== ============ ==============================================================================
+unit                  cells        main cost
+===================== ============ ==============================================================================
+part-1 recovery       about 69,000 accumulator and snapshot (8,192 flip-flops), 16 banks of queues with 5 write ports, the 16-lane route
+ingress               about 31,000 four sets of code parameters (4,136 flip-flops), five placement engines
+map builders          about 25,000 four builders, each with its own part-2 placement
+polar decoder         about 31,000 partial sums (2,044 flip-flops) with their copy selects, stage registers
+selector, compactors  about 25,000 prefetched words and records, two 16-lane compaction networks
+===================== ============ ==============================================================================
+
+These unit figures come from yosys runs on each unit alone (ASAP7 LVT at SS) and do not add up exactly to the flat synthesis.
+
 Reset and clocks
 ----------------
 
