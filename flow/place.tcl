@@ -13,14 +13,6 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 20 -repair_tns 100
 
 # legalization
-# The decoder's density cap has done its work in global placement. The
-# detailed placer stalls on a partial blockage (over ten minutes, against two
-# seconds without it, on 65,000 cells), so it is removed first.
-foreach blockage [[ord::get_db_block] getBlockages] {
-  if {![$blockage isSystemReserved] && [$blockage getMaxDensity] > 0} {
-    odb::dbBlockage_destroy $blockage
-  }
-}
 detailed_placement
 optimize_mirroring
 check_placement

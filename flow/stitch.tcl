@@ -75,35 +75,32 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   # scan enable tree of the chain
   # One net from scan_en to 46,000 scan enables makes repair_design rebuild a
   # huge Steiner tree at every buffer it adds (over 40 minutes without an end).
-  # Each run of 24 flops along the chain gets a BUFx4 at its centre instead,
-  # and the chain's BUFx4s hang on one BUFx12 at the centre of the band.
+  # Each run of 24 flops along the chain gets a BUFx4 at its middle flop
+  # instead, and the chain's BUFx4s hang on one BUFx12 at the middle BUFx4.
+  # A centroid could fall into the notch, a flop's place cannot.
   set trunk [odb::dbNet_create $block "scan_en_chain_$chain"]
   set trunk_buffer [odb::dbInst_create $block $trunk_master "scan_en_trunk_$chain"]
   [$trunk_buffer findITerm A] connect $scan_enable
   [$trunk_buffer findITerm Y] connect $trunk
-  set band_x 0
-  set band_y 0
-  set leaves 0
+  set leaf_places {}
   for {set start 0} {$start < [llength $order]} {incr start $enable_run} {
     set run [lrange $order $start [expr {$start + $enable_run - 1}]]
     set leaf [odb::dbNet_create $block "scan_en_chain_${chain}_$start"]
     set leaf_buffer [odb::dbInst_create $block $leaf_master "scan_en_leaf_${chain}_$start"]
     [$leaf_buffer findITerm A] connect $trunk
     [$leaf_buffer findITerm Y] connect $leaf
-    set x [tcl::mathop::/ [tcl::mathop::+ {*}[lmap entry $run {lindex $entry 1}]] [llength $run]]
-    set y [tcl::mathop::/ [tcl::mathop::+ {*}[lmap entry $run {lindex $entry 2}]] [llength $run]]
+    lassign [lindex $run [expr {[llength $run] / 2}]] middle x y
     $leaf_buffer setLocation $x $y
     $leaf_buffer setPlacementStatus PLACED
-    incr band_x $x
-    incr band_y $y
-    incr leaves
+    lappend leaf_places [list $x $y]
     foreach entry $run {
       set enable [[lindex $entry 0] findITerm SE]
       $enable disconnect
       $enable connect $leaf
     }
   }
-  $trunk_buffer setLocation [expr {$band_x / $leaves}] [expr {$band_y / $leaves}]
+  lassign [lindex $leaf_places [expr {[llength $leaf_places] / 2}]] x y
+  $trunk_buffer setLocation $x $y
   $trunk_buffer setPlacementStatus PLACED
 }
 global_connect
@@ -119,6 +116,20 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# legalization
+# The scan-enable buffers need legal places, and the floorplan check judges
+# legal cells, not the global placer's overlaps at the notch's edges. The
+# decoder's density cap has done its work in global placement, and the
+# detailed placer stalls on a partial blockage (over ten minutes, against two
+# seconds without it, on 65,000 cells), so it is removed first.
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSystemReserved] && [$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+detailed_placement
+check_placement
 
 # unconstrained endpoints
 source $::env(FLOW_DIR)/corners.tcl
