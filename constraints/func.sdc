@@ -79,8 +79,10 @@ set_input_delay {*}$core -max 500 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
-# scan_clk reaches only the unselected input of the clock muxes in this mode
-set_input_delay {*}$core 0 [get_ports scan_clk]
+# scan_clk reaches only the unselected input of the clock muxes in this mode,
+# and is timed like the scan ports
+set_input_delay {*}$core -max 500 [get_ports scan_clk]
+set_input_delay {*}$core -min 0 [get_ports scan_clk]
 
 # clk and cfg_clk crossings
 # Every crossing lands on a sync_2ff first stage or on data that cdc_handshake

@@ -44,5 +44,7 @@ set_input_delay {*}$scan -max 2000 $held_inputs
 set_input_delay {*}$scan -min 0 $held_inputs
 set_output_delay {*}$scan -max 2000 $held_outputs
 set_output_delay {*}$scan -min 0 $held_outputs
-# clk and cfg_clk reach only the unselected input of the clock muxes in this mode
-set_input_delay {*}$scan 0 [get_ports {clk cfg_clk}]
+# clk and cfg_clk reach only the unselected input of the clock muxes in this
+# mode, and are timed like the held ports
+set_input_delay {*}$scan -max 2000 [get_ports {clk cfg_clk}]
+set_input_delay {*}$scan -min 0 [get_ports {clk cfg_clk}]

@@ -17,24 +17,7 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # ports beyond the specification's budgets
-# Clock ports carry no data, and scan_clk reaches only the unselected side of
-# the clock muxes in functional mode.
-[[timing.port]]
-name = "scan_clk"
-modes = ["func"]
-input_ns = [0.0, 0.0]
-
-[[timing.port]]
-name = "clk"
-modes = ["shift"]
-input_ns = [0.0, 0.0]
-
-[[timing.port]]
-name = "cfg_clk"
-modes = ["shift"]
-input_ns = [0.0, 0.0]
-
-# scan ports are held in functional mode, and half a clk period keeps them timed
+# scan ports and scan_clk are held in functional mode, and half a clk period keeps them timed
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
