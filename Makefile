@@ -76,10 +76,11 @@ ci-early: ci-flow
 	signoff run signoff/ucidmx.toml --early $(BUILD_DIR)/3_2_stitch.odb -j 4 --out build/signoff/ci-early
 
 ci:
-	@status=0; \
-	$(MAKE) --no-print-directory model-check || status=1; \
+	@passed=0; failed=0; \
 	$(MAKE) --no-print-directory ci-function > build/ci-function.log 2>&1 & function=$$!; \
-	$(MAKE) --no-print-directory ci-early || status=1; \
-	wait $$function || status=1; \
+	if $(MAKE) --no-print-directory model-check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	if $(MAKE) --no-print-directory ci-early; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	if wait $$function; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	cat build/ci-function.log; \
-	exit $$status
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -5,7 +5,7 @@ It takes the demapper's LLRs for a PUSCH allocation that carries CSI, decodes CS
 The decoded part 1 selects a candidate, and the stored LLRs leave as two dense 16-LLR streams, CSI part 2 and UL-SCH, beside a part-1 report.
 It is one hardened block in ASAP7 at 1.0 GHz, with 13 SRAM macros in an L-shaped outline, and a revision B whose outline loses a strip off the east edge.
 
-![placed layout, revision A](runs/placed-a.png)
+![revision A after global placement, scan stitching and legalization (run place-a-1): slot-buffer banks under the north edge, channel memory at the west edge, maps in the south arm, path memories east of the corner in the decoder region, the notch shaded](runs/stitch-a.png)
 
 **Status: not signed off.** The block has been taken through placement. Clock tree, routing, GDS and the sign-off command's layout, timing and deck checks have not been run on it yet. Open items are listed in `signoff/pending`.
 
