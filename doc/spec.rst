@@ -34,16 +34,16 @@ SRAMs, clock gates, clock muxes and synchronizers are used only through the wrap
 Wrappers
 ~~~~~~~~
 
-============== ====================================================================================================
-wrapper        ports
-============== ====================================================================================================
-sram_RxC       ``clk``, ``enable``, ``write``, ``address``, ``write_data``, ``read_data`` (read data in the cycle after the access only)
-clock_gate     ``clk``, ``enable``, ``test_enable``, ``gated_clk`` (ICGx1, ``test_enable`` from ``scan_en``)
-clock_mux      ``functional_clk``, ``test_clk``, ``select``, ``clk_out``
-sync_2ff       parameter ``WIDTH``, ``clk``, ``reset``, ``d``, ``q``
-reset_sync     ``clk``, ``reset_n_in``, ``test_mode``, ``reset`` (active high, synchronous to ``clk``)
-cdc_handshake  parameter ``WIDTH``, ``source_clk``, ``source_reset``, ``source_data``, ``target_clk``, ``target_reset``, ``target_data``
-============== ====================================================================================================
+============= =========================================================================================================================
+wrapper       ports
+============= =========================================================================================================================
+sram_RxC      ``clk``, ``enable``, ``write``, ``address``, ``write_data``, ``read_data`` (read data in the cycle after the access only)
+clock_gate    ``clk``, ``enable``, ``test_enable``, ``gated_clk`` (ICGx1, ``test_enable`` from ``scan_en``)
+clock_mux     ``functional_clk``, ``test_clk``, ``select``, ``clk_out``
+sync_2ff      parameter ``WIDTH``, ``clk``, ``reset``, ``d``, ``q``
+reset_sync    ``clk``, ``reset_n_in``, ``test_mode``, ``reset`` (active high, synchronous to ``clk``)
+cdc_handshake parameter ``WIDTH``, ``source_clk``, ``source_reset``, ``source_data``, ``target_clk``, ``target_reset``, ``target_data``
+============= =========================================================================================================================
 
 Every core unit has the ports ``clk`` (the core clock after its mux), ``reset`` (active high, from ``reset_sync``) and ``scan_en`` where it has clock gates.
 The enable of every clock gate is ORed with ``reset``, so gated registers see the edge that resets them.
@@ -195,8 +195,8 @@ Part-1 decoding
 The decoder is a successive-cancellation list decoder with four paths on the code u G\ :sub:`N`, G\ :sub:`N` the n-th Kronecker power of F = [[1, 0], [1, 1]] (TS 38.212, section 5.3.1.2), and it must give exactly the result of the rules below.
 
 - A node of 2\ :sup:`s` LLRs α gives its left child f(α\ :sub:`i`, α\ :sub:`i+h`) and, once the left child's partial sums β are known, its right child g(α\ :sub:`i`, α\ :sub:`i+h`, β\ :sub:`i`), with h = 2\ :sup:`s-1`. Its own partial sums are the left ones XOR the right ones, followed by the right ones.
-- f(a, b) has magnitude min(|a|, |b|) and is negative when exactly one of a and b is. g(a, b, 0) = b + a and g(a, b, 1) = b - a, each limited to -127 to 127.
-- At leaf i with LLR λ, the hard decision is 1 when λ is negative. A path's metric grows by |λ| when its bit differs from the hard decision. Metrics are exact integers (at most 65,024).
+- f(a, b) has magnitude min(\|a\|, \|b\|) and is negative when exactly one of a and b is. g(a, b, 0) = b + a and g(a, b, 1) = b - a, each limited to -127 to 127.
+- At leaf i with LLR λ, the hard decision is 1 when λ is negative. A path's metric grows by \|λ\| when its bit differs from the hard decision. Metrics are exact integers (at most 65,024).
 - Each path has a 5-bit parity-check register, zero at the start, which is rotated at every leaf as in TS 38.212, section 5.3.1.2 (y\ :sub:`0` takes y\ :sub:`1` and y\ :sub:`4` takes the old y\ :sub:`0`). At an information or parity-check leaf the register's y\ :sub:`0` is then XORed with the bit.
 - A frozen leaf sets the bit to 0 and a parity-check leaf to y\ :sub:`0`, on every path.
 - At an information leaf every path p of the P active ones offers bits 0 and 1, as candidates 2p and 2p + 1. The candidates are sorted by metric, then by candidate number, and the first min(2P, 4) survive. The survivor of rank r becomes path r with the state of its parent. Decoding starts with one path.
@@ -208,15 +208,15 @@ Decode latency
 An allocation's report is first offered 38 + N/4 + C cycles after the cycle in which the beat holding its last part-1 LLR is transferred on ``in_llr_``, when the decoder and the report queue are idle.
 The parts of this count are given by the units' sections.
 
-============================================ ==================
-step                                         cycles
-============================================ ==================
-transfer to the accepting edge               1
-ingress, to the part-1 beat                  3
-part-1 recovery, to ``cw_valid``             31 + N/4
-decoder, to ``dec_valid``                    C
+============================================= ==================
+step                                          cycles
+============================================= ==================
+transfer to the accepting edge                1
+ingress, to the part-1 beat                   3
+part-1 recovery, to ``cw_valid``              31 + N/4
+decoder, to ``dec_valid``                     C
 selector, to the first cycle of ``rpt_valid`` 3
-============================================ ==================
+============================================= ==================
 
 C is the decoder's count, 2R + sum of 2\ :sup:`n-s+1` D\ :sub:`s` for s from 2 to n - 1, + N/2 + M + 3K + 4, with the pass lengths R and D\ :sub:`s`, the number M of even information or parity-check positions and the data leaves K as the decoder's section defines them (``model/decode_cycles.py`` computes it).
 At ``PE_PER_PATH`` = 4 a 512-bit code with A = 53 gives C = 1,981 and a report 2,147 cycles after the last part-1 beat (bench run ``test=sizes``), while the slot buffer holds 2,048 cycles of ingress at full rate. An allocation that keeps storing at full rate after a 512-bit part 1 can therefore stall ingress by up to about 100 cycles before its verdict frees words, which is the case the requirements allow, a decode that outlasts the buffer.

@@ -44,12 +44,12 @@ The report counters took ``rpt_ready`` through a 32-bit increment in one cycle; 
 The decoder's paths ran from its window and pointer selects through the processing elements; its operands are now registered.
 All three changes are in the RTL and SDC of the final run.
 
-================= ======================
-figure            place-trial-1
-================= ======================
-cells             266,584
-SLVT              28,257 (10.6%)
+================== ======================
+figure             place-trial-1
+================== ======================
+cells              266,584
+SLVT               28,257 (10.6%)
 standard-cell area 57,972 um2
-worst setup slack -1,103.7 ps
-total negative    -2,990,779 ps
-================= ======================
+worst setup slack  -1,103.7 ps
+total negative     -2,990,779 ps
+================== ======================
