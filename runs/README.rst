@@ -12,7 +12,7 @@ synth-1        fed5a82 synthesis        not timed  not timed      --     --     
 floorplan-a-1  fed5a82 floorplan        --         --             --     --        --    38,039       ``floorplan-a-1.rst``
 place-trial-1  fed5a82 placement        -1,103.7   -2,990,779     --     --        --    57,972       ``place-trial-1.rst``
 synth-2        a464193 synthesis        not timed  not timed      --     --        --    about 34,500 224,985 cells
-place-a-1      a464193 stitch, legal    -640.0     -84,213        --     --        --    34,528       ``place-a-1.rst``, before ``repair_timing``, which did not finish
+place-a-1      a464193 placement        -85.6      -44,360        --     --        --    54,606       ``place-a-1.rst``
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 No run has reached the clock tree, routing or GDS, so hold, overflow and DRC have no figure yet.

@@ -21,17 +21,30 @@ The place stage's ``repair_design`` inserted 7,547 buffers in 2,992 nets and res
    [INFO RSZ-0094] Found 3699 endpoints with setup violations.
           0* | ... |    +0.0% | -640.018 |   -84213.0 |  -486336.8 |   3699 | u_slot_buffer.g_bank\[0\].u_bank.u_macro/addr_in[4]
 
-The worst endpoint is an address pin of a slot-buffer bank in the north-west arm, driven from the selector and compactors in the south arm, about 200 um away, so the bank's read address needs a register near the bank or a pipeline stage between selector and buffer.
-``repair_timing`` was still running when this record was written, more than 20 minutes in, with no progress line after its first, so the placed database and its timing are not part of this commit.
-The placement target, a worst slack no worse than -50 ps, is therefore not shown met.
+``repair_timing`` then ran for about 30 minutes (2,900 iterations, 2,522 resized cells, 135 buffers, 16 clones) and the stage ended with detailed placement:
+
+.. code-block:: text
+
+   worst slack max -85.6
+   tns max -44360.4
+   u_cand_select.chosen_p2_count[8]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  930.60 1016.20  -85.60 (VIOLATED)
+   u_p2_compactor.out_tag[4]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  945.97 1025.33  -79.37 (VIOLATED)
+   Design area 54606 um^2 41% utilization.
+   cells 234510, SLVT 30195 (12.9%)
+
+The worst paths run in the selector, from ``decide_index`` through the choice of the chosen candidate's part-2 count (about 20 cells of one-hot select and compare), and on to the part-2 compactor's tag.
+The slot-buffer address that led before repair is no longer among the ten worst endpoints.
+The placement target, a worst slack no worse than -50 ps at SS, is missed by 36 ps, with estimated wires and ideal clocks.
+A likely fix is in the RTL, not yet tried: register the chosen candidate's index one cycle before the count and tag selects use it, which costs one cycle of the verdict-to-first-part-2 path (now 4 cycles against 8).
 
 ================== ===================================
 figure             place-a-1
 ================== ===================================
 cells after synth  224,985
+cells after place  234,510 (SLVT 12.9%)
 scan flops         44,135 in 16 chains
 utilization        50.32% (revision B 55.19%)
 WNS before repair  -640.0 ps (3,699 endpoints)
-TNS before repair  -84,213 ps
-WNS after repair   not reached
+WNS after repair   -85.6 ps
+TNS after repair   -44,360 ps
 ================== ===================================

@@ -5,9 +5,9 @@ It takes the demapper's LLRs for a PUSCH allocation that carries CSI, decodes CS
 The decoded part 1 selects a candidate, and the stored LLRs leave as two dense 16-LLR streams, CSI part 2 and UL-SCH, beside a part-1 report.
 It is one hardened block in ASAP7 at 1.0 GHz, with 13 SRAM macros in an L-shaped outline, and a revision B whose outline loses a strip off the east edge.
 
-![revision A after global placement, scan stitching and legalization (run place-a-1): slot-buffer banks under the north edge, channel memory at the west edge, maps in the south arm, path memories east of the corner in the decoder region, the notch shaded](runs/stitch-a.png)
+![revision A placed (run place-a-1): slot-buffer banks under the north edge, channel memory at the west edge, maps in the south arm, path memories east of the corner in the decoder region, the notch shaded](runs/placed-a.png)
 
-**Status: not signed off.** The block has been taken through global placement, scan stitching and legalization. Timing repair at placement has not finished, and clock tree, routing, GDS and the sign-off command's layout, timing and deck checks have not been run on it. The synthesized size is far over the plan. Open items are listed in `signoff/pending`.
+**Status: not signed off.** The block has been placed, 36 ps short of the placement timing target. Clock tree, routing, GDS and the sign-off command's layout, timing and deck checks have not been run on it. The synthesized size is far over the plan. Open items are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -15,14 +15,14 @@ Each figure names its run; `runs/README.rst` gives the commit of each run.
 
 | target | requirement | result | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS 0.63 V 100 C, hold at FF, 5% OCV | -640 ps at SS before timing repair at placement, estimated wires, ideal clocks; not yet timed after repair or routing | place-a-1 |
+| core clock | 1.0 GHz at SS 0.63 V 100 C, hold at FF, 5% OCV | -85.6 ps at SS after placement (estimated wires, ideal clocks); not yet timed after the clock tree or routing | place-a-1 |
 | ingress rate | at least 16 LLRs a cycle | 16.0 | bench `test=workload` |
 | verdict to first part-2 LLR | at most 8 cycles | 4 | bench `test=workload`, `test=ulsch_lead` |
 | leaf loop | one cycle | one cycle by construction, checked by `scripts/leaf_loop.tcl` | not yet run on a routed database |
 | decode of a 512-bit part 1 | about 2,000 cycles after the last part-1 LLR | 2,147 (C = 1,981 in the decoder) | bench `test=sizes` |
 | cells | about 50,000 planned, at most 150,000 synthesized | 224,985 (205,165 without buffers), missed | synth-2 |
 | utilization | 50% of the L (revision A), 55% (revision B) | 50.32% and 55.19% | place-a-1 |
-| SLVT share | at most 35% of cells | 10.6% in a trial placement of the first netlist; not measured on the final one | place-trial-1 |
+| SLVT share | at most 35% of cells | 12.9% after placement | place-a-1 |
 | static IR drop | at most 3% per rail | not run | |
 | port budgets | west 400 ps, south 450 ps, east 500 ps, north 2 ns | in the SDCs, not yet judged after routing | |
 | sign-off | SIGNOFF PASS | lock, design, bench, coverage and mutants pass, and the early check of constraints and taps passes; the rest is open | signoff runs on a464193 and eb5c9d5 |
