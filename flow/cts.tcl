@@ -48,7 +48,8 @@ if {[llength $macro_clocks] != 13} {
 # Dummy loads are left out because the tree builder finds no layout for the
 # inverters it picks for them (CTS-0118). One strong buffer for every level keeps the clock-pin slew near 40 ps at
 # SS, under the 60 ps that sign-off allows at typical, and small clusters
-# keep the leaf wires short.
+# keep the leaf wires short. The tree's nets get no non-default rule: with
+# one, timing repair after the tree has stopped on ASAP7 with ODB-0445.
 repair_clock_inverters
 clock_tree_synthesis \
   -buf_list BUFx12_ASAP7_75t_L \
@@ -58,6 +59,7 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 30 \
   -distance_between_buffers 80 \
   -dont_use_dummy_load \
+  -apply_ndr none \
   -repair_clock_nets
 
 # SRAMs onto the register tree
