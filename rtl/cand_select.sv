@@ -257,7 +257,7 @@ module cand_select (
   logic        undecided;
   logic        verdict_accept;
   logic        verdict_busy;
-  logic [1:0]  verdict_stage;
+  logic [2:0]  verdict_stage;
   logic [52:0] verdict_payload;
   logic        verdict_crc_ok;
   logic        verdict_truncated;
@@ -273,7 +273,7 @@ module cand_select (
       verdict_stage <= '0;
       decide_index <= '0;
     end else begin
-      verdict_stage <= {verdict_stage[0], verdict_accept};
+      verdict_stage <= {verdict_stage[1:0], verdict_accept};
       if (decide_write) begin
         decide_index <= decide_index + 3'd1;
       end
@@ -320,10 +320,11 @@ module cand_select (
     endcase
   end
 
-  assign field_cand = (verdict_crc_ok && !verdict_truncated) ? record_table[decide_index][2*field_value +: 2]
-                                                             : record_fallback[decide_index];
-
-  logic field_clk;
+  // the field value is registered before it selects the candidate and the candidate's count, which keeps the shift,
+  // the table select and the count select of one record out of one cycle
+  logic [3:0] field_value_held;
+  logic       field_clk;
+  logic       choice_clk;
 
   clock_gate u_field_gate (
     .clk         (clk),
@@ -333,14 +334,28 @@ module cand_select (
   );
 
   always_ff @(posedge field_clk) begin
-    chosen <= field_cand;
-    chosen_p2_count <= record_p2_count[decide_index][21*field_cand +: 21];
+    field_value_held <= field_value;
     masked_payload <= verdict_payload & payload_mask;
     decide_crc_ok <= verdict_crc_ok;
     decide_truncated <= verdict_truncated;
   end
 
-  assign decide_write = verdict_stage[1];
+  assign field_cand = (decide_crc_ok && !decide_truncated) ? record_table[decide_index][2*field_value_held +: 2]
+                                                           : record_fallback[decide_index];
+
+  clock_gate u_choice_gate (
+    .clk         (clk),
+    .enable      (verdict_stage[1] | reset),
+    .test_enable (scan_en),
+    .gated_clk   (choice_clk)
+  );
+
+  always_ff @(posedge choice_clk) begin
+    chosen <= field_cand;
+    chosen_p2_count <= record_p2_count[decide_index][21*field_cand +: 21];
+  end
+
+  assign decide_write = verdict_stage[2];
 
   assign report_push = decide_write;
   assign report_payload = masked_payload;
@@ -571,11 +586,34 @@ module cand_select (
   end
 
   assign chosen_ready = |(slot_cand_select & slot_ready);
-  assign p2_job_valid = slot_decided && (record_p2_target[p2_next] == 21'd0 || chosen_ready);
-  assign p2_job_target = record_p2_target[p2_next];
-  assign p2_job_cand = slot_cand;
-  assign p2_job_tag = {record_truncated[p2_next], record_failed[p2_next], slot_cand, record_tag[p2_next]};
-  assign p2_job_preload = record_p2_target[p2_next] != 21'd0;
+
+  // The job is offered one cycle after its conditions hold, from fields registered in that cycle, so that the
+  // record select by p2_next and the slot readiness stay out of the compactor's accepting cycle. The conditions
+  // only rise while p2_next stays, and p2_next moves only on an accept, after which the offer drops for a cycle
+  // while the fields are taken from the next record.
+  logic                  p2_offer;
+  logic [20:0]           p2_target_held;
+  logic [11:0]           p2_tag_held;
+  logic [1:0]            p2_cand_held;
+  logic [CANDIDATES-1:0] p2_select_held;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      p2_offer <= 1'b0;
+    end else begin
+      p2_offer <= slot_decided && (record_p2_target[p2_next] == 21'd0 || chosen_ready) && !p2_job_accept;
+    end
+    p2_target_held <= record_p2_target[p2_next];
+    p2_tag_held <= {record_truncated[p2_next], record_failed[p2_next], slot_cand, record_tag[p2_next]};
+    p2_cand_held <= slot_cand;
+    p2_select_held <= slot_cand_select;
+  end
+
+  assign p2_job_valid = p2_offer;
+  assign p2_job_target = p2_target_held;
+  assign p2_job_cand = p2_cand_held;
+  assign p2_job_tag = p2_tag_held;
+  assign p2_job_preload = p2_target_held != 21'd0;
 
   always_comb begin
     p2_job_start = '0;
@@ -584,11 +622,11 @@ module cand_select (
     p2_job_first_count = '0;
     p2_job_next_classes = '0;
     for (int c = 0; c < CANDIDATES; c++) begin
-      p2_job_start = p2_job_start | ({11{slot_cand_select[c]}} & slot_word[c]);
-      p2_job_word = p2_job_word | ({256{slot_cand_select[c]}} & slot_data[c]);
-      p2_job_classes = p2_job_classes | ({32{slot_cand_select[c]}} & slot_classes[c]);
-      p2_job_first_count = p2_job_first_count | ({6{slot_cand_select[c]}} & slot_first_count[c]);
-      p2_job_next_classes = p2_job_next_classes | ({32{slot_cand_select[c]}} & slot_next_classes[c]);
+      p2_job_start = p2_job_start | ({11{p2_select_held[c]}} & slot_word[c]);
+      p2_job_word = p2_job_word | ({256{p2_select_held[c]}} & slot_data[c]);
+      p2_job_classes = p2_job_classes | ({32{p2_select_held[c]}} & slot_classes[c]);
+      p2_job_first_count = p2_job_first_count | ({6{p2_select_held[c]}} & slot_first_count[c]);
+      p2_job_next_classes = p2_job_next_classes | ({32{p2_select_held[c]}} & slot_next_classes[c]);
     end
   end
 
@@ -614,7 +652,7 @@ module cand_select (
       if (p2_job_accept) begin
         p2_next <= p2_next + 3'd1;
         p2_active <= p2_next;
-        p2_cand <= slot_cand;
+        p2_cand <= p2_cand_held;
       end
       if (sch_job_accept) begin
         sch_next <= sch_next + 3'd1;

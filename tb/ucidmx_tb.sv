@@ -645,7 +645,7 @@ module ucidmx_tb;
     end
     decoder += size / 2 + even + 3 * data_leaves + 4;
 
-    verdict_to_report = 3;
+    verdict_to_report = 4;
     return handshake_to_edge + ingress_to_part1 + part1_to_codeword + decoder + verdict_to_report;
   endfunction
 

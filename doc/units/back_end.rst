@@ -78,9 +78,10 @@ A truncation (``trunc_valid``) is taken like a verdict with payload 0, ``crc_ok`
 cycle action
 ===== ======================================================================================================
 D     ``dec_valid`` and ``dec_ready`` (or ``trunc_valid`` and ``trunc_ready``) are high, payload registered
-D + 1 selecting field extracted from the payload, payload masked to its length, table and fallback registered
-D + 2 candidate chosen, decision written into the record, report pushed into ``p1_report``
-V     first cycle in which the report can be offered (V = D + 3)
+D + 1 selecting field extracted from the payload and its value registered, payload masked to its length
+D + 2 candidate chosen from the table or the fallback, its part-2 count selected and registered
+D + 3 decision written into the record, report pushed into ``p1_report``
+V     first cycle in which the report can be offered (V = D + 4)
 ===== ======================================================================================================
 
 The field value takes payload bit ``select_offset`` as its most significant bit, and the candidate is bits 2v + 1 and 2v of the table when the CRC passed, and the fallback otherwise.
@@ -109,7 +110,9 @@ An entry that has not arrived by then is owed, and it is dropped when it arrives
 Jobs
 ~~~~
 
-The part-2 job is offered when the record is decided and the chosen candidate's prefetch is complete, or at once when its part-2 count is zero.
+The part-2 job is offered in the cycle after the record is decided and the chosen candidate's prefetch is complete, or after the record is decided when its part-2 count is zero.
+The offer and the job's fields (count, tag, candidate and the one-hot select of the candidate's prefetched word) are registered in the cycle in which these conditions hold, so the record select by ``p2_next`` stays out of the compactor's accepting cycle; the offer drops for the cycle after each accept, while the fields are taken from the next record.
+The conditions only rise while ``p2_next`` stays, so the registered offer is never stale.
 It carries the prefetched word, its class bits and count, the next word's class bits and the part-2 LLR count, all selected from the four candidates by a flat one-hot AND-OR select.
 The next word's class bits are repeated in all four lane groups of ``p2_job_row``, so the compactor finds them in the group of that word and counts them itself when it takes the job.
 ``p2_job_row_counts`` is driven with zeros and not used by the compactor.
@@ -130,18 +133,19 @@ The table counts the cycles from V, the cycle in which the report is first offer
 ======= ============================================================ ============================================================
 cycle   prefetched first word                                        word after it
 ======= ============================================================ ============================================================
-V       job offered and accepted, word stage loaded at the end
-V + 1   low half compacted                                           read presented and granted
-V + 2   low half in the packed stage and merged, high half compacted read data from the bank, loaded into the word stage
-V + 3   low half in the ring, ``p2_valid`` high if it completes a    low half compacted
+V       offer conditions hold, offer and fields registered
+V + 1   job offered and accepted, word stage loaded at the end
+V + 2   low half compacted                                           read presented and granted
+V + 3   low half in the packed stage and merged, high half compacted read data from the bank, loaded into the word stage
+V + 4   low half in the ring, ``p2_valid`` high if it completes a    low half compacted
         beat, high half merged
-V + 4   high half in the ring                                        low half merged
-V + 5                                                                low half in the ring, high half merged
-V + 6                                                                high half in the ring, ``p2_valid`` high
+V + 5   high half in the ring                                        low half merged
+V + 6                                                                low half in the ring, high half merged
+V + 7                                                                high half in the ring, ``p2_valid`` high
 ======= ============================================================ ============================================================
 
-The first beat is offered at V + 3 when its 16 LLRs (or the whole packet) lie in the low half of the prefetched word, at V + 4 when they lie in that word, and at V + 5 or V + 6 when they need the low or high half of the next word.
-A write to the next word's bank in cycle V + 1 delays that read by one cycle, giving at most V + 7, and only one such write can occur, because writes are sequential and both halves come from one read.
+The first beat is offered at V + 4 when its 16 LLRs (or the whole packet) lie in the low half of the prefetched word, at V + 5 when they lie in that word, and at V + 6 or V + 7 when they need the low or high half of the next word.
+A write to the next word's bank in cycle V + 2 delays that read by one cycle, giving at most V + 8, and only one such write can occur, because writes are sequential and both halves come from one read.
 The bound of 8 cycles in UCIDMX interface, section Timing at the ports, therefore holds exactly under these conditions:
 
 - the part-2 compactor has sent the last beat of every earlier allocation, and ``p2_ready`` is high,
