@@ -48,7 +48,9 @@ if {[llength $macro_clocks] != 13} {
 # Dummy loads are left out because the tree builder finds no layout for the
 # inverters it picks for them (CTS-0118). One strong buffer for every level keeps the clock-pin slew near 40 ps at
 # SS, under the 60 ps that sign-off allows at typical, and small clusters
-# keep the leaf wires short. The tree's nets get no non-default rule: with
+# keep the leaf wires short. Level balancing keeps the branches behind the
+# 955 clock gates as deep as the free branches: without it the first tree of
+# this floorplan spread the register latencies from 287 to 865 ps. The tree's nets get no non-default rule: with
 # one, timing repair after the tree has stopped on ASAP7 with ODB-0445.
 repair_clock_inverters
 clock_tree_synthesis \
@@ -60,6 +62,7 @@ clock_tree_synthesis \
   -distance_between_buffers 80 \
   -dont_use_dummy_load \
   -apply_ndr none \
+  -balance_levels \
   -repair_clock_nets
 
 # SRAMs onto the register tree
@@ -67,7 +70,8 @@ clock_tree_synthesis \
 # clock pin, driven by the same net, so it sits at the depth of the leaf
 # buffers. It drives the long wire to the pin alone, which would otherwise
 # slow a leaf net's registers. Only nets reached through buffers count, so
-# a gated branch never clocks an SRAM.
+# a gated branch never clocks an SRAM, and a clock gate is no register here:
+# the clock gates' own tree leaves lie about 150 ps ahead of the registers'.
 proc leaf_nets {root} {
   set leaves {}
   set pending [list $root]
@@ -86,7 +90,7 @@ proc leaf_nets {root} {
             lappend pending [$output getNet]
           }
         }
-      } elseif {[$master isSequential]} {
+      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
         incr flops
       }
     }
@@ -150,6 +154,12 @@ foreach entry $macro_clocks {
 # legalization
 detailed_placement
 estimate_parasitics -placement
+
+# The tree can be judged before repair, which takes most of the stage.
+if {[info exists ::env(CTS_STOP_AFTER_TREE)]} {
+  write_db $::env(BUILD_DIR)/4_1_tree.odb
+  exit
+}
 
 # constraints after the tree
 # The port budgets count from the registers' mean clock arrival, which is
