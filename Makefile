@@ -70,7 +70,7 @@ model-check:
 	python3 model/p1_sweep.py
 
 ci-function:
-	signoff run signoff/ucidmx.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci-function
+	signoff run signoff/ucidmx.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function
 
 ci-early: ci-flow
 	signoff run signoff/ucidmx.toml --early $(BUILD_DIR)/3_2_stitch.odb -j 4 --out build/signoff/ci-early
