@@ -39,7 +39,7 @@ The block is one level, so its own timing is its flat timing.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-check and sizing sweep, `signoff run --only lock,design,bench,mutants`, the flow through global placement and scan stitching with the floorplan check, and `signoff run --early` on that database |
+| `make ci` | the test command: model self-check and sizing sweep, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching with the floorplan check, and `signoff run --early` on that database |
 | `make place` | synthesis and the flow through placement, into `build/ucidmx/` |
 | `make gds` | the flow on to routing, GDS and the layout pictures |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run signoff/ucidmx.toml` and the project's own checks |
