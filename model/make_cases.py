@@ -1,5 +1,6 @@
 import argparse
 import os
+from dataclasses import dataclass
 
 import numpy as np
 
@@ -8,10 +9,25 @@ from .polar import decode
 from .rate_matching import LLR_LIMIT, RATE_MATCH_SHORTENING, circular_position, interleaver_order, rate_recover, subblock_index
 from .placement import classify
 from .selection import LANES, lane_word
-from .transmit import AllocationPlan as Plan, allocation_llrs, make_descriptor
+from .transmit import AllocationPlan, allocation_llrs, make_descriptor
 from .ucidmx import descriptor_problems, part1_code, run
 
 NOISE_DRAWS = 3000
+BANKS = 16
+
+
+@dataclass
+class Plan(AllocationPlan):
+    # faults of part-1 recovery that must each change the report of a draw with expect "faults"
+    faults: tuple = ()
+
+
+# Faults of part-1 recovery that the list decoder corrects in ordinary draws: bit 2 set in the values of lane 6,
+# the update of lane 15 lost where it is the fourth of a beat to bank 2, and position 234 left with the last sum of bank 10.
+LANE_BIT = "lane bit"
+LOST_UPDATE = "lost update"
+OVERWRITTEN = "overwritten"
+FRAGILE_FAULTS = ((LANE_BIT, 6, 2), (LOST_UPDATE, 2, 15, 3), (OVERWRITTEN, 234))
 
 CASES = {
     "workload": (101, [
@@ -70,6 +86,18 @@ CASES = {
         Plan(prbs=8, qm=4, payload_bits=53, e_part1=256, part2=(400, 800, 0, 1200), candidate=1, fallback=1, sigma=2.5, expect="fail"),
         Plan(prbs=4, payload_bits=12, e_part1=36, part2=(100, 200, 300, 0), candidate=3, fallback=1),
         Plan(prbs=4, payload_bits=12, e_part1=40, part2=(100, 200, 300, 400), candidate=0, fallback=3, sigma=3.0, expect="fail_reordered"),
+        Plan(prbs=4, symbols=2, dmrs=(), payload_bits=12, e_part1=32, part2=(12, 96, 48, 24), candidate=0, fallback=1),
+        Plan(prbs=4, symbols=2, dmrs=(), payload_bits=12, e_part1=32, part2=(96, 12, 48, 24), candidate=1, fallback=0),
+        Plan(prbs=4, symbols=2, dmrs=(), payload_bits=12, e_part1=32, part2=(96, 48, 12, 24), candidate=2, fallback=0),
+        Plan(prbs=4, symbols=2, dmrs=(), payload_bits=12, e_part1=32, part2=(96, 48, 24, 12), candidate=3, fallback=0),
+        Plan(prbs=25, symbols=4, dmrs=(), payload_bits=12, e_part1=600, part2=(200, 400, 600, 800), candidate=0, fallback=2,
+             sigma=3.0, expect="faults", faults=FRAGILE_FAULTS),
+        Plan(prbs=56, symbols=3, dmrs=(0, 1), dmrs_ulsch=True, payload_bits=12, e_part1=1344, candidate=2, fallback=0),
+        Plan(prbs=2, symbols=2, dmrs=(), payload_bits=12, e_part1=32, part2=(24, 48, 8, 0), candidate=1, fallback=3),
+    ]),
+    "overlap": (108, [
+        Plan(prbs=4, symbols=4, payload_bits=40, e_part1=96, part2=(48, 96, 144, 0), candidate=1, fallback=0),
+        Plan(prbs=25, symbols=4, dmrs=(), payload_bits=53, e_part1=600, part2=(200, 400, 600, 800), candidate=3, fallback=0),
     ]),
     "full": (106, [
         Plan(prbs=60, qm=4, dmrs=(2, 11), payload_bits=53, e_part1=600, part2=(6000, 12000, 3000, 20000), candidate=3, fallback=0),
@@ -105,7 +133,57 @@ def outcome(result):
     return result.crc_ok, result.payload
 
 
+def part1_lanes(descriptor):
+    # the part-1 LLRs of one input beat form one beat of part-1 recovery, from lane 0
+    part1 = classify(descriptor).part1
+    lanes = []
+    for start in range(0, len(part1), LANES):
+        lanes += range(int(np.count_nonzero(part1[start:start + LANES])))
+    return lanes
+
+
+def fault_sites(descriptor, fault):
+    # part-1 LLRs (stream indices) or the position that the fault takes its value from, empty when the allocation has none
+    code = part1_code(descriptor)
+    rate_matched_bits = descriptor.e_part1
+    lanes = part1_lanes(descriptor)
+    order = interleaver_order(rate_matched_bits)
+    positions = [circular_position(order[k], rate_matched_bits, code.size, code.mode) for k in range(rate_matched_bits)]
+    banks = [n % BANKS for n in positions]
+    if fault[0] == LANE_BIT:
+        return [k for k in range(rate_matched_bits) if lanes[k] == fault[1]]
+    if fault[0] == LOST_UPDATE:
+        bank, lane, rank = fault[1:]
+        return [k for k in range(rate_matched_bits)
+                if lanes[k] == lane and banks[k] == bank and banks[k - lanes[k]:k].count(bank) == rank]
+    position = fault[1]
+    if position not in positions:
+        return []
+    last = [n for n in positions if n % BANKS == position % BANKS][-1]
+    return [last] if last != position else []
+
+
+def faulty_channel(part1_llrs, descriptor, fault):
+    # a lost update adds nothing, as an update of 0 would, because every sum is limited after each addition
+    code = part1_code(descriptor)
+    values = np.array([max(-LLR_LIMIT, min(LLR_LIMIT, int(llr))) for llr in part1_llrs])
+    sites = fault_sites(descriptor, fault)
+    if fault[0] == LANE_BIT:
+        raised = (values[sites] & 0xff) | (1 << fault[2])
+        values[sites] = raised - 256 * (raised >= 128)
+    elif fault[0] == LOST_UPDATE:
+        values[sites] = 0
+    channel = rate_recover(values, code.size, code.mode)
+    if fault[0] == OVERWRITTEN:
+        # the position ends with the final sum of the last position of its bank that was updated
+        channel[subblock_index(fault[1], code.size)] = channel[subblock_index(sites[0], code.size)]
+    return channel
+
+
 def draw_part1(descriptor, code, payload, plan, rng):
+    for fault in plan.faults:
+        if not fault_sites(descriptor, fault):
+            raise RuntimeError("fault %s has no site in %s" % (fault, plan))
     for draw in range(NOISE_DRAWS):
         llrs = allocation_llrs(descriptor, code, payload, plan.sigma, rng)
         if plan.expect == "truncated":
@@ -130,6 +208,11 @@ def draw_part1(descriptor, code, payload, plan, rng):
             part1 = llrs[classify(descriptor).part1]
             variants = [altered_recovery(part1, code.size, code.mode, variant) for variant in ("unlimited", "reversed")]
             if all(outcome(decode(variant, part1_code(descriptor))) != outcome(result) for variant in variants):
+                return llrs
+        if plan.expect == "faults":
+            part1 = llrs[classify(descriptor).part1]
+            channels = [faulty_channel(part1, descriptor, fault) for fault in plan.faults]
+            if all(outcome(decode(channel, part1_code(descriptor))) != outcome(result) for channel in channels):
                 return llrs
     raise RuntimeError("no noise draw gives %s for %s" % (plan.expect, plan))
 
@@ -168,7 +251,7 @@ def build_case(name, seed, plans, folder):
     # expected outputs come from the model on the port words alone
     results = run([word & ((1 << 64) - 1) for word in descriptor_words], [word & ((1 << 128) - 1) for word in llr_words])
     for plan, result in zip(plans, results):
-        if plan.expect not in ("fail", "fail_reordered", "truncated") and result.candidate != plan.candidate:
+        if plan.expect not in ("fail", "fail_reordered", "truncated", "faults") and result.candidate != plan.candidate:
             raise RuntimeError("%s: candidate %d, planned %d" % (name, result.candidate, plan.candidate))
         if (plan.expect == "truncated") != result.truncated:
             raise RuntimeError("%s: truncation differs from the plan" % name)

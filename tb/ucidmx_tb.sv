@@ -410,6 +410,7 @@ module ucidmx_tb;
   int ready_low_percent [3] = '{0, 0, 0};
   bit llr_wait_first_desc = 0;
   bit llr_wait_previous_report = 0;
+  bit llr_overlap = 0;
   bit count_stalls = 0;
   int play_limit = 200000;
 
@@ -490,6 +491,8 @@ module ucidmx_tb;
         if (llr_wait_first_desc && alloc == 0 && !(desc_done_cycle[0] >= 0 && desc_done_cycle[0] + PREPARE_CYCLES < cycle))
           allowed = 0;
         if (llr_wait_previous_report && alloc > 0 && !(rpt_accept_cycle[alloc - 1] >= 0 && rpt_accept_cycle[alloc - 1] < cycle))
+          allowed = 0;
+        if (llr_overlap && alloc > 0 && !(part1_accept_cycle[alloc - 1] >= 0 && cycle >= overlap_release(alloc)))
           allowed = 0;
         in_llr_valid = allowed && !chance(llr_gap_percent);
         {in_llr_last, in_llr_data} = llr_mem[llr_beat_now][128:0];
@@ -605,17 +608,11 @@ module ucidmx_tb;
     stream_open[s] = 0;
   endtask
 
-  // documented cycles from the accepted beat that holds the last part-1 LLR to the first cycle of rpt_valid
-  function automatic int decode_cycles_expected(int a);
-    int n;
-    int size;
-    int data_leaves;
-    int even;
-    int decoder;
+  // documented cycles from the accepted beat that holds the last part-1 LLR to the cycle in which an idle decoder sees its codeword
+  function automatic int codeword_cycles(int a);
     int handshake_to_edge;
     int ingress_to_part1;
     int part1_to_codeword;
-    int verdict_to_report;
 
     // the handshake is counted in the cycle before the edge that accepts the beat, while the unit documents count from edges
     handshake_to_edge = 1;
@@ -623,11 +620,21 @@ module ucidmx_tb;
     // ingress, from the accepting edge to the p1 beat
     ingress_to_part1 = 3;
 
+    part1_to_codeword = 31 + (1 << alloc_code_log(a)) / 4;
+    return handshake_to_edge + ingress_to_part1 + part1_to_codeword;
+  endfunction
+
+  // documented decoder cycles C, from that cycle to the first cycle of dec_valid
+  function automatic int decoder_cycles(int a);
+    int n;
+    int size;
+    int data_leaves;
+    int even;
+    int decoder;
+
+    // root passes, inner passes, leaf pairs, data leaves, start and verdict
     n = alloc_code_log(a);
     size = 1 << n;
-    part1_to_codeword = 31 + size / 4;
-
-    // decoder, root passes, inner passes, leaf pairs, data leaves, start and verdict
     data_leaves = alloc_payload_bits(a) + (alloc_payload_bits(a) <= 19 ? 6 : 11);
     even = 0;
     for (int i = 0; i < size; i += 2)
@@ -643,10 +650,34 @@ module ucidmx_tb;
         pass = ((1 << (s - 1)) + PE_PER_PATH - 1) / PE_PER_PATH;
       decoder += (1 << (n - s + 1)) * pass;
     end
-    decoder += size / 2 + even + 3 * data_leaves + 4;
+    return decoder + size / 2 + even + 3 * data_leaves + 4;
+  endfunction
 
-    verdict_to_report = 4;
-    return handshake_to_edge + ingress_to_part1 + part1_to_codeword + decoder + verdict_to_report;
+  // the report is first offered 4 cycles after the verdict, and the decoder is idle again 2 cycles after the verdict
+  localparam int VERDICT_TO_REPORT = 4;
+  localparam int VERDICT_TO_IDLE = 2;
+
+  function automatic int decode_cycles_expected(int a);
+    return codeword_cycles(a) + decoder_cycles(a) + VERDICT_TO_REPORT;
+  endfunction
+
+  // first cycle of rpt_valid, from the later of the codeword and the idle decoder
+  function automatic longint report_expected(int a);
+    longint start;
+    start = part1_accept_cycle[a] + longint'(codeword_cycles(a));
+    if (a > 0 && rpt_first_cycle[a - 1] - VERDICT_TO_REPORT + VERDICT_TO_IDLE > start)
+      start = rpt_first_cycle[a - 1] - VERDICT_TO_REPORT + VERDICT_TO_IDLE;
+    return start + longint'(decoder_cycles(a) + VERDICT_TO_REPORT);
+  endfunction
+
+  // The overlap run completes a codeword a few cycles after the decoder becomes idle, so that its copy into the
+  // channel memory runs during the last passes of the previous decode, which must not read the channel memory.
+  localparam int OVERLAP_MARGIN = 3;
+
+  function automatic longint overlap_release(int a);
+    longint idle;
+    idle = part1_accept_cycle[a - 1] + longint'(decode_cycles_expected(a - 1) - VERDICT_TO_REPORT + VERDICT_TO_IDLE);
+    return idle + OVERLAP_MARGIN - codeword_cycles(a) - (alloc_last_part1_beat(a) - alloc_first_beat(a));
   endfunction
 
   function automatic void prepare_player();
@@ -740,10 +771,8 @@ module ucidmx_tb;
           decode_cycles_max = decode;
         if (check_decode_cycles) begin
           int expected;
-          expected = decode_cycles_expected(a);
-          if (expected < 0)
-            fail($sformatf("%s allocation %0d: no documented decode cycle count to check %0d cycles against", case_name, a, decode));
-          else if (decode != expected)
+          expected = int'(report_expected(a) - part1_accept_cycle[a]);
+          if (decode != expected)
             fail($sformatf("%s allocation %0d (N %0d, A %0d): %0d cycles from the last part-1 beat to rpt_valid, documented %0d",
                            case_name, a, 1 << alloc_code_log(a), alloc_payload_bits(a), decode, expected));
           else
@@ -1137,10 +1166,27 @@ module ucidmx_tb;
 
   task automatic test_sizes();
     bit completed;
+    longint idle;
+    longint ready;
     llr_wait_first_desc = 1;
     llr_wait_previous_report = 1;
     run_case("sizes", 0, 1, 1, completed);
     $display("FIGURE decode_cycles_max %0d", decode_cycles_max);
+    if (!completed)
+      return;
+
+    // the second codeword of the overlap case is copied while the first is decoded
+    llr_wait_previous_report = 0;
+    llr_overlap = 1;
+    run_case("overlap", 0, 1, 1, completed);
+    llr_overlap = 0;
+    if (!completed)
+      return;
+    idle = rpt_first_cycle[0] - VERDICT_TO_REPORT + VERDICT_TO_IDLE;
+    ready = part1_accept_cycle[1] + longint'(codeword_cycles(1));
+    $display("overlap: codeword complete %0d cycles after the decoder became idle", ready - idle);
+    if (ready < idle || ready > idle + 2 * OVERLAP_MARGIN)
+      fail($sformatf("overlap: codeword complete %0d cycles after the decoder became idle, so its copy did not end the previous decode", ready - idle));
   endtask
 
   task automatic test_ulsch_lead();
