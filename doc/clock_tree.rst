@@ -16,10 +16,13 @@ item                        choice
 buffer                      ``BUFx12_ASAP7_75t_L`` at every level, root included
 leaf clusters               at most 16 sinks within 30 um
 buffer distance             80 um on long branches
+level balancing             on (``-balance_levels``), so gated and free branches have the same depth
+non-default rules           none (``-apply_ndr none``)
 dummy loads                 none (the tree builder finds no layout for its dummy inverters, CTS-0118)
 wire estimate               M5 resistance and capacitance (``set_wire_rc -clock -layer M5``)
 clock routing layers        M4 to M7
 SRAM clock pins             taken off the tree before it is built, then one ``BUFx12`` per SRAM at leaf depth
+repair after the tree       setup at both corners (at most 1,000 moves), then hold
 =========================== =====================================================================================
 
 The platform estimates every clock wire at 51 ohm/um, while the tree routes on M4 to M7, where M5 has 19 ohm/um.
@@ -28,6 +31,11 @@ The stock figure overstates the insertion delay by about 40% and builds the tree
 One strong buffer type keeps the slew at every clock pin low at SS, where the tree is built to the 60 ps that sign-off allows at typical.
 Small leaf clusters keep the leaf wires short, because the leaf wire, not the buffer, sets the slew at a register.
 
+The tree builder gives the 955 clock gates a tree of their own and builds a subtree below each gate.
+Without level balancing, the first tree on the placed database of run place-a-1 spread the ``clk`` arrivals at the registers from 287 to 865 ps at SS, because the gated branches came out deeper than the free ones.
+With balancing the registers lay between 628 and 710 ps (5th to 95th percentile, estimated wires, run tree-a1-3 in ``runs/clock-tree-a1.rst``).
+Non-default rules are left off because timing repair after the tree has stopped with ODB-0445 on ASAP7 when the tree's nets carried one.
+
 SRAM clock pins
 ---------------
 
@@ -35,7 +43,9 @@ The tree builder puts macros on a tree of their own, and on an earlier ASAP7 blo
 The 13 SRAM clock pins are therefore disconnected before the tree is built.
 Afterwards each SRAM gets a ``BUFx12`` of its own, placed beside the leaf buffer nearest to its clock pin and driven by the same net, so it sits at the depth of the leaf buffers.
 It drives the long wire to the pin alone (up to about 75 um for the slot-buffer banks, whose pins lie on one long edge), which would otherwise slow every register on a leaf net.
-Only nets reached through buffers are candidates, so no SRAM is ever clocked from a gated branch.
+Only nets reached through buffers are candidates, so no SRAM is ever clocked from a gated branch, and clock gates do not count as registers when a leaf is chosen, because the leaves of the gates' own tree lie about 150 ps ahead of the registers' leaves.
+An SRAM hung one level above the leaf buffers was tried on the same tree, to give the SRAM reads (240 ps from clock to data at SS) more of the cycle.
+The read paths gained nothing, and SRAM-input misses among the 2,000 worst endpoints rose from 31 to 50, so the leaf depth stays.
 
 Timing after the tree
 ---------------------
@@ -62,7 +72,7 @@ Figures
 -------
 
 No figure of the UCIDMX netlist is given yet, because its placed database did not exist when the clock-tree stage was written.
-The table is filled from the first run that reaches ``4_cts.odb`` and ``6_final.odb``, and names it.
+The table is filled from the first run that reaches ``6_final.odb``, and names it.
 
 =============================== ====== ====== ====== =====
 figure                          SS     TT     FF     run
