@@ -220,7 +220,7 @@ selector, to the first cycle of ``rpt_valid`` 4
 
 C is the decoder's count, 2R + sum of 2\ :sup:`n-s+1` D\ :sub:`s` for s from 2 to n - 1, + N/2 + M + 3K + 4, with the pass lengths R and D\ :sub:`s`, the number M of even information or parity-check positions and the data leaves K as the decoder's section defines them (``model/decode_cycles.py`` computes it).
 At ``PE_PER_PATH`` = 4 a 512-bit code with A = 53 gives C = 1,981 and a report 2,148 cycles after the last part-1 beat (bench run ``test=sizes``), while the slot buffer holds 2,048 cycles of ingress at full rate. An allocation that keeps storing at full rate after a 512-bit part 1 can therefore stall ingress by up to about 100 cycles before its verdict frees words, which is the case the requirements allow, a decode that outlasts the buffer.
-The decoder takes the next codeword one cycle after its verdict is taken, and each decoder read of the channel memory during a copy adds one cycle to the part-1 recovery step.
+The decoder takes the next codeword two cycles after its verdict is taken (Polar decoder, section Handshake), and each decoder read of the channel memory during a copy adds one cycle to the part-1 recovery step.
 
 Size
 ----
