@@ -285,19 +285,46 @@ if {$layer_faults} {
 }
 
 # scan chains
-# Each chain is traced from scan_in through the SI pins to scan_out, across any
-# buffers that repair has put on it.
-proc next_sinks {net} {
+# Each chain is traced from scan_in through the SI pins to scan_out. Repair
+# after stitching buffers QN nets that also feed logic, so every branch through
+# buffers and inverters is searched, and exactly one SI pin or the chain's own
+# scan_out must be found from each link.
+proc next_links {net end_net} {
   set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend found $iterm
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    if {$net eq $end_net} {
+      lappend found end
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
     }
   }
   return $found
 }
 set chain_faults 0
 set lengths {}
+set chained_flops {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set start [$block findBTerm "scan_in\[$chain\]"]
   set end [$block findBTerm "scan_out\[$chain\]"]
@@ -308,35 +335,35 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   set net [$start getNet]
   set length 0
-  set last ""
-  set steps 0
-  while {$net ne [$end getNet] && $steps < 100000} {
-    incr steps
-    set next ""
-    foreach iterm [next_sinks $net] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-        set next [[$inst findITerm QN] getNet]
-        set last $inst
-        incr length
-        break
-      }
-      if {[regexp {^(BUF|INV|HB)} $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal]} {
-            set next [$output getNet]
-          }
-        }
-      }
-    }
-    if {$next eq "" || $next eq "NULL"} {
+  set where "scan_in\[$chain\]"
+  set fault ""
+  while {$fault eq ""} {
+    set found [next_links $net [$end getNet]]
+    if {[llength $found] != 1} {
+      set fault "reaches [llength $found] scan inputs or ports after $where"
       break
     }
-    set net $next
+    set inst [lindex $found 0]
+    if {$inst eq "end"} {
+      break
+    }
+    set where [$inst getName]
+    if {[dict exists $chained_flops $where]} {
+      set fault "runs through $where a second time"
+      break
+    }
+    dict set chained_flops $where 1
+    incr length
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set fault "ends at $where, whose QN is not connected"
+    }
   }
-  if {$net ne [$end getNet] || $length == 0} {
-    fail "chain $chain does not reach scan_out\[$chain\]"
+  if {$fault eq "" && $length == 0} {
+    set fault "holds no flop"
+  }
+  if {$fault ne ""} {
+    fail "chain $chain does not reach scan_out\[$chain\]: $fault"
     incr chain_faults
     continue
   }
