@@ -5,6 +5,9 @@ if {[info exists ::env(CHECKED_SPEF)]} {
     read_spef -corner $corner $::env(CHECKED_SPEF)
   }
   set ::clock_tree_built 1
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
 }
 set constraints_file constraints/func.sdc
 if {[info exists ::env(CHECKED_SDC)]} {
@@ -35,7 +38,7 @@ proc registers_matching {pattern} {
 
 # decided bits and partial sums, g results
 set partial_sums [registers_matching *u_polar_dec.partial_sums*beta*]
-set g_results [registers_matching *u_polar_dec.stage_registers*llr*]
+set g_results [registers_matching *u_polar_dec.stage_registers*value*]
 set survivors [registers_matching *u_polar_dec.*]
 puts "partial-sum registers: [llength $partial_sums], g result registers: [llength $g_results]"
 if {![llength $partial_sums] || ![llength $g_results]} {
@@ -72,6 +75,11 @@ proc single_cycle {label from to} {
 
 single_cycle "partial sums to g results" $partial_sums $g_results
 single_cycle "decoder state to partial sums" $survivors $partial_sums
+
+# The first g window of a pass reads the partial sums before their register
+# (beta_next), so the loop's own path runs from decoder state to the stage
+# registers without passing a partial-sum register.
+single_cycle "decoder state to g results" $survivors $g_results
 
 if {$failures} {
   puts "leaf loop: $failures failures"
