@@ -22,7 +22,7 @@ dummy loads                 none (the tree builder finds no layout for its dummy
 wire estimate               M5 resistance and capacitance (``set_wire_rc -clock -layer M5``)
 clock routing layers        M4 to M7
 SRAM clock pins             taken off the tree before it is built, then one ``BUFx12`` per SRAM at leaf depth
-repair after the tree       setup at both corners (at most 1,000 moves), then hold
+repair after the tree       setup at both corners, then hold
 =========================== =====================================================================================
 
 The platform estimates every clock wire at 51 ohm/um, while the tree routes on M4 to M7, where M5 has 19 ohm/um.

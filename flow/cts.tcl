@@ -178,7 +178,7 @@ report_worst_slack -min -digits 1
 # A hold margin of 15 ps covers the difference between placement estimates
 # and extracted wires at FF, which was 6 ps on an earlier ASAP7 block, and
 # the 4 to 6 ps that hold loses when the block is timed flat at the top.
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations $repair_moves -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 15 -verbose
 detailed_placement
 check_placement -verbose

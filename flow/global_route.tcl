@@ -67,7 +67,7 @@ detailed_placement
 set overflow [routed_overflow $::env(BUILD_DIR)/reports/congestion_repair_design.rpt -end_incremental]
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations $repair_moves -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 15 -verbose
 global_route -start_incremental
 detailed_placement

@@ -21,9 +21,3 @@ set supply_layers {M8 M9}
 
 # scan
 set scan_chains 16
-
-# timing repair
-# On place-a-1 the setup repair after the tree held its worst slack from the
-# 600th move to the 2,160th while the total slack gained a fifth, at about a
-# second a move, so later stages stop at this many moves.
-set repair_moves 1000

@@ -43,5 +43,5 @@ The larger share is the chain of synthesis buffers (names from the netlist, fano
 The same chains lie on the part-2 job paths and the slot-buffer addresses.
 The scan stage now removes all synthesis buffers (20,077 on the RTL of commit 536df5d), and the place stage buffers those nets again from the placement (run place-a-2).
 
-The setup repair that followed the tree on place-a-1 held its worst slack at -176.7 ps from the 600th move to the 2,160th, while the total fell from -36.6 to -29.1 ns (of the worst 3,592 endpoints), at about a second a move.
-The stages after placement therefore stop at 1,000 setup moves.
+The setup repair that followed the tree on place-a-1 held its worst slack at -180.6 ps for most of its single pass over the 3,592 failing endpoints, while the total (of those endpoints) fell from -44.6 to -27.0 ns in the first 2,800 of them, at about a second an endpoint.
+A bound on this repair with ``-max_iterations 1000`` was tried and had no effect on the pass, so it was taken out again.
