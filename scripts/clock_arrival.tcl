@@ -52,8 +52,10 @@ proc port_registers {bterm} {
       if {!$inward} {
         continue
       }
+      # The database escapes the brackets of a flat name and the timer does
+      # not, so the backslashes go before the names are compared.
       if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
-        dict set found [$inst getName] 1
+        dict set found [string map {\\ {}} [$inst getName]] 1
         continue
       }
       foreach other [$inst getITerms] {
