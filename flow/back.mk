@@ -2,7 +2,7 @@ KLAYOUT := klayout
 FINAL_CORNERS := SS TT FF
 
 .PHONY: cts global_route detail_route finish stream images gds signoff own-checks \
-	scan-shift reset-unknowns slvt-share leaf-loop p2-latency clock-arrival
+	scan-shift reset-unknowns slvt-share leaf-loop p2-latency clock-arrival own-checks-selftest
 
 cts: place
 	@$(STAGE) cts $(BUILD_DIR)/4_cts.odb flow/cts.tcl flow/clock_report.tcl flow/settings.tcl flow/corners.tcl constraints/flow.sdc \
@@ -72,6 +72,17 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
+
+# Each own check must fail on a bad copy of its good input. The floorplan
+# check starts from the stitched database, as check-floorplan does.
+SELFTEST_NETLIST ?= $(BUILD_DIR)/6_final.v
+SELFTEST_STITCHED_DB ?= $(BUILD_DIR)/3_2_stitch.odb
+SELFTEST_TREE_DB ?= $(BUILD_DIR)/4_cts.odb
+SELFTEST_REPORT ?= build/signoff/ucidmx/report.json
+
+own-checks-selftest:
+	scripts/selftest_own_checks.sh $(SELFTEST_NETLIST) $(SELFTEST_STITCHED_DB) $(SELFTEST_TREE_DB) $(SELFTEST_REPORT) \
+		$(BUILD_DIR)/checks/selftest
 
 scan-shift:
 	python3 scripts/scan_shift.py $(BUILD_DIR)/6_final.v --work $(BUILD_DIR)/checks/scan_shift --jobs $(NUM_CORES)

@@ -1,0 +1,174 @@
+#!/bin/bash
+# selftest_own_checks.sh NETLIST STITCHED_DB TREE_DB REPORT WORK
+set -uo pipefail
+
+netlist=$1
+stitched_db=$2
+tree_db=$3
+report=$4
+work=$5
+root=$PWD
+openroad="openroad -threads ${NUM_CORES:-2} -no_init -exit"
+mkdir -p "$work"
+missed=()
+
+# A check passes the self-test only when it fails on its bad input with the
+# message of the injected fault, so a crash or a missing tool is not taken for
+# a detection.
+expect_failure() {
+  local check=$1 message=$2
+  shift 2
+  if "$@" > "$work/$check.log" 2>&1; then
+    echo "$check: MISSED, passed its bad input (see $work/$check.log)"
+    missed+=("$check")
+  elif ! grep -q -- "$message" "$work/$check.log"; then
+    tail -n 5 "$work/$check.log"
+    echo "$check: MISSED, failed without '$message' (see $work/$check.log)"
+    missed+=("$check")
+  else
+    echo "$check: failed on its bad input: $(grep -m 1 -- "$message" "$work/$check.log")"
+  fi
+}
+
+not_built() {
+  echo "$1: MISSED, the bad input could not be made: $2"
+  missed+=("$1")
+}
+
+# scan shift
+# The first scan flop of the netlist gets its SI tied low in one copy and its
+# SE in another. With SE low every chain still traces, so only the simulation
+# can find that fault.
+edit_first_flop() {
+  local pin=$1 output=$2
+  awk -v pin="$pin" '
+    !done && /^ *SDFH/ { inside = 1 }
+    inside && index($0, "." pin "(") { sub("\\." pin "\\([^)]*\\)", "." pin "(1'\''b0)"); inside = 0; done = 1 }
+    { print }
+    END { exit !done }' "$netlist" > "$output"
+}
+
+if edit_first_flop SI "$work/scan_cut.v"; then
+  expect_failure scan-shift-cut "scan shift: FAIL chain" \
+    python3 scripts/scan_shift.py "$work/scan_cut.v" --work "$work/scan_cut" --jobs "${NUM_CORES:-2}"
+else
+  not_built scan-shift-cut "no SI pin in $netlist"
+fi
+
+if edit_first_flop SE "$work/scan_enable.v"; then
+  expect_failure scan-shift-enable "SCAN SHIFT FAIL" \
+    python3 scripts/scan_shift.py "$work/scan_enable.v" --work "$work/scan_enable" --jobs "${NUM_CORES:-2}"
+else
+  not_built scan-shift-enable "no SE pin in $netlist"
+fi
+
+# SLVT share
+# LVT cells become SLVT in netlist order until 36% of the cells are SLVT.
+if awk '
+    FNR == NR { if ($1 ~ /_ASAP7_75t_(L|SL|R)$/ && $1 !~ /^(FILLER|TAPCELL|DECAP)/) { total++; slvt += $1 ~ /_SL$/ } next }
+    $1 ~ /_ASAP7_75t_L$/ && $1 !~ /^(FILLER|TAPCELL|DECAP)/ && slvt < 0.36 * total { sub(/_ASAP7_75t_L /, "_ASAP7_75t_SL "); slvt++ }
+    { print }
+    END { exit !(total > 0) }' "$netlist" "$netlist" > "$work/slvt.v"; then
+  expect_failure slvt-share "SLVT share: FAIL" python3 scripts/slvt_share.py "$work/slvt.v"
+else
+  not_built slvt-share "no kit cell in $netlist"
+fi
+
+# reset unknowns
+# The report queue's fill register loses its reset in a copy of the RTL, so
+# rpt_valid stays unknown after reset.
+rtl_copy=$work/reset_rtl
+rm -rf "$rtl_copy"
+mkdir -p "$rtl_copy/scripts"
+cp -r design.json rtl "$rtl_copy/"
+cp scripts/reset_unknowns_bench.v scripts/memory_models.v "$rtl_copy/scripts/"
+if [ "$(grep -c "filled <= '0;" "$rtl_copy/rtl/p1_report.sv")" = 1 ]; then
+  sed -i "s/filled <= '0;/filled <= filled;/" "$rtl_copy/rtl/p1_report.sv"
+  expect_failure reset-unknowns "RESET UNKNOWNS FAIL" \
+    sh -c "cd '$rtl_copy' && '$root/scripts/reset_unknowns.sh' '$work/reset_unknowns'"
+else
+  not_built reset-unknowns "the reset of filled in rtl/p1_report.sv is not found once"
+fi
+
+# part-2 latency
+if python3 - "$report" "$work" <<'EDIT'; then
+import json
+import sys
+report = json.load(open(sys.argv[1]))
+report["figures"]["bench_max_p2_latency_max"] = 9
+json.dump(report, open(f"{sys.argv[2]}/p2_over.json", "w"))
+del report["figures"]["bench_max_p2_latency_max"]
+json.dump(report, open(f"{sys.argv[2]}/p2_missing.json", "w"))
+EDIT
+  expect_failure p2-latency-over "part-2 latency: FAIL verdict" python3 scripts/p2_latency.py "$work/p2_over.json"
+  expect_failure p2-latency-missing "part-2 latency: FAIL bench_max_p2_latency_max is not in" \
+    python3 scripts/p2_latency.py "$work/p2_missing.json"
+else
+  not_built p2-latency "$report has no figures"
+fi
+
+# floorplan
+# One scan flop is moved to the middle of the notch.
+cat > "$work/notch.tcl" <<'EDIT'
+read_db $::env(GOOD_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set outline [[odb::dbStringProperty_find $block outline] getValue]
+dict with outline {}
+set flop ""
+foreach inst [$block getInsts] {
+  if {$flop eq "" && [string match SDFH* [[$inst getMaster] getName]]} {
+    set flop $inst
+  }
+}
+$flop setLocation [expr {round((($notch_x + $width) / 2 + 2 * $margin) * $dbu)}] \
+  [expr {round((($notch_y + $height) / 2 + 2 * $margin) * $dbu)}]
+puts "moved [$flop getName]"
+write_db $::env(BAD_DB)
+EDIT
+if GOOD_DB=$stitched_db BAD_DB=$work/notch.odb $openroad "$work/notch.tcl" > "$work/notch_edit.log" 2>&1; then
+  expect_failure check-floorplan "lie in the notch" env CHECKED_DB="$work/notch.odb" $openroad scripts/check_floorplan.tcl
+else
+  not_built check-floorplan "see $work/notch_edit.log"
+fi
+
+# clock tree checks
+# The leaf loop gets a multicycle path into the stage registers, and the
+# channel memory's clock pin is moved from its leaf to the clk port.
+if [ -f "$tree_db" ]; then
+  cp constraints/func.sdc "$work/multicycle.sdc"
+  echo "set_multicycle_path -setup 2 -to [get_cells {u_polar_dec.stage_registers*}]" >> "$work/multicycle.sdc"
+  expect_failure leaf-loop "captured .* after its launch" \
+    env CHECKED_DB="$tree_db" CHECKED_SDC="$work/multicycle.sdc" $openroad scripts/leaf_loop.tcl
+
+  cat > "$work/early_sram.tcl" <<'EDIT'
+read_db $::env(GOOD_DB)
+set block [ord::get_db_block]
+set memory ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
+    set memory $inst
+  }
+}
+set pin [$memory findITerm clk]
+$pin disconnect
+$pin connect [[$block findBTerm clk] getNet]
+puts "moved [$memory getName]/clk"
+write_db $::env(BAD_DB)
+EDIT
+  if GOOD_DB=$tree_db BAD_DB=$work/early_sram.odb $openroad "$work/early_sram.tcl" > "$work/early_sram_edit.log" 2>&1; then
+    expect_failure clock-arrival "^FAIL .*channel_memory.*/clk at" \
+      env CHECKED_CORNER=SS CHECKED_DB="$work/early_sram.odb" $openroad scripts/clock_arrival.tcl
+  else
+    not_built clock-arrival "see $work/early_sram_edit.log"
+  fi
+else
+  not_built leaf-loop "no database with a clock tree ($tree_db)"
+  not_built clock-arrival "no database with a clock tree ($tree_db)"
+fi
+
+if [ ${#missed[@]} -gt 0 ]; then
+  echo "own-check self-test: ${#missed[@]} missed: ${missed[*]}"
+  exit 1
+fi
+echo "own-check self-test: every check failed on its bad input"
