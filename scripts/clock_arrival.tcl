@@ -127,10 +127,12 @@ foreach clock {clk cfg_clk} {
   if {$clock ne "clk"} {
     continue
   }
+  set memories 0
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
+    incr memories
     set pin [sta::find_pin "[$inst getName]/clk"]
     set time [arrival $pin]
     if {$time eq ""} {
@@ -144,6 +146,10 @@ foreach clock {clk cfg_clk} {
     if {$verdict eq "FAIL"} {
       incr failures
     }
+  }
+  if {!$memories} {
+    puts "FAIL $clock: no SRAM in the database"
+    incr failures
   }
 }
 
