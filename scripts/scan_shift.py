@@ -243,10 +243,17 @@ def main():
         "-j", arguments.jobs, "--build-jobs", arguments.jobs, "-O2", "--Mdir", f"{arguments.work}/obj",
         "-o", "scan_shift_bench", f"{arguments.work}/scan_shift_bench.sv", arguments.netlist, *cell_models,
     ]
-    result = subprocess.run(build, capture_output=True, text=True, env={**os.environ, "OPT_FAST": "-O1"})
+    # The full netlist took 17 to 21 minutes to build at two jobs.
+    try:
+        result = subprocess.run(build, capture_output=True, text=True, env={**os.environ, "OPT_FAST": "-O1"}, timeout=7200)
+    except subprocess.TimeoutExpired:
+        fail("verilator did not build the bench within two hours")
     if result.returncode != 0:
         fail(f"verilator could not build the bench:\n{result.stderr[-3000:]}")
-    result = subprocess.run([f"{arguments.work}/obj/scan_shift_bench"], capture_output=True, text=True, timeout=1800)
+    try:
+        result = subprocess.run([f"{arguments.work}/obj/scan_shift_bench"], capture_output=True, text=True, timeout=1800)
+    except subprocess.TimeoutExpired:
+        fail("the shift simulation did not end within 30 minutes")
     print(result.stdout[-3000:])
     if result.returncode != 0 or "SCAN SHIFT PASS" not in result.stdout:
         fail("the shifted patterns do not come out of every chain")
