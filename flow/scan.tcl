@@ -82,22 +82,4 @@ if {$plain != $kept} {
   error "$plain flip-flops or latches are not scan flops, but only $kept lie in synchronizers"
 }
 
-# synthesis buffers
-# ABC buffers each high-fanout net as a chain of BUFx3 and BUFx4 cells with
-# ten loads apiece, which put up to ten buffers (about 300 ps) on the worst
-# paths of place-a-1. They are removed before the die is sized, and the place
-# stage buffers those nets again from the placement.
-proc buffer_count {} {
-  set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      incr count
-    }
-  }
-  return $count
-}
-set synthesis_buffers [buffer_count]
-remove_buffers
-puts "synthesis buffers: $synthesis_buffers, kept: [buffer_count]"
-
 write_db $::env(BUILD_DIR)/2_1_scan.odb

@@ -41,7 +41,7 @@ The worst one is typical:
 The gate's clock pin is clocked 168 ps before the register that launches the path, which is the depth of its subtree and the gate itself, and splitting the gates (clone-a1) did not move it.
 The larger share is the chain of synthesis buffers (names from the netlist, fanout 10 each, about 330 ps), which ABC builds for every high-fanout net.
 The same chains lie on the part-2 job paths and the slot-buffer addresses.
-The scan stage now removes all synthesis buffers (20,077 on the RTL of commit 536df5d), and the place stage buffers those nets again from the placement (run place-a-2).
+Removing all synthesis buffers in the scan stage, so that the place stage would buffer those nets from the placement, was tried in run place-a-2 and did not converge (see ``runs/place-a-2.rst``), so the chains are still in the flow.
 
 The setup repair that followed the tree on place-a-1 held its worst slack at -180.6 ps for most of its single pass over the 3,592 failing endpoints, while the total (of those endpoints) fell from -44.6 to -27.0 ns in the first 2,800 of them, at about a second an endpoint.
 A bound on this repair with ``-max_iterations 1000`` was tried and had no effect on the pass, so it was taken out again.
