@@ -9,6 +9,7 @@
     "rtl/clock_mux.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_tap.sv",
     "rtl/cdc_handshake.sv",
     "rtl/cand_select.sv",
     "rtl/compactor.sv",

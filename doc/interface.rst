@@ -277,7 +277,9 @@ The core applies ``enable`` between descriptors: a descriptor whose first beat h
 Resets
 ------
 
-Each reset is synchronized to its clock by two flip-flops, for assertion as well as release, so it takes effect at the second rising edge of its clock at which it is seen low, and ends at the second rising edge at which it is seen high.
+Each reset is synchronized to its clock by two flip-flops, for assertion as well as release.
+The core reset is then registered once more beside each unit, so it takes effect at the third rising edge of ``clk`` at which ``rst_n`` is seen low and ends at the third rising edge at which it is seen high.
+The ring reset takes effect at the second rising edge of ``cfg_clk`` at which ``cfg_rst_n`` is seen low and ends at the second rising edge at which it is seen high.
 Each reset must be held low for at least 8 cycles of its own clock, with that clock running.
 While ``test_mode`` is high the synchronizers are bypassed and both resets act directly.
 

@@ -29,7 +29,7 @@ report           p1_report       report queue of four entries, counters         
 ring node        ring_node       register ring, CTRL, SCRATCH and status registers                        none
 ================ =============== ======================================================================== ==================================
 
-SRAMs, clock gates, clock muxes and synchronizers are used only through the wrappers ``sram_256x256``, ``sram_256x128``, ``sram_256x32``, ``sram_128x64``, ``clock_gate``, ``clock_mux``, ``sync_2ff``, ``reset_sync`` and ``cdc_handshake``.
+SRAMs, clock gates, clock muxes, synchronizers and reset taps are used only through the wrappers ``sram_256x256``, ``sram_256x128``, ``sram_256x32``, ``sram_128x64``, ``clock_gate``, ``clock_mux``, ``sync_2ff``, ``reset_sync``, ``reset_tap`` and ``cdc_handshake``.
 
 Wrappers
 ~~~~~~~~
@@ -41,11 +41,12 @@ sram_RxC      ``clk``, ``enable``, ``write``, ``address``, ``write_data``, ``rea
 clock_gate    ``clk``, ``enable``, ``test_enable``, ``gated_clk`` (ICGx1, ``test_enable`` from ``scan_en``)
 clock_mux     ``functional_clk``, ``test_clk``, ``select``, ``clk_out``
 sync_2ff      parameter ``WIDTH``, ``clk``, ``reset``, ``d``, ``q``
-reset_sync    ``clk``, ``reset_n_in``, ``test_mode``, ``reset`` (active high, synchronous to ``clk``)
+reset_sync    ``clk``, ``reset_n_in``, ``test_mode``, ``synced_reset``, ``reset`` (active high, synchronous to ``clk``)
+reset_tap     ``clk``, ``synced_reset``, ``reset_n_in``, ``test_mode``, ``reset`` (one kit flip-flop after ``reset_sync``, bypassed by ``test_mode``)
 cdc_handshake parameter ``WIDTH``, ``source_clk``, ``source_reset``, ``source_data``, ``target_clk``, ``target_reset``, ``target_data``
 ============= =========================================================================================================================
 
-Every core unit has the ports ``clk`` (the core clock after its mux), ``reset`` (active high, from ``reset_sync``) and ``scan_en`` where it has clock gates.
+Every core unit has the ports ``clk`` (the core clock after its mux), ``reset`` (active high, from its own ``reset_tap``) and ``scan_en`` where it has clock gates.
 The enable of every clock gate is ORed with ``reset``, so gated registers see the edge that resets them.
 
 Unit interfaces
@@ -248,4 +249,6 @@ Reset and clocks
 
 The core clock ``clk`` and the ring clock ``cfg_clk`` each pass a ``clock_mux`` that selects ``scan_clk`` while ``test_mode`` is high.
 Each reset passes a ``reset_sync`` in its own domain, two flip-flops for assertion and release, which ``test_mode`` bypasses.
-The synchronized reset is synchronous everywhere, and the minimum length of 8 cycles covers the two synchronizer stages, the clock gate's latch, one resetting edge and the handshake between the domains, with margin.
+The core reset is registered once more in a ``reset_tap`` beside each unit (13 taps: ingress, each map builder, part-1 recovery, decoder, slot buffer, selector, each compactor, report, and the status sample), and each tap also gates the valid and ready outputs of its unit.
+On place-a-3 one register drove the reset of the whole die through about 25 buffers, and the reset paths to the ports and the far units missed by up to 485 ps at SS; a tap is a kit flip-flop, so synthesis keeps the copies apart.
+The synchronized reset is synchronous everywhere, and the minimum length of 8 cycles covers the two synchronizer stages, the tap, the clock gate's latch, one resetting edge and the handshake between the domains, with margin.

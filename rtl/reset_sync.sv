@@ -2,6 +2,7 @@ module reset_sync (
   input  logic clk,
   input  logic reset_n_in,
   input  logic test_mode,
+  output logic synced_reset,
   output logic reset
 );
 
@@ -14,6 +15,7 @@ module reset_sync (
     second_stage <= first_stage;
   end
 
+  assign synced_reset = !second_stage;
   assign reset = test_mode ? !reset_n_in : !second_stage;
 
 endmodule

@@ -57,7 +57,7 @@ module ucidmx #(
   // clocks and resets
   logic core_clk;
   logic ring_clk;
-  logic reset;
+  logic synced_reset;
   logic ring_reset;
   logic ring_reset_core;
 
@@ -76,11 +76,38 @@ module ucidmx #(
   );
 
   reset_sync u_core_reset_sync (
-    .clk        (core_clk),
-    .reset_n_in (rst_n),
-    .test_mode  (test_mode),
-    .reset      (reset)
+    .clk          (core_clk),
+    .reset_n_in   (rst_n),
+    .test_mode    (test_mode),
+    .synced_reset (synced_reset),
+    .reset        ()
   );
+
+  // core reset taps
+  // The synchronized reset is registered once more beside each unit, so no
+  // single register drives the reset of the whole die.
+  localparam int TAPS = 13;
+  localparam int TAP_INGRESS = 0;
+  localparam int TAP_MAP = 1;
+  localparam int TAP_RECOVER = 5;
+  localparam int TAP_DECODER = 6;
+  localparam int TAP_SLOT_BUFFER = 7;
+  localparam int TAP_SELECT = 8;
+  localparam int TAP_P2 = 9;
+  localparam int TAP_SCH = 10;
+  localparam int TAP_REPORT = 11;
+  localparam int TAP_STATUS = 12;
+  logic [TAPS-1:0] unit_reset;
+
+  for (genvar t = 0; t < TAPS; t++) begin : g_reset_tap
+    reset_tap u_reset_tap (
+      .clk          (core_clk),
+      .synced_reset (synced_reset),
+      .reset_n_in   (rst_n),
+      .test_mode    (test_mode),
+      .reset        (unit_reset[t])
+    );
+  end
 
   reset_sync u_ring_reset_sync (
     .clk        (ring_clk),
@@ -166,7 +193,7 @@ module ucidmx #(
 
   ingress u_ingress (
     .clk                 (core_clk),
-    .reset               (reset),
+    .reset               (unit_reset[TAP_INGRESS]),
     .scan_en             (scan_en),
     .enable              (core_enable),
     .in_desc_valid       (in_desc_valid),
@@ -246,7 +273,7 @@ module ucidmx #(
   for (genvar c = 0; c < 4; c++) begin : g_map
     map_builder #(.CANDIDATE(c)) u_map_builder (
       .clk                 (core_clk),
-      .reset               (reset),
+      .reset               (unit_reset[TAP_MAP + c]),
       .plan_valid          (plan_valid),
       .plan_counts         (plan_counts),
       .plan_uci            (plan_uci),
@@ -290,7 +317,7 @@ module ucidmx #(
 
   p1_recover u_p1_recover (
     .clk         (core_clk),
-    .reset       (reset),
+    .reset       (unit_reset[TAP_RECOVER]),
     .scan_en     (scan_en),
     .p1_valid    (p1_valid),
     .p1_ready    (p1_ready),
@@ -312,7 +339,7 @@ module ucidmx #(
 
   polar_dec #(.PE_PER_PATH(PE_PER_PATH)) u_polar_dec (
     .clk               (core_clk),
-    .reset             (reset),
+    .reset             (unit_reset[TAP_DECODER]),
     .scan_en           (scan_en),
     .cw_valid          (cw_valid),
     .cw_half           (cw_half),
@@ -348,7 +375,7 @@ module ucidmx #(
 
   slot_buffer u_slot_buffer (
     .clk              (core_clk),
-    .reset            (reset),
+    .reset            (unit_reset[TAP_SLOT_BUFFER]),
     .sb_write         (sb_write),
     .sb_address       (sb_address),
     .sb_data          (sb_data),
@@ -411,7 +438,7 @@ module ucidmx #(
 
   cand_select u_cand_select (
     .clk               (core_clk),
-    .reset             (reset),
+    .reset             (unit_reset[TAP_SELECT]),
     .scan_en           (scan_en),
     .rec_valid         (rec_valid),
     .rec_ready         (rec_ready),
@@ -491,7 +518,7 @@ module ucidmx #(
 
   compactor #(.SELECT_CLASS(1'b1)) u_p2_compactor (
     .clk             (core_clk),
-    .reset           (reset),
+    .reset           (unit_reset[TAP_P2]),
     .scan_en         (scan_en),
     .job_valid       (p2_job_valid),
     .job_ready       (p2_job_ready),
@@ -528,7 +555,7 @@ module ucidmx #(
 
   compactor #(.SELECT_CLASS(1'b0)) u_sch_compactor (
     .clk             (core_clk),
-    .reset           (reset),
+    .reset           (unit_reset[TAP_SCH]),
     .scan_en         (scan_en),
     .job_valid       (sch_job_valid),
     .job_ready       (sch_job_ready),
@@ -571,7 +598,7 @@ module ucidmx #(
 
   p1_report u_p1_report (
     .clk          (core_clk),
-    .reset        (reset),
+    .reset        (unit_reset[TAP_REPORT]),
     .scan_en      (scan_en),
     .push_valid   (report_push),
     .push_payload (report_payload),
@@ -594,17 +621,17 @@ module ucidmx #(
   );
 
   // every valid and ready output is low while its domain is in reset
-  assign in_llr_ready = ingress_llr_ready && !reset;
-  assign in_desc_ready = ingress_desc_ready && !reset;
-  assign p2_valid = p2_beat_valid && !reset;
-  assign sch_valid = sch_beat_valid && !reset;
-  assign rpt_valid = report_valid && !reset;
+  assign in_llr_ready = ingress_llr_ready && !unit_reset[TAP_INGRESS];
+  assign in_desc_ready = ingress_desc_ready && !unit_reset[TAP_INGRESS];
+  assign p2_valid = p2_beat_valid && !unit_reset[TAP_P2];
+  assign sch_valid = sch_beat_valid && !unit_reset[TAP_SCH];
+  assign rpt_valid = report_valid && !unit_reset[TAP_REPORT];
 
   // status sample
   logic [3:0] status;
 
   always_ff @(posedge core_clk) begin
-    if (reset) begin
+    if (unit_reset[TAP_STATUS]) begin
       status <= '0;
     end else begin
       status[0] <= ingress_idle && select_idle && report_empty && !p2_beat_valid && !sch_beat_valid;
@@ -627,7 +654,7 @@ module ucidmx #(
     .source_reset (ring_reset),
     .source_data  (ctrl_enable),
     .target_clk   (core_clk),
-    .target_reset (reset),
+    .target_reset (unit_reset[TAP_STATUS]),
     .target_data  (core_enable)
   );
 
