@@ -73,7 +73,7 @@ macros                         region                     orientation  rule
 ============================== ========================== ============ =======================================================
 4 x ``fakeram7_256x256``       north-west arm             MY, R0       two facing pairs flush with the north edge, the west pair flush with the west edge, the east pair flush with the notch, pin channel up to 25 um, north pins in the gap between the pairs (at least 20 um)
 1 x ``fakeram7_256x32``        west edge, middle          MY           flush with the west edge, 15 um below the banks, pins facing east
-4 x ``fakeram_256x128``        south arm, west of corner  MY, R0       two facing pairs flush with the south edge, starting 15 um east of the channel memory, with 15 um channels
+4 x ``fakeram_256x128``        south arm, west of corner  MY, R0       two facing pairs flush with the south edge, starting 15 um east of the channel memory, 25 um between facing pin edges and 15 um between the pairs
 4 x ``fakeram7_128x64``        south arm, east of corner  MY, R0       two facing pairs stacked on the south edge, centred between the corner and revision B's east edge
 ============================== ========================== ============ =======================================================
 

@@ -137,7 +137,8 @@ foreach pass {trial final} outline_revision [list a $revision] {
   set map_x [snap [expr {$m + $channel_width + $macro_channel}] 0.432]
   foreach inst $maps orient {MY R0 MY R0} {
     place_macro_at $inst $map_x $m $orient
-    set map_x [expr {$map_x + $map_width + $macro_channel}]
+    set gap [expr {$orient eq "MY" ? $map_pin_channel : $macro_channel}]
+    set map_x [snap [expr {$map_x + $map_width + $gap}] 0.432]
   }
   set map_east [expr {$map_x - $macro_channel}]
   set south_pin_span [list [expr {$map_east + 5}] [expr {$m + $notch_x - 5}]]

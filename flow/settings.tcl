@@ -9,6 +9,10 @@ set core_margin 2.16
 set macro_channel 15.0
 set macro_halo 2.0
 set bank_channel 25.0
+# Global route of place-a-1 put half of its overflow (3,081 of 6,344) in the
+# 15 um pin channel between the east pair of maps, so the channels that two
+# maps' pins face are wider.
+set map_pin_channel 25.0
 set north_pin_gap 20.0
 
 # pins
