@@ -117,6 +117,76 @@ foreach inst [$block getInsts] {
   }
 }
 
+# lockup latches
+# In shift mode the ring registers' tree is about 490 ps shorter than the core
+# registers' tree (run cts-a1), so a chain hop from one to the other misses
+# hold by about that much. Each hop between the two clock roots gets a DLLx1
+# clocked like the launching register, which holds the bit until that clock
+# falls, half a shift cycle later.
+proc clock_root {net} {
+  global clock_roots
+  set name [$net getName]
+  if {![dict exists $clock_roots $name]} {
+    set root $net
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne ""} {
+      set master [[$driver getMaster] getName]
+      if {[string match ICG* $master]} {
+        set root [clock_root [[$driver findITerm CLK] getNet]]
+      } elseif {[string match BUF* $master]} {
+        set root [clock_root [[$driver findITerm A] getNet]]
+      }
+    }
+    dict set clock_roots $name $root
+  }
+  dict get $clock_roots $name
+}
+set clock_roots {}
+set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend scan_flops $inst
+  }
+}
+set lockups 0
+foreach inst $scan_flops {
+  set scan_input [$inst findITerm SI]
+  set link [$scan_input getNet]
+  set driver ""
+  foreach iterm [$link getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match SDFH* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set launch_clock [[$driver findITerm CLK] getNet]
+  if {[clock_root $launch_clock] eq [clock_root [[$inst findITerm CLK] getNet]]} {
+    continue
+  }
+  set name "[$inst getName]_lockup"
+  set latch [odb::dbInst_create $block $lockup_master $name]
+  set held [odb::dbNet_create $block "${name}_q"]
+  [$latch findITerm D] connect $link
+  [$latch findITerm CLK] connect $launch_clock
+  [$latch findITerm Q] connect $held
+  $scan_input disconnect
+  $scan_input connect $held
+  lassign [$inst getLocation] x y
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  incr lockups
+}
+global_connect
+puts "lockup latches: $lockups"
+
 # legalization
 # The scan-enable buffers need legal places, and the floorplan check judges
 # legal cells, not the global placer's overlaps at the notch's edges. The

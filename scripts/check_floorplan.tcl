@@ -287,7 +287,7 @@ if {$layer_faults} {
 # scan chains
 # Each chain is traced from scan_in through the SI pins to scan_out. Repair
 # after stitching buffers QN nets that also feed logic, so every branch through
-# buffers and inverters is searched, and exactly one SI pin or the chain's own
+# buffers, inverters and lockup latches is searched, and exactly one SI pin or the chain's own
 # scan_out must be found from each link.
 proc next_links {net end_net} {
   set found {}
@@ -311,7 +311,7 @@ proc next_links {net end_net} {
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend found $inst
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[regexp {^(BUF|INV|HB)} $master] || ([string match DLL* $master] && [[$iterm getMTerm] getName] eq "D")} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet]

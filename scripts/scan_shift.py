@@ -10,6 +10,7 @@ import sys
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "H", "L", "CON", "SN", "rd_out"}
 PASS_CELLS = re.compile(r"^(BUF|HB)")
 INVERT_CELLS = re.compile(r"^INV")
+LOCKUP_CELLS = re.compile(r"^DLL")
 SCAN_CELLS = re.compile(r"^SDFH")
 CHAINS = 16
 EXTRA_CYCLES = 200
@@ -93,6 +94,10 @@ def trace(ports, instances, aliases):
                 for cell, name, pin, pins in loads.get(current, []):
                     if SCAN_CELLS.match(cell) and pin == "SI":
                         hits.append(("flop", (name, pins), inverted))
+                    elif LOCKUP_CELLS.match(cell) and pin == "D":
+                        output = pins.get("Q")
+                        if output:
+                            frontier.append((output, inverted))
                     elif PASS_CELLS.match(cell) or INVERT_CELLS.match(cell):
                         output = pins.get("Y")
                         if output:

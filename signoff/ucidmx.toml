@@ -52,6 +52,13 @@ name = "fakeram7_256x32"
 name = "fakeram7_128x64"
 model = ["tb/fakeram7_128x64.v"]
 
+# lockup latches
+# the stitch stage puts one on each chain hop between the ring and core clock trees
+[[allow]]
+what = "latch"
+names = ["*_lockup"]
+reason = "lockup latches on the scan hops between the ring and core trees, transparent while the launching clock is low, so the bit holds for half a shift cycle"
+
 # scan chains
 [[inserted]]
 hold = { scan_en = 0 }
