@@ -13,6 +13,13 @@ floorplan-a-1  fed5a82 floorplan        --         --             --     --     
 place-trial-1  fed5a82 placement        -1,103.7   -2,990,779     --     --        --    57,972       ``place-trial-1.rst``
 synth-2        a464193 synthesis        not timed  not timed      --     --        --    about 34,500 224,985 cells
 place-a-1      a464193 placement        -85.6      -44,360        --     --        --    54,606       ``place-a-1.rst``
+tree-a1-1..4   6ea2bc5 clock tree       see record see record     --     --        --    --           ``clock-tree-a1.rst``, on place-a-1
+cts-a1         d43576a clock tree       -187.9     -98,341        -289.7 --        --    59,323       ``cts-a1.rst``, on place-a-1, propagated clocks
+grt-a1         d43576a global route     not timed  not timed      --     6,344     --    59,323       ``cts-a1.rst``, five congestion iterations
+place-a-2      d43576a placement        stopped    stopped        --     --        --    --           ``place-a-2.rst``, synthesis buffers removed
+place-a-3      be0c4a4 placement        -485.2     -395,282       --     --        --    54,771       ``place-a-3.rst``
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
-No run has reached the clock tree, routing or GDS, so hold, overflow and DRC have no figure yet.
+Hold is at FF after the clock tree's repair.
+No run has reached detailed routing or GDS, so DRC has no figure yet.
+The commit of a run on place-a-1 is that of its flow; its RTL is that of place-a-1 (a464193).
