@@ -5,6 +5,12 @@ The clock-tree stage (``flow/cts.tcl`` as in commit d43576a, eight threads) on t
 This is the first clock tree and the first global route of the full design.
 Synthesis, floorplan and placement are those of place-a-1, so the selector fix, the reset taps and the wider map channels are not in it.
 
+.. image:: cts-a1-density.png
+   :alt: placement density of run cts-a1, densest under the north banks and beside the maps, sparse in the middle of the west arm
+
+The picture (``scripts/layout_image.tcl`` on ``4_cts.odb``) shows the placement density after the tree and its repair: red is dense, blue sparse.
+The logic gathers under the slot-buffer banks in the north and around the maps and path memories in the south, and the middle of the west arm is sparse.
+
 Clock tree
 ----------
 
