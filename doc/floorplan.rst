@@ -137,12 +137,14 @@ The scan enable of every new flip-flop is ``scan_en``.
 The scan flops are cut into 16 vertical bands of equal count, and each chain runs down the west half of its band and back up the east half, so that it starts and ends near the north edge where ``scan_in`` and ``scan_out`` lie.
 The chains invert, because ``SDFHx1`` has only ``QN``.
 A synchronizer flip-flop never joins a chain, so no chain ends on a synchronizer's first stage.
+The ring registers and the core registers lie on different clock trees, about 490 ps apart in shift mode (run cts-a1), so each chain hop from one tree to the other gets a lockup latch (``DLLx1``) clocked like the launching register, which holds the bit until that clock falls.
+The stitch of place-a-3's placement needed 64 of them.
 
 Placement
 ---------
 
 ``flow/global_place.tcl`` reads the flow SDC, which leaves ``scan_en`` and ``test_mode`` free, and stops if any name in it matches nothing.
-Global placement is timing- and routability-driven at a target density of 0.55, above the cells' share of the free rows (about 42% in run floorplan-a-1), so that each unit stays near its memories instead of spreading evenly over the L.
+Global placement is routability-driven, not timing-driven, at a target density of 0.55, above the cells' share of the free rows (about 42% in run floorplan-a-1), so that each unit stays near its memories instead of spreading evenly over the L.
 ``flow/stitch.tcl`` stops if the SDC leaves an endpoint unconstrained or an input or output without a delay.
 ``flow/place.tcl`` repairs slew, capacitance and setup at the slow and fast corners and legalizes.
 Hold is repaired after the clock tree, once the tree's skew is known.
