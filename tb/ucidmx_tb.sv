@@ -174,24 +174,23 @@ module ucidmx_tb;
   always @(posedge cfg_clk)
     cfg_cycle <= cfg_cycle + 1;
 
-  // reset synchronizer models
-  logic core_sync_first = 1;
-  logic core_sync_second = 1;
-  logic cfg_sync_first = 1;
-  logic cfg_sync_second = 1;
+  // reset models
+  // a reset takes effect at the nth rising edge at which it is seen low and ends at the nth at which it is seen high,
+  // three for rst_n (two synchronizer stages and the unit's tap) and two for cfg_rst_n
+  localparam int CORE_RESET_EDGES = 3;
+  localparam int CFG_RESET_EDGES = 2;
 
-  always @(posedge clk) begin
-    core_sync_first <= rst_n;
-    core_sync_second <= core_sync_first;
-  end
+  logic [CORE_RESET_EDGES-1:0] core_reset_samples = '1;
+  logic [CFG_RESET_EDGES-1:0] cfg_reset_samples = '1;
 
-  always @(posedge cfg_clk) begin
-    cfg_sync_first <= cfg_rst_n;
-    cfg_sync_second <= cfg_sync_first;
-  end
+  always @(posedge clk)
+    core_reset_samples <= {core_reset_samples[CORE_RESET_EDGES-2:0], rst_n};
 
-  wire core_in_reset = !core_sync_second;
-  wire cfg_in_reset = !cfg_sync_second;
+  always @(posedge cfg_clk)
+    cfg_reset_samples <= {cfg_reset_samples[CFG_RESET_EDGES-2:0], cfg_rst_n};
+
+  wire core_in_reset = !core_reset_samples[CORE_RESET_EDGES-1];
+  wire cfg_in_reset = !cfg_reset_samples[CFG_RESET_EDGES-1];
 
   // case data
   logic [67:0] desc_mem [DESC_MAX];
@@ -798,6 +797,7 @@ module ucidmx_tb;
   logic [2:0] held_valid = '0;
   logic [147:0] held_beat [3];
   bit core_reset_window = 1;
+  longint rpt_valid_last = -1;
   bit core_reset_seen = 0;
   bit cfg_reset_seen = 0;
 
@@ -821,6 +821,8 @@ module ucidmx_tb;
     now[2] = 148'({rpt_tag, rpt_cand, rpt_crc_ok, rpt_length, rpt_payload});
     valid_now = {rpt_valid, sch_valid, p2_valid};
     ready_now = {rpt_ready, sch_ready, p2_ready};
+    if (rpt_valid)
+      rpt_valid_last = cycle;
     if (core_in_reset) begin
       if (in_llr_ready || in_desc_ready || p2_valid || sch_valid || rpt_valid)
         fail($sformatf("core port active in reset: in_llr_ready %0d in_desc_ready %0d p2_valid %0d sch_valid %0d rpt_valid %0d",
@@ -1279,6 +1281,8 @@ module ucidmx_tb;
     bit completed;
     for (int point = 0; point < 5; point++) begin
       int target;
+      int decode_point;
+      longint decode_start;
       int hold_cycles;
       longint reset_start;
       longint released;
@@ -1288,16 +1292,28 @@ module ucidmx_tb;
       load_case("short", ok);
       if (!ok)
         return;
+      if (decoder_cycles(0) < CORE_RESET_EDGES + 2) begin
+        fail("the first allocation of the short case decodes too fast for a reset during decoding");
+        return;
+      end
       ready_low_percent = point == 2 ? '{60, 60, 0} : '{0, 0, 0};
       play_limit = 8000 + 8 * llr_use + 2500 * alloc_use;
       target = 0;
+
+      // the target is kept CORE_RESET_EDGES beats before the end of the part 1, because that many more beats
+      // can be accepted before the reset takes effect
       if (point == 0) begin
         target = -1;
-        for (int a = 0; a < alloc_use && target < 0; a++)
-          if (alloc_last_part1_beat(a) > alloc_first_beat(a))
-            target = (alloc_first_beat(a) + alloc_last_part1_beat(a) + 1) / 2;
+        for (int a = 0; a < alloc_use && target < 0; a++) begin
+          int middle;
+          middle = (alloc_first_beat(a) + alloc_last_part1_beat(a) + 1) / 2;
+          if (middle > alloc_last_part1_beat(a) + 1 - CORE_RESET_EDGES)
+            middle = alloc_last_part1_beat(a) + 1 - CORE_RESET_EDGES;
+          if (middle > alloc_first_beat(a))
+            target = middle;
+        end
         if (target < 0) begin
-          fail("the short case has no part 1 that spans two beats, so no reset in mid accumulation");
+          fail($sformatf("the short case has no part 1 of more than %0d beats, so no reset in mid accumulation", CORE_RESET_EDGES));
           return;
         end
       end
@@ -1310,7 +1326,10 @@ module ucidmx_tb;
             0: wait (llr_beat_now >= target || players_done >= 5);
             1: begin
               wait (part1_accept_cycle[0] >= 0 || players_done >= 5);
-              repeat (rnd_range(1, 10))
+              decode_start = part1_accept_cycle[0] + longint'(codeword_cycles(0));
+              decode_point = rnd_range(0, decoder_cycles(0) - CORE_RESET_EDGES - 2);
+              $display("decoder busy from cycle %0d for %0d cycles, reset at its cycle %0d", decode_start, decoder_cycles(0), decode_point);
+              while (cycle < decode_start + longint'(decode_point) && players_done < 5)
                 @(negedge clk);
               if (rpt_first_cycle[0] >= 0)
                 fail("the decoder answered before the reset point in the decode");
@@ -1339,6 +1358,8 @@ module ucidmx_tb;
         fail("SCRATCH read back wrong during the core reset");
       if (!core_in_reset)
         fail("the ring accesses did not fall inside the core reset");
+      if (point == 1 && rpt_valid_last >= decode_start)
+        fail("the decoder answered before the core reset took effect");
       release_core_reset(hold_cycles);
 
       // an access in the first cycle after the reset ends
