@@ -71,16 +71,17 @@ The port-register skew itself is judged by sign-off and only printed here.
 Figures
 -------
 
-No figure of the UCIDMX netlist is given yet, because its placed database did not exist when the clock-tree stage was written.
-The table is filled from the first run that reaches ``6_final.odb``, and names it.
+No routed database exists yet, so the figures are those of the clock-tree database of run cts-a1 (placement of place-a-1, tree and repair of ``flow/cts.tcl``), with wires estimated from placement and the clock wires as M5.
+They are not sign-off figures.
 
-=============================== ====== ====== ====== =====
-figure                          SS     TT     FF     run
-=============================== ====== ====== ====== =====
-``clk`` insertion delay         --     --     --     --
-``clk`` skew, all registers     --     --     --     --
-``clk`` port-register spread    --     --     --     --
-``cfg_clk`` insertion delay     --     --     --     --
-worst clock-pin slew            --     --     --     --
-SRAM offset from register mean  --     --     --     --
-=============================== ====== ====== ====== =====
+=============================== ============ ============ ============ ==========================================
+figure                          SS           TT           FF           source
+=============================== ============ ============ ============ ==========================================
+``clk`` registers' mean arrival 705.2 ps     not printed  not printed  clock-arrival check
+``clk`` register spread         440.0 ps     not printed  not printed  clock-arrival check, earliest to latest
+``clk`` 5th to 95th percentile  598 to 708   --           --           all clock pins, ``runs/cts-a1.rst``
+worst clock-pin slew            273.1 ps     --           --           flow report, both corners loaded
+SRAM offset from register mean  +196.1 ps    +183.4 ps    +179.2 ps    clock-arrival check, slot-buffer banks
+=============================== ============ ============ ============ ==========================================
+
+The SRAM offsets and the slew miss the bounds above, and both are listed as open.
