@@ -18,6 +18,7 @@ cts-a1         d43576a clock tree       -187.9     -98,341        -289.7 --     
 grt-a1         d43576a global route     not timed  not timed      --     6,344     --    59,323       ``cts-a1.rst``, five congestion iterations
 place-a-2      d43576a placement        stopped    stopped        --     --        --    --           ``place-a-2.rst``, synthesis buffers removed
 place-a-3      be0c4a4 placement        -485.2     -395,282       --     --        --    54,771       ``place-a-3.rst``
+place-a-4      5e35ddd placement        -272.1     -56,536        --     --        --    54,735       ``place-a-4.rst``, RTL 7db048b
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 Hold is at FF after the clock tree's repair.
