@@ -5,9 +5,9 @@ It takes the demapper's LLRs for a PUSCH allocation that carries CSI, decodes CS
 The decoded part 1 selects a candidate, and the stored LLRs leave as two dense 16-LLR streams, CSI part 2 and UL-SCH, beside a part-1 report.
 It is one hardened block in ASAP7 at 1.0 GHz, with 13 SRAM macros in an L-shaped outline, and a revision B whose outline loses a strip off the east edge.
 
-![revision A placed (run place-a-1): slot-buffer banks under the north edge, channel memory at the west edge, maps in the south arm, path memories east of the corner in the decoder region, the notch shaded](runs/placed-a.png)
+![placement density of revision A after the clock tree (run cts-a1): slot-buffer banks under the north edge, channel memory at the west edge, maps in the south arm, path memories east of the corner, the notch shaded; red is dense, blue sparse](runs/cts-a1-density.png)
 
-**Status: not signed off.** The block has been placed, 36 ps short of the placement timing target. Clock tree, routing, GDS and the sign-off command's layout, timing and deck checks have not been run on it. The synthesized size is far over the plan. Open items are listed in `signoff/pending`.
+**Status: not signed off.** The RTL of commit 7db048b has been placed (run place-a-4) and misses the placement timing target by 222 ps. The first clock tree (run cts-a1) and a first global route (run grt-a1) were built on the older placement of place-a-1; the global route overflows, so no detailed route, GDS or layout sign-off has been run. The synthesized size is far over the plan. Open items are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -15,17 +15,17 @@ Each figure names its run; `runs/README.rst` gives the commit of each run.
 
 | target | requirement | result | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS 0.63 V 100 C, hold at FF, 5% OCV | -85.6 ps at SS after placement (estimated wires, ideal clocks); not yet timed after the clock tree or routing | place-a-1 |
+| core clock | 1.0 GHz at SS 0.63 V 100 C, hold at FF, 5% OCV | -272.1 ps at SS after placement (estimated wires, ideal clocks); on the older placement after the clock tree, -187.9 ps setup and -289.7 ps hold (FF) | place-a-4; cts-a1 |
 | ingress rate | at least 16 LLRs a cycle | 16.0 | bench `test=workload` |
-| verdict to first part-2 LLR | at most 8 cycles | 4 | bench `test=workload`, `test=ulsch_lead` |
-| leaf loop | one cycle | one cycle by construction, checked by `scripts/leaf_loop.tcl` | not yet run on a routed database |
-| decode of a 512-bit part 1 | about 2,000 cycles after the last part-1 LLR | 2,147 (C = 1,981 in the decoder) | bench `test=sizes` |
-| cells | about 50,000 planned, at most 150,000 synthesized | 224,985 (205,165 without buffers), missed | synth-2 |
-| utilization | 50% of the L (revision A), 55% (revision B) | 50.32% and 55.19% | place-a-1 |
-| SLVT share | at most 35% of cells | 12.9% after placement | place-a-1 |
+| verdict to first part-2 LLR | at most 8 cycles | 5 | bench `test=workload`, `test=ulsch_lead` |
+| leaf loop | one cycle | one cycle, `scripts/leaf_loop.tcl` on the clock-tree database with estimated wires | cts-a1 |
+| decode of a 512-bit part 1 | about 2,000 cycles after the last part-1 LLR | 2,148 (C = 1,981 in the decoder) | bench `test=sizes` |
+| cells | about 50,000 planned, at most 150,000 synthesized | 224,131 (203,904 without buffers), missed | synthesis of place-a-4 |
+| utilization | 50% of the L (revision A), 55% (revision B) | 50.26% and 55.20% after stitching | place-a-4 |
+| SLVT share | at most 35% of cells | 13.9% after placement | place-a-4 |
 | static IR drop | at most 3% per rail | not run | |
 | port budgets | west 400 ps, south 450 ps, east 500 ps, north 2 ns | in the SDCs, not yet judged after routing | |
-| sign-off | SIGNOFF PASS | lock, design, bench, coverage and mutants pass, and the early check of constraints and taps passes; the rest is open | signoff runs on a464193 and eb5c9d5 |
+| sign-off | SIGNOFF PASS | lock, design, bench, coverage and mutants pass, and the early check of constraints and taps passes on the stitched database of place-a-4; the rest is open | tbh2-bench, tbh2-coverage, tbh2-mutants, early-a4 |
 
 ## Sign-off
 
@@ -43,6 +43,7 @@ The block is one level, so its own timing is its flat timing.
 | `make place` | synthesis and the flow through placement, into `build/ucidmx/` |
 | `make gds` | the flow on to routing, GDS and the layout pictures |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run signoff/ucidmx.toml` and the project's own checks |
+| `make own-checks-selftest` | feeds each own check a broken copy of a good input and fails if any check passes it (`scripts/README.rst`) |
 | `python3 -m model.make_cases` | writes the test cases in `tests/cases/` |
 
 `build/` holds every result and is not committed. A stage is redone when the content of its inputs changes (`scripts/stage.sh`).
