@@ -26,7 +26,7 @@ The north half of the strip already lies in the notch, so only the south arm shr
 
 The strip is narrower than the notch, so revision B is still an L, with a narrower notch.
 
-The figures below are from run floorplan-a-1 (runs/floorplan-a-1.rst), the first floorplan of the complete RTL, and from the floorplan of run place-a-1, whose utilization is the floorplan check's (``make check-floorplan``) on the stitched and legalized database.
+The figures below are from run floorplan-a-1 (runs/floorplan-a-1.rst), the first floorplan of the complete RTL, and from the floorplans of runs place-a-1 and place-a-4, whose utilization is the floorplan check's (``make check-floorplan``) on the stitched and legalized database.
 The cell area is about five times the plan's estimate of 7,500 um\ :sup:`2`, so the block is about twice the planned size.
 
 .. list-table::
@@ -35,27 +35,35 @@ The cell area is about five times the plan's estimate of 7,500 um\ :sup:`2`, so 
    * - quantity
      - run floorplan-a-1 (netlist synth-1)
      - run place-a-1 (netlist synth-2)
+     - run place-a-4 (RTL 7db048b)
    * - A\ :sub:`cells` after scan
      - 38,039 um\ :sup:`2` (46,390 scan flops)
      - 34,528 um\ :sup:`2` (44,135 scan flops)
+     - 34,447 um\ :sup:`2` (44,187 scan flops)
    * - A\ :sub:`macros` (13 macros)
+     - 18,586 um\ :sup:`2`
      - 18,586 um\ :sup:`2`
      - 18,586 um\ :sup:`2`
    * - A\ :sub:`taps` (trial pass)
      - 365 um\ :sup:`2`
      - 351 um\ :sup:`2`
+     - 347 um\ :sup:`2`
    * - box W x H
      - 461.376 x 307.800 um
+     - 447.120 x 298.080 um
      - 447.120 x 298.080 um
    * - notch, width x height (west edge, lower edge)
      - 184.896 x 153.900 um (x 276.480, y 153.900)
      - 178.848 x 149.040 um (x 268.272, y 149.040)
+     - 178.848 x 149.040 um (x 268.272, y 149.040)
    * - A\ :sub:`L`
      - 113,556 um\ :sup:`2`, 50.2% used
      - 106,622 um\ :sup:`2`, 50.32% used after stitching and legalization
+     - 106,622 um\ :sup:`2`, 50.26% used after stitching and legalization
    * - strip s of revision B
      - 64.368 um, 55.0% used
      - 63.072 um, 55.19% used
+     - 63.936 um, 55.20% used
 
 The notch holds no row, cell, pin, wire or strap.
 It has a placement blockage and a routing obstruction on every layer from M1 to M9.

@@ -226,7 +226,7 @@ The decoder takes the next codeword two cycles after its verdict is taken (Polar
 Size
 ----
 
-The plan expected about 50,000 cells. The first synthesis of the complete RTL gave 258,288 cells, and the RTL of the final run gives 224,985 (run synth-2, 44,149 flip-flops, 955 clock gates, 19,820 buffers), about 34,500 um\ :sup:`2` of standard cells before scan.
+The plan expected about 50,000 cells. The first synthesis of the complete RTL gave 258,288 cells, and the RTL of commit 7db048b gives 224,131 (synthesis of run place-a-4, 44,201 flip-flops with the 13 reset taps, 956 clock gates, 20,227 buffers), about 34,400 um\ :sup:`2` of standard cells after scan.
 The planned size is corrected to this figure, and nothing is padded or cut to meet the old one.
 The specification's limit on the synthesized netlist, 150,000 logic cells, is missed, and the miss is listed as open.
 
