@@ -85,8 +85,9 @@ module ucidmx #(
 
   // core reset taps
   // The synchronized reset is registered once more beside each unit, so no
-  // single register drives the reset of the whole die.
-  localparam int TAPS = 13;
+  // single register drives the reset of the whole die. The port gating has
+  // taps of its own, one an edge, which the placer keeps beside the pins.
+  localparam int TAPS = 16;
   localparam int TAP_INGRESS = 0;
   localparam int TAP_MAP = 1;
   localparam int TAP_RECOVER = 5;
@@ -97,6 +98,9 @@ module ucidmx #(
   localparam int TAP_SCH = 10;
   localparam int TAP_REPORT = 11;
   localparam int TAP_STATUS = 12;
+  localparam int TAP_WEST_PORTS = 13;
+  localparam int TAP_SOUTH_PORTS = 14;
+  localparam int TAP_EAST_PORTS = 15;
   logic [TAPS-1:0] unit_reset;
 
   for (genvar t = 0; t < TAPS; t++) begin : g_reset_tap
@@ -621,11 +625,11 @@ module ucidmx #(
   );
 
   // every valid and ready output is low while its domain is in reset
-  assign in_llr_ready = ingress_llr_ready && !unit_reset[TAP_INGRESS];
-  assign in_desc_ready = ingress_desc_ready && !unit_reset[TAP_INGRESS];
-  assign p2_valid = p2_beat_valid && !unit_reset[TAP_P2];
-  assign sch_valid = sch_beat_valid && !unit_reset[TAP_SCH];
-  assign rpt_valid = report_valid && !unit_reset[TAP_REPORT];
+  assign in_llr_ready = ingress_llr_ready && !unit_reset[TAP_WEST_PORTS];
+  assign in_desc_ready = ingress_desc_ready && !unit_reset[TAP_WEST_PORTS];
+  assign p2_valid = p2_beat_valid && !unit_reset[TAP_SOUTH_PORTS];
+  assign sch_valid = sch_beat_valid && !unit_reset[TAP_SOUTH_PORTS];
+  assign rpt_valid = report_valid && !unit_reset[TAP_EAST_PORTS];
 
   // status sample
   logic [3:0] status;
