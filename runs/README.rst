@@ -24,3 +24,6 @@ place-a-4      5e35ddd placement        -272.1     -56,536        --     --     
 Hold is at FF after the clock tree's repair.
 No run has reached detailed routing or GDS, so DRC has no figure yet.
 The commit of a run on place-a-1 is that of its flow; its RTL is that of place-a-1 (a464193).
+
+``.ci/run`` ran end to end in a fresh clone of commit 487c171 with an empty ``HOME`` (about 40 minutes beside other runs) and printed ``ci: 3 passed, 0 failed``: model self-check and sweep, lock, design, bench, coverage and mutants, and the flow through stitching with the floorplan check and the early sign-off check.
+Its lock check reported not applicable there, because the clone does not sit beside the specification's lock files.
