@@ -19,7 +19,7 @@ grt-a1         d43576a global route     not timed  not timed      --     6,344  
 place-a-2      d43576a placement        stopped    stopped        --     --        --    --           ``place-a-2.rst``, synthesis buffers removed
 place-a-3      be0c4a4 placement        -485.2     -395,282       --     --        --    54,771       ``place-a-3.rst``
 place-a-4      5e35ddd placement        -272.1     -56,536        --     --        --    54,735       ``place-a-4.rst``, RTL 7db048b
-place-a-5      98629b1 placement        running    running        --     --        --    --           port taps; before setup repair -471.1 ps over 5,175 endpoints, led by part-1 recovery, not a port
+place-a-5      98629b1 placement        -52.4      -4,187         --     --        --    54,868       ``place-a-5.rst``
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 Hold is at FF after the clock tree's repair.

@@ -7,7 +7,7 @@ It is one hardened block in ASAP7 at 1.0 GHz, with 13 SRAM macros in an L-shaped
 
 ![placement density of revision A after the clock tree (run cts-a1): slot-buffer banks under the north edge, channel memory at the west edge, maps in the south arm, path memories east of the corner, the notch shaded; red is dense, blue sparse](runs/cts-a1-density.png)
 
-**Status: not signed off.** The RTL of commit 7db048b has been placed (run place-a-4) and misses the placement timing target by 222 ps. The first clock tree (run cts-a1) and a first global route (run grt-a1) were built on the older placement of place-a-1; the global route overflows, so no detailed route, GDS or layout sign-off has been run. The synthesized size is far over the plan. Open items are listed in `signoff/pending`.
+**Status: not signed off.** The RTL of commit 98629b1 has been placed (run place-a-5) and misses the placement timing target by 2.4 ps. The first clock tree (run cts-a1) and a first global route (run grt-a1) were built on the older placement of place-a-1; the global route overflows, so no detailed route, GDS or layout sign-off has been run. The synthesized size is far over the plan. Open items are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -15,14 +15,14 @@ Each figure names its run; `runs/README.rst` gives the commit of each run.
 
 | target | requirement | result | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS 0.63 V 100 C, hold at FF, 5% OCV | -272.1 ps at SS after placement (estimated wires, ideal clocks); on the older placement after the clock tree, -187.9 ps setup and -289.7 ps hold (FF) | place-a-4; cts-a1 |
+| core clock | 1.0 GHz at SS 0.63 V 100 C, hold at FF, 5% OCV | -52.4 ps at SS after placement (estimated wires, ideal clocks), 2.4 ps short of the placement target; on an older placement after the clock tree, -187.9 ps setup and -289.7 ps hold (FF) | place-a-5; cts-a1 |
 | ingress rate | at least 16 LLRs a cycle | 16.0 | bench `test=workload` |
 | verdict to first part-2 LLR | at most 8 cycles | 5 | bench `test=workload`, `test=ulsch_lead` |
 | leaf loop | one cycle | one cycle, `scripts/leaf_loop.tcl` on the clock-tree database with estimated wires | cts-a1 |
 | decode of a 512-bit part 1 | about 2,000 cycles after the last part-1 LLR | 2,148 (C = 1,981 in the decoder) | bench `test=sizes` |
-| cells | about 50,000 planned, at most 150,000 synthesized | 224,131 (203,904 without buffers), missed | synthesis of place-a-4 |
-| utilization | 50% of the L (revision A), 55% (revision B) | 50.26% and 55.20% after stitching | place-a-4 |
-| SLVT share | at most 35% of cells | 13.9% after placement | place-a-4 |
+| cells | about 50,000 planned, at most 150,000 synthesized | 224,192, missed | synthesis of place-a-5 |
+| utilization | 50% of the L (revision A), 55% (revision B) | 50.32% and 55.19% after stitching | place-a-5 |
+| SLVT share | at most 35% of cells | 12.3% after placement | place-a-5 |
 | static IR drop | at most 3% per rail | not run | |
 | port budgets | west 400 ps, south 450 ps, east 500 ps, north 2 ns | in the SDCs, not yet judged after routing | |
 | sign-off | SIGNOFF PASS | lock, design, bench, coverage and mutants pass, and the early check of constraints and taps passes on the stitched database of place-a-4; the rest is open | tbh2-bench, tbh2-coverage, tbh2-mutants, early-a4 |
