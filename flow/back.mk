@@ -1,6 +1,15 @@
 KLAYOUT := klayout
 FINAL_CORNERS := SS TT FF
 
+# Routing knobs (see flow/global_route.tcl and flow/detail_route.tcl). They
+# stand on the stages' command lines, so a change of value reruns the stage.
+# The defaults stop at overflow or at a routing violation; a first pass to
+# GDS of an unclean design sets ROUTE_DIRTY = 1 and bounds the passes.
+ROUTE_DIRTY ?= 0
+ROUTE_REPAIR ?= 1
+GRT_CONGESTION_ITERATIONS ?= 50
+DRT_END_ITERATION ?= 64
+
 .PHONY: cts global_route detail_route finish stream images gds signoff own-checks \
 	scan-shift reset-unknowns slvt-share leaf-loop p2-latency clock-arrival own-checks-selftest
 
@@ -10,11 +19,14 @@ cts: place
 
 global_route: cts
 	@$(STAGE) global_route $(BUILD_DIR)/5_1_global_route.odb flow/global_route.tcl flow/clock_report.tcl flow/settings.tcl flow/corners.tcl \
-		constraints/flow.sdc $(BUILD_DIR)/4_cts.odb -- $(OPENROAD) flow/global_route.tcl
+		constraints/flow.sdc $(BUILD_DIR)/4_cts.odb -- \
+		env GRT_CONGESTION_ITERATIONS=$(GRT_CONGESTION_ITERATIONS) ROUTE_REPAIR=$(ROUTE_REPAIR) ROUTE_DIRTY=$(ROUTE_DIRTY) \
+		$(OPENROAD) flow/global_route.tcl
 
 detail_route: global_route
 	@$(STAGE) detail_route $(BUILD_DIR)/5_2_route.odb flow/detail_route.tcl flow/settings.tcl \
-		$(BUILD_DIR)/5_1_global_route.odb -- $(OPENROAD) flow/detail_route.tcl
+		$(BUILD_DIR)/5_1_global_route.odb -- \
+		env DRT_END_ITERATION=$(DRT_END_ITERATION) ROUTE_DIRTY=$(ROUTE_DIRTY) $(OPENROAD) flow/detail_route.tcl
 
 finish: detail_route
 	@$(STAGE) finish $(BUILD_DIR)/6_final.odb flow/finish.tcl flow/clock_report.tcl flow/corners.tcl constraints/flow.sdc \

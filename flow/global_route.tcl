@@ -50,9 +50,28 @@ proc routed_overflow {report args} {
   return [expr {max($markers, 1)}]
 }
 
+# Knobs, all from the environment:
+# GRT_CONGESTION_ITERATIONS bounds the router's extra passes (default 50).
+# At about 266,000 cells each pass takes some six minutes while overflow
+# stays in the thousands, so a run to judge a change uses fewer.
+# ROUTE_REPAIR = 0 leaves out the repairs on global-route parasitics, for a
+# first pass to GDS whose timing is repaired later by ECO.
+# ROUTE_DIRTY = 1 carries on past overflow: the guides and the database are
+# written, the overflow is printed as a miss, and detailed routing and the
+# sign-off's checks then give their own verdicts.
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set congestion_iterations [env_or GRT_CONGESTION_ITERATIONS 50]
+set route_repair [env_or ROUTE_REPAIR 1]
+set route_dirty [env_or ROUTE_DIRTY 0]
+
 file mkdir $::env(BUILD_DIR)/reports
 pin_access
-set overflow [routed_overflow $::env(BUILD_DIR)/reports/congestion.rpt -congestion_iterations 50 -allow_congestion -verbose]
+set overflow [routed_overflow $::env(BUILD_DIR)/reports/congestion.rpt -congestion_iterations $congestion_iterations -allow_congestion -verbose]
 puts "global route overflow: $overflow"
 
 estimate_parasitics -global_routing
@@ -61,17 +80,21 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # repair on global-route parasitics
-repair_design -slew_margin 10 -cap_margin 10
-global_route -start_incremental
-detailed_placement
-set overflow [routed_overflow $::env(BUILD_DIR)/reports/congestion_repair_design.rpt -end_incremental]
+if {$route_repair} {
+  repair_design -slew_margin 10 -cap_margin 10
+  global_route -start_incremental
+  detailed_placement
+  set overflow [routed_overflow $::env(BUILD_DIR)/reports/congestion_repair_design.rpt -end_incremental]
 
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 15 -verbose
-global_route -start_incremental
-detailed_placement
-set overflow [routed_overflow $::env(BUILD_DIR)/reports/congestion_repair_timing.rpt -end_incremental]
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin 15 -verbose
+  global_route -start_incremental
+  detailed_placement
+  set overflow [routed_overflow $::env(BUILD_DIR)/reports/congestion_repair_timing.rpt -end_incremental]
+} else {
+  puts "MISS: repair on global-route parasitics left out (ROUTE_REPAIR = 0)"
+}
 
 # antennas
 # The ASAP7 technology file has no antenna rules, so this finds nothing
@@ -97,8 +120,11 @@ report_design_area
 
 puts "global route overflow after repair: $overflow"
 if {$overflow > 0} {
-  write_db $::env(BUILD_DIR)/5_1_global_route_overflow.odb
-  error "global route leaves $overflow overflow, see $::env(BUILD_DIR)/reports"
+  if {!$route_dirty} {
+    write_db $::env(BUILD_DIR)/5_1_global_route_overflow.odb
+    error "global route leaves $overflow overflow, see $::env(BUILD_DIR)/reports"
+  }
+  puts "MISS: global route leaves $overflow overflow, carried on (ROUTE_DIRTY = 1)"
 }
 write_guides $::env(BUILD_DIR)/route.guide
 write_db $::env(BUILD_DIR)/5_1_global_route.odb

@@ -515,7 +515,6 @@ module cand_select (
   for (genvar c = 0; c < CANDIDATES; c++) begin : g_prefetch
     logic [255:0] word_data;
     logic [31:0]  word_classes;
-    logic [5:0]   word_count;
     logic [31:0]  next_classes;
     logic [127:0] arriving_row;
     logic [1:0]   next_index;
@@ -555,7 +554,6 @@ module cand_select (
 
     always_ff @(posedge classes_clk) begin
       word_classes <= arriving_row[32*slot_word[c][1:0] +: 32];
-      word_count <= count_ones(arriving_row[32*slot_word[c][1:0] +: 32]);
     end
 
     always_ff @(posedge row_clk) begin
@@ -564,7 +562,9 @@ module cand_select (
 
     assign slot_data[c] = word_data;
     assign slot_classes[c] = word_classes;
-    assign slot_first_count[c] = word_count;
+    // The count is taken from the registered class bits, so that the map's read and the 32-bit count are not in
+    // one cycle (place-a-5's worst path). It equals the count registered beside the bits before.
+    assign slot_first_count[c] = count_ones(word_classes);
     assign slot_next_classes[c] = next_classes;
   end
 
