@@ -115,15 +115,35 @@ module p1_report (
     counted_truncation <= rpt_tag[8];
   end
 
+  // The count is registered once more beside the counters: the pop's register
+  // sits by the report ports, and its wire to the counters and their 32-bit
+  // carry did not fit one cycle (place-a-5, -51.3 ps).
+  logic step;
+  logic step_fail;
+  logic step_truncation;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      step <= 1'b0;
+    end else begin
+      step <= counted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    step_fail <= counted_fail;
+    step_truncation <= counted_truncation;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       allocs <= '0;
       crc_fails <= '0;
       truncs <= '0;
-    end else if (counted) begin
+    end else if (step) begin
       allocs <= allocs + 32'd1;
-      crc_fails <= crc_fails + {31'd0, counted_fail};
-      truncs <= truncs + {31'd0, counted_truncation};
+      crc_fails <= crc_fails + {31'd0, step_fail};
+      truncs <= truncs + {31'd0, step_truncation};
     end
   end
 

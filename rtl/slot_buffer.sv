@@ -58,12 +58,14 @@ module slot_buffer (
 
   // banks
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    // Below the write, each request's own bank match stands for its win, which it equals there, so that the
+    // prefetch request, the latest of the four (place-a-5), passes one gate fewer on its way to the address.
     always_comb begin
       if (write_bank[b]) begin
         bank_row[b] = sb_address[9:2];
-      end else if (p2_win[b]) begin
+      end else if (p2_bank[b]) begin
         bank_row[b] = p2_address[9:2];
-      end else if (prefetch_win[b]) begin
+      end else if (prefetch_bank[b]) begin
         bank_row[b] = prefetch_address[9:2];
       end else begin
         bank_row[b] = sch_address[9:2];
@@ -72,7 +74,7 @@ module slot_buffer (
 
     sram_256x256 u_bank (
       .clk        (clk),
-      .enable     (write_bank[b] | prefetch_win[b] | p2_win[b] | sch_win[b]),
+      .enable     (write_bank[b] | p2_bank[b] | prefetch_bank[b] | sch_bank[b]),
       .write      (write_bank[b]),
       .address    (bank_row[b]),
       .write_data (sb_data),

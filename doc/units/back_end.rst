@@ -197,6 +197,7 @@ Report queue
 ``p1_report`` is a shift queue of four entries, with the head in entry 0 driving the ``rpt_`` ports directly.
 A push from the selector goes to the first free entry after this cycle's pop, and ``dec_ready`` is held low while the last entry is full.
 The counters count transfers on ``rpt_`` and are cleared by the core reset.
+A transfer is in the counters from the third clock edge after it (the pop and its kind are registered twice, the second time beside the counters); a core reset drops a count not yet made.
 
 ========== ===========================================================
 counter    counts every report sent
