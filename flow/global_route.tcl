@@ -15,12 +15,15 @@ unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # strap crossing, so it gets the largest reduction. M4 holds the SRAM pins,
 # which crowd the channels between the banks and between the maps. M5 to M7
 # are nearly free of supply shapes and take the long buses.
+# The first global route of place-a-4's tree overflowed by 17,917, all but
+# 3,255 of it horizontal (M4 6,084, M6 6,597) while M5 and M7 were half and
+# a fifth used, so the horizontal M4 and M6 give up less of their tracks.
 set_routing_layers -signal M2-[lindex $signal_layers 1] -clock M4-[lindex $signal_layers 1]
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4 0.30
+set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5 0.20
-set_global_routing_layer_adjustment M6 0.20
+set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.20
 
 # global route
@@ -97,11 +100,35 @@ if {$route_repair} {
 }
 
 # antennas
-# The ASAP7 technology file has no antenna rules, so this finds nothing
-# today. It stays so that a rule set added to the kit is honoured.
-repair_antennas -iterations 5
+# The ASAP7 technology file has no antenna rules and the library no diode
+# cell. repair_antennas then drops the global routes (place-a-4's first
+# route: EST-0005 right after it), so it runs only where a diode exists; the
+# check runs always, and a violation stops the stage.
 check_placement -verbose
-check_antennas
+set diodes 0
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] eq "CORE_ANTENNACELL"} {
+      incr diodes
+    }
+  }
+}
+if {$diodes} {
+  repair_antennas -iterations 5
+}
+set antenna_nets [check_antennas]
+if {$antenna_nets} {
+  error "$antenna_nets nets break the antenna rules after global route"
+}
+
+# The guides and the database are written before the reports, so that a
+# report's failure does not lose the route.
+if {$overflow > 0 && !$route_dirty} {
+  write_db $::env(BUILD_DIR)/5_1_global_route_overflow.odb
+} else {
+  write_guides $::env(BUILD_DIR)/route.guide
+  write_db $::env(BUILD_DIR)/5_1_global_route.odb
+}
 
 # results
 estimate_parasitics -global_routing
@@ -121,10 +148,7 @@ report_design_area
 puts "global route overflow after repair: $overflow"
 if {$overflow > 0} {
   if {!$route_dirty} {
-    write_db $::env(BUILD_DIR)/5_1_global_route_overflow.odb
     error "global route leaves $overflow overflow, see $::env(BUILD_DIR)/reports"
   }
   puts "MISS: global route leaves $overflow overflow, carried on (ROUTE_DIRTY = 1)"
 }
-write_guides $::env(BUILD_DIR)/route.guide
-write_db $::env(BUILD_DIR)/5_1_global_route.odb
