@@ -18,14 +18,13 @@ set end_iteration [env_or DRT_END_ITERATION 64]
 set route_dirty [env_or ROUTE_DIRTY 0]
 
 # detailed route
-# The thread count is pinned on the command line of openroad.
+# The thread count is pinned on the command line of openroad. The layers
+# are those of set_routing_layers above.
 file mkdir $::env(BUILD_DIR)/reports
 detailed_route \
   -droute_end_iter $end_iteration \
   -output_drc $::env(BUILD_DIR)/reports/route_drc.rpt \
   -output_maze $::env(BUILD_DIR)/reports/maze.log \
-  -bottom_routing_layer M2 \
-  -top_routing_layer [lindex $signal_layers 1] \
   -drc_report_iter_step 5 \
   -verbose 1
 
