@@ -20,9 +20,13 @@ place-a-2      d43576a placement        stopped    stopped        --     --     
 place-a-3      be0c4a4 placement        -485.2     -395,282       --     --        --    54,771       ``place-a-3.rst``
 place-a-4      5e35ddd placement        -272.1     -56,536        --     --        --    54,735       ``place-a-4.rst``, RTL 7db048b
 place-a-5      98629b1 placement        -52.4      -4,187         --     --        --    54,868       ``place-a-5.rst``
+cts-a4         f9cb417 clock tree       -287.4     -137,765       -211.2 --        --    59,460       ``cts-a4.rst``, on place-a-4, propagated clocks
+grt-a4-1       ca1faa8 global route     lost       lost           --     17,917    --    59,460       ``cts-a4.rst``, 10 congestion passes, database lost (EST-0005)
+grt-a4-2       aa90d81 global route     -286.5     not read       -372.6 6,459     --    59,460       ``cts-a4.rst``, 5 passes, no repair, lower M4 and M6 adjustments
+place-a-6      d273a11 placement        -7.6       -7.6           --     --        --    54,578       ``place-a-6.rst``
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
-Hold is at FF after the clock tree's repair.
+Hold is at FF after the clock tree's repair; for cts-a4 it is the worst of ``clk`` (-102.5 ps) and ``scan_clk`` (-211.2 ps), and for grt-a4-2 the worst at FF with global-route parasitics before any repair.
 No run has reached detailed routing or GDS, so DRC has no figure yet.
 The commit of a run on place-a-1 is that of its flow; its RTL is that of place-a-1 (a464193).
 
