@@ -7,8 +7,10 @@ set block [ord::get_db_block]
 
 # filler cells
 # Plain fillers only: a decap cell placed after routing can break the
-# spacing to wires that already pass over its row.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# spacing to wires that already pass over its row. The placer matches a
+# gap's implant to its neighbours', so each threshold flavour in use gets
+# its own fillers (DPL-0050 with LVT fillers alone).
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
@@ -61,6 +63,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # (PSM-0021), so they get the extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-analyze_power_grid -net VDD -scenes slow
-analyze_power_grid -net VSS -scenes slow
+analyze_power_grid -net VDD -corner slow
+analyze_power_grid -net VSS -corner slow
 report_design_area

@@ -7,7 +7,7 @@ It is one hardened block in ASAP7 at 1.0 GHz, with 13 SRAM macros in an L-shaped
 
 ![placement density of revision A after the clock tree (run cts-a1): slot-buffer banks under the north edge, channel memory at the west edge, maps in the south arm, path memories east of the corner, the notch shaded; red is dense, blue sparse](runs/cts-a1-density.png)
 
-**Status: not signed off.** The RTL of commit 98629b1 has been placed (run place-a-5) and misses the placement timing target by 2.4 ps. The first clock tree (run cts-a1) and a first global route (run grt-a1) were built on the older placement of place-a-1; the global route overflows, so no detailed route, GDS or layout sign-off has been run. The synthesized size is far over the plan. Open items are listed in `signoff/pending`.
+**Status: not signed off.** The frozen RTL of commit d273a11 has been placed (run place-a-6) within the placement target, -7.6 ps at SS with ideal clocks. The clock tree and global routes so far were built on the older placement of place-a-4 (runs cts-a4, grt-a4-1, grt-a4-2): the tree's register latencies spread over some 600 ps, hold repair needed over 31,000 buffers, and the global route still overflows (6,459) in the channel between two maps and the middle of the L. A first pass to GDS on that database is recorded in `runs/route-a4.rst` where it has landed. The synthesized size is far over the plan. Open items are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -15,17 +15,25 @@ Each figure names its run; `runs/README.rst` gives the commit of each run.
 
 | target | requirement | result | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS 0.63 V 100 C, hold at FF, 5% OCV | -52.4 ps at SS after placement (estimated wires, ideal clocks), 2.4 ps short of the placement target; on an older placement after the clock tree, -187.9 ps setup and -289.7 ps hold (FF) | place-a-5; cts-a1 |
+| core clock | 1.0 GHz at SS 0.63 V 100 C, hold at FF, 5% OCV | -7.6 ps at SS after placement (estimated wires, ideal clocks), within the placement target of -50 ps; on place-a-4 after the clock tree -287.4 ps setup and -211.2 ps hold (FF), and with global-route parasitics before repair -286.5 ps and -372.6 ps | place-a-6; cts-a4; grt-a4-2 |
 | ingress rate | at least 16 LLRs a cycle | 16.0 | bench `test=workload` |
 | verdict to first part-2 LLR | at most 8 cycles | 5 | bench `test=workload`, `test=ulsch_lead` |
 | leaf loop | one cycle | one cycle, `scripts/leaf_loop.tcl` on the clock-tree database with estimated wires | cts-a1 |
+| global route | no overflow | 6,459 overflow, 5 congestion passes | grt-a4-2 |
 | decode of a 512-bit part 1 | about 2,000 cycles after the last part-1 LLR | 2,148 (C = 1,981 in the decoder) | bench `test=sizes` |
-| cells | about 50,000 planned, at most 150,000 synthesized | 224,192, missed | synthesis of place-a-5 |
-| utilization | 50% of the L (revision A), 55% (revision B) | 50.32% and 55.19% after stitching | place-a-5 |
-| SLVT share | at most 35% of cells | 12.3% after placement | place-a-5 |
+| cells | about 50,000 planned, at most 150,000 synthesized | 223,757, missed | synthesis of place-a-6 |
+| utilization | 50% of the L (revision A), 55% (revision B) | 50.22% and 55.23% after stitching | place-a-6 |
+| SLVT share | at most 35% of cells | 12.6% after placement | place-a-6 |
 | static IR drop | at most 3% per rail | not run | |
 | port budgets | west 400 ps, south 450 ps, east 500 ps, north 2 ns | in the SDCs, not yet judged after routing | |
-| sign-off | SIGNOFF PASS | lock, design, bench, coverage and mutants pass, and the early check of constraints and taps passes on the stitched database of place-a-4; the rest is open | tbh2-bench, tbh2-coverage, tbh2-mutants, early-a4 |
+| sign-off | SIGNOFF PASS | lock, design, bench, coverage (98.9% lines, 97.6% branches) and mutants (30 of 30, 19 of 20 in control logic) pass on the frozen RTL, and the early check of constraints and taps passes on the stitched database of place-a-4; the rest is open | mut-d273a11, early-a4 |
+
+## RTL freeze
+
+The RTL is frozen at commit d273a11: the files that `design.json` lists under `rtl/`, as that commit has them.
+Its placement (run place-a-6) meets the placement target, and the reports since then call for floorplan, clock-tree and routing work rather than RTL changes.
+From here on an RTL change needs a reason from a report, a review finding or a failing test, given in its commit message.
+The outline derived from the frozen RTL's measured cells, taps and macros is in `doc/spec.rst`, section Outline.
 
 ## Sign-off
 
