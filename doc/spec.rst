@@ -250,20 +250,20 @@ Outline
 The outline follows from the measured areas of the frozen RTL by the rules of the floorplan document (section Outline), which ``flow/floorplan.tcl`` applies to the netlist after scan insertion.
 The figures are those of run place-a-6:
 
-=============================================== ==========================================
-quantity                                        value
-=============================================== ==========================================
-standard cells after scan, A\ :sub:`cells`       34,393 um\ :sup:`2`
-taps in the trial outline, A\ :sub:`taps`        347 um\ :sup:`2`
-13 macros, A\ :sub:`macros`                      18,586 um\ :sup:`2`
-area of the L for 50%, A\ :sub:`L`               2 (34,393 + 347 + 18,586) = 106,652 um\ :sup:`2`
-height H = (A\ :sub:`L` / 1.2)\ :sup:`1/2`       298.12 um, rounded down to two rows: 298.080 um
-width W = 1.5 H                                 447.120 um (on the 0.432 um grid)
-notch, 0.4 W x 0.5 H, north-east               178.848 x 149.040 um (from x 268.272, y 149.040)
-area of the L as drawn, 0.8 W H                 106,622 um\ :sup:`2`; 50.22% used after stitching
-revision B strip, s = A\ :sub:`L` / (5.5 H)      65.05 um, rounded down to 64.800 um; 55.23% used
-die                                             the box with a 2.16 um margin on every side
-=============================================== ==========================================
+============================================ ==================================================
+quantity                                     value
+============================================ ==================================================
+standard cells after scan, A\ :sub:`cells`   34,393 um\ :sup:`2`
+taps in the trial outline, A\ :sub:`taps`    347 um\ :sup:`2`
+13 macros, A\ :sub:`macros`                  18,586 um\ :sup:`2`
+area of the L for 50%, A\ :sub:`L`           2 (34,393 + 347 + 18,586) = 106,652 um\ :sup:`2`
+height H = (A\ :sub:`L` / 1.2)\ :sup:`1/2`   298.12 um, rounded down to 0.54 um (two rows): 298.080 um
+width W = 1.5 H                              447.120 um (on the 0.432 um grid)
+notch, 0.4 W x 0.5 H, north-east             178.848 x 149.040 um (from x 268.272, y 149.040)
+area of the L as drawn, 0.8 W H              106,622 um\ :sup:`2`; 50.22% used after stitching
+revision B strip, s = A\ :sub:`L` / (5.5 H)  65.05 um, rounded down to 64.800 um; 55.23% used
+die                                          the box with a 2.16 um margin on every side
+============================================ ==================================================
 
 The utilization figures are the floorplan check's (``make check-floorplan``) on the stitched database, with the 151 lockup latches.
 
