@@ -23,6 +23,7 @@ place-a-5      98629b1 placement        -52.4      -4,187         --     --     
 cts-a4         f9cb417 clock tree       -287.4     -137,765       -211.2 --        --    59,460       ``cts-a4.rst``, on place-a-4, propagated clocks
 grt-a4-1       ca1faa8 global route     lost       lost           --     17,917    --    59,460       ``cts-a4.rst``, 10 congestion passes, database lost (EST-0005)
 grt-a4-2       aa90d81 global route     -286.5     not read       -372.6 6,459     --    59,460       ``cts-a4.rst``, 5 passes, no repair, lower M4 and M6 adjustments
+route-a4       44ab9b8 GDS              -471.5     -1,024,417     -416.6 --        11887 59,460       ``route-a4.rst``, on grt-a4-2: five router passes, no repair, extracted parasitics
 place-a-6      d273a11 placement        -7.6       -7.6           --     --        --    54,578       ``place-a-6.rst``
 cts-a6         d273a11 clock tree       -123.1     -30,789        -234.6 --        --    59,338       ``cts-a6.rst``, on place-a-6, propagated clocks
 mut-d273a11    d273a11 function         --         --             --     --        --    --           bench 16/16, coverage 98.9% lines and 97.6% branches, mutants 30 of 30 and 19 of 20 in control logic
@@ -30,7 +31,7 @@ mut-d273a11    d273a11 function         --         --             --     --     
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).
 Hold is at FF after the clock tree's repair; for cts-a4 and cts-a6 it is the worst of ``clk`` and ``scan_clk``, and for grt-a4-2 the worst at FF with global-route parasitics before any repair.
-No run has reached detailed routing or GDS, so DRC has no figure yet.
+The DRC column is the detailed router's own count of violations; route-a4 is the first run to reach detailed routing and GDS, and its timing is from the finish stage on extracted parasitics (its hold is the worst of both corners and all clocks, ``scan_clk`` at SS; ``clk`` is -175.5 ps at SS and -164.2 ps at FF).
 The commit of a run on place-a-1 is that of its flow; its RTL is that of place-a-1 (a464193).
 
 ``.ci/run`` ran end to end in a fresh clone of commit 487c171 with an empty ``HOME`` (about 40 minutes beside other runs) and printed ``ci: 3 passed, 0 failed``: model self-check and sweep, lock, design, bench, coverage and mutants, and the flow through stitching with the floorplan check and the early sign-off check.

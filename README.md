@@ -5,9 +5,9 @@ It takes the demapper's LLRs for a PUSCH allocation that carries CSI, decodes CS
 The decoded part 1 selects a candidate, and the stored LLRs leave as two dense 16-LLR streams, CSI part 2 and UL-SCH, beside a part-1 report.
 It is one hardened block in ASAP7 at 1.0 GHz, with 13 SRAM macros in an L-shaped outline, and a revision B whose outline loses a strip off the east edge.
 
-![placement density of revision A after the clock tree (run cts-a1): slot-buffer banks under the north edge, channel memory at the west edge, maps in the south arm, path memories east of the corner, the notch shaded; red is dense, blue sparse](runs/cts-a1-density.png)
+![routed layout of the first pass to GDS (run route-a4, on the placement of place-a-4) with the placement density drawn over it: slot-buffer banks under the north edge, channel memory at the west edge, maps in the south arm, path memories east of the corner, the notch shaded](runs/route-a4-final.png)
 
-**Status: not signed off.** The frozen RTL of commit d273a11 has been placed (run place-a-6) within the placement target, -7.6 ps at SS with ideal clocks. The clock tree and global routes so far were built on the older placement of place-a-4 (runs cts-a4, grt-a4-1, grt-a4-2): the tree's register latencies spread over some 600 ps, hold repair needed over 31,000 buffers, and the global route still overflows (6,459) in the channel between two maps and the middle of the L. A first pass to GDS on that database is recorded in `runs/route-a4.rst` where it has landed. The synthesized size is far over the plan. Open items are listed in `signoff/pending`.
+**Status: not signed off.** The frozen RTL of commit d273a11 has been placed (run place-a-6) within the placement target, -7.6 ps at SS with ideal clocks, and its clock tree built (run cts-a6, -123.1 ps setup at SS after repair). The first pass to GDS (run route-a4) was made on the older placement and tree of place-a-4, as a first pass however dirty: the global route overflowed (6,459), the detailed route left 11,887 violations after five passes, and on extracted parasitics setup misses by 471.5 ps and hold by 416.6 ps. The causes are in the floorplan's map channels and the middle of the L, and in the clock tree's spread of register latencies (about 600 ps), see `runs/`. The synthesized size is far over the plan. Open items are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -20,11 +20,12 @@ Each figure names its run; `runs/README.rst` gives the commit of each run.
 | verdict to first part-2 LLR | at most 8 cycles | 5 | bench `test=workload`, `test=ulsch_lead` |
 | leaf loop | one cycle | one cycle, `scripts/leaf_loop.tcl` on the clock-tree database with estimated wires | cts-a1 |
 | global route | no overflow | 6,459 overflow, 5 congestion passes | grt-a4-2 |
+| detailed route | no violation | 11,887 router violations after 5 passes, three quarters M3 shorts in the overflowed regions | route-a4 |
 | decode of a 512-bit part 1 | about 2,000 cycles after the last part-1 LLR | 2,148 (C = 1,981 in the decoder) | bench `test=sizes` |
 | cells | about 50,000 planned, at most 150,000 synthesized | 223,757, missed | synthesis of place-a-6 |
 | utilization | 50% of the L (revision A), 55% (revision B) | 50.22% and 55.23% after stitching | place-a-6 |
 | SLVT share | at most 35% of cells | 12.6% after placement | place-a-6 |
-| static IR drop | at most 3% per rail | not run | |
+| static IR drop | at most 3% per rail | the flow's own analysis with the tool's default activity (0.27 W) reads 23.9 mV of 0.63 V on VDD (3.8%); the sign-off figure with the workload is not yet recorded | route-a4 |
 | port budgets | west 400 ps, south 450 ps, east 500 ps, north 2 ns | in the SDCs, not yet judged after routing | |
 | sign-off | SIGNOFF PASS | lock, design, bench, coverage (98.9% lines, 97.6% branches) and mutants (30 of 30, 19 of 20 in control logic) pass on the frozen RTL, and the early check of constraints and taps passes on the stitched database of place-a-4; the rest is open | mut-d273a11, early-a4 |
 
@@ -51,10 +52,12 @@ The block is one level, so its own timing is its flat timing.
 | `make place` | synthesis and the flow through placement, into `build/ucidmx/` |
 | `make gds` | the flow on to routing, GDS and the layout pictures |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run signoff/ucidmx.toml` and the project's own checks |
+| `make signoff ROUTE_DIRTY=1 GRT_CONGESTION_ITERATIONS=5 ROUTE_REPAIR=0 DRT_END_ITERATION=5` | the same as a first pass of an unclean design: the route stages carry on past overflow and violations and print them as misses, so that every later check gets a verdict (the settings of run route-a4) |
 | `make own-checks-selftest` | feeds each own check a broken copy of a good input and fails if any check passes it (`scripts/README.rst`) |
 | `python3 -m model.make_cases` | writes the test cases in `tests/cases/` |
 
-`build/` holds every result and is not committed. A stage is redone when the content of its inputs changes (`scripts/stage.sh`).
+`build/` holds every result and is not committed. A stage is redone when the content of its inputs or its command line changes (`scripts/stage.sh`); the thread count is on the command line, so keep `NUM_CORES` at its default of 4, or every stage reruns from synthesis.
+`make signoff` has not yet run end to end from a clean checkout: the first pass to GDS ran the stages one by one (`runs/route-a4.rst`), and on 8 threads its detailed route alone took 3.6 hours and 34 GB.
 The flow needs OpenROAD, OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, Yosys, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 
 ## Contents
