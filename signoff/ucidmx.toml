@@ -67,4 +67,4 @@ stage = "layout"
 reason = "flip-flops become scan flip-flops and are stitched into 16 chains after global placement"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
