@@ -26,6 +26,7 @@ grt-a4-2       aa90d81 global route     -286.5     not read       -372.6 6,459  
 route-a4       44ab9b8 GDS              -471.5     -1,024,417     -416.6 --        11887 59,460       ``route-a4.rst``, on grt-a4-2: five router passes, no repair, extracted parasitics
 place-a-6      d273a11 placement        -7.6       -7.6           --     --        --    54,578       ``place-a-6.rst``
 cts-a6         d273a11 clock tree       -123.1     -30,789        -234.6 --        --    59,338       ``cts-a6.rst``, on place-a-6, propagated clocks
+grt-a6         390fede global route     -197.3     not read       -324.4 1,934     --    59,338       ``cts-a6.rst``, 5 passes, no repair
 early-a6       ba32220 early sign-off   --         --             --     --        --    --           ``signoff run --early`` on the stitched database of place-a-6: lock, placement (taps), sdc, constrained and exceptions pass
 mut-d273a11    d273a11 function         --         --             --     --        --    --           bench 16/16, coverage 98.9% lines and 97.6% branches, mutants 30 of 30 and 19 of 20 in control logic
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================

@@ -34,3 +34,39 @@ An SRAM whose read time is a quarter of the period should be clocked early, from
 
 The hold misses in shift mode are the same kind as in cts-a4: the ring's and the crossings' registers are clocked about 300 ps before the core's on ``scan_clk``, and functional paths between them are timed there as paths within one clock.
 No global route has been run on this tree yet.
+
+Global route (grt-a6)
+---------------------
+
+Commit 390fede's stage (``make global_route GRT_CONGESTION_ITERATIONS=5 ROUTE_REPAIR=0 ROUTE_DIRTY=1``, four threads) on this tree; the route was first started beside the sign-off run of route-a4, stopped for memory, and run again alone:
+
+.. code-block:: text
+
+   M2    1501565    980080   65.27%    186
+   M3    1982514   1145246   57.77%    566
+   M4    2387900   1419389   59.44%    337
+   M5    1834468    705764   38.47%    271
+   M6    2552288   1039501   40.73%    449
+   M7    1581794    256018   16.19%    125
+   Total 11840529  5545998   46.84%   1934
+   worst slack max -197.3          (global-route parasitics, no repair)
+   worst slack min -324.4
+   worst clock-tree slew 338.9 ps at clkbuf_leaf_21_u_p1_recover.u_deinterleave.g_stage[9].u_stage_gate.gated_clk/A
+
+Overflow by 25 um square in die coordinates:
+
+.. code-block:: text
+
+    y\x   100  125  150  175  200  225  250  275
+    200     2    5    6   32   20    0    0    0
+    175     1    5    8   15   73    8    0    0
+    150     5   53   67  113  115  217  404   43
+    125     0  108   50   22   63   20    0    0
+    100     0   52   31    6   12    6    0    0
+     75     0   19   28    1    0    0    0    0
+     50     0   33   17    0    0    0    0    0
+     25     1   57   37    0    0    0    0    0
+      0     0   43   25    0    0    0    0    0
+
+Against grt-a4-2 (same router settings) the overflow falls from 6,459 to 1,934, with 7,000 fewer hold buffers in the tree and the frozen RTL's placement; it lies in the same two places, the channel between maps 2 and 3 and the middle of the L, now mostly in the row of squares at y 150 to 175 under the notch's corner.
+No detailed route has been run on it.

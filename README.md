@@ -19,7 +19,7 @@ Each figure names its run; `runs/README.rst` gives the commit of each run.
 | ingress rate | at least 16 LLRs a cycle | 16.0 | bench `test=workload` |
 | verdict to first part-2 LLR | at most 8 cycles | 5 | bench `test=workload`, `test=ulsch_lead` |
 | leaf loop | one cycle | one cycle, `scripts/leaf_loop.tcl` on the clock-tree database with estimated wires | cts-a1 |
-| global route | no overflow | 6,459 overflow, 5 congestion passes | grt-a4-2 |
+| global route | no overflow | 1,934 overflow on the frozen RTL's tree, 5 congestion passes (6,459 on place-a-4's) | grt-a6; grt-a4-2 |
 | detailed route | no violation | 11,887 router violations after 5 passes, three quarters M3 shorts in the overflowed regions | route-a4 |
 | decode of a 512-bit part 1 | about 2,000 cycles after the last part-1 LLR | 2,148 (C = 1,981 in the decoder) | bench `test=sizes` |
 | cells | about 50,000 planned, at most 150,000 synthesized | 223,757, missed | synthesis of place-a-6 |
