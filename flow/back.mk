@@ -10,6 +10,14 @@ ROUTE_REPAIR ?= 1
 GRT_CONGESTION_ITERATIONS ?= 50
 DRT_END_ITERATION ?= 64
 
+# Detailed route is most of a pass (3.6 h at 8 threads for route-a4) and
+# takes its own thread count, pinned like NUM_CORES, so that it repeats
+# exactly. It is on the stage's command line: a change reruns the stage.
+DRT_CORES := 8
+# The sign-off's checks run side by side on this many cores. At 8 the
+# decks (about 19 GB) and the timing (about 17 GB) fit the machine's 47 GB.
+SIGNOFF_CORES := 8
+
 .PHONY: cts global_route detail_route finish stream images gds signoff own-checks \
 	scan-shift reset-unknowns slvt-share leaf-loop p2-latency clock-arrival own-checks-selftest
 
@@ -26,7 +34,8 @@ global_route: cts
 detail_route: global_route
 	@$(STAGE) detail_route $(BUILD_DIR)/5_2_route.odb flow/detail_route.tcl flow/settings.tcl \
 		$(BUILD_DIR)/5_1_global_route.odb -- \
-		env DRT_END_ITERATION=$(DRT_END_ITERATION) ROUTE_DIRTY=$(ROUTE_DIRTY) $(OPENROAD) flow/detail_route.tcl
+		env DRT_END_ITERATION=$(DRT_END_ITERATION) ROUTE_DIRTY=$(ROUTE_DIRTY) \
+		openroad -threads $(DRT_CORES) -no_init -exit flow/detail_route.tcl
 
 finish: detail_route
 	@$(STAGE) finish $(BUILD_DIR)/6_final.odb flow/finish.tcl flow/clock_report.tcl flow/corners.tcl constraints/flow.sdc \
@@ -70,7 +79,7 @@ gds: stream images
 # either failing fails the target.
 signoff: gds
 	@status=0; \
-	signoff run signoff/ucidmx.toml || status=1; \
+	signoff run signoff/ucidmx.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
