@@ -127,3 +127,12 @@ clock-arrival:
 			$(OPENROAD) scripts/clock_arrival.tcl || status=1; \
 	done; \
 	exit $$status
+
+# report: clock arrival of every sink by branch (scripts/README.rst, Reports)
+CLOCK_SINKS_DB ?= $(BUILD_DIR)/4_cts.odb
+CLOCK_SINKS_CORNER ?= SS
+.PHONY: clock-sinks
+clock-sinks:
+	CHECKED_DB=$(CLOCK_SINKS_DB) CHECKED_CORNER=$(CLOCK_SINKS_CORNER) CLOCK_SINKS_OUT=$(BUILD_DIR)/clock_sinks.tsv \
+		$(OPENROAD) scripts/clock_sinks.tcl
+	python3 scripts/clock_sinks.py $(BUILD_DIR)/clock_sinks.tsv
