@@ -30,6 +30,7 @@ grt-a6         390fede global route     -197.3     not read       -324.4 1,934  
 early-a6       ba32220 early sign-off   --         --             --     --        --    --           ``signoff run --early`` on the stitched database of place-a-6: lock, placement (taps), sdc, constrained and exceptions pass
 mut-d273a11    d273a11 function         --         --             --     --        --    --           bench 16/16, coverage 98.9% lines and 97.6% branches, mutants 30 of 30 and 19 of 20 in control logic
 route-a6       7e40d4a GDS              -328.8     -437,173       -364.5 --        7542  59,338       ``route-a6.rst``, ``make signoff`` in a fresh clone: grt-a6 from the cache, five router passes, no repair, extracted parasitics
+signoff-a6     7e40d4a sign-off         see record see record     --     --        --    --           ``signoff-a6.rst``, the sign-off step of the same make on route-a6; design, bench, coverage, mutants pass; rtl open
 cts-a7         34a7ea1 clock tree       -83.2      -12,328        -69.1  --        --    59,570       ``cts-a7.rst``, branch ``cts-a7`` on place-a-6: gated branches, ring tree and SRAM clocks balanced after the tree
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
