@@ -24,6 +24,27 @@ Verdicts printed so far, with the time since the run started:
    PASS  mutants      2 of 2 items passed, 1067 s      survivor 109 (control): 'convert < 4'd6' inverted
    OPEN  rtl          3 of 6 items passed, 1262 s      sch_tag[8]; 4,699 of 43,780 next states; 36 SRAM inputs
    FAIL  grid         7 of 8 items passed, 1684 s      only the stale pending row
+   OPEN  electrical   0 of 13 items passed, 3513 s     slew: 3,488 pins at SS, 780 at TT, 475 at FF (both modes); capacitance: 5 pins
+   FAIL  parasitics   3 of 4 items passed, 3531 s      only the stale pending row
+   OPEN  slack        24 of 36 items passed, 3538 s    see below
+   FAIL  corners      11 of 12 items passed, 3538 s    only the stale pending row; one set of RC rules for both corners
+
+Slack items that fail (ns; worst path; endpoints that miss):
+
+.. code-block:: text
+
+   setup/func/SS         -0.329  routed_hot[1][8] to a part-1 bank's stored_value            4,479 of 91,411, 434.5 ns in all
+   output_setup/func/SS  -0.078  u_p2_compactor.out_tag[8] to p2_tag[8]                     3 of 434
+   setup/func/TT         -0.084  scan_in[4] to u_ring_node.scratch[13] (scan input)          44
+   hold/func/SS          -0.144  a prefetch word to a part-1 bank's scan input               891
+   hold/func/TT          -0.131  the same                                                     1,776
+   hold/func/FF          -0.137  a part-1 bank's stored_address to a lane's scan input        3,181
+   hold/shift/SS         -0.364  u_ctrl_crossing.request to its synchronizer's first stage    897 of 136,536
+   hold/shift/TT, FF     -0.294, -0.257  the same                                             1,784, 3,191
+   output_hold/shift/*   -0.329, -0.259, -0.218  u_ring_node.ring_out_data[20] to its port    54 of 434
+
+The sign-off's setup and hold at SS equal the finish stage's own figures (-328.8 and -143.7 ps, shift -364.5 against -363.9 ps).
+The shift-mode misses are those of the ring's early tree, which the trial tree cts-a7 delays to the core's.
 
 The ``rtl`` differences were traced in part, on the run's final netlist (``layout/final.v``) and its ``rtl/points.txt``:
 

@@ -15,7 +15,7 @@ Each figure names its run; `runs/README.rst` gives the commit of each run.
 
 | target | requirement | result | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS 0.63 V 100 C, hold at FF, 5% OCV | -7.6 ps at SS after placement (estimated wires, ideal clocks), within the placement target of -50 ps; after the tree -123.1 ps setup at SS and -234.6 ps hold at FF; routed, on extracted parasitics with no repair after the tree, -328.8 ps setup at SS and -364.5 ps hold (`scan_clk`, SS), the flow's own figures | place-a-6; cts-a6; route-a6 |
+| core clock | 1.0 GHz at SS 0.63 V 100 C, hold at FF, 5% OCV | -7.6 ps at SS after placement (estimated wires, ideal clocks), within the placement target of -50 ps; after the tree -123.1 ps setup at SS and -234.6 ps hold at FF; routed, on extracted parasitics with no repair after the tree, -328.8 ps setup at SS (4,479 endpoints), -143.7 ps functional hold at SS and -363.9 ps in shift mode, the sign-off's figures | place-a-6; cts-a6; route-a6; signoff-a6 |
 | ingress rate | at least 16 LLRs a cycle | 16.0 | bench `test=workload` |
 | verdict to first part-2 LLR | at most 8 cycles | 5 | bench `test=workload`, `test=ulsch_lead` |
 | leaf loop | one cycle | one cycle, `scripts/leaf_loop.tcl` on the clock-tree database with estimated wires | cts-a1 |
@@ -27,7 +27,7 @@ Each figure names its run; `runs/README.rst` gives the commit of each run.
 | SLVT share | at most 35% of cells | 12.6% after placement | place-a-6 |
 | static IR drop | at most 3% per rail | the flow's own analysis with the tool's default activity (0.265 W) reads 19.0 mV of 0.63 V on VDD (3.01%) and 23.1 mV on VSS (3.67%); the sign-off figure with the workload is that of run signoff-a6 | route-a6 |
 | port budgets | west 400 ps, south 450 ps, east 500 ps, north 2 ns | in the SDCs, not yet judged after routing | |
-| sign-off | SIGNOFF PASS | on route-a6 (run signoff-a6, in progress at this record): design, bench, coverage (98.9% lines, 97.6% branches) and mutants pass; antenna, structure, placement, equiv, gate simulation and grid pass but for pending rows left from before, now removed; rtl is open (one merged register and flop names traced in part); the rest had not ended | signoff-a6; mut-d273a11; early-a6 |
+| sign-off | SIGNOFF PASS | on route-a6 (run signoff-a6, in progress at this record): design, bench, coverage (98.9% lines, 97.6% branches) and mutants pass; antenna, structure, placement, equiv, gate simulation, grid, parasitics and corners pass but for pending rows left from before, now removed; rtl, slack and electrical (3,488 slew pins at SS) are open; the rest had not ended | signoff-a6; mut-d273a11; early-a6 |
 
 ## RTL freeze
 
