@@ -50,6 +50,7 @@ The ``rtl`` differences were traced in part, on the run's final netlist (``layou
 
 - ``sch_tag[8]`` is driven, through a buffer chain, by ``u_sch_compactor.cand[0]``. In the RTL the compactor's ``tag`` register holds the job's candidate in bits 9 and 8 and its ``cand`` register holds it again; both load on ``job_accept`` and neither has a reset, so synthesis merged ``tag[8]`` into ``cand[0]``. The RTL lets the two start apart before the first job, the netlist does not, and the check compares from matching start states.
 - The netlist's flops of unpacked arrays carry names that are not the RTL's word and bit (``u_p1_recover.u_route.routed_value[1][9]`` for an 8-bit value), while the first register listed as different is ``u_p1_recover.u_route.routed_address[1][0]``; pairing by such names would compare different bits. This is a reading of the names and was not proved.
+- Of the 4,673 RTL registers that ``points.txt`` lists without a partner, most are members of arrays and generate blocks: 1,408 ``stored_value`` bits of the part-1 banks' entries, 960 partial-sum ``beta`` bits of the decoder, 512 each of the map builders' ``write_data`` and ``word_buffer``; on the netlist's side 2,921 registers have no partner, among them 880 ``stored_address`` and 880 ``entry_address`` bits of the same banks and 512 ``routed_hot`` bits. Differences in naming, not in logic, would give this pattern; it was not proved.
 - The other differences were not traced. The bench passes in gate simulation of the same netlist (gatesim).
 
 The help of the command suggests keeping flop names through synthesis (split nets and rename the flops before mapping); the duplicated candidate register would go with one source for both fields. Both change synthesis or the RTL, so every stage reruns; neither is done.
