@@ -55,7 +55,7 @@ worst clock-pin slew       204.5 ps     253.4 ps
 ========================== ============ ============
 
 The worst setup endpoint after repair is an address input of slot-buffer bank 0's SRAM, which the new rule clocks 30 ps early; the worst hold endpoint is a functional input of the ingress's descriptor staging, -97.4 ps at SS on ``clk`` (-63.0 ps on ``scan_clk``), which repair left.
-Most hold buffers still go on scan hops: the SDFH scan input's hold and the 15 ps margin leave almost no hop between registers of different leaves without one, so balancing took only a sixth of them away.
+The endpoints that the hold repair's log lists are nearly all scan inputs, so the buffers most likely go on scan hops, where the SDFH scan input's hold and the 15 ps margin leave little room between registers of different leaves (not counted buffer by buffer); balancing took a sixth of them away.
 The worst clock-pin slew is now at the channel memory's clock pin, at the end of a 121 um wire from the buffer beside its chosen net; a second buffer near the pin, or a shorter reach, would mend it.
 
 Not run: global route and everything after it on this tree; the judgement of the trial is at the tree's own report only.
