@@ -28,6 +28,7 @@ Verdicts printed so far, with the time since the run started:
    FAIL  parasitics   3 of 4 items passed, 3531 s      only the stale pending row
    OPEN  slack        24 of 36 items passed, 3538 s    see below
    FAIL  corners      11 of 12 items passed, 3538 s    only the stale pending row; one set of RC rules for both corners
+   FAIL  power        5 of 6 items passed, 4130 s      only the stale pending row; activity from the bench's workload without cell delays
 
 Slack items that fail (ns; worst path; endpoints that miss):
 
