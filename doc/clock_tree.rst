@@ -71,7 +71,9 @@ The port-register skew itself is judged by sign-off and only printed here.
 Figures
 -------
 
-No routed database exists yet, so the figures are those of the clock-tree database of run cts-a1 (placement of place-a-1, tree and repair of ``flow/cts.tcl``), with wires estimated from placement and the clock wires as M5.
+The routed database of the frozen RTL (run route-a6, tree of cts-a6) gives, in the finish stage's report on extracted parasitics with both corners loaded, ``clk`` register latencies from 335.8 to 923.7 ps and a worst clock-pin slew of 387.3 ps at a leaf buffer behind a clock gate of part-1 recovery's deinterleaver; the sign-off of the same make finds the core clock mux's ``scan_clk`` input at 785.3 ps of slew (run signoff-a6).
+The clock-arrival check had not run on it when this was written.
+The earlier figures below are those of the clock-tree database of run cts-a1 (placement of place-a-1, tree and repair of ``flow/cts.tcl``), with wires estimated from placement and the clock wires as M5.
 They are not sign-off figures.
 
 =============================== ============ ============ ============ ==========================================
@@ -85,3 +87,4 @@ SRAM offset from register mean  +196.1 ps    +183.4 ps    +179.2 ps    clock-arr
 =============================== ============ ============ ============ ==========================================
 
 The SRAM offsets and the slew miss the bounds above, and both are listed as open.
+A trial of the stage that balances the gated branches, delays the ring's tree to the core's and hangs the SRAMs by arrival is recorded in ``runs/cts-a7.rst``; it is on branch ``cts-a7`` and not yet in this flow.
