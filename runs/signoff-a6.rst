@@ -29,6 +29,12 @@ Verdicts printed so far, with the time since the run started:
    OPEN  slack        24 of 36 items passed, 3538 s    see below
    FAIL  corners      11 of 12 items passed, 3538 s    only the stale pending row; one set of RC rules for both corners
    FAIL  power        5 of 6 items passed, 4130 s      only the stale pending row; activity from the bench's workload without cell delays
+   FAIL  exceptions   3 of 4 items passed, 7060 s      only the stale pending row
+   FAIL  constrained  19 of 20 items passed, 7061 s    only the stale pending row
+   FAIL  sdc          22 of 23 items passed, 7062 s    only the stale pending row
+   OPEN  clocks       8 of 13 items passed, 7062 s     port skew 95.3 ps SS, 79.2 TT, 72.4 FF (at most 50); slew 141.6 ps at TT, 9 pins (at most 60)
+   OPEN  crossings    3 of 4 items passed, 7160 s      112 crossings in functional mode with no [[crossing]] entry
+   FAIL  macros       19 of 20 items passed, 7673 s    only the stale pending row
 
 Slack items that fail (ns; worst path; endpoints that miss):
 
@@ -46,6 +52,9 @@ Slack items that fail (ns; worst path; endpoints that miss):
 
 The sign-off's setup and hold at SS equal the finish stage's own figures (-328.8 and -143.7 ps, shift -364.5 against -363.9 ps).
 The shift-mode misses are those of the ring's early tree, which the trial tree cts-a7 delays to the core's.
+
+The crossings check drafted its entries: the request and acknowledge of both control handshakes (synchronizers), ``cfg_rst_n`` and ``rst_n`` into their reset synchronizers, the held words of both handshakes into their target registers, and three ring-side registers that end scan chains at ``scan_out``.
+Entries for them, with reasons from the handshake's RTL, were added to ``signoff/ucidmx.toml`` after this run and have not been run.
 
 The ``rtl`` differences were traced in part, on the run's final netlist (``layout/final.v``) and its ``rtl/points.txt``:
 

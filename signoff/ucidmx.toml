@@ -68,3 +68,43 @@ reason = "flip-flops become scan flip-flops and are stitched into 16 chains afte
 
 [power]
 workload = "test=workload,seed=1"
+
+# clock-domain crossings
+# Drafted by the crossings check of run signoff-a6, which found them unlisted;
+# functional mode only, since shift mode passed without entries. Each control
+# crossing is a toggle handshake (rtl/cdc_handshake.sv): the request and the
+# acknowledge each cross through a two-flop synchronizer, and the data is held
+# in the source domain while a transfer is open.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl_crossing.acknowledge", "u_ctrl_crossing.request", "u_status_crossing.acknowledge", "u_status_crossing.request"]
+modes = ["func"]
+reason = "handshake toggles between clk and cfg_clk, each into a two-flop synchronizer (sync_2ff)"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_ring_reset_core_sync.first_stage", "u_ring_reset_sync.first_stage"]
+modes = ["func"]
+reason = "the ring's asynchronous reset, released through a synchronizer in each domain that it resets"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_stage"]
+modes = ["func"]
+reason = "the core's asynchronous reset, released through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_crossing.held_data", "u_ctrl_crossing.held_data"]
+to = ["u_status_crossing.target_data", "u_ctrl_crossing.target_data"]
+modes = ["func"]
+reason = "held_data loads only on the edge at which request toggles, and not again until the acknowledge of that toggle has come back through its synchronizer; target_data loads only when the synchronized request differs from acknowledge, so the word is steady from before the toggle until after it is taken"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring_node.ring_out_data", "u_ring_node.scratch[23]", "u_status_crossing.target_data[94]"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "these ring-side registers end scan chains and drive scan_out, which only the tester reads, in shift mode, when every register runs on scan_clk; in functional mode nothing samples scan_out"
