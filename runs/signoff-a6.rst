@@ -35,6 +35,13 @@ Verdicts printed so far, with the time since the run started:
    OPEN  clocks       8 of 13 items passed, 7062 s     port skew 95.3 ps SS, 79.2 TT, 72.4 FF (at most 50); slew 141.6 ps at TT, 9 pins (at most 60)
    OPEN  crossings    3 of 4 items passed, 7160 s      112 crossings in functional mode with no [[crossing]] entry
    FAIL  macros       19 of 20 items passed, 7673 s    only the stale pending row
+   OPEN  lvs          6 of 7 items passed, 8061 s      81 shorts, one VDD to VSS through signal nets; no device extraction (the kit has no LVS deck)
+   FAIL  ir           2 of 3 items passed, 8450 s      only the stale pending row; static, supplies at the 83 M9 pin shapes of each rail
+   OPEN  drc          3 of 9 items passed, 9205 s      286 of 1,426 windows; M7.W.2 18,984; M4.S.2 4; M6.S.1 2; V4.S 1; V5.S 3; V6.S 1
+
+The M7.W.2 markers (M7 wider than 640 nm) stand 5.4 um apart, the pitch of the M9 straps, so they lie in the grid's via stacks from the M2 rails to the M9 straps, whose M7 pads would take the straps' 1.0 um width (``flow/pdn.tcl``; read from the positions, not looked at in a viewer); the spacing markers lie at the router's violations, one V6 in a grid via array.
+Narrower stack pads change the grid stage, so every stage reruns from there; not done.
+The shorts of the LVS check come from the router's violations, as in route-a4 (59 there).
 
 Slack items that fail (ns; worst path; endpoints that miss):
 

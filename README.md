@@ -27,7 +27,7 @@ Each figure names its run; `runs/README.rst` gives the commit of each run.
 | SLVT share | at most 35% of cells | 12.6% after placement | place-a-6 |
 | static IR drop | at most 3% per rail | the flow's own analysis with the tool's default activity (0.265 W) reads 19.0 mV of 0.63 V on VDD (3.01%) and 23.1 mV on VSS (3.67%); the sign-off figure with the workload is that of run signoff-a6 | route-a6 |
 | port budgets | west 400 ps, south 450 ps, east 500 ps, north 2 ns | in the SDCs, not yet judged after routing | |
-| sign-off | SIGNOFF PASS | on route-a6 (run signoff-a6, in progress at this record): design, bench, coverage (98.9% lines, 97.6% branches) and mutants pass; antenna, structure, placement, equiv, gate simulation, grid, parasitics, corners, power, sdc, constrained, exceptions and macros pass but for pending rows left from before, now removed; rtl, slack, electrical (3,488 slew pins at SS), clocks (port skew 95.3 ps) and crossings (112 unlisted, entries added since) are open; the decks and the rest had not ended | signoff-a6; mut-d273a11; early-a6 |
+| sign-off | SIGNOFF PASS | on route-a6 (run signoff-a6, in progress at this record): design, bench, coverage (98.9% lines, 97.6% branches) and mutants pass; antenna, structure, placement, equiv, gate simulation, grid, parasitics, corners, power, ir, sdc, constrained, exceptions and macros pass but for pending rows left from before, now removed; rtl, slack, electrical (3,488 slew pins at SS), clocks (port skew 95.3 ps), crossings (112 unlisted, entries added since), lvs (81 shorts) and drc (18,984 M7 width markers at the grid's via stacks) are open; routing and the rest had not ended | signoff-a6; mut-d273a11; early-a6 |
 
 ## RTL freeze
 
