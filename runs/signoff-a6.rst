@@ -71,3 +71,7 @@ The ``rtl`` differences were traced in part, on the run's final netlist (``layou
 - The other differences were not traced. The bench passes in gate simulation of the same netlist (gatesim).
 
 The help of the command suggests keeping flop names through synthesis (split nets and rename the flops before mapping); the duplicated candidate register would go with one source for both fields. Both change synthesis or the RTL, so every stage reruns; neither is done.
+
+Not ended: at 21:05 UTC the routing check was still working through its tiles (27 of them begun), and the record and goals checks and the project's own checks, which the make runs after the command, had not started; the end of the working session stops the run there, so they have no verdict from this run.
+With the stage cache kept, ``make signoff`` with the same settings in a fresh checkout starts again at the sign-off step (about three hours here with ``-j 8``; the run was mostly on one core, with the routing check on four).
+
