@@ -27,7 +27,7 @@ Each figure names its run; `runs/README.rst` gives the commit of each run.
 | SLVT share | at most 35% of cells | 12.6% after placement | place-a-6 |
 | static IR drop | at most 3% per rail | the flow's own analysis with the tool's default activity (0.265 W) reads 19.0 mV of 0.63 V on VDD (3.01%) and 23.1 mV on VSS (3.67%); the sign-off figure with the workload is that of run signoff-a6 | route-a6 |
 | port budgets | west 400 ps, south 450 ps, east 500 ps, north 2 ns | in the SDCs, not yet judged after routing | |
-| sign-off | SIGNOFF PASS | on route-a6 (run signoff-a6, stopped before its end): design, bench, coverage (98.9% lines, 97.6% branches) and mutants pass; antenna, structure, placement, equiv, gate simulation, grid, parasitics, corners, power, ir, sdc, constrained, exceptions and macros pass but for pending rows left from before, now removed; rtl, slack, electrical (3,488 slew pins at SS), clocks (port skew 95.3 ps), crossings (112 unlisted, entries added since), lvs (81 shorts) and drc (18,984 M7 width markers at the grid's via stacks) are open; routing and the rest had not ended | signoff-a6; mut-d273a11; early-a6 |
+| sign-off | SIGNOFF PASS | on route-a6 (run signoff-a6): design, bench, coverage (98.9% lines, 97.6% branches) and mutants pass; antenna, structure, placement, equiv, gate simulation, grid, parasitics, corners, power, ir, sdc, constrained, exceptions and macros pass but for pending rows left from before, now removed; rtl, slack, electrical (3,488 slew pins at SS), clocks (port skew 95.3 ps), crossings (112 unlisted, entries added since), lvs (81 shorts) and drc (18,984 M7 width markers at the grid's via stacks) are open, as are routing (the router's violations) and record; goals pass; the workload's power is 104.61 mW | signoff-a6; mut-d273a11; early-a6 |
 
 ## RTL freeze
 
@@ -57,7 +57,7 @@ The block is one level, so its own timing is its flat timing.
 | `python3 -m model.make_cases` | writes the test cases in `tests/cases/` |
 
 `build/` holds every result and is not committed. A stage is redone when the content of its inputs or its command line changes (`scripts/stage.sh`); the thread count is on the command line, so keep `NUM_CORES` at its default of 4, or every stage reruns from synthesis.
-`make signoff ROUTE_DIRTY=1 GRT_CONGESTION_ITERATIONS=5 ROUTE_REPAIR=0 DRT_END_ITERATION=5` ran in a fresh clone of commit 7e40d4a with `build/` linked to the stage cache: it found synthesis through global route up to date and ran the detailed route (3.5 hours and 33 GB on its 8 threads, `DRT_CORES`), the finish, GDS and pictures (`runs/route-a6.rst`), then the sign-off (run signoff-a6), which had not ended, three hours in, when the working session stopped it; its own checks did not run. From an empty cache the chain takes about 8 hours here (clock tree about 2 hours at 4 threads).
+`make signoff ROUTE_DIRTY=1 GRT_CONGESTION_ITERATIONS=5 ROUTE_REPAIR=0 DRT_END_ITERATION=5` ran in a fresh clone of commit 7e40d4a with `build/` linked to the stage cache: it found synthesis through global route up to date and ran the detailed route (3.5 hours and 33 GB on its 8 threads, `DRT_CORES`), the finish, GDS and pictures (`runs/route-a6.rst`), then the sign-off (run signoff-a6, 3 h 16 min, a verdict at every check: SIGNOFF FAIL only on pending rows that predated route-a6, removed since, and OPEN on the rest) and the project's own checks. From an empty cache the chain takes about 8 hours here (clock tree about 2 hours at 4 threads).
 The flow needs OpenROAD, OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, Yosys, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 
 ## Contents
