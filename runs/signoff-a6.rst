@@ -72,6 +72,10 @@ The ``rtl`` differences were traced in part, on the run's final netlist (``layou
 
 The help of the command suggests keeping flop names through synthesis (split nets and rename the flops before mapping); the duplicated candidate register would go with one source for both fields. Both change synthesis or the RTL, so every stage reruns; neither is done.
 
+The last verdicts and the run's figures:
+
+.. code-block:: text
+
    OPEN  routing      4 of 37 items passed, 11766 s    the router's violations by rule and layer (cut shorts, cut spacing, end-of-line keep-outs, ...)
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        1 of 1 items passed, 0 s
