@@ -91,4 +91,14 @@ The last verdicts and the run's figures:
    not applicable: lock, frozen, rebuilt, levels, faults
 
 The run ended after 11,766 s with a verdict at every check: every check that failed did so only on a pending row of commit 7e40d4a that predates route-a6 (those rows are removed since), and every other miss is open on the pending list.
-The make then ran the project's own checks; what they printed before the working session ended is below, if anything.
+The make then ran the project's own checks on route-a6's final views. By 21:32 UTC:
+
+.. code-block:: text
+
+   floorplan check: passed            (utilization 50.22%, revision B 55.23%, strip 64.800 um, 13 macros, 706 pins)
+   SCAN SHIFT PASS 3223 bits checked  (16 chains of 2,760 to 2,761 flops)
+   RESET UNKNOWNS PASS 504 cycles checked
+   SLVT share: passed 31528 of 272677 cells, 11.6% against at most 35%
+   leaf loop: running; part-2 latency and clock arrival not yet started
+
+What the leaf-loop, part-2 latency and clock-arrival checks printed after that is not recorded here.
