@@ -101,4 +101,23 @@ The make then ran the project's own checks on route-a6's final views. By 21:32 U
    SLVT share: passed 31528 of 272677 cells, 11.6% against at most 35%
    leaf loop: running; part-2 latency and clock arrival not yet started
 
-What the leaf-loop, part-2 latency and clock-arrival checks printed after that is not recorded here.
+The working session ended before the make reached the last three checks, so they were run again by hand in the working checkout of commit 74ea5b0 on the same final views (``make p2-latency``, ``make clock-arrival`` and ``make leaf-loop``, 25 December from 22:08 UTC).
+Their figures below were copied from the terminal into the working notes; the logs themselves were lost when the machine was replaced.
+
+.. code-block:: text
+
+   part-2 latency   pass   at most 5 cycles against 8 (bench_max_p2_latency_max of this run's report), 0.3 s
+   clock arrival    FAIL   11 min for the three corners
+     SS  6 of 13 SRAM clock pins more than 50 ps after the registers' mean:
+         map 2 +78.1, channel memory +62.9, slot-buffer banks 0 to 3 +59.4, +53.8, +100.5, +121.3 ps
+         clk: 43,956 registers, insertion 673.6 ps (578.5 to 867.1), skew 288.6 ps;
+         port registers 671.2 ps, at most 95.1 ps from their mean
+     TT  5 SRAM clock pins over, worst slot-buffer bank 3 +107.5 ps
+     FF  3 SRAM clock pins over: map 2 +62.4, banks 2 and 3 +77.4 and +99.7 ps
+     cfg_clk skew about 21 to 22 ps at each corner
+   leaf loop        FAIL (time-out)  stopped after more than 35 min without a verdict, at 8.6 GB
+
+The clock-arrival failures are those of the tree of cts-a6, which hangs the SRAMs' clocks late; the trial tree cts-a7 clocks them 25 to 43 ps before the free registers' median at SS.
+The leaf loop was stopped by hand to leave memory to the sign-off's DRC decks, and a check that does not end is counted as failed.
+A stack trace (gdb) showed it in the first of its three reports, ``report_checks -from`` the 2,044 partial-sum registers ``-to`` the 1,984 stage registers, inside OpenSTA's search for arrivals from the ``-from`` points (``Search::findFilteredArrivals``).
+The same script ended in 118 s on a clock-tree database with estimated wires (``scripts/README.rst``); what makes the routed database with its SPEF so much slower was not found.
