@@ -42,6 +42,7 @@ The project's sign-off is the installed `signoff` command, which the project nee
 `signoff/ucidmx.toml` configures it for the block and includes `signoff/ucidmx.limits.toml`, the specification's limits, kept unchanged.
 Only SIGNOFF PASS counts as signed off.
 The project's own scripts cover what the command does not measure: the scan shift simulation through every chain, a four-state simulation in which no control output is unknown after reset, the SLVT share, the floorplan and scan targets, the leaf-loop path and the part-2 latency figure, and the SRAM clock arrivals (`make own-checks`).
+The SDCs (`constraints/`) set no slew limit, so the clock slew at every clock-tree pin has no own check at any corner or mode; the sign-off's `clocks` check judges it against its own limit (in run signoff-a6, 9 clock pins over 60 ps at TT).
 The block is one level, so its own timing is its flat timing.
 
 ## Use
