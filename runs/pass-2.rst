@@ -47,3 +47,23 @@ The own leaf-loop check gave no verdict in 35 minutes on route-a6's routed datab
 On this pass's placed database it passed in 80 s with wires estimated from placement, and it had not ended its first report after 40 minutes when given the SPEF of that same estimate (``estimate_parasitics -placement -spef_file``; stopped by ``timeout``).
 So the SPEF alone makes the check's first report, ``report_checks -from`` 2,044 registers ``-to`` 1,984, run on; why OpenSTA takes so long there was not found.
 The check reads only the edges at which paths are launched and captured, which parasitics do not move, so ``make leaf-loop`` now reads the routed database without its SPEF.
+
+Clock tree: the SRAM clocks
+---------------------------
+
+On cts-a7 the channel memory's clock buffer stood beside the driver of its chosen net and drove a 121 um wire to the pin, which had the design's worst clock slew, 253.4 ps at SS against the 60 ps that sign-off allows at typical.
+Three trees of this placement were started, each in a build folder of its own (four threads each, side by side); the SRAMs' arrivals below are the stage's own lines at SS with estimated wires, before timing repair, against an aim of 713.0 ps (the free registers' median of 743.0 ps less the 30 ps lead):
+
+.. code-block:: text
+
+   tree  commit   rule                                                   SRAM clock arrivals
+   p2a   42acf4b  only free-tree nets within 45 um of the pin              684.1 to 834.6 ps; banks 2, 3 at 829.8, 834.6
+   p2b   ca1ee5f  any net; lines over 40 um cut by repeaters,              664.0 to 696.1 ps
+                  25 ps a buffer and 1 ps/um counted
+   p2c   c439773  as p2b, a repeated line estimated from p2b's arrivals    706.1 to 728.9 ps
+
+No early net lies within reach of slot-buffer banks 2 and 3, so p2a clocked them late, and it was stopped in its repair.
+On p2b every SRAM got one or two repeaters (lines of 50 to 103 um), and the estimate was too slow for a repeated line: the SRAMs came 17 to 49 ps before the aim.
+A least-squares line through p2b's 13 arrivals (45.4 ps, 21.2 ps a repeater and 0.37 ps a micrometre, each within 5 ps) is the estimate of p2c.
+On p2c the 13 SRAMs lie 7 ps before to 16 ps after the aim, on lines of 43 to 110 um with one or two repeaters (four SRAMs have two), against 684.6 to 702.0 ps on cts-a7 with single wires.
+p2c is the tree of the branch (its ``flow/cts.tcl`` is commit c439773's); p2b runs on only as the database of the grid comparison at global route.
