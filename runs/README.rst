@@ -32,6 +32,7 @@ mut-d273a11    d273a11 function         --         --             --     --     
 route-a6       7e40d4a GDS              -328.8     -437,173       -364.5 --        7542  59,338       ``route-a6.rst``, ``make signoff`` in a fresh clone: grt-a6 from the cache, five router passes, no repair, extracted parasitics
 signoff-a6     7e40d4a sign-off         see record see record     --     --        --    --           ``signoff-a6.rst``, the sign-off step of the same make on route-a6; design, bench, coverage, mutants pass; rtl open
 cts-a7         34a7ea1 clock tree       -83.2      -12,328        -69.1  --        --    59,570       ``cts-a7.rst``, branch ``cts-a7`` on place-a-6: gated branches, ring tree and SRAM clocks balanced after the tree
+place-p2       f37df74 placement        -0.8       -0.8           --     --        --    54,229       ``pass-2.rst``, branch ``pass-2`` from an empty cache: two-cut grid stacks, 112 lockup latches
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).

@@ -67,3 +67,22 @@ On p2b every SRAM got one or two repeaters (lines of 50 to 103 um), and the esti
 A least-squares line through p2b's 13 arrivals (45.4 ps, 21.2 ps a repeater and 0.37 ps a micrometre, each within 5 ps) is the estimate of p2c.
 On p2c the 13 SRAMs lie 7 ps before to 16 ps after the aim, on lines of 43 to 110 um with one or two repeaters (four SRAMs have two), against 684.6 to 702.0 ps on cts-a7 with single wires.
 p2c is the tree of the branch (its ``flow/cts.tcl`` is commit c439773's); p2b runs on only as the database of the grid comparison at global route.
+
+Grid: routing resources at global route
+---------------------------------------
+
+The flow's global-route stage (``flow/global_route.tcl``, 5 congestion passes, no repair, three threads each) ran on this pass's placed database, before any clock tree, once with its own grid and once with the old grid drawn again (run grt-place-p2, 26 December from 01:28 UTC).
+The resources that the router counts after the stage's layer adjustments:
+
+.. code-block:: text
+
+   layer  direction   old grid     two cuts     change
+   M3     vertical    1,982,514    2,849,939    +44%
+   M5     vertical    1,834,468    2,587,666    +41%
+   M7     vertical    1,581,794    2,149,062    +36%
+   M4     horizontal  2,387,900    2,427,285     +2%
+   M6     horizontal  2,552,288    2,597,871     +2%
+
+With the two-cut grid the route ended at 463 overflow after its 5 passes (M6 146, M3 92, M4 92, M5 70, M2 34, M7 29; 7 min of routing, 22 min with pin access, 8.0 GB).
+With the old grid the router stopped in its first extra pass with GRT-0229 ("Vertical edge usage exceeds the maximum allowed", usage 65535 against 3400 on one vertical edge), so that run gives no overflow to compare.
+Without a clock tree these are not the figures of the flow, whose global route comes after the tree and its hold buffers; grt-a6, on the old grid after the tree, overflowed by 1,934.
