@@ -83,6 +83,6 @@ The resources that the router counts after the stage's layer adjustments:
    M4     horizontal  2,387,900    2,427,285     +2%
    M6     horizontal  2,552,288    2,597,871     +2%
 
-With the two-cut grid the route ended at 463 overflow after its 5 passes (M6 146, M3 92, M4 92, M5 70, M2 34, M7 29; 7 min of routing, 22 min with pin access, 8.0 GB).
+With the two-cut grid the route ended at 463 overflow after its 5 passes (M6 146, M3 92, M4 92, M5 70, M2 34, M7 29; the router's own runtime 7 min, after pin access).
 With the old grid the router stopped in its first extra pass with GRT-0229 ("Vertical edge usage exceeds the maximum allowed", usage 65535 against 3400 on one vertical edge), so that run gives no overflow to compare.
 Without a clock tree these are not the figures of the flow, whose global route comes after the tree and its hold buffers; grt-a6, on the old grid after the tree, overflowed by 1,934.
