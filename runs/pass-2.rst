@@ -84,6 +84,6 @@ The resources that the router counts after the stage's layer adjustments:
    M6     horizontal  2,552,288    2,597,871     +2%
 
 With the two-cut grid the route ended at 463 overflow after its 5 passes (M6 146, M3 92, M4 92, M5 70, M2 34, M7 29; the router's own runtime 7 min, after pin access).
-Of the 408 congested edges in the route's congestion report, most lie between x = 150 and 250 um and y = 125 and 200 um, horizontal and vertical alike, where grt-a6 and route-a6 also crowded.
+Of the 408 congested edges in the route's congestion report, most lie between x = 150 and 250 um and y = 125 and 200 um, horizontal and vertical alike, west of and below the notch's corner at (268.3, 149.0) um: the same place as route-a6's violations (x 125 to 275, y 150 to 225, ``route-a6.rst``).
 With the old grid the router stopped in its first extra pass with GRT-0229 ("Vertical edge usage exceeds the maximum allowed", usage 65535 against 3400 on one vertical edge), so that run gives no overflow to compare.
 Without a clock tree these are not the figures of the flow, whose global route comes after the tree and its hold buffers; grt-a6, on the old grid after the tree, overflowed by 1,934.
