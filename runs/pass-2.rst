@@ -87,3 +87,20 @@ With the two-cut grid the route ended at 463 overflow after its 5 passes (M6 146
 Of the 408 congested edges in the route's congestion report, most lie between x = 150 and 250 um and y = 125 and 200 um, horizontal and vertical alike, west of and below the notch's corner at (268.3, 149.0) um: the same place as route-a6's violations (x 125 to 275, y 150 to 225, ``route-a6.rst``).
 With the old grid the router stopped in its first extra pass with GRT-0229 ("Vertical edge usage exceeds the maximum allowed", usage 65535 against 3400 on one vertical edge), so that run gives no overflow to compare.
 Without a clock tree these are not the figures of the flow, whose global route comes after the tree and its hold buffers; grt-a6, on the old grid after the tree, overflowed by 1,934.
+
+The stage's layer reductions were set when the pads closed a third of the vertical tracks.
+The same placed database routed with the vertical reductions halved (M3 0.15, M5 0.10, M7 0.10 in place of 0.30, 0.20, 0.20; run grt-place-p2-adj, 26 December from 02:20 UTC):
+
+.. code-block:: text
+
+   layer  overflow at 0.30/0.20/0.20   at 0.15/0.10/0.10   usage at 0.15/0.10/0.10
+   M2         34                          12                  60.8%
+   M3         92                           1                  40.5%
+   M4         92                          24                  50.6%
+   M5         70                           1                  17.0%
+   M6        146                          47                  30.2%
+   M7         29                           1                   6.1%
+   total     463                          86
+
+The vertical overflow is gone and the horizontal falls by two thirds, since routes that may climb to M5 and M7 leave M4 and M6 room.
+Branch ``pass-2`` takes the halved reductions (commit 466f7b1); whether the detailed router needs the reserve that they gave up is known only after a detailed route.
