@@ -102,5 +102,5 @@ The same placed database routed with the vertical reductions halved (M3 0.15, M5
    M7         29                           1                   6.1%
    total     463                          86
 
-The vertical overflow is gone and the horizontal falls by two thirds, since routes that may climb to M5 and M7 leave M4 and M6 room.
+The vertical overflow is gone and the horizontal falls by two thirds, most likely because routes that may climb to M5 and M7 leave M4 and M6 room (not traced net by net).
 Branch ``pass-2`` takes the halved reductions (commit 466f7b1); whether the detailed router needs the reserve that they gave up is known only after a detailed route.
