@@ -104,3 +104,21 @@ The same placed database routed with the vertical reductions halved (M3 0.15, M5
 
 The vertical overflow is gone and the horizontal falls by two thirds, most likely because routes that may climb to M5 and M7 leave M4 and M6 room (not traced net by net).
 Branch ``pass-2`` takes the halved reductions (commit 466f7b1); whether the detailed router needs the reserve that they gave up is known only after a detailed route.
+
+Clock tree: timing after repair
+-------------------------------
+
+The stage's own report (both corners loaded, wires estimated from placement) on tree p2b, 26 December 00:38 to 02:47 UTC (2 h 9 min, four threads):
+
+.. code-block:: text
+
+   setup at SS, clk         -166.4 ps    TNS -16,298 ps
+   hold at FF, clk          -68.6 ps     (scan_clk -68.6 ps)
+   hold buffers             20,919       (cts-a7: 20,083)
+   standard-cell area       58,945 um2
+
+Setup repair stopped at -166.5 ps on one endpoint, the enable of a clock gate in the ingress's descriptor staging (``code_slot[3].mask_word[7].word_gate.u_icg/ENA``); the next endpoints are registers of the same staging, -149 to -125 ps.
+A probe on p2b's database read the path: ``in_desc_valid``, whose 400 ps input budget now counts from the registers' mean clock arrival of 702.1 ps, through four gates to an ``OAI21x1`` at (97, 127) um that drives the gate's enable at (336, 107) um, 240 um away: 45.5 fF of wire, 449 ps of slew at the driver, 677 ps and 174.6 ps of wire delay at the pin.
+The gate's own clock arrives at 537.2 ps, 165 ps before the registers' mean, so the gating check has that much less of the cycle than a register would.
+The stage repairs timing after the tree but not slew; 14 pins were over the 320 ps limit there, this enable and the core clock mux's ``scan_clk`` input (682 ps, as on route-a6) the worst.
+A buffered enable line, or the slew repair that the global-route stage makes when ``ROUTE_REPAIR`` is on, would shorten the path by most of its wire delay; neither was tried here.
