@@ -122,3 +122,28 @@ A probe on p2b's database read the path: ``in_desc_valid``, whose 400 ps input b
 The gate's own clock arrives at 537.2 ps, 165 ps before the registers' mean, so the gating check has that much less of the cycle than a register would.
 The stage repairs timing after the tree but not slew; 14 pins were over the 320 ps limit there, this enable and the core clock mux's ``scan_clk`` input (682 ps, as on route-a6) the worst.
 A buffered enable line, or the slew repair that the global-route stage makes when ``ROUTE_REPAIR`` is on, would shorten the path by most of its wire delay; neither was tried here.
+
+Tree p2c, the branch's tree, 26 December 01:00 to 03:14 UTC (2 h 14 min, four threads), the same report:
+
+.. code-block:: text
+
+   figure                   cts-a7       p2b          p2c
+   setup at SS, clk         -83.2 ps     -166.4 ps    -167.0 ps
+   setup TNS                -12,328 ps   -16,298 ps   -13,940 ps
+   hold at FF, clk          -69.1 ps     -68.6 ps     -68.3 ps
+   hold buffers             20,083       20,919       20,924
+   standard-cell area       59,570 um2   58,945 um2   59,019 um2
+
+p2c stops at the same clock-gate enable as p2b.
+The own clock-arrival check (``scripts/clock_arrival.tcl``) on p2c's database at SS, with wires estimated from placement (run arrival-p2c, 03:20 UTC, 2 min), fails on one SRAM:
+
+.. code-block:: text
+
+   clk SS: 43956 registers, insertion 752.9 ps (697.9 to 939.1), skew 241.2 ps
+   clk SS: 2936 port registers, insertion 745.3 ps, at most 58.4 ps from the mean of all registers
+   SRAM clock pins 697.9 to 743.4 ps, 9.5 to 55.0 ps before the registers' mean
+   FAIL u_polar_dec.path_memory[2] at 697.9 ps, -55.0 ps from the registers' mean (bar 50 ps)
+   cfg_clk SS: 240 registers, insertion 623.9 ps, skew 65.1 ps; port registers at most 44.9 ps from the mean
+
+After repair the registers' mean lies 10 ps above the free registers' median that the stage aims from, so an aim 30 ps below that median leaves about 20 ps of the check's 50 ps; aiming from the mean of all registers would keep the SRAMs centred.
+On route-a6 the same check failed 6 SRAMs at SS, up to +121.3 ps, and its port registers lay up to 95.1 ps from the mean.
