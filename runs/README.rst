@@ -33,6 +33,9 @@ route-a6       7e40d4a GDS              -328.8     -437,173       -364.5 --     
 signoff-a6     7e40d4a sign-off         see record see record     --     --        --    --           ``signoff-a6.rst``, the sign-off step of the same make on route-a6; design, bench, coverage, mutants pass; rtl open
 cts-a7         34a7ea1 clock tree       -83.2      -12,328        -69.1  --        --    59,570       ``cts-a7.rst``, branch ``cts-a7`` on place-a-6: gated branches, ring tree and SRAM clocks balanced after the tree
 place-p2       f37df74 placement        -0.8       -0.8           --     --        --    54,229       ``pass-2.rst``, branch ``pass-2`` from an empty cache: two-cut grid stacks, 112 lockup latches
+cts-p2c        c439773 clock tree       -167.0     -13,940        -68.3  --        --    59,019       ``pass-2.rst``, on place-p2: SRAM clock lines with repeaters; a clock-gate enable from ``in_desc_valid`` is the worst path
+grt-p2b        466f7b1 global route     -232.0     not read       -132.1 730       --    58,945       ``pass-2.rst``, trial on tree p2b with the vertical reductions before 466f7b1; 5 passes, no repair
+grt-p2c        466f7b1 global route     -245.6     not read       -135.5 284       --    59,019       ``pass-2.rst``, the branch's stage on cts-p2c: 5 passes, no repair, halved vertical reductions
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).

@@ -147,3 +147,30 @@ The own clock-arrival check (``scripts/clock_arrival.tcl``) on p2c's database at
 
 After repair the registers' mean lies 10 ps above the free registers' median that the stage aims from, so an aim 30 ps below that median leaves about 20 ps of the check's 50 ps; aiming from the mean of all registers would keep the SRAMs centred.
 On route-a6 the same check failed 6 SRAMs at SS, up to +121.3 ps, and its port registers lay up to 95.1 ps from the mean.
+
+Global route after the tree
+---------------------------
+
+The branch's global-route stage on p2c (``make global_route GRT_CONGESTION_ITERATIONS=5 ROUTE_REPAIR=0 ROUTE_DIRTY=1``, commit 466f7b1 with the halved vertical reductions, four threads, from 03:14 UTC; run grt-p2c), and beside it a trial on p2b with the reductions before that commit (run grt-p2b, from 02:47 UTC, 34 min 56 s, 11.7 GB), against grt-a6 (old grid, old reductions, cts-a6):
+
+.. code-block:: text
+
+   run                              grt-a6           grt-p2b          grt-p2c
+   grid                             old              two cuts         two cuts
+   M3, M5, M7 reductions            0.30/0.20/0.20   0.30/0.20/0.20   0.15/0.10/0.10
+   overflow by layer
+     M2                             186              43               23
+     M3                             566              115              0
+     M4                             337              175              141
+     M5                             271              85               4
+     M6                             449              248              115
+     M7                             125              64               1
+     total                          1,934            730              284
+   setup, global-route parasitics   -197.3 ps        -232.0 ps        -245.6 ps
+   hold, global-route parasitics    -324.4 ps        -132.1 ps        -135.5 ps
+
+(grt-a6's column of overflow by layer is from the working notes of its run; its totals are in ``cts-a6.rst``.)
+The grid with the new tree and placement takes the overflow from 1,934 to 730 (grt-a6 against grt-p2b, which differ in all three; the old grid alone could not be routed on this placement, see above), and the halved reductions take it from 730 to 284 (p2b and p2c differ only in the SRAMs' clock lines).
+What remains is horizontal, on M4 and M6: of the 257 congested edges in grt-p2c's report most lie between x = 175 and 225 um and y = 150 and 290 um, along the west side of the notch (which starts at x = 268.3 um).
+Setup and hold are before any repair; the stage's repair on global-route parasitics (``ROUTE_REPAIR``) was left out, as in grt-a6.
+There is still overflow, so no detailed route was started.
