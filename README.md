@@ -7,7 +7,7 @@ It is one hardened block in ASAP7 at 1.0 GHz, with 13 SRAM macros in an L-shaped
 
 ![routed layout of the frozen RTL (run route-a6) with the placement density drawn over it: slot-buffer banks under the north edge, channel memory at the west edge, maps in the south arm, path memories east of the corner, the notch shaded](runs/route-a6-final.png)
 
-**Status: not signed off.** The frozen RTL of commit d273a11 has been placed (run place-a-6), given its clock tree (cts-a6), routed and streamed to GDS (route-a6) by `make signoff` in a fresh clone of commit 7e40d4a, as a first pass however dirty: the global route overflows by 1,934, the detailed route leaves 7,542 violations after five passes, and on extracted parasitics setup misses by 328.8 ps at SS and hold in shift mode by 364.5 ps. The causes are wires that cross the middle of the L between the two arms, and the clock tree's spread of register latencies (336 to 924 ps), see `runs/`. A clock-tree stage that balances the gated branches, the ring tree and the SRAM clocks has been tried on a branch (run cts-a7) and is not yet in the flow. The synthesized size is far over the plan. Open items are listed in `signoff/pending`.
+**Status: not signed off.** The frozen RTL of commit d273a11 has been placed (run place-a-6), given its clock tree (cts-a6), routed and streamed to GDS (route-a6) by `make signoff` in a fresh clone of commit 7e40d4a, as a first pass however dirty: the global route overflows by 1,934, the detailed route leaves 7,542 violations after five passes, and on extracted parasitics setup misses by 328.8 ps at SS and hold in shift mode by 364.5 ps. The causes are wires that cross the middle of the L between the two arms, and the clock tree's spread of register latencies (336 to 924 ps), see `runs/`. A second pass on branch `pass-2` (`runs/pass-2.rst`) rebuilt everything from synthesis with that balanced tree (SRAM clock lines now repeated every 40 um), a power grid whose via stacks are two cuts wide so that no supply pad closes the vertical tracks or breaks the M7 width rule, halved vertical route reductions, and an ECO stage after the detailed route that has not yet run; its global route after the tree overflows by 284 (grt-p2c), all but 5 of it horizontal, and it has not yet been routed in detail, so it is not in `main`'s flow. The synthesized size is far over the plan. Open items are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -18,8 +18,8 @@ Each figure names its run; `runs/README.rst` gives the commit of each run.
 | core clock | 1.0 GHz at SS 0.63 V 100 C, hold at FF, 5% OCV | -7.6 ps at SS after placement (estimated wires, ideal clocks), within the placement target of -50 ps; after the tree -123.1 ps setup at SS and -234.6 ps hold at FF; routed, on extracted parasitics with no repair after the tree, -328.8 ps setup at SS (4,479 endpoints), -143.7 ps functional hold at SS and -363.9 ps in shift mode, the sign-off's figures | place-a-6; cts-a6; route-a6; signoff-a6 |
 | ingress rate | at least 16 LLRs a cycle | 16.0 | bench `test=workload` |
 | verdict to first part-2 LLR | at most 8 cycles | 5 | bench `test=workload`, `test=ulsch_lead` |
-| leaf loop | one cycle | one cycle, `scripts/leaf_loop.tcl` on the clock-tree database with estimated wires | cts-a1 |
-| global route | no overflow | 1,934 overflow on the frozen RTL's tree, 5 congestion passes (6,459 on place-a-4's) | grt-a6; grt-a4-2 |
+| leaf loop | one cycle | one cycle, `scripts/leaf_loop.tcl` on the clock-tree database with estimated wires (cts-a1) and on pass-2's placed database (80 s); on route-a6's routed database with its SPEF no verdict in 35 minutes, a failure by time-out; `make leaf-loop` now reads the routed database without its SPEF, not yet run so | cts-a1; pass-2; signoff-a6 |
+| global route | no overflow | 1,934 overflow on the frozen RTL's tree, 5 congestion passes (6,459 on place-a-4's); 284 on branch `pass-2` with the two-cut grid and halved vertical reductions | grt-a6; grt-a4-2; grt-p2c |
 | detailed route | no violation | 7,542 router violations after 5 passes, three quarters M3 shorts, in the middle of the L (11,887 on place-a-4's placement) | route-a6; route-a4 |
 | decode of a 512-bit part 1 | about 2,000 cycles after the last part-1 LLR | 2,148 (C = 1,981 in the decoder) | bench `test=sizes` |
 | cells | about 50,000 planned, at most 150,000 synthesized | 223,757, missed | synthesis of place-a-6 |
