@@ -174,3 +174,8 @@ The grid with the new tree and placement takes the overflow from 1,934 to 730 (g
 What remains is horizontal, on M4 and M6: of the 257 congested edges in grt-p2c's report most lie between x = 175 and 225 um and y = 150 and 290 um, along the west side of the notch (which starts at x = 268.3 um).
 Setup and hold are before any repair; the stage's repair on global-route parasitics (``ROUTE_REPAIR``) was left out, as in grt-a6.
 There is still overflow, so no detailed route was started.
+
+.. figure:: cts-p2c.png
+   :alt: tree p2c's database with the placement density drawn over it: four slot-buffer banks under the north edge, the notch in the north-east, the maps in the south-west, the path memories east of the corner
+
+   The clock-tree database of p2c with the placement density (``scripts/layout_image.tcl``, written 26 December 03:49 UTC). grt-p2c's horizontal overflow lies around the third of the four macros under the north edge, counted from the west, and in the channels beside it, down to about y = 150 um.
