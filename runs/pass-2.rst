@@ -151,7 +151,7 @@ On route-a6 the same check failed 6 SRAMs at SS, up to +121.3 ps, and its port r
 Global route after the tree
 ---------------------------
 
-The branch's global-route stage on p2c (``make global_route GRT_CONGESTION_ITERATIONS=5 ROUTE_REPAIR=0 ROUTE_DIRTY=1``, commit 466f7b1 with the halved vertical reductions, four threads, from 03:14 UTC; run grt-p2c), and beside it a trial on p2b with the reductions before that commit (run grt-p2b, from 02:47 UTC, 34 min 56 s, 11.7 GB), against grt-a6 (old grid, old reductions, cts-a6):
+The branch's global-route stage on p2c (``make global_route GRT_CONGESTION_ITERATIONS=5 ROUTE_REPAIR=0 ROUTE_DIRTY=1``, commit 466f7b1 with the halved vertical reductions, four threads, 03:14 to 03:50 UTC, 11.7 GB; run grt-p2c), and beside it a trial on p2b with the reductions before that commit (run grt-p2b, from 02:47 UTC, 34 min 56 s, 11.7 GB), against grt-a6 (old grid, old reductions, cts-a6):
 
 .. code-block:: text
 
