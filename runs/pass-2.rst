@@ -66,7 +66,7 @@ No early net lies within reach of slot-buffer banks 2 and 3, so p2a clocked them
 On p2b every SRAM got one or two repeaters (lines of 50 to 103 um), and the estimate was too slow for a repeated line: the SRAMs came 17 to 49 ps before the aim.
 A least-squares line through p2b's 13 arrivals (45.4 ps, 21.2 ps a repeater and 0.37 ps a micrometre, each within 5 ps) is the estimate of p2c.
 On p2c the 13 SRAMs lie 7 ps before to 16 ps after the aim, on lines of 43 to 110 um with one or two repeaters (four SRAMs have two), against 684.6 to 702.0 ps on cts-a7 with single wires.
-p2c is the tree of the branch (its ``flow/cts.tcl`` is commit c439773's); p2b runs on only as the database of the grid comparison at global route.
+p2c is the tree of the branch (its ``flow/cts.tcl`` is commit c439773's); p2b served only as the database of the trial grt-p2b below.
 
 Grid: routing resources at global route
 ---------------------------------------
@@ -135,7 +135,7 @@ Tree p2c, the branch's tree, 26 December 01:00 to 03:14 UTC (2 h 14 min, four th
    standard-cell area       59,570 um2   58,945 um2   59,019 um2
 
 p2c stops at the same clock-gate enable as p2b.
-The own clock-arrival check (``scripts/clock_arrival.tcl``) on p2c's database at SS, with wires estimated from placement (run arrival-p2c, 03:20 UTC, 2 min), fails on one SRAM:
+The own clock-arrival check (``scripts/clock_arrival.tcl``) on p2c's database at SS, with wires estimated from placement (run arrival-p2c, after 03:14 UTC, 2 min), fails on one SRAM:
 
 .. code-block:: text
 
@@ -171,7 +171,7 @@ The branch's global-route stage on p2c (``make global_route GRT_CONGESTION_ITERA
 
 (grt-a6's column of overflow by layer is from the working notes of its run; its totals are in ``cts-a6.rst``.)
 The grid with the new tree and placement takes the overflow from 1,934 to 730 (grt-a6 against grt-p2b, which differ in all three; the old grid alone could not be routed on this placement, see above), and the halved reductions take it from 730 to 284 (p2b and p2c differ only in the SRAMs' clock lines).
-What remains is horizontal, on M4 and M6: of the 257 congested edges in grt-p2c's report most lie between x = 175 and 225 um and y = 150 and 290 um, along the west side of the notch (which starts at x = 268.3 um).
+All but 5 of what remains is horizontal (M4 141, M6 115, M2 23): of the 257 congested edges in grt-p2c's report most lie between x = 175 and 225 um and y = 150 and 290 um, along the west side of the notch (which starts at x = 268.3 um).
 Setup and hold are before any repair; the stage's repair on global-route parasitics (``ROUTE_REPAIR``) was left out, as in grt-a6.
 There is still overflow, so no detailed route was started.
 
