@@ -179,3 +179,5 @@ There is still overflow, so no detailed route was started.
    :alt: tree p2c's database with the placement density drawn over it: four slot-buffer banks under the north edge, the notch in the north-east, the maps in the south-west, the path memories east of the corner
 
    The clock-tree database of p2c with the placement density (``scripts/layout_image.tcl``, written 26 December 03:49 UTC). grt-p2c's horizontal overflow lies around the third of the four macros under the north edge, counted from the west, and in the channels beside it, down to about y = 150 um.
+
+A trial of the same stage with the repair on global-route parasitics (``ROUTE_REPAIR=1``, run grt-p2c-repair, from 03:49 UTC) routed to the same 284 overflow, then started ``repair_design``, which after 10 minutes still showed only its first line (272,409 nets to look at); it was stopped unfinished when the working session ended, so it gives no figure.
