@@ -40,7 +40,7 @@ floorplan: scan
 		$(OPENROAD) flow/floorplan.tcl
 
 pdn: floorplan
-	@$(STAGE) pdn $(BUILD_DIR)/2_3_pdn.odb flow/pdn.tcl flow/settings.tcl $(BUILD_DIR)/2_2_floorplan.odb -- \
+	@$(STAGE) pdn $(BUILD_DIR)/2_3_pdn.odb flow/pdn.tcl flow/grid.tcl flow/settings.tcl $(BUILD_DIR)/2_2_floorplan.odb -- \
 		$(OPENROAD) flow/pdn.tcl
 
 global_place: pdn

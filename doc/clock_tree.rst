@@ -21,7 +21,9 @@ non-default rules           none (``-apply_ndr none``)
 dummy loads                 none (the tree builder finds no layout for its dummy inverters, CTS-0118)
 wire estimate               M5 resistance and capacitance (``set_wire_rc -clock -layer M5``)
 clock routing layers        M4 to M7
-SRAM clock pins             taken off the tree before it is built, then one ``BUFx12`` per SRAM at leaf depth
+gated branches              a ``BUFx4`` in front of a clock gate, per round, until its registers' median is within 12 ps of the free registers'
+ring tree                   ``BUFx4`` buffers after the ring's clock mux until the ring's median is within 12 ps of the core's
+SRAM clock pins             taken off the tree before it is built, then one ``BUFx12`` per SRAM on the free-tree net that gives the aimed arrival, with repeaters every 40 um at most
 repair after the tree       setup at both corners, then hold
 =========================== =====================================================================================
 
@@ -36,16 +38,39 @@ Without level balancing, the first tree on the placed database of run place-a-1 
 With balancing the registers lay between 628 and 710 ps (5th to 95th percentile, estimated wires, run tree-a1-3 in ``runs/clock-tree-a1.rst``).
 Non-default rules are left off because timing repair after the tree has stopped with ODB-0445 on ASAP7 when the tree's nets carried one.
 
+Gated branches
+--------------
+
+Level balancing gives the gated and free branches the same number of levels, not the same delay.
+On the tree of run cts-a6 the registers behind the 958 clock gates had a median arrival of 687.9 ps at SS against 727.1 ps for the 12,925 free registers, and the earliest gated branch lay 110 ps ahead (``scripts/clock_sinks.tcl`` on cts-a6's database).
+Hold repair then put buffers on the scan hops between neighbouring registers of different branches: 24,098 in cts-a6.
+After the tree, the stage measures each gate's registers, and in each round puts one ``BUFx4`` in front of the clock pin of every gate whose registers' median arrival lies more than 12 ps before the free registers' median.
+A buffer there delays the whole branch and nothing else, and gives the gate's enable more time.
+On place-a-6 five rounds placed 1,187 buffers (run cts-a7).
+Branches later than the free tree are left alone.
+
+Ring tree
+---------
+
+In shift mode ``scan_clk`` drives both trees through their clock muxes.
+The ring's tree has 315 registers and four levels, and cts-a6 clocked them 550 ps before the core's; the functional paths between the ring and the core's crossings then missed hold by up to 235 ps at FF in that mode, and a chain hop from the ring to the core needed its lockup latch.
+In functional mode ``cfg_clk`` is asynchronous to ``clk`` and the ring's port budgets follow its own tree, so a later ring tree costs nothing there.
+The stage therefore puts ``BUFx4`` buffers between the ring's clock mux and its tree until the ring's median arrival is within 12 ps of the core's: 18 buffers on place-a-6, from 295.7 to 752.3 ps (run cts-a7, both corners loaded, late arrival).
+
 SRAM clock pins
 ---------------
 
 The tree builder puts macros on a tree of their own, and on an earlier ASAP7 block this clocked the SRAMs up to 150 ps before the registers that exchange data with them, which turned into hold buffers on every SRAM input.
 The 13 SRAM clock pins are therefore disconnected before the tree is built.
-Afterwards each SRAM gets a ``BUFx12`` of its own, placed beside the leaf buffer nearest to its clock pin and driven by the same net, so it sits at the depth of the leaf buffers.
-It drives the long wire to the pin alone (up to about 75 um for the slot-buffer banks, whose pins lie on one long edge), which would otherwise slow every register on a leaf net.
-Only nets reached through buffers are candidates, so no SRAM is ever clocked from a gated branch, and clock gates do not count as registers when a leaf is chosen, because the leaves of the gates' own tree lie about 150 ps ahead of the registers' leaves.
-An SRAM hung one level above the leaf buffers was tried on the same tree, to give the SRAM reads (240 ps from clock to data at SS) more of the cycle.
-The read paths gained nothing, and SRAM-input misses among the 2,000 worst endpoints rose from 31 to 50, so the leaf depth stays.
+Afterwards each SRAM gets a ``BUFx12`` of its own, driven by a net of the free tree, never one behind a clock gate, and placed beside that net's driver, so that it drives the wire to the pin alone.
+The net is chosen by its arrival: the one whose driver's arrival plus 25 ps for the buffer and 1 ps for each micrometre to the pin comes nearest the free registers' median less 30 ps.
+The lead gives the reads (240 ps from clock to data at SS) a little more of the cycle, and stays inside the clock-arrival check's bound of 50 ps from the registers' mean.
+The delay figures were measured on a first try of cts-a7, which took the buffer and wire as 30 ps and missed the aim by up to 138 ps; with them the 13 pins landed between 719.5 and 735.8 ps against an aim of 731.2 ps.
+A line longer than 40 um is cut into equal pieces by further ``BUFx12`` repeaters on the straight line from the driver to the pin, because a wire's share of the slew grows with the square of its length: on cts-a7 the channel memory's single buffer drove 121 um, and its pin had the design's worst clock slew, 253.4 ps at SS against the 60 ps that sign-off allows at typical.
+A repeated line is estimated as 45.4 ps, 21.2 ps a repeater and 0.37 ps a micrometre, a least-squares line through the 13 arrivals of tree p2b of pass-2, whose repeated lines the single-wire figures had put 17 to 49 ps too late.
+With it, tree p2c clocked the 13 pins between 706.1 and 728.9 ps against an aim of 713.0 ps, four of them through two repeaters (``runs/pass-2.rst``).
+Taking only nets within 40 to 45 um of the pin instead left slot-buffer banks 2 and 3 on late nets (830 ps), since no early net lies near them.
+The earlier rule, one buffer beside the leaf buffer nearest to the pin, left the SRAMs at the arrival of whichever leaf was nearest: on cts-a6 map 2's SRAM was clocked at 784.3 ps and the register that takes its read at 593.9 ps.
 
 Timing after the tree
 ---------------------
@@ -58,8 +83,7 @@ The hold margin covers the difference between placement estimates and extracted 
 ``test_mode`` is static while any clock runs, and each mode's constraints hold it by case analysis, so the flow sets a false path from ``test_mode`` in its own sessions.
 This exception is in the flow scripts, not in a constraints file, and it is never seen by sign-off.
 
-In shift mode the ring tree and the core tree both carry ``scan_clk``, and a chain that passes from a ring register to a core register crosses from the short tree to the long one.
-Those hops are left to hold repair.
+In shift mode the ring tree and the core tree both carry ``scan_clk``; with the ring tree delayed to the core's (section Ring tree) a chain hop between them is an ordinary hop, and the lockup latches stay as a margin.
 
 Checks
 ------

@@ -118,7 +118,7 @@ Its east pins keep their positions along the edge and their order, and move west
 Power grid
 ----------
 
-``flow/pdn.tcl`` builds the grid after the floorplan.
+``flow/pdn.tcl`` builds the grid after the floorplan, as ``flow/grid.tcl`` defines it.
 
 ======== ========== ======== ======== ===============================================
 layer    direction  width    pitch    use
@@ -129,8 +129,10 @@ M8       horizontal 1.0      8.64     straps over the macros only
 ======== ========== ======== ======== ===============================================
 
 The rails rise to the M9 straps through via stacks at every crossing, and the SRAMs' M4 supply bars join the M9 straps through via stacks as well.
-Every stack uses a cut pitch of 0.114 um, which meets the spacing of each via layer up to V8.
+Every stack uses a cut pitch of 0.114 um, which meets the spacing of each via layer up to V8, and two columns of cuts, so that its pads on M3, M5 and M7 are 0.13 to 0.15 um wide (measured on the grid of the place-a-6 floorplan drawn this way).
 M3 to M7 carry only the pads of these stacks and are otherwise left to the signals.
+Stacks as wide as the straps, as the grid had them up to run signoff-a6, leave pads of 0.94 um on M3 to M7 at every rail under every strap.
+Those break the 640 nm maximum width of M7 (rule M7.W.2: 18,984 markers in signoff-a6) and close the vertical tracks of M3, M5 and M7 under both straps, 1.9 um of every 5.4 um; the global route of grt-a6 counted about 30% fewer tracks on those layers than their pitches give beside M4 and M6.
 M8 runs parallel to the rails, and an M8 strap over the rows would stop the stacks of every rail of the other net beneath it.
 The first grid had M8 straps over the rows and failed in the grid generator (PDN-0179, unrepairable channels), so M8 straps are kept to the macros.
 The 5.4 um pitch of the M9 pairs puts both nets over every macro and every channel between macros, the narrowest being the 8.36 um channel memory.

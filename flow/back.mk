@@ -18,7 +18,7 @@ DRT_CORES := 8
 # decks (about 19 GB) and the timing (about 17 GB) fit the machine's 47 GB.
 SIGNOFF_CORES := 8
 
-.PHONY: cts global_route detail_route finish stream images gds signoff own-checks \
+.PHONY: cts global_route detail_route eco finish stream images gds signoff own-checks \
 	scan-shift reset-unknowns slvt-share leaf-loop p2-latency clock-arrival own-checks-selftest
 
 cts: place
@@ -37,9 +37,20 @@ detail_route: global_route
 		env DRT_END_ITERATION=$(DRT_END_ITERATION) ROUTE_DIRTY=$(ROUTE_DIRTY) \
 		openroad -threads $(DRT_CORES) -no_init -exit flow/detail_route.tcl
 
-finish: detail_route
+# ECO on the routed database: repairs on extracted parasitics and an
+# incremental route of the touched nets (flow/eco.tcl). ECO_ROUNDS = 0 passes
+# the routed database through. It routes, so it takes the router's threads.
+ECO_ROUNDS ?= 1
+
+eco: detail_route
+	@$(STAGE) eco $(BUILD_DIR)/5_3_eco.odb flow/eco.tcl flow/settings.tcl flow/corners.tcl constraints/flow.sdc \
+		$(BUILD_DIR)/5_2_route.odb -- \
+		env ECO_ROUNDS=$(ECO_ROUNDS) DRT_END_ITERATION=$(DRT_END_ITERATION) ROUTE_DIRTY=$(ROUTE_DIRTY) \
+		openroad -threads $(DRT_CORES) -no_init -exit flow/eco.tcl
+
+finish: eco
 	@$(STAGE) finish $(BUILD_DIR)/6_final.odb flow/finish.tcl flow/clock_report.tcl flow/corners.tcl constraints/flow.sdc \
-		$(BUILD_DIR)/5_2_route.odb -- $(OPENROAD) flow/finish.tcl
+		$(BUILD_DIR)/5_3_eco.odb -- $(OPENROAD) flow/finish.tcl
 
 # GDS
 # The technology file is written next to the DEF, because KLayout finds the

@@ -13,18 +13,22 @@ unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # routing resources
 # M2 carries the cells' pin access and a via-stack pad at every rail and
 # strap crossing, so it gets the largest reduction. M4 holds the SRAM pins,
-# which crowd the channels between the banks and between the maps. M5 to M7
-# are nearly free of supply shapes and take the long buses.
+# which crowd the channels between the banks and between the maps.
+# The vertical M3, M5 and M7 keep most of their tracks: since the grid's via
+# stacks are two cuts wide (flow/grid.tcl) no supply pad closes them, and on
+# pass-2's placed database halving their reductions (from 0.30, 0.20 and
+# 0.20) took the overflow after 5 passes from 463 to 86, with M5 and M7 still
+# 17% and 6% used (runs/pass-2.rst).
 # The first global route of place-a-4's tree overflowed by 17,917, all but
 # 3,255 of it horizontal (M4 6,084, M6 6,597) while M5 and M7 were half and
 # a fifth used, so the horizontal M4 and M6 give up less of their tracks.
 set_routing_layers -signal M2-[lindex $signal_layers 1] -clock M4-[lindex $signal_layers 1]
 set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M4 0.25
-set_global_routing_layer_adjustment M5 0.20
+set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.10
-set_global_routing_layer_adjustment M7 0.20
+set_global_routing_layer_adjustment M7 0.10
 
 # global route
 # Overflow stops the flow at the end of this stage, because detailed routing

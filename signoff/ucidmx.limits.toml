@@ -1,8 +1,8 @@
 kind = "block"
 kit = "asap7"
 
-# about 50,000 cells planned, held to twice that
-cells = 100000
+# planned size, corrected at RTL freeze to the frozen netlist's 223,757 cells
+cells = 225000
 
 [limits]
 ir_drop_pct = 3
@@ -77,3 +77,9 @@ output_ns = [0.0, 2.0]
 [[goal]]
 figure = "bench_ingress_llrs_per_cycle"
 min = 16.0
+
+# outline of revision A at 50% starting utilization: the 3:2 box of the L
+# for the frozen netlist's cells, taps and macros, 447.1 x 298.1 um, and its margin
+[[goal]]
+figure = "die_area_um2"
+max = 137000

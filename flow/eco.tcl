@@ -1,0 +1,151 @@
+# ECO stage: repairs on the routed database's extracted parasitics, then an
+# incremental route of the nets that the repairs touched.
+# Written before any routed database of pass-2 existed: it has not yet run.
+# Knobs, from the environment:
+# ECO_ROUNDS is the number of repair rounds (default 1); 0 passes the routed
+# database through unchanged.
+# DRT_END_ITERATION and ROUTE_DIRTY act as in the detailed-route stage.
+source $::env(FLOW_DIR)/settings.tcl
+read_db $::env(BUILD_DIR)/5_2_route.odb
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set_routing_layers -signal M2-[lindex $signal_layers 1] -clock M4-[lindex $signal_layers 1]
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+set_propagated_clock [all_clocks]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set rounds [env_or ECO_ROUNDS 1]
+set end_iteration [env_or DRT_END_ITERATION 64]
+set route_dirty [env_or ROUTE_DIRTY 0]
+file mkdir $::env(BUILD_DIR)/reports
+
+# parasitics of the routed wires, the same for both corners as in the finish
+# stage (ASAP7 has one set of extraction rules)
+proc read_extracted {} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(BUILD_DIR)/5_3_eco_in.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(BUILD_DIR)/5_3_eco_in.spef
+  }
+}
+
+proc report_state {label} {
+  puts "$label"
+  foreach corner {slow fast} {
+    puts "corner $corner"
+    report_checks -path_delay max -scenes $corner -format slack_only -digits 1
+    report_checks -path_delay min -scenes $corner -format slack_only -digits 1
+  }
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# Every instance's master and place, so that the nets of new, resized and
+# moved cells can be found after the repairs.
+proc placement_snapshot {} {
+  set snapshot [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $snapshot
+}
+
+for {set round 1} {$round <= $rounds} {incr round} {
+  read_extracted
+  report_state "eco round $round: before repair"
+  set before [placement_snapshot]
+
+  # Global routing is rebuilt for the incremental route of the changed nets.
+  global_route -start_incremental
+
+  # Margins of zero: the parasitics are the extracted ones. Hold keeps 5 ps
+  # for the difference between the flow's timing and the sign-off's.
+  repair_design -slew_margin 0 -cap_margin 0
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin 5 -verbose
+
+  # Only new and resized cells move in legalization: the others are locked
+  # around it and placed again after it.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # The wires of every net on a new, resized or moved cell are removed, and
+  # the incremental route draws them again.
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  set destroyed 0
+  dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco round $round: [dict size $changed] nets on changed cells, $destroyed wires removed"
+  global_route -end_incremental
+  write_guides $::env(BUILD_DIR)/route_eco.guide
+
+  detailed_route \
+    -droute_end_iter $end_iteration \
+    -output_drc $::env(BUILD_DIR)/reports/eco_drc.rpt \
+    -verbose 1
+}
+
+set unrouted [expr {![design_is_routed]}]
+if {$unrouted} {
+  if {!$route_dirty} {
+    error "the ECO's route left nets unrouted"
+  }
+  puts "MISS: the ECO's route left nets unrouted, carried on (ROUTE_DIRTY = 1)"
+}
+set markers 0
+if {$rounds > 0} {
+  if {![file exists $::env(BUILD_DIR)/reports/eco_drc.rpt]} {
+    error "the ECO's route wrote no violation report"
+  }
+  set channel [open $::env(BUILD_DIR)/reports/eco_drc.rpt]
+  set markers [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  read_extracted
+  report_state "after the ECO"
+}
+puts "router violations after the ECO: $markers"
+write_db $::env(BUILD_DIR)/5_3_eco.odb
+if {$markers} {
+  if {!$route_dirty} {
+    error "the ECO's route leaves $markers violations, see $::env(BUILD_DIR)/reports/eco_drc.rpt"
+  }
+  puts "MISS: the ECO's route leaves $markers violations, carried on (ROUTE_DIRTY = 1)"
+}
