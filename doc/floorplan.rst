@@ -4,66 +4,41 @@ Floorplan
 UCIDMX is an L-shaped block: a box of 3:2 with its north-east corner cut out for the channel estimator.
 Revision A and revision B share one floorplan.
 Every macro and every north, west and south pin lies inside revision B's outline, so revision B differs from revision A only by a full-height strip off the east edge and by the position of the east pins, which keep their order.
-The floorplan is written by ``flow/floorplan.tcl`` from the synthesized netlist after scan insertion, and every size below is computed there from the measured areas, so that a change of the netlist moves the outline without a change of the script.
+The outline is fixed with the chip: revision A's box, its notch and revision B's strip are the numbers below, which were derived at RTL freeze from the measured areas, and ``flow/settings.tcl`` holds them. The floorplan is written by ``flow/floorplan.tcl``, which places the macros and pins from those numbers and the macros' own sizes and pin counts, and ``make check-floorplan`` compares the netlist's measured utilization with the targets.
 
 Outline
 -------
 
 Let W and H be the width and height of the core's box.
 The notch is 0.4 W wide and 0.5 H high, so the L has an area of 0.8 W H = 1.2 H\ :sup:`2`.
-The L is sized so that standard cells after scan insertion, taps and macros fill 50% of it:
+At RTL freeze the L was sized so that standard cells after scan insertion, taps and macros fill 50% of it:
 
     A\ :sub:`L` = (A\ :sub:`cells` + A\ :sub:`taps` + A\ :sub:`macros`) / 0.50, H = (A\ :sub:`L` / 1.2)\ :sup:`1/2`, W = 1.5 H
 
-The tap area depends on the rows that the macros leave, so the script places the macros and taps once in a trial outline, measures the taps, and sizes the final outline with them.
-H and the notch's lower edge are rounded down to 0.54 um (two rows), and W and the notch's west edge to 0.432 um (a common multiple of the site and of the M5 track pitch).
+H and the notch's lower edge were rounded down to 0.54 um (two rows), and W and the notch's west edge to 0.432 um (a common multiple of the site and of the M5 track pitch).
 A margin of 2.16 um separates the core from the die on every side.
-
 Revision B removes a full-height strip of width s from the east edge so that the same cells, taps and macros fill 55%.
 The north half of the strip already lies in the notch, so only the south arm shrinks:
 
     s = A\ :sub:`L` (1 - 0.50 / 0.55) / (0.5 H) = A\ :sub:`L` / (5.5 H)
 
 The strip is narrower than the notch, so revision B is still an L, with a narrower notch.
+The derivation with the freeze's areas is in the specification (section Outline).
+Since then the outline is a contract with the chip and no longer follows the netlist:
 
-The figures below are from run floorplan-a-1 (runs/floorplan-a-1.rst), the first floorplan of the complete RTL, and from the floorplans of runs place-a-1 and place-a-4, whose utilization is the floorplan check's (``make check-floorplan``) on the stitched and legalized database.
-The cell area is about five times the plan's estimate of 7,500 um\ :sup:`2`, so the block is about twice the planned size.
+==================================== ==========================================
+quantity                             value
+==================================== ==========================================
+core box W x H                       447.120 x 298.080 um
+notch, width x height                178.848 x 149.040 um, from x 268.272, y 149.040
+revision B strip s                   64.800 um
+die                                  the box with 2.16 um on every side, 451.440 x 302.400 um (136,515 um\ :sup:`2`)
+area of the L, revision A            106,622 um\ :sup:`2`
+area of the L, revision B            96,964 um\ :sup:`2`
+==================================== ==========================================
 
-.. list-table::
-   :header-rows: 1
-
-   * - quantity
-     - run floorplan-a-1 (netlist synth-1)
-     - run place-a-1 (netlist synth-2)
-     - run place-a-4 (RTL 7db048b)
-   * - A\ :sub:`cells` after scan
-     - 38,039 um\ :sup:`2` (46,390 scan flops)
-     - 34,528 um\ :sup:`2` (44,135 scan flops)
-     - 34,447 um\ :sup:`2` (44,187 scan flops)
-   * - A\ :sub:`macros` (13 macros)
-     - 18,586 um\ :sup:`2`
-     - 18,586 um\ :sup:`2`
-     - 18,586 um\ :sup:`2`
-   * - A\ :sub:`taps` (trial pass)
-     - 365 um\ :sup:`2`
-     - 351 um\ :sup:`2`
-     - 347 um\ :sup:`2`
-   * - box W x H
-     - 461.376 x 307.800 um
-     - 447.120 x 298.080 um
-     - 447.120 x 298.080 um
-   * - notch, width x height (west edge, lower edge)
-     - 184.896 x 153.900 um (x 276.480, y 153.900)
-     - 178.848 x 149.040 um (x 268.272, y 149.040)
-     - 178.848 x 149.040 um (x 268.272, y 149.040)
-   * - A\ :sub:`L`
-     - 113,556 um\ :sup:`2`, 50.2% used
-     - 106,622 um\ :sup:`2`, 50.32% used after stitching and legalization
-     - 106,622 um\ :sup:`2`, 50.26% used after stitching and legalization
-   * - strip s of revision B
-     - 64.368 um, 55.0% used
-     - 63.072 um, 55.19% used
-     - 63.936 um, 55.20% used
+The floorplan check fails when the drawn outline differs from these numbers, or when cells, taps and macros fill revision A's L or revision B's L more than 0.5 points away from 50% or 55%.
+On the netlist of the frozen RTL with the macro placement below, the floorplan stage measured 50.04% and 55.02%, with 371 um\ :sup:`2` of taps (floorplan of run place-p3).
 
 The notch holds no row, cell, pin, wire or strap.
 It has a placement blockage and a routing obstruction on every layer from M1 to M9.
@@ -73,15 +48,18 @@ Macros
 
 The macros are found by master name and placed from the outline's dimensions, in the order of their instance names.
 None is rotated, because their pins are M4 bars on one vertical edge, and a rotation would turn them across the M4 direction.
-Each pin edge faces a channel of at least 15 um or the logic that the macro serves, and each other edge is flush with a core edge or keeps a 15 um channel.
+Each pin edge faces a channel of its own or the logic that the macro serves, and each other edge is flush with a core edge or keeps a 15 um channel.
+A pin channel is sized from the signal pins that face it: every pin's wire leaves the channel lengthwise on M3, M5 or M7, which offer 56.4 tracks a micrometre after the global route's reductions (0.85/0.036 + 0.9/0.048 + 0.9/0.064), and at most half of those tracks are taken.
+A pair of banks faces its channel with 1,046 signal pins, which gives 37.1 um (36.720 um on the grid), and a map with 267, which gives 9.5 um, so the 15 um minimum holds.
+The 25 um channels of the earlier passes gave a bank pair's pins 74% of the channel's tracks, and the global route after the tree (run grt-p2c) overflowed around the east pair and below it.
 A halo of 2 um around every macro holds no row.
 
 ============================== ========================== ============ =======================================================
 macros                         region                     orientation  rule
 ============================== ========================== ============ =======================================================
-4 x ``fakeram7_256x256``       north-west arm             MY, R0       two facing pairs flush with the north edge, the west pair flush with the west edge, the east pair flush with the notch, pin channel up to 25 um, north pins in the gap between the pairs (at least 20 um)
+4 x ``fakeram7_256x256``       north-west arm             MY, R0       two facing pairs flush with the north edge, the east pair flush with the notch, the west pair 20 um west of it (the north pins' gap), each pair's pin channel sized from its pins (36.720 um)
 1 x ``fakeram7_256x32``        west edge, middle          MY           flush with the west edge, 15 um below the banks, pins facing east
-4 x ``fakeram_256x128``        south arm, west of corner  MY, R0       two facing pairs flush with the south edge, starting 15 um east of the channel memory, 25 um between facing pin edges and 15 um between the pairs
+4 x ``fakeram_256x128``        south arm, west of corner  MY           a row flush with the south edge, starting 15 um east of the channel memory, each with a pin channel of its own on its east side, sized from its pins (at least 15 um)
 4 x ``fakeram7_128x64``        south arm, east of corner  MY, R0       two facing pairs stacked on the south edge, centred between the corner and revision B's east edge
 ============================== ========================== ============ =======================================================
 
@@ -97,6 +75,14 @@ Decoder region
 
 The decoder's path-copy selects and survivor sort form a dense, high-fanout cluster.
 The cells of ``polar_dec`` are kept in a region from the corner to revision B's east edge over the south arm, and a partial placement blockage caps the density there at 70%, so that the cluster spreads around the path memories.
+
+Selector region
+~~~~~~~~~~~~~~~
+
+The selector (``cand_select``) and both compactors are kept in a region bounded by the maps' last channel on the west, the corner on the east, the south edge, and 15 um below the banks on the north.
+The bank words (256 bits from each bank) come down through the two pin channels, the map words come east out of the maps' channels, and the beats leave on the ``p2_`` and ``sch_`` pins below, so every bus takes its shortest way through the region.
+On run place-p2, without the region, the selector's registers spread from x = 167 to 313 um and from y = 31 to 266 um (10th to 90th percentile), into the decoder's region and up beside the banks.
+Only named cells (registers and clock gates) are members, since the flat netlist gives combinational cells no module name.
 
 Pins
 ----

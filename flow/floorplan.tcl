@@ -57,122 +57,119 @@ proc height_of {inst} {
   expr {[[$inst getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}
 }
 
-# outline
-# The L is sized from revision A: box 3:2 with the north-east notch cut out,
-# core = (cells + taps + macros) / utilization. Revision B removes a full-height
-# strip from the east edge, which only shortens the south arm because the
-# notch already spans the north half. Everything but the east pins is placed
-# inside revision B's outline, so both revisions share it.
-proc outline {core_area revision} {
-  global aspect_ratio notch_width notch_height core_margin
-  global used_area revision_b_utilization
-  set height [expr {sqrt($core_area / ($aspect_ratio * (1.0 - $notch_width * $notch_height)))}]
-  set height [snap $height 0.54]
-  set width [snap [expr {$height * $aspect_ratio}] 0.432]
-  set notch_x [snap [expr {$width * (1.0 - $notch_width)}] 0.432]
-  set notch_y [snap [expr {$height * (1.0 - $notch_height)}] 0.54]
-  set area_a [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]
-  set strip [expr {($area_a - $used_area / $revision_b_utilization) / $notch_y}]
-  set strip [snap $strip 0.432]
-  set east [expr {$revision eq "b" ? $width - $strip : $width}]
-
-  set m $core_margin
-  set die [list 0 0 [expr {$east + 2 * $m}] 0 [expr {$east + 2 * $m}] [expr {$notch_y + 2 * $m}] \
-    [expr {$notch_x + 2 * $m}] [expr {$notch_y + 2 * $m}] [expr {$notch_x + 2 * $m}] [expr {$height + 2 * $m}] \
-    0 [expr {$height + 2 * $m}]]
-  set core [list $m $m [expr {$east + $m}] $m [expr {$east + $m}] [expr {$notch_y + $m}] \
-    [expr {$notch_x + $m}] [expr {$notch_y + $m}] [expr {$notch_x + $m}] [expr {$height + $m}] \
-    $m [expr {$height + $m}]]
-  initialize_floorplan -die_area $die -core_area $core -site asap7sc7p5t
-  source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
-  dict create width $width height $height notch_x $notch_x notch_y $notch_y strip $strip east $east
-}
-
-# outline, macros and taps
-# The tap count follows the rows that the macros leave, so a trial pass with
-# the macros in place measures the taps, and the final pass sizes the core
-# with them. The trial is always revision A's outline, so that revision B
-# gets the same box, strip and positions.
-set tap_area 0.0
-foreach pass {trial final} outline_revision [list a $revision] {
-  set used_area [expr {$cell_area + $macro_area + $tap_area}]
-  set shape [outline [expr {$used_area / $utilization}] $outline_revision]
-  dict with shape {}
-  set m $core_margin
-  set east_b [expr {$width - $strip}]
-
-  # slot-buffer banks
-  # Two facing pairs under the north edge, MY beside R0 so that each pair's pins
-  # share one channel. The west pair is flush with the west edge and the east
-  # pair with the notch, and the north pins use the gap between the pairs.
-  set bank_width [width_of [lindex $banks 0]]
-  set bank_height [height_of [lindex $banks 0]]
-  set channel [expr {min($bank_channel, ($notch_x - 4 * $bank_width - $north_pin_gap) / 2.0)}]
-  set channel [snap $channel 0.432]
-  if {$channel < $macro_channel} {
-    error "the north-west arm is too narrow for the banks: channel $channel um"
-  }
-  set bank_y [snap [expr {$m + $height - $bank_height}] 0.048]
-  set pair_width [expr {2 * $bank_width + $channel}]
-  set west_pair_x $m
-  set east_pair_x [expr {$m + $notch_x - $pair_width}]
-  place_macro_at [lindex $banks 0] $west_pair_x $bank_y MY
-  place_macro_at [lindex $banks 1] [expr {$west_pair_x + $bank_width + $channel}] $bank_y R0
-  place_macro_at [lindex $banks 2] $east_pair_x $bank_y MY
-  place_macro_at [lindex $banks 3] [expr {$east_pair_x + $bank_width + $channel}] $bank_y R0
-  set north_pin_span [list [expr {$west_pair_x + $pair_width + 1}] [expr {$east_pair_x - 1}]]
-
-  # channel memory
-  # West edge, below the banks with a channel, pins facing the logic.
-  set channel_height [height_of $channel_memory]
-  set channel_width [width_of $channel_memory]
-  set channel_y [snap [expr {$bank_y - $macro_channel - $channel_height}] 0.048]
-  place_macro_at $channel_memory $m $channel_y MY
-  set west_pin_span [list [expr {$m + 5}] [expr {$channel_y - 5}]]
-
-  # candidate maps
-  # Two facing pairs on the south edge of the south arm, west of the corner,
-  # next to the channel memory and the map builders.
-  set map_width [width_of [lindex $maps 0]]
-  set map_x [snap [expr {$m + $channel_width + $macro_channel}] 0.432]
-  foreach inst $maps orient {MY R0 MY R0} {
-    place_macro_at $inst $map_x $m $orient
-    set gap [expr {$orient eq "MY" ? $map_pin_channel : $macro_channel}]
-    set map_x [snap [expr {$map_x + $map_width + $gap}] 0.432]
-  }
-  set map_east [expr {$map_x - $macro_channel}]
-  set south_pin_span [list [expr {$map_east + 5}] [expr {$m + $notch_x - 5}]]
-  if {$map_east + $macro_channel > $m + $notch_x} {
-    error "the maps reach past the corner"
-  }
-
-  # path memories
-  # East of the corner and inside revision B's outline, as two facing pairs
-  # stacked on the south edge, with the decoder around them.
-  set path_width [width_of [lindex $path_memories 0]]
-  set path_height [height_of [lindex $path_memories 0]]
-  set decoder_west [expr {$m + $notch_x}]
-  set decoder_east [expr {$m + $east_b}]
-  set path_x [snap [expr {($decoder_west + $decoder_east - 2 * $path_width - $macro_channel) / 2.0}] 0.432]
-  foreach inst $path_memories column {0 1 0 1} row {0 0 1 1} orient {MY R0 MY R0} {
-    place_macro_at $inst [expr {$path_x + $column * ($path_width + $macro_channel)}] \
-      [snap [expr {$m + $row * ($path_height + $macro_channel)}] 0.048] $orient
-  }
-
-  cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
-  tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
-
-  if {$pass eq "trial"} {
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP}} {
-        set master [$inst getMaster]
-        set tap_area [expr {$tap_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+proc pin_count {insts} {
+  set count 0
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        incr count
       }
     }
-    tapcell_ripup -tap_prefix TAP_ -endcap_prefix PHY_EDGE_
-    puts [format "taps %.0f um2" $tap_area]
+  }
+  return $count
+}
+
+proc channel_for {pins} {
+  global macro_channel channel_tracks_per_um channel_usage
+  snap [expr {max($macro_channel, $pins / ($channel_tracks_per_um * $channel_usage))}] 0.432
+}
+
+# outline
+# Revision B loses a full-height strip at the east edge, which only shortens
+# the south arm because the notch already spans the north half. Everything but
+# the east pins is placed inside revision B's outline, so both revisions share it.
+set width $box_width
+set height $box_height
+set strip $revision_b_strip
+set east_b [expr {$width - $strip}]
+set east [expr {$revision eq "b" ? $east_b : $width}]
+set m $core_margin
+set die [list 0 0 [expr {$east + 2 * $m}] 0 [expr {$east + 2 * $m}] [expr {$notch_y + 2 * $m}] \
+  [expr {$notch_x + 2 * $m}] [expr {$notch_y + 2 * $m}] [expr {$notch_x + 2 * $m}] [expr {$height + 2 * $m}] \
+  0 [expr {$height + 2 * $m}]]
+set core [list $m $m [expr {$east + $m}] $m [expr {$east + $m}] [expr {$notch_y + $m}] \
+  [expr {$notch_x + $m}] [expr {$notch_y + $m}] [expr {$notch_x + $m}] [expr {$height + $m}] \
+  $m [expr {$height + $m}]]
+initialize_floorplan -die_area $die -core_area $core -site asap7sc7p5t
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# slot-buffer banks
+# Two facing pairs under the north edge, MY beside R0 so that each pair's pins
+# share one channel. The east pair is flush with the notch, and the west pair
+# stands one pin gap west of it, so that both channels open above the
+# compactors and the north pins lie between the pairs.
+set bank_width [width_of [lindex $banks 0]]
+set bank_height [height_of [lindex $banks 0]]
+set channel [channel_for [pin_count [lrange $banks 0 1]]]
+set bank_y [snap [expr {$m + $height - $bank_height}] 0.048]
+set pair_width [expr {2 * $bank_width + $channel}]
+set east_pair_x [snap [expr {$m + $notch_x - $pair_width}] 0.432]
+set west_pair_x [snap [expr {$east_pair_x - $north_pin_gap - $pair_width}] 0.432]
+if {$west_pair_x < $m + $macro_channel} {
+  error "the north-west arm is too narrow for the banks: channel $channel um"
+}
+place_macro_at [lindex $banks 0] $west_pair_x $bank_y MY
+place_macro_at [lindex $banks 1] [expr {$west_pair_x + $bank_width + $channel}] $bank_y R0
+place_macro_at [lindex $banks 2] $east_pair_x $bank_y MY
+place_macro_at [lindex $banks 3] [expr {$east_pair_x + $bank_width + $channel}] $bank_y R0
+set north_pin_span [list [expr {$west_pair_x + $pair_width + 1}] [expr {$east_pair_x - 1}]]
+puts [format "banks: pair channels %.3f um wide, west pair from x %.3f, east pair from x %.3f" \
+  $channel $west_pair_x $east_pair_x]
+
+# channel memory
+# West edge, below the banks with a channel, pins facing the logic.
+set channel_height [height_of $channel_memory]
+set channel_width [width_of $channel_memory]
+set channel_y [snap [expr {$bank_y - $macro_channel - $channel_height}] 0.048]
+place_macro_at $channel_memory $m $channel_y MY
+set west_pin_span [list [expr {$m + 5}] [expr {$channel_y - 5}]]
+
+# candidate maps
+# A row on the south edge of the south arm, west of the corner, each in MY with
+# its pins in a channel of its own on its east side, toward the selector.
+set map_width [width_of [lindex $maps 0]]
+set map_channel [channel_for [pin_count [lrange $maps 0 0]]]
+set map_x [snap [expr {$m + $channel_width + $macro_channel}] 0.432]
+foreach inst $maps {
+  place_macro_at $inst $map_x $m MY
+  set map_x [snap [expr {$map_x + $map_width + $map_channel}] 0.432]
+}
+set map_east $map_x
+set south_pin_span [list [expr {$map_east + 5}] [expr {$m + $notch_x - 5}]]
+if {$map_east + $macro_channel > $m + $notch_x} {
+  error "the maps reach past the corner"
+}
+puts [format "maps: channels %.3f um wide, east of the last channel at x %.3f" $map_channel $map_east]
+
+# path memories
+# East of the corner and inside revision B's outline, as two facing pairs
+# stacked on the south edge, with the decoder around them.
+set path_width [width_of [lindex $path_memories 0]]
+set path_height [height_of [lindex $path_memories 0]]
+set decoder_west [expr {$m + $notch_x}]
+set decoder_east [expr {$m + $east_b}]
+set path_x [snap [expr {($decoder_west + $decoder_east - 2 * $path_width - $macro_channel) / 2.0}] 0.432]
+foreach inst $path_memories column {0 1 0 1} row {0 0 1 1} orient {MY R0 MY R0} {
+  place_macro_at $inst [expr {$path_x + $column * ($path_width + $macro_channel)}] \
+    [snap [expr {$m + $row * ($path_height + $macro_channel)}] 0.048] $orient
+}
+
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
+
+# utilization
+set tap_area 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP}} {
+    set master [$inst getMaster]
+    set tap_area [expr {$tap_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   }
 }
+set area_a [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]
+set area_b [expr {$area_a - $strip * $notch_y}]
+set used_area [expr {$cell_area + $macro_area + $tap_area}]
+puts [format "taps %.0f um2; used %.0f um2, %.2f%% of revision A's L, %.2f%% of revision B's" $tap_area $used_area \
+  [expr {100 * $used_area / $area_a}] [expr {100 * $used_area / $area_b}]]
 puts [format "revision %s: box %.3f x %.3f um, notch from x %.3f y %.3f, strip %.3f um, east edge %.3f" \
   $revision $width $height $notch_x $notch_y $strip $east]
 
@@ -201,6 +198,24 @@ foreach inst [$block getInsts] {
 }
 puts "decoder region: $members cells of $decoder_prefix"
 create_blockage -region [list $decoder_west $m $decoder_east [expr {$m + $notch_y}]] -max_density 70
+
+# selector region
+# The selector and both compactors are held between the maps, the banks'
+# channels and the south pins, so that the bank words and map words run
+# straight down to them and their beats straight on to the pins.
+set selector_box [list $map_east $m [expr {$m + $notch_x}] [expr {$bank_y - $macro_channel}]]
+set region [odb::dbRegion_create $block selector]
+odb::dbBox_create $region {*}[lmap value $selector_box {expr {round($value * $dbu)}}]
+set members 0
+foreach inst [$block getInsts] {
+  foreach prefix {u_cand_select. u_p2_compactor. u_sch_compactor.} {
+    if {[string first $prefix [$inst getName]] == 0} {
+      $region addInst $inst
+      incr members
+    }
+  }
+}
+puts "selector region: $members cells"
 
 # outline record
 # The floorplan check reads the box, the notch and revision B's east edge (in

@@ -24,4 +24,27 @@ set_routing_layers -signal M2-[lindex $signal_layers 1] -clock M4-[lindex $signa
 # for over half an hour a round, and timing is repaired once in the place stage.
 global_placement -density 0.55 -routability_driven -pad_left 1 -pad_right 1
 
+# clock muxes
+# Each clock mux and its select inverter are moved to the north pins that feed
+# them, so that no port drives a long unbuffered wire and the tree grows from
+# the pins: placed freely, the core mux sat in the middle of the L, and its
+# scan_clk input had 785 ps of slew at SS (run signoff-a6). The place stage
+# legalizes them there.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_top [[$block getCoreArea] yMax]
+foreach {mux ports} {u_core_clock_mux {clk scan_clk} u_ring_clock_mux {cfg_clk scan_clk}} {
+  set x 0
+  foreach port $ports {
+    set box [[$block findBTerm $port] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $ports]}]
+  }
+  foreach cell {u_mux u_select_inverter} {
+    set inst [$block findInst $mux.$cell]
+    $inst setLocation $x [expr {$core_top - round(1.0 * $dbu)}]
+    $inst setPlacementStatus PLACED
+  }
+  puts [format "%s at x %.1f um" $mux [expr {$x / double($dbu)}]]
+}
+
 write_db $::env(BUILD_DIR)/3_1_global_place.odb

@@ -1,19 +1,30 @@
 # floorplan
+# The outline is fixed with the chip (specification, section Outline): revision
+# A's box, its north-east notch and revision B's east strip, in um. The
+# floorplan check compares the netlist's utilization with the targets.
+set box_width 447.120
+set box_height 298.080
+set notch_x 268.272
+set notch_y 149.040
+set revision_b_strip 64.800
+set core_margin 2.16
 set utilization 0.50
 set revision_b_utilization 0.55
 set utilization_tolerance 0.005
 set aspect_ratio 1.5
 set notch_width 0.40
 set notch_height 0.50
-set core_margin 2.16
+
+# macros
 set macro_channel 15.0
 set macro_halo 2.0
-set bank_channel 25.0
-# Global route of place-a-1 put half of its overflow (3,081 of 6,344) in the
-# 15 um pin channel between the east pair of maps, so the channels that two
-# maps' pins face are wider.
-set map_pin_channel 25.0
 set north_pin_gap 20.0
+# A pin channel is sized from the pins that face it. Each pin's wire leaves
+# the channel lengthwise on M3, M5 or M7, which give 56.4 tracks a micrometre
+# after the global route's reductions (0.85/0.036 + 0.9/0.048 + 0.9/0.064),
+# and at most half of them are taken.
+set channel_tracks_per_um 56.4
+set channel_usage 0.5
 
 # pins
 set vertical_edge_layers {M4 M6}

@@ -35,6 +35,8 @@ proc um {value} {
 }
 
 # outline
+set contract [list width $box_width height $box_height notch_x $notch_x notch_y $notch_y \
+  east_b [expr {$box_width - $revision_b_strip}]]
 set record [odb::dbStringProperty_find $block outline]
 if {$record eq "NULL"} {
   error "the database has no outline record from the floorplan"
@@ -48,6 +50,19 @@ set core_y [um [$core yMin]]
 set east [expr {$revision eq "b" ? $east_b : $width}]
 if {abs([um [$core xMax]] - $core_x - $east) > 0.001 || abs([um [$core yMax]] - $core_y - $height) > 0.001} {
   fail "the core is not the recorded box"
+}
+set drawn [dict create width $width height $height notch_x $notch_x notch_y $notch_y east_b $east_b]
+set off {}
+dict for {key value} $contract {
+  if {abs([dict get $drawn $key] - $value) > 0.001} {
+    lappend off [format "%s %.3f against %.3f" $key [dict get $drawn $key] $value]
+  }
+}
+if {[llength $off]} {
+  fail "the outline is not the chip's: [join $off {, }]"
+} else {
+  pass [format "outline as agreed with the chip: box %.3f x %.3f um, notch from x %.3f y %.3f, strip %.3f um" \
+    {*}[lmap key {width height notch_x notch_y} {dict get $contract $key}] [expr {$width - $east_b}]]
 }
 set ratio [expr {$width / $height}]
 if {abs($ratio - $aspect_ratio) > 0.01} {
