@@ -50,14 +50,14 @@ The macros are found by master name and placed from the outline's dimensions, in
 None is rotated, because their pins are M4 bars on one vertical edge, and a rotation would turn them across the M4 direction.
 Each pin edge faces a channel of its own or the logic that the macro serves, and each other edge is flush with a core edge or keeps a 15 um channel.
 A pin channel is sized from the signal pins that face it: every pin's wire leaves the channel lengthwise on M3, M5 or M7, which offer 56.4 tracks a micrometre after the global route's reductions (0.85/0.036 + 0.9/0.048 + 0.9/0.064), and at most half of those tracks are taken.
-A pair of banks faces its channel with 1,046 signal pins, which gives 37.1 um (36.720 um on the grid), and a map with 267, which gives 9.5 um, so the 15 um minimum holds.
+A pair of banks faces its channel with 1,046 signal pins, which gives 37.1 um (37.152 um, rounded up to the 0.432 um grid), and a map with 267, which gives 9.5 um, so the 15 um minimum holds (15.120 um on the grid).
 The 25 um channels of the earlier passes gave a bank pair's pins 74% of the channel's tracks, and the global route after the tree (run grt-p2c) overflowed around the east pair and below it.
 A halo of 2 um around every macro holds no row.
 
 ============================== ========================== ============ =======================================================
 macros                         region                     orientation  rule
 ============================== ========================== ============ =======================================================
-4 x ``fakeram7_256x256``       north-west arm             MY, R0       two facing pairs flush with the north edge, the east pair flush with the notch, the west pair 20 um west of it (the north pins' gap), each pair's pin channel sized from its pins (36.720 um)
+4 x ``fakeram7_256x256``       north-west arm             MY, R0       two facing pairs flush with the north edge, the east pair flush with the notch, the west pair 20 um west of it (the north pins' gap), each pair's pin channel sized from its pins (37.152 um)
 1 x ``fakeram7_256x32``        west edge, middle          MY           flush with the west edge, 15 um below the banks, pins facing east
 4 x ``fakeram_256x128``        south arm, west of corner  MY           a row flush with the south edge, starting 15 um east of the channel memory, each with a pin channel of its own on its east side, sized from its pins (at least 15 um)
 4 x ``fakeram7_128x64``        south arm, east of corner  MY, R0       two facing pairs stacked on the south edge, centred between the corner and revision B's east edge
@@ -65,24 +65,20 @@ macros                         region                     orientation  rule
 
 The placement follows the data flow.
 Ingress and part-1 recovery sit at the west edge between the LLR pins and the channel memory.
-The slot-buffer banks take the 256-bit words of ingress from below, and their words turn south through the pin channels and the gap toward the compactors.
+The slot-buffer banks take the 256-bit words of ingress from below, and their words turn south through the two pin channels toward the compactors, the east channel straight above them and the west one about 40 to 75 um west of them.
 The maps lie close to the map builders at the west edge and to the selector and compactors east of them, which sit above the ``p2_`` and ``sch_`` pins.
+Each map's channel ends at the back of the next map, which blocks M1 to M4, so the words of maps 0 to 2 leave their channels northward above the maps' top edge (y = 86 um) and cross over the maps on M5 to M7, and only map 3's channel opens east.
 The polar decoder and its path memories occupy the south arm east of the corner, where the verdict starts its way west to the selector and the report leaves on the east edge.
 The maps never extend past the corner, so the decoder keeps the whole region from the corner to revision B's east edge (120.5 um wide in run floorplan-a-1) in both revisions.
 
-Decoder region
-~~~~~~~~~~~~~~
-
-The decoder's path-copy selects and survivor sort form a dense, high-fanout cluster.
-The cells of ``polar_dec`` are kept in a region from the corner to revision B's east edge over the south arm, and a partial placement blockage caps the density there at 70%, so that the cluster spreads around the path memories.
-
-Selector region
+Decoder density
 ~~~~~~~~~~~~~~~
 
-The selector (``cand_select``) and both compactors are kept in a region bounded by the maps' last channel on the west, the corner on the east, the south edge, and 15 um below the banks on the north.
-The bank words (256 bits from each bank) come down through the two pin channels, the map words come east out of the maps' channels, and the beats leave on the ``p2_`` and ``sch_`` pins below, so every bus takes its shortest way through the region.
-On run place-p2, without the region, the selector's registers spread from x = 167 to 313 um and from y = 31 to 266 um (10th to 90th percentile), into the decoder's region and up beside the banks.
-Only named cells (registers and clock gates) are members, since the flat netlist gives combinational cells no module name.
+The decoder's path-copy selects and survivor sort form a dense, high-fanout cluster east of the corner.
+A partial placement blockage caps the density there at 70%, so that the cluster spreads around the path memories.
+Up to run place-p2 the script also put the decoder's registers in a placement region over the same area, but the global placer never read it (it reported only the top-level region) and 3,737 of its 6,481 members lay east of the box after placement, so the region was taken out.
+A region that holds only named cells cannot serve as a fence either, because the flat netlist gives combinational cells no module name and an exclusive fence would push them out of it.
+The selector and the compactors are therefore left to the placer, which put the compactors' registers above the south pins west of the corner on run place-p2 (mean positions x = 202 and 234 um, y = 55 and 61 um).
 
 Pins
 ----

@@ -8,6 +8,10 @@ proc snap {value grid} {
   expr {round(floor($value / $grid + 1e-6)) * $grid}
 }
 
+proc snap_up {value grid} {
+  expr {round(ceil($value / $grid - 1e-6)) * $grid}
+}
+
 # areas
 set cell_area 0.0
 set macro_area 0.0
@@ -71,7 +75,7 @@ proc pin_count {insts} {
 
 proc channel_for {pins} {
   global macro_channel channel_tracks_per_um channel_usage
-  snap [expr {max($macro_channel, $pins / ($channel_tracks_per_um * $channel_usage))}] 0.432
+  snap_up [expr {max($macro_channel, $pins / ($channel_tracks_per_um * $channel_usage))}] 0.432
 }
 
 # outline
@@ -132,7 +136,7 @@ set map_channel [channel_for [pin_count [lrange $maps 0 0]]]
 set map_x [snap [expr {$m + $channel_width + $macro_channel}] 0.432]
 foreach inst $maps {
   place_macro_at $inst $map_x $m MY
-  set map_x [snap [expr {$map_x + $map_width + $map_channel}] 0.432]
+  set map_x [snap_up [expr {$map_x + $map_width + $map_channel}] 0.432]
 }
 set map_east $map_x
 set south_pin_span [list [expr {$map_east + 5}] [expr {$m + $notch_x - 5}]]
@@ -173,49 +177,11 @@ puts [format "taps %.0f um2; used %.0f um2, %.2f%% of revision A's L, %.2f%% of 
 puts [format "revision %s: box %.3f x %.3f um, notch from x %.3f y %.3f, strip %.3f um, east edge %.3f" \
   $revision $width $height $notch_x $notch_y $strip $east]
 
-# decoder region
-# The path-copy selects and the survivor sort are a dense, high-fanout cluster.
-# They are kept east of the corner, and the density there is capped so that
-# the cluster spreads around the path memories instead of piling up.
-set decoder_prefix ""
-set rtlil [open $::env(SYNTH_RTLIL)]
-while {[gets $rtlil line] >= 0} {
-  regexp {^module \\polar_dec\$ucidmx\.(\S+)$} $line -> decoder_prefix
-}
-close $rtlil
-if {$decoder_prefix eq ""} {
-  error "no polar_dec instance in $::env(SYNTH_RTLIL)"
-}
-set region [odb::dbRegion_create $block decoder]
-odb::dbBox_create $region [expr {round($decoder_west * $dbu)}] [expr {round($m * $dbu)}] \
-  [expr {round($decoder_east * $dbu)}] [expr {round(($m + $notch_y) * $dbu)}]
-set members 0
-foreach inst [$block getInsts] {
-  if {[string first "$decoder_prefix." [$inst getName]] == 0} {
-    $region addInst $inst
-    incr members
-  }
-}
-puts "decoder region: $members cells of $decoder_prefix"
+# decoder density
+# The path-copy selects and the survivor sort are a dense, high-fanout cluster
+# east of the corner. A partial blockage caps the density there, so that the
+# cluster spreads around the path memories instead of piling up.
 create_blockage -region [list $decoder_west $m $decoder_east [expr {$m + $notch_y}]] -max_density 70
-
-# selector region
-# The selector and both compactors are held between the maps, the banks'
-# channels and the south pins, so that the bank words and map words run
-# straight down to them and their beats straight on to the pins.
-set selector_box [list $map_east $m [expr {$m + $notch_x}] [expr {$bank_y - $macro_channel}]]
-set region [odb::dbRegion_create $block selector]
-odb::dbBox_create $region {*}[lmap value $selector_box {expr {round($value * $dbu)}}]
-set members 0
-foreach inst [$block getInsts] {
-  foreach prefix {u_cand_select. u_p2_compactor. u_sch_compactor.} {
-    if {[string first $prefix [$inst getName]] == 0} {
-      $region addInst $inst
-      incr members
-    }
-  }
-}
-puts "selector region: $members cells"
 
 # outline record
 # The floorplan check reads the box, the notch and revision B's east edge (in

@@ -64,6 +64,44 @@ if {[llength $off]} {
   pass [format "outline as agreed with the chip: box %.3f x %.3f um, notch from x %.3f y %.3f, strip %.3f um" \
     {*}[lmap key {width height notch_x notch_y} {dict get $contract $key}] [expr {$width - $east_b}]]
 }
+# The record could agree with the contract while the drawing does not, so the
+# die box and the reach of the rows in each arm are measured as well.
+set margin_um [dict get $outline margin]
+set contract_east [expr {$revision eq "b" ? [dict get $contract east_b] : [dict get $contract width]}]
+set drawn_off {}
+if {abs([um [$die xMax]] - [um [$die xMin]] - $contract_east - 2 * $margin_um) > 0.001 ||
+    abs([um [$die yMax]] - [um [$die yMin]] - [dict get $contract height] - 2 * $margin_um) > 0.001} {
+  lappend drawn_off [format "die box %.3f x %.3f um" [expr {[um [$die xMax]] - [um [$die xMin]]}] \
+    [expr {[um [$die yMax]] - [um [$die yMin]]}]]
+}
+set north_reach 0.0
+set south_reach 0.0
+set top_reach 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[um [$box yMin]] >= $core_y + [dict get $contract notch_y]} {
+    set north_reach [expr {max($north_reach, [um [$box xMax]] - $core_x)}]
+  } else {
+    set south_reach [expr {max($south_reach, [um [$box xMax]] - $core_x)}]
+  }
+  set top_reach [expr {max($top_reach, [um [$box yMax]] - $core_y)}]
+}
+set site [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
+if {$north_reach > [dict get $contract notch_x] + 0.001 || $north_reach < [dict get $contract notch_x] - $site} {
+  lappend drawn_off [format "rows of the north arm end at x %.3f um" $north_reach]
+}
+if {$south_reach > $contract_east + 0.001 || $south_reach < $contract_east - $site} {
+  lappend drawn_off [format "rows of the south arm end at x %.3f um" $south_reach]
+}
+if {abs($top_reach - [dict get $contract height]) > 0.3} {
+  lappend drawn_off [format "rows end at y %.3f um" $top_reach]
+}
+if {[llength $drawn_off]} {
+  fail "the drawn outline is not the chip's: [join $drawn_off {, }]"
+} else {
+  pass [format "drawn outline: die box, and rows ending at x %.3f um in the north arm and %.3f um in the south arm" \
+    $north_reach $south_reach]
+}
 set ratio [expr {$width / $height}]
 if {abs($ratio - $aspect_ratio) > 0.01} {
   fail [format "box is %.3f:1, not %.2f:1" $ratio $aspect_ratio]

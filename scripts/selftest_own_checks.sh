@@ -132,6 +132,33 @@ else
   not_built check-floorplan "see $work/notch_edit.log"
 fi
 
+# The rows of the north arm are cut 5 um short of the notch, as a misdrawn
+# outline would leave them, while the outline record still agrees.
+cat > "$work/short_arm.tcl" <<'EDIT'
+read_db $::env(GOOD_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set outline [[odb::dbStringProperty_find $block outline] getValue]
+dict with outline {}
+set cut [expr {round(($notch_x + $margin - 5.0) * $dbu)}]
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= round(($notch_y + $margin) * $dbu) && [$box xMax] > $cut} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts "removed $removed rows"
+write_db $::env(BAD_DB)
+EDIT
+if GOOD_DB=$stitched_db BAD_DB=$work/short_arm.odb $openroad "$work/short_arm.tcl" > "$work/short_arm_edit.log" 2>&1; then
+  expect_failure check-floorplan-outline "the drawn outline is not the chip's" \
+    env CHECKED_DB="$work/short_arm.odb" $openroad scripts/check_floorplan.tcl
+else
+  not_built check-floorplan-outline "see $work/short_arm_edit.log"
+fi
+
 # clock tree checks
 # The leaf loop gets a multicycle path into the stage registers. The channel
 # memory's clock pin is moved from its leaf to the clk port, which puts it
