@@ -605,9 +605,11 @@ module cand_select (
     end
     p2_target_held <= record_p2_target[p2_next];
     p2_tag_held <= {record_truncated[p2_next], record_failed[p2_next], slot_cand, record_tag[p2_next]};
-    p2_cand_held <= slot_cand;
     p2_select_held <= slot_cand_select;
   end
+
+  // one register for the candidate and the tag's bits 9:8, which synthesis would otherwise merge
+  assign p2_cand_held = p2_tag_held[9:8];
 
   assign p2_job_valid = p2_offer;
   assign p2_job_target = p2_target_held;

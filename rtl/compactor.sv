@@ -82,12 +82,16 @@ module compactor #(
   assign preload = job_preload && job_target != 21'd0;
   assign after_start = job_start + 11'd1;
 
+  // The tag carries the candidate in bits 9:8, so those bits are loaded from job_cand and cand reads them
+  // back. Synthesis merged separate copies into one register, and the equivalence check with the RTL then
+  // failed on sch_tag[8], because the RTL's copies can differ before the first job.
   always_ff @(posedge clk) begin
     if (job_accept) begin
-      cand <= job_cand;
-      tag <= job_tag;
+      tag <= {job_tag[11:10], job_cand, job_tag[7:0]};
     end
   end
+
+  assign cand = tag[9:8];
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
