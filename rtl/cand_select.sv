@@ -367,11 +367,11 @@ module cand_select (
   // prefetch slot
   logic [CANDIDATES-1:0] slot_arrived;
   logic [CANDIDATES-1:0] slot_empty;
-  logic [10:0]           slot_word [CANDIDATES];
+  logic [CANDIDATES-1:0][10:0] slot_word;
   logic [CANDIDATES-1:0] slot_word_done;
   logic [CANDIDATES-1:0] slot_map_done;
   logic [CANDIDATES-1:0] slot_next_done;
-  logic [2:0]            owed [CANDIDATES];
+  logic [CANDIDATES-1:0][2:0] owed;
   logic                  slot_open;
   logic                  slot_decided;
   logic [1:0]            slot_cand;
@@ -667,7 +667,7 @@ module cand_select (
   // release
   logic [10:0] next_start;
   logic [10:0] candidate_need [CANDIDATES];
-  logic [10:0] need_held [CANDIDATES];
+  logic [CANDIDATES-1:0][10:0] need_held;
   logic [CANDIDATES-1:0] counts_held;
   logic [10:0] candidate_offset [CANDIDATES];
   logic [CANDIDATES-1:0] candidate_counts;

@@ -87,10 +87,10 @@ module p1_copy (
   logic        read_valid;
   logic        read_last;
   logic [7:0]  read_address;
-  logic [15:0] read_bank [4];
-  logic [31:0] read_row [4];
-  logic        read_short [4];
-  logic        read_empty [4];
+  logic [3:0][15:0] read_bank;
+  logic [3:0][31:0] read_row;
+  logic [3:0]       read_short;
+  logic [3:0]       read_empty;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -58,7 +58,7 @@ module p1_deinterleave (
   endfunction
 
   // stage s holds the beat s cycles after the input register and is clocked only when it takes one
-  logic         slot [1:STAGES];
+  logic [STAGES:1] slot;
   logic         stage_enable [1:STAGES];
   logic         stage_clk [1:STAGES];
 

@@ -40,8 +40,8 @@ module p1_recover (
   logic        closing;
 
   logic [1:0]  pending_count;
-  logic [1:0]  pending_gen [2];
-  logic        pending_drop [2];
+  logic [1:0][1:0] pending_gen;
+  logic [1:0]      pending_drop;
   logic        pending_done;
   logic        drop_pending;
 
@@ -286,7 +286,7 @@ module p1_recover (
   end
 
   // snapshot and copy start
-  logic [3:0]  settle [2];
+  logic [1:0][3:0] settle;
   logic [1:0]  settle_count;
   logic        copy_start;
   logic        copy_due;
@@ -341,9 +341,9 @@ module p1_recover (
   end
 
   // code parameters of the saved allocations, in save order
-  logic [3:0]  save_code_log [2];
-  logic [1:0]  save_mode [2];
-  logic [13:0] save_e [2];
+  logic [1:0][3:0]  save_code_log;
+  logic [1:0][1:0]  save_mode;
+  logic [1:0][13:0] save_e;
 
   always_ff @(posedge clk) begin
     if (copy_start) begin

@@ -50,10 +50,10 @@ module p1_route #(
     end
   end
 
-  logic [15:0] routed_hot [16];
-  logic [2:0]  routed_rank [16];
-  logic [4:0]  routed_address [16];
-  logic [7:0]  routed_value [16];
+  logic [15:0][15:0] routed_hot;
+  logic [15:0][2:0]  routed_rank;
+  logic [15:0][4:0]  routed_address;
+  logic [15:0][7:0]  routed_value;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -83,10 +83,10 @@ module polar_dec #(
   logic [3:0][6:0]       penalty_left;
   logic [3:0][6:0]       penalty_right;
   logic                  penalty_valid;
-  logic [4:0]            parity [4];
-  logic [10:0]           crc [4];
-  logic [52:0]           payload [4];
-  logic [8:1][1:0]       pointer [4];
+  logic [3:0][4:0]       parity;
+  logic [3:0][10:0]      crc;
+  logic [3:0][52:0]      payload;
+  logic [3:0][8:1][1:0]  pointer;
 
   logic [3:0][7:0]       sort_extra;
   logic [3:0][6:0]       sort_magnitude;
@@ -102,8 +102,8 @@ module polar_dec #(
   logic [1:0] period_last;
   logic [7:0] last_count;
   logic [9:2] stage_hot;
-  logic [3:0] source_hot [4];
-  logic [3:0] pointer_hot [4];
+  logic [3:0][3:0] source_hot;
+  logic [3:0][3:0] pointer_hot;
   logic [5:2] next_hot;
   logic       pass_last;
 
@@ -590,7 +590,7 @@ module polar_dec #(
   end
 
   // pair registers, one set for each path memory, set 0 also for the channel
-  logic [63:0]      hold_word [4];
+  logic [3:0][63:0] hold_word;
   logic [63:0]      group_a [4];
   logic [63:0]      group_b [4];
   logic [95:0]      root_words;
@@ -644,8 +644,8 @@ module polar_dec #(
   logic [LANES-1:0][7:0] later_b [4];
 
   if (LANES < 8) begin : pair_registers
-    logic [63:LANES*8] pair_a [4];
-    logic [63:LANES*8] pair_b [4];
+    logic [3:0][63:LANES*8] pair_a;
+    logic [3:0][63:LANES*8] pair_b;
 
     always_ff @(posedge pair_clk) begin
       for (int memory = 0; memory < 4; memory++) begin
@@ -690,7 +690,7 @@ module polar_dec #(
     // one gate for each window of lanes, so the registers need no hold path
     for (genvar step = 0; step < (SIZE + LANES - 1) / LANES; step++) begin : window_registers
       localparam int WIDTH = (SIZE < LANES) ? SIZE : LANES;
-      logic [WIDTH-1:0][7:0]      value [4];
+      logic [3:0][WIDTH-1:0][7:0] value;
       logic                       gated_clk;
 
       clock_gate u_gate (
@@ -754,7 +754,7 @@ module polar_dec #(
 
   for (genvar level = 0; level <= 8; level++) begin : partial_sums
     localparam int SIZE = 1 << level;
-    logic [SIZE-1:0]      beta [4];
+    logic [3:0][SIZE-1:0] beta;
     logic [SIZE-1:0]      inherited [4];
     logic [SIZE-1:0]      beta_next [4];
     logic [SIZE-1:0]      left_row;
@@ -984,7 +984,7 @@ module polar_dec #(
       .gated_clk   (gated_clk)
     );
 
-    logic [LANES-1:0][7:0] value [4];
+    logic [3:0][LANES-1:0][7:0] value;
 
     always_ff @(posedge gated_clk) begin
       for (int path = 0; path < 4; path++) begin

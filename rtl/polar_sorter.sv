@@ -16,7 +16,7 @@ module polar_sorter (
   logic [7:0][15:0] sum;
   logic [7:0][15:0] candidate_metric;
   logic [7:0]       candidate_valid;
-  logic [7:0]       ahead [8];
+  logic [7:0][7:0]  ahead;
   logic [7:0][2:0]  rank;
   logic             gated_clk;
   logic             rank_clk;

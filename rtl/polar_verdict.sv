@@ -10,7 +10,7 @@ module polar_verdict (
   output logic             crc_ok
 );
 
-  logic [3:0]      ahead [4];
+  logic [3:0][3:0] ahead;
   logic [3:0]      valid;
   logic [3:0]      valid_passed;
   logic [3:0]      first;
