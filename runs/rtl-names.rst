@@ -1,0 +1,85 @@
+rtl-names
+=========
+
+Two RTL changes that let the sign-off's ``rtl`` check pair the synthesized netlist's registers with the RTL's, on branch ``rtl-names`` (commits 9bda60f and 9565cb2).
+The function is unchanged, and the bench passes on the new RTL.
+
+Causes and changes
+------------------
+
+The ``rtl`` check of run signoff-a6 found ``sch_tag[8]`` different from the RTL.
+In the RTL the compactor's ``tag`` register held the job's candidate in bits 9:8 and its ``cand`` register held it again.
+Both loaded on ``job_accept`` and neither had a reset, so synthesis merged ``tag[8]`` into ``cand[0]``, while the RTL lets the two copies start apart before the first job.
+The compactor now loads the candidate into ``tag[9:8]`` alone and reads ``cand`` from there.
+The part-2 job fields of ``cand_select`` had the same pair (``p2_cand_held`` and ``p2_tag_held[9:8]``), which is now one register as well.
+
+The front end turned 56 unpacked register arrays into memories, which Yosys widened and mapped to flip-flops named after the widened word.
+``routed_value`` (16 words of 8 bits) came out as ``routed_value[0][0]`` to ``routed_value[1][63]``, for example, so a name in the netlist did not give the RTL's word and bit.
+The arrays are in ``p1_recover``, ``p1_route``, ``p1_copy``, ``p1_deinterleave``, ``cand_select``, ``polar_dec``, ``polar_sorter`` and ``polar_verdict``, and the largest are the decoder's partial sums and stage registers.
+All of them are now packed vectors with the word index first (``logic [15:0][7:0] routed_value``).
+The elaborated RTL of the new synthesis has no memory left.
+
+How it was run
+--------------
+
+``make synth`` was run on the RTL of 9565cb2 and, for the comparison, on that of 6716718 (the frozen RTL), with the flow of 6716718 in both cases.
+The ``rtl`` check compares the netlist of ``files.odb`` with the RTL, so each synthesized netlist was read into a database of its own without placement or scan, with ``read_lef``, ``read_verilog``, ``link_design`` and ``write_db`` in OpenROAD, and given to ``signoff run signoff/ucidmx.toml --only rtl`` in place of the final database.
+The figures below are therefore for the synthesized netlist and not for a routed one.
+
+============================ ============================ ============================ ============================
+item                         signoff-a6 (route-a6)        signoff-rtl-base (6716718)   signoff-rtl-1 (9565cb2)
+============================ ============================ ============================ ============================
+netlist                      routed, with scan            synthesized                  synthesized
+outputs different            1 of 418 (``sch_tag[8]``)    1 of 418 (``sch_tag[8]``)    0
+register next states         4,699 of 43,780              4,699 of 43,774              80 of 45,081
+SRAM inputs different        36                           36 of 1,963                  0
+RTL registers with no pair   1,564                        1,526                        35
+netlist registers no pair    not read                     909                          0
+lines of ``points.txt``      not read                     7,428                        409
+items passed                 3 of 6                       3 of 6                       5 of 6
+time                         1,262 s                      1,561 s                      1,333 s
+============================ ============================ ============================ ============================
+
+Synthesized cells, from ``signoff run --only size``, are 224,612 on 9565cb2 (run signoff-size-1) against 223,744 on 6716718 (run signoff-size-base), with 44,183 registers in both, so the limit of 225,000 is kept with 388 cells to spare.
+Both runs also fail the ``ucidmx:size`` row of the pending list, under which nothing fails since the limit was raised to 225,000.
+
+What remains
+------------
+
+The 35 registers of the RTL with no pair are copies of bit 0 of a symbol-placement pattern.
+They are ``pattern[0]`` and ``pattern[16]`` of the five ``symbol_placement`` instances (in the descriptor queue these go by the net that they drive, bits 10 and 26 of ``incoming``), ``held_pattern[0]``, ``[16]``, ``[32]`` and ``[48]`` of each map builder, bits 10 and 26 of both ``allocation_entry`` registers of the descriptor queue, and ``picked_pattern[0]`` of the five ``chunk_classifier`` instances.
+``symbol_placement`` loads ``pattern`` from ``multiples``, whose bit 0 is always 1, and no copy has a reset.
+Synthesis therefore replaced each of these registers by the constant 1, while in the RTL each can hold 0 until its first load.
+The 80 registers whose next states differ are the ``staged_elements`` of the five chunk classifiers, which shift ``picked_pattern`` into their marks.
+A change in the same spirit as the two above would hold bit 0 of a pattern as a constant in every module on that path, and it has not been made or run.
+
+``points.txt`` also lists 294 registers as undecided, most of them ``dense_data`` bits of the two compactors (203), the copy's ``write_data`` (32), registers of ingress (24) and the part-1 banks' entries (16).
+The check reports only the 80 above as different.
+
+Function checks
+---------------
+
+Run signoff-function-1 (``signoff run signoff/ucidmx.toml --only lock,design,bench,coverage,mutants -j 4``) on 9565cb2:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 10 s
+   PASS  bench        16 of 16 items passed, 178 s
+   PASS  coverage     3 of 3 items passed, 227 s
+   PASS  mutants      2 of 2 items passed, 834 s
+           note: survivor 3 (all): rtl/polar_dec.sv:830: u_polar_dec.partial_sums[8].beta[259] stuck at 0 in
+           'fetch_hot[step] & beta[path][step * LANES + lane]', in the logic of u_polar_dec.beta_window
+
+Coverage is 98.9% of lines and 97.6% of branches.
+The draw caught 29 of 30 mutants and 20 of 20 in control logic, with 18 set aside by rule and redrawn.
+The packed declarations changed the draw, and survivor 3 is new.
+Bit 259 of the level-8 partial sums is bit 3 of path 1, which a g pass of a 512-bit code reads, so the mutant changes the LLRs of a list path that the bench's cases never let reach the output.
+No test answers it yet. It needs a noisy case of N 512, which the model would have to generate.
+``python3 -m model.selftest`` passed 24 of 24.
+
+Not run
+-------
+
+Gate simulation, ``equiv``, ``structure`` and every later stage were not run on the new RTL, and neither was the ``rtl`` check on a placed or routed database of it.
+The lock check was not applicable, because the worktree does not sit beside the specification's lock files.
+The comment on ``SYNTH_MEMORY_MAX_BITS`` in ``flow/config.mk`` still names register arrays above the memory guard, which no longer exist, and the setting was left as it is so that the synthesis of this record stays current.
