@@ -4,7 +4,8 @@ Clock tree
 UCIDMX has three clock ports, all on the north edge.
 ``clk`` and ``cfg_clk`` each pass a ``clock_mux`` (an ``AO22x2`` kit cell), which selects ``scan_clk`` while ``test_mode`` is high, so every register of the block shifts on ``scan_clk``.
 The trees start at the mux outputs, the core clock and the ring clock.
-Behind them the core clock feeds the clock gates of the ``clock_gate`` wrapper (``ICGx1``), and each gated clock gets a tree of its own.
+Behind them the core clock feeds the 956 clock gates of the ``clock_gate`` wrapper.
+The clock muxes stand at the north pins that feed them (moved there after global placement), so no port drives a long wire and the trees grow from the pins.
 ``flow/cts.tcl`` builds the trees on the placed database and writes ``4_cts.odb``.
 
 Structure
@@ -14,9 +15,10 @@ Structure
 item                        choice
 =========================== =====================================================================================
 buffer                      ``BUFx12_ASAP7_75t_L`` at every level, root included
+clock gates                 each moved to the centre of its registers; a gate with at most 24 registers within 30 um drives them itself (``ICGx2`` up to 8, ``ICGx4`` above), the others get a tree below them
+trees built                 the two mux outputs and the nets of the gates that do not drive their registers directly (``-clk_nets``)
 leaf clusters               at most 16 sinks within 30 um
 buffer distance             80 um on long branches
-level balancing             on (``-balance_levels``), so gated and free branches have the same depth
 non-default rules           none (``-apply_ndr none``)
 dummy loads                 none (the tree builder finds no layout for its dummy inverters, CTS-0118)
 wire estimate               M5 resistance and capacitance (``set_wire_rc -clock -layer M5``)
@@ -24,7 +26,8 @@ clock routing layers        M4 to M7
 gated branches              a ``BUFx4`` in front of a clock gate, per round, until its registers' median is within 12 ps of the free registers'
 ring tree                   ``BUFx4`` buffers after the ring's clock mux until the ring's median is within 12 ps of the core's
 SRAM clock pins             taken off the tree before it is built, then one ``BUFx12`` per SRAM on the free-tree net that gives the aimed arrival, with repeaters every 40 um at most
-repair after the tree       setup at both corners, then hold
+scan order                  regrouped after the tree so that consecutive registers of a chain share a clock net
+repair after the tree       slew and capacitance, then setup at both corners, then hold
 =========================== =====================================================================================
 
 The platform estimates every clock wire at 51 ohm/um, while the tree routes on M4 to M7, where M5 has 19 ohm/um.
@@ -33,21 +36,34 @@ The stock figure overstates the insertion delay by about 40% and builds the tree
 One strong buffer type keeps the slew at every clock pin low at SS, where the tree is built to the 60 ps that sign-off allows at typical.
 Small leaf clusters keep the leaf wires short, because the leaf wire, not the buffer, sets the slew at a register.
 
-The tree builder gives the 955 clock gates a tree of their own and builds a subtree below each gate.
-Without level balancing, the first tree on the placed database of run place-a-1 spread the ``clk`` arrivals at the registers from 287 to 865 ps at SS, because the gated branches came out deeper than the free ones.
-With balancing the registers lay between 628 and 710 ps (5th to 95th percentile, estimated wires, run tree-a1-3 in ``runs/clock-tree-a1.rst``).
 Non-default rules are left off because timing repair after the tree has stopped with ODB-0445 on ASAP7 when the tree's nets carried one.
 
-Gated branches
---------------
+Clock gates
+-----------
 
-Level balancing gives the gated and free branches the same number of levels, not the same delay.
-On the tree of run cts-a6 the registers behind the 958 clock gates had a median arrival of 687.9 ps at SS against 727.1 ps for the 12,925 free registers, and the earliest gated branch lay 110 ps ahead (``scripts/clock_sinks.tcl`` on cts-a6's database).
-Hold repair then put buffers on the scan hops between neighbouring registers of different branches: 24,098 in cts-a6.
-After the tree, the stage measures each gate's registers, and in each round puts one ``BUFx4`` in front of the clock pin of every gate whose registers' median arrival lies more than 12 ps before the free registers' median.
+Of the 956 clock gates, 791 clock fewer than 32 registers, among them 512 accumulator gates of part-1 recovery with 8 registers each.
+Up to pass-2 the tree builder gave every gate a tree of its own, a root buffer and two leaf buffers even for 8 registers, about 70 ps below the gate, and then balanced the rest of the tree to the deepest gated branch with chains of delay buffers near the root.
+On tree p2c every register path carried 6 to 9 such buffers, and the free registers' median arrival was 743 ps at SS.
+The stage therefore moves each gate to the centre of its registers, and a gate with at most 24 registers within 30 um drives them itself, as an ``ICGx2`` up to 8 registers and an ``ICGx4`` above, so that it stands at the depth of a leaf buffer.
+The tree builder then gets only the two mux outputs and the nets of the other gates (``-clk_nets``).
+On pass-2's placed database this made 509 gates drive their registers directly, inserted no delay buffers, and brought the free registers' median to 527 ps (first trial tree of this structure, run cts-t1).
+
+Late gated branches
+-------------------
+
+A gate with a tree of its own clocks its registers well after its clock pin: up to 225 ps for the ingress allocation entries' 798 registers, 190 ps for the part-2 decoder's state gate with 2,320 and 130 to 190 ps for the deinterleaver's stages (run cts-t1).
+Without delay chains those branches are late against the free tree, and in run cts-t1 452 gates with 26,253 registers lay more than 12 ps after the free registers' median, the latest 227 ps.
+Each gate with at least 16 registers whose median lies more than 20 ps late is taken off its leaf and given a clock line from an earlier net of the free tree, aimed so that its registers land on the free registers' median.
+A clock line is the one that the SRAMs get (section SRAM clock pins).
+
+Early gated branches
+--------------------
+
+A gate that drives its registers directly, or whose tree is shallow, can leave them early.
+After the tree and the clock lines, the stage measures each gate's registers, and in each round puts one ``BUFx4`` in front of the clock pin of every gate whose registers' median arrival lies more than 12 ps before the free registers' median.
 A buffer there delays the whole branch and nothing else, and gives the gate's enable more time.
-On place-a-6 five rounds placed 1,187 buffers (run cts-a7).
-Branches later than the free tree are left alone.
+In run cts-t1, before the late branches got clock lines, four rounds placed 487 buffers.
+Hold repair would otherwise put buffers on the scan hops between neighbouring registers of different branches (24,098 in cts-a6).
 
 Ring tree
 ---------
@@ -55,12 +71,12 @@ Ring tree
 In shift mode ``scan_clk`` drives both trees through their clock muxes.
 The ring's tree has 315 registers and four levels, and cts-a6 clocked them 550 ps before the core's; the functional paths between the ring and the core's crossings then missed hold by up to 235 ps at FF in that mode, and a chain hop from the ring to the core needed its lockup latch.
 In functional mode ``cfg_clk`` is asynchronous to ``clk`` and the ring's port budgets follow its own tree, so a later ring tree costs nothing there.
-The stage therefore puts ``BUFx4`` buffers between the ring's clock mux and its tree until the ring's median arrival is within 12 ps of the core's: 18 buffers on place-a-6, from 295.7 to 752.3 ps (run cts-a7, both corners loaded, late arrival).
+The stage therefore puts ``BUFx4`` buffers between the ring's clock mux and its tree until the ring's median arrival is within 12 ps of the core's: 18 buffers on place-a-6, from 295.7 to 752.3 ps (run cts-a7, both corners loaded, late arrival), and 14 on pass-2's placement with the new gate structure, from 176.9 to 532.3 ps (run cts-t1).
 
 SRAM clock pins
 ---------------
 
-The tree builder puts macros on a tree of their own, and on an earlier ASAP7 block this clocked the SRAMs up to 150 ps before the registers that exchange data with them, which turned into hold buffers on every SRAM input.
+The tree builder puts macros on a tree of their own, and the sign-off command's notes on closing (section asap7) report SRAMs clocked up to 150 ps before the registers that exchange data with them, which turns into hold buffers on every SRAM input.
 The 13 SRAM clock pins are therefore disconnected before the tree is built.
 Afterwards each SRAM gets a ``BUFx12`` of its own, driven by a net of the free tree, never one behind a clock gate, and placed beside that net's driver, so that it drives the wire to the pin alone.
 The net is chosen by its arrival: the one whose driver's arrival plus 25 ps for the buffer and 1 ps for each micrometre to the pin comes nearest the free registers' median less 30 ps.
@@ -72,12 +88,24 @@ With it, tree p2c clocked the 13 pins between 706.1 and 728.9 ps against an aim 
 Taking only nets within 40 to 45 um of the pin instead left slot-buffer banks 2 and 3 on late nets (830 ps), since no early net lies near them.
 The earlier rule, one buffer beside the leaf buffer nearest to the pin, left the SRAMs at the arrival of whichever leaf was nearest: on cts-a6 map 2's SRAM was clocked at 784.3 ps and the register that takes its read at 593.9 ps.
 
+Scan order
+----------
+
+The chains are stitched by place after global placement, before any tree exists, so a hop runs between neighbouring registers that need not share a leaf.
+The skew between two leaves then has to be covered by hold buffers on the hop: hold repair added 20,924 buffers on tree p2c, most of them on scan hops.
+After the tree, the stage walks each chain from its ``scan_in`` port and regroups the registers of each run between lockup latches, so that registers on one clock net follow each other, the groups in the order of their mean place along the old chain.
+A lockup latch is then clocked from the net of the register that now launches into it.
+A hop crosses between clock nets only from one group to the next: 11,602 hops against 34,405 before on run cts-t1.
+Chains keep their ports, their lockup latches and their lengths, and the scan-enable buffers stay where they are.
+Where repair had buffered a ``QN`` net, the next scan input is joined to the ``QN`` net directly, and a buffer left without loads is removed.
+
 Timing after the tree
 ---------------------
 
 The port budgets count from the registers' mean clock arrival, so the flow constraints are read again once the tree is built (``::clock_tree_built`` set).
+Slew and capacitance are repaired first, with margins of 20%, because the moved clock gates and the tree leave long nets to gate enables: on tree p2c an ``OAI21x1`` drove 240 um of wire to a clock gate of the ingress descriptors with 677 ps of slew, on the worst setup path.
 Setup is then repaired with a margin of 10 ps and hold with a margin of 15 ps, at the slow and fast corners together.
-The hold margin covers the difference between placement estimates and extracted wires at FF (6 ps on an earlier ASAP7 block) and the 4 to 6 ps that hold loses when the block is timed flat at the top.
+The hold margin covers the difference between placement estimates and extracted wires at FF and the 4 to 6 ps that hold loses when the block is timed flat at the top, as the sign-off command's notes on closing (section asap7) report; this block's own difference is measured in the ECO stage.
 
 ``test_mode`` is free in the flow constraints, so the timer infers a clock-gating check at each clock mux, whose hold side is missed by several nanoseconds and would be repaired with a long chain of buffers on ``test_mode``.
 ``test_mode`` is static while any clock runs, and each mode's constraints hold it by case analysis, so the flow sets a false path from ``test_mode`` in its own sessions.

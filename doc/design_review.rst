@@ -4,6 +4,7 @@ Design review
 The plan of UCIDMX was read against the requirements by reviewers who had no part in it, and again later from the plan alone.
 Each finding below is a case that fails under the plan as first written, with the fix that the design took and the test or run that shows it closed.
 Findings 11 to 13 come from the second reading, in which nothing was run.
+Findings FP-1 to FP-5 come from a reading of the second floorplan (commit 520fdca) before its first placement, in which the reviewer measured the floorplan databases with small scripts but ran no placement or route.
 
 .. list-table::
    :header-rows: 1
@@ -79,3 +80,28 @@ Findings 11 to 13 come from the second reading, in which nothing was run.
      - With reset asserted asynchronously, ``rst_n`` falling just before a ``clk`` edge pulls ``p2_valid`` (and the other handshake outputs, the synchronous resets and the clock-gate enables) low inside the setup window of the receiving registers, so a neighbour can see half a transfer. Zero-delay simulation cannot show it.
      - Each reset is synchronized for assertion as well as release by two flip-flops in its domain, and port gating, synchronous resets and clock-gate enables come only from the second. The minimum reset length counts these cycles.
      - bench runs ``test=reset_core`` and ``test=reset_both`` (reset takes effect at the second edge), and sign-off timing of the synchronized reset as an ordinary path
+   * - FP-1
+     - serious
+     - The selector region, built like the decoder region before it, holds nothing: the global placer reports only the top-level region (GPL-0032), and on pass-2's databases 3,737 of the decoder region's 6,481 registers lie east of its box after global placement, stitching and placement alike. An exclusive fence would push out the combinational cells, which carry no module name in the flat netlist.
+     - Both regions are taken out; the decoder keeps its 70% density cap, and the documents no longer claim a region.
+     - floorplan check and the placement of run place-p3
+   * - FP-2
+     - moderate
+     - The channel sizing counts only vertical tracks, while grt-p2c's overflow was horizontal (M4 141, M6 115). Moving the west bank pair east shrinks the north-pin gap to 20 um and opens a closed 41 um pocket west of bank 0.
+     - Both bank arrangements (west pair shifted, west pair flush with the west edge) are routed globally on their own placements and the one with less overflow is kept.
+     - global-route trials fp-a and fp-b (``runs/floorplan-p3.rst``)
+   * - FP-3
+     - minor
+     - Channel widths were rounded down: 37.09 um of bank channel drawn as 36.720 um (50.5% of the tracks), and the maps' 15 um as 14.384 um.
+     - Widths and map positions are rounded up to the 0.432 um grid: 37.152 and 15.120 um.
+     - floorplan log of run place-p3
+   * - FP-4
+     - minor
+     - The outline check compared the outline record with the settings it was written from, and never read the drawn notch, so a misdrawn outline would pass.
+     - The check measures the die box and the reach of the rows in each arm against the chip's numbers; its self-test cuts the north arm's rows 5 um short and expects the failure.
+     - ``make own-checks-selftest`` (case check-floorplan-outline)
+   * - FP-5
+     - minor
+     - The floorplan document said that both bank channels open above the compactors and that the map words come east; the west channel lies 36 to 73 um west of them, and only map 3's channel opens east.
+     - The wording follows the drawing.
+     - reading of ``doc/floorplan.rst``

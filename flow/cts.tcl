@@ -21,8 +21,8 @@ unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 
 # SRAM clock pins
 # The tree builder would put the 13 SRAMs on a macro tree of their own,
-# which clocked them up to 150 ps before the registers on an earlier ASAP7
-# block. They leave the clock net here and are hung on leaf nets of the
+# which the sign-off command's notes on closing (asap7) report clocking SRAMs
+# up to 150 ps before the registers. They leave the clock net here and are hung on leaf nets of the
 # register tree once it is built, so they see the registers' latency.
 set macro_clocks {}
 foreach inst [$block getInsts] {
@@ -44,13 +44,60 @@ if {[llength $macro_clocks] != 13} {
   error "expected 13 SRAM clock pins, found [llength $macro_clocks]"
 }
 
+# clock gates
+# Each clock gate is moved to the centre of its registers. A gate whose
+# registers lie close together drives them itself, sized to their load, so
+# that it sits at the depth of a leaf buffer: on tree p2c of pass-2 the tree
+# builder gave every gate a root buffer and two leaf buffers, even the 512
+# accumulator gates of 8 registers each, and balanced the rest of the tree
+# to those 70 ps with chains of delay buffers on every branch.
+set direct_gate_sinks 24
+set direct_gate_diameter 30.0
+set dbu [$block getDbUnitsPerMicron]
+set direct_nets {}
+set tree_nets [lmap mux {u_core_clock_mux.u_mux u_ring_clock_mux.u_mux} {[[[$block findInst $mux] findITerm Y] getNet] getName}]
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} {
+    continue
+  }
+  set count [llength $xs]
+  set x [expr {round(([tcl::mathop::+ {*}$xs]) / double($count))}]
+  set y [expr {round(([tcl::mathop::+ {*}$ys]) / double($count))}]
+  $inst setLocation $x $y
+  incr moved_gates
+  set diameter [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$count <= $direct_gate_sinks && $diameter <= $direct_gate_diameter} {
+    set size [expr {$count <= 8 ? "ICGx2_ASAP7_75t_L" : "ICGx4_ASAP7_75t_L"}]
+    $inst swapMaster [[ord::get_db] findMaster $size]
+    lappend direct_nets [$net getName]
+  } else {
+    lappend tree_nets [$net getName]
+  }
+}
+detailed_placement
+puts "clock gates: $moved_gates moved to their registers, [llength $direct_nets] drive their registers directly"
+
 # clock tree
-# Dummy loads are left out because the tree builder finds no layout for the
+# Only the listed nets get a tree, which leaves the directly driven gates'
+# nets as they are. Dummy loads are left out because the tree builder finds no layout for the
 # inverters it picks for them (CTS-0118). One strong buffer for every level keeps the clock-pin slew near 40 ps at
 # SS, under the 60 ps that sign-off allows at typical, and small clusters
-# keep the leaf wires short. Level balancing keeps the branches behind the
-# 955 clock gates as deep as the free branches: without it the first tree of
-# this floorplan spread the register latencies from 287 to 865 ps. The tree's nets get no non-default rule: with
+# keep the leaf wires short. The tree's nets get no non-default rule: with
 # one, timing repair after the tree has stopped on ASAP7 with ODB-0445.
 repair_clock_inverters
 clock_tree_synthesis \
@@ -62,7 +109,7 @@ clock_tree_synthesis \
   -distance_between_buffers 80 \
   -dont_use_dummy_load \
   -apply_ndr none \
-  -balance_levels \
+  -clk_nets [join $tree_nets] \
   -repair_clock_nets
 
 # tree walks
@@ -153,16 +200,121 @@ set target [flop_median $free_flops]
 puts [format "tree: %d free registers, median clock arrival %.1f ps; %d clock gates" \
   [llength $free_flops] $target [llength $core_gates]]
 
-# gated branches
-# The tree builder balances the branches behind the clock gates against the
-# free tree coarsely: on place-a-6 the registers behind a gate had median
-# arrivals 30 to 90 ps before the free registers' (cts-a6), and the skew
-# between neighbours on a scan hop was fixed by hold buffers. A buffer in
-# front of a gate's clock pin delays its whole branch; one is added in each
-# round to every gate whose registers' median lies more than the tolerance
-# before the free registers' median, until none does.
+# clock lines
+# An SRAM or a late clock gate gets a line of its own from a net of the free
+# tree (never one behind a clock gate): a BUFx12 beside the net's driver, and
+# further BUFx12 repeaters every 40 um at most on the straight way to the pin,
+# because a wire's share of the slew grows with the square of its length (on
+# cts-a7 a single buffer drove 121 um to the channel memory, 253.4 ps of slew
+# at SS against the 60 ps that sign-off allows at typical). The net is chosen
+# by its driver's arrival plus the line's estimated delay: 25 ps and 1 ps a
+# micrometre for a single buffer (measured on a first try of cts-a7), and for
+# a repeated line 45.4 ps, 21.2 ps a repeater and 0.37 ps a micrometre, a
+# least-squares fit to the 13 SRAM arrivals of tree p2b of pass-2 (within 5 ps
+# of each). Taking only nets near the pin instead left slot-buffer banks 2 and
+# 3 of pass-2 at 830 ps against an aim of 713 ps, since no early net lies near.
+set line_reach 40.0
+
+proc line_estimate {arrival distance} {
+  global line_reach
+  set repeaters [expr {max(0, int(ceil($distance / $line_reach)) - 1)}]
+  if {$repeaters} {
+    return [expr {$arrival + 45.4 + 21.2 * $repeaters + 0.37 * $distance}]
+  }
+  expr {$arrival + 25.0 + 1.0 * $distance}
+}
+
+proc line_candidates {nets} {
+  set candidates {}
+  foreach net $nets {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set inst [$driver getInst]
+    lassign [$inst getLocation] x y
+    lappend candidates [list $net $inst $x $y [arrival_at $inst Y]]
+  }
+  return $candidates
+}
+
+# The pins are joined to their nets in the database first and the parasitics
+# estimated again before the buffers go in: on estimated parasitics both
+# connect_pin and a joined pin stop insert_buffer with EST-0104 (inconsistent
+# parasitics state). Each repeater goes in just ahead of the pin, so they are
+# inserted from the driver's end on, one round for all lines at a time. A
+# repeater that falls on a macro is moved to a row by the legalization below.
+proc clock_lines {entries candidates} {
+  global line_reach
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set chosen {}
+  foreach entry $entries {
+    lassign $entry iterm aim
+    set pin [$iterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set best ""
+    set best_score 0
+    foreach candidate $candidates {
+      lassign $candidate net inst x y arrival
+      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+      set score [expr {abs([line_estimate $arrival $distance] - $aim) + 0.05 * $distance}]
+      if {$best eq "" || $score < $best_score} {
+        set best $candidate
+        set best_score $score
+        set best_distance $distance
+      }
+    }
+    lassign $best net inst x y arrival
+    $iterm connect $net
+    set repeaters [expr {max(0, int(ceil($best_distance / $line_reach)) - 1)}]
+    set name [regsub -all {[^A-Za-z0-9_]+} [[$iterm getInst] getName] _]
+    set load "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lappend chosen [list $load $name $x $y $pin_x $pin_y $repeaters]
+    puts [format "%s clocked from %s (arrival %.1f ps, aim %.1f ps), %.1f um away, %d repeaters" $load [$net getName] \
+      $arrival $aim $best_distance $repeaters]
+  }
+  estimate_parasitics -placement
+  foreach entry $chosen {
+    lassign $entry load name x y
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list $load] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name ${name}_clock_buffer -net_name ${name}_clock
+  }
+  estimate_parasitics -placement
+  set round 1
+  while {1} {
+    set inserted 0
+    foreach entry $chosen {
+      lassign $entry load name x y pin_x pin_y repeaters
+      if {$round > $repeaters} {
+        continue
+      }
+      set fraction [expr {double($round) / ($repeaters + 1)}]
+      set location [list [expr {($x + $fraction * ($pin_x - $x)) / double($dbu)}] \
+        [expr {($y + $fraction * ($pin_y - $y)) / double($dbu)}]]
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list $load] \
+        -location $location -buffer_name ${name}_clock_repeater_$round -net_name ${name}_clock_$round
+      incr inserted
+    }
+    if {!$inserted} {
+      break
+    }
+    estimate_parasitics -placement
+    incr round
+  }
+}
+
+# late gated branches
+# A gate with a tree of its own clocks its registers up to 225 ps after its
+# clock pin (the ingress allocation entries' 798 registers on the first trial
+# tree of this structure), while a free register sits one leaf buffer below
+# its net. Each gate with at least 16 registers whose median lies more than
+# 20 ps after the free registers' median is taken off its leaf and given a
+# clock line from an earlier net, aimed so that its registers land on that
+# median.
 set balance_tolerance 12.0
-set delay_buffer BUFx4_ASAP7_75t_L
+set late_gap 20.0
+set late_sinks 16
 set gate_flops {}
 foreach gate $core_gates {
   set flops [lindex [tree_walk [[$gate findITerm GCLK] getNet]] 0]
@@ -170,6 +322,33 @@ foreach gate $core_gates {
     dict set gate_flops [$gate getName] $flops
   }
 }
+set late {}
+dict for {name flops} $gate_flops {
+  set gap [expr {[flop_median $flops] - $target}]
+  if {$gap > $late_gap && [llength $flops] >= $late_sinks} {
+    set gate [$block findInst $name]
+    lappend late [list [$gate findITerm CLK] [expr {[arrival_at $gate CLK] - $gap}]]
+  }
+}
+foreach entry $late {
+  [lindex $entry 0] disconnect
+}
+clock_lines $late [line_candidates $free_nets]
+estimate_parasitics -placement
+set worst 0.0
+dict for {name flops} $gate_flops {
+  set worst [expr {max($worst, [flop_median $flops] - $target)}]
+}
+puts [format "late gated branches: %d given clock lines, the latest branch now %.1f ps after the free registers" \
+  [llength $late] $worst]
+
+# early gated branches
+# A buffer in front of a gate's clock pin delays its whole branch; one is
+# added in each round to every gate whose registers' median lies more than
+# the tolerance before the free registers' median, until none does. On
+# place-a-6 the branches behind the gates lay 30 to 90 ps early (cts-a6), and
+# hold repair fixed the skew between neighbours on the scan hops.
+set delay_buffer BUFx4_ASAP7_75t_L
 set added 0
 for {set round 1} {$round <= 8} {incr round} {
   set early 0
@@ -221,125 +400,178 @@ puts [format "ring tree: median clock arrival %.1f ps before, %.1f ps after %d d
   $ring_before [flop_median $ring_flops] $ring_delays]
 
 # SRAMs onto the register tree
-# Each SRAM gets a buffer of its own, driven by a net of the free tree (never
-# one behind a clock gate), so that its clock pin sees the free registers'
-# median arrival less a lead: a read takes about 240 ps of the period, and on
-# cts-a6, where each SRAM hung beside its nearest leaf buffer, map 2's SRAM
-# was clocked 190 ps after the register that takes its read. The new buffer
-# stands beside the driver of the chosen net and drives the wire to the pin.
-# A first try of this stage took the buffer and its wire as 30 ps and missed
-# the aim by up to 138 ps: measured there, they take about 25 ps and 1 ps for
-# each micrometre between driver and pin at SS. The net whose arrival plus
-# that estimate comes nearest the aim is chosen.
-# A long wire needs repeaters: on cts-a7 the channel memory's buffer drove a
-# wire of 121 um, and that pin had the design's worst clock slew, 253.4 ps at
-# SS against the 60 ps that sign-off allows at typical. A wire's share of a
-# slew grows with the square of its length, so a wire longer than the reach
-# is cut into equal pieces of at most the reach by further buffers on the
-# line from driver to pin. Taking only nets within the reach instead (tried
-# first on pass-2) clocked slot-buffer banks 2 and 3 at 830 ps against an aim
-# of 713 ps, because no early net lies near them.
-# A repeated wire is faster than the single one: counting 25 ps a buffer and
-# 1 ps a micrometre for it clocked the 13 SRAMs 17 to 49 ps before the aim on
-# the second pass-2 tree. Fitted on those 13, a line with repeaters takes
-# 45.4 ps, 21.2 ps a repeater and 0.37 ps a micrometre (within 5 ps of each).
+# Each SRAM gets a clock line aimed at the registers' mean arrival less a
+# lead: a read takes about 240 ps of the period, and on cts-a6, where each
+# SRAM hung beside its nearest leaf buffer, map 2's SRAM was clocked 190 ps
+# after the register that takes its read. The clock-arrival check measures
+# from the mean of all registers, which lay about 10 ps above the free
+# registers' median on tree p2c, where the aim was taken from that median and
+# one path memory ended 55 ps early.
 set sram_lead 30.0
-set buffer_delay 25.0
-set wire_delay 1.0
-set sram_reach 40.0
-set repeated_delay 45.4
-set repeater_delay 21.2
-set repeated_wire_delay 0.37
-set sram_target [expr {$target - $sram_lead}]
-set dbu [$block getDbUnitsPerMicron]
-set candidates {}
-foreach net $free_nets {
-  set driver [driver_of $net]
-  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  set inst [$driver getInst]
-  lassign [$inst getLocation] x y
-  lappend candidates [list $net $inst $x $y [arrival_at $inst Y]]
+set core_flops $free_flops
+dict for {name flops} $gate_flops {
+  lappend core_flops {*}$flops
 }
-# The pins are joined to their nets in the database first and the
-# parasitics estimated again before the buffers go in: on estimated
-# parasitics both connect_pin and a joined pin stop insert_buffer with
-# EST-0104 (inconsistent parasitics state).
-set chosen {}
+set register_mean [expr {[tcl::mathop::+ {*}[lmap flop $core_flops {arrival_at $flop CLK}]] / [llength $core_flops]}]
+puts [format "registers: %d, mean clock arrival %.1f ps" [llength $core_flops] $register_mean]
+set sram_target [expr {$register_mean - $sram_lead}]
+set entries {}
 foreach entry $macro_clocks {
   lassign $entry iterm root_name
   if {$root_name ne [$core_root getName]} {
     error "[[$iterm getInst] getName] was clocked from $root_name, not from the core's clock mux"
   }
-  set pin [$iterm getBBox]
-  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  set best ""
-  set best_score 0
-  foreach candidate $candidates {
-    lassign $candidate net inst x y arrival
-    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    set repeaters [expr {max(0, int(ceil($distance / $sram_reach)) - 1)}]
-    if {$repeaters} {
-      set estimate [expr {$arrival + $repeated_delay + $repeater_delay * $repeaters + $repeated_wire_delay * $distance}]
-    } else {
-      set estimate [expr {$arrival + $buffer_delay + $wire_delay * $distance}]
-    }
-    set score [expr {abs($estimate - $sram_target) + 0.05 * $distance}]
-    if {$best eq "" || $score < $best_score} {
-      set best $candidate
-      set best_score $score
-      set best_distance $distance
-    }
-  }
-  lassign $best net inst x y arrival
-  $iterm connect $net
-  set repeaters [expr {max(0, int(ceil($best_distance / $sram_reach)) - 1)}]
-  lappend chosen [list $iterm $x $y $pin_x $pin_y $repeaters]
-  puts [format "%s clocked from %s (arrival %.1f ps), %.1f um away, %d repeaters" [[$iterm getInst] getName] [$net getName] \
-    $arrival $best_distance $repeaters]
+  lappend entries [list $iterm $sram_target]
 }
-estimate_parasitics -placement
-foreach entry $chosen {
-  lassign $entry iterm x y
-  set macro [$iterm getInst]
-  set name [string map {. _} [$macro getName]]
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list "[$macro getName]/[[$iterm getMTerm] getName]"] \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name ${name}_clock_buffer -net_name ${name}_clock
-}
-estimate_parasitics -placement
-# Each repeater goes in just ahead of the pin, so they are inserted from the
-# driver's end on, one round for all SRAMs at a time, with the parasitics
-# estimated again between rounds, as before the first buffers. A repeater
-# that falls on a macro is moved to a row by the legalization below.
-set round 1
-while {1} {
-  set inserted 0
-  foreach entry $chosen {
-    lassign $entry iterm x y pin_x pin_y repeaters
-    if {$round > $repeaters} {
-      continue
-    }
-    set macro [$iterm getInst]
-    set name [string map {. _} [$macro getName]]
-    set fraction [expr {double($round) / ($repeaters + 1)}]
-    set location [list [expr {($x + $fraction * ($pin_x - $x)) / double($dbu)}] \
-      [expr {($y + $fraction * ($pin_y - $y)) / double($dbu)}]]
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list "[$macro getName]/[[$iterm getMTerm] getName]"] \
-      -location $location -buffer_name ${name}_clock_repeater_$round -net_name ${name}_clock_$round
-    incr inserted
-  }
-  if {!$inserted} {
-    break
-  }
-  estimate_parasitics -placement
-  incr round
-}
+clock_lines $entries [line_candidates $free_nets]
 foreach entry $macro_clocks {
   set macro [[lindex $entry 0] getInst]
   puts [format "%s clock arrival %.1f ps (aim %.1f ps)" [$macro getName] [arrival_at $macro clk] $sram_target]
 }
+
+# scan order by clock net
+# The chains were stitched by place before the tree existed, so most hops ran
+# between registers on different leaves, and hold repair put about 21,000
+# buffers on them (tree p2c). Within each run of a chain between lockup
+# latches, the registers are regrouped so that those on one clock net follow
+# each other, the groups in the order of their mean place along the old chain.
+# A hop then crosses between leaves only from one group to the next.
+# Repair may have buffered a QN net, so the next scan input can lie behind
+# buffers. The hop is then joined to the QN net directly, since a scan input
+# needs no drive, and buffers left without loads are removed.
+proc scan_successor {net {depth 0}} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {([string match SDFH* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D")} {
+      return [list pin $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      return [list port $bterm]
+    }
+  }
+  if {$depth < 6} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[$inst getMaster] getName]]} {
+        set found [scan_successor [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+        if {[llength $found]} {
+          return $found
+        }
+      }
+    }
+  }
+  return {}
+}
+
+proc join_to {kind object net} {
+  $object disconnect
+  $object connect $net
+}
+
+proc reorder_run {run input_net} {
+  set groups {}
+  set index 0
+  foreach flop $run {
+    set clock [[[$flop findITerm CLK] getNet] getName]
+    dict lappend groups $clock [list $flop $index]
+    incr index
+  }
+  set keyed {}
+  dict for {clock members} $groups {
+    set mean [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members])}]
+    lappend keyed [list $mean [lmap member $members {lindex $member 0}]]
+  }
+  set order {}
+  foreach entry [lsort -real -index 0 $keyed] {
+    lappend order {*}[lindex $entry 1]
+  }
+  set previous $input_net
+  foreach flop $order {
+    join_to pin [$flop findITerm SI] $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+  list $order $previous [llength $groups]
+}
+
+set crossings_before 0
+set crossings_after 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set runs {}
+  set run {}
+  set run_input $net
+  while {1} {
+    set next [scan_successor $net]
+    if {![llength $next]} {
+      error "chain $chain breaks after net [$net getName]"
+    }
+    lassign $next kind object
+    if {$kind eq "port"} {
+      if {[$object getName] ne "scan_out\[$chain\]"} {
+        error "chain $chain ends at [$object getName]"
+      }
+      lappend runs [list $run $run_input $next]
+      break
+    }
+    set inst [$object getInst]
+    if {[string match DLL* [[$inst getMaster] getName]]} {
+      lappend runs [list $run $run_input $next]
+      set run {}
+      set net [[$inst findITerm Q] getNet]
+      set run_input $net
+      continue
+    }
+    lappend run $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+  foreach entry $runs {
+    lassign $entry run run_input successor
+    if {![llength $run]} {
+      continue
+    }
+    for {set i 1} {$i < [llength $run]} {incr i} {
+      if {[[[lindex $run $i] findITerm CLK] getNet] ne [[[lindex $run [expr {$i - 1}]] findITerm CLK] getNet]} {
+        incr crossings_before
+      }
+    }
+    lassign [reorder_run $run $run_input] order new_last groups
+    incr crossings_after [expr {$groups - 1}]
+    lassign $successor kind object
+    join_to $kind $object $new_last
+    if {$kind eq "pin"} {
+      set clock_pin [[$object getInst] findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect [[[lindex $order end] findITerm CLK] getNet]
+    }
+  }
+}
+set removed 1
+set dangling 0
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[llength [$output getITerms]] == 1 && ![llength [$output getBTerms]]} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+      incr dangling
+    }
+  }
+}
+puts "scan order: hops between clock nets $crossings_before before, $crossings_after after; $dangling unloaded buffers removed"
 
 # legalization
 detailed_placement
@@ -364,10 +596,17 @@ report_clock_latency
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# electrical repair after the tree
+# The tree and the moved clock gates leave long nets to gate enables: on tree
+# p2c an OAI21x1 drove 240 um to a clock gate of the ingress descriptors, with
+# 677 ps of slew, and it was the worst setup path.
+repair_design -slew_margin 20 -cap_margin 20
+
 # timing repair at both corners
-# A hold margin of 15 ps covers the difference between placement estimates
-# and extracted wires at FF, which was 6 ps on an earlier ASAP7 block, and
-# the 4 to 6 ps that hold loses when the block is timed flat at the top.
+# The hold margin covers the difference between placement estimates and
+# extracted wires at FF, and the 4 to 6 ps that hold loses when the block is
+# timed flat at the top, which the sign-off command's notes on closing (asap7)
+# report. This block's own difference is measured in the ECO stage.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 15 -verbose
 detailed_placement
