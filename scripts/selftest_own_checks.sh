@@ -132,6 +132,69 @@ else
   not_built check-floorplan "see $work/notch_edit.log"
 fi
 
+# pin compare
+# A copy of the stitched database, taken as revision B, gets one north pin
+# moved by 1 um, one south pin on its edge's other layer, the two southmost
+# east pins swapped and one west pin removed. A truncated copy must fail as
+# unreadable.
+cat > "$work/pins.tcl" <<'EDIT'
+read_db $::env(GOOD_DB)
+set block [ord::get_db_block]
+
+proc shape_of {name} {
+  set box [lindex [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBoxes] 0]
+  list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+proc reshape {name shape} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  lassign $shape layer x1 y1 x2 y2
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
+  $bpin setPlacementStatus PLACED
+}
+
+lassign [shape_of ring_in_valid] layer x1 y1 x2 y2
+set step [$block getDbUnitsPerMicron]
+reshape ring_in_valid [list $layer [expr {$x1 + $step}] $y1 [expr {$x2 + $step}] $y2]
+
+lassign [shape_of p2_valid] layer x1 y1 x2 y2
+reshape p2_valid [list [expr {$layer eq "M5" ? "M7" : "M5"}] $x1 $y1 $x2 $y2]
+
+set east {}
+foreach bterm [$block getBTerms] {
+  if {[string match rpt_* [$bterm getName]]} {
+    lappend east [list [$bterm getName] [lindex [shape_of [$bterm getName]] 2]]
+  }
+}
+lassign [lmap entry [lsort -integer -index 1 $east] {lindex $entry 0}] first second
+set first_shape [shape_of $first]
+reshape $first [shape_of $second]
+reshape $second $first_shape
+
+odb::dbBTerm_destroy [$block findBTerm in_desc_valid]
+puts "moved ring_in_valid, p2_valid to another layer, swapped $first and $second, removed in_desc_valid"
+write_db $::env(BAD_DB)
+EDIT
+if GOOD_DB=$stitched_db BAD_DB=$work/pins.odb $openroad "$work/pins.tcl" > "$work/pins_edit.log" 2>&1; then
+  pin_compare="python3 scripts/pin_compare.py $stitched_db $work/pins.odb $work/pin_compare.csv"
+  expect_failure pin-compare-moved "pin compare: FAIL ring_in_valid moved" $pin_compare
+  expect_failure pin-compare-layer "pin compare: FAIL p2_valid changed layer" $pin_compare
+  expect_failure pin-compare-order "pin compare: FAIL rpt_.* is east pin 1 in revision A and 2 in revision B" $pin_compare
+  expect_failure pin-compare-missing "pin compare: FAIL in_desc_valid is missing in revision B" $pin_compare
+else
+  not_built pin-compare "see $work/pins_edit.log"
+fi
+if head -c 1000000 "$stitched_db" > "$work/truncated.odb"; then
+  expect_failure pin-compare-unreadable "pin compare: FAIL cannot read .*truncated.odb" \
+    python3 scripts/pin_compare.py "$stitched_db" "$work/truncated.odb" "$work/pin_compare.csv"
+else
+  not_built pin-compare-unreadable "$stitched_db cannot be copied"
+fi
+
 # clock tree checks
 # The leaf loop gets a multicycle path into the stage registers. The channel
 # memory's clock pin is moved from its leaf to the clk port, which puts it
