@@ -173,7 +173,7 @@ def main():
 
     os.makedirs(os.path.dirname(os.path.abspath(table)), exist_ok=True)
     with open(table, "w", newline="") as output:
-        writer = csv.DictWriter(output, fieldnames=list(rows[0]))
+        writer = csv.DictWriter(output, fieldnames=list(rows[0]), lineterminator="\n")
         writer.writeheader()
         writer.writerows(rows)
 
