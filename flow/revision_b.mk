@@ -24,9 +24,10 @@ $(addsuffix -b,$(REVISION_B_STAGES)): synth
 	@$(REVISION_B_MAKE) $(@:-b=)
 
 # sign-off
-# p2-latency reads revision B's own report, and pin-compare joins the own
-# checks. Revision B's RTL is revision A's, so reset-unknowns is not rerun.
-signoff-b: gds-b
+# Revision B is judged against revision A's final database, so both are
+# built. p2-latency reads revision B's own report, and pin-compare joins the
+# own checks. Revision B's RTL is revision A's, so reset-unknowns is not rerun.
+signoff-b: gds gds-b
 	@status=0; \
 	signoff run signoff/ucidmx-b.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory own-checks-b || status=1; \

@@ -6,19 +6,24 @@ synth = "build/ucidmx/1_synth.v"
 odb = "build/ucidmx-b/6_final.odb"
 gds = "build/ucidmx-b/6_final.gds"
 
+# Logic is not kept here. Each revision stitches its scan chains by its own
+# placement, so every scan flop's SI input differs from revision A's (43,037
+# registers against revision A's stitched database at commit 3f72fe6). The
+# equiv check compares the final netlist with files.synth, revision A's
+# netlist, with scan_en held low.
 [frozen]
 start = "build/ucidmx/6_final.odb"
-keep = ["ports", "logic", "pins", "pin_order"]
+keep = ["ports", "pins", "pin_order"]
 except = ["rpt_*"]
 reason = "the east edge moves in by the 64.8 um strip, so the rpt_ pins move with it and keep only their order"
 
-# outline of revision B: the box of revision A less the 64.8 um strip, with its margin
+# revision B's die box: revision A's box less the 64.8 um strip, with its margin (386.64 x 302.40 um)
 [[goal]]
 figure = "die_area_um2"
 max = 116920
 
-# Recorded only. The goal of 55% is a starting utilization, which make
-# check-floorplan-b judges on the stitched database; this figure is that of
-# the final layout.
-[[goal]]
-figure = "utilisation_pct"
+# The 55% starting utilization of revision B's L is judged by make
+# check-floorplan-b on the stitched database, and not here: the sign-off's
+# utilisation_pct divides by the core's bounding box, notch included. On
+# revision A's stitched database of the flow at commit d70937a it gave 40.19%,
+# where the floorplan check gave 50.23%.
