@@ -7,10 +7,9 @@ odb = "build/ucidmx-b/6_final.odb"
 gds = "build/ucidmx-b/6_final.gds"
 
 # Logic is not kept here. Each revision stitches its scan chains by its own
-# placement, so every scan flop's SI input differs from revision A's (43,037
-# registers against revision A's stitched database at commit 3f72fe6). The
-# equiv check compares the final netlist with files.synth, revision A's
-# netlist, with scan_en held low.
+# placement, and against revision A's stitched database 43,037 registers
+# differed (run stitch-b-1). The equiv check compares the final netlist with
+# files.synth, revision A's netlist, with scan_en held low.
 [frozen]
 start = "build/ucidmx/6_final.odb"
 keep = ["ports", "pins", "pin_order"]
