@@ -60,6 +60,7 @@ check-floorplan: stitch
 
 ci-flow: check-floorplan
 include flow/back.mk
+include flow/revision_b.mk
 
 # continuous integration
 # The function checks run beside the flow, each in its own output folder.
