@@ -8,28 +8,31 @@ set_voltage_domain -name Core -power VDD -ground VSS
 # crossing, and M3 to M7 carry no supply wire, so they are left to the
 # signals. The stacks use one cut pitch that meets the spacing of every via
 # layer up to V8.
-# Two columns of cuts keep each stack's pads about 0.14 um wide. A stack as
+# Four columns of cuts keep each stack's pads about 0.37 um wide. A stack as
 # wide as the 1.0 um strap had pads of 0.94 um on M3 to M7 at every rail
 # under every strap, which break the rule's 640 nm maximum width on M7
 # (M7.W.2, 18,984 markers in run signoff-a6) and close the vertical tracks of
-# M3, M5 and M7 under both straps, 2 x 0.94 of each 5.4 um: global route of
-# grt-a6 counted about 30% fewer tracks on those layers than their pitches
-# give beside M4 and M6, M3 had the largest share of its overflow (566 of
-# 1,934), and 5,484 of route-a6's 5,686 shorts were on M3.
+# M3, M5 and M7 under both straps: global route of grt-a6 counted about 30%
+# fewer tracks on those layers than their pitches give beside M4 and M6, and
+# 5,484 of route-a6's 5,686 shorts were on M3. Two columns gave the stack 46
+# ohm and raised the placed drop from 0.82 to 1.04% (VDD) and 0.48 to 0.81%
+# (VSS) at the worst cells, where one stack carries up to 91 uA. Four columns
+# give 29 ohm (V5 stays a single cut) for 0.228 um more pad width per strap.
 define_pdn_grid -name core -voltage_domains Core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M9 -width 1.0 -spacing 1.0 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 2
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 4
 
 # macro grid
 # The SRAM supply pins are M4 bars across the whole macro, which the M9 straps
-# cross and join through via stacks, two cuts wide for the same reason. M8
-# straps over each macro tie its M9 straps together. The standard-cell area
-# has no M8 straps, because M8 runs parallel to the rails and a strap there
-# blocks the stacks of every rail of the other net beneath it (PDN-0179,
-# unrepairable channels, with wide or rail-wide M8 straps over the rows).
+# cross and join through via stacks. Two columns are enough there, because
+# each SRAM spreads its current over 36 to 371 stacks. M8 straps over each
+# macro tie its M9 straps together. The standard-cell area has no M8 straps,
+# because M8 runs parallel to the rails and a strap there blocks the stacks of
+# every rail of the other net beneath it (PDN-0179, unrepairable channels,
+# with wide or rail-wide M8 straps over the rows).
 define_pdn_grid -name memories -voltage_domains Core -macro -cells $::env(MACRO_NAMES) -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid memories -layer M8 -width 1.0 -spacing 1.0 -pitch 8.64 -offset 2.0
 add_pdn_connect -grid memories -layers {M4 M9} -cut_pitch {0.114 0.114} -max_columns 2
