@@ -129,10 +129,21 @@ M8       horizontal 1.0      8.64     straps over the macros only
 ======== ========== ======== ======== ===============================================
 
 The rails rise to the M9 straps through via stacks at every crossing, and the SRAMs' M4 supply bars join the M9 straps through via stacks as well.
-Every stack uses a cut pitch of 0.114 um, which meets the spacing of each via layer up to V8, and two columns of cuts, so that its pads on M3, M5 and M7 are 0.13 to 0.15 um wide (measured on the grid of the place-a-6 floorplan drawn this way).
+Every stack uses a cut pitch of 0.114 um, which meets the spacing of each via layer up to V8.
+A rail's stack has four columns of cuts on V2 to V4 and V6 to V8, and an SRAM's stack has two.
+The grid generator draws a single V5 cut in every stack, old and new, for a reason not traced (the kit's rule for generated V5 vias is written to avoid double cuts).
 M3 to M7 carry only the pads of these stacks and are otherwise left to the signals.
+
+The stacks are sized by their resistance, with the per-cut values of the platform's RC settings (V2 and V3 17.2 ohm, V4 and V5 11.8 ohm, V6 and V7 8.2 ohm, V8 6.3 ohm).
+A rail's stack with n columns has 68.9/n + 11.8 ohm, which is 46.3 ohm for two columns and 29.0 ohm for four.
+Because the grid is fed over the whole M9 straps, the drop of a cell is almost all in its stacks and in the rail between them.
+An ordinary stack carries about 1 uA, but a strong driver draws most of its current from the one or two stacks nearest to it, and there the stack takes about half (VDD) to four fifths (VSS) of the drop (run ir-grid).
+Each column beyond two widens every pad on M3, M5 and M7 by 0.114 um, which closes 0.228 um of each 5.4 um strap pair, about 6 tracks on M3, 5 on M5 and 4 on M7, or 4.2% of the vertical tracks of each layer.
+With four columns the pads are 0.36 to 0.37 um wide, and up to six columns stay under the 640 nm maximum width of M7 (rule M7.W.2).
+An SRAM feeds its current through 36 to 371 stacks, so at the macro power that sign-off adds a stack carries at most about 25 uA (1.2 mV) on the smallest SRAM, and two columns are kept there.
+
 Stacks as wide as the straps, as the grid had them up to run signoff-a6, leave pads of 0.94 um on M3 to M7 at every rail under every strap.
-Those break the 640 nm maximum width of M7 (rule M7.W.2: 18,984 markers in signoff-a6) and close the vertical tracks of M3, M5 and M7 under both straps, 1.9 um of every 5.4 um; the global route of grt-a6 counted about 30% fewer tracks on those layers than their pitches give beside M4 and M6.
+Those break the maximum width of M7 (18,984 markers of M7.W.2 in signoff-a6) and close the vertical tracks of M3, M5 and M7 under both straps, 1.9 um of every 5.4 um; the global route of grt-a6 counted about 30% fewer tracks on those layers than their pitches give beside M4 and M6.
 M8 runs parallel to the rails, and an M8 strap over the rows would stop the stacks of every rail of the other net beneath it.
 The first grid had M8 straps over the rows and failed in the grid generator (PDN-0179, unrepairable channels), so M8 straps are kept to the macros.
 The 5.4 um pitch of the M9 pairs puts both nets over every macro and every channel between macros, the narrowest being the 8.36 um channel memory.
