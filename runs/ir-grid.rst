@@ -68,7 +68,25 @@ Choice and what it gives
 
 The grid takes four columns for the rails' stacks (commit 740e56d).
 On the worst placed pins that recovers 1.12 mV of the 1.41 mV that the two-column grid lost on VDD and 1.33 of 2.09 mV on VSS, and it keeps 71% of the vertical tracks that the narrow stacks freed.
-The global route of pass-2 used 40.5%, 17.0% and 6.1% of M3, M5 and M7 with the two-column grid (run grt-place-p2-adj), so the 8.4% that four columns take back is expected to fit; this was not routed.
+
+The flow's global-route stage was run on the four-column grid over the same placement, as run grt-place-p2-adj had run it on the two-column grid (three threads, 5 congestion passes, no repair, the halved vertical reductions; 26 December from 06:14 UTC, 37 min, most of it pin access).
+The router's resources after the layer reductions and its overflow:
+
+.. code-block:: text
+
+   layer  two columns (grt-place-p2-adj)    four columns
+          resources   usage   overflow      resources   usage   overflow
+   M2     1,503,394   60.8%   12            1,503,464   60.8%   25
+   M3     3,408,868   40.5%    1            3,077,881   43.0%   35
+   M4     2,427,285   50.6%   24            2,427,285   51.0%   60
+   M5     2,912,856   17.0%    1            2,650,429   19.4%   24
+   M6     2,597,871   30.2%   47            2,585,855   30.9%   90
+   M7     2,482,086    6.1%    1            2,293,573    7.2%   11
+   total                       86                               245
+
+Four columns take 9.7%, 9.0% and 7.6% of the router's M3, M5 and M7 resources, a little more than the 8.4% of tracks reckoned above, and the overflow rises from 86 to 245, on the horizontal layers as well as the vertical ones.
+That is still far below the 1,934 of grt-a6 on the old grid, but where the new overflow lies was not read, and no clock tree was in either run.
+Three columns would split the difference (34.8 ohm, 4.2% of the tracks); they were not tried.
 
 The finish stage's analysis of route-a6 read 3.01% (VDD) and 3.67% (VSS) on the old grid at 265 mW of default activity, and the sign-off's ``ir`` check of signoff-a6 passed at the workload's 104.6 mW (its figure is not in that record).
 Where the routed worst pin is, and how much of its drop lies in the stacks, was not read.
@@ -88,5 +106,5 @@ The sign-off's ``ir`` check (``signoff run signoff/ucidmx.toml --only ir -j 2``,
 
 So its figure for either grid is known only on a routed database.
 The probe's activity is the tool's default, not the workload's, and the placement has no clock tree, whose buffers and their stacks carry the largest currents in a routed block.
-Whether the 8.4% of vertical tracks that four columns take back costs overflow or shorts was not checked at global or detailed route.
+Whether the added overflow turns into shorts was not checked at detailed route.
 A second V5 cut would take 5.9 ohm off every stack without closing a track; how to make the grid generator draw it was not found.
