@@ -69,7 +69,7 @@ Choice and what it gives
 The grid takes four columns for the rails' stacks (commit 740e56d).
 On the worst placed pins that recovers 1.12 mV of the 1.41 mV that the two-column grid lost on VDD and 1.33 of 2.09 mV on VSS, and it keeps 71% of the vertical tracks that the narrow stacks freed.
 
-The flow's global-route stage was run on the four-column grid over the same placement, as run grt-place-p2-adj had run it on the two-column grid (three threads, 5 congestion passes, no repair, the halved vertical reductions; 26 December from 06:14 UTC, 37 min, most of it pin access).
+The flow's global-route stage was run on the four-column grid over the same placement, as run grt-place-p2-adj had run it on the two-column grid (three threads, 5 congestion passes, no repair, the halved vertical reductions; 26 December from 06:14 UTC; the overflow was printed after 36 min, most of it pin access, and the run was then stopped in its timing report).
 The router's resources after the layer reductions and its overflow:
 
 .. code-block:: text
