@@ -112,7 +112,7 @@ M8       horizontal 1.0      8.64     straps over the macros only
 
 The rails rise to the M9 straps through via stacks at every crossing, and the SRAMs' M4 supply bars join the M9 straps through via stacks as well.
 Every stack uses a cut pitch of 0.114 um, which meets the spacing of each via layer up to V8.
-A rail's stack has four columns of cuts on V2 to V4 and V6 to V8, and an SRAM's stack has two.
+A rail's stack has two columns of cuts on V2 to V4 and V6 to V8, and so has an SRAM's stack.
 The grid generator draws a single V5 cut in every stack, old and new, for a reason not traced (the kit's rule for generated V5 vias is written to avoid double cuts).
 M3 to M7 carry only the pads of these stacks and are otherwise left to the signals.
 
@@ -121,7 +121,9 @@ A rail's stack with n columns has 68.9/n + 11.8 ohm, which is 46.3 ohm for two c
 Because the grid is fed over the whole M9 straps, the drop of a cell is almost all in its stacks and in the rail between them.
 An ordinary stack carries about 1 uA, but a strong driver draws most of its current from the one or two stacks nearest to it, and there the stack takes about half (VDD) to four fifths (VSS) of the drop (run ir-grid).
 Each column beyond two widens every pad on M3, M5 and M7 by 0.114 um, which closes 0.228 um of each 5.4 um strap pair, about 6 tracks on M3, 5 on M5 and 4 on M7, or 4.2% of the vertical tracks of each layer.
-With four columns the pads are 0.36 to 0.37 um wide, and up to six columns stay under the 640 nm maximum width of M7 (rule M7.W.2).
+With two columns the pads are about 0.14 um wide, with four 0.36 to 0.37 um, and up to six columns stay under the 640 nm maximum width of M7 (rule M7.W.2).
+Two columns are kept: scaled from route-a6 to the workload's current, the drop comes to about 1.2% on VDD and 2.0% on VSS against the 3% limit, while four columns would take it to about 1.0% and 1.5% for 4.2% of the vertical tracks, which raised the overflow of the placed global route from 86 to 245 (run ir-grid).
+The sign-off's ``ir`` check needs a routed database and has not yet run on this grid.
 An SRAM feeds its current through 36 to 371 stacks, so at the macro power that sign-off adds a stack carries at most about 25 uA (1.2 mV) on the smallest SRAM, and two columns are kept there.
 
 Stacks as wide as the straps, as the grid had them up to run signoff-a6, leave pads of 0.94 um on M3 to M7 at every rail under every strap.

@@ -8,22 +8,25 @@ set_voltage_domain -name Core -power VDD -ground VSS
 # crossing, and M3 to M7 carry no supply wire, so they are left to the
 # signals. The stacks use one cut pitch that meets the spacing of every via
 # layer up to V8.
-# Four columns of cuts keep each stack's pads about 0.37 um wide. A stack as
+# Two columns of cuts keep each stack's pads about 0.14 um wide. A stack as
 # wide as the 1.0 um strap had pads of 0.94 um on M3 to M7 at every rail
 # under every strap, which break the rule's 640 nm maximum width on M7
 # (M7.W.2, 18,984 markers in run signoff-a6) and close the vertical tracks of
 # M3, M5 and M7 under both straps: global route of grt-a6 counted about 30%
 # fewer tracks on those layers than their pitches give beside M4 and M6, and
-# 5,484 of route-a6's 5,686 shorts were on M3. Two columns gave the stack 46
-# ohm and raised the placed drop from 0.82 to 1.04% (VDD) and 0.48 to 0.81%
-# (VSS) at the worst cells, where one stack carries up to 91 uA. Four columns
-# give 29 ohm (V5 stays a single cut) for 0.228 um more pad width per strap.
+# 5,484 of route-a6's 5,686 shorts were on M3. The column count is sized from
+# the current: a stack carries 1.2 uA on average and up to about 100 uA, two
+# columns give it 46 ohm, and the drop scaled from route-a6 to the workload's
+# current comes to about 1.2% on VDD and 2.0% on VSS against the 3% limit
+# (runs/ir-grid.rst). Four columns (29 ohm) took about 1.0% and 1.5%, but
+# cost 4.2% of the vertical tracks and raised the placed global route's
+# overflow from 86 to 245.
 define_pdn_grid -name core -voltage_domains Core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M9 -width 1.0 -spacing 1.0 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 4
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 2
 
 # macro grid
 # The SRAM supply pins are M4 bars across the whole macro, which the M9 straps

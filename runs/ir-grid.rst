@@ -66,8 +66,8 @@ Because of the single V5 cut, the stack's resistance falls slowly beyond four co
 Choice and what it gives
 ------------------------
 
-The grid takes four columns for the rails' stacks (commit 740e56d).
-On the worst placed pins that recovers 1.12 mV of the 1.41 mV that the two-column grid lost on VDD and 1.33 of 2.09 mV on VSS, and it keeps 71% of the vertical tracks that the narrow stacks freed.
+Four columns for the rails' stacks (commit 740e56d) recover, on the worst placed pins, 1.12 mV of the 1.41 mV that the two-column grid lost on VDD and 1.33 of 2.09 mV on VSS, and keep 71% of the vertical tracks that the narrow stacks freed.
+The global route below then weighed more than the drop: the grid was set back to two columns (the merge of this run into main), because the estimate for the workload stays well inside the 3% limit with two columns and the overflow is the block's open miss.
 
 The flow's global-route stage was run on the four-column grid over the same placement, as run grt-place-p2-adj had run it on the two-column grid (three threads, 5 congestion passes, no repair, the halved vertical reductions; 26 December from 06:14 UTC; the overflow was printed after 36 min, most of it pin access, and the run was then stopped in its timing report).
 The router's resources after the layer reductions and its overflow:
