@@ -4,7 +4,7 @@ Clock tree
 UCIDMX has three clock ports, all on the north edge.
 ``clk`` and ``cfg_clk`` each pass a ``clock_mux`` (an ``AO22x2`` kit cell), which selects ``scan_clk`` while ``test_mode`` is high, so every register of the block shifts on ``scan_clk``.
 The trees start at the mux outputs, the core clock and the ring clock.
-Behind them the core clock feeds the 956 clock gates of the ``clock_gate`` wrapper.
+Behind them the core clock feeds the 956 clock gates of the ``clock_gate`` wrapper and their clones.
 The clock muxes stand at the north pins that feed them (moved there after global placement), so no port drives a long wire and the trees grow from the pins.
 ``flow/cts.tcl`` builds the trees on the placed database and writes ``4_cts.odb``.
 
@@ -15,8 +15,8 @@ Structure
 item                        choice
 =========================== =====================================================================================
 buffer                      ``BUFx12_ASAP7_75t_L`` at every level, root included
-clock gates                 each moved to the centre of its registers; a gate with at most 24 registers within 30 um drives them itself (``ICGx2`` up to 8, ``ICGx4`` above), the others get a tree below them
-trees built                 the two mux outputs and the nets of the gates that do not drive their registers directly (``-clk_nets``)
+clock gates                 ``ICGx4``, each driving one cluster of at most 24 registers within 30 um, at its centre; larger gates are cloned
+trees built                 the two mux outputs only (``-clk_nets``)
 leaf clusters               at most 16 sinks within 30 um
 buffer distance             80 um on long branches
 non-default rules           none (``-apply_ndr none``)
@@ -41,28 +41,24 @@ Non-default rules are left off because timing repair after the tree has stopped 
 Clock gates
 -----------
 
-Of the 956 clock gates, 791 clock fewer than 32 registers, among them 512 accumulator gates of part-1 recovery with 8 registers each.
-Up to pass-2 the tree builder gave every gate a tree of its own, a root buffer and two leaf buffers even for 8 registers, about 70 ps below the gate, and then balanced the rest of the tree to the deepest gated branch with chains of delay buffers near the root.
+Of the 956 clock gates, 791 clock fewer than 32 registers, among them 512 accumulator gates of part-1 recovery with 8 registers each, while the largest clock 798 (the ingress allocation entries) and 2,320 registers (the part-2 decoder's state).
+Up to pass-2 the tree builder gave every gate a tree of its own, a root buffer and two leaf buffers even for 8 registers, and then balanced the rest of the tree to the deepest gated branch with chains of delay buffers near the root.
 On tree p2c every register path carried 6 to 9 such buffers, and the free registers' median arrival was 743 ps at SS.
-The stage therefore moves each gate to the centre of its registers, and a gate with at most 24 registers within 30 um drives them itself, as an ``ICGx2`` up to 8 registers and an ``ICGx4`` above, so that it stands at the depth of a leaf buffer.
-The tree builder then gets only the two mux outputs and the nets of the other gates (``-clk_nets``).
-On pass-2's placed database this made 509 gates drive their registers directly, inserted no delay buffers, and brought the free registers' median to 527 ps (first trial tree of this structure, run cts-t1).
+A first trial of a new structure (run cts-t1) let the small gates drive their registers directly and built trees only below the large ones, which brought the free registers' median to 527 ps but left the large gates' registers up to 227 ps later, with 199.8 ps of clock slew at TT below one of them.
+Clocking those gates earlier by lines from early nets (run cts-t3) took the same time from their enables, whose setup at the gate already missed by up to 263 ps, and could not reach its aim for the largest gates (review findings CK-1 and CK-2).
 
-Late gated branches
--------------------
-
-A gate with a tree of its own clocks its registers well after its clock pin: up to 225 ps for the ingress allocation entries' 798 registers, 190 ps for the part-2 decoder's state gate with 2,320 and 130 to 190 ps for the deinterleaver's stages (run cts-t1).
-Without delay chains those branches are late against the free tree, and in run cts-t1 452 gates with 26,253 registers lay more than 12 ps after the free registers' median, the latest 227 ps.
-Each gate with at least 16 registers whose median lies more than 20 ps late is taken off its leaf and given a clock line from an earlier net of the free tree, aimed so that its registers land on the free registers' median.
-A clock line is the one that the SRAMs get (section SRAM clock pins).
+Every gate therefore drives its registers itself.
+The stage splits each gate's registers into clusters of at most 24 registers within 30 um (halving the larger side of the cluster's box until both bounds hold), gives the gate the first cluster and a clone for each further one, and places each gate and clone at its cluster's centre.
+A clone takes the gate's clock, enable and test enable, so it is the same gate as far as the registers can tell, and the enable net is buffered by the repair after the tree.
+All gates and clones are ``ICGx4``, which keeps a cluster's clock-pin slew under the 60 ps of sign-off with margin (37.7 ps at TT on cts-t1's direct gates, against 51.2 ps for an ``ICGx2``).
+The tree builder then gets only the two mux outputs (``-clk_nets``), and every gate and clone is a sink of the core tree, one gate delay above its registers, as a leaf buffer is above the free registers.
 
 Early gated branches
 --------------------
 
-A gate that drives its registers directly, or whose tree is shallow, can leave them early.
-After the tree and the clock lines, the stage measures each gate's registers, and in each round puts one ``BUFx4`` in front of the clock pin of every gate whose registers' median arrival lies more than 12 ps before the free registers' median.
+A gate's registers can still lie early against the free tree.
+After the tree, the stage measures each gate's registers, and in each round puts one ``BUFx4`` in front of the clock pin of every gate whose registers' median arrival lies more than 12 ps before the free registers' median.
 A buffer there delays the whole branch and nothing else, and gives the gate's enable more time.
-In run cts-t1, before the late branches got clock lines, four rounds placed 487 buffers.
 Hold repair would otherwise put buffers on the scan hops between neighbouring registers of different branches (24,098 in cts-a6).
 
 Ring tree

@@ -5,6 +5,7 @@ The plan of UCIDMX was read against the requirements by reviewers who had no par
 Each finding below is a case that fails under the plan as first written, with the fix that the design took and the test or run that shows it closed.
 Findings 11 to 13 come from the second reading, in which nothing was run.
 Findings FP-1 to FP-5 come from a reading of the second floorplan (commit 520fdca) before its first placement, in which the reviewer measured the floorplan databases with small scripts but ran no placement or route.
+Findings CK-1 to CK-6 come from a reading of the new clock structure (commit a90d719) before its first run in the flow, with probes on the trial trees cts-t1 and cts-t3 of that structure on pass-2's placement (placement estimates, not sign-off figures).
 
 .. list-table::
    :header-rows: 1
@@ -105,3 +106,33 @@ Findings FP-1 to FP-5 come from a reading of the second floorplan (commit 520fdc
      - The floorplan document said that both bank channels open above the compactors and that the map words come east; the west channel lies 36 to 73 um west of them, and only map 3's channel opens east.
      - The wording follows the drawing.
      - reading of ``doc/floorplan.rst``
+   * - CK-1
+     - serious
+     - A clock line that clocks a late gate earlier takes the same time from its enable: on cts-t1 261 gates already missed enable setup at SS before repair (worst -262.9 ps), and the lines of cts-t3 pulled 155 gates up to 207 ps earlier, projecting 129 of them negative and the worst near -295 ps.
+     - No gate gets a clock line. Every gate drives at most 24 registers within 30 um; a larger gate is cloned into ``ICGx4`` copies that share its clock, enable and test enable, each at its cluster's centre.
+     - the clock-tree stage of run cts-p3 (gate clock against its registers, enable setup after repair)
+   * - CK-2
+     - serious
+     - The lines could not reach their aims: the earliest net on offer arrived at 198.5 ps, 32 of 155 lines landed more than 20 ps late by the stage's own estimate, and the latest branch stayed 110.5 ps after the free registers (cts-t3).
+     - As CK-1: no lines for gates.
+     - run cts-p3
+   * - CK-3
+     - serious
+     - Below a gate with a tree of its own the clock slew reached 199.8 ps at TT (a 10-sink leaf of an ingress staging gate, cts-t1), and repair does not work on clock nets.
+     - As CK-1: every gate drives one compact cluster, as the direct gates of cts-t1 did at 37.7 ps (``ICGx4``).
+     - the stage's clock-slew report and sign-off's clocks check
+   * - CK-4
+     - moderate
+     - 36 lines hung on one level-1 net, and the target of the later steps was never measured again after the lines.
+     - As CK-1: no lines for gates; the SRAMs' thirteen lines remain.
+     - run cts-p3
+   * - CK-5
+     - moderate
+     - 112 gates of 8 to 15 registers spread over more than 30 um lay 20 to 64 ps late and fell under no rule (cts-t1).
+     - Clustering covers every gate, whatever its size.
+     - run cts-p3
+   * - CK-6
+     - minor
+     - A long line leaves most of the clock path unshared between a gate's registers and their neighbours, about 33 ps of on-chip variation at SS against 14 ps.
+     - As CK-1.
+     - run cts-p3

@@ -45,56 +45,90 @@ if {[llength $macro_clocks] != 13} {
 }
 
 # clock gates
-# Each clock gate is moved to the centre of its registers. A gate whose
-# registers lie close together drives them itself, sized to their load, so
-# that it sits at the depth of a leaf buffer: on tree p2c of pass-2 the tree
-# builder gave every gate a root buffer and two leaf buffers, even the 512
-# accumulator gates of 8 registers each, and balanced the rest of the tree
-# to those 70 ps with chains of delay buffers on every branch.
-set direct_gate_sinks 24
-set direct_gate_diameter 30.0
+# Every clock gate drives its registers itself, one ICGx4 for each cluster of
+# at most 24 registers within 30 um, placed at the cluster's centre. A larger
+# gate is cloned: each clone takes the gate's clock, enable and test enable,
+# and a cluster of its registers. On tree p2c of pass-2 the tree builder gave
+# every gate a tree of its own and balanced the rest of the tree to the
+# deepest one with chains of delay buffers (743 ps to the free registers at
+# SS); on trial cts-t1, with trees only below the large gates, those
+# registers came up to 227 ps after the free ones, and an earlier clock for
+# such a gate takes the same time from its enable (cts-t3, review CK-1).
+set cluster_sinks 24
+set cluster_diameter 30.0
 set dbu [$block getDbUnitsPerMicron]
-set direct_nets {}
-set tree_nets [lmap mux {u_core_clock_mux.u_mux u_ring_clock_mux.u_mux} {[[[$block findInst $mux] findITerm Y] getNet] getName}]
-set moved_gates 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+
+proc clusters {pins} {
+  global cluster_sinks cluster_diameter dbu
+  set xs [lmap pin $pins {lindex [[$pin getInst] getLocation] 0}]
+  set ys [lmap pin $pins {lindex [[$pin getInst] getLocation] 1}]
+  set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+  set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {[llength $pins] <= $cluster_sinks && $width + $height <= $cluster_diameter} {
+    return [list $pins]
   }
-  set net [[$inst findITerm GCLK] getNet]
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index 1 [lmap pin $pins {list $pin [lindex [[$pin getInst] getLocation] $axis]}]]
+  set half [expr {[llength $sorted] / 2}]
+  concat [clusters [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}]] \
+    [clusters [lmap entry [lrange $sorted $half end] {lindex $entry 0}]]
+}
+
+proc centre_of {pins} {
+  set xs [lmap pin $pins {lindex [[$pin getInst] getLocation] 0}]
+  set ys [lmap pin $pins {lindex [[$pin getInst] getLocation] 1}]
+  list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set clones 0
+foreach gate $gates {
+  set output [[$gate findITerm GCLK] getNet]
+  set pins {}
+  foreach iterm [$output getITerms] {
     if {[$iterm getIoType] eq "INPUT"} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
+      lappend pins $iterm
     }
   }
-  if {![llength $xs]} {
+  if {![llength $pins]} {
     continue
   }
-  set count [llength $xs]
-  set x [expr {round(([tcl::mathop::+ {*}$xs]) / double($count))}]
-  set y [expr {round(([tcl::mathop::+ {*}$ys]) / double($count))}]
-  $inst setLocation $x $y
-  incr moved_gates
-  set diameter [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-  if {$count <= $direct_gate_sinks && $diameter <= $direct_gate_diameter} {
-    set size [expr {$count <= 8 ? "ICGx2_ASAP7_75t_L" : "ICGx4_ASAP7_75t_L"}]
-    $inst swapMaster [[ord::get_db] findMaster $size]
-    lappend direct_nets [$net getName]
-  } else {
-    lappend tree_nets [$net getName]
+  $gate swapMaster $gate_master
+  set groups [clusters $pins]
+  $gate setLocation {*}[centre_of [lindex $groups 0]]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set name "[$gate getName]_clone_$index"
+    set clone [odb::dbInst_create $block $gate_master $name]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "${name}_gclk"]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach pin $group {
+      $pin disconnect
+      $pin connect $net
+    }
+    $clone setLocation {*}[centre_of $group]
+    $clone setPlacementStatus PLACED
+    incr clones
   }
 }
 detailed_placement
-puts "clock gates: $moved_gates moved to their registers, [llength $direct_nets] drive their registers directly"
+puts "clock gates: [llength $gates] gates and $clones clones, each driving at most $cluster_sinks registers within $cluster_diameter um"
 
 # clock tree
-# Only the listed nets get a tree, which leaves the directly driven gates'
-# nets as they are. Dummy loads are left out because the tree builder finds no layout for the
+# Only the mux outputs get a tree, which leaves the gates' nets as they are.
+# Dummy loads are left out because the tree builder finds no layout for the
 # inverters it picks for them (CTS-0118). One strong buffer for every level keeps the clock-pin slew near 40 ps at
 # SS, under the 60 ps that sign-off allows at typical, and small clusters
 # keep the leaf wires short. The tree's nets get no non-default rule: with
@@ -109,7 +143,7 @@ clock_tree_synthesis \
   -distance_between_buffers 80 \
   -dont_use_dummy_load \
   -apply_ndr none \
-  -clk_nets [join $tree_nets] \
+  -clk_nets [join [lmap mux {u_core_clock_mux.u_mux u_ring_clock_mux.u_mux} {[[[$block findInst $mux] findITerm Y] getNet] getName}]] \
   -repair_clock_nets
 
 # tree walks
@@ -201,7 +235,7 @@ puts [format "tree: %d free registers, median clock arrival %.1f ps; %d clock ga
   [llength $free_flops] $target [llength $core_gates]]
 
 # clock lines
-# An SRAM or a late clock gate gets a line of its own from a net of the free
+# An SRAM gets a line of its own from a net of the free
 # tree (never one behind a clock gate): a BUFx12 beside the net's driver, and
 # further BUFx12 repeaters every 40 um at most on the straight way to the pin,
 # because a wire's share of the slew grows with the square of its length (on
@@ -304,17 +338,7 @@ proc clock_lines {entries candidates} {
   }
 }
 
-# late gated branches
-# A gate with a tree of its own clocks its registers up to 225 ps after its
-# clock pin (the ingress allocation entries' 798 registers on the first trial
-# tree of this structure), while a free register sits one leaf buffer below
-# its net. Each gate with at least 16 registers whose median lies more than
-# 20 ps after the free registers' median is taken off its leaf and given a
-# clock line from an earlier net, aimed so that its registers land on that
-# median.
 set balance_tolerance 12.0
-set late_gap 20.0
-set late_sinks 16
 set gate_flops {}
 foreach gate $core_gates {
   set flops [lindex [tree_walk [[$gate findITerm GCLK] getNet]] 0]
@@ -322,25 +346,6 @@ foreach gate $core_gates {
     dict set gate_flops [$gate getName] $flops
   }
 }
-set late {}
-dict for {name flops} $gate_flops {
-  set gap [expr {[flop_median $flops] - $target}]
-  if {$gap > $late_gap && [llength $flops] >= $late_sinks} {
-    set gate [$block findInst $name]
-    lappend late [list [$gate findITerm CLK] [expr {[arrival_at $gate CLK] - $gap}]]
-  }
-}
-foreach entry $late {
-  [lindex $entry 0] disconnect
-}
-clock_lines $late [line_candidates $free_nets]
-estimate_parasitics -placement
-set worst 0.0
-dict for {name flops} $gate_flops {
-  set worst [expr {max($worst, [flop_median $flops] - $target)}]
-}
-puts [format "late gated branches: %d given clock lines, the latest branch now %.1f ps after the free registers" \
-  [llength $late] $worst]
 
 # early gated branches
 # A buffer in front of a gate's clock pin delays its whole branch; one is
