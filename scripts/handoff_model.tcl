@@ -17,11 +17,8 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 read_spef $::env(HANDOFF_DIR)/ucidmx_$corner.spef
 
-# Reconvergence pessimism removal is turned off before the constraints are
-# read. Every arc starts or ends at a port, where launch and capture share no
-# clock path, so it has no credit to give. With it on, a SPEF loaded and the
-# input delays referred to a register's clock pin, a search from one input
-# port had not ended after 28 minutes, against 2 s with it off.
+# Every arc starts or ends at a port, where launch and capture share no clock
+# path, so reconvergence pessimism removal has no credit to give and is off.
 sta::set_crpr_enabled 0
 
 # functional mode without set_driving_cell, which the model would otherwise
