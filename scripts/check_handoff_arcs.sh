@@ -40,7 +40,6 @@ fi
 export CHECKED_CORNER=$corner
 export CHECKED_SDC=$folder/work/model.sdc
 export CHECKED_FIGURES=$work/block.tsv
-# TOLERANCE_PLACEHOLDER
 export CHECKED_TOLERANCE=2.0
 
 rm -f "$CHECKED_FIGURES"

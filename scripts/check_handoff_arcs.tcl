@@ -130,8 +130,8 @@ if {$side eq "block"} {
 }
 
 # comparison
-# The model is built from these same paths, so it differs from them only by
-# interpolation in its tables and by the digits that Liberty keeps.
+# A correct model differs from these paths only by interpolation in its
+# tables and by the digits that Liberty keeps.
 set tolerance $::env(CHECKED_TOLERANCE)
 set channel [open $figures]
 set block [dict create]
