@@ -61,6 +61,7 @@ check-floorplan: stitch
 ci-flow: check-floorplan
 include flow/back.mk
 include flow/revision_b.mk
+include flow/handoff.mk
 
 # continuous integration
 # The function checks run beside the flow, each in its own output folder.
