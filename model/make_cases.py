@@ -5,7 +5,7 @@ from dataclasses import dataclass
 import numpy as np
 
 from . import descriptor as desc
-from .polar import decode
+from .polar import ListDecoder, decode, f_function, g_function
 from .rate_matching import LLR_LIMIT, RATE_MATCH_SHORTENING, circular_position, interleaver_order, rate_recover, subblock_index
 from .placement import classify
 from .selection import LANES, lane_word
@@ -18,7 +18,7 @@ BANKS = 16
 
 @dataclass
 class Plan(AllocationPlan):
-    # faults of part-1 recovery that must each change the report of a draw with expect "faults"
+    # faults of part-1 recovery or decoding that must each change the report of a draw with expect "faults"
     faults: tuple = ()
 
 
@@ -28,6 +28,11 @@ LANE_BIT = "lane bit"
 LOST_UPDATE = "lost update"
 OVERWRITTEN = "overwritten"
 FRAGILE_FAULTS = ((LANE_BIT, 6, 2), (LOST_UPDATE, 2, 15, 3), (OVERWRITTEN, 234))
+
+# A fault of the decoder that the list decoder hides in ordinary draws: in the g pass at the root of a 512-bit code,
+# path 1 reads partial sum 3 of the left half as 0. The partial sums that the right half builds on are left correct.
+MISREAD_SUM = "misread sum"
+ROOT_SUM_FAULT = (MISREAD_SUM, 9, 1, 3)
 
 CASES = {
     "workload": (101, [
@@ -94,6 +99,8 @@ CASES = {
              sigma=3.0, expect="faults", faults=FRAGILE_FAULTS),
         Plan(prbs=56, symbols=3, dmrs=(0, 1), dmrs_ulsch=True, payload_bits=12, e_part1=1344, candidate=2, fallback=0),
         Plan(prbs=2, symbols=2, dmrs=(), payload_bits=12, e_part1=32, part2=(24, 48, 8, 0), candidate=1, fallback=3),
+        Plan(prbs=25, symbols=4, dmrs=(), payload_bits=53, e_part1=600, part2=(200, 400, 600, 800), candidate=1, fallback=0,
+             sigma=2.0, expect="faults", faults=(ROOT_SUM_FAULT,)),
     ]),
     "overlap": (108, [
         Plan(prbs=4, symbols=4, payload_bits=40, e_part1=96, part2=(48, 96, 144, 0), candidate=1, fallback=0),
@@ -163,6 +170,37 @@ def fault_sites(descriptor, fault):
     return [last] if last != position else []
 
 
+class MisreadDecoder(ListDecoder):
+    def __init__(self, code, stage, path, position):
+        super().__init__(code)
+        self.fault = (stage, path, position)
+
+    def node(self, stage, first_leaf):
+        fault_stage, fault_path, position = self.fault
+        if stage != fault_stage:
+            super().node(stage, first_leaf)
+            return
+        half = 1 << (stage - 1)
+
+        for path in self.paths:
+            alpha = path.alpha[stage]
+            path.alpha[stage - 1] = f_function(alpha[:half], alpha[half:])
+        self.node(stage - 1, first_leaf)
+
+        for number, path in enumerate(self.paths):
+            alpha = path.alpha[stage]
+            path.left[stage] = path.beta[stage - 1]
+            read = path.left[stage].copy()
+            if number == fault_path:
+                read[position] = 0
+            path.alpha[stage - 1] = g_function(alpha[:half], alpha[half:], read)
+        self.node(stage - 1, first_leaf + half)
+
+        for path in self.paths:
+            right = path.beta[stage - 1]
+            path.beta[stage] = np.concatenate((path.left[stage] ^ right, right))
+
+
 def faulty_channel(part1_llrs, descriptor, fault):
     # a lost update adds nothing, as an update of 0 would, because every sum is limited after each addition
     code = part1_code(descriptor)
@@ -180,9 +218,22 @@ def faulty_channel(part1_llrs, descriptor, fault):
     return channel
 
 
+def faulty_decode(part1_llrs, descriptor, fault):
+    code = part1_code(descriptor)
+    if fault[0] == MISREAD_SUM:
+        return MisreadDecoder(code, *fault[1:]).decode(rate_recover(part1_llrs, code.size, code.mode))
+    return decode(faulty_channel(part1_llrs, descriptor, fault), code)
+
+
+def fault_applies(descriptor, fault):
+    if fault[0] == MISREAD_SUM:
+        return descriptor.code_log == fault[1]
+    return bool(fault_sites(descriptor, fault))
+
+
 def draw_part1(descriptor, code, payload, plan, rng):
     for fault in plan.faults:
-        if not fault_sites(descriptor, fault):
+        if not fault_applies(descriptor, fault):
             raise RuntimeError("fault %s has no site in %s" % (fault, plan))
     for draw in range(NOISE_DRAWS):
         llrs = allocation_llrs(descriptor, code, payload, plan.sigma, rng)
@@ -211,8 +262,7 @@ def draw_part1(descriptor, code, payload, plan, rng):
                 return llrs
         if plan.expect == "faults":
             part1 = llrs[classify(descriptor).part1]
-            channels = [faulty_channel(part1, descriptor, fault) for fault in plan.faults]
-            if all(outcome(decode(channel, part1_code(descriptor))) != outcome(result) for channel in channels):
+            if all(outcome(faulty_decode(part1, descriptor, fault)) != outcome(result) for fault in plan.faults):
                 return llrs
     raise RuntimeError("no noise draw gives %s for %s" % (plan.expect, plan))
 
