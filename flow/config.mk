@@ -22,6 +22,3 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export SYNTH_HIERARCHICAL = 0
-# The part-1 accumulator (512 positions of 8 bits) and the decoder's stage
-# registers are register arrays by design, above the flow's 4,096-bit guard.
-export SYNTH_MEMORY_MAX_BITS = 16384
