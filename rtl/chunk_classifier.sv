@@ -15,7 +15,7 @@ module chunk_classifier #(
   input  logic [13:0]          partial,
   input  logic [1:0][11:0]     spacing,
   input  logic [1:0][11:0]     last_element,
-  input  logic [1:0][15:0]     pattern,
+  input  logic [1:0][15:1]     pattern,
   input  logic [1:0][4:0]      step,
   input  logic [5:0]           llrs_per_element,
   output logic                 class_valid,
@@ -41,7 +41,7 @@ module chunk_classifier #(
   logic                 picked_partial;
   logic [11:0]          picked_spacing;
   logic [4:0]           picked_step;
-  logic [15:0]          picked_pattern;
+  logic [15:1]          picked_pattern;
   logic [12:0]          picked_reach;
   logic [5:0]           picked_llrs;
 
@@ -75,8 +75,9 @@ module chunk_classifier #(
   logic [15:0] in_chunk;
   logic [15:0] elements;
 
+  // the pattern comes without its bit 0, which is always set
   always_comb begin
-    marks = (offset_now < 12'd16) ? (picked_pattern << offset_now[3:0]) : 16'd0;
+    marks = (offset_now < 12'd16) ? ({picked_pattern, 1'b1} << offset_now[3:0]) : 16'd0;
     for (int k = 0; k < 16; k++) begin
       before_last[k] = !picked_reach[12] && (picked_reach >= 13'(k));
       in_chunk[k] = (5'(k) < picked_count);

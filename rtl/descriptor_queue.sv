@@ -51,7 +51,7 @@ module descriptor_queue (
   output logic [13:0]       class_partial,
   output logic [1:0][11:0]  class_spacing,
   output logic [1:0][11:0]  class_last_element,
-  output logic [1:0][15:0]  class_pattern,
+  output logic [1:0][15:1]  class_pattern,
   output logic [1:0][4:0]   class_step,
   output logic [5:0]        class_llrs,
 
@@ -345,7 +345,7 @@ module descriptor_queue (
   logic [1:0][11:0] quota;
   logic [1:0][11:0] spacing;
   logic [1:0][11:0] last_element;
-  logic [1:0][15:0] pattern;
+  logic [1:0][15:1] pattern;
   logic [1:0][4:0]  step;
   logic             placement_start;
 
@@ -609,7 +609,7 @@ module descriptor_queue (
     logic [13:0]       partial;
     logic [1:0][11:0]  spacing;
     logic [1:0][11:0]  last_element;
-    logic [1:0][15:0]  pattern;
+    logic [1:0][15:1]  pattern;
     logic [1:0][4:0]   step;
   } allocation_t;
 

@@ -105,7 +105,7 @@ module ingress (
   logic [13:0]       class_partial;
   logic [1:0][11:0]  class_spacing;
   logic [1:0][11:0]  class_last_element;
-  logic [1:0][15:0]  class_pattern;
+  logic [1:0][15:1]  class_pattern;
   logic [1:0][4:0]   class_step;
   logic [5:0]        class_llrs;
   logic              stored_valid;

@@ -45,7 +45,7 @@ module map_builder #(
   logic [1:0][11:0] quota;
   logic [1:0][11:0] spacing;
   logic [1:0][11:0] last_element;
-  logic [1:0][15:0] pattern;
+  logic [1:0][15:1] pattern;
   logic [1:0][4:0]  step;
   logic [1:0]       plan_held;
   logic             plan_write;
@@ -81,7 +81,7 @@ module map_builder #(
   logic [1:0][13:0]      held_partial;
   logic [1:0][1:0][11:0] held_spacing;
   logic [1:0][1:0][11:0] held_last_element;
-  logic [1:0][1:0][15:0] held_pattern;
+  logic [1:0][1:0][15:1] held_pattern;
   logic [1:0][1:0][4:0]  held_step;
   logic [1:0][5:0]       held_llrs;
   logic [1:0]            held_empty;

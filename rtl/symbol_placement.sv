@@ -14,7 +14,7 @@ module symbol_placement (
   output logic [1:0][11:0]  quota,
   output logic [1:0][11:0]  spacing,
   output logic [1:0][11:0]  last_element,
-  output logic [1:0][15:0]  pattern,
+  output logic [1:0][15:1]  pattern,
   output logic [1:0][4:0]   step
 );
 
@@ -74,6 +74,9 @@ module symbol_placement (
   end
 
   // chunk marks and offset step
+  // Bit 0 of a pattern (the mark at offset 0) is always set, so it is left out of every register
+  // and the classifier adds it back. A register with no reset that only ever loads 1 is a
+  // constant after synthesis but can hold 0 in the RTL.
   logic [1:0][15:0] multiples;
   logic [1:0][4:0]  residue;
   logic [1:0][15:0] is_spacing;
@@ -172,7 +175,7 @@ module symbol_placement (
       end
       if (finishing[h]) begin
         last_element[h] <= elements[h] - remainder[h] - spacing[h];
-        pattern[h] <= multiples[h];
+        pattern[h] <= multiples[h][15:1];
         step[h] <= residue[h];
       end
     end
