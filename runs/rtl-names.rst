@@ -83,3 +83,52 @@ Not run
 Gate simulation, ``equiv``, ``structure`` and every later stage were not run on the new RTL, and neither was the ``rtl`` check on a placed or routed database of it.
 The lock check was not applicable, because the worktree does not sit beside the specification's lock files.
 The comment on ``SYNTH_MEMORY_MAX_BITS`` in ``flow/config.mk`` still names register arrays above the memory guard, which no longer exist, and the setting was left as it is so that the synthesis of this record stays current.
+
+Constant pattern bit
+--------------------
+
+Commit 43029e1 removes the 35 registers that had no pair.
+``symbol_placement`` now holds ``pattern`` as bits 15:1 only, the descriptor queue, ``ingress`` and the map builders pass those 15 bits along, and ``chunk_classifier`` rebuilds the pattern as ``{picked_pattern, 1'b1}``.
+The function is unchanged, because every load of a pattern set bit 0 before.
+Commit c3adf9b also drops the ``SYNTH_MEMORY_MAX_BITS`` override from ``flow/config.mk``.
+The largest memory that synthesis still infers is a 160-bit ROM, so the flow's default guard of 4,096 bits applies again.
+
+``make synth`` was run on 43029e1 with that flow, and the netlist was read into a database as before.
+The ``rtl`` check (run signoff-rtl, ``-j 1``) reports:
+
+.. code-block:: text
+
+   registers pass 45072 of 45081 registers' next states proved equal to the RTL
+   random    pass 0 differences from the RTL in 64 random runs of 20000 cycles
+   note: not a full proof: 9 of 136444 compare points rest on 20000 random cycles
+
+============================ ============================ ============================
+item                         signoff-rtl-1 (9565cb2)      signoff-rtl (43029e1)
+============================ ============================ ============================
+outputs different            0 of 418                     0 of 418
+register next states         80 of 45,081 different       0 of 45,081 different, 9 not proved
+SRAM inputs different        0 of 1,963                   0 of 1,963
+RTL registers with no pair   35                           0
+lines of ``points.txt``      409                          9
+items passed                 5 of 6                       7 of 8
+time                         1,333 s                      1,733 s
+============================ ============================ ============================
+
+The 9 points left to random simulation are ``classed_spare[36]``, ``input_left[0]``, ``pop_lanes[0]`` and ``skid_lanes[5]`` of ingress, bits 17 to 20 of the part-2 compactor's ``merge_remaining`` and the decoder's ``compute_count[1]``.
+The one failing item is the pending row itself, because nothing fails under ``ucidmx:rtl`` on this netlist.
+The row stays until a routed database of this RTL has been checked, since route-a6 is still of the frozen RTL.
+
+The ``size`` check (run signoff-size) gives 224,106 synthesized cells against 224,612 on 9565cb2, with 204,119 logic cells (204,274 before) and 44,183 registers in both.
+
+Run signoff-function (``--only lock,design,bench,coverage,mutants -j 3``) on 43029e1 with the case files of f9c884f passed design, bench (16 of 16), coverage (98.9% of lines, 2,546 of 2,574, and 97.6% of branches, 948 of 971) and mutants.
+The lock check was not applicable, as before.
+Survivor 3 of the earlier draw (``partial_sums[8].beta[259]`` of ``polar_dec`` stuck at 0) is now caught by crc_fail, so the draw caught 30 of 30 and 20 of 20 in control logic, with 18 set aside by rule and redrawn.
+The catch comes from a new last allocation of the crc_fail case, a noisy part 1 of N 512 (A 53, E 600, noise sigma 2.0).
+The generator takes the first noise draw whose report changes when the model's decoder reads partial sum 3 of path 1 as 0 in the root's g pass (``MisreadDecoder`` in ``model/make_cases.py``).
+With the mutant bench of signoff-function-1 and the new case files, crc_fail and ring fail at report 15 with ``crc_ok`` low, and the payload is the one that the model gives under the fault.
+Without the mutant both pass.
+The eleven bench runs take 26.3 s in all against 24.0 s in signoff-function-1 (crc_fail 1.6 s from 0.9 s).
+``python3 -m model.selftest`` passed 24 of 24.
+
+Gate simulation, ``equiv``, ``structure``, the ``rtl`` check on a placed or routed database of 43029e1, and ``.ci/run`` were not run.
+The note in the bench's surviving-mutant table that the ``saved_mask`` mutant times out at report 14 of 15 comes from the crc_fail case before it had 16 allocations, and that mutant was not run again.
