@@ -377,7 +377,11 @@ for {set round 1} {$round <= 8} {incr round} {
   }
   estimate_parasitics -placement
 }
-puts "gated branches: $added delay buffers"
+set latest 0.0
+dict for {name flops} $gate_flops {
+  set latest [expr {max($latest, [flop_median $flops] - $target)}]
+}
+puts [format "gated branches: %d delay buffers, the latest branch %.1f ps after the free registers" $added $latest]
 
 # ring tree
 # In shift mode scan_clk drives the ring's tree and the core's through their
