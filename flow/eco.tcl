@@ -1,6 +1,3 @@
-# ECO stage: repairs on the routed database's extracted parasitics, then an
-# incremental route of the nets that the repairs touched.
-# Written before any routed database of pass-2 existed: it has not yet run.
 # Knobs, from the environment:
 # ECO_ROUNDS is the number of repair rounds (default 1); 0 passes the routed
 # database through unchanged.
@@ -58,6 +55,34 @@ proc placement_snapshot {} {
     dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
   return $snapshot
+}
+
+# hold estimate against extraction
+# The clock-tree and global-route stages repair hold on estimated wires with
+# a margin. The worst 500 hold endpoints at FF are timed on the global
+# route's estimate and again on the extracted wires, and the difference is
+# printed, so that the margin can be taken from this block.
+proc hold_slacks {} {
+  set slacks [dict create]
+  foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 500 -endpoint_path_count 1] {
+    dict set slacks [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  return $slacks
+}
+estimate_parasitics -global_routing
+set estimated [hold_slacks]
+read_extracted
+set differences {}
+dict for {pin slack} $estimated {
+  set path [lindex [find_timing_paths -path_delay min -scenes fast -to [sta::find_pin $pin] -endpoint_path_count 1] 0]
+  if {$path ne ""} {
+    lappend differences [expr {[get_property $path slack] - $slack}]
+  }
+}
+if {[llength $differences]} {
+  set sorted [lsort -real $differences]
+  puts [format "hold at FF, extracted less estimated, worst %d endpoints: min %.1f ps, median %.1f ps, max %.1f ps" \
+    [llength $sorted] [lindex $sorted 0] [lindex $sorted [expr {[llength $sorted] / 2}]] [lindex $sorted end]]
 }
 
 for {set round 1} {$round <= $rounds} {incr round} {

@@ -1,0 +1,55 @@
+pass-3
+======
+
+The third pass brings branch pass-2 into main, fixes the outline as the chip's contract, changes the floorplan and the clock structure, and takes the RTL changes of the equivalence check (``runs/rtl-names.rst``).
+Each change was tried on its own first: the floorplan on two global placements routed globally, the clock structure on pass-2's placed database with the tree only.
+
+Floorplan trials
+----------------
+
+The new floorplan (commits 520fdca and d70937a) sizes each bank pair's pin channel from its 1,046 pins (37.152 um), gives every map a channel of its own, and moves the clock muxes to the north pins.
+Its review (findings FP-1 to FP-5 in the design review) asked whether the west bank pair should stay flush with the west edge, since moving it east shrinks the north-pin gap to 20 um and leaves a closed pocket west of bank 0.
+Both arrangements were taken through the grid, global placement and stitching, and routed globally on the stitched database with the flow's global-route stage (5 congestion passes, no repair; 26 December from 06:33 UTC, four threads each, the netlist of the frozen RTL; runs fp-a and fp-b):
+
+.. code-block:: text
+
+   layer   fp-a: west pair 20 um west of the east pair    fp-b: west pair flush with the west edge
+   M2      13                                              4
+   M3      1                                               0
+   M4      72                                              54
+   M6      96                                              164
+   M7      1                                               0
+   total   183                                             222
+   wire    3,397,581 um                                    3,377,807 um
+
+fp-a's overflow lies below the third bank and at its foot (x = 175 to 200 um, y = 175 to 225 um: 89) and over the west pair near the north pins (x = 100 to 150 um, y = 275 to 300 um: 57); fp-b's sits over the west pair in the north-west corner (x = 75 to 100 um, y = 275 to 300 um: 74) and beside the east pair.
+The west pair stays where fp-a has it.
+Neither database has a clock tree, so these figures rank the arrangements and do not predict the flow's global route after the tree.
+A first attempt routed the global placements directly and stopped at pin access (DRT-0073, a cell without an access point on the unlegalized placement), after 22 minutes each.
+
+Clock structure trials
+----------------------
+
+The trials ran the clock-tree stage up to the tree (``CTS_STOP_AFTER_TREE``) on the placed database of pass-2 (place-p2), two threads each.
+Arrivals are at SS with wires estimated from placement and clock wires as M5, from the stage's own log or from ``scripts/clock_sinks.tcl`` on the tree's database.
+
+.. code-block:: text
+
+   tree         gates                                             free registers  registers' mean  spread (5th-95th)  delay buffers
+   p2c          a tree below every gate, level balancing           743 (median)    about 753        see pass-2.rst     6 to 9 on every path
+   cts-t1       gates of <= 24 registers within 30 um direct,       527             560 (SS probe)   489 to 698         0
+                trees below the others
+   cts-t3       as t1, late gates on clock lines                  527             stopped          --                 --
+   cts-t4       every gate cloned to clusters of <= 24 registers   515             518 (502 probe)  477 to 525         0
+                within 30 um, all ICGx4
+
+In cts-t1 the registers behind the large gates came up to 227 ps after the free ones, since a gate with a tree below it adds two or three buffer levels.
+cts-t3 gave 155 such gates clock lines from earlier nets; its review (findings CK-1 to CK-6) found that a line takes from the gate's enable exactly what it gives the registers, and that the lines could not reach their aims, so the trial was stopped before its repair.
+cts-t4 clones the large gates instead: 956 gates and 2,148 clones, each an ``ICGx4`` at the centre of its cluster.
+Its gated branches needed 555 delay buffers in four rounds to come within 12 ps of the free registers, the ring's tree 13 buffers (176.9 to 506.7 ps), and its 13 SRAMs landed between 494.2 and 529.9 ps against an aim of 488.4 ps (the registers' mean less 30 ps).
+Regrouping the chains by clock net cut the hops between clock nets from 34,421 to 10,960.
+Each trial took about 27 to 30 minutes to the tree.
+
+On cts-t4's tree the 43,943 core registers lie between 467 and 542 ps (1st to 99th percentile, SS probe), with 12,862 free registers at a median of 499 ps and 31,081 gated ones at 503 ps; the latest register is a free one at 618 ps.
+The ring's registers lie at 508 to 548 ps and the SRAM clock pins at 480 to 513 ps in the same probe.
+Against p2c this shortens the insertion delay by about 240 ps, and the registers that pass-2 spread over 240 ps (698 to 939 ps) now lie within 75 ps.
