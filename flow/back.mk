@@ -13,7 +13,9 @@ DRT_END_ITERATION ?= 64
 # Detailed route is most of a pass (3.6 h at 8 threads for route-a4) and
 # takes its own thread count, pinned like NUM_CORES, so that it repeats
 # exactly. It is on the stage's command line: a change reruns the stage.
-DRT_CORES := 8
+# Twelve of the machine's 15 cores leave three for the other revision's
+# earlier stages beside it.
+DRT_CORES := 12
 # The sign-off's checks run side by side on this many cores. At 8 the
 # decks (about 19 GB) and the timing (about 17 GB) fit the machine's 47 GB.
 SIGNOFF_CORES := 8
