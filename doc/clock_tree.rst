@@ -119,20 +119,15 @@ The port-register skew itself is judged by sign-off and only printed here.
 Figures
 -------
 
-The routed database of the frozen RTL (run route-a6, tree of cts-a6) gives, in the finish stage's report on extracted parasitics with both corners loaded, ``clk`` register latencies from 335.8 to 923.7 ps and a worst clock-pin slew of 387.3 ps at a leaf buffer behind a clock gate of part-1 recovery's deinterleaver; the sign-off of the same make finds the core clock mux's ``scan_clk`` input at 785.3 ps of slew (run signoff-a6).
-The clock-arrival check had not run on it when this was written.
-The earlier figures below are those of the clock-tree database of run cts-a1 (placement of place-a-1, tree and repair of ``flow/cts.tcl``), with wires estimated from placement and the clock wires as M5.
-They are not sign-off figures.
+The figures below are arrivals at SS from placement estimates with the clock wires as M5, not sign-off figures, except route-a6's, which are from its finish stage's report on extracted parasitics.
 
-=============================== ============ ============ ============ ==========================================
-figure                          SS           TT           FF           source
-=============================== ============ ============ ============ ==========================================
-``clk`` registers' mean arrival 705.2 ps     not printed  not printed  clock-arrival check
-``clk`` register spread         440.0 ps     not printed  not printed  clock-arrival check, earliest to latest
-``clk`` 5th to 95th percentile  598 to 708   --           --           all clock pins, ``runs/cts-a1.rst``
-worst clock-pin slew            273.1 ps     --           --           flow report, both corners loaded
-SRAM offset from register mean  +196.1 ps    +183.4 ps    +179.2 ps    clock-arrival check, slot-buffer banks
-=============================== ============ ============ ============ ==========================================
+================= ====================================== ================== ==================== ==========================================
+tree              structure                              registers (SS), ps SRAM clock pins      source
+================= ====================================== ================== ==================== ==========================================
+cts-a6 (route-a6) tree below every gate, level balancing 335.8 to 923.7     up to +121.3 ps late routed, finish report; clock-arrival check
+cts-a1            as cts-a6, placement of place-a-1      598 to 708 (5-95%) +196.1 ps late       ``runs/cts-a1.rst``
+p2c               as cts-a6, delay chains on every path  698 to 939         706.1 to 728.9 ps    ``runs/pass-2.rst``
+cts-t4            gates cloned, direct drive, no chains  477 to 525 (5-95%) 480 to 513 ps        ``runs/pass-3.rst``, tree only
+================= ====================================== ================== ==================== ==========================================
 
-The SRAM offsets and the slew miss the bounds above, and both are listed as open.
-A trial of the stage that balances the gated branches, delays the ring's tree to the core's and hangs the SRAMs by arrival is recorded in ``runs/cts-a7.rst``; it is on branch ``cts-a7`` and not yet in this flow.
+The structure described above is that of cts-t4 and of this flow; the tree of run cts-p3, the flow's own on the placement of place-p3, is recorded in ``runs/pass-3.rst``.

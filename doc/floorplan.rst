@@ -38,7 +38,7 @@ area of the L, revision B            96,964 um\ :sup:`2`
 ==================================== ==========================================
 
 The floorplan check fails when the drawn outline differs from these numbers, or when cells, taps and macros fill revision A's L or revision B's L more than 0.5 points away from 50% or 55%.
-On the netlist of the frozen RTL with the macro placement below, the floorplan stage measured 50.04% and 55.02%, with 371 um\ :sup:`2` of taps (floorplan of run place-p3).
+With the macro placement below, the floorplan stage measured 50.04% and 55.02% on the netlist of the frozen RTL (371 um\ :sup:`2` of taps, trial fp-a), and 50.11% and 55.10% on the netlist of the RTL after the equivalence changes (34,475 um\ :sup:`2` of cells, floorplan of run place-p3; ``runs/pass-3.rst``).
 
 The notch holds no row, cell, pin, wire or strap.
 It has a placement blockage and a routing obstruction on every layer from M1 to M9.
@@ -69,7 +69,7 @@ The slot-buffer banks take the 256-bit words of ingress from below, and their wo
 The maps lie close to the map builders at the west edge and to the selector and compactors east of them, which sit above the ``p2_`` and ``sch_`` pins.
 Each map's channel ends at the back of the next map, which blocks M1 to M4, so the words of maps 0 to 2 leave their channels northward above the maps' top edge (y = 86 um) and cross over the maps on M5 to M7, and only map 3's channel opens east.
 The polar decoder and its path memories occupy the south arm east of the corner, where the verdict starts its way west to the selector and the report leaves on the east edge.
-The maps never extend past the corner, so the decoder keeps the whole region from the corner to revision B's east edge (120.5 um wide in run floorplan-a-1) in both revisions.
+The maps never extend past the corner, so the decoder keeps the whole region from the corner to revision B's east edge (114.048 um wide) in both revisions.
 
 Decoder density
 ~~~~~~~~~~~~~~~
