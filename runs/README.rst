@@ -36,6 +36,16 @@ place-p2       f37df74 placement        -0.8       -0.8           --     --     
 cts-p2c        c439773 clock tree       -167.0     -13,940        -68.3  --        --    59,019       ``pass-2.rst``, on place-p2: SRAM clock lines with repeaters; a clock-gate enable from ``in_desc_valid`` is the worst path
 grt-p2b        466f7b1 global route     -232.0     not read       -132.1 730       --    58,945       ``pass-2.rst``, trial on tree p2b with the vertical reductions before 466f7b1; 5 passes, no repair
 grt-p2c        466f7b1 global route     -245.6     not read       -135.5 284       --    59,019       ``pass-2.rst``, the branch's stage on cts-p2c: 5 passes, no repair, halved vertical reductions
+rtl-1          9565cb2 synthesis        --         --             --     --        --    --           ``rtl-names.rst``: rtl check on the synthesized netlist, packed arrays and one candidate register: 80 of 45,081 next states differ (4,699 before)
+rtl-2          43029e1 synthesis        --         --             --     --        --    --           ``rtl-names.rst``: constant pattern bit; rtl check 0 differences, 9 points by simulation only; 224,106 cells
+stitch-b-1     43d3442 stitching        --         --             --     --        --    --           ``stitch-b-1.rst``: both revisions to stitching, pin comparison passes, 50.23% and 55.22%
+handoff-p2c    7ae74d9 hand-off views   --         --             --     --        --    --           ``handoff-p2c.rst``: views on grt-p2c's database; LEF and files pass, timing models up to 276 ps optimistic
+ir-grid        8c2443c placement        --         --             --     245       --    --           ``ir-grid.rst``: four cut columns, placed drop 0.86% / 0.60%; overflow 86 to 245, two columns kept
+fp-a           d70937a global route     not read   not read       --     183       --    --           ``pass-3.rst``: new floorplan, stitched database without a tree, 5 passes
+fp-b           d70937a global route     not read   not read       --     222       --    --           ``pass-3.rst``: as fp-a with the west bank pair flush with the west edge
+cts-t1         a90d719 clock tree       --         --             --     --        --    --           ``pass-3.rst``: tree only on place-p2, small gates direct; free registers 527 ps
+cts-t3         a90d719 clock tree       --         --             --     --        --    --           ``pass-3.rst``: late gates on clock lines, stopped after review CK-1 to CK-6
+cts-t4         f02b6f0 clock tree       --         --             --     --        --    --           ``pass-3.rst``: gates cloned, registers 477 to 525 ps (5-95%), scan hops across nets 34,421 to 10,960
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).
