@@ -31,10 +31,13 @@ fi
 mkdir -p "$BUILD_DIR/logs"
 rm -f "$record"
 echo "$name: running"
-if ! "$@" > "$BUILD_DIR/logs/$name.log" 2>&1; then
+# Each stage's wall time and peak memory go beside its log, for the run
+# records.
+usage=$BUILD_DIR/logs/$name.usage
+if ! /usr/bin/time -f "%e s, %M kB" -o "$usage" "$@" > "$BUILD_DIR/logs/$name.log" 2>&1; then
   tail -n 30 "$BUILD_DIR/logs/$name.log"
   echo "$name: failed, see $BUILD_DIR/logs/$name.log"
   exit 1
 fi
 echo "$hash" > "$record"
-echo "$name: done"
+echo "$name: done, $(awk -F'[ ,]+' '{printf "%.1f min, %.1f GB peak", $1 / 60, $3 / 1048576}' "$usage")"
