@@ -29,6 +29,32 @@ proc net_of {block bterm_name} {
   return $net
 }
 
+proc clock_root {net} {
+  global clock_roots
+  set name [$net getName]
+  if {![dict exists $clock_roots $name]} {
+    set root $net
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne ""} {
+      set master [[$driver getMaster] getName]
+      if {[string match ICG* $master]} {
+        set root [clock_root [[$driver findITerm CLK] getNet]]
+      } elseif {[string match BUF* $master]} {
+        set root [clock_root [[$driver findITerm A] getNet]]
+      }
+    }
+    dict set clock_roots $name $root
+  }
+  dict get $clock_roots $name
+}
+set clock_roots {}
+set core_root [[[$block findInst u_core_clock_mux.u_mux] findITerm Y] getNet]
+
 set lengths {}
 set scan_enable [[$block findBTerm scan_en] getNet]
 set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -42,6 +68,20 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set down [lsort -integer -decreasing -index 2 [lrange $band 0 [expr {$half - 1}]]]
   set up [lsort -integer -increasing -index 2 [lrange $band $half end]]
   set order [concat $down $up]
+
+  # A chain that ended on a ring register would carry a cfg_clk register to a
+  # scan_out port that is timed on clk: the crossings check of run signoff-a6
+  # found such ends unlisted. The last core register is moved to the end.
+  for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
+    set flop [lindex $order $last 0]
+    if {[clock_root [[$flop findITerm CLK] getNet]] eq $core_root} {
+      break
+    }
+  }
+  if {$last < 0} {
+    error "chain $chain has no core register"
+  }
+  set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
   # scan_in to the first flop, each QN to the next SI
   set previous [net_of $block "scan_in\[$chain\]"]
@@ -123,30 +163,6 @@ foreach inst [$block getInsts] {
 # hold by about that much. Each hop between the two clock roots gets a DLLx1
 # clocked like the launching register, which holds the bit until that clock
 # falls, half a shift cycle later.
-proc clock_root {net} {
-  global clock_roots
-  set name [$net getName]
-  if {![dict exists $clock_roots $name]} {
-    set root $net
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver ne ""} {
-      set master [[$driver getMaster] getName]
-      if {[string match ICG* $master]} {
-        set root [clock_root [[$driver findITerm CLK] getNet]]
-      } elseif {[string match BUF* $master]} {
-        set root [clock_root [[$driver findITerm A] getNet]]
-      }
-    }
-    dict set clock_roots $name $root
-  }
-  dict get $clock_roots $name
-}
-set clock_roots {}
 set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
 set scan_flops {}
 foreach inst [$block getInsts] {

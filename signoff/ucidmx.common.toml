@@ -95,10 +95,3 @@ from = ["u_status_crossing.held_data", "u_ctrl_crossing.held_data"]
 to = ["u_status_crossing.target_data", "u_ctrl_crossing.target_data"]
 modes = ["func"]
 reason = "held_data loads only on the edge at which request toggles, and not again until the acknowledge of that toggle has come back through its synchronizer; target_data loads only when the synchronized request differs from acknowledge, so the word is steady from before the toggle until after it is taken"
-
-[[crossing]]
-scheme = "other"
-from = ["u_ring_node.ring_out_data", "u_ring_node.scratch[23]", "u_status_crossing.target_data[94]"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "these ring-side registers end scan chains and drive scan_out, which only the tester reads, in shift mode, when every register runs on scan_clk; in functional mode nothing samples scan_out"
