@@ -53,3 +53,12 @@ Each trial took about 27 to 30 minutes to the tree.
 On cts-t4's tree the 43,943 core registers lie between 467 and 542 ps (1st to 99th percentile, SS probe), with 12,862 free registers at a median of 499 ps and 31,081 gated ones at 503 ps; the latest register is a free one at 618 ps.
 The ring's registers lie at 508 to 548 ps and the SRAM clock pins at 480 to 513 ps in the same probe.
 Against p2c this shortens the insertion delay by about 240 ps, and the registers that pass-2 spread over 240 ps (698 to 939 ps) now lie within 75 ps.
+
+Crossings
+---------
+
+The crossings check needs a final database, which this pass does not yet have, so it was run with the stitched database of place-p3 standing as ``6_final.odb`` in a scratch checkout (``signoff run signoff/ucidmx.toml --only crossings``, runs crossings-s1 and crossings-s2, 26 December, about 150 s each).
+The first found one chain ending on a ring register, ``u_ring_node.spare_data[37]`` (``cfg_clk``), driving ``scan_out[6]``, which is timed on ``clk``, and the ``other`` entry that had listed route-a6's chain ends matched nothing, since the chain ends follow the placement.
+The stitch now ends every chain on a core register, and the entry is gone.
+The second run passed 8 of 9 items; the ninth was the pending row itself, which nothing failed under, so the row was removed.
+The netlist differs from a final one only by the tree, the repairs and the fill, which add no register; the check has still to run on the routed database.
