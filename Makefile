@@ -63,6 +63,20 @@ include flow/back.mk
 include flow/revision_b.mk
 include flow/handoff.mk
 
+# release sign-off
+# Both revisions are built side by side after synthesis. Each is then judged
+# by the sign-off command and the project's own checks (revision B's include
+# the pin comparison), and each gets its hand-off views, written and checked.
+.PHONY: signoff
+signoff:
+	@$(MAKE) --no-print-directory -j 2 gds gds-b
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-a || status=1; \
+	$(MAKE) --no-print-directory signoff-b || status=1; \
+	$(MAKE) --no-print-directory handoff-views || status=1; \
+	$(MAKE) --no-print-directory REVISION=b -o synth handoff-views || status=1; \
+	exit $$status
+
 # continuous integration
 # The function checks run beside the flow, each in its own output folder.
 .PHONY: ci ci-function ci-early model-check

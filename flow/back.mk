@@ -13,14 +13,14 @@ DRT_END_ITERATION ?= 64
 # Detailed route is most of a pass (3.6 h at 8 threads for route-a4) and
 # takes its own thread count, pinned like NUM_CORES, so that it repeats
 # exactly. It is on the stage's command line: a change reruns the stage.
-# Twelve of the machine's 15 cores leave three for the other revision's
-# earlier stages beside it.
-DRT_CORES := 12
+# make signoff routes both revisions side by side, so each takes seven of
+# the machine's 15 cores.
+DRT_CORES := 7
 # The sign-off's checks run side by side on this many cores. At 8 the
 # decks (about 19 GB) and the timing (about 17 GB) fit the machine's 47 GB.
 SIGNOFF_CORES := 8
 
-.PHONY: cts global_route detail_route eco finish stream images gds signoff own-checks \
+.PHONY: cts global_route detail_route eco finish stream images gds signoff-a own-checks \
 	scan-shift reset-unknowns slvt-share leaf-loop p2-latency clock-arrival own-checks-selftest
 
 cts: place
@@ -87,10 +87,10 @@ images: finish
 
 gds: stream images
 
-# sign-off
+# sign-off of revision A
 # The command's verdict and the project's own checks are both run, and
 # either failing fails the target.
-signoff: gds
+signoff-a: gds
 	@status=0; \
 	signoff run signoff/ucidmx.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
