@@ -7,7 +7,7 @@ It is one hardened block in ASAP7 at 1.0 GHz, with 13 SRAM macros in an L-shaped
 
 ![routed layout of the frozen RTL (run route-a6) with the placement density drawn over it: slot-buffer banks under the north edge, channel memory at the west edge, maps in the south arm, path memories east of the corner, the notch shaded](runs/route-a6-final.png)
 
-**Status: not signed off.** The frozen RTL of commit d273a11 has been placed (run place-a-6), given its clock tree (cts-a6), routed and streamed to GDS (route-a6) by `make signoff` in a fresh clone of commit 7e40d4a, as a first pass however dirty: the global route overflows by 1,934, the detailed route leaves 7,542 violations after five passes, and on extracted parasitics setup misses by 328.8 ps at SS and hold in shift mode by 364.5 ps. The causes are wires that cross the middle of the L between the two arms, and the clock tree's spread of register latencies (336 to 924 ps), see `runs/`. A second pass on branch `pass-2` (`runs/pass-2.rst`) rebuilt everything from synthesis with that balanced tree (SRAM clock lines now repeated every 40 um), a power grid whose via stacks are two cuts wide so that no supply pad closes the vertical tracks or breaks the M7 width rule, halved vertical route reductions, and an ECO stage after the detailed route that has not yet run; its global route after the tree overflows by 284 (grt-p2c), all but 5 of it horizontal, and it has not yet been routed in detail, so it is not in `main`'s flow. The synthesized size is far over the plan. Open items are listed in `signoff/pending`.
+**Status: not signed off.** The first pass (runs place-a-6 to signoff-a6, the RTL of commit d273a11) reached GDS dirty: 1,934 overflow at global route, 7,542 router violations, setup -328.8 ps at SS and shift-mode hold -364.5 ps on extracted parasitics. The second (branch pass-2, `runs/pass-2.rst`) brought the two-cut grid stacks, halved vertical route reductions, SRAM clock lines and the ECO stage, and reached 284 overflow at global route; it is now main's flow. The third pass (`runs/pass-3.rst`) fixes the outline as the chip's contract, sizes the bank channels from their pins, clones every clock gate to clusters of at most 24 registers so that the tree needs no delay chains (registers within 477 to 525 ps at SS on the trial tree against 698 to 939 ps on pass-2's), regroups the scan chains by clock net after the tree, ends every chain on a core register, and takes the RTL changes that clear the equivalence check's differences on the synthesized netlist (`runs/rtl-names.rst`). Revision B is built beside revision A from the same synthesized netlist (`flow/revision_b.mk`), and `make handoff` writes the hand-off views. Open items are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -31,10 +31,10 @@ Each figure names its run; `runs/README.rst` gives the commit of each run.
 
 ## RTL freeze
 
-The RTL is frozen at commit d273a11: the files that `design.json` lists under `rtl/`, as that commit has them.
-Its placement (run place-a-6) meets the placement target, and the reports since then call for floorplan, clock-tree and routing work rather than RTL changes.
-From here on an RTL change needs a reason from a report, a review finding or a failing test, given in its commit message.
-The outline derived from the frozen RTL's measured cells, taps and macros is in `doc/spec.rst`, section Outline.
+The RTL was frozen at commit d273a11, and changed since only with a report as its reason: the equivalence check of run signoff-a6 found a register that synthesis had merged and array flops whose names did not pair with the RTL, and a later run of the check found pattern bits that synthesis had made constant (`runs/rtl-names.rst`, merged at commits 57375ed and fb6c60c; the new test case for the mutant that the packed arrays brought is in `tests/cases/crc_fail`).
+The RTL of commit fb6c60c is the frozen RTL from here on: 224,106 cells after synthesis, against the specification's limit of 225,000.
+Revision B is laid out from revision A's synthesized netlist and has no synthesis of its own.
+The outline is fixed with the chip (`doc/floorplan.rst`, section Outline), and the floorplan check compares the netlist's measured utilization with its targets.
 
 ## Sign-off
 
@@ -52,14 +52,16 @@ The block is one level, so its own timing is its flat timing.
 | `make ci` | the test command: model self-check and sizing sweep, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching with the floorplan check, and `signoff run --early` on that database |
 | `make place` | synthesis and the flow through placement, into `build/ucidmx/` |
 | `make gds` | the flow on to routing, GDS and the layout pictures |
-| `make signoff` | everything from a clean checkout to GDS, then `signoff run signoff/ucidmx.toml` and the project's own checks |
+| `make signoff` | both revisions from a clean checkout to GDS, side by side; then for each the sign-off (`signoff/ucidmx.toml`, `signoff/ucidmx-b.toml`) and the project's own checks, revision B's with the pin comparison; then both revisions' hand-off views, written and checked |
+| `make gds-b`, `make signoff-b`, `make pin-compare` | revision B's flow into `build/ucidmx-b/` from revision A's synthesized netlist, its sign-off and own checks, and the pin table of both revisions (`flow/revision_b.mk`) |
+| `make handoff` | GDS, LEF abstract, Liberty models at SS, TT and FF, netlist, SPEF and the SDC of each mode from the final database, with their checks (`flow/handoff.mk`, `doc/handoff.rst`); `REVISION=b` for revision B |
 | `make signoff ROUTE_DIRTY=1 GRT_CONGESTION_ITERATIONS=5 ROUTE_REPAIR=0 DRT_END_ITERATION=5` | the same as a first pass of an unclean design: the route stages carry on past overflow and violations and print them as misses, so that every later check gets a verdict (the settings of run route-a4) |
 | `make own-checks-selftest` | feeds each own check a broken copy of a good input and fails if any check passes it (`scripts/README.rst`) |
 | `python3 -m model.make_cases` | writes the test cases in `tests/cases/` |
 
-Between the detailed route and the finish, the ECO stage (`flow/eco.tcl`) repairs slew, capacitance, setup and hold on the routed database's extracted parasitics, lets only new and resized cells move, and routes the touched nets again; `ECO_ROUNDS=0` passes the routed database through. It has not yet run on a routed database; only its bookkeeping of changed cells and nets was tried, on a placed database with one inserted buffer.
+Between the detailed route and the finish, the ECO stage (`flow/eco.tcl`) repairs slew, capacitance, setup and hold on the routed database's extracted parasitics, lets only new and resized cells move, and routes the touched nets again; `ECO_ROUNDS=0` passes the routed database through. It also prints the hold difference between the global route's estimate and the extraction on the worst 500 endpoints at FF, from which the flow's hold margin is to be taken. It has not yet run on a routed database; only its bookkeeping of changed cells and nets was tried, on a placed database with one inserted buffer.
 
-`build/` holds every result and is not committed. A stage is redone when the content of its inputs or its command line changes (`scripts/stage.sh`); the thread count is on the command line, so keep `NUM_CORES` at its default of 4, or every stage reruns from synthesis.
+`build/` holds every result and is not committed. A stage is redone when the content of its inputs or its command line changes (`scripts/stage.sh`), and it writes its wall time and peak memory beside its log; the thread count is on the command line, so keep `NUM_CORES` at its default of 4 (7 for the detailed route and the ECO, `DRT_CORES`), or every stage reruns.
 `make signoff ROUTE_DIRTY=1 GRT_CONGESTION_ITERATIONS=5 ROUTE_REPAIR=0 DRT_END_ITERATION=5` ran in a fresh clone of commit 7e40d4a with `build/` linked to the stage cache: it found synthesis through global route up to date and ran the detailed route (3.5 hours and 33 GB on its 8 threads, `DRT_CORES`), the finish, GDS and pictures (`runs/route-a6.rst`), then the sign-off (run signoff-a6, 3 h 16 min, a verdict at every check: SIGNOFF FAIL only on pending rows that predated route-a6, removed since, and OPEN on the rest) and the project's own checks (floorplan, scan shift through all 16 chains, reset unknowns and SLVT share 11.6% and part-2 latency of 5 cycles pass; clock arrival fails, with 6 of 13 SRAM clock pins more than 50 ps late at SS; the leaf loop gave no verdict in 35 minutes on the routed views and fails by time-out). From an empty cache the chain takes about 8 hours here (clock tree about 2 hours at 4 threads).
 The flow needs OpenROAD, OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, Yosys, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 
