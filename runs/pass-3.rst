@@ -62,3 +62,32 @@ The first found one chain ending on a ring register, ``u_ring_node.spare_data[37
 The stitch now ends every chain on a core register, and the entry is gone.
 The second run passed 8 of 9 items; the ninth was the pending row itself, which nothing failed under, so the row was removed.
 The netlist differs from a final one only by the tree, the repairs and the fill, which add no register; the check has still to run on the routed database.
+
+Placement
+---------
+
+Both revisions ran the flow from synthesis of commit fb6c60c with the stages of commit e76655a (the new floorplan, the grid with two cut columns, the clock muxes at the north pins, chains ending on core registers), side by side at four threads each from 07:21 UTC; the place stages were restarted once at 07:58 UTC for the stitch change (runs place-p3 and place-p3b).
+
+.. code-block:: text
+
+                             place-p3 (revision A)        place-p3b (revision B)
+   utilization after stitch  50.31% of 106,622 um2        55.30% of 96,964 um2
+   floorplan check           passed                        passed
+   scan chains               16 of 2,760 to 2,761 flops    16 of 2,760 to 2,761 flops
+   setup at SS, start        -371.8 ps (3,087 endpoints)   -287.0 ps (1,708 endpoints)
+   setup at SS, placed       -4.5 ps (TNS -5.3 ps)         -32.8 ps (TNS -35.8 ps), at in_desc_ready
+   cells                     232,662                       231,513
+   SLVT share                12.7%                         12.3%
+   place stage               53.0 min, 3.2 GB               46.2 min, 3.0 GB
+   stitch stage              1.5 min, 3.2 GB                1.4 min, 3.1 GB
+
+Slacks are the place stage's own, with ideal clocks and wires estimated from placement.
+Revision B's worst path is the ``in_desc_ready`` output, whose port budget counts from the registers' mean clock arrival only after the tree.
+
+.. figure:: place-p3.png
+
+   Placement density of place-p3 (``scripts/layout_image.tcl``).
+
+.. figure:: place-p3b.png
+
+   Placement density of place-p3b, revision B.
