@@ -26,10 +26,11 @@ if {[regexp -line {^\s*set_multicycle_path} $constraints]} {
   incr failures
 }
 
-proc registers_matching {pattern} {
+proc registers_matching {pattern {exclude ""}} {
   set found {}
   foreach register [all_registers] {
-    if {[string match $pattern [get_full_name $register]]} {
+    set name [get_full_name $register]
+    if {[string match $pattern $name] && ($exclude eq "" || ![string match $exclude $name])} {
       lappend found $register
     }
   }
@@ -37,8 +38,11 @@ proc registers_matching {pattern} {
 }
 
 # decided bits and partial sums, g results
+# Synthesis names the stage registers after the stage's llr words (before
+# the RTL's packed arrays, after their window's value words), so every
+# register of a stage but its clock gates counts.
 set partial_sums [registers_matching *u_polar_dec.partial_sums*beta*]
-set g_results [registers_matching *u_polar_dec.stage_registers*value*]
+set g_results [registers_matching *u_polar_dec.stage_registers* *u_gate*]
 set survivors [registers_matching *u_polar_dec.*]
 puts "partial-sum registers: [llength $partial_sums], g result registers: [llength $g_results]"
 if {![llength $partial_sums] || ![llength $g_results]} {
