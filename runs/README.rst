@@ -46,6 +46,10 @@ fp-b           d70937a global route     not read   not read       --     222    
 cts-t1         a90d719 clock tree       --         --             --     --        --    --           ``pass-3.rst``: tree only on place-p2, small gates direct; free registers 527 ps
 cts-t3         a90d719 clock tree       --         --             --     --        --    --           ``pass-3.rst``: late gates on clock lines, stopped after review CK-1 to CK-6
 cts-t4         f02b6f0 clock tree       --         --             --     --        --    --           ``pass-3.rst``: gates cloned, registers 477 to 525 ps (5-95%), scan hops across nets 34,421 to 10,960
+place-p3       e76655a placement        -4.5       -5.3           --     --        --    54,430       ``pass-3.rst``: new floorplan and RTL fb6c60c, 232,662 cells, SLVT 12.7%
+place-p3b      e76655a placement        -32.8      -35.8          --     --        --    --           ``pass-3.rst``: revision B, 231,513 cells, SLVT 12.3%
+cts-p3         0c5b6c3 clock tree       -192.8     -15,790.6      -51.8  --        --    56,746       ``pass-3.rst``: cloned gates, 6,980 hold buffers, 59.6 min; worst at code slot 3's gate enables
+cts-p3b        0c5b6c3 clock tree       -6.5       -25.7          12.1   --        --    56,385       ``pass-3.rst``: revision B, about 1,080 hold buffers, 54.0 min
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).

@@ -91,3 +91,39 @@ Revision B's worst path is the ``in_desc_ready`` output, whose port budget count
 .. figure:: place-p3b.png
 
    Placement density of place-p3b, revision B.
+
+Clock tree
+----------
+
+The clock-tree stage of commit 0c5b6c3 ran on both placements side by side at four threads from 08:53 UTC (runs cts-p3 and cts-p3b).
+
+.. code-block:: text
+
+                                   cts-p3 (revision A)           cts-p3b (revision B)
+   gates and clones                956 + 2,198                   956 + 1,862
+   free registers' median          494.0 ps                      466.9 ps
+   early-branch delay buffers      151, latest branch +67.7 ps   333, latest branch +68.3 ps
+   ring tree                       12 buffers, 199.6 to 500.1    12 buffers, 169.9 to 470.6
+   registers' mean                 505.7 ps                      473.7 ps
+   scan hops between clock nets    34,449 to 10,894              34,155 to 10,347
+   setup at SS before repair       -1,294.0 ps                   -1,260.2 ps
+   setup at SS after repair        -192.8 ps (TNS -15,790.6)     -6.5 ps (TNS -25.7)
+   hold at FF after repair         clk -27.6, scan_clk -51.8     clk +12.1, scan_clk +12.1
+   hold buffers (RSZ-0032)         6,980                         about 1,080 (see below)
+   stage                           59.6 min, 6.1 GB              54.0 min, 5.8 GB
+
+Arrivals are the stage's own, at SS with both corners loaded and wires estimated from placement.
+Against cts-p2c (pass-2: 2 h 10 min, 20,924 hold buffers, setup -167.0 ps, hold -68.3 ps) the stage takes less than half the time and inserts a third of the hold buffers on revision A and about a twentieth on revision B.
+cts-p3b's repair reported "Inserted 1 hold buffers" at its end, while its iteration table had counted 1,082 buffers at iteration 9,420; the smaller figure is taken as the last round's and the table's as the total, which was not counted in the database.
+
+Before repair, every cloned gate's enable was one net to all the clones of its gate, unbuffered: an ``OR3x1`` drove the 128 clones of the part-2 decoder's state gate with 2,657 ps of slew on the first trial tree.
+The slew repair after the tree buffers those nets; the figures above are after it.
+
+On revision A the worst setup paths after repair all end at the enables of code slot 3 of the descriptor queue (``code_slot[3].mask_word[*].word_gate``, -180.8 ps at the worst clone in a probe of the stage's database with estimated wires), whose enable is ``accept && received == 8 + w`` from the ``in_desc_*`` pins on the west edge, while the slot's registers sit at the east end beside the decoder.
+The gate's clock arrives at leaf depth and an ``ICGx4`` needs about 107 ps of setup at SS, so the port's budget leaves no room for the way across the L.
+Revision B, 64.8 um narrower, has the same structure at -6.5 ps.
+The fix is to register the slot's load strobes and data at the west edge (descriptor staging, ``runs/rtl-names.rst``); it changes the RTL and reruns everything, so it is for the next pass.
+Revision A's hold misses that repair left are scan inputs and a map builder's ``placed_bits`` (worst -48.7 ps at ``u_p1_report.crc_fails[10]/SI`` on ``scan_clk``), which the ECO stage is to repair on extracted wires.
+
+The own clock-arrival check on cts-p3b's database at SS with estimated wires (``scripts/clock_arrival.tcl``, not the final database) passed: 43,956 registers between 434.9 and 628.1 ps (mean 506.9 ps), the 2,936 port registers at most 55.3 ps from that mean, and the 13 SRAM clock pins 13.7 to 41.1 ps before it (bar 50 ps); ``cfg_clk``'s 240 registers within 26.1 ps.
+``scripts/clock_sinks.tcl`` on the same database puts the core registers at 449 to 508 ps (5th to 95th percentile, 441 to 528 for the 1st to 99th, mean 472.5 ps) and the ring's at 477 to 491 ps.
