@@ -128,6 +128,7 @@ cts-a6 (route-a6) tree below every gate, level balancing 335.8 to 923.7     up t
 cts-a1            as cts-a6, placement of place-a-1      598 to 708 (5-95%) +196.1 ps late       ``runs/cts-a1.rst``
 p2c               as cts-a6, delay chains on every path  698 to 939         706.1 to 728.9 ps    ``runs/pass-2.rst``
 cts-t4            gates cloned, direct drive, no chains  477 to 525 (5-95%) 480 to 513 ps        ``runs/pass-3.rst``, tree only
+cts-p3b           this flow, revision B                  449 to 508 (5-95%) 465.8 to 493.2 ps    ``runs/pass-3.rst``, after repair
 ================= ====================================== ================== ==================== ==========================================
 
-The structure described above is that of cts-t4 and of this flow; the tree of run cts-p3, the flow's own on the placement of place-p3, is recorded in ``runs/pass-3.rst``.
+The structure described above is that of cts-t4 and of this flow. Its own runs cts-p3 and cts-p3b took 59.6 and 54.0 minutes with repair, against 2 h 10 min for p2c, and left 6,980 and about 1,080 hold buffers against 20,924 (``runs/pass-3.rst``).
