@@ -439,6 +439,21 @@ module descriptor_queue (
     end
   end
 
+  // slot 3 loads each beat a cycle late, from count_beat and these registers, because its masks are placed beside the
+  // decoder, beyond the reach of the port's input delay. its commit waits for the last word, while the entry count and
+  // the handshake keep the port's timing
+  logic [15:0] word_held;
+  logic [3:0]  log_held;
+  logic [5:0]  payload_held;
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 16; w++) begin
+      word_held[w] <= accept && (received == 5'(8 + w));
+    end
+    log_held <= log_size;
+    payload_held <= payload_bits;
+  end
+
   // slot 3 takes the beats, and an entry falls toward slot 0 while the slot ahead is free, so the head needs no read mux
   logic [3:0]             slot_full;
   logic [2:0]             slot_move;
@@ -461,7 +476,7 @@ module descriptor_queue (
       for (int k = 1; k < 3; k++) begin
         slot_full[k] <= slot_move[k] || (slot_full[k] && !slot_move[k - 1]);
       end
-      slot_full[3] <= code_commit || (slot_full[3] && !slot_move[2]);
+      slot_full[3] <= word_held[15] || (slot_full[3] && !slot_move[2]);
     end
   end
 
@@ -476,12 +491,12 @@ module descriptor_queue (
     logic [63:0] word_in [16];
 
     if (e == 3) begin : write_side
-      assign head_load = accept && (received == 5'd8);
-      assign log_in = log_size;
-      assign payload_in = payload_bits;
+      assign head_load = word_held[0];
+      assign log_in = log_held;
+      assign payload_in = payload_held;
+      assign word_load = word_held;
       for (genvar w = 0; w < 16; w++) begin : word
-        assign word_load[w] = accept && (received == 5'(8 + w));
-        assign word_in[w] = in_desc_data;
+        assign word_in[w] = count_beat;
       end
     end else begin : move_side
       assign head_load = slot_move[e];

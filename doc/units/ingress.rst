@@ -59,7 +59,7 @@ Descriptors
 -----------
 
 ``descriptor_queue`` counts the 24 beats of a descriptor itself.
-Beats 0 to 7 go into staging registers, and beats 8 to 23 go straight into slot 3 of the code-parameter queue.
+Beats 0 to 7 go into staging registers, and beats 8 to 23 go into slot 3 of the code-parameter queue one cycle after they are accepted.
 ``in_desc_ready`` is high during beats 1 to 23.
 Before beat 0 it also needs ``enable``, empty staging registers and a free code-parameter entry.
 
@@ -69,7 +69,8 @@ While the masks arrive, the descriptor is prepared in three steps.
 2. The part-1 placement starts as soon as the first two counts are converted, and scans a symbol as soon as its beat has arrived.
 3. The total of LLRs is the sum of ``re_count`` times R, and the stored LLRs are that total less E.
 
-The element counts of beats 4 to 7 are summed from a register of the beat, one cycle after the beat is accepted, so no arithmetic lies on the path from ``in_desc_data``.
+Every accepted beat is also loaded into a register at the port (``count_beat``).
+The element counts of beats 4 to 7 are summed from it one cycle after the beat, so no arithmetic lies on the path from ``in_desc_data``, and slot 3 is written from it.
 
 A prepared descriptor moves into one of two allocation entries once its last beat is in and an entry is free, which frees the staging registers for the next descriptor.
 Each entry is read by five readers at their own pace, and it is free again when all five have passed it.
@@ -86,22 +87,23 @@ plan            the free element counts, ``uci`` and the part-2 sizes, for the m
 =============== ========================================================================================
 
 The code-parameter queue holds four entries in four slots, and slot 0 is the head on the ``code_*`` ports, so the ports need no read multiplexer.
-Beats 8 to 23 are written into slot 3, with n and A from the staged beat 0 written together with beat 8.
-After beat 23 the entry is complete, and an entry moves one slot toward slot 0 in every cycle in which the slot ahead is empty or is being emptied.
-``code_valid`` is high while slot 0 holds an entry, so a descriptor reaches the ports 3 cycles after its last beat when the queue is empty.
+Beat 8 + w is written into word w of slot 3 in the cycle after it is accepted, from the beat's register and through a word enable that is registered at the port, and n and A from the staged beat 0 are written together with word 0.
+The slots are placed beside the decoder that reads them, about 240 µm from the descriptor port, and the port's input delay leaves too little of the cycle to cross that distance at the slow corner, so the extra cycle is taken at the port.
+The entry is complete once word 15 is written, one cycle after beat 23, and an entry moves one slot toward slot 0 in every cycle in which the slot ahead is empty or is being emptied.
+``code_valid`` is high while slot 0 holds an entry, so a descriptor reaches the ports 4 cycles after its last beat when the queue is empty.
 The decoder reads the parameters only when the part 1 of the allocation has been recovered, which is many cycles later.
 ``code_pop`` or a truncation removes the head.
 The two never meet, because a truncated allocation is the oldest one not yet decoded, so the decoder has no verdict to pop.
-Beat 0 of a descriptor is accepted only while at most three entries are complete, so slot 3 has been emptied by the time beat 8 arrives.
+Beat 0 of a descriptor is accepted only while at most three earlier descriptors hold an entry, counted from their last beat, so slot 3 has been emptied by the time word 0 is written.
 ``code_head`` and the code index of each allocation count entries modulo 4, and the truncation compares the two.
 The slots and the staging registers are written through clock gates, one for each 64-bit word of each slot.
 
-======== ================================== ========================
+======== ================================== ===========================
 slot     written from                       enable
-======== ================================== ========================
-3        ``in_desc_data`` (beats 8 to 23)   the beat's word
+======== ================================== ===========================
+3        ``count_beat`` (beats 8 to 23)     the beat's word, registered
 0 to 2   the slot behind                    the move into the slot
-======== ================================== ========================
+======== ================================== ===========================
 
 Placement
 ---------
