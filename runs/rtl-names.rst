@@ -132,3 +132,62 @@ The eleven bench runs take 26.3 s in all against 24.0 s in signoff-function-1 (c
 
 Gate simulation, ``equiv``, ``structure``, the ``rtl`` check on a placed or routed database of 43029e1, and ``.ci/run`` were not run.
 The note in the bench's surviving-mutant table that the ``saved_mask`` mutant times out at report 14 of 15 comes from the crc_fail case before it had 16 allocations, and that mutant was not run again.
+
+Descriptor staging
+------------------
+
+On the clock-tree stage of run cts-p3, setup repair at SS stopped at -192.7 ps on the enable of ``u_ingress.descriptors.code_slot[3].mask_word[14].word_gate``.
+The enable was decoded from ``accept`` and the beat count, and ``accept`` comes from ``in_desc_valid`` and ``in_desc_ready`` on the west edge.
+The 4,096 mask registers of the code slots are placed in the east beside the decoder, so the enable crossed about 240 µm to a gate whose clock arrives near the leaf level and whose setup (ICGx4) is about 107 ps at SS.
+The input delay of the west pins left that path no room.
+Pass-2's tree p2c had stopped on the same path at -167 ps, with an OAI21x1 driving 240 µm at 677 ps of slew.
+
+Commit 4b651e8 moves slot 3's write side one cycle behind the port.
+The word strobes of slot 3 are registered at the port (``word_held``, beat 8 + w accepted), and so are n and A (``log_held``, ``payload_held``).
+``word_held[0]`` also loads the slot's head, and ``word_held[15]`` sets ``slot_full[3]``, at the same edge that writes the last word, so the entry cannot move toward slot 0 before it is complete.
+The data comes from ``count_beat``, the register of the accepted beat that already fed the element counts.
+No new register has the same next state as an existing one, because synthesis would merge such a pair and leave the ``rtl`` check with a register that has no pair (see Causes and changes).
+``code_count``, ``code_tail`` and ``in_desc_ready`` still follow the commit at the port, so the handshake and the reservation of an entry for beat 0 are unchanged.
+
+The only change seen outside the queue is ``code_valid``, which rises 4 cycles after the last beat with an empty queue instead of 3, and the ingress document now says so.
+The preparation window of the interface does not depend on the code slots, and the decoder and the truncation read them only after a part 1 has been recovered.
+Slot 3 is still empty well before the next descriptor writes its word 0.
+With a commit in cycle T, the next beat 0 can be accepted in cycle T + 2 at the earliest, so word 0 is written at the end of cycle T + 11.
+Slot 3 is full in cycle T + 2 and empty from cycle T + 3 whenever at most three entries are counted, which the acceptance of beat 0 requires.
+
+The change was checked first with a scratch testbench of ``descriptor_queue`` alone (not committed), which sends descriptors with a distinct value in every word and compares the head's n, A and mask words with them on every pop.
+It passed with pops and with the queue held full for 400 cycles, and it measured ``code_valid`` at 4 cycles after the last beat on the main branch's RTL and 5 on 4b651e8, counted from the cycle of the beat (the ingress document counts from the edge that takes it).
+With ``slot_full[3]`` set from the commit at the port again, while the words still load a cycle late, it reported mismatches from the first entry on.
+
+================================ ============================== ==============================
+item                             main (0c5b6c3)                 4b651e8
+================================ ============================== ==============================
+synthesized cells                224,106 (run signoff-size)     224,809 (run signoff-size)
+logic cells                      204,119                        204,624
+registers                        44,183                         44,225
+``code_valid`` after last beat   3 cycles                       4 cycles
+================================ ============================== ==============================
+
+The 42 new registers are the 26 above and the 16 bits of ``count_beat`` that the element counts did not read, which synthesis had removed.
+The cell count of 4b651e8 is from ``make synth`` on this branch, and the one of main from the synthesis of 43029e1 recorded above, whose RTL main carries.
+The 505 additional logic cells were not traced.
+
+Run signoff-function (``signoff run signoff/ucidmx.toml --only lock,design,bench,coverage,mutants -j 3``) on 4b651e8 passed design (14 of 14), bench (16 of 16, 200 s), coverage (98.9% of lines, 2,551 of 2,579, and 97.6% of branches, 948 of 971) and mutants (30 of 30, and 20 of 20 in control logic, 749 s).
+No mutant of the draw lies in the new lines.
+The lock check was not applicable, because the worktree does not sit beside the specification's lock files.
+``python3 -m model.selftest`` passed 24 of 24.
+
+The synthesized netlist of 4b651e8 was read into a database as before and given to the ``rtl`` check (run signoff-rtl, ``-j 2``, 1,343 s).
+It found no difference, with 418 of 418 outputs, 1,963 of 1,963 SRAM inputs and 45,115 of 45,123 register next states proved equal, and 0 differences in 64 random runs of 20,000 cycles.
+The 8 points left to random simulation are those listed above, less ``classed_spare[36]``.
+The one failing item is again the pending row ``ucidmx:rtl``, under which nothing fails on a synthesized netlist.
+
+Not run or not covered
+~~~~~~~~~~~~~~~~~~~~~~
+
+Placement, the clock tree and timing were not run on 4b651e8, so the slack of the new paths is not known.
+These are the paths from the port to ``word_held`` and ``count_beat`` and from those registers across the core to the gates and registers of slot 3.
+Nothing holds ``count_beat`` at the west edge, and it now drives the 1,024 mask registers of slot 3 as well as the element-count adder.
+Gate simulation, ``equiv``, ``structure`` and ``.ci/run`` were not run.
+The bench cannot see a commit into slot 3 that comes one cycle early, which the scratch testbench caught.
+Only word 15 would then be stale, and that word holds bits 448 to 511 of ``code_pc_mask``, which are 0 in every descriptor of the interface (parity-check bits exist only for K from 18 to 25, where N is at most 256).
