@@ -32,7 +32,7 @@ Each figure names its run; `runs/README.rst` gives the commit of each run.
 ## RTL freeze
 
 The RTL was frozen at commit d273a11, and changed since only with a report as its reason: the equivalence check of run signoff-a6 found a register that synthesis had merged and array flops whose names did not pair with the RTL, and a later run of the check found pattern bits that synthesis had made constant (`runs/rtl-names.rst`, merged at commits 57375ed and fb6c60c; the new test case for the mutant that the packed arrays brought is in `tests/cases/crc_fail`).
-The RTL of commit fb6c60c is the frozen RTL from here on: 224,106 cells after synthesis, against the specification's limit of 225,000.
+The RTL of commit fb6c60c (224,106 cells after synthesis, against the specification's limit of 225,000) is what pass-3 was laid out from. Its clock-tree run then found the enables of the descriptor queue's code slot 3 fed from the west pins across the L (-192.8 ps at SS, run cts-p3), so slot 3 now loads one cycle later from registers at the port (commit 4b651e8, `runs/rtl-names.rst`, section Descriptor staging; 224,809 cells, bench, coverage, mutants and the rtl check on the synthesized netlist pass). That RTL is the frozen RTL for the next pass; no layout of it exists yet.
 Revision B is laid out from revision A's synthesized netlist and has no synthesis of its own.
 The outline is fixed with the chip (`doc/floorplan.rst`, section Outline), and the floorplan check compares the netlist's measured utilization with its targets.
 
