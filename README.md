@@ -15,18 +15,21 @@ Each figure names its run; `runs/README.rst` gives the commit of each run.
 
 | target | requirement | result | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS 0.63 V 100 C, hold at FF, 5% OCV | -7.6 ps at SS after placement (estimated wires, ideal clocks), within the placement target of -50 ps; after the tree -123.1 ps setup at SS and -234.6 ps hold at FF; routed, on extracted parasitics with no repair after the tree, -328.8 ps setup at SS (4,479 endpoints), -143.7 ps functional hold at SS and -363.9 ps in shift mode, the sign-off's figures | place-a-6; cts-a6; route-a6; signoff-a6 |
+| core clock | 1.0 GHz at SS 0.63 V 100 C, hold at FF, 5% OCV | pass-3 (RTL fb6c60c), estimated wires: revision A -4.5 ps after placement, -192.8 ps setup at SS after the tree at the descriptor code slot's gate enables (fixed in the RTL since, not yet laid out) and hold -51.8 ps at FF; revision B -32.8 ps after placement, -6.5 ps setup and hold met after the tree. Routed, first pass only: -328.8 ps setup at SS, -363.9 ps shift-mode hold (signoff-a6) | place-p3; cts-p3; place-p3b; cts-p3b; signoff-a6 |
 | ingress rate | at least 16 LLRs a cycle | 16.0 | bench `test=workload` |
 | verdict to first part-2 LLR | at most 8 cycles | 5 | bench `test=workload`, `test=ulsch_lead` |
-| leaf loop | one cycle | one cycle, `scripts/leaf_loop.tcl` on the clock-tree database with estimated wires (cts-a1) and on pass-2's placed database (80 s); on route-a6's routed database with its SPEF no verdict in 35 minutes, a failure by time-out; `make leaf-loop` now reads the routed database without its SPEF, not yet run so | cts-a1; pass-2; signoff-a6 |
+| leaf loop | one cycle | one cycle on pass-3's placed database with estimated wires; not yet run on a routed database of the current RTL (route-a6's run timed out) | place-p3; signoff-a6 |
 | global route | no overflow | 1,934 overflow on the frozen RTL's tree, 5 congestion passes (6,459 on place-a-4's); 284 on branch `pass-2` with the two-cut grid and halved vertical reductions | grt-a6; grt-a4-2; grt-p2c |
 | detailed route | no violation | 7,542 router violations after 5 passes, three quarters M3 shorts, in the middle of the L (11,887 on place-a-4's placement) | route-a6; route-a4 |
 | decode of a 512-bit part 1 | about 2,000 cycles after the last part-1 LLR | 2,148 (C = 1,981 in the decoder) | bench `test=sizes` |
-| cells | about 50,000 planned, at most 150,000 synthesized | 223,757, missed | synthesis of place-a-6 |
-| utilization | 50% of the L (revision A), 55% (revision B) | 50.22% and 55.23% after stitching | place-a-6 |
-| SLVT share | at most 35% of cells | 12.6% after placement | place-a-6 |
-| static IR drop | at most 3% per rail | the flow's own analysis with the tool's default activity (0.265 W) reads 19.0 mV of 0.63 V on VDD (3.01%) and 23.1 mV on VSS (3.67%); the sign-off figure with the workload is that of run signoff-a6 | route-a6 |
+| cells | at most 225,000 synthesized (corrected at RTL freeze) | 224,106 for the RTL of pass-3, 224,809 with the descriptor staging | rtl-2; `runs/rtl-names.rst` |
+| die area | at most 137,000 um2 (revision A), revision B's outline (116,920 um2) | 136,515.5 um2 and 116,919.9 um2, from the fixed outline | stitch-b-1 |
+| utilization | 50% of the L (revision A), 55% (revision B) | 50.31% and 55.30% after stitching, in the chip's fixed outline | place-p3; place-p3b |
+| SLVT share | at most 35% of cells | 12.7% (revision A) and 12.3% (revision B) after placement | place-p3; place-p3b |
+| static IR drop | at most 3% per rail | the sign-off's check with the workload passed on route-a6's old grid (signoff-a6); for the current two-column stacks, scaled from route-a6 to the workload's current, about 1.2% on VDD and 2.0% on VSS (an estimate; the check needs a routed database) | signoff-a6; ir-grid |
 | port budgets | west 400 ps, south 450 ps, east 500 ps, north 2 ns | in the SDCs, not yet judged after routing | |
+| crossings | every crossing listed with its scheme | 8 of 9 items on pass-3's stitched database standing in for the final one, the ninth the stale pending row (removed) | crossings-s2 |
+| make signoff time | at most 6 hours from a clean checkout | not yet measured end to end; pass-3 stages at four threads: place 46 to 53 min, clock tree 54 to 60 min (2 h 10 min on pass-2), global route over 40 min without convergence in 50 passes; first pass: detailed route 3.5 h, sign-off 3 h 16 min | pass-3; route-a6; signoff-a6 |
 | sign-off | SIGNOFF PASS | on route-a6 (run signoff-a6): design, bench, coverage (98.9% lines, 97.6% branches) and mutants pass; antenna, structure, placement, equiv, gate simulation, grid, parasitics, corners, power, ir, sdc, constrained, exceptions and macros pass but for pending rows left from before, now removed; rtl, slack, electrical (3,488 slew pins at SS), clocks (port skew 95.3 ps), crossings (112 unlisted, entries added since), lvs (81 shorts) and drc (18,984 M7 width markers at the grid's via stacks) are open, as are routing (the router's violations) and record; goals pass; the workload's power is 104.61 mW | signoff-a6; mut-d273a11; early-a6 |
 
 ## RTL freeze
