@@ -127,3 +127,32 @@ Revision A's hold misses that repair left are scan inputs and a map builder's ``
 
 The own clock-arrival check on cts-p3b's database at SS with estimated wires (``scripts/clock_arrival.tcl``, not the final database) passed: 43,956 registers between 434.9 and 628.1 ps (mean 506.9 ps), the 2,936 port registers at most 55.3 ps from that mean, and the 13 SRAM clock pins 13.7 to 41.1 ps before it (bar 50 ps); ``cfg_clk``'s 240 registers within 26.1 ps.
 ``scripts/clock_sinks.tcl`` on the same database puts the core registers at 449 to 508 ps (5th to 95th percentile, 441 to 528 for the 1st to 99th, mean 472.5 ps) and the ring's at 477 to 491 ps.
+
+Global route
+------------
+
+The flow's global-route stage with its default 50 congestion passes and repair was started on both clock-tree databases (09:48 and 09:52 UTC, four threads each).
+After 35 minutes revision A was at pass 9 and revision B at pass 13, still with overflow, and neither would have ended before this session had to land, so both were stopped without a figure.
+The same stage script was then run on copies of the clock-tree databases with 5 passes, no repair and ``ROUTE_DIRTY`` (10:27 UTC, four threads each; runs grt-p3 and grt-p3b; revision A 27 min 54 s and 10.6 GB):
+
+.. code-block:: text
+
+   layer   grt-p3 (A)   grt-p3b (B)   grt-p2c (pass-2)
+   M2      62           25            23
+   M3      24           5             0
+   M4      165          90            141
+   M5      17           5             4
+   M6      344          182           115
+   M7      6            3             1
+   total   618          310           284
+   setup at SS, global-route parasitics, before repair   -187.8 ps   -154.5 ps   -245.6 ps
+   hold, worst of both corners                           -87.0 ps    -45.5 ps    -135.5 ps
+
+Revision A overflows more than pass-2 did, almost all of it horizontal.
+Of the nets named at its congested edges, 947 are slot-buffer bank read words, 80 clock nets and 52 map words.
+The overflow lies below and beside the third bank (x = 175 to 225 um, y = 150 to 250 um: 381 of the 607 overflow counted at the report's edges) and over the west pair near the north pins (x = 100 to 150 um, y = 250 to 300 um: 149).
+The bank words of all four banks run to the slot buffer's read selection, which the placer put at the foot of the third bank, so the 256-bit words of the west pair cross about 100 um of the north arm horizontally on M4 and M6.
+The wider channels do not help with that crossing; the floorplan trials without a tree (fp-a, 183) already showed the same place.
+Revision B's east arm is 64.8 um shorter, its logic sits closer, and it overflows half as much at the same places.
+Moving the read selection of each bank pair into that pair's channel, so that only the selected words cross the arm, is the next floorplan step; it was not tried.
+No detailed route was started.

@@ -7,7 +7,7 @@ It is one hardened block in ASAP7 at 1.0 GHz, with 13 SRAM macros in an L-shaped
 
 ![routed layout of the frozen RTL (run route-a6) with the placement density drawn over it: slot-buffer banks under the north edge, channel memory at the west edge, maps in the south arm, path memories east of the corner, the notch shaded](runs/route-a6-final.png)
 
-**Status: not signed off.** The first pass (runs place-a-6 to signoff-a6, the RTL of commit d273a11) reached GDS dirty: 1,934 overflow at global route, 7,542 router violations, setup -328.8 ps at SS and shift-mode hold -364.5 ps on extracted parasitics. The second (branch pass-2, `runs/pass-2.rst`) brought the two-cut grid stacks, halved vertical route reductions, SRAM clock lines and the ECO stage, and reached 284 overflow at global route; it is now main's flow. The third pass (`runs/pass-3.rst`) fixes the outline as the chip's contract, sizes the bank channels from their pins, clones every clock gate to clusters of at most 24 registers so that the tree needs no delay chains (registers within 477 to 525 ps at SS on the trial tree against 698 to 939 ps on pass-2's), regroups the scan chains by clock net after the tree, ends every chain on a core register, and takes the RTL changes that clear the equivalence check's differences on the synthesized netlist (`runs/rtl-names.rst`). Revision B is built beside revision A from the same synthesized netlist (`flow/revision_b.mk`), and `make handoff` writes the hand-off views. Open items are listed in `signoff/pending`.
+**Status: not signed off.** The first pass (runs place-a-6 to signoff-a6, the RTL of commit d273a11) reached GDS dirty: 1,934 overflow at global route, 7,542 router violations, setup -328.8 ps at SS and shift-mode hold -364.5 ps on extracted parasitics. The second (branch pass-2, `runs/pass-2.rst`) brought the two-cut grid stacks, halved vertical route reductions, SRAM clock lines and the ECO stage, and reached 284 overflow at global route; it is now main's flow. The third pass (`runs/pass-3.rst`) fixes the outline as the chip's contract, sizes the bank channels from their pins, clones every clock gate to clusters of at most 24 registers so that the tree needs no delay chains (registers within 477 to 525 ps at SS on the trial tree against 698 to 939 ps on pass-2's), regroups the scan chains by clock net after the tree, ends every chain on a core register, and takes the RTL changes that clear the equivalence check's differences on the synthesized netlist (`runs/rtl-names.rst`). Revision B is built beside revision A from the same synthesized netlist (`flow/revision_b.mk`), and `make handoff` writes the hand-off views. Pass-3 reached global route on both revisions: its clock trees took under an hour with a third (A) and a twentieth (B) of pass-2's hold buffers, revision B met setup within 6.5 ps and hold after the tree, and revision A missed setup by 192.8 ps at gate enables fed across the L (fixed in the RTL since, not yet laid out); the global route still overflows (618 on A, 310 on B, 5 passes) where the four banks' read words meet, so no detailed route was started. Open items are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -19,8 +19,8 @@ Each figure names its run; `runs/README.rst` gives the commit of each run.
 | ingress rate | at least 16 LLRs a cycle | 16.0 | bench `test=workload` |
 | verdict to first part-2 LLR | at most 8 cycles | 5 | bench `test=workload`, `test=ulsch_lead` |
 | leaf loop | one cycle | one cycle on pass-3's placed database with estimated wires; not yet run on a routed database of the current RTL (route-a6's run timed out) | place-p3; signoff-a6 |
-| global route | no overflow | 1,934 overflow on the frozen RTL's tree, 5 congestion passes (6,459 on place-a-4's); 284 on branch `pass-2` with the two-cut grid and halved vertical reductions | grt-a6; grt-a4-2; grt-p2c |
-| detailed route | no violation | 7,542 router violations after 5 passes, three quarters M3 shorts, in the middle of the L (11,887 on place-a-4's placement) | route-a6; route-a4 |
+| global route | no overflow | pass-3, 5 congestion passes, no repair: 618 overflow on revision A and 310 on revision B, mostly M6 and M4 where the banks' read words meet below the third bank (284 on pass-2, 1,934 on the first pass); the stage with 50 passes did not converge in the time and was stopped | grt-p3; grt-p3b; grt-p2c; grt-a6 |
+| detailed route | no violation | not started on pass-3 (overflow remains); first pass: 7,542 router violations after 5 passes | route-a6 |
 | decode of a 512-bit part 1 | about 2,000 cycles after the last part-1 LLR | 2,148 (C = 1,981 in the decoder) | bench `test=sizes` |
 | cells | at most 225,000 synthesized (corrected at RTL freeze) | 224,106 for the RTL of pass-3, 224,809 with the descriptor staging | rtl-2; `runs/rtl-names.rst` |
 | die area | at most 137,000 um2 (revision A), revision B's outline (116,920 um2) | 136,515.5 um2 and 116,919.9 um2, from the fixed outline | stitch-b-1 |
