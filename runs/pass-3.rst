@@ -156,3 +156,26 @@ The wider channels do not help with that crossing; the floorplan trials without 
 Revision B's east arm is 64.8 um shorter, its logic sits closer, and it overflows half as much at the same places.
 Moving the read selection of each bank pair into that pair's channel, so that only the selected words cross the arm, is the next floorplan step; it was not tried.
 No detailed route was started.
+
+Stage times
+-----------
+
+``scripts/stage_usage.py`` on both build folders (the stages before stitching ran before the stages recorded their usage; global route was stopped, see above):
+
+.. code-block:: text
+
+   stage    revision A           revision B
+   stitch   1.5 min, 3.2 GB      1.4 min, 3.1 GB
+   place    53.0 min, 3.2 GB     46.2 min, 3.0 GB
+   cts      59.6 min, 6.1 GB     54.0 min, 5.8 GB
+
+Synthesis took about 8 minutes, the grid 5.0 minutes and global placement about 6 minutes a revision (the grid's figure is from the CI run of commit 8369c6a, the others from the logs' times); the 5-pass global route took 27 min 54 s and 10.6 GB on revision A.
+A whole ``make signoff`` has not been timed.
+
+What did not run
+----------------
+
+No detailed route, ECO, finish, GDS or sign-off of pass-3 ran, because both global routes overflow.
+The hold margin is still the one the sign-off command's notes give; the ECO stage that prints the block's own difference between estimate and extraction has not run.
+No congestion picture of grt-p3 was drawn: the overflow locations above are counted from the router's congestion report, and two attempts to draw the report's boxes over the layout with OpenROAD's image command failed on its marker interface in batch mode.
+The descriptor staging RTL (commit 4b651e8), which answers revision A's worst setup path, has not been laid out.
