@@ -90,7 +90,7 @@ Findings CK-1 to CK-6 come from a reading of the new clock structure (commit a90
      - moderate
      - The channel sizing counts only vertical tracks, while grt-p2c's overflow was horizontal (M4 141, M6 115). Moving the west bank pair east shrinks the north-pin gap to 20 um and opens a closed 41 um pocket west of bank 0.
      - Both bank arrangements (west pair shifted, west pair flush with the west edge) are routed globally on their own placements and the one with less overflow is kept.
-     - global-route trials fp-a and fp-b (``runs/floorplan-p3.rst``)
+     - global-route trials fp-a and fp-b (``runs/pass-3.rst``)
    * - FP-3
      - minor
      - Channel widths were rounded down: 37.09 um of bank channel drawn as 36.720 um (50.5% of the tracks), and the maps' 15 um as 14.384 um.
