@@ -10,7 +10,7 @@ Verdicts printed so far, with the time since the run started:
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no lock folder beside the clone, so nothing was compared)
    N/A   frozen       the configuration freezes nothing
    OPEN  size         1 of 2 items passed, 56 s        cells: 2.0372e+05 (at most 1.5e+05), buffers and ties aside
    PASS  design       14 of 14 items passed, 61 s
