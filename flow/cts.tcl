@@ -278,6 +278,22 @@ proc line_candidates {nets} {
 # parasitics state). Each repeater goes in just ahead of the pin, so they are
 # inserted from the driver's end on, one round for all lines at a time. A
 # repeater that falls on a macro is moved to a row by the legalization below.
+# A repeater that would fall in a bank channel, which has no rows, stands at
+# the channel's nearer end instead: the pocket under the north edge, where
+# the banks' clock pins are, or the mouth.
+set channel_keepouts [[odb::dbStringProperty_find [ord::get_db_block] channel_keepouts] getValue]
+
+proc outside_keepouts {x y} {
+  global channel_keepouts
+  foreach keepout $channel_keepouts {
+    lassign $keepout x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set y [expr {$y1 - $y < $y - $y0 ? $y1 + 1.0 : $y0 - 1.0}]
+    }
+  }
+  return [list $x $y]
+}
+
 proc clock_lines {entries candidates} {
   global line_reach
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -324,7 +340,7 @@ proc clock_lines {entries candidates} {
         continue
       }
       set fraction [expr {double($round) / ($repeaters + 1)}]
-      set location [list [expr {($x + $fraction * ($pin_x - $x)) / double($dbu)}] \
+      set location [outside_keepouts [expr {($x + $fraction * ($pin_x - $x)) / double($dbu)}] \
         [expr {($y + $fraction * ($pin_y - $y)) / double($dbu)}]]
       insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list $load] \
         -location $location -buffer_name ${name}_clock_repeater_$round -net_name ${name}_clock_$round

@@ -58,10 +58,11 @@ proc placement_snapshot {} {
 }
 
 # hold estimate against extraction
-# The clock-tree and global-route stages repair hold on estimated wires with
-# a margin. The worst 500 hold endpoints at FF are timed on the global
-# route's estimate and again on the extracted wires, and the difference is
-# printed, so that the margin can be taken from this block.
+# The clock-tree stage repairs hold on placement estimates and the global-route
+# stage on global-route estimates, each with a margin. The worst 500 hold
+# endpoints at FF are timed on each estimate and again on the extracted wires,
+# and the differences are printed, so that the margins can be taken from this
+# block. An estimate that cannot be made here is printed as a miss.
 proc hold_slacks {} {
   set slacks [dict create]
   foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 500 -endpoint_path_count 1] {
@@ -69,20 +70,30 @@ proc hold_slacks {} {
   }
   return $slacks
 }
-estimate_parasitics -global_routing
-set estimated [hold_slacks]
-read_extracted
-set differences {}
-dict for {pin slack} $estimated {
-  set path [lindex [find_timing_paths -path_delay min -scenes fast -to [sta::find_pin $pin] -endpoint_path_count 1] 0]
-  if {$path ne ""} {
-    lappend differences [expr {[get_property $path slack] - $slack}]
+set estimates [dict create]
+foreach source {placement global_routing} {
+  if {[catch {estimate_parasitics -$source} message]} {
+    puts "MISS: no $source estimate of hold on the routed database: $message"
+    continue
   }
+  dict set estimates $source [hold_slacks]
 }
-if {[llength $differences]} {
-  set sorted [lsort -real $differences]
-  puts [format "hold at FF, extracted less estimated, worst %d endpoints: min %.1f ps, median %.1f ps, max %.1f ps" \
-    [llength $sorted] [lindex $sorted 0] [lindex $sorted [expr {[llength $sorted] / 2}]] [lindex $sorted end]]
+read_extracted
+dict for {source estimated} $estimates {
+  set differences {}
+  dict for {pin slack} $estimated {
+    set path [lindex [find_timing_paths -path_delay min -scenes fast -to [sta::find_pin $pin] -endpoint_path_count 1] 0]
+    if {$path ne ""} {
+      lappend differences [expr {[get_property $path slack] - $slack}]
+    }
+  }
+  if {[llength $differences]} {
+    set sorted [lsort -real $differences]
+    set count [llength $sorted]
+    puts [format "hold at FF, extracted less %s estimate, worst %d endpoints: min %.1f ps, 5%% %.1f ps, median %.1f ps, max %.1f ps" \
+      $source $count [lindex $sorted 0] [lindex $sorted [expr {$count / 20}]] [lindex $sorted [expr {$count / 2}]] \
+      [lindex $sorted end]]
+  }
 }
 
 for {set round 1} {$round <= $rounds} {incr round} {

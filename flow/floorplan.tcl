@@ -159,6 +159,32 @@ foreach inst $path_memories column {0 1 0 1} row {0 0 1 1} orient {MY R0 MY R0} 
 }
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# bank channels
+# Each pair's pin channel holds no rows from the banks' lower edge up to a
+# pocket at the top, where the banks' clock pins are. With rows there, the
+# placer put the slot buffer's read selection between the east pair, the west
+# pair's words crossed the arm over the banks to reach it, and the pins'
+# escapes overflowed (grt-p3). A blockage guards the global placer, and the
+# rows go too, because taps under a blockage fail the placement check.
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set keepout_bottom [snap_up $bank_y $row_height]
+set keepout_top [snap [expr {$m + $height - $channel_pocket}] $row_height]
+set channel_keepouts {}
+foreach pair_x [list $west_pair_x $east_pair_x] {
+  set keepout [list [expr {$pair_x + $bank_width}] $keepout_bottom [expr {$pair_x + $bank_width + $channel}] $keepout_top]
+  lappend channel_keepouts $keepout
+  set box [lmap value $keepout {expr {round($value * $dbu)}}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] >= [lindex $box 0] && [$row_box xMax] <= [lindex $box 2]
+        && [$row_box yMin] >= [lindex $box 1] && [$row_box yMax] <= [lindex $box 3]} {
+      odb::dbRow_destroy $row
+    }
+  }
+  odb::dbBlockage_create $block {*}$box
+}
+puts "bank channels: no rows from y $keepout_bottom to $keepout_top um"
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
 
 # utilization
@@ -188,6 +214,7 @@ create_blockage -region [list $decoder_west $m $decoder_east [expr {$m + $notch_
 # core coordinates, um) from the database.
 odb::dbStringProperty_create $block outline [list width $width height $height notch_x $notch_x \
   notch_y $notch_y east_b $east_b margin $m revision $revision]
+odb::dbStringProperty_create $block channel_keepouts $channel_keepouts
 
 # notch
 # No cell or wire may enter the notch, so it gets a placement blockage and

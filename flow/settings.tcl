@@ -25,6 +25,10 @@ set north_pin_gap 20.0
 # and at most half of them are taken.
 set channel_tracks_per_um 56.4
 set channel_usage 0.5
+# The bank channels keep rows only in a pocket under the north edge, where
+# the banks' clock pins are, so that a clock line's last repeater stands
+# within its 40 um reach of the pin.
+set channel_pocket 5.0
 
 # pins
 set vertical_edge_layers {M4 M6}

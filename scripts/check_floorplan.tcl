@@ -197,6 +197,35 @@ if {$in_halo} {
   pass "no row within $macro_halo um of a macro"
 }
 
+set record [odb::dbStringProperty_find $block channel_keepouts]
+if {$record eq "NULL"} {
+  fail "the database has no bank channel record from the floorplan"
+} else {
+  set keepouts [lmap keepout [$record getValue] {lmap value $keepout {expr {round($value * $dbu)}}}]
+  set in_channel 0
+  foreach inst [$block getInsts] {
+    foreach keepout $keepouts {
+      if {[overlap [box_of $inst] $keepout]} {
+        incr in_channel
+      }
+    }
+  }
+  foreach row [$block getRows] {
+    foreach keepout $keepouts {
+      if {[overlap [box_of $row] $keepout]} {
+        incr in_channel
+      }
+    }
+  }
+  if {[llength $keepouts] != 2} {
+    fail "[llength $keepouts] bank channels recorded, not 2"
+  } elseif {$in_channel} {
+    fail "$in_channel cells or rows lie in a bank channel"
+  } else {
+    pass "the bank channels hold no cell or row below their pockets"
+  }
+}
+
 # macros
 set orientations {fakeram7_256x256 {MY R0} fakeram_256x128 {MY R0} fakeram7_256x32 {MY} fakeram7_128x64 {MY R0}}
 set grid [$tech getManufacturingGrid]

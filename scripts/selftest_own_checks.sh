@@ -132,6 +132,28 @@ else
   not_built check-floorplan "see $work/notch_edit.log"
 fi
 
+# One scan flop is moved into the middle of the west bank channel.
+cat > "$work/channel.tcl" <<'EDIT'
+read_db $::env(GOOD_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+lassign [lindex [[odb::dbStringProperty_find $block channel_keepouts] getValue] 0] x1 y1 x2 y2
+set flop ""
+foreach inst [$block getInsts] {
+  if {$flop eq "" && [string match SDFH* [[$inst getMaster] getName]]} {
+    set flop $inst
+  }
+}
+$flop setLocation [expr {round(($x1 + $x2) / 2 * $dbu)}] [expr {round(($y1 + $y2) / 2 * $dbu)}]
+puts "moved [$flop getName]"
+write_db $::env(BAD_DB)
+EDIT
+if GOOD_DB=$stitched_db BAD_DB=$work/channel.odb $openroad "$work/channel.tcl" > "$work/channel_edit.log" 2>&1; then
+  expect_failure check-floorplan-channel "lie in a bank channel" env CHECKED_DB="$work/channel.odb" $openroad scripts/check_floorplan.tcl
+else
+  not_built check-floorplan-channel "see $work/channel_edit.log"
+fi
+
 # The rows of the north arm are cut 5 um short of the notch, as a misdrawn
 # outline would leave them, while the outline record still agrees.
 cat > "$work/short_arm.tcl" <<'EDIT'
