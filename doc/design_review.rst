@@ -5,6 +5,7 @@ The plan of UCIDMX was read against the requirements by reviewers who had no par
 Each finding below is a case that fails under the plan as first written, with the fix that the design took and the test or run that shows it closed.
 Findings 11 to 13 come from the second reading, in which nothing was run.
 Findings FP-1 to FP-5 come from a reading of the second floorplan (commit 520fdca) before its first placement, in which the reviewer measured the floorplan databases with small scripts but ran no placement or route.
+Findings FP-6 to FP-14 come from a reading of a first bank-channel keep-out (a placement blockage over the channels' rows, not committed; commit 88342e5 holds the fixed one) before its first run, in which the reviewer probed pass-3's databases and a small test block with a blockage over rows but ran no placement or route of the design.
 Findings CK-1 to CK-6 come from a reading of the new clock structure (commit a90d719) before its first run in the flow, with probes on the trial trees cts-t1 and cts-t3 of that structure on pass-2's placement (placement estimates, not sign-off figures).
 
 .. list-table::
@@ -106,6 +107,51 @@ Findings CK-1 to CK-6 come from a reading of the new clock structure (commit a90
      - The floorplan document said that both bank channels open above the compactors and that the map words come east; the west channel lies 36 to 73 um west of them, and only map 3's channel opens east.
      - The wording follows the drawing.
      - reading of ``doc/floorplan.rst``
+   * - FP-6
+     - major
+     - A hard blockage over the bank channels leaves their rows, taps and endcaps (778 per channel on pass-3) under it, and the placement check then fails (DPL-0004, DPL-0033 on the test block); its lower edge also clipped the mouth row.
+     - The channels' rows are removed after the rows are cut and before the taps, and the blockage starts on a row boundary above the mouth row.
+     - the floorplan and placement stages of pass-4; floorplan check case ``check-floorplan-channel``
+   * - FP-7
+     - major
+     - A cell inserted deep in a channel (repair and hold buffers at the bank pins, 826 hold buffers there on pass-3) could not be legalized while the rows stayed (DPL-0036 on the test block).
+     - As FP-6: without rows the legalizer moves such cells out of the channel. Slew and hold are repaired again after each later legalization.
+     - the clock-tree and ECO stages of pass-4
+   * - FP-8
+     - major
+     - Every bank's clock pin lies at the top of its channel, so with the channel closed bank 3's nearest legal place is 72 um away, past the clock lines' 40 um repeater reach.
+     - Each channel keeps rows in a 5 um pocket under the north edge, and a clock-line repeater that would fall in a channel stands at its nearer end.
+     - the clock-tree stage of pass-4 (clock-line report) and the clock-arrival check
+   * - FP-9
+     - minor
+     - The west pair's 512 read bits still cross the arm, only below the banks instead of over them, where grt-p3 had most of its overflow, and 15,421 cells (2,725 um2) leave the channels for that region.
+     - Judged at global route of both revisions before detailed routing.
+     - global route of pass-4
+   * - FP-10
+     - minor
+     - The cells' share of the free rows rises from 40.9% to 43.8% (A) and from 46.2% to 50.0% (B), so the figure given with the global placer's density no longer holds.
+     - The figures follow the run that measured them.
+     - global placement of pass-4
+   * - FP-11
+     - minor
+     - The floorplan check had no rule for the new keep-out.
+     - A rule that fails on any cell or row in a channel below its pocket, with a self-test case that moves one flop there. Utilization stays measured on the L, as agreed with the chip.
+     - ``check-floorplan-channel`` in the own checks' self-test
+   * - FP-12
+     - note
+     - The longest pin wire from the top of a channel to its mouth is 84 um, about 20 ps on M3 or 12 ps on M5 by hand estimate.
+     - None needed.
+     - none
+   * - FP-13
+     - note
+     - Revision B uses the same channel coordinates; the north pins, clock muxes and scan stitching need no cell in a channel.
+     - None needed.
+     - none
+   * - FP-14
+     - note
+     - The candidate maps' channels share the structure, but grt-p3 named only 52 map words at its congested edges.
+     - None until a route shows congestion at the maps.
+     - none
    * - CK-1
      - serious
      - A clock line that clocks a late gate earlier takes the same time from its enable: on cts-t1 261 gates already missed enable setup at SS before repair (worst -262.9 ps), and the lines of cts-t3 pulled 155 gates up to 207 ps earlier, projecting 129 of them negative and the worst near -295 ps.
