@@ -259,6 +259,34 @@ else
   not_built clock-arrival "no database with a clock tree ($tree_db)"
 fi
 
+# congestion map
+# A two-entry report in the router's format is drawn over the stitched
+# database's outline, then drawn again with a field added to one line, cut
+# inside its second entry and missing.
+printf '%s\n' 'violation type: Horizontal congestion' \
+  $'\tsrcs: net:_057978_ net:u_slot_buffer.g_bank\\[1\\].u_bank.read_data\\[118\\]' \
+  $'\tcomment: capacity:7 usage:8 overflow:1' \
+  $'\tbbox = (198.9300, 233.1300) - (199.5000, 233.7000) on Layer -' \
+  'violation type: Vertical congestion' \
+  $'\tsrcs:' \
+  $'\tcomment: capacity:0 usage:2 overflow:2' \
+  $'\tbbox = (258.7800, 112.2900) - (259.3500, 112.8600) on Layer -' > "$work/congestion.rpt"
+congestion_map="python3 scripts/congestion_map.py"
+if LAYOUT_DB=$stitched_db LAYOUT_FILE=$work/congestion_layout.txt $openroad scripts/congestion_layout.tcl \
+    > "$work/congestion_layout.log" 2>&1 &&
+  $congestion_map "$work/congestion.rpt" "$work/congestion_layout.txt" "$work/congestion.png" > "$work/congestion_good.log" 2>&1; then
+  sed '3s/$/ layer:M4/' "$work/congestion.rpt" > "$work/congestion_field.rpt"
+  head -n 6 "$work/congestion.rpt" > "$work/congestion_cut.rpt"
+  expect_failure congestion-map-field "congestion map: FAIL .*congestion_field.rpt:3: unparsed line" \
+    $congestion_map "$work/congestion_field.rpt" "$work/congestion_layout.txt" "$work/congestion_field.png"
+  expect_failure congestion-map-cut "congestion map: FAIL .*congestion_cut.rpt:7: the entry of line 5 ends early" \
+    $congestion_map "$work/congestion_cut.rpt" "$work/congestion_layout.txt" "$work/congestion_cut.png"
+  expect_failure congestion-map-missing "congestion map: FAIL cannot read .*congestion_missing.rpt" \
+    $congestion_map "$work/congestion_missing.rpt" "$work/congestion_layout.txt" "$work/congestion_missing.png"
+else
+  not_built congestion-map "the good report or the layout failed, see $work/congestion_layout.log and $work/congestion_good.log"
+fi
+
 if [ ${#missed[@]} -gt 0 ]; then
   echo "own-check self-test: ${#missed[@]} missed: ${missed[*]}"
   exit 1

@@ -1,0 +1,15 @@
+# congestion map of the global route
+# The target has no prerequisite and reads what the global-route stage left.
+# That stage stops on overflow, which is when the map is wanted, and it then
+# writes its database as 5_1_global_route_overflow.odb, so the newer of the
+# two databases is read.
+CONGESTION_BIN ?= 5
+CONGESTION_DB ?= $(firstword $(shell ls -t $(BUILD_DIR)/5_1_global_route.odb $(BUILD_DIR)/5_1_global_route_overflow.odb 2>/dev/null))
+
+.PHONY: congestion-map
+congestion-map:
+	@test -n "$(CONGESTION_DB)" || { echo "congestion map: FAIL no global-route database in $(BUILD_DIR)"; exit 1; }
+	LAYOUT_DB=$(CONGESTION_DB) LAYOUT_FILE=$(BUILD_DIR)/reports/congestion_layout.txt $(OPENROAD) scripts/congestion_layout.tcl
+	python3 scripts/congestion_map.py $(BUILD_DIR)/reports/congestion.rpt $(BUILD_DIR)/reports/congestion_layout.txt \
+		$(BUILD_DIR)/reports/congestion.png --bin $(CONGESTION_BIN) \
+		--title "$(notdir $(BUILD_DIR)), revision $(REVISION), $(notdir $(CONGESTION_DB))"
