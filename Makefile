@@ -62,6 +62,7 @@ ci-flow: check-floorplan
 include flow/back.mk
 include flow/revision_b.mk
 include flow/handoff.mk
+include flow/congestion.mk
 
 # release sign-off
 # Both revisions are built side by side after synthesis. Each is then judged
