@@ -52,6 +52,9 @@ Each pin edge faces a channel of its own or the logic that the macro serves, and
 A pin channel is sized from the signal pins that face it: every pin's wire leaves the channel lengthwise on M3, M5 or M7, which offer 56.4 tracks a micrometre after the global route's reductions (0.85/0.036 + 0.9/0.048 + 0.9/0.064), and at most half of those tracks are taken.
 A pair of banks faces its channel with 1,046 signal pins, which gives 37.1 um (37.152 um, rounded up to the 0.432 um grid), and a map with 267, which gives 9.5 um, so the 15 um minimum holds (15.120 um on the grid).
 The 25 um channels of the earlier passes gave a bank pair's pins 74% of the channel's tracks, and the global route after the tree (run grt-p2c) overflowed around the east pair and below it.
+The bank channels hold no rows from the banks' lower edge to a 5 um pocket under the north edge, where the banks' clock pins are.
+With rows there, the placer put the slot buffer's read selection inside the east channel (2,678 of its 3,072 bank-word loads on place-p3), the west pair's words crossed over banks 1 and 2 on M6 to reach it, and the global route overflowed along the east channel's west side (run grt-p3).
+A clock-line repeater that would fall in a channel stands in its pocket or at its mouth, and the floorplan check fails on any cell or row in a channel below its pocket.
 A halo of 2 um around every macro holds no row.
 
 ============================== ========================== ============ =======================================================
@@ -149,7 +152,7 @@ Placement
 ---------
 
 ``flow/global_place.tcl`` reads the flow SDC, which leaves ``scan_en`` and ``test_mode`` free, and stops if any name in it matches nothing.
-Global placement is routability-driven, not timing-driven, at a target density of 0.55, above the cells' share of the free rows (about 42% in run floorplan-a-1), so that each unit stays near its memories instead of spreading evenly over the L.
+Global placement is routability-driven, not timing-driven, at a target density of 0.55, above the cells' share of the free rows (43.9% in revision A and 50.0% in revision B on pass-4's floorplan, whose bank channels have no rows), so that each unit stays near its memories instead of spreading evenly over the L.
 ``flow/stitch.tcl`` stops if the SDC leaves an endpoint unconstrained or an input or output without a delay.
 ``flow/place.tcl`` repairs slew, capacitance and setup at the slow and fast corners and legalizes.
 Hold is repaired after the clock tree, once the tree's skew is known.
