@@ -141,6 +141,7 @@ foreach line [split [string trim [read $channel]] \n] {
 }
 close $channel
 set failures 0
+set optimistic 0
 puts [format "%-18s %-4s %10s %10s %8s" port side block model diff]
 dict for {key model} $measured {
   lassign $key port delay
@@ -157,17 +158,27 @@ dict for {key model} $measured {
   if {$model eq ""} {
     puts "FAIL $port $delay: no arc in the model, the block gives $reference ps"
     incr failures
+    incr optimistic
     continue
   }
   set difference [expr {$model - $reference}]
-  set verdict [expr {abs($difference) > $tolerance ? "FAIL" : ""}]
-  puts [format "%-18s %-4s %10.3f %10.3f %8.3f %s" $port $delay $reference $model $difference $verdict]
-  if {$verdict ne ""} {
+  set verdict ""
+  if {abs($difference) > $tolerance} {
+    # A later latest time at an input, an earlier earliest time at an input,
+    # an earlier latest output or a later earliest output hides a miss at the top.
+    set input [dict exists $checked_inputs $port]
+    if {($difference > 0) == ($input == ($delay eq "max"))} {
+      set verdict "FAIL optimistic"
+      incr optimistic
+    } else {
+      set verdict "FAIL pessimistic"
+    }
     incr failures
   }
+  puts [format "%-18s %-4s %10.3f %10.3f %8.3f %s" $port $delay $reference $model $difference $verdict]
 }
 if {$failures} {
-  puts "hand-off timing model $corner: FAIL, $failures of [dict size $measured] figures differ by more than $tolerance ps"
+  puts "hand-off timing model $corner: FAIL, $failures of [dict size $measured] figures differ by more than $tolerance ps, $optimistic of them optimistic"
   exit 1
 }
 puts "hand-off timing model $corner: pass, [dict size $measured] figures within $tolerance ps"

@@ -94,6 +94,28 @@ else
   not_built check-handoff-arcs "no hold arc of in_llr_valid in $folder/ucidmx_SS.lib"
 fi
 
+# The setup values of in_llr_valid are raised by 200 ps. The good models read
+# optimistic on that figure, so only a check that measures the value itself
+# names it pessimistic.
+rm -f "$bad/ucidmx_SS.lib"
+if python3 - "$folder/ucidmx_SS.lib" "$bad/ucidmx_SS.lib" <<'EDIT'; then
+import re
+import sys
+text = open(sys.argv[1]).read()
+start = text.index('pin("in_llr_valid")')
+end = text.index("pin(", start + 1)
+setup = r'(timing_type : setup_rising;\s*rise_constraint\(scalar\) \{\s*values\(")(\S+?)("\);\s*\}\s*fall_constraint\(scalar\) \{\s*values\(")(\S+?)"'
+raise_by = lambda match: '%s%.5f%s%.5f"' % (match.group(1), float(match.group(2)) + 200, match.group(3), float(match.group(4)) + 200)
+block, count = re.subn(setup, raise_by, text[start:end], count=1)
+if count != 1:
+    sys.exit(1)
+open(sys.argv[2], "w").write(text[:start] + block + text[end:])
+EDIT
+  expect_failure check-handoff-arcs-value "^in_llr_valid  *max .*FAIL pessimistic" scripts/check_handoff_arcs.sh SS "$database" "$bad"
+else
+  not_built check-handoff-arcs-value "no setup arc of in_llr_valid in $folder/ucidmx_SS.lib"
+fi
+
 if [ ${#missed[@]} -gt 0 ]; then
   echo "hand-off check self-test: ${#missed[@]} missed: ${missed[*]}"
   exit 1
