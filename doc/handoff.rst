@@ -72,18 +72,23 @@ Reconvergence pessimism removal is turned off in that session, since every arc s
    * - ``rst_n``, ``cfg_rst_n``
      - setup only
    * - every pin
-     - the capacitance that the block presents
+     - the capacitance that the block presents. For an output this is the capacitance of the port's own net, which the top adds to its load.
 
 The arcs count the block's clock-tree delay, so the top must propagate its clocks into the model.
+The model carries no clock uncertainty, and should not.
+The top's own ``set_clock_uncertainty`` acts on the model's setup and hold arcs as it does on a register's, so a model that held the block's uncertainty would be charged twice.
+The top's ``set_timing_derate`` acts on the model's clock-to-output arcs as on any cell delay.
+
 The model leaves out the following, and each must be covered at the top by other means:
 
 * the shift mode. ``scan_clk``, ``scan_en`` and ``test_mode`` have no arcs, and shift timing at the top needs the netlist, the SPEF and ``ucidmx_shift.sdc``.
 * paths inside the block, register to register and through the SRAMs. The block's own sign-off covers them.
 * the SRAMs' own timing. Their models have one typical view, which every corner reads, so a port path through an SRAM is an estimate at SS and FF.
-* on-chip variation and clock uncertainty. ``write_timing_model`` gives the arcs without the SDC's derates and uncertainty.
-* the earliest output change. Each output has one clock-to-output table, which holds the latest path, so hold checks at the top see outputs change later than they can.
+* on-chip variation at the inputs. ``write_timing_model`` ignores ``set_timing_derate``, and a setup or hold value joins a late data path and an early clock path in one number, which no derate at the top can split again. Every input therefore reads optimistic by about 5% of its data path plus its clock-tree delay, by up to 45.5 ps at SS in run handoff-p3.
+* the earliest output change. Each output has one clock-to-output table, which holds the latest path, so hold checks at the top see outputs change later than they can, by up to 252.9 ps at SS in run handoff-p3.
+* the output wire. The output tables treat the port's net as a lumped load on its driving cell. In run handoff-p3 the transition of ``in_llr_ready`` in the model at SS (144 ps) was that of its OA211x2 cell alone into the net's 37.3 fF, while the block gave 271 ps at the port behind the wire's resistance. The latest output changes read 5.3 to 22.5 ps late there, which is pessimistic.
 * the input transition. The setup and hold values are single numbers for an ideal input edge.
-* the reset bound. ``rst_n`` and ``cfg_rst_n`` carry a 1,000 ps bound that ignores clock latency in the SDC, and the model turns it into a setup time against the clock-tree delay instead.
+* the reset bound. ``rst_n`` and ``cfg_rst_n`` carry a 1,000 ps bound that ignores clock latency in the SDC. ``write_timing_model`` ignores ``set_max_delay``, so the model gives the first reset register's ordinary setup time, which counts the clock-tree delay, and reads 430.3 ps optimistic at SS in run handoff-p3. The top must carry the bound as its own ``set_max_delay -ignore_clock_latency`` to these pins, with the block's latest arrival allowed from the timing check.
 * the port budgets. The SDC counts them from the mean clock arrival at the registers, and the model counts from the clock port.
 
 Parasitics and constraints
@@ -114,43 +119,55 @@ Checks
      - a pin of the database is not in the abstract with the same direction and the same layers and rectangles, the abstract has a pin that the database lacks, the size is not the die's bounding box, an obstruction reaches into the notch, or a routing layer is obstructed over less than the area of the L
    * - ``check-handoff-arcs``
      - ``check_handoff_arcs.sh`` with ``check_handoff_arcs.tcl``
-     - at any corner, one of 36 figures of 18 ports of the model differs from the block's by more than 2 ps
+     - at any corner, one of 36 figures of 18 ports of the model differs from the block's by more than 2 ps. Each such figure is named optimistic or pessimistic.
 
 The timing check compares, at each corner, nine inputs and nine outputs, at least one of each interface and clock domain.
 On the block, the final database is timed with its SPEF and the model's SDC, in a session of one corner.
-On the model, a wrapper that passes the block's ports through is timed with propagated clocks, the SDC's uncertainty and derates, and the SDC's output load.
+On the model, a wrapper that passes the block's ports through is timed with propagated clocks, the SDC's uncertainty and derates, and the SDC's output load, as a top that applies the same constraints would time it.
 An input's figures are the latest and earliest times at which it may reach its port, which are its time on the worst path plus or minus the path's slack.
 An output's figures are its latest and earliest arrival at the port.
 Every time counts from the clock edge at the clock port.
+A figure is optimistic when the model lets an input arrive later or earlier than the block allows, shows an output's latest change too early or shows its earliest change too late, because a miss at the top is then hidden.
+A missing arc counts as optimistic.
 
 The tolerance of 2 ps covers what a correct model cannot reproduce.
 The output tables are linear between load points that lie a factor of two apart, and over such a step the slow-corner tables bend by well under 1 ps.
 Liberty keeps five decimals.
-A derate applied to a whole arc instead of to each cell and net of the path differs by a fraction of a picosecond on paths of about 1 ns with 5% derates.
+A derate applied to a whole clock-to-output arc instead of to each cell and net of the path moved the outputs' differences by 0.3 to 1.1 ps in run handoff-p3 (SS, with and without the derates on both sides).
 
-``make check-handoff-selftest`` (``selftest_handoff_checks.sh``) makes a bad copy of each view and expects its check to fail with the fault named: the shift-mode SDC left out, the first signal pin moved up by 0.072 um, the M5 obstruction widened over the whole bounding box, and the hold arc of ``in_llr_valid`` taken out of the slow model.
+``make check-handoff-selftest`` (``selftest_handoff_checks.sh``) makes a bad copy of each view and expects its check to fail with the fault named: the shift-mode SDC left out, the first signal pin moved up by 0.072 um, the M5 obstruction widened over the whole bounding box, the hold arc of ``in_llr_valid`` taken out of the slow model, and the setup values of ``in_llr_valid`` in the slow model raised by 200 ps.
+The good models read optimistic on that input, so the last case shows that the check measures the value itself and names a pessimistic error as such.
 
 Results
 -------
 
-No final database exists yet, so the views were built and checked on the global-routed database of run grt-p2c (``5_1_global_route.odb``, tree p2c, 284 overflow, no repair on global-route parasitics, ``runs/pass-2.rst``), copied into a build folder of its own, with parasitics estimated from its global routes.
-The GDS is that database's DEF streamed as the stream stage does, with cells, supply grid and pins but no signal wires.
-Figures, run and commands are in ``runs/handoff-p2c.rst``.
+No final database exists yet.
+The first build of the views used the global-routed database of run grt-p2c (``runs/handoff-p2c.rst``).
+The timing models and the abstract were then rebuilt on the global-routed database of revision A in pass 3 (run grt-p3, 618 overflow, no repair, ``runs/pass-3.rst``), copied into a build folder of its own, with parasitics estimated from its global routes (``runs/handoff-p3.rst``).
+The GDS of grt-p2c is that database's DEF streamed as the stream stage does, with cells, supply grid and pins but no signal wires.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 30 35 35
 
    * - check
-     - result on grt-p2c
+     - grt-p2c
+     - grt-p3
    * - files
      - passes, 12 views
+     - not run, no SDC or GDS was written
    * - abstract
      - passes, 708 pins compared, 40 obstructions on 20 layers, L of 109,859.0 um2, notch 178.848 by 149.04 um
+     - passes, 708 pins compared, 40 obstructions, L of 109,859.0 um2
    * - timing models
-     - fails at every corner, 35 of 36 figures. Every difference makes the model optimistic, by up to 53 ps on inputs at SS and up to 149 ps on the earliest output change at FF.
+     - fails at every corner, 35 of 36 figures
+     - fails at every corner, 35 of 36 figures, 26 of them optimistic
    * - self-test
      - every check fails on its bad input with the fault named
+     - every check fails on its bad input with the fault named, and the raised setup value is named pessimistic. The files check also missed the SDCs and the GDS, which were not written.
+
+With the derates left out on both sides, all 16 input figures of the model agree with the block's within 0.001 ps at every corner, and the remaining differences are those of the earliest output change, the output wire and the reset bound.
+At SS, without the clock uncertainty on both sides as well, the differences do not change, except at ``rst_n``, whose bound carries no uncertainty in the block.
 
 The routed path (``6_final.odb`` of the finish stage, its extracted SPEF and the stream stage's GDS) has not been run, and neither has revision B.
 No tool of the top level has read the views.

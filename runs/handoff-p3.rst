@@ -1,0 +1,181 @@
+handoff-p3
+==========
+
+The timing models were rebuilt on 26 December from 11:53 UTC on a copy of the global-routed database of revision A from pass 3 (run grt-p3, 618 overflow, no repair, ``runs/pass-3.rst``), treated as the final database for this test.
+The parasitics were estimated from its global routes (``HANDOFF_SPEF`` empty).
+The views were written by the scripts of commit e83d782, and the arc check and its self-test ran with the check of commit fbec0ce, whose figures equal those of the check before it to the last digit.
+Each target was run as ``make TARGET HANDOFF_DB=<copy>/5_1_global_route.odb HANDOFF_SPEF=``, four threads a session.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - step
+     - result
+     - time, memory
+   * - parasitics
+     - estimated SPEF, 319 MB, copied for TT and FF
+     - 0.7 min, 2.2 GB
+   * - abstract and netlist
+     - 708 pins
+     - 0.2 min, 1.0 GB
+   * - timing models
+     - SS, TT and FF, 0.63 MB each
+     - 2.3 to 2.5 min each, two side by side, 2.8 GB each
+   * - arc check
+     - three corners
+     - 4 min 21 s
+   * - self-test
+     - five bad inputs
+     - 3 min 9 s
+
+No SDC or GDS was written, so ``check-handoff-files`` was not run.
+``check-handoff-lef`` passed: 708 pins compared, 40 obstructions, outline 109,859.0 um2, notch in one rectangle.
+
+Checks
+------
+
+.. code-block:: text
+
+   hand-off timing model SS: FAIL, 35 of 36 figures differ by more than 2.0 ps, 26 of them optimistic
+   hand-off timing model TT: FAIL, 35 of 36 figures differ by more than 2.0 ps, 26 of them optimistic
+   hand-off timing model FF: FAIL, 35 of 36 figures differ by more than 2.0 ps, 26 of them optimistic
+
+   in_llr_valid       max     901.955    941.310   39.355 FAIL optimistic
+   in_llr_valid       min     375.721    343.668  -32.053 FAIL optimistic
+   rst_n              max     944.160   1374.502  430.342 FAIL optimistic
+   in_llr_ready       max     990.626    995.930    5.304 FAIL pessimistic
+   in_llr_ready       min     634.793    887.461  252.668 FAIL optimistic
+
+Causes
+------
+
+Four causes had been given for the failure on grt-p2c's database.
+Each was tried in two ways at SS.
+The model was written five times in one session, as the flow writes it, with the derates at 0.5 and 1.5, with no derates, with no clock uncertainty as well, and with the exceptions on ``rst_n`` and ``cfg_rst_n`` removed.
+The arc check was then run with the derates taken out of the SDC on both sides (all three corners), and with the uncertainty taken out as well (SS).
+Both ran from scratch copies of the scripts in the build folder, not from the repository.
+
+The first four models were identical to the byte and to the flow's own model, so ``write_timing_model`` ignores ``set_timing_derate`` and ``set_clock_uncertainty``.
+The fifth added three hold arcs, from the ``-hold`` false paths that were removed, and left the setup values of ``rst_n`` and ``cfg_rst_n`` unchanged, so the writer also ignores ``set_max_delay``.
+
+Model minus block, in ps, at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - as checked
+     - no derates
+     - no derates, no uncertainty
+   * - input, latest arrival allowed
+     - +26.5 to +45.5
+     - within 0.001
+     - within 0.001
+   * - input, earliest arrival allowed
+     - -32.2 to -25.2
+     - within 0.001
+     - within 0.001
+   * - output, latest arrival
+     - +5.3 to +22.5
+     - +5.1 to +21.5
+     - +5.1 to +21.5
+   * - output, earliest arrival
+     - +31.8 to +252.9
+     - +33.5 to +266.2
+     - +33.5 to +266.2
+   * - ``rst_n``, latest arrival allowed
+     - +430.3
+     - +428.4
+     - +458.4
+
+At TT and FF, as checked and without derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - TT
+     - TT, no derates
+     - FF
+     - FF, no derates
+   * - input, latest arrival allowed
+     - +21.4 to +36.3
+     - within 0.001
+     - +18.4 to +31.2
+     - within 0.001
+   * - input, earliest arrival allowed
+     - -25.6 to -19.5
+     - within 0.001
+     - -21.8 to -16.3
+     - within 0.001
+   * - output, latest arrival
+     - +3.9 to +15.2
+     - +3.7 to +14.4
+     - +3.0 to +10.4
+     - +2.9 to +9.9
+   * - output, earliest arrival
+     - +23.1 to +203.7
+     - +24.3 to +214.4
+     - +18.0 to +179.0
+     - +19.0 to +188.4
+   * - ``rst_n``, latest arrival allowed
+     - +338.8
+     - +337.0
+     - +286.6
+     - +284.9
+
+Clock uncertainty is not a fault of the model.
+The top's ``set_clock_uncertainty`` moved the model's input figures by exactly 30 ps (setup) and 8 ps (hold), as it moved the block's, so the differences did not change when it was removed on both sides.
+A model that held the block's uncertainty would be charged twice at the top.
+The check already applies the SDC's uncertainty on both sides and stays as it was.
+Only ``rst_n`` moved, by 30 ps, because the block's bound with ``-ignore_clock_latency`` carries no uncertainty while the model's setup arc does.
+
+The derates are a limit of ``write_timing_model``.
+Without them on either side every input figure agrees with the block's, so the derates are the whole of the inputs' difference.
+At the top the derate acts on the model's clock-to-output arcs as on a cell delay, and the outputs' differences moved by only 0.3 to 1.1 ps when it was applied to the whole arc instead of to each cell and net.
+It does not act on setup and hold values, and ``-cell_check`` would scale the whole value, while the block's value is a late data path minus an early clock path.
+A single number can hold that only if the writer applies the derates, which it does not.
+The check compares the model under the SDC's derates, as a top would time it, and keeps failing on the inputs.
+
+The single clock-to-output table is a limit of ``write_timing_model``.
+Each of the model's 434 output pins has exactly one ``rising_edge`` arc, from the latest path, and the writer has no option for the earliest.
+The earliest output change read up to 252.9 ps late at SS (``in_llr_ready``).
+
+The reset bound is a limit of ``write_timing_model``, and of Liberty.
+The writer ignores ``set_max_delay``, and a setup arc counts from the clock at the model's pin, so it cannot hold a bound that ignores clock latency.
+The model gives the first reset register's ordinary setup time, -404.5 ps against ``clk`` at SS, which lets ``rst_n`` arrive 430.3 ps later than the block's bound allows.
+
+The outputs' latest arrival, which read late on grt-p2c and was left untraced there, comes from the output tables.
+The transition of ``in_llr_ready`` in the model at SS was 144.1 ps, and the OA211x2 cell that drives it gives 144.2 ps alone into the net's 37.3 fF, while the block gives 271.2 ps at the port after 72.6 ps of wire.
+The tables therefore treat the port's net as a lumped load on its driver.
+The latest arrival then came out 5.1 to 21.5 ps late at SS without derates, which is pessimistic.
+The check does not compare transitions, so the much faster transition of the model is not caught by it.
+The record of grt-p2c called every difference optimistic, which holds for all figures but the outputs' latest arrival.
+
+Change to the check
+-------------------
+
+The check now names each failing figure optimistic or pessimistic, and counts the optimistic ones, so that the top can tell the harmful differences from the costly ones.
+The tolerance of 2 ps stays, and the measured effect of derating whole arcs (at most 1.1 ps) lies within it.
+The self-test gained a bad slow model whose setup values of ``in_llr_valid`` are raised by 200 ps.
+The good models read optimistic there, so the check must measure the value to name it pessimistic:
+
+.. code-block:: text
+
+   check-handoff-files: failed on its bad input: FAIL ucidmx_shift.sdc is missing or empty
+   check-handoff-lef-pin: failed on its bad input: FAIL pin cfg_clk differs: database only {{M5 160944 302100 160968 302400}}, abstract only {{M5 160944 302172 160968 302472}}
+   check-handoff-lef-notch: failed on its bad input: FAIL obstruction on M5 at 0 0 451440 302400 reaches into the notch at 272592 153360 451440 302400
+   check-handoff-arcs: failed on its bad input: FAIL in_llr_valid min: no arc in the model, the block gives 375.721 ps
+   check-handoff-arcs-value: failed on its bad input: in_llr_valid       max     901.955    741.310 -160.645 FAIL pessimistic
+   hand-off check self-test: every check failed on its bad input
+
+The files case proves little here, because the SDCs and the GDS were missing from this folder as well.
+
+Not run or not checked
+----------------------
+
+The SDCs, the GDS, the files check, the routed path (``6_final.odb`` with its extracted SPEF), revision B and any top-level tool were not run.
+The parasitics are estimates from global routes of a database that still overflows.
+The split of each input's difference into data path and clock-tree delay follows from the derate arithmetic and was not measured path by path.
+The output tables were read and timed only at the check's load of 3 fF.
