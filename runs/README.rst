@@ -52,6 +52,7 @@ cts-p3         0c5b6c3 clock tree       -192.8     -15,790.6      -51.8  --     
 cts-p3b        0c5b6c3 clock tree       -6.5       -25.7          12.1   --        --    56,385       ``pass-3.rst``: revision B, about 1,080 hold buffers, 54.0 min
 grt-p3         0c5b6c3 global route     -187.8     -81,507.8      -87.0  618       --    --           ``pass-3.rst``: on cts-p3, 5 passes, no repair; bank read words below the third bank
 grt-p3b        0c5b6c3 global route     -154.5     not read       -45.5  310       --    --           ``pass-3.rst``: revision B on cts-p3b, 5 passes, no repair
+handoff-p3     a9bea9b hand-off views   --         --             --     --        --    --           ``handoff-p3.rst``: models on grt-p3's database; inputs exact without derates, 26 of 36 figures optimistic at each corner
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).
