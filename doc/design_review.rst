@@ -6,6 +6,7 @@ Each finding below is a case that fails under the plan as first written, with th
 Findings 11 to 13 come from the second reading, in which nothing was run.
 Findings FP-1 to FP-5 come from a reading of the second floorplan (commit 520fdca) before its first placement, in which the reviewer measured the floorplan databases with small scripts but ran no placement or route.
 Findings FP-6 to FP-14 come from a reading of a first bank-channel keep-out (a placement blockage over the channels' rows, not committed; commit 88342e5 holds the fixed one) before its first run, in which the reviewer probed pass-3's databases and a small test block with a blockage over rows but ran no placement or route of the design.
+Findings FP-15 to FP-24 come from a reading of a centre-channel arrangement of the banks (branch fp-centre) before its trial, in which the reviewer drew its floorplan and ran the floorplan check on it; the trial's global route (run trial-c in ``runs/pass-4.rst``) rejected the arrangement, so only FP-21, which concerns the floorplan check itself, is listed and fixed.
 Findings CK-1 to CK-6 come from a reading of the new clock structure (commit a90d719) before its first run in the flow, with probes on the trial trees cts-t1 and cts-t3 of that structure on pass-2's placement (placement estimates, not sign-off figures).
 
 .. list-table::
@@ -152,6 +153,11 @@ Findings CK-1 to CK-6 come from a reading of the new clock structure (commit a90
      - The candidate maps' channels share the structure, but grt-p3 named only 52 map words at its congested edges.
      - None until a route shows congestion at the maps.
      - none
+   * - FP-21
+     - minor
+     - The floorplan check accepts any macro in MY or R0; with bank 3 flipped to MY its pins would face the notch 0.014 um away, and the check would still pass.
+     - A rule that each macro's pin edge faces at least one macro channel (15 um) of free core, without another macro, the notch or a die edge.
+     - ``check-floorplan-pins-facing`` in the own checks' self-test (bank 3 flipped in place)
    * - CK-1
      - serious
      - A clock line that clocks a late gate earlier takes the same time from its enable: on cts-t1 261 gates already missed enable setup at SS before repair (worst -262.9 ps), and the lines of cts-t3 pulled 155 gates up to 207 ps earlier, projecting 129 of them negative and the worst near -295 ps.

@@ -6,7 +6,10 @@ FINAL_CORNERS := SS TT FF
 # The defaults stop at overflow or at a routing violation; a first pass to
 # GDS of an unclean design sets ROUTE_DIRTY = 1 and bounds the passes.
 ROUTE_DIRTY ?= 0
-ROUTE_REPAIR ?= 1
+# Repair on global-route parasitics stalled in its first round of repair_design
+# (grt-p2c-repair, pass-2), so timing, slew and capacitance are repaired after
+# the tree and again in the ECO on extracted parasitics.
+ROUTE_REPAIR ?= 0
 GRT_CONGESTION_ITERATIONS ?= 50
 DRT_END_ITERATION ?= 64
 

@@ -252,6 +252,44 @@ foreach entry $macro_boxes {
     incr macro_faults
   }
 }
+# Each macro's signal pins lie on one vertical edge, which must face at least
+# one macro channel of free core: no other macro, no notch, no die edge.
+set channel_dbu [expr {round($macro_channel * $dbu)}]
+foreach entry $macro_boxes {
+  lassign $entry inst box
+  lassign $box x1 y1 x2 y2
+  set sum 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      set pin [$iterm getBBox]
+      set sum [expr {$sum + ([$pin xMin] + [$pin xMax]) / 2.0}]
+      incr count
+    }
+  }
+  if {!$count} {
+    fail "[$inst getName] has no connected signal pin"
+    incr macro_faults
+    continue
+  }
+  set pin_x [expr {$sum / $count}]
+  if {$pin_x - $x1 < $x2 - $pin_x} {
+    set front [list [expr {$x1 - $channel_dbu}] $y1 $x1 $y2]
+  } else {
+    set front [list $x2 $y1 [expr {$x2 + $channel_dbu}] $y2]
+  }
+  set blocked [expr {[lindex $front 0] < [$core xMin] || [lindex $front 2] > [$core xMax] || [overlap $front $notch_box]}]
+  foreach other $macro_boxes {
+    if {[lindex $other 0] ne $inst && [overlap $front [lindex $other 1]]} {
+      set blocked 1
+    }
+  }
+  if {$blocked} {
+    fail "[$inst getName]'s pins do not face $macro_channel um of free core"
+    incr macro_faults
+  }
+}
 foreach {name expected} {fakeram7_256x256 4 fakeram_256x128 4 fakeram7_256x32 1 fakeram7_128x64 4} {
   if {![dict exists $counts $name] || [dict get $counts $name] != $expected} {
     fail "expected $expected of $name"

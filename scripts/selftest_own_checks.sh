@@ -154,6 +154,25 @@ else
   not_built check-floorplan-channel "see $work/channel_edit.log"
 fi
 
+# Bank 3 is flipped, so that its pins face the notch.
+cat > "$work/flip.tcl" <<'EDIT'
+read_db $::env(GOOD_DB)
+set inst [[ord::get_db_block] findInst {u_slot_buffer.g_bank\[3\].u_bank.u_macro}]
+set before [[$inst getBBox] xMin]
+$inst setPlacementStatus PLACED
+$inst setOrient MY
+lassign [$inst getLocation] x y
+$inst setLocation [expr {$x + $before - [[$inst getBBox] xMin]}] $y
+$inst setPlacementStatus FIRM
+puts "flipped [$inst getName]"
+write_db $::env(BAD_DB)
+EDIT
+if GOOD_DB=$stitched_db BAD_DB=$work/flip.odb $openroad "$work/flip.tcl" > "$work/flip_edit.log" 2>&1; then
+  expect_failure check-floorplan-pins-facing "pins do not face" env CHECKED_DB="$work/flip.odb" $openroad scripts/check_floorplan.tcl
+else
+  not_built check-floorplan-pins-facing "see $work/flip_edit.log"
+fi
+
 # The rows of the north arm are cut 5 um short of the notch, as a misdrawn
 # outline would leave them, while the outline record still agrees.
 cat > "$work/short_arm.tcl" <<'EDIT'
