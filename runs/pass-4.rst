@@ -36,7 +36,7 @@ The keep-out therefore stays, and the reductions stay at 0.25 on M4.
 
 A centre-channel arrangement was tried as well: banks 1 and 2 facing one channel sized from their pins and the north pins' nets (42.336 um), banks 0 and 3 in channels of their own (18.576 um) facing the backs of banks 1 and 2, and no keep-out, so that each outer bank's 256 read bits cross only one bank.
 Its review before the trial (findings FP-15 to FP-24, below) found it breaking the floorplan check and the plan's facing pairs, which the trial made moot.
-Routed the same way (run trial-c, branch fp-centre, 5 passes), it overflowed by 689 (M6 473, M4 146, M2 69), over and beside bank 2 at its pin edge (x = 185 to 200 um, y = 185 to 290 um; worst bin 31).
+Routed the same way (run trial-c, branch fp-centre, 5 passes; ``runs/trial-c-congestion.png``), it overflowed by 689 (M6 473, M4 146, M2 69), over and beside bank 2 at its pin edge (x = 185 to 200 um, y = 185 to 290 um; worst bin 31).
 Bank 3's read words reach the centre only over bank 2, on M6 alone and within their pins' 37 um band (y = 216 to 253 um), which is the same limit that the pairs met at the east channel.
 The arrangement was not taken.
 
