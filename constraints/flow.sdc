@@ -87,6 +87,13 @@ foreach cell [all_registers -cells] {
     lappend bypassed $cell
   }
 }
+# all_registers leaves out the integrated clock gates, whose enables hold the
+# gates open during a synchronous reset, so the bypass reached them as timed
+# paths: up to 850 ps of buffered reset wire into code slot 0's gates, -46.5 ps
+# at SS on cts-p4b.
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+  lappend bypassed $cell
+}
 set_false_path -from [get_ports {rst_n cfg_rst_n}] -to $bypassed
 
 # clk and cfg_clk crossings
