@@ -25,7 +25,7 @@ ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
-.PHONY: synth scan floorplan pdn global_place stitch place check-floorplan ci-flow
+.PHONY: synth scan floorplan pdn grid-check global_place stitch place check-floorplan ci-flow
 
 synth:
 	@$(STAGE) synth $(SYNTH_NETLIST) flow/config.mk $(RTL_FILES) -- \
@@ -43,11 +43,18 @@ pdn: floorplan
 	@$(STAGE) pdn $(BUILD_DIR)/2_3_pdn.odb flow/pdn.tcl flow/grid.tcl flow/settings.tcl $(BUILD_DIR)/2_2_floorplan.odb -- \
 		$(OPENROAD) flow/pdn.tcl
 
+# The grid's connectivity check takes about five minutes and leaves the
+# database as it is, so it is a stage of its own, which make -j runs beside
+# global placement. Stitching waits for it.
+grid-check: pdn
+	@$(STAGE) grid_check $(BUILD_DIR)/2_3_pdn.connected flow/grid_check.tcl $(BUILD_DIR)/2_3_pdn.odb -- \
+		$(OPENROAD) flow/grid_check.tcl
+
 global_place: pdn
 	@$(STAGE) global_place $(BUILD_DIR)/3_1_global_place.odb flow/global_place.tcl flow/settings.tcl flow/corners.tcl constraints/flow.sdc \
 		$(BUILD_DIR)/2_3_pdn.odb -- $(OPENROAD) flow/global_place.tcl
 
-stitch: global_place
+stitch: global_place grid-check
 	@$(STAGE) stitch $(BUILD_DIR)/3_2_stitch.odb flow/stitch.tcl flow/settings.tcl flow/corners.tcl constraints/flow.sdc \
 		$(BUILD_DIR)/3_1_global_place.odb -- $(OPENROAD) flow/stitch.tcl
 

@@ -21,7 +21,5 @@ foreach inst [$block getInsts] {
 if {[llength $open]} {
   error "[llength $open] supply pins are unconnected, the first [lindex $open 0]"
 }
-check_power_grid -net VDD
-check_power_grid -net VSS
 
 write_db $::env(BUILD_DIR)/2_3_pdn.odb
