@@ -85,7 +85,10 @@ signoff:
 	exit $$status
 
 # continuous integration
-# The function checks run beside the flow, each in its own output folder.
+# The model check and the function checks run beside the flow, and the
+# floorplan check beside the early sign-off run, each with its own log. A part
+# that fails or cannot run counts as failed. Synthesis is made before the
+# flow's make -j, so that the flow scripts' own make is never given job slots.
 .PHONY: ci ci-function ci-early model-check
 
 model-check:
@@ -95,15 +98,31 @@ model-check:
 ci-function:
 	signoff run signoff/ucidmx.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function
 
-ci-early: ci-flow
-	signoff run signoff/ucidmx.toml --early $(BUILD_DIR)/3_2_stitch.odb -j 4 --out build/signoff/ci-early
+# Seven jobs start the six timing sessions (two modes, three corners) and
+# the placement survey at once; with four, the shift mode's FF and TT sessions
+# waited a minute for slots. Each is single-threaded, at about 2.2 GB.
+ci-early: stitch
+	signoff run signoff/ucidmx.toml --early $(BUILD_DIR)/3_2_stitch.odb -j 7 --out build/signoff/ci-early
+
+CI_PARTS := model-check ci-function ci-flow ci-early
 
 ci:
-	@passed=0; failed=0; \
-	$(MAKE) --no-print-directory ci-function > build/ci-function.log 2>&1 & function=$$!; \
-	if $(MAKE) --no-print-directory model-check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	if $(MAKE) --no-print-directory ci-early; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	if wait $$function; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	cat build/ci-function.log; \
+	@rm -rf build/ci; mkdir -p build/ci; \
+	part() { $(MAKE) --no-print-directory "$$@" > build/ci/$$1.log 2>&1; echo $$? > build/ci/$$1.status; }; \
+	part model-check & part ci-function & \
+	if $(MAKE) --no-print-directory synth && $(MAKE) --no-print-directory -j 2 stitch; then \
+		part ci-flow -o stitch & part ci-early -o stitch & \
+	fi; \
+	wait; \
+	passed=0; failed=0; \
+	for name in $(CI_PARTS); do \
+		echo "== $$name"; \
+		cat build/ci/$$name.log 2>/dev/null || echo "$$name: not run, the flow stopped"; \
+		if [ "$$(cat build/ci/$$name.status 2>/dev/null)" = 0 ]; then \
+			passed=$$((passed + 1)); \
+		else \
+			failed=$$((failed + 1)); echo "ci: $$name failed"; \
+		fi; \
+	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
