@@ -64,3 +64,4 @@ Its lock check reported not applicable there, because the clone does not sit bes
 It ran again in a fresh clone of commit 74ea5b0 with an empty ``HOME`` on 25 December (33 min 29 s beside the flow of branch ``pass-2``) and printed ``ci: 3 passed, 0 failed``, with the lock again not applicable; its mutant draw left only the survivor argued in ``tb/README.rst`` (``convert < 4'd6``).
 It ran again in a fresh clone of commit cd5c731 with an empty ``HOME`` on 26 December (32 min 51 s, beside the flow of pass-3 and other runs) and printed ``ci: 3 passed, 0 failed``: bench 16 of 16, coverage, mutants 2 of 2 items, the floorplan check and the early sign-off's placement, exceptions, constrained and sdc; the lock again not applicable.
 It ran again in a fresh clone of commit 8369c6a (the RTL with the descriptor staging) with an empty ``HOME`` on 26 December (30 min 0 s, beside pass-3's global routes) and printed ``ci: 3 passed, 0 failed``: bench 16 of 16, coverage, mutants 2 of 2 items, the floorplan check and the early sign-off's placement, exceptions, constrained and sdc; the lock again not applicable.
+With its parts side by side and the grid's connectivity check beside global placement, it ran twice in fresh clones of commit 47ca833 with an empty ``HOME`` on 26 December (29 min 36 s and 29 min 19 s, beside other flows at a load average of 11 to 17, ``ci-time.rst``) and printed ``ci: 4 passed, 0 failed``: the model check, bench 16 of 16, coverage, mutants 2 of 2 items, the grid check, the floorplan check and the early sign-off's placement, exceptions, constrained and sdc; the lock again not applicable.
