@@ -53,6 +53,17 @@ cts-p3b        0c5b6c3 clock tree       -6.5       -25.7          12.1   --     
 grt-p3         0c5b6c3 global route     -187.8     -81,507.8      -87.0  618       --    --           ``pass-3.rst``: on cts-p3, 5 passes, no repair; bank read words below the third bank
 grt-p3b        0c5b6c3 global route     -154.5     not read       -45.5  310       --    --           ``pass-3.rst``: revision B on cts-p3b, 5 passes, no repair
 handoff-p3     a9bea9b hand-off views   --         --             --     --        --    --           ``handoff-p3.rst``: models on grt-p3's database; inputs exact without derates, 26 of 36 figures optimistic at each corner
+place-p4       88342e5 placement        -28.0      -155.8         --     --        --    54,391       ``pass-4.rst``: descriptor staging RTL (4b651e8), bank channels without rows; 232,826 cells, SLVT 12.5%
+place-p4b      88342e5 placement        -10.5      -22.4          --     --        --    54,284       ``pass-4.rst``: revision B
+trial-p4       88342e5 global route     not read   not read       --     377       --    --           ``pass-4.rst``: place-p4's stitched database without a tree, 5 passes (fp-a 183)
+trial-p4b      88342e5 global route     not read   not read       --     160       --    --           ``pass-4.rst``: revision B, as trial-p4
+trial-p4-adj   88342e5 global route     not read   not read       --     217       --    --           ``pass-4.rst``: as trial-p4 with M4's reduction at 0.15
+trial-p4-50    88342e5 global route     not read   not read       --     0         --    --           ``pass-4.rst``: as trial-p4 with up to 50 passes; clean after 16
+trial-c        5b892db global route     not read   not read       --     689       --    --           ``pass-4.rst``: centre-channel banks on branch fp-centre, not taken
+cts-p4         88342e5 clock tree       -148.5     -31,547.7      13.4   --        --    56,754       ``pass-4.rst``: 8,281 hold buffers; -86.9 ps with the SDC of d9653cf
+cts-p4b        88342e5 clock tree       -46.5      -570.4         12.1   --        --    56,333       ``pass-4.rst``: 7,449 hold buffers; -44.3 ps with the SDC of d9653cf
+repair-p4      d9653cf clock tree       -18.1      -58.3          14.9   --        --    --           ``pass-4.rst``: cts-p4 repaired again with the SDC of d9653cf, 33 min
+repair-p4b     d9653cf clock tree       -3.3       -3.3           15.0   --        --    --           ``pass-4.rst``: cts-p4b repaired again with the SDC of d9653cf, 20 min
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).

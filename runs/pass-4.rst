@@ -52,3 +52,54 @@ place-p4b     B             -10.5      -22.4       --           62.1 min
 
 Revision A's worst path is a 32-bit counter of the part-1 report (``u_p1_report.truncs``), whose increment synthesis built as a chain of 17 OR gates.
 The machine ran two helpers' runs beside both placements, so the stage times are longer than pass-3's 53.0 and 46.2 minutes.
+
+Clock tree
+----------
+
+Both revisions ran the clock-tree stage of commit 88342e5 (runs cts-p4 and cts-p4b, four threads each, 26 December from about 13:28 UTC).
+Figures are at SS with placement estimates unless a corner is named; the stage's own log gives them.
+
+.. code-block:: text
+
+                                       cts-p4 (A)                     cts-p4b (B)
+   gates and clones                    956 and 2,217                  956 and 1,865
+   free registers, median arrival      494.6 ps                       463.4 ps
+   gated branches                      1,675 delay buffers,           609 delay buffers,
+                                       latest 68.3 ps after           latest 51.6 ps after
+   ring tree                           208.3 to 487.1 ps, 11 buffers  217.1 to 465.4 ps, 10 buffers
+   hold endpoints before repair        9,285                          8,427
+   hold buffers (hold* in database)    8,281                          7,449
+   setup after repair (stage's SDC)    -148.5 ps                      -46.5 ps
+   setup with the SDC of d9653cf       -86.9 ps (TNS -10,093)         -44.3 ps
+   hold after repair, FF               clk 13.4, scan_clk 13.4 ps     clk 14.5, scan_clk 12.1 ps
+   worst clock-tree slew               198.3 ps                       190.1 ps
+   stage time, peak memory             69.2 min, 6.1 GB               65.8 min, 6.0 GB
+
+Both stages spent their setup repair on paths from ``rst_n`` through the reset synchronizers' test-mode bypass into clock-gate enables (cts-p4b's worst, into code slot 0's gate clones across the L over ten wire buffers; cts-p4's repair stalled at -147.0 ps on ``u_ingress.descriptors.allocation_entry[0].entry_gate.u_icg/ENA`` for over 2,000 iterations).
+The flow SDC leaves the bypass out of every register, because it exists only in shift mode, where the sign-off times it, but ``all_registers`` does not return the integrated clock gates.
+Commit d9653cf adds them; the second setup row reads each stage's database again with that SDC (probe, 26 December).
+Revision A's worst paths are then clock-gate clone enables of the selector's verdict gate and the part-1 report's entry gate (-86.9 and -78.6 ps) and bank 2's chip enable (-79.1 ps); revision B's is bank 0's chip enable (-44.3 ps).
+
+Scan hops take most of the hold buffers: in cts-p4b, 3,864 drive the inverter of a scan hop and 2,335 a scan input directly, 371 the banks' write data.
+cts-p3b's figure of about 1,080 was taken from an iteration table and never counted in its database, so the two revisions' counts of this pass are the first comparable ones; revision A's rose from 6,980 (cts-p3) to 8,281.
+
+The banks' clock lines start at early nets far away (banks 1 to 3 of revision A from root-level nets 213 to 259 um away, with 5 or 6 repeaters each), because the line's estimate favours an early start; whether they meet their aim is for the clock-arrival check on a routed database.
+
+Repair with the corrected SDC
+-----------------------------
+
+Both clock-tree databases were repaired again with the flow SDC of d9653cf, by the stage's own commands after the tree (``repair_timing -setup -setup_margin 10 -repair_tns 100``, then ``-hold -hold_margin 15``, then legalization; placement estimates, four threads; runs repair-p4 and repair-p4b, 26 December from 14:38 and 14:44 UTC):
+
+.. code-block:: text
+
+                              repair-p4 (A)               repair-p4b (B)
+   setup before, at SS        -86.9 ps, TNS -10,093.1     -44.3 ps, TNS -91.7
+   setup after                -18.1 ps, TNS -58.3         -3.3 ps, TNS -3.3
+   hold after                 +14.9 ps                    +15.0 ps
+   buffers                    187 inserted, 68 removed    16 inserted, 7 removed
+   hold buffers added         49                          26
+   cells resized              656 (371 threshold swaps)   61 (41 threshold swaps)
+   time                       33 min                      20 min
+
+The repaired databases were copied by hand over each revision's ``4_cts.odb`` (the stage's own output kept as ``4_cts_stage.odb``), and the later stages ran with make told to keep the earlier ones (``make -o synth -o scan ... -o cts global_route``), since the SDC is an input of every stage from global placement on.
+A clean run of the committed flow repairs with this SDC in the clock-tree stage itself; that run has not been made.
