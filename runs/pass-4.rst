@@ -103,3 +103,15 @@ Both clock-tree databases were repaired again with the flow SDC of d9653cf, by t
 
 The repaired databases were copied by hand over each revision's ``4_cts.odb`` (the stage's own output kept as ``4_cts_stage.odb``), and the later stages ran with make told to keep the earlier ones (``make -o synth -o scan ... -o cts global_route``), since the SDC is an input of every stage from global placement on.
 A clean run of the committed flow repairs with this SDC in the clock-tree stage itself; that run has not been made.
+
+The project's clock-arrival check, run by hand on the repaired clock-tree databases at SS with placement estimates (26 December, 15:20 UTC), passes on revision B and fails on revision A at one SRAM:
+
+.. code-block:: text
+
+                                   repaired cts-p4 (A)            repaired cts-p4b (B)
+   core registers (min to max)     487.5 to 743.2 ps, mean 552.1  453.7 to 629.8 ps, mean 501.5
+   port registers from the mean    at most 64.0 ps                at most 54.0 ps
+   SRAM clock pins from the mean   -54.7 (bank 1, FAIL) to +15.2  -43.9 to -3.3 ps
+   verdict                         1 failure                      passed
+
+Bank 1's line starts at a root-level net 259 um away, and its repeaters stand where the keep-out sends them; revision A's port registers lie up to 64.0 ps from the registers' mean; the sign-off's clocks check judges their skew against its 50 ps on the routed database.
