@@ -494,9 +494,16 @@ proc scan_successor {net {depth 0}} {
   return {}
 }
 
+# A port moved off its net leaves that net with the port's name, and the
+# netlist writer then prints the net as the port itself, with two drivers
+# (scan_out[2] on cts-p4), so the net is renamed.
 proc join_to {kind object net} {
+  set old [$object getNet]
   $object disconnect
   $object connect $net
+  if {$kind eq "port" && $old ne "NULL" && [$old getName] eq [$object getName]} {
+    $old rename "[string map {[ _ ] {}} [$object getName]]_logic"
+  }
 }
 
 proc reorder_run {run input_net} {

@@ -24,6 +24,17 @@ if {$unplaced} {
   error "$unplaced instances are not placed"
 }
 
+# port names
+# A net that kept a port's name after the port moved to another net would be
+# written into the netlist as the port itself.
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && $net ne [$bterm getNet]} {
+    puts "net [$net getName] renamed, since port [$bterm getName] lies on [[$bterm getNet] getName]"
+    $net rename "[string map {[ _ ] {}} [$bterm getName]]_logic"
+  }
+}
+
 # final views
 # The database and the DEF are written before extraction, which drops the
 # router's patches.
