@@ -64,6 +64,8 @@ cts-p4         88342e5 clock tree       -148.5     -31,547.7      13.4   --     
 cts-p4b        88342e5 clock tree       -46.5      -570.4         12.1   --        --    56,333       ``pass-4.rst``: 7,449 hold buffers; -44.3 ps with the SDC of d9653cf
 repair-p4      d9653cf clock tree       -18.1      -58.3          14.9   --        --    --           ``pass-4.rst``: cts-p4 repaired again with the SDC of d9653cf, 33 min
 repair-p4b     d9653cf clock tree       -3.3       -3.3           15.0   --        --    --           ``pass-4.rst``: cts-p4b repaired again with the SDC of d9653cf, 20 min
+grt-p4         d9653cf global route     -695.3     -531,496.7     -112.1 0         --    --           ``pass-4.rst``: on repair-p4, clean after 17 extra passes; detours cost the timing
+grt-p4b        d9653cf global route     -565.4     -242,163.5     -16.7  0         --    --           ``pass-4.rst``: on repair-p4b, clean after 18 extra passes
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).

@@ -115,3 +115,29 @@ The project's clock-arrival check, run by hand on the repaired clock-tree databa
    verdict                         1 failure                      passed
 
 Bank 1's line starts at a root-level net 259 um away, and its repeaters stand where the keep-out sends them; revision A's port registers lie up to 64.0 ps from the registers' mean; the sign-off's clocks check judges their skew against its 50 ps on the routed database.
+
+Global route
+------------
+
+Both revisions' repaired databases were routed globally by the flow's stage with up to 50 congestion passes and no repair (``ROUTE_REPAIR = 0``, now the default), four threads each (runs grt-p4 and grt-p4b, 26 December from 15:12 and 15:17 UTC):
+
+.. code-block:: text
+
+                                   grt-p4 (A)               grt-p4b (B)
+   extra passes to no overflow     17                       18
+   router's own time               30 min 13 s              27 min 39 s
+   stage time, peak memory         53.8 min, 10.5 GB        53.7 min, 11.1 GB
+   usage M2 / M3 / M4 / M6         62.1 / 45.9 / 51.8 /     60.6 / 48.5 / 49.6 /
+                                   31.0%                    30.3%
+   overflow                        0                        0
+   setup at SS (clk)               -695.3 ps                -565.4 ps
+   TNS                             -531,496.7 ps            -242,163.5 ps
+   hold at FF (clk, scan_clk)      -98.1, -112.1 ps         -16.7, -12.6 ps
+
+These are the project's first global routes without overflow after a clock tree (618 and 310 on pass-3 after 5 passes; ``runs/grt-p4.png``, ``runs/grt-p4b.png``).
+The router reaches them by detours, and the timing on global-route parasitics falls far below the placement estimate of the same databases (-18.1 and -3.3 ps).
+On revision B's worst path, a NAND2x1 in part-1 recovery's address distribution drives a 3-pin net whose pins span 85 um; its route in the guides climbs and drops between M1 and M7 in a staircase of 206 guide boxes, and the net reads 60.4 fF and 799 ps of slew at SS.
+Repair on global-route parasitics would have met such nets first, but it stalled before (grt-p2c-repair), and in a later session on the routed database with the guides read back (``read_guides``) it cannot run at all (GRT-0008: no parasitics from guides; RSZ-0074 in ``repair_design``).
+
+Both revisions went on to detailed routing with seven threads each (``make -o ... detail_route``, from 16:10 and 16:13 UTC), although setup on global-route parasitics is far from the 30 ps that a detailed route should start from.
+They run to learn whether the detailed router converges on this floorplan and grid and what the decks find at the two-cut stacks, which no earlier pass reached; the timing is left to the ECO stage on extracted parasitics, or to the next pass.
