@@ -5,9 +5,11 @@ It takes the demapper's LLRs for a PUSCH allocation that carries CSI, decodes CS
 The decoded part 1 selects a candidate, and the stored LLRs leave as two dense 16-LLR streams, CSI part 2 and UL-SCH, beside a part-1 report.
 It is one hardened block in ASAP7 at 1.0 GHz, with 13 SRAM macros in an L-shaped outline, and a revision B whose outline loses a strip off the east edge.
 
-![routed layout of the frozen RTL (run route-a6) with the placement density drawn over it: slot-buffer banks under the north edge, channel memory at the west edge, maps in the south arm, path memories east of the corner, the notch shaded](runs/route-a6-final.png)
+Revision A (left) and revision B (right) after global route (runs grt-p4 and grt-p4b), placement density drawn over the cells: slot-buffer banks under the north edge with their pin channels kept free of cells (hatched), channel memory at the west edge, maps in the south arm, path memories east of the corner, the notch shaded.
 
-**Status: not signed off.** The first pass (runs place-a-6 to signoff-a6, the RTL of commit d273a11) reached GDS dirty: 1,934 overflow at global route, 7,542 router violations, setup -328.8 ps at SS and shift-mode hold -364.5 ps on extracted parasitics. The second (branch pass-2, `runs/pass-2.rst`) brought the two-cut grid stacks, halved vertical route reductions, SRAM clock lines and the ECO stage, and reached 284 overflow at global route; it is now main's flow. The third pass (`runs/pass-3.rst`) fixes the outline as the chip's contract, sizes the bank channels from their pins, clones every clock gate to clusters of at most 24 registers so that the tree needs no delay chains (registers within 477 to 525 ps at SS on the trial tree against 698 to 939 ps on pass-2's), regroups the scan chains by clock net after the tree, ends every chain on a core register, and takes the RTL changes that clear the equivalence check's differences on the synthesized netlist (`runs/rtl-names.rst`). Revision B is built beside revision A from the same synthesized netlist (`flow/revision_b.mk`), and `make handoff` writes the hand-off views. Pass-3 reached global route on both revisions: its clock trees took under an hour with a third (A) and a twentieth (B) of pass-2's hold buffers, revision B met setup within 6.5 ps and hold after the tree, and revision A missed setup by 192.8 ps at gate enables fed across the L (fixed in the RTL since, not yet laid out); the global route still overflows (618 on A, 310 on B, 5 passes) where the four banks' read words meet, so no detailed route was started. Open items are listed in `signoff/pending`.
+<img src="runs/grt-p4.png" width="400" alt="revision A after global route"> <img src="runs/grt-p4b.png" width="400" alt="revision B after global route">
+
+**Status: not signed off.** The first pass (runs place-a-6 to signoff-a6, the RTL of commit d273a11) reached GDS dirty: 1,934 overflow at global route, 7,542 router violations, setup -328.8 ps at SS and shift-mode hold -364.5 ps on extracted parasitics. Pass-2 (`runs/pass-2.rst`) brought the two-cut grid stacks, halved vertical route reductions, SRAM clock lines and the ECO stage; pass-3 (`runs/pass-3.rst`) fixed the outline as the chip's contract, sized the bank channels from their pins, cloned every clock gate to clusters of at most 24 registers, regrouped the scan chains by clock net after the tree and cleared the equivalence check's differences on the synthesized netlist. Pass-4 (`runs/pass-4.rst`, RTL 4b651e8 with the descriptor staging) keeps the bank channels free of cells below a pocket at the north edge and routes globally with up to 50 congestion passes: both revisions reach **no overflow after the clock tree** for the first time (grt-p4, grt-p4b), after the flow SDC stopped timing the reset's test-mode bypass into the clock gates and a repair with it took setup to -18.1 ps (A) and -3.3 ps (B) on placement estimates. The router reaches no overflow by detours, and on global-route parasitics setup reads -695.3 ps (A) and -565.4 ps (B); detailed routes of both were started to learn the router's and the decks' verdicts, with timing left to the ECO stage or the next pass. Revision B is built beside revision A from the same synthesized netlist, the pin comparison passes, and `make handoff` writes the hand-off views, whose timing models `write_timing_model` leaves optimistic (`runs/handoff-p3.rst`). Open items are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -15,27 +17,27 @@ Each figure names its run; `runs/README.rst` gives the commit of each run.
 
 | target | requirement | result | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS 0.63 V 100 C, hold at FF, 5% OCV | pass-3 (RTL fb6c60c), estimated wires: revision A -4.5 ps after placement, -192.8 ps setup at SS after the tree at the descriptor code slot's gate enables (fixed in the RTL since, not yet laid out) and hold -51.8 ps at FF; revision B -32.8 ps after placement, -6.5 ps setup and hold met after the tree. Routed, first pass only: -328.8 ps setup at SS, -363.9 ps shift-mode hold (signoff-a6) | place-p3; cts-p3; place-p3b; cts-p3b; signoff-a6 |
+| core clock | 1.0 GHz at SS 0.63 V 100 C, hold at FF, 5% OCV | pass-4 (RTL 4b651e8): after the tree and a repair with the corrected flow SDC, -18.1 ps (A) and -3.3 ps (B) setup at SS with hold met at FF on placement estimates; on global-route parasitics -695.3 ps (A) and -565.4 ps (B), hold -112.1 ps and -16.7 ps at FF (detoured nets). Routed, first pass only: -328.8 ps setup at SS, -363.9 ps shift-mode hold (signoff-a6) | repair-p4; repair-p4b; grt-p4; grt-p4b; signoff-a6 |
 | ingress rate | at least 16 LLRs a cycle | 16.0 | bench `test=workload` |
 | verdict to first part-2 LLR | at most 8 cycles | 5 | bench `test=workload`, `test=ulsch_lead` |
 | leaf loop | one cycle | one cycle on pass-3's placed database with estimated wires; not yet run on a routed database of the current RTL (route-a6's run timed out) | place-p3; signoff-a6 |
-| global route | no overflow | pass-3, 5 congestion passes, no repair: 618 overflow on revision A and 310 on revision B, mostly M6 and M4 where the banks' read words meet below the third bank (284 on pass-2, 1,934 on the first pass); the stage with 50 passes did not converge in the time and was stopped | grt-p3; grt-p3b; grt-p2c; grt-a6 |
-| detailed route | no violation | not started on pass-3 (overflow remains); first pass: 7,542 router violations after 5 passes | route-a6 |
+| global route | no overflow | no overflow on both revisions after the tree (pass-4, 17 and 18 extra congestion passes, about 54 min a stage), at the cost of detours that break timing; pass-3 left 618 and 310 after 5 passes | grt-p4; grt-p4b; grt-p3; grt-p3b |
+| detailed route | no violation | pass-4 started on both revisions (seven threads each); first pass: 7,542 router violations after 5 passes | route-a6 |
 | decode of a 512-bit part 1 | about 2,000 cycles after the last part-1 LLR | 2,148 (C = 1,981 in the decoder) | bench `test=sizes` |
 | cells | at most 225,000 synthesized (corrected at RTL freeze) | 224,106 for the RTL of pass-3, 224,809 with the descriptor staging | rtl-2; `runs/rtl-names.rst` |
 | die area | at most 137,000 um2 (revision A), revision B's outline (116,920 um2) | 136,515.5 um2 and 116,919.9 um2, from the fixed outline | stitch-b-1 |
-| utilization | 50% of the L (revision A), 55% (revision B) | 50.31% and 55.30% after stitching, in the chip's fixed outline | place-p3; place-p3b |
-| SLVT share | at most 35% of cells | 12.7% (revision A) and 12.3% (revision B) after placement | place-p3; place-p3b |
+| utilization | 50% of the L (revision A), 55% (revision B) | 50.35% and 55.33% after stitching, in the chip's fixed outline | place-p4; place-p4b |
+| SLVT share | at most 35% of cells | 12.5% (revision A) and 12.4% (revision B) after placement | place-p4; place-p4b |
 | static IR drop | at most 3% per rail | the sign-off's check with the workload passed on route-a6's old grid (signoff-a6); for the current two-column stacks, scaled from route-a6 to the workload's current, about 1.2% on VDD and 2.0% on VSS (an estimate; the check needs a routed database) | signoff-a6; ir-grid |
 | port budgets | west 400 ps, south 450 ps, east 500 ps, north 2 ns | in the SDCs, not yet judged after routing | |
 | crossings | every crossing listed with its scheme | 8 of 9 items on pass-3's stitched database standing in for the final one, the ninth the stale pending row (removed) | crossings-s2 |
-| make signoff time | at most 6 hours from a clean checkout | not yet measured end to end; pass-3 stages at four threads: place 46 to 53 min, clock tree 54 to 60 min (2 h 10 min on pass-2), global route over 40 min without convergence in 50 passes; first pass: detailed route 3.5 h, sign-off 3 h 16 min | pass-3; route-a6; signoff-a6 |
+| make signoff time | at most 6 hours from a clean checkout | not yet measured end to end; pass-4 stages at four threads beside each other and helpers: synthesis 10.2 min, grid 4.9 min, global placement 8.6 min, place 62 to 65 min, clock tree 66 to 69 min, global route 54 min; first pass: detailed route 3.5 h, sign-off 3 h 16 min | pass-4; route-a6; signoff-a6 |
 | sign-off | SIGNOFF PASS | on route-a6 (run signoff-a6): design, bench, coverage (98.9% lines, 97.6% branches) and mutants pass; antenna, structure, placement, equiv, gate simulation, grid, parasitics, corners, power, ir, sdc, constrained, exceptions and macros pass but for pending rows left from before, now removed; rtl, slack, electrical (3,488 slew pins at SS), clocks (port skew 95.3 ps), crossings (112 unlisted, entries added since), lvs (81 shorts) and drc (18,984 M7 width markers at the grid's via stacks) are open, as are routing (the router's violations) and record; goals pass; the workload's power is 104.61 mW | signoff-a6; mut-d273a11; early-a6 |
 
 ## RTL freeze
 
 The RTL was frozen at commit d273a11, and changed since only with a report as its reason: the equivalence check of run signoff-a6 found a register that synthesis had merged and array flops whose names did not pair with the RTL, and a later run of the check found pattern bits that synthesis had made constant (`runs/rtl-names.rst`, merged at commits 57375ed and fb6c60c; the new test case for the mutant that the packed arrays brought is in `tests/cases/crc_fail`).
-The RTL of commit fb6c60c (224,106 cells after synthesis, against the specification's limit of 225,000) is what pass-3 was laid out from. Its clock-tree run then found the enables of the descriptor queue's code slot 3 fed from the west pins across the L (-192.8 ps at SS, run cts-p3), so slot 3 now loads one cycle later from registers at the port (commit 4b651e8, `runs/rtl-names.rst`, section Descriptor staging; 224,809 cells, bench, coverage, mutants and the rtl check on the synthesized netlist pass). That RTL is the frozen RTL for the next pass; no layout of it exists yet.
+The RTL of commit fb6c60c (224,106 cells after synthesis, against the specification's limit of 225,000) is what pass-3 was laid out from. Its clock-tree run then found the enables of the descriptor queue's code slot 3 fed from the west pins across the L (-192.8 ps at SS, run cts-p3), so slot 3 now loads one cycle later from registers at the port (commit 4b651e8, `runs/rtl-names.rst`, section Descriptor staging; 224,809 cells, bench, coverage, mutants and the rtl check on the synthesized netlist pass). That RTL is the frozen RTL, and pass-4 is laid out from it.
 Revision B is laid out from revision A's synthesized netlist and has no synthesis of its own.
 The outline is fixed with the chip (`doc/floorplan.rst`, section Outline), and the floorplan check compares the netlist's measured utilization with its targets.
 
