@@ -79,6 +79,8 @@ The net is chosen by its arrival: the one whose driver's arrival plus 25 ps for 
 The lead gives the reads (240 ps from clock to data at SS) a little more of the cycle, and stays inside the clock-arrival check's bound of 50 ps from the registers' mean.
 The delay figures were measured on a first try of cts-a7, which took the buffer and wire as 30 ps and missed the aim by up to 138 ps; with them the 13 pins landed between 719.5 and 735.8 ps against an aim of 731.2 ps.
 A line longer than 40 um is cut into equal pieces by further ``BUFx12`` repeaters on the straight line from the driver to the pin, because a wire's share of the slew grows with the square of its length: on cts-a7 the channel memory's single buffer drove 121 um, and its pin had the design's worst clock slew, 253.4 ps at SS against the 60 ps that sign-off allows at typical.
+A repeater that would fall in a bank channel, which has no rows below its pocket, stands at the channel's nearer end instead, in the pocket under the north edge beside the banks' clock pins or at the mouth.
+On pass-4 this left bank 1 of revision A 54.7 ps before the registers' mean at SS (placement estimates), its line started from a root-level net 259 um away (``runs/pass-4.rst``).
 A repeated line is estimated as 45.4 ps, 21.2 ps a repeater and 0.37 ps a micrometre, a least-squares line through the 13 arrivals of tree p2b of pass-2, whose repeated lines the single-wire figures had put 17 to 49 ps too late.
 With it, tree p2c clocked the 13 pins between 706.1 and 728.9 ps against an aim of 713.0 ps, four of them through two repeaters (``runs/pass-2.rst``).
 Taking only nets within 40 to 45 um of the pin instead left slot-buffer banks 2 and 3 on late nets (830 ps), since no early net lies near them.
