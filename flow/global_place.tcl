@@ -18,8 +18,9 @@ if {[llength $unmatched]} {
 set_routing_layers -signal M2-[lindex $signal_layers 1] -clock M4-[lindex $signal_layers 1]
 
 # global placement
-# The target density lies above the cells' share of the free rows (about 42%),
-# so that each unit stays close to its memories instead of spreading over the L.
+# The target density lies above the cells' share of the free rows (43.9% in
+# revision A and 50.0% in revision B on pass-4's floorplan), so that each unit
+# stays close to its memories instead of spreading over the L.
 # Timing-driven placement is left off: at 260,000 cells its in-loop repair ran
 # for over half an hour a round, and timing is repaired once in the place stage.
 global_placement -density 0.55 -routability_driven -pad_left 1 -pad_right 1
