@@ -137,6 +137,8 @@ Both revisions' repaired databases were routed globally by the flow's stage with
 These are the project's first global routes without overflow after a clock tree (618 and 310 on pass-3 after 5 passes; ``runs/grt-p4.png``, ``runs/grt-p4b.png``).
 The router reaches them by detours, and the timing on global-route parasitics falls far below the placement estimate of the same databases (-18.1 and -3.3 ps).
 On revision B's worst path, a NAND2x1 in part-1 recovery's address distribution drives a 3-pin net whose pins span 85 um; its route in the guides climbs and drops between M1 and M7 in a staircase of 206 guide boxes, and the net reads 60.4 fF and 799 ps of slew at SS.
+Measured over grt-p4b's guides against each net's pin span (a probe of ``route.guide`` and the database; guide length counted as each box's long side less one 0.57 um gcell), the 31,367 nets longer than 20 um route 1.25 times their pin span in all, 4,326 of them more than 1.5 times, 1,381 more than twice and 298 more than three times; that net's guides add up to 347 um with 110 layer changes.
+The router's options for this (``-critical_nets_percentage``, ``-resistance_aware``) were not tried.
 Repair on global-route parasitics would have met such nets first, but it stalled before (grt-p2c-repair), and in a later session on the routed database with the guides read back (``read_guides``) it cannot run at all (GRT-0008: no parasitics from guides; RSZ-0074 in ``repair_design``).
 
 Both revisions went on to detailed routing with seven threads each (``make -o ... detail_route``, from 16:10 and 16:13 UTC), although setup on global-route parasitics is far from the 30 ps that a detailed route should start from.
