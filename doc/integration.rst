@@ -402,10 +402,11 @@ The timing models leave out the following:
 * the reset bound, which becomes a setup time against the clock-tree delay
 * the port budgets' reference to the registers' mean clock arrival, because the model counts from the clock port
 
-These limits of the model writer make the models optimistic against the block by up to 276 ps at SS (run handoff-p2c), and they are listed as the pending row ``handoff-arcs``.
+These limits of the model writer make the models optimistic against the block at SS by up to 45.5 ps on inputs, 252.9 ps on the earliest output change and 430.3 ps on ``rst_n`` against its bound (run handoff-p3), and they are listed as the pending row ``handoff-arcs``.
+The top applies its own clock uncertainty, and must bound ``rst_n`` and ``cfg_rst_n`` with its own ``set_max_delay -ignore_clock_latency``.
 Hold at the top, and any timing in shift mode, must therefore come from flat timing with the netlist, the SPEF and the mode's SDC.
 
-The views have been built and checked once, on the global-routed database of run grt-p2c with parasitics estimated from its global routes and a GDS without signal wires (run handoff-p2c).
+The views have been built and checked on the global-routed databases of runs grt-p2c and grt-p3, with parasitics estimated from their global routes and a GDS without signal wires (runs handoff-p2c and handoff-p3).
 The file and abstract checks passed there, and the timing models failed at all three corners, as above.
 No final database of either revision exists yet, so no view of a routed block and no view of revision B has been built, and no top-level tool has read any view.
 
@@ -424,10 +425,10 @@ Most rows give the figures of route-a6, the earlier flow's routed database.
      - state
    * - routing and physical checks
      - ``ucidmx:routing``, ``ucidmx:drc``, ``ucidmx:lvs``
-     - Route-a6 left 7,542 router violations, M7 width markers at the old grid's via stacks and 81 shorts. The current flow has not yet been routed in detail.
+     - Route-a6 left 7,542 router violations, M7 width markers at the old grid's via stacks and 81 shorts. The current flow routes both revisions globally without overflow after the tree (runs grt-p4 and grt-p4b); no detailed route of it has finished.
    * - timing and clocks
      - ``ucidmx:slack``, ``ucidmx:clocks``, ``ucidmx:electrical``, ``clock-arrival``, ``scan-lockup``, ``leaf-loop``
-     - Route-a6 missed setup by 328.8 ps at SS and shift-mode hold by 363.9 ps, with 95.3 ps of port-register skew and slew misses. The leaf-loop check gave no verdict there.
+     - Route-a6 missed setup by 328.8 ps at SS and shift-mode hold by 363.9 ps, with 95.3 ps of port-register skew and slew misses. The leaf-loop check gave no verdict there. The current flow meets setup within 18.1 ps (A) and 3.3 ps (B) on placement estimates after the tree, but its global routes' detours take setup to -695.3 and -565.4 ps on their parasitics (runs grt-p4, grt-p4b).
    * - logic checks
      - ``ucidmx:rtl``, ``ucidmx:crossings``
      - The rtl check matches on the synthesized netlist of the current RTL but has not run on a placed or routed database. The crossing entries have been written and not yet run.
@@ -439,4 +440,4 @@ Most rows give the figures of route-a6, the earlier flow's routed database.
      - No whole sign-off run has passed its figures.
 
 Revision B has no rows because its sign-off (``make signoff-b``) has never run.
-It has been built only through scan stitching (run stitch-b-1), so its routed timing, clock tree, IR drop, DRC and LVS are not yet measured.
+It has been built through global route (run grt-p4b), so its routed timing, IR drop, DRC and LVS are not yet measured.
