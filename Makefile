@@ -72,7 +72,8 @@ include flow/handoff.mk
 include flow/congestion.mk
 
 # release sign-off
-# Both revisions are built side by side after synthesis. Each is then judged
+# Both revisions are built side by side after synthesis, their detailed and
+# ECO routes taking turns (flow/back.mk). Each is then judged
 # by the sign-off command and the project's own checks (revision B's include
 # the pin comparison), and each gets its hand-off views, written and checked.
 .PHONY: signoff

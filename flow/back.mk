@@ -16,9 +16,12 @@ DRT_END_ITERATION ?= 64
 # Detailed route is most of a pass (3.6 h at 8 threads for route-a4) and
 # takes its own thread count, pinned like NUM_CORES, so that it repeats
 # exactly. It is on the stage's command line: a change reruns the stage.
-# make signoff routes both revisions side by side, so each takes seven of
-# the machine's 15 cores.
-DRT_CORES := 7
+# Two routes side by side do not fit the machine's 47 GB: on pass-4 each
+# took about 22 GB in its first pass, and the kernel killed revision B's. The
+# routes of both revisions, and their ECO routes, therefore take turns on a
+# lock, with 14 of the 15 cores each.
+DRT_CORES := 14
+ROUTE_LOCK := flock $(CURDIR)/build/.route.lock
 # The sign-off's checks run side by side on this many cores. At 8 the
 # decks (about 19 GB) and the timing (about 17 GB) fit the machine's 47 GB.
 SIGNOFF_CORES := 8
@@ -40,7 +43,7 @@ detail_route: global_route
 	@$(STAGE) detail_route $(BUILD_DIR)/5_2_route.odb flow/detail_route.tcl flow/settings.tcl \
 		$(BUILD_DIR)/5_1_global_route.odb -- \
 		env DRT_END_ITERATION=$(DRT_END_ITERATION) ROUTE_DIRTY=$(ROUTE_DIRTY) \
-		openroad -threads $(DRT_CORES) -no_init -exit flow/detail_route.tcl
+		$(ROUTE_LOCK) openroad -threads $(DRT_CORES) -no_init -exit flow/detail_route.tcl
 
 # ECO on the routed database: repairs on extracted parasitics and an
 # incremental route of the touched nets (flow/eco.tcl). ECO_ROUNDS = 0 passes
@@ -51,7 +54,7 @@ eco: detail_route
 	@$(STAGE) eco $(BUILD_DIR)/5_3_eco.odb flow/eco.tcl flow/settings.tcl flow/corners.tcl constraints/flow.sdc \
 		$(BUILD_DIR)/5_2_route.odb -- \
 		env ECO_ROUNDS=$(ECO_ROUNDS) DRT_END_ITERATION=$(DRT_END_ITERATION) ROUTE_DIRTY=$(ROUTE_DIRTY) \
-		openroad -threads $(DRT_CORES) -no_init -exit flow/eco.tcl
+		$(ROUTE_LOCK) openroad -threads $(DRT_CORES) -no_init -exit flow/eco.tcl
 
 finish: eco
 	@$(STAGE) finish $(BUILD_DIR)/6_final.odb flow/finish.tcl flow/clock_report.tcl flow/corners.tcl constraints/flow.sdc \

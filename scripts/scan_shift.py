@@ -211,12 +211,16 @@ def models(netlist_cells, work):
     result = subprocess.run(["yosys", "-q", "-s", f"{work}/cells.ys"], capture_output=True, text=True)
     if result.returncode != 0:
         fail(f"yosys could not read the cell models:\n{result.stderr[-2000:]}")
-    gates = "".join(CLOCK_GATE.format(name=f"ICGx1_ASAP7_75t_{vt}") for vt in ("L", "SL"))
+    # the Liberty leaves the clock gates without a function, so every size in
+    # the netlist (cloned gates are ICGx4) gets the same latch model
+    gate_names = {f"ICGx1_ASAP7_75t_{vt}" for vt in ("L", "SL")}
+    gate_names |= {cell for cell in netlist_cells if re.match(r"ICGx\w+_ASAP7_75t_\w+$", cell)}
+    gates = "".join(CLOCK_GATE.format(name=name) for name in sorted(gate_names))
     open(f"{work}/clock_gates.v", "w").write(gates)
     defined = set()
     for name in ("cells.v", "macros.v"):
         defined |= set(re.findall(r"^module (\S+)\(", open(f"{work}/{name}").read(), re.M))
-    defined |= {f"ICGx1_ASAP7_75t_{vt}" for vt in ("L", "SL")}
+    defined |= gate_names
     unknown = sorted(set(netlist_cells) - defined)
     if unknown:
         fail(f"no model for {', '.join(unknown[:10])}")

@@ -22,7 +22,7 @@ Each figure names its run; `runs/README.rst` gives the commit of each run.
 | verdict to first part-2 LLR | at most 8 cycles | 5 | bench `test=workload`, `test=ulsch_lead` |
 | leaf loop | one cycle | one cycle on pass-3's placed database with estimated wires; not yet run on a routed database of the current RTL (route-a6's run timed out) | place-p3; signoff-a6 |
 | global route | no overflow | no overflow on both revisions after the tree (pass-4, 17 and 18 extra congestion passes, about 54 min a stage), at the cost of detours that break timing; pass-3 left 618 and 310 after 5 passes | grt-p4; grt-p4b; grt-p3; grt-p3b |
-| detailed route | no violation | pass-4 started on both revisions (seven threads each); first pass: 7,542 router violations after 5 passes | route-a6 |
+| detailed route | no violation | pass-4: revision A started (seven threads); revision B's, started beside it, was killed by the kernel for memory (about 22 GB each), so the routes now take turns; first pass: 7,542 router violations after 5 passes | route-a6 |
 | decode of a 512-bit part 1 | about 2,000 cycles after the last part-1 LLR | 2,148 (C = 1,981 in the decoder) | bench `test=sizes` |
 | cells | at most 225,000 synthesized (corrected at RTL freeze) | 224,106 for the RTL of pass-3, 224,809 with the descriptor staging | rtl-2; `runs/rtl-names.rst` |
 | die area | at most 137,000 um2 (revision A), revision B's outline (116,920 um2) | 136,515.5 um2 and 116,919.9 um2, from the fixed outline | stitch-b-1 |
@@ -57,7 +57,7 @@ The block is one level, so its own timing is its flat timing.
 | `make ci` | the test command: model self-check and sizing sweep, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching with the floorplan check, and `signoff run --early` on that database |
 | `make place` | synthesis and the flow through placement, into `build/ucidmx/` |
 | `make gds` | the flow on to routing, GDS and the layout pictures |
-| `make signoff` | both revisions from a clean checkout to GDS, side by side; then for each the sign-off (`signoff/ucidmx.toml`, `signoff/ucidmx-b.toml`) and the project's own checks, revision B's with the pin comparison; then both revisions' hand-off views, written and checked |
+| `make signoff` | both revisions from a clean checkout to GDS, side by side with their detailed routes taking turns; then for each the sign-off (`signoff/ucidmx.toml`, `signoff/ucidmx-b.toml`) and the project's own checks, revision B's with the pin comparison; then both revisions' hand-off views, written and checked |
 | `make gds-b`, `make signoff-b`, `make pin-compare` | revision B's flow into `build/ucidmx-b/` from revision A's synthesized netlist, its sign-off and own checks, and the pin table of both revisions (`flow/revision_b.mk`) |
 | `make handoff` | GDS, LEF abstract, Liberty models at SS, TT and FF, netlist, SPEF and the SDC of each mode from the final database, with their checks (`flow/handoff.mk`, `doc/handoff.rst`); `REVISION=b` for revision B |
 | `make signoff ROUTE_DIRTY=1 GRT_CONGESTION_ITERATIONS=5 ROUTE_REPAIR=0 DRT_END_ITERATION=5` | the same as a first pass of an unclean design: the route stages carry on past overflow and violations and print them as misses, so that every later check gets a verdict (the settings of run route-a4) |
