@@ -143,3 +143,9 @@ Repair on global-route parasitics would have met such nets first, but it stalled
 
 Both revisions went on to detailed routing with seven threads each (``make -o ... detail_route``, from 16:10 and 16:13 UTC), although setup on global-route parasitics is far from the 30 ps that a detailed route should start from.
 They run to learn whether the detailed router converges on this floorplan and grid and what the decks find at the two-cut stacks, which no earlier pass reached; the timing is left to the ECO stage on extracted parasitics, or to the next pass.
+
+Detailed route
+--------------
+
+Revision B's route, started first, was killed by the kernel for memory four minutes into its first pass (``Out of memory: Killed process 27725 (openroad.bin)``, 21.8 GB resident), while revision A's held 22.6 GB and a CI run in a fresh clone was building beside them; the CI run was stopped so that revision A's route could go on.
+Two routes side by side do not fit the machine's 47 GB, so the routes of both revisions, and their ECO routes, now take turns on a lock at 14 threads each (commit of this record); ``make signoff`` then routes the revisions one after the other.
