@@ -148,4 +148,4 @@ Detailed route
 --------------
 
 Revision B's route, started first, was killed by the kernel for memory four minutes into its first pass (``Out of memory: Killed process 27725 (openroad.bin)``, 21.8 GB resident), while revision A's held 22.6 GB and a CI run in a fresh clone was building beside them; the CI run was stopped so that revision A's route could go on.
-Two routes side by side do not fit the machine's 47 GB, so the routes of both revisions, and their ECO routes, now take turns on a lock at 14 threads each (commit of this record); ``make signoff`` then routes the revisions one after the other.
+Two routes side by side do not fit the machine's 47 GB, so the routes of both revisions, and their ECO routes, now take turns on a lock at 14 threads each (commit fadc8af); ``make signoff`` then routes the revisions one after the other.
