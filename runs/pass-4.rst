@@ -51,7 +51,7 @@ place-p4b     B             -10.5      -22.4       --           62.1 min
 ============  ============  =========  ==========  ===========  ============
 
 Revision A's worst path is a 32-bit counter of the part-1 report (``u_p1_report.truncs``), whose increment synthesis built as a chain of 17 OR gates.
-The machine ran two helpers' runs beside both placements, so the stage times are longer than pass-3's 53.0 and 46.2 minutes.
+Other runs shared the machine with both placements, so the stage times are longer than pass-3's 53.0 and 46.2 minutes.
 
 Clock tree
 ----------

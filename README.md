@@ -31,7 +31,7 @@ Each figure names its run; `runs/README.rst` gives the commit of each run.
 | static IR drop | at most 3% per rail | the sign-off's check with the workload passed on route-a6's old grid (signoff-a6); for the current two-column stacks, scaled from route-a6 to the workload's current, about 1.2% on VDD and 2.0% on VSS (an estimate; the check needs a routed database) | signoff-a6; ir-grid |
 | port budgets | west 400 ps, south 450 ps, east 500 ps, north 2 ns | in the SDCs, not yet judged after routing | |
 | crossings | every crossing listed with its scheme | 8 of 9 items on pass-3's stitched database standing in for the final one, the ninth the stale pending row (removed) | crossings-s2 |
-| make signoff time | at most 6 hours from a clean checkout | not yet measured end to end; pass-4 stages at four threads beside each other and helpers: synthesis 10.2 min, grid 4.9 min, global placement 8.6 min, place 62 to 65 min, clock tree 66 to 69 min, global route 54 min; first pass: detailed route 3.5 h, sign-off 3 h 16 min | pass-4; route-a6; signoff-a6 |
+| make signoff time | at most 6 hours from a clean checkout | not yet measured end to end; pass-4 stages at four threads, two revisions and other runs side by side: synthesis 10.2 min, grid 4.9 min, global placement 8.6 min, place 62 to 65 min, clock tree 66 to 69 min, global route 54 min; first pass: detailed route 3.5 h, sign-off 3 h 16 min | pass-4; route-a6; signoff-a6 |
 | sign-off | SIGNOFF PASS | on route-a6 (run signoff-a6): design, bench, coverage (98.9% lines, 97.6% branches) and mutants pass; antenna, structure, placement, equiv, gate simulation, grid, parasitics, corners, power, ir, sdc, constrained, exceptions and macros pass but for pending rows left from before, now removed; rtl, slack, electrical (3,488 slew pins at SS), clocks (port skew 95.3 ps), crossings (112 unlisted, entries added since), lvs (81 shorts) and drc (18,984 M7 width markers at the grid's via stacks) are open, as are routing (the router's violations) and record; goals pass; the workload's power is 104.61 mW | signoff-a6; mut-d273a11; early-a6 |
 
 ## RTL freeze
