@@ -149,3 +149,16 @@ Detailed route
 
 Revision B's route, started first, was killed by the kernel for memory four minutes into its first pass (``Out of memory: Killed process 27725 (openroad.bin)``, 21.8 GB resident), while revision A's held 22.6 GB and a CI run in a fresh clone was building beside them; the CI run was stopped so that revision A's route could go on.
 Two routes side by side do not fit the machine's 47 GB, so the routes of both revisions, and their ECO routes, now take turns on a lock at 14 threads each (commit fadc8af); ``make signoff`` then routes the revisions one after the other.
+
+Scan chains after the tree
+--------------------------
+
+The project's scan-shift check, run by hand on a netlist written from cts-p4's database (26 December), failed: ``chain 2 reaches 2 scan inputs or ports after u_p1_recover.g_bank[3].u_bank.g_accumulator[3].stored[1]$_DFF_P_``.
+The database's chains were whole.
+Where the regrouping after the tree moved a ``scan_out`` port to the new last register, the port's old net, a buffered copy of the old last register that also feeds logic, kept the port's name, and ``write_verilog`` printed it as the port bit (``.Y(scan_out[2])`` beside ``assign scan_out[2] = ...``), in eight chains.
+The regrouping now renames such a net, and the finish stage renames any net that keeps a port's name before it writes the views.
+With the nets renamed in a copy of the database, all 16 chains trace (2,763 or 2,764 registers each) and the shift simulation passes; the check also needed a model for every clock-gate size, since the clones are ``ICGx4``.
+
+The own checks' self-test ran by hand on pass-4's databases (stitched and clock-tree databases of revision A, the netlist above): 19 of its 21 cases failed on their bad inputs with the injected fault named.
+``scan-shift-enable`` was missed and ``scan-shift-cut`` failed for the wrong reason, both on the port-name fault.
+On the renamed netlist both were run again by hand and fail at their own faults: the cut case with ``chain 4 reaches 0 scan inputs or ports after g_map[1].u_map_builder.part2_placement.spacing[18]$_SDFFE_PP0P_``, the enable case in the simulation with ``SCAN SHIFT FAIL 100 of 3229 bits wrong``.
