@@ -66,6 +66,7 @@ repair-p4      d9653cf clock tree       -18.1      -58.3          14.9   --     
 repair-p4b     d9653cf clock tree       -3.3       -3.3           15.0   --        --    --           ``pass-4.rst``: cts-p4b repaired again with the SDC of d9653cf, 20 min
 grt-p4         d9653cf global route     -695.3     -531,496.7     -112.1 0         --    --           ``pass-4.rst``: on repair-p4, clean after 17 extra passes; detours cost the timing
 grt-p4b        d9653cf global route     -565.4     -242,163.5     -16.7  0         --    --           ``pass-4.rst``: on repair-p4b, clean after 18 extra passes
+route-p4       1d7eaba detailed route   --         --             --     --        --    --           ``pass-4.rst``: first router pass only, 156,352 violations (55 min, 7 threads, 28.8 GB); not finished; revision B's killed for memory
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).

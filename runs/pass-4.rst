@@ -162,3 +162,18 @@ With the nets renamed in a copy of the database, all 16 chains trace (2,763 or 2
 The own checks' self-test ran by hand on pass-4's databases (stitched and clock-tree databases of revision A, the netlist above): 19 of its 21 cases failed on their bad inputs with the injected fault named.
 ``scan-shift-enable`` was missed and ``scan-shift-cut`` failed for the wrong reason, both on the port-name fault.
 On the renamed netlist both were run again by hand and fail at their own faults: the cut case with ``chain 4 reaches 0 scan inputs or ports after g_map[1].u_map_builder.part2_placement.spacing[18]$_SDFFE_PP0P_``, the enable case in the simulation with ``SCAN SHIFT FAIL 100 of 3229 bits wrong``.
+
+Revision A's route (run route-p4, seven threads, from 16:13 UTC) ended its first pass with 156,352 violations after 54 min 38 s, against route-a6's 278,950 in 53 min at eight threads, at a peak of 28.8 GB and 3,199,786 um of wire:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0   1604      0   1102      0    204      0    176      0
+   EOL                  0   7511      0   2285      0   1360      0    402      0    273      0     30
+   Metal Spacing      644   3190      0   5649      0   1586      0   1467      0   8013      0    386
+   Recheck             93  13625      0   8885      0   3074      0   1220      0    530      0     32
+   Short                0   9914    535  14354     97   2747    210   1097    157   1363    235    321
+   eolKeepOut           0  42324      0   7094      0   7399      0   2604      0   1927      0    632
+
+Most of them lie on M2 (eolKeepOut and shorts around the cells' pins) and M3, as in route-a6's first pass.
+The session ended during the route's second pass, so its verdict, the ECO, the finish stage, the GDS and the sign-off of pass-4 did not run; revision B has no detailed route.

@@ -22,7 +22,7 @@ Each figure names its run; `runs/README.rst` gives the commit of each run.
 | verdict to first part-2 LLR | at most 8 cycles | 5 | bench `test=workload`, `test=ulsch_lead` |
 | leaf loop | one cycle | one cycle on pass-3's placed database with estimated wires; not yet run on a routed database of the current RTL (route-a6's run timed out) | place-p3; signoff-a6 |
 | global route | no overflow | no overflow on both revisions after the tree (pass-4, 17 and 18 extra congestion passes, about 54 min a stage), at the cost of detours that break timing; pass-3 left 618 and 310 after 5 passes | grt-p4; grt-p4b; grt-p3; grt-p3b |
-| detailed route | no violation | pass-4: revision A started (seven threads); revision B's, started beside it, was killed by the kernel for memory (about 22 GB each), so the routes now take turns; first pass: 7,542 router violations after 5 passes | route-a6 |
+| detailed route | no violation | pass-4: revision A's route had 156,352 violations after its first pass (route-a6: 278,950), 55 min at seven threads and 28.8 GB, and did not finish in the session; revision B's, started beside it, was killed by the kernel for memory, so the routes now take turns; first pass: 7,542 router violations after 5 passes | route-p4; route-a6 |
 | decode of a 512-bit part 1 | about 2,000 cycles after the last part-1 LLR | 2,148 (C = 1,981 in the decoder) | bench `test=sizes` |
 | cells | at most 225,000 synthesized (corrected at RTL freeze) | 224,106 for the RTL of pass-3, 224,809 with the descriptor staging | rtl-2; `runs/rtl-names.rst` |
 | die area | at most 137,000 um2 (revision A), revision B's outline (116,920 um2) | 136,515.5 um2 and 116,919.9 um2, from the fixed outline | stitch-b-1 |
