@@ -6,11 +6,17 @@ FINAL_CORNERS := SS TT FF
 # The defaults stop at overflow or at a routing violation; a first pass to
 # GDS of an unclean design sets ROUTE_DIRTY = 1 and bounds the passes.
 ROUTE_DIRTY ?= 0
-# Repair on global-route parasitics stalled in its first round of repair_design
-# (grt-p2c-repair, pass-2), so timing, slew and capacitance are repaired after
-# the tree and again in the ECO on extracted parasitics.
+# Repair on global-route parasitics is left to the ECO stage on extracted
+# parasitics: on grt-p4-td the router stopped inside repair_design with
+# GRT-0183 (heap underflow in 3D maze routing on an ordinary three-pin net).
 ROUTE_REPAIR ?= 0
 GRT_CONGESTION_ITERATIONS ?= 50
+# The router keeps the worst tenth of the nets by slack off its detours and
+# puts them on low-resistance layers: on pass-4's tree this took setup on
+# global-route parasitics from -695.3 ps to -62.0 ps (A) and from -565.4 ps
+# to -39.7 ps (B), with no overflow (grt-p4-td, grt-p4b-td).
+GRT_CRITICAL_NETS ?= 10
+GRT_RESISTANCE_AWARE ?= 1
 DRT_END_ITERATION ?= 64
 
 # Detailed route is most of a pass (3.6 h at 8 threads for route-a4) and
@@ -37,6 +43,7 @@ global_route: cts
 	@$(STAGE) global_route $(BUILD_DIR)/5_1_global_route.odb flow/global_route.tcl flow/clock_report.tcl flow/settings.tcl flow/corners.tcl \
 		constraints/flow.sdc $(BUILD_DIR)/4_cts.odb -- \
 		env GRT_CONGESTION_ITERATIONS=$(GRT_CONGESTION_ITERATIONS) ROUTE_REPAIR=$(ROUTE_REPAIR) ROUTE_DIRTY=$(ROUTE_DIRTY) \
+		GRT_CRITICAL_NETS=$(GRT_CRITICAL_NETS) GRT_RESISTANCE_AWARE=$(GRT_RESISTANCE_AWARE) \
 		$(OPENROAD) flow/global_route.tcl
 
 detail_route: global_route

@@ -42,7 +42,7 @@ proc routed_overflow {report args} {
   utl::teeStringBegin
   global_route -congestion_report_file $report {*}$args
   set text [utl::teeStringEnd]
-  if {[regexp -line {^Total\s.*\s(\d+)\s*$} $text -> overflow]} {
+  if {[regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $text -> overflow]} {
     return $overflow
   }
   if {[lsearch $args -end_incremental] < 0} {
@@ -72,28 +72,60 @@ proc env_or {name default} {
   }
   return $default
 }
+# GRT_CRITICAL_NETS is the share of nets, by worst slack on placement
+# parasitics, that the router keeps off detours while it removes overflow
+# (global_route -critical_nets_percentage); 0 leaves it out.
+# GRT_RESISTANCE_AWARE = 1 lets the router put those nets on the layers of
+# lower resistance.
+# On pass-4 the router reached zero overflow only by detouring some
+# thousands of nets, and setup on global-route parasitics fell from -18.1 ps
+# after the tree to -695.3 ps (grt-p4, runs/pass-4.rst).
 set congestion_iterations [env_or GRT_CONGESTION_ITERATIONS 50]
 set route_repair [env_or ROUTE_REPAIR 1]
 set route_dirty [env_or ROUTE_DIRTY 0]
+set critical_nets [env_or GRT_CRITICAL_NETS 0]
+set resistance_aware [env_or GRT_RESISTANCE_AWARE 0]
+
+set route_args [list -congestion_iterations $congestion_iterations -allow_congestion -verbose]
+if {$critical_nets > 0} {
+  # the router ranks nets by the slack that timing gives at this point
+  estimate_parasitics -placement
+  lappend route_args -critical_nets_percentage $critical_nets
+}
+if {$resistance_aware} {
+  lappend route_args -resistance_aware
+}
+puts "global_route $route_args"
 
 file mkdir $::env(BUILD_DIR)/reports
 pin_access
-set overflow [routed_overflow $::env(BUILD_DIR)/reports/congestion.rpt -congestion_iterations $congestion_iterations -allow_congestion -verbose]
+set overflow [routed_overflow $::env(BUILD_DIR)/reports/congestion.rpt {*}$route_args]
 puts "global route overflow: $overflow"
 
 estimate_parasitics -global_routing
 puts "after global route"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_tns -digits 1
 
 # repair on global-route parasitics
+# The route is saved first: on grt-p4-td the router stopped inside
+# repair_design (GRT-0183, heap underflow in 3D maze routing) after 80
+# minutes, and the database with the guides is a valid input for detailed
+# routing on its own.
 if {$route_repair} {
+  write_db $::env(BUILD_DIR)/5_1_global_route_unrepaired.odb
   repair_design -slew_margin 10 -cap_margin 10
   global_route -start_incremental
   detailed_placement
   set overflow [routed_overflow $::env(BUILD_DIR)/reports/congestion_repair_design.rpt -end_incremental]
+  puts "global route overflow after repair_design: $overflow"
 
   estimate_parasitics -global_routing
+  puts "after repair_design"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
   repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
   repair_timing -hold -hold_margin 15 -verbose
   global_route -start_incremental
