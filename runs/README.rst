@@ -67,6 +67,9 @@ repair-p4b     d9653cf clock tree       -3.3       -3.3           15.0   --     
 grt-p4         d9653cf global route     -695.3     -531,496.7     -112.1 0         --    --           ``pass-4.rst``: on repair-p4, clean after 17 extra passes; detours cost the timing
 grt-p4b        d9653cf global route     -565.4     -242,163.5     -16.7  0         --    --           ``pass-4.rst``: on repair-p4b, clean after 18 extra passes
 route-p4       1d7eaba detailed route   --         --             --     --        --    --           ``pass-4.rst``: first router pass only, 156,352 violations (55 min, 7 threads, 28.8 GB); not finished; revision B's killed for memory
+grt-p4-td      27546f3 global route     -62.0      not read       -2.1   0         --    --           ``grt-td.rst``: on repair-p4, critical nets 10% and resistance-aware, 17 extra passes; its repair stopped with GRT-0183 and the route was lost
+grt-p4b-td     27546f3 global route     -39.7      not read       -6.0   0         --    --           ``grt-td.rst``: on repair-p4b, as grt-p4-td, 18 extra passes; stopped by hand in its repair, route lost
+grt-p4-cugr    27546f3 global route     -1,654.5   not read       -56.5  83,861    --    --           ``grt-td.rst``: CUGR, not taken
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).
@@ -80,3 +83,4 @@ It ran again in a fresh clone of commit 74ea5b0 with an empty ``HOME`` on 25 Dec
 It ran again in a fresh clone of commit cd5c731 with an empty ``HOME`` on 26 December (32 min 51 s, beside the flow of pass-3 and other runs) and printed ``ci: 3 passed, 0 failed``: bench 16 of 16, coverage, mutants 2 of 2 items, the floorplan check and the early sign-off's placement, exceptions, constrained and sdc; the lock again not applicable.
 It ran again in a fresh clone of commit 8369c6a (the RTL with the descriptor staging) with an empty ``HOME`` on 26 December (30 min 0 s, beside pass-3's global routes) and printed ``ci: 3 passed, 0 failed``: bench 16 of 16, coverage, mutants 2 of 2 items, the floorplan check and the early sign-off's placement, exceptions, constrained and sdc; the lock again not applicable.
 With its parts side by side and the grid's connectivity check beside global placement, it ran twice in fresh clones of commit 47ca833 with an empty ``HOME`` on 26 December (29 min 36 s and 29 min 19 s, beside other flows at a load average of 11 to 17, ``ci-time.rst``) and printed ``ci: 4 passed, 0 failed``: the model check, bench 16 of 16, coverage, mutants 2 of 2 items, the grid check, the floorplan check and the early sign-off's placement, exceptions, constrained and sdc; the lock again not applicable.
+It ran again in a fresh clone of commit 87ff75e with an empty ``HOME`` on 26 December (28 min 6 s, beside two global routes and a clock-tree trial) and printed ``ci: 4 passed, 0 failed``, the lock again not applicable.

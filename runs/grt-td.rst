@@ -1,0 +1,40 @@
+Timing-driven global route (grt-p4-td, grt-p4b-td, grt-p4-cugr)
+================================================================
+
+Pass-4's global routes (grt-p4, grt-p4b) reached no overflow only by detouring a few thousand nets, and setup on global-route parasitics fell to -695.3 ps (A) and -565.4 ps (B) from -18.1 ps and -3.3 ps on placement estimates after the tree (``pass-4.rst``).
+The worst path of grt-p4 ran through a BUFx2 that drove 105 fF with 468 ps of slew into an OA33 of bank 8's entries, 707.9 ps in one stage.
+The router had been run with no notion of timing.
+
+Three trials re-routed the repaired tree databases of pass-4 (repair-p4, repair-p4b) with the stage script of commit 27546f3 less its last edits (below), 50 congestion passes, four threads, on 26 December from 18:04 UTC, side by side with each other and with a clock-tree trial.
+
+Trials
+------
+
+``global_route -critical_nets_percentage 10 -resistance_aware`` ranks the nets by their slack on placement estimates, keeps the worst tenth off the detours while the congestion passes remove overflow, and lays them on the layers of lower resistance.
+CUGR (``-use_cugr``) is the router's other engine.
+
+=============== ======== ========================= ============ ============ =============== ========= ========== ========================
+run             revision router                    extra passes overflow     wirelength (um) WNS (ps)  hold (ps)  router time
+=============== ======== ========================= ============ ============ =============== ========= ========== ========================
+grt-p4          A        stock                     17           0            3,730,803       -695.3    -112.1     30 min 13 s
+grt-p4-td       A        critical 10%, resistance  17           0            3,642,457       -62.0     -2.1       56 min 26 s
+grt-p4-cugr     A        CUGR, critical 10%        --           83,861       4,361,856       -1,654.5  -56.5      11 min 21 s
+grt-p4b         B        stock                     18           0            3,405,919       -565.4    -16.7      27 min 39 s
+grt-p4b-td      B        critical 10%, resistance  18           0            3,347,494       -39.7     -6.0       50 min 51 s
+=============== ======== ========================= ============ ============ =============== ========= ========== ========================
+
+WNS is setup at SS and hold at FF, both on global-route parasitics right after the route and before any repair.
+Pin access took 17 to 21 minutes more in each run, and each run peaked at about 11 GB.
+
+The timing-driven route costs twice the router's time and saves 2.4% (A) and 1.7% (B) of wirelength, because the critical nets no longer take the detours.
+CUGR left 83,861 of overflow after its maze stage and is not taken.
+
+What went wrong
+---------------
+
+- grt-p4-td went on into ``repair_design`` on global-route parasitics, which stopped after a few minutes with ``[ERROR GRT-0183] Net _110484_: heap underflow during 3D maze routing``. The net is an ordinary three-pin signal net (a NAND2x1 driving an AO221x1 and a BUFx2), with no non-default rule. The database was not yet written, so the route was lost. The stage now writes the route before the repair (``5_1_global_route_unrepaired.odb``), and the flow's default leaves that repair to the ECO stage (``ROUTE_REPAIR = 0``), since the same input at the same thread count would stop the same way.
+- grt-p4b-td was stopped by hand in its ``repair_design``, by a kill aimed at the rerun of grt-p4-td, so its database was lost too and it gives no figure after repair.
+- grt-p4-cugr: the stage read CUGR's ``Total via count`` line (3,089,127) as the overflow, because the parse took any line starting with ``Total``. The parse now takes only the congestion table's total row and fails on any other report. Its ``repair_design`` then stopped with RSZ-0074 (no tree from CUGR's routes for a pin).
+
+Not run: the repairs on global-route parasitics of both revisions (above), and any detailed route of these trials.
+The stage script kept from them (commit 27546f3) differs from the trials' only in the stricter parse, the database written before the repair, and the total negative slack reported after the route instead of before it.
