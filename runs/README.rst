@@ -70,6 +70,7 @@ route-p4       1d7eaba detailed route   --         --             --     --     
 grt-p4-td      27546f3 global route     -62.0      not read       -2.1   0         --    --           ``grt-td.rst``: on repair-p4, critical nets 10% and resistance-aware, 17 extra passes; its repair stopped with GRT-0183 and the route was lost
 grt-p4b-td     27546f3 global route     -39.7      not read       -6.0   0         --    --           ``grt-td.rst``: on repair-p4b, as grt-p4-td, 18 extra passes; stopped by hand in its repair, route lost
 grt-p4-cugr    27546f3 global route     -1,654.5   not read       -56.5  83,861    --    --           ``grt-td.rst``: CUGR, not taken
+grt-p4-td2     27546f3 global route     -62.0      -3,628.4       -2.1   0         --    --           ``grt-td.rst``: the stage through make with the kept settings, repeating grt-p4-td; 82.7 min, 11.1 GB
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).

@@ -36,5 +36,24 @@ What went wrong
 - grt-p4b-td was stopped by hand in its ``repair_design``, by a kill aimed at the rerun of grt-p4-td, so its database was lost too and it gives no figure after repair.
 - grt-p4-cugr: the stage read CUGR's ``Total via count`` line (3,089,127) as the overflow, because the parse took any line starting with ``Total``. The parse now takes only the congestion table's total row and fails on any other report. Its ``repair_design`` then stopped with RSZ-0074 (no tree from CUGR's routes for a pin).
 
+Stage run
+---------
+
+With the kept settings as the flow's defaults, revision A's global-route stage ran again through make at commit 27546f3 (run grt-p4-td2, from 19:34 UTC, four threads) on the same clock-tree database.
+It repeated grt-p4-td exactly (17 extra passes, 3,642,457 um, setup -62.0 ps, hold -2.1 ps) and went on to write the database, in 82.7 minutes with an 11.1 GB peak (53 min 22 s in the router).
+
+============================== ============== ============
+global-route parasitics        grt-p4         grt-p4-td2
+============================== ============== ============
+setup WNS at SS (ps)           -695.3         -62.0
+setup TNS at SS (ps)           -531,496.7     -3,628.4
+hold WNS at FF (ps)            -112.1         -2.1
+worst clock-tree slew (ps)     352.6          161.0
+============================== ============== ============
+
+The worst path left runs from ``u_p1_recover.u_route.routed_rank[10]`` into bank 0's entry 10, 960 ps of logic, launched 457.4 ps and captured 394.6 ps after the clock edge, so 62.8 ps of clock skew works against it.
+Its weakest stages are an OR3x1 with 202.5 ps of output slew and a NAND2x1 driving 15.2 fF, which the ECO stage's repair on extracted parasitics is meant to take.
+The worst clock-tree slew sits at a leaf buffer input near the north edge (``clkbuf_leaf_376_core_clk_regs/A``), where pass-4's leaves hang far from their parents.
+
 Not run: the repairs on global-route parasitics of both revisions (above), and any detailed route of these trials.
 The stage script kept from them (commit 27546f3) differs from the trials' only in the stricter parse, the database written before the repair, and the total negative slack reported after the route instead of before it.
