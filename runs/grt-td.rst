@@ -55,5 +55,10 @@ The worst path left runs from ``u_p1_recover.u_route.routed_rank[10]`` into bank
 Its weakest stages are an OR3x1 with 202.5 ps of output slew and a NAND2x1 driving 15.2 fF, which the ECO stage's repair on extracted parasitics is meant to take.
 The worst clock-tree slew sits at a leaf buffer input near the north edge (``clkbuf_leaf_376_core_clk_regs/A``), where pass-4's leaves hang far from their parents.
 
+Revision B's trial ran again with the repair (run grt-p4b-td2, from 19:35 UTC, the stage script of commit 27546f3 with ``ROUTE_REPAIR = 1``).
+It repeated grt-p4b-td's route (18 extra passes, setup -39.7 ps, hold -6.0 ps, TNS -1,507.5 ps on global-route parasitics) and saved it before the repair.
+Its ``repair_design`` had printed no line beyond its first after 22 minutes and was stopped to leave the memory to revision A's detailed route, so the repair on global-route parasitics has still not been seen to finish on either revision.
+The saved route is kept outside the repository for revision B's detailed route; it is not the stage's output.
+
 Not run: the repairs on global-route parasitics of both revisions (above), and any detailed route of these trials.
 The stage script kept from them (commit 27546f3) differs from the trials' only in the stricter parse, the database written before the repair, and the total negative slack reported after the route instead of before it.
