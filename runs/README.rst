@@ -71,6 +71,7 @@ grt-p4-td      27546f3 global route     -62.0      not read       -2.1   0      
 grt-p4b-td     27546f3 global route     -39.7      not read       -6.0   0         --    --           ``grt-td.rst``: on repair-p4b, as grt-p4-td, 18 extra passes; stopped by hand in its repair, route lost
 grt-p4-cugr    27546f3 global route     -1,654.5   not read       -56.5  83,861    --    --           ``grt-td.rst``: CUGR, not taken
 grt-p4-td2     27546f3 global route     -62.0      -3,628.4       -2.1   0         --    --           ``grt-td.rst``: the stage through make with the kept settings, repeating grt-p4-td; 82.7 min, 11.1 GB
+grt-p4b-td2    27546f3 global route     -39.7      -1,507.5       -6.0   0         --    --           ``grt-td.rst``: grt-p4b-td again, route saved before the repair, which was stopped after 22 min
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).
