@@ -266,8 +266,9 @@ fi
 # clock tree checks
 # The leaf loop gets a multicycle path into the stage registers. The channel
 # memory's clock pin is moved from its leaf to the clk port, which puts it
-# hundreds of ps ahead of the registers. Only an early arrival counts, because
-# the channel memory can already fail late by a few ps on a good tree.
+# well ahead of the registers. Only an early failure counts, because the
+# channel memory can already fail late by a few ps on a good tree, and the
+# size of the lead follows the tree's insertion delay (137 ps on cts-p5).
 if [ -f "$tree_db" ]; then
   cp constraints/func.sdc "$work/multicycle.sdc"
   echo "set_multicycle_path -setup 2 -to [get_cells {u_polar_dec.stage_registers*}]" >> "$work/multicycle.sdc"
@@ -290,7 +291,7 @@ puts "moved [$memory getName]/clk"
 write_db $::env(BAD_DB)
 EDIT
   if GOOD_DB=$tree_db BAD_DB=$work/early_sram.odb $openroad "$work/early_sram.tcl" > "$work/early_sram_edit.log" 2>&1; then
-    expect_failure clock-arrival "^FAIL .*channel_memory.*/clk at .*, -[0-9][0-9][0-9]" \
+    expect_failure clock-arrival "^FAIL .*channel_memory.*/clk at [0-9.]* ps, -[0-9.]* ps from" \
       env CHECKED_CORNER=SS CHECKED_DB="$work/early_sram.odb" $openroad scripts/clock_arrival.tcl
   else
     not_built clock-arrival "see $work/early_sram_edit.log"
