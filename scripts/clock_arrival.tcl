@@ -15,6 +15,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(CHECKED_SPEF)]} {
   read_spef $::env(CHECKED_SPEF)
 } else {
+  # The flow estimates clock wires on M5, where the tree is routed, not at
+  # the platform's 51 ohm/um.
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 set ::clock_tree_built 1
