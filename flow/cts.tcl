@@ -44,6 +44,29 @@ if {[llength $macro_clocks] != 13} {
   error "expected 13 SRAM clock pins, found [llength $macro_clocks]"
 }
 
+# clock muxes
+# On cts-p4 the tree builder moved both muxes from the north pins onto their
+# trees' root buffers, so each clock port drove over 120 um of wire into a
+# repair buffer. They are fixed where global placement put them, and the
+# stage stops if any step moves them.
+set clock_muxes {u_core_clock_mux.u_mux u_ring_clock_mux.u_mux}
+set mux_places {}
+foreach name $clock_muxes {
+  set inst [$block findInst $name]
+  $inst setPlacementStatus FIRM
+  dict set mux_places $name [$inst getLocation]
+}
+
+proc check_muxes {step} {
+  global mux_places
+  dict for {name place} $mux_places {
+    set now [[[ord::get_db_block] findInst $name] getLocation]
+    if {$now ne $place} {
+      error "$step moved $name from $place to $now"
+    }
+  }
+}
+
 # clock gates
 # Every clock gate drives its registers itself, one ICGx4 for each cluster of
 # at most 24 registers within 30 um, placed at the cluster's centre. A larger
@@ -124,6 +147,7 @@ foreach gate $gates {
   }
 }
 detailed_placement
+check_muxes "legalization of the clock gates"
 puts "clock gates: [llength $gates] gates and $clones clones, each driving at most $cluster_sinks registers within $cluster_diameter um"
 
 # clock tree
@@ -133,18 +157,27 @@ puts "clock gates: [llength $gates] gates and $clones clones, each driving at mo
 # SS, under the 60 ps that sign-off allows at typical, and small clusters
 # keep the leaf wires short. The tree's nets get no non-default rule: with
 # one, timing repair after the tree has stopped on ASAP7 with ODB-0445.
+# The builder takes the gates' clock pins as macro sinks and clusters them
+# apart, by default in fours over up to 168 um (cts-p4), so they get the
+# registers' bounds. Tree buffers are SLVT, which the sign-off command's notes
+# on closing (asap7) report as about 13% less insertion than LVT.
+set clock_buffer BUFx12_ASAP7_75t_SL
 repair_clock_inverters
+check_muxes repair_clock_inverters
 clock_tree_synthesis \
-  -buf_list BUFx12_ASAP7_75t_L \
-  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list $clock_buffer \
+  -root_buf $clock_buffer \
   -sink_clustering_enable \
   -sink_clustering_size 16 \
   -sink_clustering_max_diameter 30 \
+  -macro_clustering_size 16 \
+  -macro_clustering_max_diameter 30 \
   -distance_between_buffers 80 \
   -dont_use_dummy_load \
   -apply_ndr none \
-  -clk_nets [join [lmap mux {u_core_clock_mux.u_mux u_ring_clock_mux.u_mux} {[[[$block findInst $mux] findITerm Y] getNet] getName}]] \
+  -clk_nets [join [lmap mux $clock_muxes {[[[$block findInst $mux] findITerm Y] getNet] getName}]] \
   -repair_clock_nets
+check_muxes clock_tree_synthesis
 
 # tree walks
 # A walk goes down from a net through the tree's buffers only. It returns the
@@ -235,23 +268,23 @@ puts [format "tree: %d free registers, median clock arrival %.1f ps; %d clock ga
   [llength $free_flops] $target [llength $core_gates]]
 
 # clock lines
-# An SRAM gets a line of its own from a net of the free
-# tree (never one behind a clock gate): a BUFx12 beside the net's driver, and
-# further BUFx12 repeaters every 40 um at most on the straight way to the pin,
-# because a wire's share of the slew grows with the square of its length (on
-# cts-a7 a single buffer drove 121 um to the channel memory, 253.4 ps of slew
-# at SS against the 60 ps that sign-off allows at typical). The net is chosen
-# by its driver's arrival plus the line's estimated delay: 25 ps and 1 ps a
-# micrometre for a single buffer (measured on a first try of cts-a7), and for
-# a repeated line 45.4 ps, 21.2 ps a repeater and 0.37 ps a micrometre, a
-# least-squares fit to the 13 SRAM arrivals of tree p2b of pass-2 (within 5 ps
-# of each). Taking only nets near the pin instead left slot-buffer banks 2 and
-# 3 of pass-2 at 830 ps against an aim of 713 ps, since no early net lies near.
+# An SRAM, or a leaf buffer far from its branch, gets a line of its own from a
+# net of the free tree (never one behind a clock gate): a clock buffer beside
+# the net's driver, and further repeaters every 40 um at most on the way to
+# the pin, because a wire's share of the slew grows with the square of its
+# length (on cts-a7 a single buffer drove 121 um to the channel memory, 253.4
+# ps of slew at SS against the 60 ps that sign-off allows at typical). The
+# net is chosen by its driver's arrival plus the line's estimated delay: 25 ps
+# and 1 ps a micrometre for a single buffer (measured on a first try of
+# cts-a7), and for a repeated line 45.4 ps, 21.2 ps a repeater and 0.37 ps a
+# micrometre, a least-squares fit to the 13 SRAM arrivals of tree p2b of
+# pass-2 (within 5 ps of each). Taking only nets near the pin instead left
+# slot-buffer banks 2 and 3 of pass-2 at 830 ps against an aim of 713 ps,
+# since no early net lies near.
 set line_reach 40.0
+set line_share 2
 
-proc line_estimate {arrival distance} {
-  global line_reach
-  set repeaters [expr {max(0, int(ceil($distance / $line_reach)) - 1)}]
+proc line_estimate {arrival distance repeaters} {
   if {$repeaters} {
     return [expr {$arrival + 45.4 + 21.2 * $repeaters + 0.37 * $distance}]
   }
@@ -272,15 +305,9 @@ proc line_candidates {nets} {
   return $candidates
 }
 
-# The pins are joined to their nets in the database first and the parasitics
-# estimated again before the buffers go in: on estimated parasitics both
-# connect_pin and a joined pin stop insert_buffer with EST-0104 (inconsistent
-# parasitics state). Each repeater goes in just ahead of the pin, so they are
-# inserted from the driver's end on, one round for all lines at a time. A
-# repeater that falls on a macro is moved to a row by the legalization below.
-# A repeater that would fall in a bank channel, which has no rows, stands at
-# the channel's nearer end instead: the pocket under the north edge, where
-# the banks' clock pins are, or the mouth.
+# A bank channel has no rows below its pocket under the north edge, where the
+# banks' clock pins are. A repeater that would fall in a channel stands at the
+# channel's nearer end instead.
 set channel_keepouts [[odb::dbStringProperty_find [ord::get_db_block] channel_keepouts] getValue]
 
 proc outside_keepouts {x y} {
@@ -294,40 +321,108 @@ proc outside_keepouts {x y} {
   return [list $x $y]
 }
 
+# repeater places
+# Returns the repeaters of a line from a driver to a pin (both in um) and the
+# line's length. A line into a pocket runs through the channel's mouth, with
+# one repeater there and none in the channel. The last repeater of such a
+# line, and of an SRAM's, stands beside the pin: on cts-p4 the bank lines'
+# last repeaters stood at the mouths, and bank 3's drove 96.7 um into its
+# pin with 192 ps of slew at SS. Any other line has its repeaters evenly spaced.
+proc line_points {x y pin_x pin_y beside} {
+  global line_reach channel_keepouts
+  set mouth {}
+  foreach keepout $channel_keepouts {
+    lassign $keepout x0 y0 x1 y1
+    set in_pocket [expr {$pin_x >= $x0 - 1.0 && $pin_x <= $x1 + 1.0 && $pin_y >= $y1}]
+    set driver_in_pocket [expr {$x >= $x0 - 1.0 && $x <= $x1 + 1.0 && $y >= $y1}]
+    if {$in_pocket && !$driver_in_pocket} {
+      set mouth [list [expr {($x0 + $x1) / 2.0}] [expr {$y0 - 1.0}]]
+    }
+  }
+  set points {}
+  if {[llength $mouth]} {
+    lassign $mouth mouth_x mouth_y
+    set leg [expr {abs($mouth_x - $x) + abs($mouth_y - $y)}]
+    set length [expr {$leg + abs($pin_x - $mouth_x) + abs($pin_y - $mouth_y)}]
+    set pieces [expr {max(1, int(ceil($leg / $line_reach)))}]
+    for {set piece 1} {$piece < $pieces} {incr piece} {
+      set fraction [expr {double($piece) / $pieces}]
+      lappend points [outside_keepouts [expr {$x + $fraction * ($mouth_x - $x)}] [expr {$y + $fraction * ($mouth_y - $y)}]]
+    }
+    lappend points $mouth [list $pin_x $pin_y]
+    return [list $points $length]
+  }
+  set length [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+  set pieces [expr {int(ceil($length / $line_reach))}]
+  if {$pieces <= 1} {
+    return [list {} $length]
+  }
+  set last [expr {$beside ? $pieces : $pieces - 1}]
+  for {set piece 1} {$piece <= $last} {incr piece} {
+    set fraction [expr {double($piece) / $pieces}]
+    lappend points [outside_keepouts [expr {$x + $fraction * ($pin_x - $x)}] [expr {$y + $fraction * ($pin_y - $y)}]]
+  }
+  list $points $length
+}
+
+# The pins are joined to their nets in the database first and the parasitics
+# estimated again before the buffers go in: on estimated parasitics both
+# connect_pin and a joined pin stop insert_buffer with EST-0104 (inconsistent
+# parasitics state). Each repeater goes in just ahead of the pin, so they are
+# inserted from the driver's end on, one round for all lines at a time. A
+# repeater that falls on a macro is moved to a row by the legalization below.
 proc clock_lines {entries candidates} {
-  global line_reach
+  global clock_buffer line_share
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set chosen {}
+  set uses {}
   foreach entry $entries {
-    lassign $entry iterm aim
-    set pin [$iterm getBBox]
-    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    lassign $entry iterms aim
+    set iterm [lindex $iterms 0]
+    set beside [[[$iterm getInst] getMaster] isBlock]
+    set pin_x 0.0
+    set pin_y 0.0
+    foreach pin $iterms {
+      set box [$pin getBBox]
+      set pin_x [expr {$pin_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $iterms]}]
+      set pin_y [expr {$pin_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $iterms]}]
+    }
     set best ""
     set best_score 0
     foreach candidate $candidates {
       lassign $candidate net inst x y arrival
-      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-      set score [expr {abs([line_estimate $arrival $distance] - $aim) + 0.05 * $distance}]
+      if {[dict exists $uses [$net getName]] && [dict get $uses [$net getName]] >= $line_share} {
+        continue
+      }
+      lassign [line_points [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $pin_x $pin_y $beside] points length
+      set score [expr {abs([line_estimate $arrival $length [llength $points]] - $aim) + 0.05 * $length}]
       if {$best eq "" || $score < $best_score} {
         set best $candidate
         set best_score $score
-        set best_distance $distance
+        set best_points $points
+        set best_length $length
       }
     }
     lassign $best net inst x y arrival
-    $iterm connect $net
-    set repeaters [expr {max(0, int(ceil($best_distance / $line_reach)) - 1)}]
+    dict incr uses [$net getName]
+    set loads {}
+    foreach pin $iterms {
+      if {[$pin getNet] ne "NULL"} {
+        $pin disconnect
+      }
+      $pin connect $net
+      lappend loads "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    }
     set name [regsub -all {[^A-Za-z0-9_]+} [[$iterm getInst] getName] _]
-    set load "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    lappend chosen [list $load $name $x $y $pin_x $pin_y $repeaters]
-    puts [format "%s clocked from %s (arrival %.1f ps, aim %.1f ps), %.1f um away, %d repeaters" $load [$net getName] \
-      $arrival $aim $best_distance $repeaters]
+    set load [lindex $loads 0]
+    lappend chosen [list $loads $name $x $y $best_points [line_estimate $arrival $best_length [llength $best_points]]]
+    puts [format "%s (%d pins) clocked from %s (arrival %.1f ps, aim %.1f ps, estimate %.1f ps), %.1f um away, %d repeaters" $load \
+      [llength $loads] [$net getName] $arrival $aim [line_estimate $arrival $best_length [llength $best_points]] $best_length [llength $best_points]]
   }
   estimate_parasitics -placement
   foreach entry $chosen {
-    lassign $entry load name x y
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list $load] \
+    lassign $entry loads name x y
+    insert_buffer -buffer_cell $clock_buffer -load_pins $loads \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name ${name}_clock_buffer -net_name ${name}_clock
   }
   estimate_parasitics -placement
@@ -335,15 +430,12 @@ proc clock_lines {entries candidates} {
   while {1} {
     set inserted 0
     foreach entry $chosen {
-      lassign $entry load name x y pin_x pin_y repeaters
-      if {$round > $repeaters} {
+      lassign $entry loads name x y points
+      if {$round > [llength $points]} {
         continue
       }
-      set fraction [expr {double($round) / ($repeaters + 1)}]
-      set location [outside_keepouts [expr {($x + $fraction * ($pin_x - $x)) / double($dbu)}] \
-        [expr {($y + $fraction * ($pin_y - $y)) / double($dbu)}]]
-      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list $load] \
-        -location $location -buffer_name ${name}_clock_repeater_$round -net_name ${name}_clock_$round
+      insert_buffer -buffer_cell $clock_buffer -load_pins $loads \
+        -location [lindex $points [expr {$round - 1}]] -buffer_name ${name}_clock_repeater_$round -net_name ${name}_clock_$round
       incr inserted
     }
     if {!$inserted} {
@@ -352,7 +444,129 @@ proc clock_lines {entries candidates} {
     estimate_parasitics -placement
     incr round
   }
+  set errors [lsort -real [lmap entry $chosen {
+    lassign $entry loads name x y points estimate
+    expr {[get_property [sta::find_pin [string map {\\ {}} [lindex $loads 0]]] arrival_max_rise] - $estimate}
+  }]]
+  puts [format "clock lines: %d, arrival less estimate %.1f to %.1f ps, median %.1f ps" [llength $errors] \
+    [lindex $errors 0] [lindex $errors end] [median $errors]]
 }
+
+# far leaves
+# On cts-p4, 102 leaf buffers of the register tree stood more than 40 um from
+# the driver of their input net, in the pockets under the north edge and in
+# the south-west corner, and their 1,538 registers made the latest tail
+# (median 522.0 ps late at SS against 491.6 ps for all free registers). Each
+# such leaf gets a line of its own, aimed at the leaves' median input arrival.
+# Buffers left without loads, such as the tree's long-wire repairs, go.
+set leaf_reach 40.0
+set leaf_nets {}
+set leaves {}
+foreach net $free_nets {
+  set driver [driver_of $net]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set registers 0
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      incr buffers
+    } elseif {![string match ICG* [$master getName]] && [$master isSequential]} {
+      incr registers
+    }
+  }
+  if {$registers && !$buffers} {
+    dict set leaf_nets [$net getName] 1
+    lappend leaves [$driver getInst]
+  }
+}
+set leaf_aim [median [lmap leaf $leaves {arrival_at $leaf A}]]
+set far_leaves {}
+set old_nets {}
+foreach leaf $leaves {
+  set input [[$leaf findITerm A] getNet]
+  set parent [[driver_of $input] getInst]
+  lassign [$parent getLocation] parent_x parent_y
+  lassign [$leaf getLocation] x y
+  if {(abs($x - $parent_x) + abs($y - $parent_y)) / double($dbu) > $leaf_reach} {
+    lappend far_leaves $leaf
+    lappend old_nets $input
+  }
+}
+set far_before [lmap leaf $far_leaves {arrival_at $leaf A}]
+puts [format "far leaves: %d of %d leaf buffers more than %.0f um from their driver, aim %.1f ps" \
+  [llength $far_leaves] [llength $leaves] $leaf_reach $leaf_aim]
+
+# Far leaves lie in groups, up to 20 in one pocket, and on trial cts-p5a a
+# line of its own for each took 21 lines from the trunk net ahead of the
+# tree's root, which made every register 23 ps later. Up to four leaves
+# within 20 um of each other share a line, and a net feeds two lines at most.
+set leaf_group 4
+set leaf_spread 20.0
+set far_groups {}
+set pending $far_leaves
+while {[llength $pending]} {
+  set seed [lindex $pending 0]
+  lassign [$seed getLocation] seed_x seed_y
+  set group {}
+  set rest {}
+  foreach leaf $pending {
+    lassign [$leaf getLocation] x y
+    if {[llength $group] < $leaf_group && (abs($x - $seed_x) + abs($y - $seed_y)) / double($dbu) <= $leaf_spread} {
+      lappend group [$leaf findITerm A]
+    } else {
+      lappend rest $leaf
+    }
+  }
+  lappend far_groups [list $group $leaf_aim]
+  set pending $rest
+}
+if {[llength $far_before]} {
+  puts [format "far leaves: input arrival %.1f to %.1f ps, median %.1f ps before their lines" \
+    [tcl::mathfunc::min {*}$far_before] [tcl::mathfunc::max {*}$far_before] [median $far_before]]
+}
+set candidates {}
+foreach candidate [line_candidates $free_nets] {
+  if {![dict exists $leaf_nets [[lindex $candidate 0] getName]]} {
+    lappend candidates $candidate
+  }
+}
+clock_lines $far_groups $candidates
+
+set removed 0
+while {[llength $old_nets]} {
+  set net [lindex $old_nets 0]
+  set old_nets [lrange $old_nets 1 end]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      incr loads
+    }
+  }
+  set driver [driver_of $net]
+  if {$loads || [llength [$net getBTerms]] || $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set inst [$driver getInst]
+  lappend old_nets [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr removed
+}
+estimate_parasitics -placement
+set far_after [lmap leaf $far_leaves {arrival_at $leaf A}]
+if {[llength $far_after]} {
+  puts [format "far leaves: input arrival %.1f to %.1f ps, median %.1f ps after their lines; %d buffers left without loads removed" \
+    [tcl::mathfunc::min {*}$far_after] [tcl::mathfunc::max {*}$far_after] [median $far_after] $removed]
+}
+lassign [tree_walk $core_root] free_flops core_gates free_nets
+set target [flop_median $free_flops]
+puts [format "tree with the far leaves' lines: median clock arrival %.1f ps" $target]
 
 set balance_tolerance 12.0
 set gate_flops {}
@@ -446,13 +660,130 @@ foreach entry $macro_clocks {
   if {$root_name ne [$core_root getName]} {
     error "[[$iterm getInst] getName] was clocked from $root_name, not from the core's clock mux"
   }
-  lappend entries [list $iterm $sram_target]
+  lappend entries [list [list $iterm] $sram_target]
 }
 clock_lines $entries [line_candidates $free_nets]
 foreach entry $macro_clocks {
   set macro [[lindex $entry 0] getInst]
-  puts [format "%s clock arrival %.1f ps (aim %.1f ps)" [$macro getName] [arrival_at $macro clk] $sram_target]
+  set pin [sta::find_pin [string map {\\ {}} "[$macro getName]/clk"]]
+  puts [format "%s clock arrival %.1f ps (aim %.1f ps), slew %.1f ps" [$macro getName] [arrival_at $macro clk] $sram_target \
+    [get_property $pin slew_max]]
 }
+
+# port registers
+# The sign-off's clocks check holds the registers on port paths to 50 ps of
+# each other. On cts-p4 they spread over 61.2 ps (mid arrival at SS), the
+# earliest being free registers near the tree's centre. In each round a delay
+# buffer goes in front of the leaf buffer or gate of every port register more
+# than 25 ps before the registers' mean, as for the gated branches. The
+# registers are found as the clock-arrival check finds them, by a walk from
+# each port through combinational cells.
+proc port_registers {bterm} {
+  set found {}
+  set pending [list [$bterm getNet]]
+  set seen {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set inward [expr {[$bterm getIoType] eq "INPUT" ? [$iterm getIoType] eq "INPUT" : [$iterm getIoType] eq "OUTPUT"}]
+      if {!$inward} {
+        continue
+      }
+      if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+        dict set found [string map {\\ {}} [$inst getName]] 1
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {[[$other getMTerm] getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {[$bterm getIoType] eq "INPUT" && [$other getIoType] eq "OUTPUT"} {
+          lappend pending [$other getNet]
+        } elseif {[$bterm getIoType] ne "INPUT" && [$other getIoType] eq "INPUT"} {
+          lappend pending [$other getNet]
+        }
+      }
+    }
+  }
+  dict keys $found
+}
+
+proc mid_arrival {name} {
+  set late [corner_arrival $name slow max]
+  set early [corner_arrival $name slow min]
+  if {$late eq "" || $early eq ""} {
+    return ""
+  }
+  expr {($late + $early) / 2.0}
+}
+
+set port_names {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(clk|cfg_clk|scan_clk|rst_n|cfg_rst_n|test_mode|scan_en|scan_in|scan_out)} [$bterm getName]]} {
+    continue
+  }
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach name [port_registers $bterm] {
+    dict set port_names $name 1
+  }
+}
+set port_tolerance 25.0
+set port_delays 0
+for {set round 1} {$round <= 4} {incr round} {
+  set all {}
+  set ports {}
+  foreach register [all_registers -clock clk -edge_triggered] {
+    set pin [get_pins -of_objects $register -filter "is_clock==1"]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    set time [mid_arrival [get_full_name $pin]]
+    if {$time eq ""} {
+      continue
+    }
+    lappend all $time
+    if {[dict exists $port_names [get_full_name $register]]} {
+      lappend ports [list $pin $time]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  set times [lmap entry $ports {lindex $entry 1}]
+  set drivers {}
+  foreach entry $ports {
+    lassign $entry pin time
+    if {$mean - $time <= $port_tolerance} {
+      continue
+    }
+    set inst [[driver_of [[sta::sta_to_db_pin $pin] getNet]] getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      dict set drivers [$inst getName] A
+    } elseif {[string match ICG* $master]} {
+      dict set drivers [$inst getName] CLK
+    }
+  }
+  puts [format "port registers, round %d: %d, mid arrival %.1f to %.1f ps at SS, mean of all registers %.1f ps; %d early clock nets" \
+    $round [llength $ports] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean [dict size $drivers]]
+  if {![dict size $drivers] || $round == 4} {
+    break
+  }
+  dict for {name pin} $drivers {
+    set inst [$block findInst $name]
+    insert_buffer -buffer_cell $delay_buffer -load_pins [list "$name/$pin"] -location [location_um $inst] \
+      -buffer_name port_delay_$port_delays -net_name port_delay_$port_delays
+    incr port_delays
+  }
+  estimate_parasitics -placement
+}
+puts "port registers: $port_delays delay buffers"
 
 # scan order by clock net
 # The chains were stitched by place before the tree existed, so most hops ran
@@ -607,10 +938,15 @@ puts "scan order: hops between clock nets $crossings_before before, $crossings_a
 
 # legalization
 detailed_placement
+check_muxes "legalization after the tree"
 estimate_parasitics -placement
 
 # The tree can be judged before repair, which takes most of the stage.
 if {[info exists ::env(CTS_STOP_AFTER_TREE)]} {
+  foreach clock {clk cfg_clk} {
+    report_tree_corners $clock
+  }
+  report_clock_slew
   write_db $::env(BUILD_DIR)/4_1_tree.odb
   exit
 }
@@ -624,7 +960,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 puts "before repair"
-report_clock_latency
+foreach clock {clk cfg_clk} {
+  report_tree_corners $clock
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -645,10 +983,13 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+check_muxes "repair after the tree"
 write_db $::env(BUILD_DIR)/4_cts.odb
 
 # results
-report_clock_latency
+foreach clock {clk cfg_clk} {
+  report_tree_corners $clock
+}
 report_clock_slew
 foreach corner {slow fast} {
   puts "corner $corner"
