@@ -5,7 +5,8 @@ UCIDMX has three clock ports, all on the north edge.
 ``clk`` and ``cfg_clk`` each pass a ``clock_mux`` (an ``AO22x2`` kit cell), which selects ``scan_clk`` while ``test_mode`` is high, so every register of the block shifts on ``scan_clk``.
 The trees start at the mux outputs, the core clock and the ring clock.
 Behind them the core clock feeds the 956 clock gates of the ``clock_gate`` wrapper and their clones.
-The clock muxes stand at the north pins that feed them (moved there after global placement), so no port drives a long wire and the trees grow from the pins.
+The clock muxes stand at the north pins that feed them, where global placement puts them, so no port drives a long wire.
+The clock-tree stage fixes them there, and the tree builder buffers the way from each mux to the root of its tree.
 ``flow/cts.tcl`` builds the trees on the placed database and writes ``4_cts.odb``.
 
 Structure
@@ -14,18 +15,21 @@ Structure
 =========================== =====================================================================================
 item                        choice
 =========================== =====================================================================================
-buffer                      ``BUFx12_ASAP7_75t_L`` at every level, root included
+buffer                      ``BUFx12_ASAP7_75t_SL`` at every level, root included, and in every clock line
+clock muxes                 fixed at the north pins; the stage fails if any step moves them
 clock gates                 ``ICGx4``, each driving one cluster of at most 24 registers within 30 um, at its centre; larger gates are cloned
 trees built                 the two mux outputs only (``-clk_nets``)
-leaf clusters               at most 16 sinks within 30 um
+leaf clusters               at most 16 sinks within 30 um, for registers and for clock gates alike
 buffer distance             80 um on long branches
 non-default rules           none (``-apply_ndr none``)
 dummy loads                 none (the tree builder finds no layout for its dummy inverters, CTS-0118)
 wire estimate               M5 resistance and capacitance (``set_wire_rc -clock -layer M5``)
 clock routing layers        M4 to M7
+far leaves                  a clock line of its own for every group of register-tree leaf buffers more than 40 um from their driver
 gated branches              a ``BUFx4`` in front of a clock gate, per round, until its registers' median is within 12 ps of the free registers'
 ring tree                   ``BUFx4`` buffers after the ring's clock mux until the ring's median is within 12 ps of the core's
-SRAM clock pins             taken off the tree before it is built, then one ``BUFx12`` per SRAM on the free-tree net that gives the aimed arrival, with repeaters every 40 um at most
+SRAM clock pins             taken off the tree before it is built, then one clock line per SRAM from the free-tree net that gives the aimed arrival, with repeaters every 40 um at most and the last one beside the pin
+port registers              a ``BUFx4`` in front of the leaf buffer or gate of every port register more than 25 ps before the registers' mean, per round
 scan order                  regrouped after the tree so that consecutive registers of a chain share a clock net
 repair after the tree       slew and capacitance, then setup at both corners, then hold
 =========================== =====================================================================================
@@ -34,9 +38,31 @@ The platform estimates every clock wire at 51 ohm/um, while the tree routes on M
 The stock figure overstates the insertion delay by about 40% and builds the tree for the wrong load, so the clock wires are estimated as M5.
 
 One strong buffer type keeps the slew at every clock pin low at SS, where the tree is built to the 60 ps that sign-off allows at typical.
+The buffers are SLVT, for which the sign-off command's notes on closing (section asap7) report about 13% less insertion delay than LVT in a ``BUFx12`` tree.
 Small leaf clusters keep the leaf wires short, because the leaf wire, not the buffer, sets the slew at a register.
 
 Non-default rules are left off because timing repair after the tree has stopped with ODB-0445 on ASAP7 when the tree's nets carried one.
+
+The tree builder takes the clock pins of the gates as macro sinks and builds a tree of its own for them, beside the register tree and from the same mux.
+Left to its defaults it clustered the gates in fours over up to 168 um, and on cts-p4 a gate-tree leaf net spanned 174.9 um.
+The gates are therefore clustered with the registers' bounds.
+
+Clock muxes
+-----------
+
+On cts-p4 the tree builder moved both clock muxes from the north pins onto the root buffers of their trees, so ``clk`` drove 122 um of wire from its pin into a repair buffer with 112 ps of slew, and ``scan_clk`` 217 um through another.
+The stage now sets both muxes ``FIRM`` before the tree is built and compares their places with those of the placed database after every step that can move a cell, and it stops if one has moved.
+The tree builder then drives the way from the mux to the tree's root through its own buffers.
+
+Far leaves
+----------
+
+The register tree ends in leaf buffers that stand at the centres of their clusters, and some clusters lie where the tree's last branch does not reach.
+On cts-p4, 102 leaf buffers stood more than 40 um from the driver of their input net, in the pockets under the north edge between the slot-buffer banks and in the south-west corner.
+Their 1,538 registers were clocked late (median 522.0 ps at SS against 491.6 ps for all free registers), and the latest 1% of the core's registers lay almost all in those places, with 114 to 198 ps of slew at the leaf inputs.
+After the tree, such leaves are collected, up to four within 20 um of each other share a line, and each line is built as for an SRAM, aimed at the median input arrival of all leaf buffers.
+A net of the tree feeds at most two lines: on trial cts-p5a, with a line for each leaf and no bound, 21 lines took the trunk net between the core's mux and the tree's root, and every register came 23 ps later.
+Buffers that lose their last load, such as the tree's own long-wire repairs in the south-west corner, are removed.
 
 Clock gates
 -----------
@@ -74,17 +100,29 @@ SRAM clock pins
 
 The tree builder puts macros on a tree of their own, and the sign-off command's notes on closing (section asap7) report SRAMs clocked up to 150 ps before the registers that exchange data with them, which turns into hold buffers on every SRAM input.
 The 13 SRAM clock pins are therefore disconnected before the tree is built.
-Afterwards each SRAM gets a ``BUFx12`` of its own, driven by a net of the free tree, never one behind a clock gate, and placed beside that net's driver, so that it drives the wire to the pin alone.
+Afterwards each SRAM gets a clock buffer of its own, driven by a net of the free tree, never one behind a clock gate, and placed beside that net's driver, so that it drives the wire to the pin alone.
 The net is chosen by its arrival: the one whose driver's arrival plus 25 ps for the buffer and 1 ps for each micrometre to the pin comes nearest the free registers' median less 30 ps.
 The lead gives the reads (240 ps from clock to data at SS) a little more of the cycle, and stays inside the clock-arrival check's bound of 50 ps from the registers' mean.
 The delay figures were measured on a first try of cts-a7, which took the buffer and wire as 30 ps and missed the aim by up to 138 ps; with them the 13 pins landed between 719.5 and 735.8 ps against an aim of 731.2 ps.
-A line longer than 40 um is cut into equal pieces by further ``BUFx12`` repeaters on the straight line from the driver to the pin, because a wire's share of the slew grows with the square of its length: on cts-a7 the channel memory's single buffer drove 121 um, and its pin had the design's worst clock slew, 253.4 ps at SS against the 60 ps that sign-off allows at typical.
-A repeater that would fall in a bank channel, which has no rows below its pocket, stands at the channel's nearer end instead, in the pocket under the north edge beside the banks' clock pins or at the mouth.
-On pass-4 this left bank 1 of revision A 54.7 ps before the registers' mean at SS (placement estimates), its line started from a root-level net 259 um away (``runs/pass-4.rst``).
+A line longer than 40 um is cut by further repeaters on the straight line from the driver to the pin, because a wire's share of the slew grows with the square of its length: on cts-a7 the channel memory's single buffer drove 121 um, and its pin had the design's worst clock slew, 253.4 ps at SS against the 60 ps that sign-off allows at typical.
+The last repeater of an SRAM's line stands beside the pin, and the others share the way to it evenly.
+A bank's clock pin lies in the pocket under the north edge, at the top of a channel that has no rows below the pocket.
+A line to it runs straight to the channel's mouth, with a repeater there, and on through the channel to a repeater in the pocket beside the pin.
+Up to pass-4 the repeaters that fell in a channel were moved to its nearer end, so that a bank's last repeater often stood at the mouth: bank 3's drove 96.7 um into its pin, with 192.1 ps of slew at SS, and banks 0 to 2 saw 109 to 124 ps.
+A repeater elsewhere that falls in a channel still stands at the channel's nearer end.
 A repeated line is estimated as 45.4 ps, 21.2 ps a repeater and 0.37 ps a micrometre, a least-squares line through the 13 arrivals of tree p2b of pass-2, whose repeated lines the single-wire figures had put 17 to 49 ps too late.
 With it, tree p2c clocked the 13 pins between 706.1 and 728.9 ps against an aim of 713.0 ps, four of them through two repeaters (``runs/pass-2.rst``).
 Taking only nets within 40 to 45 um of the pin instead left slot-buffer banks 2 and 3 on late nets (830 ps), since no early net lies near them.
 The earlier rule, one buffer beside the leaf buffer nearest to the pin, left the SRAMs at the arrival of whichever leaf was nearest: on cts-a6 map 2's SRAM was clocked at 784.3 ps and the register that takes its read at 593.9 ps.
+
+Port registers
+--------------
+
+The sign-off's clocks check holds the registers on port paths of ``clk`` to within 50 ps of each other.
+On cts-p4 they spread over 61.2 ps (mid arrival at SS), the earliest being free registers on short paths near the root and the latest a clone of a gate in the ingress.
+After the SRAM lines, the stage finds these registers as the clock-arrival check does, by walking from each data port through combinational cells, and takes their mid arrival at SS against the mean of all registers of ``clk``.
+In each round a ``BUFx4`` goes in front of the leaf buffer or the gate that clocks a port register more than 25 ps before that mean, which delays its whole leaf, and the rounds end when none is left (four at most).
+A port register more than 25 ps after the mean is only reported.
 
 Scan order
 ----------
@@ -115,6 +153,8 @@ Checks
 ------
 
 ``scripts/clock_arrival.tcl`` reads the final database with its extracted parasitics, one corner a session (SS, TT, FF), and prints for ``clk`` and ``cfg_clk`` the insertion delay and skew over all registers and over the registers on port paths.
+Given a placed database without parasitics, it estimates the clock wires as M5, as the flow does.
+The stage itself reports each clock's registers one corner at a time (minimum, 1st percentile, median, 99th percentile and maximum of the late arrival, and the earliest early arrival), because a report of both corners together pairs the FF minimum with the SS maximum.
 It fails when an SRAM clock pin lies further from the registers' mean arrival than 5% of the period or 30 ps, whichever is larger, or when a register has no propagated arrival.
 The port-register skew itself is judged by sign-off and only printed here.
 
@@ -131,6 +171,9 @@ cts-a1            as cts-a6, placement of place-a-1      598 to 708 (5-95%) +196
 p2c               as cts-a6, delay chains on every path  698 to 939         706.1 to 728.9 ps    ``runs/pass-2.rst``
 cts-t4            gates cloned, direct drive, no chains  477 to 525 (5-95%) 480 to 513 ps        ``runs/pass-3.rst``, tree only
 cts-p3b           this flow, revision B                  449 to 508 (5-95%) 465.8 to 493.2 ps    ``runs/pass-3.rst``, after repair
+cts-p4            as cts-p3b, revision A                 465 to 558 (1-99%) 464.9 to 510.2 ps    ``runs/cts-p5.rst``, after repair
+cts-p5            this flow, revision A                  403 to 479 (1-99%) 393.7 to 434.8 ps    ``runs/cts-p5.rst``, before repair
 ================= ====================================== ================== ==================== ==========================================
 
-The structure described above is that of cts-t4 and of this flow. Its own runs cts-p3 and cts-p3b took 59.6 and 54.0 minutes with repair, against 2 h 10 min for p2c, and left 6,980 and about 1,080 hold buffers against 20,924 (``runs/pass-3.rst``).
+The structure described above is that of cts-p5; cts-t4 to cts-p4 had LVT buffers, the gates clustered in fours, the muxes moved onto the roots and no far-leaf lines.
+Runs cts-p3 and cts-p3b took 59.6 and 54.0 minutes with repair, against 2 h 10 min for p2c, and left 6,980 and about 1,080 hold buffers against 20,924 (``runs/pass-3.rst``).
