@@ -5,7 +5,7 @@ Revision A's clock tree was built again on pass-4's placed database (``3_3_place
 The stage now uses SLVT tree buffers, clusters the clock gates as tightly as the registers, holds both clock muxes at the north pins, gives far leaf buffers lines of their own, puts the last repeater of an SRAM's line beside its pin, and delays the leaves of early port registers.
 The whole stage ran once (run cts-p5, ``openroad -threads 4``, from 19:18 UTC on 26 December), after one trial of the tree alone (cts-p5a).
 All figures are placement estimates with the clock wires as M5, as the flow times the tree, not sign-off figures.
-The figures of cts-p4 come from an analysis of its repaired database with the same estimates, unless the row names the stage log.
+The figures of cts-p4 come from its repaired database with the same estimates, unless the row names the stage log.
 
 Results
 -------
@@ -24,9 +24,10 @@ Against cts-p4:
 figure                                              cts-p4                         cts-p5
 =================================================== ============================== ==============================
 free registers' median, SS late (stage log)         494.6 ps                       433.4 ps, 434.5 ps with the lines
-core registers, SS late: min, p1, p99, max          441.0, 464.8, 557.7, 618.7 ps  349.6, 403.2, 479.4, 515.2 ps
-core registers, SS late: p1 to p99                  92.9 ps                        76.2 ps
-core registers, FF: earliest early, latest late     245.6, 411.6 ps                201.1, 349.3 ps
+core registers, SS late: min, p1, median           441.0, 464.8, 496.8 ps         349.6, 403.2, 446.7 ps
+core registers, SS late: p99, max, skew             557.7, 618.7, 177.7 ps         479.4, 515.2, 165.6 ps
+core registers, FF late: min, median, max           279.1, 311.8, 411.6 ps         227.2, 298.7, 349.3 ps
+core registers, FF: earliest early arrival          242.8 ps                       201.1 ps
 port registers of ``clk``, mid at SS                425.7 to 486.9 ps (61.2 ps)    392.5 to 436.5 ps (44.0 ps)
 SRAM clock pins, SS late                            464.9 to 510.2 ps              393.7 to 434.8 ps (aim 416.0)
 bank clock-pin slews, SS                            109.4 to 192.1 ps              40.7 to 63.2 ps
@@ -42,9 +43,9 @@ hold after repair, FF: ``clk``, ``scan_clk``        13.4, 13.4 ps               
 stage time, peak memory                             69.2 min, 6.1 GB               92.1 min, 7.0 GB
 =================================================== ============================== ==============================
 
-The core figures of cts-p4 count the lockup latches with the registers; cts-p5's are the stage's own report over the 43,998 edge-triggered registers.
+The core rows are the per-corner report of ``flow/clock_report.tcl`` over the 43,998 edge-triggered registers of ``clk``, for cts-p4 run on its repaired database in a session of its own.
 The SLVT buffers and the tighter gate tree took about 61 ps off the free registers' median (494.6 to 433.4 ps in the stage logs).
-The 99th percentile fell by 78.3 ps and the maximum by 103.5 ps, against about 50 ps at the median of all core registers, and the rest is the far leaves' lines.
+The 99th percentile fell by 78.3 ps and the maximum by 103.5 ps, against 50.1 ps at the median of all core registers, and the rest is the far leaves' lines.
 
 Causes and fixes
 ----------------
