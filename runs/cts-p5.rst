@@ -24,7 +24,7 @@ Against cts-p4:
 figure                                              cts-p4                         cts-p5
 =================================================== ============================== ==============================
 free registers' median, SS late (stage log)         494.6 ps                       433.4 ps, 434.5 ps with the lines
-core registers, SS late: min, p1, median           441.0, 464.8, 496.8 ps         349.6, 403.2, 446.7 ps
+core registers, SS late: min, p1, median            441.0, 464.8, 496.8 ps         349.6, 403.2, 446.7 ps
 core registers, SS late: p99, max, skew             557.7, 618.7, 177.7 ps         479.4, 515.2, 165.6 ps
 core registers, FF late: min, median, max           279.1, 311.8, 411.6 ps         227.2, 298.7, 349.3 ps
 core registers, FF: earliest early arrival          242.8 ps                       201.1 ps
@@ -37,7 +37,7 @@ far leaf buffers (over 40 um from their driver)     102                         
 setup before repair, hold before repair (log)       -1,254.6, -125.8 ps            -1,246.7, -82.1 ps
 worst clock-pin slew after repair (stage report)    198.3 ps                       102.1 ps (a lockup latch)
 SLVT share (``scripts/slvt_share.py``)              11.9% (29,624 of 248,945)      12.5% (30,891 of 246,440)
-hold buffers (``hold*`` in the database)            8,281                          7,882
+hold buffers, ``hold*`` in the database             8,329 (stage log 8,281)        7,882
 setup after repair, SS (stage)                      -148.5 ps (SDC before d9653cf) -127.5 ps, TNS -1,877.1 ps
 hold after repair, FF: ``clk``, ``scan_clk``        13.4, 13.4 ps                  11.4, 11.4 ps
 stage time, peak memory                             69.2 min, 6.1 GB               92.1 min, 7.0 GB
@@ -91,7 +91,8 @@ Setup was repaired to -127.5 ps at SS (TNS -1,877.1 ps), with 86 endpoints left,
 The worst path ends at ``u_p1_report.truncs[31]``, whose leaf (``clkbuf_leaf_419``) is a far leaf whose line starts at the tree's root net, 165 um away with three repeaters.
 The capture clock reaches the register at 308.0 ps (early, SS) through the line, against 429.9 ps (late) at the launching register ``u_p1_report.step``, whose leaf carries a port-register delay buffer; the 122.3 ps of skew go against the path.
 That line was chosen with an estimate 43.7 ps before the aim (355.2 against 398.9 ps) and arrived earlier still, because the estimate is the LVT fit.
-Hold was repaired to 11.4 ps at FF on ``clk`` and ``scan_clk`` (``Unable to repair all hold checks within margin``), with 7,882 hold buffers against 8,281.
+Hold was repaired to 11.4 ps at FF on ``clk`` and ``scan_clk`` (``Unable to repair all hold checks within margin``), leaving 7,882 hold buffers in the database against 8,281 in cts-p4's stage (8,329 after its second repair).
+The stage's own summary line reads ``Inserted 118 hold buffers``, which does not match the database's count; the difference was not looked into.
 The stage took 92.1 minutes against 69.2; its log has no times per step, so where the difference went was not measured.
 
 Running the stage.
