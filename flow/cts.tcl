@@ -274,21 +274,18 @@ puts [format "tree: %d free registers, median clock arrival %.1f ps; %d clock ga
 # the pin, because a wire's share of the slew grows with the square of its
 # length (on cts-a7 a single buffer drove 121 um to the channel memory, 253.4
 # ps of slew at SS against the 60 ps that sign-off allows at typical). The
-# net is chosen by its driver's arrival plus the line's estimated delay: 25 ps
-# and 1 ps a micrometre for a single buffer (measured on a first try of
-# cts-a7), and for a repeated line 45.4 ps, 21.2 ps a repeater and 0.37 ps a
-# micrometre, a least-squares fit to the 13 SRAM arrivals of tree p2b of
-# pass-2 (within 5 ps of each). Taking only nets near the pin instead left
-# slot-buffer banks 2 and 3 of pass-2 at 830 ps against an aim of 713 ps,
-# since no early net lies near.
+# net is chosen by its driver's arrival plus the line's estimated delay:
+# 38.4 ps, 19.5 ps a repeater and 0.235 ps a micrometre, a least-squares fit
+# to the 61 SLVT lines of cts-p5 (13 SRAMs, 48 far-leaf groups, within -10.5
+# to +21.5 ps of each). The LVT fit of pass-2 that cts-p5 used put its lines
+# a median 20.9 ps and at most 75.7 ps too late. Taking only nets near the
+# pin instead left slot-buffer banks 2 and 3 of pass-2 at 830 ps against an
+# aim of 713 ps, since no early net lies near.
 set line_reach 40.0
 set line_share 2
 
 proc line_estimate {arrival distance repeaters} {
-  if {$repeaters} {
-    return [expr {$arrival + 45.4 + 21.2 * $repeaters + 0.37 * $distance}]
-  }
-  expr {$arrival + 25.0 + 1.0 * $distance}
+  expr {$arrival + 38.4 + 19.5 * $repeaters + 0.235 * $distance}
 }
 
 proc line_candidates {nets} {
@@ -564,6 +561,46 @@ if {[llength $far_after]} {
   puts [format "far leaves: input arrival %.1f to %.1f ps, median %.1f ps after their lines; %d buffers left without loads removed" \
     [tcl::mathfunc::min {*}$far_after] [tcl::mathfunc::max {*}$far_after] [median $far_after] $removed]
 }
+
+# early far leaves
+# A line must not clock its leaves before the leaves around them. On cts-p5
+# the lines came out up to 71 ps before their estimate, and a line from the
+# tree's root net clocked u_p1_report.truncs[31] 122 ps before the register
+# that launches into it, the worst setup path after repair. Every group is
+# measured after its line, and a delay buffer goes in front of the group's
+# leaves while its earliest leaf lies more than the tolerance before the aim.
+set delay_buffer BUFx4_ASAP7_75t_L
+set leaf_tolerance 12.0
+set leaf_delays 0
+for {set round 1} {$round <= 6} {incr round} {
+  set early {}
+  set worst 0.0
+  foreach entry $far_groups {
+    set pins [lindex $entry 0]
+    set gap [expr {$leaf_aim - [tcl::mathfunc::min {*}[lmap pin $pins {arrival_at [$pin getInst] A}]]}]
+    set worst [expr {max($worst, $gap)}]
+    if {$gap > $leaf_tolerance} {
+      lappend early $pins
+    }
+  }
+  puts [format "far leaves, round %d: %d groups more than %.0f ps early, the earliest by %.1f ps" \
+    $round [llength $early] $leaf_tolerance $worst]
+  if {![llength $early]} {
+    break
+  }
+  foreach pins $early {
+    set leaf [[lindex $pins 0] getInst]
+    insert_buffer -buffer_cell $delay_buffer -load_pins [lmap pin $pins {string cat [[$pin getInst] getName] /A}] \
+      -location [location_um $leaf] -buffer_name leaf_delay_$leaf_delays -net_name leaf_delay_$leaf_delays
+    incr leaf_delays
+  }
+  estimate_parasitics -placement
+}
+set far_after [lmap leaf $far_leaves {arrival_at $leaf A}]
+if {[llength $far_after]} {
+  puts [format "far leaves: input arrival %.1f to %.1f ps, median %.1f ps after %d delay buffers" \
+    [tcl::mathfunc::min {*}$far_after] [tcl::mathfunc::max {*}$far_after] [median $far_after] $leaf_delays]
+}
 lassign [tree_walk $core_root] free_flops core_gates free_nets
 set target [flop_median $free_flops]
 puts [format "tree with the far leaves' lines: median clock arrival %.1f ps" $target]
@@ -583,7 +620,6 @@ foreach gate $core_gates {
 # the tolerance before the free registers' median, until none does. On
 # place-a-6 the branches behind the gates lay 30 to 90 ps early (cts-a6), and
 # hold repair fixed the skew between neighbours on the scan hops.
-set delay_buffer BUFx4_ASAP7_75t_L
 set added 0
 for {set round 1} {$round <= 8} {incr round} {
   set early 0
@@ -942,12 +978,12 @@ check_muxes "legalization after the tree"
 estimate_parasitics -placement
 
 # The tree can be judged before repair, which takes most of the stage.
+write_db $::env(BUILD_DIR)/4_1_tree.odb
 if {[info exists ::env(CTS_STOP_AFTER_TREE)]} {
   foreach clock {clk cfg_clk} {
     report_tree_corners $clock
   }
   report_clock_slew
-  write_db $::env(BUILD_DIR)/4_1_tree.odb
   exit
 }
 
