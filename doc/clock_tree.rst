@@ -25,7 +25,7 @@ non-default rules           none (``-apply_ndr none``)
 dummy loads                 none (the tree builder finds no layout for its dummy inverters, CTS-0118)
 wire estimate               M5 resistance and capacitance (``set_wire_rc -clock -layer M5``)
 clock routing layers        M4 to M7
-far leaves                  a clock line of its own for every group of register-tree leaf buffers more than 40 um from their driver
+far leaves                  a clock line of its own for every group of register-tree leaf buffers more than 40 um from their driver, and a ``BUFx4`` in front of a group left more than 12 ps early
 gated branches              a ``BUFx4`` in front of a clock gate, per round, until its registers' median is within 12 ps of the free registers'
 ring tree                   ``BUFx4`` buffers after the ring's clock mux until the ring's median is within 12 ps of the core's
 SRAM clock pins             taken off the tree before it is built, then one clock line per SRAM from the free-tree net that gives the aimed arrival, with repeaters every 40 um at most and the last one beside the pin
@@ -64,6 +64,9 @@ After the tree, such leaves are collected, up to four within 20 um of each other
 A net of the tree feeds at most two lines: on trial cts-p5a, with a line for each leaf and no bound, 21 lines took the trunk net between the core's mux and the tree's root, and every register came 23 ps later.
 Buffers that lose their last load, such as the tree's own long-wire repairs in the south-west corner, are removed.
 
+On cts-p5 the lines came out early, and one from the register tree's root net clocked the leaves of a north pocket at about 350 ps against a median of 446.7 ps, which set the worst setup path after repair.
+Each group is therefore measured once its line is in, and while the earliest leaf of a group lies more than 12 ps before the aim, a ``BUFx4`` goes in front of the group's leaves (six rounds at most).
+
 Clock gates
 -----------
 
@@ -101,17 +104,19 @@ SRAM clock pins
 The tree builder puts macros on a tree of their own, and the sign-off command's notes on closing (section asap7) report SRAMs clocked up to 150 ps before the registers that exchange data with them, which turns into hold buffers on every SRAM input.
 The 13 SRAM clock pins are therefore disconnected before the tree is built.
 Afterwards each SRAM gets a clock buffer of its own, driven by a net of the free tree, never one behind a clock gate, and placed beside that net's driver, so that it drives the wire to the pin alone.
-The net is chosen by its arrival: the one whose driver's arrival plus 25 ps for the buffer and 1 ps for each micrometre to the pin comes nearest the free registers' median less 30 ps.
+The net is chosen by its arrival: the one whose driver's arrival plus the line's estimated delay comes nearest the mean arrival of all registers less 30 ps.
 The lead gives the reads (240 ps from clock to data at SS) a little more of the cycle, and stays inside the clock-arrival check's bound of 50 ps from the registers' mean.
-The delay figures were measured on a first try of cts-a7, which took the buffer and wire as 30 ps and missed the aim by up to 138 ps; with them the 13 pins landed between 719.5 and 735.8 ps against an aim of 731.2 ps.
+The first delay figures, 25 ps for the buffer and 1 ps for each micrometre, were measured on a first try of cts-a7, which took the buffer and wire as 30 ps and missed the aim by up to 138 ps; with them the 13 pins landed between 719.5 and 735.8 ps against an aim of 731.2 ps.
 A line longer than 40 um is cut by further repeaters on the straight line from the driver to the pin, because a wire's share of the slew grows with the square of its length: on cts-a7 the channel memory's single buffer drove 121 um, and its pin had the design's worst clock slew, 253.4 ps at SS against the 60 ps that sign-off allows at typical.
 The last repeater of an SRAM's line stands beside the pin, and the others share the way to it evenly.
 A bank's clock pin lies in the pocket under the north edge, at the top of a channel that has no rows below the pocket.
 A line to it runs straight to the channel's mouth, with a repeater there, and on through the channel to a repeater in the pocket beside the pin.
 Up to pass-4 the repeaters that fell in a channel were moved to its nearer end, so that a bank's last repeater often stood at the mouth: bank 3's drove 96.7 um into its pin, with 192.1 ps of slew at SS, and banks 0 to 2 saw 109 to 124 ps.
 A repeater elsewhere that falls in a channel still stands at the channel's nearer end.
-A repeated line is estimated as 45.4 ps, 21.2 ps a repeater and 0.37 ps a micrometre, a least-squares line through the 13 arrivals of tree p2b of pass-2, whose repeated lines the single-wire figures had put 17 to 49 ps too late.
+From pass-2 to cts-p5 a repeated line was estimated as 45.4 ps, 21.2 ps a repeater and 0.37 ps a micrometre, a least-squares line through the 13 arrivals of tree p2b of pass-2, whose repeated lines the single-wire figures had put 17 to 49 ps too late.
 With it, tree p2c clocked the 13 pins between 706.1 and 728.9 ps against an aim of 713.0 ps, four of them through two repeaters (``runs/pass-2.rst``).
+That fit was made for LVT ``BUFx12`` lines, and the SLVT lines of cts-p5 arrived a median 20.9 ps and up to 75.7 ps before it.
+Every line, with or without repeaters, is now estimated as 38.4 ps, 19.5 ps a repeater and 0.235 ps a micrometre, a least-squares fit to the 61 lines of cts-p5 (13 SRAMs and 48 far-leaf groups), which it meets within -10.5 to +21.5 ps (6.5 ps rms).
 Taking only nets within 40 to 45 um of the pin instead left slot-buffer banks 2 and 3 on late nets (830 ps), since no early net lies near them.
 The earlier rule, one buffer beside the leaf buffer nearest to the pin, left the SRAMs at the arrival of whichever leaf was nearest: on cts-a6 map 2's SRAM was clocked at 784.3 ps and the register that takes its read at 593.9 ps.
 
