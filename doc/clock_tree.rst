@@ -178,7 +178,8 @@ cts-t4            gates cloned, direct drive, no chains  477 to 525 (5-95%) 480 
 cts-p3b           this flow, revision B                  449 to 508 (5-95%) 465.8 to 493.2 ps    ``runs/pass-3.rst``, after repair
 cts-p4            as cts-p3b, revision A                 465 to 558 (1-99%) 464.9 to 510.2 ps    ``runs/cts-p5.rst``, after repair
 cts-p5            this flow, revision A                  403 to 479 (1-99%) 393.7 to 434.8 ps    ``runs/cts-p5.rst``, before repair
+cts-p5b           as cts-p5, lines fitted to SLVT        412 to 476 (1-99%) 406.5 to 433.2 ps    ``runs/cts-p5.rst``, after repair
 ================= ====================================== ================== ==================== ==========================================
 
-The structure described above is that of cts-p5; cts-t4 to cts-p4 had LVT buffers, the gates clustered in fours, the muxes moved onto the roots and no far-leaf lines.
+The structure described above is that of cts-p5b; cts-t4 to cts-p4 had LVT buffers, the gates clustered in fours, the muxes moved onto the roots and no far-leaf lines.
 Runs cts-p3 and cts-p3b took 59.6 and 54.0 minutes with repair, against 2 h 10 min for p2c, and left 6,980 and about 1,080 hold buffers against 20,924 (``runs/pass-3.rst``).
