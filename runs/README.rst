@@ -72,6 +72,8 @@ grt-p4b-td     27546f3 global route     -39.7      not read       -6.0   0      
 grt-p4-cugr    27546f3 global route     -1,654.5   not read       -56.5  83,861    --    --           ``grt-td.rst``: CUGR, not taken
 grt-p4-td2     27546f3 global route     -62.0      -3,628.4       -2.1   0         --    --           ``grt-td.rst``: the stage through make with the kept settings, repeating grt-p4-td; 82.7 min, 11.1 GB
 grt-p4b-td2    27546f3 global route     -39.7      -1,507.5       -6.0   0         --    --           ``grt-td.rst``: grt-p4b-td again, route saved before the repair, which was stopped after 22 min
+cts-p5         2d25c6a clock tree       -127.5     -1,877.1       11.4   --        --    56,446       ``cts-p5.rst``: on place-p4, reworked tree (branch clk6); SS skew of core registers 165.6 ps; 7,882 hold buffers
+cts-p5b        d9d2b03 clock tree       -64.2      -1,280.1       7.7    --        --    56,398       ``cts-p5.rst``: refitted line estimate, early far leaves delayed; SS skew 95.1 ps; 7,507 hold buffers
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).
