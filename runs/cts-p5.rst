@@ -211,16 +211,31 @@ The bank lines now run from ``clknet_2_1_0_core_clk_regs`` and from the line of 
 Path memory 0 is clocked by a single buffer 36.3 um from its pin, and its slew rose to 69.3 ps at SS (68.6 ps in the repaired database), above the 60 ps that sign-off allows at typical, because a line under 40 um gets no repeater beside the pin.
 Map 1's SRAM, 30.5 um from its buffer, has 61.0 ps.
 The stage took 76.5 minutes (elapsed, ``/usr/bin/time -v``) with a peak of 6.9 GB, of which the tree and lines up to the SDC's second reading took about 33 minutes.
-The database is ``/var/cache/ucidmx/clk7/p5b/4_cts.odb``, with the tree before repair in ``4_1_tree.odb`` beside it.
+The database is kept outside the repository, with the tree before repair (``4_1_tree.odb``) beside it.
+
+Clock-arrival check on cts-p5b
+------------------------------
+
+``scripts/clock_arrival.tcl`` ran on cts-p5b's database at SS, TT and FF, one corner a session (placement estimates, clock wires on M5), and passed at each:
+
+.. code-block:: text
+
+   clk SS: 43998 registers, insertion 414.7 ps (368.6 to 454.5), skew 85.9 ps
+   clk SS: 1943 port registers, insertion 418.6 ps, at most 24.4 ps from the mean of all registers
+   clk TT: 1943 port registers, insertion 329.8 ps, at most 19.3 ps from the mean of all registers
+   clk FF: 1943 port registers, insertion 281.6 ps, at most 18.4 ps from the mean of all registers
+   clock arrival SS: passed
+
+At SS the 13 SRAM clock pins lie 7.2 to 31.2 ps before the registers' mean, against the bar of 50 ps.
 
 What was not run
 ----------------
 
 Nothing after the stage was run on the databases of cts-p5 and cts-p5b: no second repair, no global route, and so no figure on global-route parasitics and no sign-off check (the clocks check needs a routed database).
 The step that moved the clock muxes on cts-p4 was not isolated, since both runs here held them from the start.
-On cts-p5b neither the clock-arrival check, the SLVT share nor the own checks' self-test was run, and the tree was not tried alone before the whole stage.
+On cts-p5b neither the SLVT share nor the own checks' self-test was run, and the tree was not tried alone before the whole stage.
 The path memory's 69.3 ps clock slew, the hold margin missed by 7.3 ps and the worst path's logic depth stay open.
 Of the analysis's other proposals, splitting overloaded level-6 nets, a non-default rule for the root nets after repair and a single tree for gates and registers were not tried.
 The own checks' self-test was not run as a whole on cts-p5; only its clock-arrival case was repeated by hand (section Clock-arrival check).
 No layout picture of the tree was made.
-The databases are outside the repository, and the table of runs was not updated.
+The databases are outside the repository.
