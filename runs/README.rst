@@ -74,6 +74,7 @@ grt-p4-td2     27546f3 global route     -62.0      -3,628.4       -2.1   0      
 grt-p4b-td2    27546f3 global route     -39.7      -1,507.5       -6.0   0         --    --           ``grt-td.rst``: grt-p4b-td again, route saved before the repair, which was stopped after 22 min
 cts-p5         2d25c6a clock tree       -127.5     -1,877.1       11.4   --        --    56,446       ``cts-p5.rst``: on place-p4, reworked tree (branch clk6); SS skew of core registers 165.6 ps; 7,882 hold buffers
 cts-p5b        d9d2b03 clock tree       -64.2      -1,280.1       7.7    --        --    56,398       ``cts-p5.rst``: refitted line estimate, early far leaves delayed; SS skew 95.1 ps; 7,507 hold buffers
+route-p4-td    d81d002 detailed route   --         --             --     --        --    --           ``grt-td.rst``: on grt-p4-td2, 11 threads; 169,321, 87,673, 90,465 and 47,081 violations after passes 0 to 3 (about 35 min each, 30.7 GB); not finished at landing
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).
@@ -88,3 +89,4 @@ It ran again in a fresh clone of commit cd5c731 with an empty ``HOME`` on 26 Dec
 It ran again in a fresh clone of commit 8369c6a (the RTL with the descriptor staging) with an empty ``HOME`` on 26 December (30 min 0 s, beside pass-3's global routes) and printed ``ci: 3 passed, 0 failed``: bench 16 of 16, coverage, mutants 2 of 2 items, the floorplan check and the early sign-off's placement, exceptions, constrained and sdc; the lock again not applicable.
 With its parts side by side and the grid's connectivity check beside global placement, it ran twice in fresh clones of commit 47ca833 with an empty ``HOME`` on 26 December (29 min 36 s and 29 min 19 s, beside other flows at a load average of 11 to 17, ``ci-time.rst``) and printed ``ci: 4 passed, 0 failed``: the model check, bench 16 of 16, coverage, mutants 2 of 2 items, the grid check, the floorplan check and the early sign-off's placement, exceptions, constrained and sdc; the lock again not applicable.
 It ran again in a fresh clone of commit 87ff75e with an empty ``HOME`` on 26 December (28 min 6 s, beside two global routes and a clock-tree trial) and printed ``ci: 4 passed, 0 failed``, the lock again not applicable.
+It ran again in a fresh clone of commit 177c998 (the reworked clock tree merged) with an empty ``HOME`` on 26 December (34 min 28 s, beside a detailed route at 11 threads) and printed ``ci: 4 passed, 0 failed``, the lock again not applicable.

@@ -60,5 +60,31 @@ It repeated grt-p4b-td's route (18 extra passes, setup -39.7 ps, hold -6.0 ps, T
 Its ``repair_design`` had printed no line beyond its first after 22 minutes and was stopped to leave the memory to revision A's detailed route, so the repair on global-route parasitics has still not been seen to finish on either revision.
 The saved route is kept outside the repository for revision B's detailed route; it is not the stage's output.
 
+Detailed route
+--------------
+
+Revision A's detailed route started from grt-p4-td2 through make (run route-p4-td, from 20:58 UTC, 11 threads because a clock-tree run and CI shared the machine; the flow pins 14).
+At landing it was in its fifth pass.
+
+===== ============ ======================== =========
+pass  violations   time (min, 11 threads)   peak (GB)
+===== ============ ======================== =========
+0     169,321      36.5                     30.7
+1     87,673       33.0                     30.7
+2     90,465       34.1                     30.7
+3     47,081       about 34                 30.7
+===== ============ ======================== =========
+
+Pass 0 found more violations than route-p4's (156,352), with more of them on M4 to M7, where the critical nets now run.
+After pass 3 the largest groups are end-of-line keep-outs on M2 (6,915), M4 (5,498) and M3 (5,095), and shorts on M3 (6,180) and M2 (3,909):
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0   3909    400   6180     85   1852     69    826     18    286     10     56
+   eolKeepOut           0   6915      0   5095      0   5498      0   2465      0    472      0    124
+
+No routed database, timing on extracted parasitics or GDS came of it in this session.
+
 Not run: the repairs on global-route parasitics of both revisions (above), and any detailed route of these trials.
 The stage script kept from them (commit 27546f3) differs from the trials' only in the stricter parse, the database written before the repair, and the total negative slack reported after the route instead of before it.
