@@ -172,6 +172,34 @@ The good models read optimistic there, so the check must measure the value to na
 
 The files case proves little here, because the SDCs and the GDS were missing from this folder as well.
 
+Retry on OpenROAD 26Q2
+----------------------
+
+The limits of ``write_timing_model`` were tried again on the installed OpenROAD 26Q2 (27 December), on a netlist of three LVT buffers and one register at SS, linked without a database.
+One model was written with no derate, one after ``set_timing_derate -late 1.5`` and ``-early 0.5``, and one after ``set_max_delay 50`` to the output as well.
+The three models are identical to the byte, while ``report_checks`` in the same session times the derates (the register's input arrives at 122.52 ps with them):
+
+.. code-block:: tcl
+
+   read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+   read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef
+   set p $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+   foreach g {INVBUF SEQ SIMPLE} { read_liberty [lindex [lsort [glob $p/asap7sc7p5t_${g}_LVT_SS_nldm_*.lib*]] 0] }
+   read_verilog t.v
+   link_design t
+   create_clock -name clk -period 1000 [get_ports clk]
+   set_input_delay 100 -clock clk [get_ports a]
+   set_output_delay 100 -clock clk [get_ports y]
+   write_timing_model -library_name m0 -cell_name t m0.lib
+   set_timing_derate -late 1.5
+   set_timing_derate -early 0.5
+   write_timing_model -library_name m0 -cell_name t m1.lib
+   set_max_delay 50 -to [get_ports y]
+   write_timing_model -library_name m0 -cell_name t m2.lib
+
+``t.v`` holds ``a`` through a ``BUFx2_ASAP7_75t_L`` into a ``DFFHQNx1_ASAP7_75t_L`` and its ``QN`` through two more buffers to ``y``.
+The limits above therefore still stand, and the pending row ``handoff-arcs`` stays a row of the tool.
+
 Not run or not checked
 ----------------------
 
