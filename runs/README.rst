@@ -75,6 +75,7 @@ grt-p4b-td2    27546f3 global route     -39.7      -1,507.5       -6.0   0      
 cts-p5         2d25c6a clock tree       -127.5     -1,877.1       11.4   --        --    56,446       ``cts-p5.rst``: on place-p4, reworked tree (branch clk6); SS skew of core registers 165.6 ps; 7,882 hold buffers
 cts-p5b        d9d2b03 clock tree       -64.2      -1,280.1       7.7    --        --    56,398       ``cts-p5.rst``: refitted line estimate, early far leaves delayed; SS skew 95.1 ps; 7,507 hold buffers
 route-p4-td    d81d002 detailed route   --         --             --     --        --    --           ``grt-td.rst``: on grt-p4-td2, 11 threads; 169,321, 87,673, 90,465 and 47,081 violations after passes 0 to 3 (about 35 min each, 30.7 GB); not finished at landing
+grt-p5b-td     db03f15 global route     -47.1      -3,500.9       -14.9  0         --    --           ``grt-td.rst``: cts-p5b's reworked tree; hold -14.9 ps is scan_clk at SS (scan inputs); worst clock-tree slew 91.0 ps; 113.0 min, 10.7 GB
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).

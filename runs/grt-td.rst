@@ -88,3 +88,32 @@ No routed database, timing on extracted parasitics or GDS came of it in this ses
 
 Not run: the repairs on global-route parasitics of both revisions (above), and any detailed route of these trials.
 The stage script kept from them (commit 27546f3) differs from the trials' only in the stricter parse, the database written before the repair, and the total negative slack reported after the route instead of before it.
+
+Reworked tree at global route
+-----------------------------
+
+The reworked clock tree of run cts-p5b (``cts-p5.rst``) was routed globally with the stage script of commit db03f15, which is the flow's (critical 10%, resistance-aware, 50 congestion passes, no repair), four threads, outside make because the tree's database did not come from the stage (run grt-p5b-td, 27 December from 00:12 UTC, beside revision A's detailed route at 11 threads).
+
+============================== ============== ============
+global-route parasitics        grt-p4-td2     grt-p5b-td
+============================== ============== ============
+extra congestion passes        17             18
+overflow                       0              0
+wirelength (um)                3,642,457      3,645,849
+setup WNS at SS (ps)           -62.0          -47.1
+setup TNS at SS (ps)           -3,628.4       -3,500.9
+hold WNS, clk, SS / FF (ps)    9.9 / -2.1     5.0 / 3.1
+hold WNS, scan_clk, SS / FF    9.0 / -2.1     -14.9 / -10.6
+worst clock-tree slew (ps)     161.0          91.0
+router time                    53 min 22 s    75 min 9 s
+stage time, peak               82.7 min,      113.0 min,
+                               11.1 GB        10.7 GB
+============================== ============== ============
+
+Layer usage is the same within half a point on every layer (M2 60.3%, M3 43.2%, M4 49.0%, M5 20.1%, M6 33.8%, M7 10.8%).
+The times are not comparable across the two days: the same detailed route repeated its first pass exactly on 27 December (169,321 violations) in 47 min and 7 h 33 min of processor time, against 38 min and 6 h 22 min the day before, so the machine ran about a fifth slower.
+
+The worst setup path now lies inside a deinterleaver lane (``g_lane[2].u_lane.divisor_5[1]`` to ``row_6[3]``, 928.5 ps of logic), launched 421.7 ps and captured 354.8 ps after the edge, and ends in an AO21x1 that drives 13.5 fF with 169.7 ps of slew, which the ECO stage's repair is meant to take.
+The worst hold paths are on ``scan_clk`` from the scan inputs (``scan_in[10]`` into a part-1 bank's ``SI`` at FF), where the new tree clocks the first register of the chain 40 ps later than the port's reference.
+The stage's own latency report still pairs the FF minimum with the SS maximum (review CK-13), so its skew lines are not quoted.
+Not run: a detailed route of this database.
