@@ -1,6 +1,25 @@
 source $::env(FLOW_DIR)/settings.tcl
 read_db $::env(BUILD_DIR)/3_3_place.odb
 source $::env(FLOW_DIR)/corners.tcl
+
+# typical corner
+# The sign-off's clocks check judges clock-pin slew at TT, so the stage times
+# a third scene for its reports. It must be defined before any parasitics
+# are set: a scene added later stops the parasitics estimate with an
+# assertion.
+set typical_libraries {}
+foreach vt {LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    lappend typical_libraries [lindex [lsort [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib*]] 0]
+  }
+}
+foreach macro $::env(MACRO_NAMES) {
+  lappend typical_libraries $::env(PLATFORM_DIR)/lib/NLDM/$macro.lib
+}
+define_scene typical -mode default -liberty {}
+foreach library $typical_libraries {
+  read_liberty -corner typical $library
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_DIR)/clock_report.tcl
 set block [ord::get_db_block]
@@ -325,8 +344,13 @@ proc outside_keepouts {x y} {
 # line, and of an SRAM's, stands beside the pin: on cts-p4 the bank lines'
 # last repeaters stood at the mouths, and bank 3's drove 96.7 um into its
 # pin with 192 ps of slew at SS. Any other line has its repeaters evenly spaced.
+# An SRAM line shorter than the reach gets a repeater beside the pin as well
+# once it is longer than 10 um: on cts-p5b path memory 0's single buffer
+# drove 36.3 um into its pin with 69.3 ps of slew at SS.
+set line_near 10.0
+
 proc line_points {x y pin_x pin_y beside} {
-  global line_reach channel_keepouts
+  global line_reach line_near channel_keepouts
   set mouth {}
   foreach keepout $channel_keepouts {
     lassign $keepout x0 y0 x1 y1
@@ -352,6 +376,9 @@ proc line_points {x y pin_x pin_y beside} {
   set length [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
   set pieces [expr {int(ceil($length / $line_reach))}]
   if {$pieces <= 1} {
+    if {$beside && $length > $line_near} {
+      return [list [list [list $pin_x $pin_y]] $length]
+    }
     return [list {} $length]
   }
   set last [expr {$beside ? $pieces : $pieces - 1}]
@@ -362,6 +389,9 @@ proc line_points {x y pin_x pin_y beside} {
   list $points $length
 }
 
+# The limit of lines on one net holds across all steps.
+set line_uses {}
+
 # The pins are joined to their nets in the database first and the parasitics
 # estimated again before the buffers go in: on estimated parasitics both
 # connect_pin and a joined pin stop insert_buffer with EST-0104 (inconsistent
@@ -369,10 +399,9 @@ proc line_points {x y pin_x pin_y beside} {
 # inserted from the driver's end on, one round for all lines at a time. A
 # repeater that falls on a macro is moved to a row by the legalization below.
 proc clock_lines {entries candidates} {
-  global clock_buffer line_share
+  global clock_buffer line_share line_uses
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set chosen {}
-  set uses {}
   foreach entry $entries {
     lassign $entry iterms aim
     set iterm [lindex $iterms 0]
@@ -388,7 +417,7 @@ proc clock_lines {entries candidates} {
     set best_score 0
     foreach candidate $candidates {
       lassign $candidate net inst x y arrival
-      if {[dict exists $uses [$net getName]] && [dict get $uses [$net getName]] >= $line_share} {
+      if {[dict exists $line_uses [$net getName]] && [dict get $line_uses [$net getName]] >= $line_share} {
         continue
       }
       lassign [line_points [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $pin_x $pin_y $beside] points length
@@ -400,8 +429,11 @@ proc clock_lines {entries candidates} {
         set best_length $length
       }
     }
+    if {$best eq ""} {
+      error "no clock net is left to feed a line to [[$iterm getInst] getName]"
+    }
     lassign $best net inst x y arrival
-    dict incr uses [$net getName]
+    dict incr line_uses [$net getName]
     set loads {}
     foreach pin $iterms {
       if {[$pin getNet] ne "NULL"} {
@@ -449,91 +481,162 @@ proc clock_lines {entries candidates} {
     [lindex $errors 0] [lindex $errors end] [median $errors]]
 }
 
-# far leaves
+# far sinks
 # On cts-p4, 102 leaf buffers of the register tree stood more than 40 um from
 # the driver of their input net, in the pockets under the north edge and in
 # the south-west corner, and their 1,538 registers made the latest tail
-# (median 522.0 ps late at SS against 491.6 ps for all free registers). Each
-# such leaf gets a line of its own, aimed at the leaves' median input arrival.
-# Buffers left without loads, such as the tree's long-wire repairs, go.
+# (median 522.0 ps late at SS against 491.6 ps for all free registers). A
+# register hung directly on a branch net lies as far out at times
+# (u_p1_report.truncs[4], 84 um on cts-p5b). Every leaf buffer or register
+# of the core's free tree and of the ring's tree that stands more than 40 um
+# from its driver gets a line, aimed at the median input arrival of its
+# tree's leaf buffers or at the median arrival of its tree's registers.
+# Lockup latches are left to the scan order, which clocks them again. Buffers
+# left without loads, such as the tree's long-wire repairs, go.
 set leaf_reach 40.0
-set leaf_nets {}
-set leaves {}
-foreach net $free_nets {
-  set driver [driver_of $net]
-  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  set registers 0
-  set buffers 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} {
+
+proc tree_leaves {nets} {
+  set leaf_nets {}
+  set leaves {}
+  foreach net $nets {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
-    set master [[$iterm getInst] getMaster]
-    if {[string match BUF* [$master getName]]} {
-      incr buffers
-    } elseif {![string match ICG* [$master getName]] && [$master isSequential]} {
-      incr registers
+    set registers 0
+    set buffers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        incr buffers
+      } elseif {![string match ICG* [$master getName]] && [$master isSequential]} {
+        incr registers
+      }
+    }
+    if {$registers && !$buffers} {
+      dict set leaf_nets [$net getName] 1
+      lappend leaves [$driver getInst]
     }
   }
-  if {$registers && !$buffers} {
-    dict set leaf_nets [$net getName] 1
-    lappend leaves [$driver getInst]
-  }
+  list $leaf_nets $leaves
 }
-set leaf_aim [median [lmap leaf $leaves {arrival_at $leaf A}]]
-set far_leaves {}
-set old_nets {}
-foreach leaf $leaves {
-  set input [[$leaf findITerm A] getNet]
-  set parent [[driver_of $input] getInst]
-  lassign [$parent getLocation] parent_x parent_y
-  lassign [$leaf getLocation] x y
-  if {(abs($x - $parent_x) + abs($y - $parent_y)) / double($dbu) > $leaf_reach} {
-    lappend far_leaves $leaf
-    lappend old_nets $input
-  }
-}
-set far_before [lmap leaf $far_leaves {arrival_at $leaf A}]
-puts [format "far leaves: %d of %d leaf buffers more than %.0f um from their driver, aim %.1f ps" \
-  [llength $far_leaves] [llength $leaves] $leaf_reach $leaf_aim]
 
-# Far leaves lie in groups, up to 20 in one pocket, and on trial cts-p5a a
-# line of its own for each took 21 lines from the trunk net ahead of the
-# tree's root, which made every register 23 ps later. Up to four leaves
-# within 20 um of each other share a line, and a net feeds two lines at most.
+# Returns the far leaf buffers' inputs and the far registers' clock pins.
+proc far_pins {nets leaf_nets} {
+  global leaf_reach dbu
+  set leaves {}
+  set registers {}
+  foreach net $nets {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      lassign [$inst getLocation] x y
+      if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) <= $leaf_reach} {
+        continue
+      }
+      if {[string match BUF* $master]} {
+        if {[dict exists $leaf_nets [[[$inst findITerm Y] getNet] getName]]} {
+          lappend leaves $iterm
+        }
+      } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && ![string match ICG* $master] && ![string match DLL* $master]} {
+        lappend registers $iterm
+      }
+    }
+  }
+  list $leaves $registers
+}
+
+proc pin_arrival {iterm} {
+  arrival_at [$iterm getInst] [[$iterm getMTerm] getName]
+}
+
+proc pin_name {iterm} {
+  string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+}
+
+# Far sinks lie in groups, up to 20 leaves in one pocket, and on trial
+# cts-p5a a line of its own for each leaf took 21 lines from the trunk net
+# ahead of the tree's root, which made every register 23 ps later. Up to four
+# sinks of one kind within 20 um of each other share a line, and a net feeds
+# two lines at most.
 set leaf_group 4
 set leaf_spread 20.0
-set far_groups {}
-set pending $far_leaves
-while {[llength $pending]} {
-  set seed [lindex $pending 0]
-  lassign [$seed getLocation] seed_x seed_y
-  set group {}
-  set rest {}
-  foreach leaf $pending {
-    lassign [$leaf getLocation] x y
-    if {[llength $group] < $leaf_group && (abs($x - $seed_x) + abs($y - $seed_y)) / double($dbu) <= $leaf_spread} {
-      lappend group [$leaf findITerm A]
-    } else {
-      lappend rest $leaf
+
+proc sink_groups {pins aim} {
+  global leaf_group leaf_spread dbu
+  set groups {}
+  set pending $pins
+  while {[llength $pending]} {
+    lassign [[[lindex $pending 0] getInst] getLocation] seed_x seed_y
+    set group {}
+    set rest {}
+    foreach pin $pending {
+      lassign [[$pin getInst] getLocation] x y
+      if {[llength $group] < $leaf_group && (abs($x - $seed_x) + abs($y - $seed_y)) / double($dbu) <= $leaf_spread} {
+        lappend group $pin
+      } else {
+        lappend rest $pin
+      }
+    }
+    lappend groups [list $group $aim]
+    set pending $rest
+  }
+  return $groups
+}
+
+proc aim_offsets {groups} {
+  set offsets {}
+  foreach entry $groups {
+    lassign $entry pins aim
+    foreach pin $pins {
+      lappend offsets [expr {[pin_arrival $pin] - $aim}]
     }
   }
-  lappend far_groups [list $group $leaf_aim]
-  set pending $rest
+  return $offsets
 }
-if {[llength $far_before]} {
-  puts [format "far leaves: input arrival %.1f to %.1f ps, median %.1f ps before their lines" \
-    [tcl::mathfunc::min {*}$far_before] [tcl::mathfunc::max {*}$far_before] [median $far_before]]
+
+proc offset_range {offsets} {
+  format "%+.1f to %+.1f ps, median %+.1f ps" [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] [median $offsets]
 }
-set candidates {}
-foreach candidate [line_candidates $free_nets] {
-  if {![dict exists $leaf_nets [[lindex $candidate 0] getName]]} {
-    lappend candidates $candidate
+
+lassign [tree_walk $ring_root] ring_flops ring_gates ring_nets
+set far_groups {}
+set old_nets {}
+foreach tree {core ring} nets [list $free_nets $ring_nets] flops [list $free_flops $ring_flops] {
+  lassign [tree_leaves $nets] leaf_nets leaves
+  set leaf_aim [median [lmap leaf $leaves {arrival_at $leaf A}]]
+  set register_aim [flop_median $flops]
+  lassign [far_pins $nets $leaf_nets] far_leaves far_registers
+  puts [format "far sinks, %s tree: %d of %d leaf buffers (aim %.1f ps) and %d registers (aim %.1f ps) more than %.0f um from their driver" \
+    $tree [llength $far_leaves] [llength $leaves] $leaf_aim [llength $far_registers] $register_aim $leaf_reach]
+  set groups [concat [sink_groups $far_leaves $leaf_aim] [sink_groups $far_registers $register_aim]]
+  if {![llength $groups]} {
+    continue
   }
+  foreach pin [concat $far_leaves $far_registers] {
+    lappend old_nets [$pin getNet]
+  }
+  puts "far sinks, $tree tree: arrival less aim [offset_range [aim_offsets $groups]] before their lines"
+  set candidates {}
+  foreach candidate [line_candidates $nets] {
+    if {![dict exists $leaf_nets [[lindex $candidate 0] getName]]} {
+      lappend candidates $candidate
+    }
+  }
+  clock_lines $groups $candidates
+  lappend far_groups {*}$groups
 }
-clock_lines $far_groups $candidates
 
 set removed 0
 while {[llength $old_nets]} {
@@ -556,19 +659,17 @@ while {[llength $old_nets]} {
   incr removed
 }
 estimate_parasitics -placement
-set far_after [lmap leaf $far_leaves {arrival_at $leaf A}]
-if {[llength $far_after]} {
-  puts [format "far leaves: input arrival %.1f to %.1f ps, median %.1f ps after their lines; %d buffers left without loads removed" \
-    [tcl::mathfunc::min {*}$far_after] [tcl::mathfunc::max {*}$far_after] [median $far_after] $removed]
+if {[llength $far_groups]} {
+  puts "far sinks: arrival less aim [offset_range [aim_offsets $far_groups]] after their lines; $removed buffers left without loads removed"
 }
 
-# early far leaves
-# A line must not clock its leaves before the leaves around them. On cts-p5
+# early far sinks
+# A line must not clock its sinks before the sinks around them. On cts-p5
 # the lines came out up to 71 ps before their estimate, and a line from the
 # tree's root net clocked u_p1_report.truncs[31] 122 ps before the register
 # that launches into it, the worst setup path after repair. Every group is
 # measured after its line, and a delay buffer goes in front of the group's
-# leaves while its earliest leaf lies more than the tolerance before the aim.
+# sinks while its earliest sink lies more than the tolerance before the aim.
 set delay_buffer BUFx4_ASAP7_75t_L
 set leaf_tolerance 12.0
 set leaf_delays 0
@@ -576,34 +677,31 @@ for {set round 1} {$round <= 6} {incr round} {
   set early {}
   set worst 0.0
   foreach entry $far_groups {
-    set pins [lindex $entry 0]
-    set gap [expr {$leaf_aim - [tcl::mathfunc::min {*}[lmap pin $pins {arrival_at [$pin getInst] A}]]}]
+    lassign $entry pins aim
+    set gap [expr {$aim - [tcl::mathfunc::min {*}[lmap pin $pins {pin_arrival $pin}]]}]
     set worst [expr {max($worst, $gap)}]
     if {$gap > $leaf_tolerance} {
       lappend early $pins
     }
   }
-  puts [format "far leaves, round %d: %d groups more than %.0f ps early, the earliest by %.1f ps" \
+  puts [format "far sinks, round %d: %d groups more than %.0f ps early, the earliest by %.1f ps" \
     $round [llength $early] $leaf_tolerance $worst]
   if {![llength $early]} {
     break
   }
   foreach pins $early {
-    set leaf [[lindex $pins 0] getInst]
-    insert_buffer -buffer_cell $delay_buffer -load_pins [lmap pin $pins {string cat [[$pin getInst] getName] /A}] \
-      -location [location_um $leaf] -buffer_name leaf_delay_$leaf_delays -net_name leaf_delay_$leaf_delays
+    insert_buffer -buffer_cell $delay_buffer -load_pins [lmap pin $pins {pin_name $pin}] \
+      -location [location_um [[lindex $pins 0] getInst]] -buffer_name leaf_delay_$leaf_delays -net_name leaf_delay_$leaf_delays
     incr leaf_delays
   }
   estimate_parasitics -placement
 }
-set far_after [lmap leaf $far_leaves {arrival_at $leaf A}]
-if {[llength $far_after]} {
-  puts [format "far leaves: input arrival %.1f to %.1f ps, median %.1f ps after %d delay buffers" \
-    [tcl::mathfunc::min {*}$far_after] [tcl::mathfunc::max {*}$far_after] [median $far_after] $leaf_delays]
+if {[llength $far_groups]} {
+  puts "far sinks: arrival less aim [offset_range [aim_offsets $far_groups]] after $leaf_delays delay buffers"
 }
 lassign [tree_walk $core_root] free_flops core_gates free_nets
 set target [flop_median $free_flops]
-puts [format "tree with the far leaves' lines: median clock arrival %.1f ps" $target]
+puts [format "tree with the far sinks' lines: median clock arrival %.1f ps" $target]
 
 set balance_tolerance 12.0
 set gate_flops {}
@@ -649,31 +747,6 @@ dict for {name flops} $gate_flops {
 }
 puts [format "gated branches: %d delay buffers, the latest branch %.1f ps after the free registers" $added $latest]
 
-# ring tree
-# In shift mode scan_clk drives the ring's tree and the core's through their
-# clock muxes. The ring's 315 registers sat about 550 ps before the core's
-# at SS (cts-a6), so the functional paths between ring and core missed hold by up
-# to 235 ps at FF in that mode. In functional mode cfg_clk is asynchronous to
-# clk, and the ring's port budgets follow its tree, so a later ring tree costs
-# nothing there. Buffers go between the ring's clock mux and its tree until
-# the ring's median arrival is within the tolerance of the core's.
-lassign [tree_walk $ring_root] ring_flops
-set ring_before [flop_median $ring_flops]
-set ring_delays 0
-while {$target - [flop_median $ring_flops] > $balance_tolerance && $ring_delays < 80} {
-  set loads [input_pins $ring_root]
-  set mux [[ord::get_db_block] findInst u_ring_clock_mux.u_mux]
-  insert_buffer -buffer_cell $delay_buffer -load_pins $loads -location [location_um $mux] \
-    -buffer_name ring_delay_$ring_delays -net_name ring_delay_$ring_delays
-  incr ring_delays
-  if {$ring_delays % 4 == 0} {
-    estimate_parasitics -placement
-  }
-}
-estimate_parasitics -placement
-puts [format "ring tree: median clock arrival %.1f ps before, %.1f ps after %d delay buffers" \
-  $ring_before [flop_median $ring_flops] $ring_delays]
-
 # SRAMs onto the register tree
 # Each SRAM gets a clock line aimed at the registers' mean arrival less a
 # lead: a read takes about 240 ps of the period, and on cts-a6, where each
@@ -690,6 +763,22 @@ dict for {name flops} $gate_flops {
 set register_mean [expr {[tcl::mathop::+ {*}[lmap flop $core_flops {arrival_at $flop CLK}]] / [llength $core_flops]}]
 puts [format "registers: %d, mean clock arrival %.1f ps" [llength $core_flops] $register_mean]
 set sram_target [expr {$register_mean - $sram_lead}]
+
+# A line's buffer on a net that drives clock gates would make those gates
+# later after their branches were balanced, so SRAM lines take other nets.
+set sram_candidates {}
+foreach candidate [line_candidates $free_nets] {
+  set gated 0
+  foreach iterm [[lindex $candidate 0] getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gated 1
+      break
+    }
+  }
+  if {!$gated} {
+    lappend sram_candidates $candidate
+  }
+}
 set entries {}
 foreach entry $macro_clocks {
   lassign $entry iterm root_name
@@ -698,13 +787,7 @@ foreach entry $macro_clocks {
   }
   lappend entries [list [list $iterm] $sram_target]
 }
-clock_lines $entries [line_candidates $free_nets]
-foreach entry $macro_clocks {
-  set macro [[lindex $entry 0] getInst]
-  set pin [sta::find_pin [string map {\\ {}} "[$macro getName]/clk"]]
-  puts [format "%s clock arrival %.1f ps (aim %.1f ps), slew %.1f ps" [$macro getName] [arrival_at $macro clk] $sram_target \
-    [get_property $pin slew_max]]
-}
+clock_lines $entries $sram_candidates
 
 # port registers
 # The sign-off's clocks check holds the registers on port paths to 50 ps of
@@ -751,8 +834,8 @@ proc port_registers {bterm} {
 }
 
 proc mid_arrival {name} {
-  set late [corner_arrival $name slow max]
-  set early [corner_arrival $name slow min]
+  set late [corner_arrival $name clk slow max]
+  set early [corner_arrival $name clk slow min]
   if {$late eq "" || $early eq ""} {
     return ""
   }
@@ -943,11 +1026,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     incr crossings_after [expr {$groups - 1}]
     lassign $successor kind object
     join_to $kind $object $new_last
-    if {$kind eq "pin"} {
-      set clock_pin [[$object getInst] findITerm CLK]
-      $clock_pin disconnect
-      $clock_pin connect [[[lindex $order end] findITerm CLK] getNet]
-    }
   }
 }
 set removed 1
@@ -972,18 +1050,242 @@ while {$removed} {
 }
 puts "scan order: hops between clock nets $crossings_before before, $crossings_after after; $dangling unloaded buffers removed"
 
+# lockup latch clocks
+# A lockup latch holds the launching register's bit until that register's
+# clock falls, so it is clocked from the launching register's tree, by the
+# leaf net whose driver stands nearest. On cts-p5 each latch took the leaf
+# net of the register that launched into it after the regrouping, wherever
+# that lay, and five saw 61.1 to 96.0 ps of clock slew at TT
+# (u_sch_compactor.word_data[57]'s latch 109.5 um from its leaf buffer).
+# Where a ring register launches into the core the ring's nearest leaf can
+# be 90 um away, and the latch is then moved beside its launching register.
+proc tree_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
+  return $net
+}
+
+proc launching_register {latch} {
+  set net [[$latch findITerm D] getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[[$inst getMaster] isSequential]} {
+      return $inst
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc nearest_leaf {leaves inst} {
+  global dbu
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double($dbu)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  list $best $best_distance
+}
+
+set tree_leaf_buffers {}
+foreach root [list $core_root $ring_root] {
+  lassign [tree_walk $root] flops gates nets
+  dict set tree_leaf_buffers [$root getName] [lindex [tree_leaves $nets] 1]
+}
+set latches 0
+set moved 0
+set farthest 0.0
+foreach inst [$block getInsts] {
+  if {![string match DLL* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set launcher [launching_register $inst]
+  set clock_net [expr {$launcher eq "" ? [[$inst findITerm CLK] getNet] : [[$launcher findITerm CLK] getNet]}]
+  set root [[tree_root $clock_net] getName]
+  if {![dict exists $tree_leaf_buffers $root]} {
+    error "lockup latch [$inst getName] is clocked from $root, not from a clock mux"
+  }
+  lassign [nearest_leaf [dict get $tree_leaf_buffers $root] $inst] leaf distance
+  if {$distance > $leaf_reach && $launcher ne ""} {
+    $inst setLocation {*}[$launcher getLocation]
+    lassign [nearest_leaf [dict get $tree_leaf_buffers $root] $inst] leaf distance
+    incr moved
+  }
+  set clock_pin [$inst findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect [[$leaf findITerm Y] getNet]
+  set farthest [expr {max($farthest, $distance)}]
+  incr latches
+}
+estimate_parasitics -placement
+puts [format "lockup latches: %d clocked from the nearest leaf of their launching tree, %d moved beside their launching register, the farthest %.1f um from its leaf buffer" \
+  $latches $moved $farthest]
+
+# far sinks left
+set far_left {}
+foreach iterm [clock_sinks] {
+  set inst [$iterm getInst]
+  set driver [driver_of [$iterm getNet]]
+  if {[[$inst getMaster] isBlock] || $driver eq ""} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  lassign [$inst getLocation] x y
+  set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+  if {$distance > $leaf_reach} {
+    lappend far_left [list [pin_name $iterm] $distance]
+  }
+}
+puts [format "far sinks left: %d registers, latches and gates more than %.0f um from their driver" [llength $far_left] $leaf_reach]
+foreach entry [lrange [lsort -real -decreasing -index 1 $far_left] 0 4] {
+  puts [format "  %.1f um %s" [lindex $entry 1] [lindex $entry 0]]
+}
+
+# ring tree
+# In shift mode scan_clk drives the ring's tree and the core's through their
+# clock muxes. The ring's 315 registers sat about 550 ps before the core's
+# at SS (cts-a6), so the functional paths between ring and core missed hold by up
+# to 235 ps at FF in that mode. In functional mode cfg_clk is asynchronous to
+# clk, and the ring's port budgets follow its tree, so a later ring tree costs
+# nothing there. Buffers go between the ring's clock mux and its tree until
+# the ring's median scan_clk arrival at FF is within the tolerance of the
+# mean of all core registers. This is the last step that moves a clock: on
+# cts-p5, balanced at SS before the SRAM lines, port registers and scan
+# order, the ring's median ended 43 ps before the core's at FF, where
+# shift-mode hold is judged.
+proc register_arrivals {domain clock scene} {
+  set times {}
+  foreach register [all_registers -clock $domain -edge_triggered] {
+    set pin [get_pins -of_objects $register -filter "is_clock==1"]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    set time [corner_arrival [get_full_name $pin] $clock $scene max]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  if {![llength $times]} {
+    error "no register of $domain has a $clock arrival at $scene"
+  }
+  return $times
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+set core_times [register_arrivals clk scan_clk fast]
+set core_mean [mean $core_times]
+set ring_before [median [register_arrivals cfg_clk scan_clk fast]]
+set ring_median $ring_before
+set ring_delays 0
+while {$core_mean - $ring_median > $balance_tolerance && $ring_delays < 80} {
+  set loads [input_pins $ring_root]
+  set mux [[ord::get_db_block] findInst u_ring_clock_mux.u_mux]
+  insert_buffer -buffer_cell $delay_buffer -load_pins $loads -location [location_um $mux] \
+    -buffer_name ring_delay_$ring_delays -net_name ring_delay_$ring_delays
+  incr ring_delays
+  if {$ring_delays % 4 == 0} {
+    estimate_parasitics -placement
+  }
+  set ring_median [median [register_arrivals cfg_clk scan_clk fast]]
+}
+estimate_parasitics -placement
+set ring_median [median [register_arrivals cfg_clk scan_clk fast]]
+puts [format "ring tree: median scan_clk arrival at FF %.1f ps before, %.1f ps after %d delay buffers; core registers' mean %.1f ps, median %.1f ps" \
+  $ring_before $ring_median $ring_delays $core_mean [median $core_times]]
+
 # legalization
 detailed_placement
 check_muxes "legalization after the tree"
 estimate_parasitics -placement
 
-# The tree can be judged before repair, which takes most of the stage.
-write_db $::env(BUILD_DIR)/4_1_tree.odb
-if {[info exists ::env(CTS_STOP_AFTER_TREE)]} {
+# stage reports
+proc report_latch_slews {} {
+  set slews {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match DLL* [[$inst getMaster] getName]]} {
+      lappend slews [list [$inst getName] [sink_slew [$inst findITerm CLK] typical]]
+    }
+  }
+  set slews [lsort -real -index 1 $slews]
+  set values [lmap entry $slews {lindex $entry 1}]
+  puts [format "lockup latches: %d, clock-pin slew at TT %.1f to %.1f ps, median %.1f ps, %d over 60 ps; latest %s" \
+    [llength $slews] [lindex $values 0] [lindex $values end] [median $values] [llength [lmap value $values {if {$value > 60.0} {set value} else continue}]] \
+    [lindex $slews end 0]]
+}
+
+proc report_sram_clocks {} {
+  global macro_clocks sram_target
+  set mean [mean [register_arrivals clk clk slow]]
+  foreach entry $macro_clocks {
+    set iterm [lindex $entry 0]
+    set arrival [corner_arrival [pin_name $iterm] clk slow max]
+    puts [format "%s clock arrival at SS %.1f ps (aim %.1f ps), %+.1f ps from the registers' mean of %.1f ps, slew at TT %.1f ps" \
+      [[$iterm getInst] getName] $arrival $sram_target [expr {$arrival - $mean}] $mean [sink_slew $iterm typical]]
+  }
+}
+
+proc report_clock_buffers {} {
+  set counts [dict create gate_delay 0 ring_delay 0 port_delay 0 leaf_delay 0 hold 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    dict for {kind count} $counts {
+      if {[string match ${kind}* $name]} {
+        dict incr counts $kind
+      }
+    }
+  }
+  puts [format "buffers in the database: %d at gates, %d on the ring, %d at port registers, %d at far sinks, %d for hold" \
+    {*}[dict values $counts]]
+}
+
+proc report_stage {} {
   foreach clock {clk cfg_clk} {
     report_tree_corners $clock
   }
   report_clock_slew
+  report_sink_slews typical 60
+  report_latch_slews
+  report_sram_clocks
+  set core [register_arrivals clk scan_clk fast]
+  set ring [register_arrivals cfg_clk scan_clk fast]
+  puts [format "scan_clk at FF: ring median %.1f ps, core median %.1f ps and mean %.1f ps, ring less core median %+.1f ps" \
+    [median $ring] [median $core] [mean $core] [expr {[median $ring] - [median $core]}]]
+  report_clock_buffers
+}
+
+# The tree can be judged before repair, which takes most of the stage.
+write_db $::env(BUILD_DIR)/4_1_tree.odb
+if {[info exists ::env(CTS_STOP_AFTER_TREE)]} {
+  report_stage
   exit
 }
 
@@ -1008,7 +1310,7 @@ report_worst_slack -min -digits 1
 # 677 ps of slew, and it was the worst setup path.
 repair_design -slew_margin 20 -cap_margin 20
 
-# timing repair at both corners
+# timing repair at every corner
 # The hold margin covers the difference between placement estimates and
 # extracted wires at FF, and the 4 to 6 ps that hold loses when the block is
 # timed flat at the top, which the sign-off command's notes on closing (asap7)
@@ -1023,10 +1325,7 @@ check_muxes "repair after the tree"
 write_db $::env(BUILD_DIR)/4_cts.odb
 
 # results
-foreach clock {clk cfg_clk} {
-  report_tree_corners $clock
-}
-report_clock_slew
+report_stage
 foreach corner {slow fast} {
   puts "corner $corner"
   report_checks -path_delay max -scenes $corner -format slack_only -digits 1
