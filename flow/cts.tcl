@@ -512,7 +512,7 @@ proc tree_leaves {nets} {
       set master [[$iterm getInst] getMaster]
       if {[string match BUF* [$master getName]]} {
         incr buffers
-      } elseif {![string match ICG* [$master getName]] && [$master isSequential]} {
+      } elseif {![string match ICG* [$master getName]] && [$master isSequential] && ![$master isBlock]} {
         incr registers
       }
     }
