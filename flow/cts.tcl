@@ -487,12 +487,14 @@ proc clock_lines {entries candidates} {
 # the south-west corner, and their 1,538 registers made the latest tail
 # (median 522.0 ps late at SS against 491.6 ps for all free registers). A
 # register hung directly on a branch net lies as far out at times
-# (u_p1_report.truncs[4], 84 um on cts-p5b). Every leaf buffer or register
-# of the core's free tree and of the ring's tree that stands more than 40 um
-# from its driver gets a line, aimed at the median input arrival of its
-# tree's leaf buffers or at the median arrival of its tree's registers.
-# Lockup latches are left to the scan order, which clocks them again. Buffers
-# left without loads, such as the tree's long-wire repairs, go.
+# (u_p1_report.truncs[4], 84 um on cts-p5b). Every leaf buffer of the core's
+# free tree, and every register of that tree or of the ring's, that stands
+# more than 40 um from its driver gets a line, aimed at the median input
+# arrival of the core's leaf buffers or at the median arrival of its own
+# tree's registers. The ring's leaf buffers keep their nets, because the line
+# estimate was fitted on the core's tree only. Lockup latches are left to the
+# scan order, which clocks them again. Buffers left without loads, such as
+# the tree's long-wire repairs, go.
 set leaf_reach 40.0
 
 proc tree_leaves {nets} {
@@ -618,6 +620,9 @@ foreach tree {core ring} nets [list $free_nets $ring_nets] flops [list $free_flo
   set leaf_aim [median [lmap leaf $leaves {arrival_at $leaf A}]]
   set register_aim [flop_median $flops]
   lassign [far_pins $nets $leaf_nets] far_leaves far_registers
+  if {$tree eq "ring"} {
+    set far_leaves {}
+  }
   puts [format "far sinks, %s tree: %d of %d leaf buffers (aim %.1f ps) and %d registers (aim %.1f ps) more than %.0f um from their driver" \
     $tree [llength $far_leaves] [llength $leaves] $leaf_aim [llength $far_registers] $register_aim $leaf_reach]
   set groups [concat [sink_groups $far_leaves $leaf_aim] [sink_groups $far_registers $register_aim]]
