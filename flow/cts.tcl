@@ -1289,8 +1289,9 @@ proc report_stage {} {
 
 # The tree can be judged before repair, which takes most of the stage.
 write_db $::env(BUILD_DIR)/4_1_tree.odb
+puts "tree before repair"
+report_stage
 if {[info exists ::env(CTS_STOP_AFTER_TREE)]} {
-  report_stage
   exit
 }
 
@@ -1330,6 +1331,7 @@ check_muxes "repair after the tree"
 write_db $::env(BUILD_DIR)/4_cts.odb
 
 # results
+puts "after repair"
 report_stage
 foreach corner {slow fast} {
   puts "corner $corner"
