@@ -1304,9 +1304,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 puts "before repair"
-foreach clock {clk cfg_clk} {
-  report_tree_corners $clock
-}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
