@@ -25,13 +25,15 @@ non-default rules           none (``-apply_ndr none``)
 dummy loads                 none (the tree builder finds no layout for its dummy inverters, CTS-0118)
 wire estimate               M5 resistance and capacitance (``set_wire_rc -clock -layer M5``)
 clock routing layers        M4 to M7
-far leaves                  a clock line of its own for every group of register-tree leaf buffers more than 40 um from their driver, and a ``BUFx4`` in front of a group left more than 12 ps early
+far sinks                   a clock line of its own for every group of core leaf buffers, and of core or ring registers, more than 40 um from their driver, and a ``BUFx4`` in front of a group left more than 12 ps early
 gated branches              a ``BUFx4`` in front of a clock gate, per round, until its registers' median is within 12 ps of the free registers'
-ring tree                   ``BUFx4`` buffers after the ring's clock mux until the ring's median is within 12 ps of the core's
-SRAM clock pins             taken off the tree before it is built, then one clock line per SRAM from the free-tree net that gives the aimed arrival, with repeaters every 40 um at most and the last one beside the pin
+SRAM clock pins             taken off the tree before it is built, then one clock line per SRAM from a free-tree net without clock gates that gives the aimed arrival, with repeaters every 40 um at most and one beside the pin on any line longer than 10 um
 port registers              a ``BUFx4`` in front of the leaf buffer or gate of every port register more than 25 ps before the registers' mean, per round
 scan order                  regrouped after the tree so that consecutive registers of a chain share a clock net
-repair after the tree       slew and capacitance, then setup at both corners, then hold
+lockup latches              clocked from the nearest leaf buffer of the launching register's tree, moved beside that register when the nearest is more than 40 um away
+ring tree                   last of all, ``BUFx4`` buffers after the ring's clock mux until the ring's median ``scan_clk`` arrival at FF is within 12 ps of the core registers' mean
+corners                     SS and FF for the tree and its repair, TT as well for the slew report
+repair after the tree       slew and capacitance, then setup and hold at every corner
 =========================== =====================================================================================
 
 The platform estimates every clock wire at 51 ohm/um, while the tree routes on M4 to M7, where M5 has 19 ohm/um.
@@ -54,8 +56,8 @@ On cts-p4 the tree builder moved both clock muxes from the north pins onto the r
 The stage now sets both muxes ``FIRM`` before the tree is built and compares their places with those of the placed database after every step that can move a cell, and it stops if one has moved.
 The tree builder then drives the way from the mux to the tree's root through its own buffers.
 
-Far leaves
-----------
+Far sinks
+---------
 
 The register tree ends in leaf buffers that stand at the centres of their clusters, and some clusters lie where the tree's last branch does not reach.
 On cts-p4, 102 leaf buffers stood more than 40 um from the driver of their input net, in the pockets under the north edge between the slot-buffer banks and in the south-west corner.
@@ -66,6 +68,11 @@ Buffers that lose their last load, such as the tree's own long-wire repairs in t
 
 On cts-p5 the lines came out early, and one from the register tree's root net clocked the leaves of a north pocket at about 350 ps against a median of 446.7 ps, which set the worst setup path after repair.
 Each group is therefore measured once its line is in, and while the earliest leaf of a group lies more than 12 ps before the aim, a ``BUFx4`` goes in front of the group's leaves (six rounds at most).
+
+The tree builder also hangs a few registers directly on branch nets, and on cts-p5b four of them stood 51 to 84 um from their driver (``u_p1_report.truncs[4]`` in channel 1's pocket), with four registers of the ring's tree 41 to 44 um from their leaf buffer.
+The rule therefore covers every register as well: registers of either tree more than 40 um from their driver are grouped as the leaves are, and each group gets a line from a branch net of its own tree, aimed at that tree's median register arrival.
+The ring's leaf buffers keep their nets, because the line estimate was fitted on the core's tree only.
+After the lockup latches are clocked (section Scan order), the stage lists every register, latch and gate still more than 40 um from its driver, and on cts-p6 it found none.
 
 Clock gates
 -----------
@@ -97,6 +104,9 @@ In shift mode ``scan_clk`` drives both trees through their clock muxes.
 The ring's tree has 315 registers and four levels, and cts-a6 clocked them 550 ps before the core's; the functional paths between the ring and the core's crossings then missed hold by up to 235 ps at FF in that mode, and a chain hop from the ring to the core needed its lockup latch.
 In functional mode ``cfg_clk`` is asynchronous to ``clk`` and the ring's port budgets follow its own tree, so a later ring tree costs nothing there.
 The stage therefore puts ``BUFx4`` buffers between the ring's clock mux and its tree until the ring's median arrival is within 12 ps of the core's: 18 buffers on place-a-6, from 295.7 to 752.3 ps (run cts-a7, both corners loaded, late arrival), and 14 on pass-2's placement with the new gate structure, from 176.9 to 532.3 ps (run cts-t1).
+Up to cts-p5b the ring was balanced at SS against the free registers' median, before the SRAM lines, the port-register delays and the scan order, and at the end of cts-p5 its median lay 34 ps (TT) and 43 ps (FF) before the core's.
+Hold in shift mode is judged at FF, so the ring is now balanced last of all, on its median ``scan_clk`` arrival at FF against the mean of all core registers at FF.
+On cts-p6, 13 buffers took the ring's median from 109.6 to 295.8 ps against a core mean of 296.8 ps, and at SS the ring then lies about 50 ps after the core, which costs nothing in functional mode.
 
 SRAM clock pins
 ---------------
@@ -109,6 +119,8 @@ The lead gives the reads (240 ps from clock to data at SS) a little more of the 
 The first delay figures, 25 ps for the buffer and 1 ps for each micrometre, were measured on a first try of cts-a7, which took the buffer and wire as 30 ps and missed the aim by up to 138 ps; with them the 13 pins landed between 719.5 and 735.8 ps against an aim of 731.2 ps.
 A line longer than 40 um is cut by further repeaters on the straight line from the driver to the pin, because a wire's share of the slew grows with the square of its length: on cts-a7 the channel memory's single buffer drove 121 um, and its pin had the design's worst clock slew, 253.4 ps at SS against the 60 ps that sign-off allows at typical.
 The last repeater of an SRAM's line stands beside the pin, and the others share the way to it evenly.
+A line shorter than 40 um also gets a repeater beside the pin once it is longer than 10 um: on cts-p5b path memory 0's single buffer drove 36.3 um into its pin with 69.3 ps of slew at SS, and banks 2 and 3 saw 58.0 and 56.8 ps at TT over about 32 um.
+An SRAM line starts on a free-tree net that drives no clock gate, because a line's buffer on a gate's net would make that gate later after its branch was balanced, and a net feeds at most two lines over all steps of the stage.
 A bank's clock pin lies in the pocket under the north edge, at the top of a channel that has no rows below the pocket.
 A line to it runs straight to the channel's mouth, with a repeater there, and on through the channel to a repeater in the pocket beside the pin.
 Up to pass-4 the repeaters that fell in a channel were moved to its nearer end, so that a bank's last repeater often stood at the mouth: bank 3's drove 96.7 um into its pin, with 192.1 ps of slew at SS, and banks 0 to 2 saw 109 to 124 ps.
@@ -135,7 +147,10 @@ Scan order
 The chains are stitched by place after global placement, before any tree exists, so a hop runs between neighbouring registers that need not share a leaf.
 The skew between two leaves then has to be covered by hold buffers on the hop: hold repair added 20,924 buffers on tree p2c, most of them on scan hops.
 After the tree, the stage walks each chain from its ``scan_in`` port and regroups the registers of each run between lockup latches, so that registers on one clock net follow each other, the groups in the order of their mean place along the old chain.
-A lockup latch is then clocked from the net of the register that now launches into it.
+Each lockup latch is then clocked from the launching register's tree (core or ring), by the leaf buffer nearest to the latch.
+Up to cts-p5b a latch took the leaf net of the register that launched into it after the regrouping, wherever that leaf lay, and on cts-p5 five latches saw 61.1 to 96.0 ps of clock slew at TT, one of them 109.5 um from its leaf buffer.
+Where a ring register launches into the core, the ring's nearest leaf can lie 90 um from the latch, which stands at the capturing register, so such a latch is moved beside its launching register first.
+On cts-p6 one latch was moved, and the 104 latches saw 11.7 to 18.5 ps of clock slew at TT.
 A hop crosses between clock nets only from one group to the next: 11,602 hops against 34,405 before on run cts-t1.
 Chains keep their ports, their lockup latches and their lengths, and the scan-enable buffers stay where they are.
 Where repair had buffered a ``QN`` net, the next scan input is joined to the ``QN`` net directly, and a buffer left without loads is removed.
@@ -145,7 +160,7 @@ Timing after the tree
 
 The port budgets count from the registers' mean clock arrival, so the flow constraints are read again once the tree is built (``::clock_tree_built`` set).
 Slew and capacitance are repaired first, with margins of 20%, because the moved clock gates and the tree leave long nets to gate enables: on tree p2c an ``OAI21x1`` drove 240 um of wire to a clock gate of the ingress descriptors with 677 ps of slew, on the worst setup path.
-Setup is then repaired with a margin of 10 ps and hold with a margin of 15 ps, at the slow and fast corners together.
+Setup is then repaired with a margin of 10 ps and hold with a margin of 15 ps, at the three corners together.
 The hold margin covers the difference between placement estimates and extracted wires at FF and the 4 to 6 ps that hold loses when the block is timed flat at the top, as the sign-off command's notes on closing (section asap7) report; this block's own difference is measured in the ECO stage.
 
 ``test_mode`` is free in the flow constraints, so the timer infers a clock-gating check at each clock mux, whose hold side is missed by several nanoseconds and would be repaired with a long chain of buffers on ``test_mode``.
@@ -159,9 +174,13 @@ Checks
 
 ``scripts/clock_arrival.tcl`` reads the final database with its extracted parasitics, one corner a session (SS, TT, FF), and prints for ``clk`` and ``cfg_clk`` the insertion delay and skew over all registers and over the registers on port paths.
 Given a placed database without parasitics, it estimates the clock wires as M5, as the flow does.
-The stage itself reports each clock's registers one corner at a time (minimum, 1st percentile, median, 99th percentile and maximum of the late arrival, and the earliest early arrival), because a report of both corners together pairs the FF minimum with the SS maximum.
 It fails when an SRAM clock pin lies further from the registers' mean arrival than 5% of the period or 30 ps, whichever is larger, or when a register has no propagated arrival.
 The port-register skew itself is judged by sign-off and only printed here.
+
+The stage itself reports each clock's registers one corner at a time at SS, TT and FF (minimum, 1st percentile, median, 99th percentile and maximum of the late arrival, and the earliest early arrival), because a report of all corners together pairs the FF minimum with the SS maximum.
+Each arrival is taken with the register's own clock, since every register also sees ``scan_clk`` through its clock mux.
+The TT corner is timed in the stage for these reports only, and it must be defined before any parasitics are set, because a scene added later stops the parasitics estimate with an assertion.
+At the end of the stage, and after the tree when the stage is told to stop there (``CTS_STOP_AFTER_TREE``), it also prints the clock-pin slew at TT of every sink (registers, latches, gates and SRAMs), with the worst ten and the count over the 60 ps of sign-off, the lockup latches' slews, each SRAM's arrival against the registers' mean, the medians of ring and core on ``scan_clk`` at FF, and the delay and hold buffers in the database.
 
 Figures
 -------
@@ -179,7 +198,8 @@ cts-p3b           this flow, revision B                  449 to 508 (5-95%) 465.
 cts-p4            as cts-p3b, revision A                 465 to 558 (1-99%) 464.9 to 510.2 ps    ``runs/cts-p5.rst``, after repair
 cts-p5            this flow, revision A                  403 to 479 (1-99%) 393.7 to 434.8 ps    ``runs/cts-p5.rst``, before repair
 cts-p5b           as cts-p5, lines fitted to SLVT        412 to 476 (1-99%) 406.5 to 433.2 ps    ``runs/cts-p5.rst``, after repair
+cts-p6            this flow, revision A                  412 to 476 (1-99%) 411.1 to 433.2 ps    ``runs/cts-p6.rst``, before repair
 ================= ====================================== ================== ==================== ==========================================
 
-The structure described above is that of cts-p5b; cts-t4 to cts-p4 had LVT buffers, the gates clustered in fours, the muxes moved onto the roots and no far-leaf lines.
+The structure described above is that of cts-p6, and cts-p5 and cts-p5b differ from it as ``runs/cts-p6.rst`` describes; cts-t4 to cts-p4 had LVT buffers, the gates clustered in fours, the muxes moved onto the roots and no far-leaf lines.
 Runs cts-p3 and cts-p3b took 59.6 and 54.0 minutes with repair, against 2 h 10 min for p2c, and left 6,980 and about 1,080 hold buffers against 20,924 (``runs/pass-3.rst``).

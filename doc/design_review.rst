@@ -8,7 +8,7 @@ Findings FP-1 to FP-5 come from a reading of the second floorplan (commit 520fdc
 Findings FP-6 to FP-14 come from a reading of a first bank-channel keep-out (a placement blockage over the channels' rows, not committed; commit 88342e5 holds the fixed one) before its first run, in which the reviewer probed pass-3's databases and a small test block with a blockage over rows but ran no placement or route of the design.
 Findings FP-15 to FP-24 come from a reading of a centre-channel arrangement of the banks (branch fp-centre) before its trial, in which the reviewer drew its floorplan and ran the floorplan check on it; the trial's global route (run trial-c in ``runs/pass-4.rst``) rejected the arrangement, so only FP-21, which concerns the floorplan check itself, is listed and fixed.
 Findings CK-1 to CK-6 come from a reading of the new clock structure (commit a90d719) before its first run in the flow, with probes on the trial trees cts-t1 and cts-t3 of that structure on pass-2's placement (placement estimates, not sign-off figures).
-Findings CK-7 to CK-18 come from a reading of the reworked clock tree (merged from branch clk6) after its first trial (cts-p5) and before it ran in a pass of the flow, with read-only probes of that trial's database at TT and FF (placement estimates, not sign-off figures); revision B was not built with it. Findings marked open are for the next clock-tree run.
+Findings CK-7 to CK-18 come from a reading of the reworked clock tree (merged from branch clk6) after its first trial (cts-p5) and before it ran in a pass of the flow, with read-only probes of that trial's database at TT and FF (placement estimates, not sign-off figures); revision B was not built with it. Run cts-p6 took up CK-7 to CK-9 and CK-12 to CK-15, and the findings still open are for a later clock-tree run.
 
 .. list-table::
    :header-rows: 1
@@ -192,18 +192,18 @@ Findings CK-7 to CK-18 come from a reading of the reworked clock tree (merged fr
    * - CK-7
      - major
      - Five lockup latches see 61.1 to 96.0 ps of clock-pin slew at TT against the sign-off's 60 ps, because the scan regrouping clocks a latch from the launching register's leaf net wherever that leaf lies (109.5 um away for ``u_sch_compactor.word_data[57]``'s latch).
-     - Open: clock each latch from the nearest net of the launching clock's tree, and report clock-pin slew at TT in the stage.
-     - next clock-tree run; sign-off clocks check
+     - Fixed: each latch is clocked from the leaf buffer of the launching register's tree nearest to it, after being moved beside its launching register when that leaf is more than 40 um away. The stage times TT and reports the clock-pin slew of every sink (worst ten, count over 60 ps) and of the latches.
+     - run cts-p6 (latches 11.7 to 18.5 ps at TT, farthest 18.3 um from its leaf; no sink over 60 ps); sign-off clocks check not run
    * - CK-8
      - major
      - A register or latch hung directly on a branch net escapes the far-leaf rule, which looks at leaf buffers only (``u_p1_report.truncs[4]`` in channel 1's pocket, 82 um from its driver, 62.8 ps at TT).
-     - Open: apply the 40 um reach to every clock sink.
-     - next clock-tree run
+     - Fixed: registers of the core's and the ring's trees more than 40 um from their driver get lines as far leaves do, latches as in CK-7, and the stage lists every register, latch and gate still beyond 40 um. The ring's own leaf buffers are left out, because the line estimate was fitted on the core's tree.
+     - run cts-p6 (4 registers on 3 lines, none left beyond 40 um)
    * - CK-9
      - minor
      - A bank line shorter than 40 um gets no repeater, so its one buffer stands beside the driver and drives about 32 um into the pin (58.0 and 56.8 ps at TT for banks 2 and 3). No bank line of cts-p5 took the way through the channel's mouth; only far-leaf lines did, and there the mouth repeater drives about 80 um up the channel.
-     - Open: put a single buffer beside the pin when the driver is more than about 10 um away, and repeat the way up the channel.
-     - next clock-tree run; clock-arrival check
+     - Partly fixed: an SRAM line longer than 10 um gets a repeater beside the pin. Open: the way up a channel cannot be repeated, because the channel has no rows below its pocket.
+     - run cts-p6 (13 SRAM pins 18.4 to 19.6 ps at TT); clock-arrival check not run
    * - CK-10
      - major
      - Far-leaf lines are chosen without a bound on their estimated error and never measured afterwards: the far leaves spread wider with the lines (163 ps) than without (135 ps), and leaf 419's early line gives the stage's worst setup path (-127.5 ps).
@@ -212,28 +212,28 @@ Findings CK-7 to CK-18 come from a reading of the reworked clock tree (merged fr
    * - CK-11
      - minor
      - Lines that start on the trunk above both roots share only the mux and one or two buffers with their neighbours, about 30 ps of on-chip variation on every path to a neighbour (the case of CK-6).
-     - Open: lines may still start on the trunk and root nets, with the new estimate and the early-leaf check; one line of cts-p5b runs 436 um with 10 repeaters.
-     - next clock-tree run
+     - Open: lines may still start on the trunk and root nets, with the new estimate and the early-leaf check; one line of cts-p6 runs 434.9 um with 10 repeaters. A bound on the source net was not tried, since it needs a run of its own to judge.
+     - a later clock-tree run
    * - CK-12
      - minor
      - The ring is balanced to the free registers at SS before the later steps, so at the end the ring's median lies 34 ps (TT) and 43 ps (FF) before the core's, where shift-mode hold is judged.
-     - Open: balance last, at FF, against the mean of all core registers.
-     - sign-off shift-mode hold at FF
+     - Fixed: the ring is balanced last, on its median ``scan_clk`` arrival at FF against the mean of all core registers.
+     - run cts-p6 (ring less core median at FF -0.2 ps); sign-off shift-mode hold not run
    * - CK-13
      - minor
      - The per-corner report separates corners but takes the latest of ``clk`` and ``scan_clk`` at each register; harmless on cts-p5 only because the clock pins stand within 0.5 um of each other.
-     - Open: match the clock of each arrival.
-     - reading the report
+     - Fixed: each arrival is matched to its own clock from the timer's path tag.
+     - run cts-p6 report
    * - CK-14
      - minor
      - The limit of two lines on one net is counted per step, so one net feeds three lines, and SRAM lines land on gate-tree leaves after those branches were balanced.
-     - Open: count lines on a net across steps, and keep SRAM lines off balanced gate branches.
-     - stage log
+     - Fixed: the count holds across steps, and SRAM lines start only on nets that drive no clock gate.
+     - run cts-p6 stage log
    * - CK-15
      - note
      - SRAM arrivals are printed before the port-register delays, the regrouping and the legalization; no delay landed on an SRAM's leaf on cts-p5.
-     - Open: print them at the end of the stage.
-     - clock-arrival check
+     - Fixed: the stage prints each SRAM's arrival against the registers' mean, with its slew at TT, after its last step and at its end.
+     - run cts-p6 (11.4 to 33.5 ps before the mean at SS)
    * - CK-16
      - note
      - Port registers are balanced at SS only; on cts-p5 they lie within 24.8 ps (SS), 20.8 ps (TT) and 18.5 ps (FF) of the mean on estimates.
