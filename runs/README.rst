@@ -74,6 +74,7 @@ grt-p4-td2     27546f3 global route     -62.0      -3,628.4       -2.1   0      
 grt-p4b-td2    27546f3 global route     -39.7      -1,507.5       -6.0   0         --    --           ``grt-td.rst``: grt-p4b-td again, route saved before the repair, which was stopped after 22 min
 cts-p5         2d25c6a clock tree       -127.5     -1,877.1       11.4   --        --    56,446       ``cts-p5.rst``: on place-p4, reworked tree (branch clk6); SS skew of core registers 165.6 ps; 7,882 hold buffers
 cts-p5b        d9d2b03 clock tree       -64.2      -1,280.1       7.7    --        --    56,398       ``cts-p5.rst``: refitted line estimate, early far leaves delayed; SS skew 95.1 ps; 7,507 hold buffers
+cts-p6         d15eb54 clock tree       stopped    stopped        --     --        --    --           ``cts-p6.rst``: latches on the nearest leaf of their launching tree, far registers lined, ring balanced at FF; tree SS skew 84.3 ps, no clock sink over 60 ps at TT; stopped in setup repair (84 min)
 route-p4-td    d81d002 detailed route   --         --             --     --        --    --           ``grt-td.rst``: on grt-p4-td2, 11 threads; 169,321, 87,673, 90,465 and 47,081 violations after passes 0 to 3 (about 35 min each, 30.7 GB); not finished at landing
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
