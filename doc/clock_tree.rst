@@ -180,6 +180,7 @@ The port-register skew itself is judged by sign-off and only printed here.
 The stage itself reports each clock's registers one corner at a time at SS, TT and FF (minimum, 1st percentile, median, 99th percentile and maximum of the late arrival, and the earliest early arrival), because a report of all corners together pairs the FF minimum with the SS maximum.
 Each arrival is taken with the register's own clock, since every register also sees ``scan_clk`` through its clock mux.
 The TT corner is timed in the stage for these reports only, and it must be defined before any parasitics are set, because a scene added later stops the parasitics estimate with an assertion.
+It is costly: with it the tree of cts-p6 took 53 minutes against about 33 for cts-p5b, and its repair did not finish in the time the run had (``runs/cts-p6.rst``).
 At the end of the stage, and after the tree when the stage is told to stop there (``CTS_STOP_AFTER_TREE``), it also prints the clock-pin slew at TT of every sink (registers, latches, gates and SRAMs), with the worst ten and the count over the 60 ps of sign-off, the lockup latches' slews, each SRAM's arrival against the registers' mean, the medians of ring and core on ``scan_clk`` at FF, and the delay and hold buffers in the database.
 
 Figures
