@@ -218,7 +218,7 @@ Findings CK-7 to CK-18 come from a reading of the reworked clock tree (merged fr
      - minor
      - The ring is balanced to the free registers at SS before the later steps, so at the end the ring's median lies 34 ps (TT) and 43 ps (FF) before the core's, where shift-mode hold is judged.
      - Fixed: the ring is balanced last, on its median ``scan_clk`` arrival at FF against the mean of all core registers.
-     - run cts-p6 (ring less core median at FF -0.2 ps); sign-off shift-mode hold not run
+     - run cts-p6 (ring less core median at FF -0.2 ps, but about 50 ps after the core at SS, where scan hops into the ring then miss hold by up to 117.1 ps before repair); sign-off shift-mode hold not run
    * - CK-13
      - minor
      - The per-corner report separates corners but takes the latest of ``clk`` and ``scan_clk`` at each register; harmless on cts-p5 only because the clock pins stand within 0.5 um of each other.

@@ -97,6 +97,9 @@ Repair.
 The setup repair followed cts-p5b's closely: after 840 of its iterations, when the stage was stopped, the worst slack was -65.1 ps (cts-p5b -64.2 ps at the same point) with the same worst endpoint, ``u_p1_report.truncs[31]``.
 The electrical repair before it inserted 1,869 buffers in 626 nets, as on cts-p5b.
 Before repair, hold was worse than on cts-p5b (-127.2 against -58.4 ps, the worst over the three corners).
+A session of its own on the tree database (``report_checks -path_delay min``, SS only read in full) puts the worst hold paths at SS on scan hops into ring registers, ``u_ring_node.ring_out_data[39]/SI`` at -117.1 ps and ``u_ring_node.spare_data[29]/SI`` at -113.9 ps.
+Balanced at FF with 13 LVT ``BUFx4``, whose delay grows more from FF to SS than that of the SLVT tree, the ring lies about 50 ps after the core at SS, and the hops from the core into the ring lose that much hold there.
+Hold repair at SS would pay for it in buffers; balancing with SLVT buffers, or to the middle of the FF and SS differences, was not tried.
 
 Stage time.
 The tree part took 53 minutes against about 33 on cts-p5b, and its repair had reached setup iteration 840 after about 26 minutes, where cts-p5b finished its whole repair, about 1,500 setup and 9,080 hold iterations, in about 43.
