@@ -141,7 +141,7 @@ Findings CK-7 to CK-18 come from a reading of the reworked clock tree (merged fr
      - ``check-floorplan-channel`` in the own checks' self-test
    * - FP-12
      - note
-     - The longest pin wire from the top of a channel to its mouth is 84 um, about 20 ps on M3 or 12 ps on M5 by hand estimate.
+     - The longest pin wire from the top of a channel to its mouth is 84 um, about 20 ps on M3 or 12 ps on M5 as estimated from the layers' resistance.
      - None needed.
      - none
    * - FP-13

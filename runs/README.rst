@@ -68,7 +68,7 @@ grt-p4         d9653cf global route     -695.3     -531,496.7     -112.1 0      
 grt-p4b        d9653cf global route     -565.4     -242,163.5     -16.7  0         --    --           ``pass-4.rst``: on repair-p4b, clean after 18 extra passes
 route-p4       1d7eaba detailed route   --         --             --     --        --    --           ``pass-4.rst``: first router pass only, 156,352 violations (55 min, 7 threads, 28.8 GB); not finished; revision B's killed for memory
 grt-p4-td      27546f3 global route     -62.0      not read       -2.1   0         --    --           ``grt-td.rst``: on repair-p4, critical nets 10% and resistance-aware, 17 extra passes; its repair stopped with GRT-0183 and the route was lost
-grt-p4b-td     27546f3 global route     -39.7      not read       -6.0   0         --    --           ``grt-td.rst``: on repair-p4b, as grt-p4-td, 18 extra passes; stopped by hand in its repair, route lost
+grt-p4b-td     27546f3 global route     -39.7      not read       -6.0   0         --    --           ``grt-td.rst``: on repair-p4b, as grt-p4-td, 18 extra passes; stopped in its repair, route lost
 grt-p4-cugr    27546f3 global route     -1,654.5   not read       -56.5  83,861    --    --           ``grt-td.rst``: CUGR, not taken
 grt-p4-td2     27546f3 global route     -62.0      -3,628.4       -2.1   0         --    --           ``grt-td.rst``: the stage through make with the kept settings, repeating grt-p4-td; 82.7 min, 11.1 GB
 grt-p4b-td2    27546f3 global route     -39.7      -1,507.5       -6.0   0         --    --           ``grt-td.rst``: grt-p4b-td again, route saved before the repair, which was stopped after 22 min

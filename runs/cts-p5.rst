@@ -107,7 +107,7 @@ Clock-arrival check
 -------------------
 
 ``scripts/clock_arrival.tcl`` now estimates the clock wires as M5 on a placed database.
-Run by hand on cts-p5's repaired database at SS (one corner loaded, functional constraints), it passes:
+Run outside make on cts-p5's repaired database at SS (one corner loaded, functional constraints), it passes:
 
 .. code-block:: text
 
@@ -236,6 +236,6 @@ The step that moved the clock muxes on cts-p4 was not isolated, since both runs 
 On cts-p5b neither the SLVT share nor the own checks' self-test was run, and the tree was not tried alone before the whole stage.
 The path memory's 69.3 ps clock slew, the hold margin missed by 7.3 ps and the worst path's logic depth stay open.
 Of the analysis's other proposals, splitting overloaded level-6 nets, a non-default rule for the root nets after repair and a single tree for gates and registers were not tried.
-The own checks' self-test was not run as a whole on cts-p5; only its clock-arrival case was repeated by hand (section Clock-arrival check).
+The own checks' self-test was not run as a whole on cts-p5; only its clock-arrival case was repeated on its own (section Clock-arrival check).
 No layout picture of the tree was made.
 The databases are outside the repository.

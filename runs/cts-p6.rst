@@ -5,7 +5,7 @@ Revision A's clock tree was built again on pass-4's placed database (``3_3_place
 The stage takes up review findings CK-7, CK-8, CK-9, CK-12 to CK-15 of the reworked tree.
 Lockup latches are clocked from the nearest leaf of the launching register's tree, registers far from their driver get lines as far leaf buffers do, the ring's tree is balanced last at FF, SRAM lines shorter than 40 um get a repeater beside the pin, the per-corner report matches each arrival to its own clock, and the stage times TT as a third corner for its reports.
 The whole stage was started once (run cts-p6, ``openroad -threads 4``, from 02:05 UTC on 27 December), without a trial of the tree alone.
-It wrote the tree (``4_1_tree.odb``) and its reports after 53 minutes and was stopped by hand after 84.0 minutes (peak 9.0 GB), in the setup repair, because it could not finish in the time left; there is no repaired database, so every figure here is of the tree before repair.
+It wrote the tree (``4_1_tree.odb``) and its reports after 53 minutes and was stopped by its process id after 84.0 minutes (peak 9.0 GB), in the setup repair, because it could not finish in the time left; there is no repaired database, so every figure here is of the tree before repair.
 All figures are placement estimates with the clock wires as M5, as the flow times the tree, not sign-off figures.
 
 Results

@@ -33,7 +33,7 @@ What went wrong
 ---------------
 
 - grt-p4-td went on into ``repair_design`` on global-route parasitics, which stopped after a few minutes with ``[ERROR GRT-0183] Net _110484_: heap underflow during 3D maze routing``. The net is an ordinary three-pin signal net (a NAND2x1 driving an AO221x1 and a BUFx2), with no non-default rule. The database was not yet written, so the route was lost. The stage now writes the route before the repair (``5_1_global_route_unrepaired.odb``), and the flow's default leaves that repair to the ECO stage (``ROUTE_REPAIR = 0``), since the same input at the same thread count would stop the same way.
-- grt-p4b-td was stopped by hand in its ``repair_design``, by a kill aimed at the rerun of grt-p4-td, so its database was lost too and it gives no figure after repair.
+- grt-p4b-td was stopped in its ``repair_design``, by a kill aimed at the rerun of grt-p4-td, so its database was lost too and it gives no figure after repair.
 - grt-p4-cugr: the stage read CUGR's ``Total via count`` line (3,089,127) as the overflow, because the parse took any line starting with ``Total``. The parse now takes only the congestion table's total row and fails on any other report. Its ``repair_design`` then stopped with RSZ-0074 (no tree from CUGR's routes for a pin).
 
 Stage run

@@ -101,10 +101,10 @@ Both clock-tree databases were repaired again with the flow SDC of d9653cf, by t
    cells resized              656 (371 threshold swaps)   61 (41 threshold swaps)
    time                       33 min                      20 min
 
-The repaired databases were copied by hand over each revision's ``4_cts.odb`` (the stage's own output kept as ``4_cts_stage.odb``), and the later stages ran with make told to keep the earlier ones (``make -o synth -o scan ... -o cts global_route``), since the SDC is an input of every stage from global placement on.
+The repaired databases were copied over each revision's ``4_cts.odb`` (the stage's own output kept as ``4_cts_stage.odb``), and the later stages ran with make told to keep the earlier ones (``make -o synth -o scan ... -o cts global_route``), since the SDC is an input of every stage from global placement on.
 A clean run of the committed flow repairs with this SDC in the clock-tree stage itself; that run has not been made.
 
-The project's clock-arrival check, run by hand on the repaired clock-tree databases at SS with placement estimates (26 December, 15:20 UTC), passes on revision B and fails on revision A at one SRAM:
+The project's clock-arrival check, run outside make on the repaired clock-tree databases at SS with placement estimates (26 December, 15:20 UTC), passes on revision B and fails on revision A at one SRAM:
 
 .. code-block:: text
 
@@ -153,15 +153,15 @@ Two routes side by side do not fit the machine's 47 GB, so the routes of both re
 Scan chains after the tree
 --------------------------
 
-The project's scan-shift check, run by hand on a netlist written from cts-p4's database (26 December), failed: ``chain 2 reaches 2 scan inputs or ports after u_p1_recover.g_bank[3].u_bank.g_accumulator[3].stored[1]$_DFF_P_``.
+The project's scan-shift check, run outside make on a netlist written from cts-p4's database (26 December), failed: ``chain 2 reaches 2 scan inputs or ports after u_p1_recover.g_bank[3].u_bank.g_accumulator[3].stored[1]$_DFF_P_``.
 The database's chains were whole.
 Where the regrouping after the tree moved a ``scan_out`` port to the new last register, the port's old net, a buffered copy of the old last register that also feeds logic, kept the port's name, and ``write_verilog`` printed it as the port bit (``.Y(scan_out[2])`` beside ``assign scan_out[2] = ...``), in eight chains.
 The regrouping now renames such a net, and the finish stage renames any net that keeps a port's name before it writes the views.
 With the nets renamed in a copy of the database, all 16 chains trace (2,763 or 2,764 registers each) and the shift simulation passes; the check also needed a model for every clock-gate size, since the clones are ``ICGx4``.
 
-The own checks' self-test ran by hand on pass-4's databases (stitched and clock-tree databases of revision A, the netlist above): 19 of its 21 cases failed on their bad inputs with the injected fault named.
+The own checks' self-test ran outside make on pass-4's databases (stitched and clock-tree databases of revision A, the netlist above): 19 of its 21 cases failed on their bad inputs with the injected fault named.
 ``scan-shift-enable`` was missed and ``scan-shift-cut`` failed for the wrong reason, both on the port-name fault.
-On the renamed netlist both were run again by hand and fail at their own faults: the cut case with ``chain 4 reaches 0 scan inputs or ports after g_map[1].u_map_builder.part2_placement.spacing[18]$_SDFFE_PP0P_``, the enable case in the simulation with ``SCAN SHIFT FAIL 100 of 3229 bits wrong``.
+On the renamed netlist both were run again outside make and fail at their own faults: the cut case with ``chain 4 reaches 0 scan inputs or ports after g_map[1].u_map_builder.part2_placement.spacing[18]$_SDFFE_PP0P_``, the enable case in the simulation with ``SCAN SHIFT FAIL 100 of 3229 bits wrong``.
 
 Revision A's route (run route-p4, seven threads, from 16:13 UTC) ended its first pass with 156,352 violations after 54 min 38 s, against route-a6's 278,950 in 53 min at eight threads, at a peak of 28.8 GB and 3,199,786 um of wire:
 

@@ -101,7 +101,7 @@ The make then ran the project's own checks on route-a6's final views. By 21:32 U
    SLVT share: passed 31528 of 272677 cells, 11.6% against at most 35%
    leaf loop: running; part-2 latency and clock arrival not yet started
 
-The working session ended before the make reached the last three checks, so they were run again by hand in the working checkout of commit 74ea5b0 on the same final views (``make p2-latency``, ``make clock-arrival`` and ``make leaf-loop``, 25 December from 22:08 UTC).
+The working session ended before the make reached the last three checks, so they were run again outside make in the working checkout of commit 74ea5b0 on the same final views (``make p2-latency``, ``make clock-arrival`` and ``make leaf-loop``, 25 December from 22:08 UTC).
 Their figures below were copied from the terminal into the working notes; the logs themselves were lost when the machine was replaced.
 
 .. code-block:: text
@@ -118,6 +118,6 @@ Their figures below were copied from the terminal into the working notes; the lo
    leaf loop        FAIL (time-out)  stopped after more than 35 min without a verdict, at 8.6 GB
 
 The clock-arrival failures are those of the tree of cts-a6, which hangs the SRAMs' clocks late; the trial tree cts-a7 clocks them 25 to 43 ps before the free registers' median at SS.
-The leaf loop was stopped by hand to leave memory to the sign-off's DRC decks, and a check that does not end is counted as failed.
+The leaf loop was stopped to leave memory to the sign-off's DRC decks, and a check that does not end is counted as failed.
 A stack trace (gdb) showed it in the first of its three reports, ``report_checks -from`` the 2,044 partial-sum registers ``-to`` the 1,984 stage registers, inside OpenSTA's search for arrivals from the ``-from`` points (``Search::findFilteredArrivals``).
 The same script ended in 118 s on a clock-tree database with estimated wires (``scripts/README.rst``); what makes the routed database with its SPEF so much slower was not found.
