@@ -217,7 +217,7 @@ Findings CK-7 to CK-18 come from a reading of the reworked clock tree (merged fr
    * - CK-12
      - minor
      - The ring is balanced to the free registers at SS before the later steps, so at the end the ring's median lies 34 ps (TT) and 43 ps (FF) before the core's, where shift-mode hold is judged.
-     - Fixed: the ring is balanced last, on its median ``scan_clk`` arrival at FF against the mean of all core registers.
+     - Fixed at FF, open at SS: the ring is balanced last, on its median ``scan_clk`` arrival at FF against the mean of all core registers. Its delay buffers are LVT ``BUFx4`` cells while the core's tree is SLVT, so the two trees scale apart between corners and the ring lands about 50 ps after the core at SS. SLVT delay buffers, or a balance that bounds both corners, were not tried.
      - run cts-p6 (ring less core median at FF -0.2 ps, but about 50 ps after the core at SS, where scan hops into the ring then miss hold by up to 117.1 ps before repair); sign-off shift-mode hold not run
    * - CK-13
      - minor

@@ -13,3 +13,17 @@ congestion-map:
 	python3 scripts/congestion_map.py $(BUILD_DIR)/reports/congestion.rpt $(BUILD_DIR)/reports/congestion_layout.txt \
 		$(BUILD_DIR)/reports/congestion.png --bin $(CONGESTION_BIN) \
 		--title "$(notdir $(BUILD_DIR)), revision $(REVISION), $(notdir $(CONGESTION_DB))"
+
+# map of the detailed router's violations
+# The route stage writes its report whether or not it leaves violations. The
+# outline and macros are read from the placed database, which is lighter than
+# the routed one and has the same.
+VIOLATION_BIN ?= 10
+
+.PHONY: violation-map
+violation-map:
+	@test -f $(BUILD_DIR)/5_2_route.odb || { echo "violation map: FAIL no routed database in $(BUILD_DIR)"; exit 1; }
+	LAYOUT_DB=$(BUILD_DIR)/3_3_place.odb LAYOUT_FILE=$(BUILD_DIR)/reports/route_layout.txt $(OPENROAD) scripts/congestion_layout.tcl
+	python3 scripts/violation_map.py $(BUILD_DIR)/reports/route_drc.rpt $(BUILD_DIR)/reports/route_layout.txt \
+		$(BUILD_DIR)/reports/route_drc.png --bin $(VIOLATION_BIN) \
+		--title "$(notdir $(BUILD_DIR)), revision $(REVISION), router violations after the detailed route"
