@@ -77,6 +77,7 @@ cts-p5b        d9d2b03 clock tree       -64.2      -1,280.1       7.7    --     
 cts-p6         d15eb54 clock tree       stopped    stopped        --     --        --    --           ``cts-p6.rst``: latches on the nearest leaf of their launching tree, far registers lined, ring balanced at FF; tree SS skew 84.3 ps, no clock sink over 60 ps at TT; stopped in setup repair (84 min)
 route-p4-td    d81d002 detailed route   --         --             --     --        --    --           ``grt-td.rst``: on grt-p4-td2, 11 threads; 169,321, 87,673, 90,465 and 47,081 violations after passes 0 to 3 (about 35 min each, 30.7 GB); not finished at landing
 grt-p5b-td     db03f15 global route     -47.1      -3,500.9       -14.9  0         --    --           ``grt-td.rst``: cts-p5b's reworked tree; hold -14.9 ps is scan_clk at SS (scan inputs); worst clock-tree slew 91.0 ps; 113.0 min, 10.7 GB
+route-p4-td3   db03f15 detailed route   --         --             --     --        22693 --           ``grt-td.rst``: on grt-p4-td2, bounded at 9 passes, 293.0 min at 11 threads, 29.9 GB; the violations sit in 67 bins around the L's inner corner (``route-p4-td3-violations.png``)
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).

@@ -117,3 +117,48 @@ The worst setup path now lies inside a deinterleaver lane (``g_lane[2].u_lane.di
 The worst hold paths are on ``scan_clk`` from the scan inputs (``scan_in[10]`` into a part-1 bank's ``SI`` at FF), where the new tree clocks the first register of the chain 40 ps later than the port's reference.
 The stage's own latency report still pairs the FF minimum with the SS maximum (review CK-13), so its skew lines are not quoted.
 Not run: a detailed route of this database.
+
+Bounded detailed route
+----------------------
+
+The session of 27 December found route-p4-td stopped with the session before it, in its fifth pass, and no routed database.
+Revision A's detailed route was started again from the same database (grt-p4-td2) through make at commit db03f15, 11 threads, with its passes bounded at iteration 8 and the violations carried on (``ROUTE_DIRTY=1 DRT_END_ITERATION=8``), so that the ECO, finish and GDS stages could give their figures on a routed database within the session (run route-p4-td3, from 00:12 UTC).
+It repeated route-p4-td's first four passes exactly and wrote ``5_2_route.odb`` after 293.0 minutes with a 29.9 GB peak, a global-route trial beside it at four threads throughout.
+
+===== ============ ===========================
+pass  violations   time (min, 11 threads)
+===== ============ ===========================
+0     169,321      47.1
+1     87,673       46.3
+2     90,465       40.6
+3     47,081       35.9
+4     36,348       26.0
+5     31,466       23.9
+6     27,149       20.3
+7     24,741       20.3
+8     22,693       18.6
+===== ============ ===========================
+
+Pin access took about 10 minutes before the first pass, and the router 4 h 39 min in all.
+From pass 3 on each pass removes only a fifth to a tenth of what is left, so the route does not converge within the router's default bound either.
+The router's report after the last pass, drawn by ``make violation-map`` (``scripts/violation_map.py``), puts every one of the 22,693 markers in 67 bins of 10 um, and 14 bins of them around the L's inner corner (x 170 to 250 um, y 140 to 180 um) hold most:
+
+.. image:: route-p4-td3-violations.png
+   :width: 100%
+
+.. code-block:: text
+
+   violation map: 22693 markers, 14795 on M1 to M3 and 7898 above, 67 bins of 10 um, worst bin 1280
+   bin (um)                M1-M3  V3-M9  largest kinds
+   190-200 x 160-170        1280    755  M2 Lef58EolKeepOut 295, M3 Short 270, M3 Lef58EolKeepOut 235
+   180-190 x 160-170        1201    809  M4 Lef58EolKeepOut 261, M3 Short 260, M3 Lef58EolKeepOut 249
+   170-180 x 160-170        1196    759  M2 Lef58EolKeepOut 273, M4 Lef58EolKeepOut 257, M3 Short 245
+
+The rest of the die routed clean.
+A read of the placed database (place-p4) over the box x 170 to 250 um, y 140 to 180 um counts 9,341 cells in 3,200 um2 at only 33.5% cell area but 19.1 pins per um2, against 16.8 and 17.6 pins per um2 in boxes of the same size west of it and under the banks (53.7% and 51.3% cell area), which route clean.
+Its cells are 2,945 OA33x2 and 2,377 BUFx2, then AND3, OA222, OAI22 and NAND2 gates, nearly all with synthesis names, and the named nets on them are part-1 bank 11's entry clocks and scan enables; they are the part-1 banks' entry-select logic and the buffers of its broadcast nets, drawn to the centre of the sixteen banks that they feed.
+The area there is free, so the crowding is of pins and of the wires that cross the centre of the L between the banks, the maps and the south pins, as the global routes of every pass also showed in that place (route-a6, grt-p2c, grt-p3).
+Global route's layer figures give no sign of it (no overflow; M2 60%, M3 43% used over the die).
+
+Proposed for the next pass, and not run: spread the entry-select logic of this box before routing, by a partial placement blockage over it with a density cap, or by padding the many-input cells (OA33, OA222) in global and detailed placement, and judge it at global route and by the first detailed passes over this box.
+Either change is a floorplan or placement change, so it needs the plan's review before its first run.
