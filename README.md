@@ -9,7 +9,7 @@ Revision A (left) and revision B (right) after global route (runs grt-p4 and grt
 
 <img src="runs/grt-p4.png" width="400" alt="revision A after global route"> <img src="runs/grt-p4b.png" width="400" alt="revision B after global route">
 
-**Status: not signed off.** The first pass (runs place-a-6 to signoff-a6, the RTL of commit d273a11) reached GDS dirty: 1,934 overflow at global route, 7,542 router violations, setup -328.8 ps at SS and shift-mode hold -364.5 ps on extracted parasitics. Pass-2 (`runs/pass-2.rst`) brought the two-cut grid stacks, halved vertical route reductions, SRAM clock lines and the ECO stage; pass-3 (`runs/pass-3.rst`) fixed the outline as the chip's contract, sized the bank channels from their pins, cloned every clock gate to clusters of at most 24 registers, regrouped the scan chains by clock net after the tree and cleared the equivalence check's differences on the synthesized netlist. Pass-4 (`runs/pass-4.rst`, RTL 4b651e8 with the descriptor staging) keeps the bank channels free of cells below a pocket at the north edge and routes globally with up to 50 congestion passes: both revisions reach **no overflow after the clock tree** for the first time (grt-p4, grt-p4b), after the flow SDC stopped timing the reset's test-mode bypass into the clock gates and a repair with it took setup to -18.1 ps (A) and -3.3 ps (B) on placement estimates. The router first reached no overflow by detours, which took setup on global-route parasitics to -695.3 ps (A) and -565.4 ps (B). With its timing options (the worst tenth of the nets kept off detours and on low-resistance layers, `runs/grt-td.rst`) both revisions again route with **no overflow, and setup on global-route parasitics reads -62.0 ps (A) and -39.7 ps (B)** with hold within 6.0 ps (grt-p4-td2, grt-p4b-td2). Revision A's detailed route was started from that database (route-p4-td); its violations fell from 169,321 after the first pass to 47,081 after the fourth, about 35 minutes a pass at 11 threads, and it had not finished at landing. A reworked clock tree (SLVT buffers, gates clustered like registers, muxes held at the pins, lines for far leaves and SRAMs, `runs/cts-p5.rst`) takes the core registers' median at SS from 496.8 to 446.7 ps and the 99th percentile from 557.7 to 479.4 ps on placement estimates; it is not yet in a routed pass. Revision B is built beside revision A from the same synthesized netlist, the pin comparison passes, and `make handoff` writes the hand-off views, whose timing models `write_timing_model` leaves optimistic (`runs/handoff-p3.rst`). Open items are listed in `signoff/pending`.
+**Status: not signed off.** The first pass (runs place-a-6 to signoff-a6, the RTL of commit d273a11) reached GDS dirty: 1,934 overflow at global route, 7,542 router violations, setup -328.8 ps at SS and shift-mode hold -364.5 ps on extracted parasitics. Pass-2 (`runs/pass-2.rst`) brought the two-cut grid stacks, halved vertical route reductions, SRAM clock lines and the ECO stage; pass-3 (`runs/pass-3.rst`) fixed the outline as the chip's contract, sized the bank channels from their pins, cloned every clock gate to clusters of at most 24 registers, regrouped the scan chains by clock net after the tree and cleared the equivalence check's differences on the synthesized netlist. Pass-4 (`runs/pass-4.rst`, RTL 4b651e8 with the descriptor staging) keeps the bank channels free of cells below a pocket at the north edge and routes globally with up to 50 congestion passes: both revisions reach **no overflow after the clock tree** for the first time (grt-p4, grt-p4b), after the flow SDC stopped timing the reset's test-mode bypass into the clock gates and a repair with it took setup to -18.1 ps (A) and -3.3 ps (B) on placement estimates. The router first reached no overflow by detours, which took setup on global-route parasitics to -695.3 ps (A) and -565.4 ps (B). With its timing options (the worst tenth of the nets kept off detours and on low-resistance layers, `runs/grt-td.rst`) both revisions again route with **no overflow, and setup on global-route parasitics reads -62.0 ps (A) and -39.7 ps (B)** with hold within 6.0 ps (grt-p4-td2, grt-p4b-td2). Revision A's detailed route from that database, bounded at nine passes (route-p4-td3, 4 h 53 min at 11 threads), leaves **22,693 router violations, all of them in 67 bins of 10 um around the L's inner corner**, where the part-1 banks' entry-select cells crowd 19.1 pins per um2 at a third of the area (`runs/grt-td.rst`, section Bounded detailed route, and `runs/route-p4-td3-violations.png`); the rest of the die routes clean, so the next pass spreads that logic before routing. A reworked clock tree (SLVT buffers, gates clustered like registers, muxes held at the pins, lines for far leaves and SRAMs, `runs/cts-p5.rst`) takes the core registers' median at SS from 496.8 to 446.7 ps and the 99th percentile from 557.7 to 479.4 ps on placement estimates; routed globally (grt-p5b-td) it reaches no overflow with setup at -47.1 ps and its worst clock-tree slew at 91.0 ps. Its next version (cts-p6, `runs/cts-p6.rst`) hangs each lockup latch on the nearest leaf and lines far registers, so no clock pin exceeds 60 ps at TT on placement estimates; that stage was stopped in its setup repair, and neither tree is in a detailed route yet. Revision B is built beside revision A from the same synthesized netlist, the pin comparison passes, and `make handoff` writes the hand-off views, whose timing models `write_timing_model` leaves optimistic (`runs/handoff-p3.rst`). Open items are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -17,12 +17,12 @@ Each figure names its run; `runs/README.rst` gives the commit of each run.
 
 | target | requirement | result | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS 0.63 V 100 C, hold at FF, 5% OCV | pass-4 (RTL 4b651e8): after the tree and a repair with the corrected flow SDC, -18.1 ps (A) and -3.3 ps (B) setup at SS with hold met at FF on placement estimates; on global-route parasitics -695.3 ps (A) and -565.4 ps (B) with the stock router (detoured nets), and -62.0 ps (A) and -39.7 ps (B), hold -2.1 ps and -6.0 ps at FF, with its timing options (commit 27546f3). Routed, first pass only: -328.8 ps setup at SS, -363.9 ps shift-mode hold (signoff-a6) | repair-p4; repair-p4b; grt-p4; grt-p4b; grt-p4-td2; grt-p4b-td2; signoff-a6 |
+| core clock | 1.0 GHz at SS 0.63 V 100 C, hold at FF, 5% OCV | pass-4 (RTL 4b651e8): after the tree and a repair with the corrected flow SDC, -18.1 ps (A) and -3.3 ps (B) setup at SS with hold met at FF on placement estimates; on global-route parasitics -695.3 ps (A) and -565.4 ps (B) with the stock router (detoured nets), and -62.0 ps (A) and -39.7 ps (B), hold -2.1 ps and -6.0 ps at FF, with its timing options (commit 27546f3); the reworked tree of cts-p5b on global-route parasitics -47.1 ps, hold -14.9 ps on scan inputs at SS. Routed, first pass only: -328.8 ps setup at SS, -363.9 ps shift-mode hold (signoff-a6) | repair-p4; repair-p4b; grt-p4; grt-p4b; grt-p4-td2; grt-p4b-td2; grt-p5b-td; signoff-a6 |
 | ingress rate | at least 16 LLRs a cycle | 16.0 | bench `test=workload` |
 | verdict to first part-2 LLR | at most 8 cycles | 5 | bench `test=workload`, `test=ulsch_lead` |
 | leaf loop | one cycle | one cycle on pass-3's placed database with estimated wires; not yet run on a routed database of the current RTL (route-a6's run timed out) | place-p3; signoff-a6 |
-| global route | no overflow | no overflow on both revisions after the tree (pass-4, 17 and 18 extra congestion passes); with the router's timing options (commit 27546f3) the detours no longer break timing, 83 min a stage at four threads against 54 | grt-p4-td2; grt-p4b-td2; grt-p4; grt-p4b |
-| detailed route | no violation | pass-4 with the timing-driven global route (route-p4-td, revision A): 169,321 violations after the first pass, 47,081 after the fourth, about 35 min a pass at 11 threads and 30.7 GB, not finished at landing; route-p4 (stock global route): 156,352 after its first pass; first pass of the project: 7,542 router violations after 5 passes | route-p4-td; route-p4; route-a6 |
+| global route | no overflow | no overflow on both revisions after the tree (pass-4, 17 and 18 extra congestion passes); with the router's timing options (commit 27546f3) the detours no longer break timing, 83 min a stage at four threads against 54; the reworked tree of cts-p5b also routes with no overflow (18 extra passes) | grt-p4-td2; grt-p4b-td2; grt-p5b-td; grt-p4; grt-p4b |
+| detailed route | no violation | pass-4 with the timing-driven global route, revision A, bounded at nine passes: 22,693 violations (169,321 after the first pass), all in 67 bins of 10 um around the L's inner corner, 4 h 53 min at 11 threads and 29.9 GB; route-p4 (stock global route): 156,352 after its first pass; first pass of the project: 7,542 router violations after 5 passes | route-p4-td3; route-p4; route-a6 |
 | decode of a 512-bit part 1 | about 2,000 cycles after the last part-1 LLR | 2,148 (C = 1,981 in the decoder) | bench `test=sizes` |
 | cells | at most 225,000 synthesized (corrected at RTL freeze) | 224,106 for the RTL of pass-3, 224,809 with the descriptor staging | rtl-2; `runs/rtl-names.rst` |
 | die area | at most 137,000 um2 (revision A), revision B's outline (116,920 um2) | 136,515.5 um2 and 116,919.9 um2, from the fixed outline | stitch-b-1 |
@@ -31,7 +31,7 @@ Each figure names its run; `runs/README.rst` gives the commit of each run.
 | static IR drop | at most 3% per rail | the sign-off's check with the workload passed on route-a6's old grid (signoff-a6); for the current two-column stacks, scaled from route-a6 to the workload's current, about 1.2% on VDD and 2.0% on VSS (an estimate; the check needs a routed database) | signoff-a6; ir-grid |
 | port budgets | west 400 ps, south 450 ps, east 500 ps, north 2 ns | in the SDCs, not yet judged after routing | |
 | crossings | every crossing listed with its scheme | 8 of 9 items on pass-3's stitched database standing in for the final one, the ninth the stale pending row (removed) | crossings-s2 |
-| make signoff time | at most 6 hours from a clean checkout | not yet measured end to end; pass-4 stages at four threads, two revisions and other runs side by side: synthesis 10.2 min, grid 4.9 min, global placement 8.6 min, place 62 to 65 min, clock tree 66 to 69 min (the reworked tree 77 min), global route 54 min (83 min with the router's timing options, commit 27546f3); first pass: detailed route 3.5 h, sign-off 3 h 16 min | pass-4; route-a6; signoff-a6 |
+| make signoff time | at most 6 hours from a clean checkout | not yet measured end to end; pass-4 stages at four threads, two revisions and other runs side by side: synthesis 10.2 min, grid 4.9 min, global placement 8.6 min, place 62 to 65 min, clock tree 66 to 69 min (the reworked tree 77 min), global route 54 min (83 min with the router's timing options, commit 27546f3); first pass: detailed route 3.5 h, sign-off 3 h 16 min; pass-4's detailed route of revision A bounded at nine passes 4 h 53 min at 11 threads, with the violations at the L's corner not converging | pass-4; route-a6; signoff-a6; route-p4-td3 |
 | sign-off | SIGNOFF PASS | on route-a6 (run signoff-a6): design, bench, coverage (98.9% lines, 97.6% branches) and mutants pass; antenna, structure, placement, equiv, gate simulation, grid, parasitics, corners, power, ir, sdc, constrained, exceptions and macros pass but for pending rows left from before, now removed; rtl, slack, electrical (3,488 slew pins at SS), clocks (port skew 95.3 ps), crossings (112 unlisted, entries added since), lvs (81 shorts) and drc (18,984 M7 width markers at the grid's via stacks) are open, as are routing (the router's violations) and record; goals pass; the workload's power is 104.61 mW | signoff-a6; mut-d273a11; early-a6 |
 
 ## RTL freeze
@@ -59,6 +59,7 @@ The block is one level, so its own timing is its flat timing.
 | `make gds` | the flow on to routing, GDS and the layout pictures |
 | `make signoff` | both revisions from a clean checkout to GDS, side by side with their detailed routes taking turns; then for each the sign-off (`signoff/ucidmx.toml`, `signoff/ucidmx-b.toml`) and the project's own checks, revision B's with the pin comparison; then both revisions' hand-off views, written and checked |
 | `make gds-b`, `make signoff-b`, `make pin-compare` | revision B's flow into `build/ucidmx-b/` from revision A's synthesized netlist, its sign-off and own checks, and the pin table of both revisions (`flow/revision_b.mk`) |
+| `make congestion-map`, `make violation-map` | maps of the global router's overflow and of the detailed router's violations over the outline (`scripts/README.rst`) |
 | `make handoff` | GDS, LEF abstract, Liberty models at SS, TT and FF, netlist, SPEF and the SDC of each mode from the final database, with their checks (`flow/handoff.mk`, `doc/handoff.rst`); `REVISION=b` for revision B |
 | `make signoff ROUTE_DIRTY=1 GRT_CONGESTION_ITERATIONS=5 ROUTE_REPAIR=0 DRT_END_ITERATION=5` | the same as a first pass of an unclean design: the route stages carry on past overflow and violations and print them as misses, so that every later check gets a verdict (the settings of run route-a4) |
 | `make own-checks-selftest` | feeds each own check a broken copy of a good input and fails if any check passes it (`scripts/README.rst`) |
