@@ -161,7 +161,7 @@ Timing after the tree
 The port budgets count from the registers' mean clock arrival, so the flow constraints are read again once the tree is built (``::clock_tree_built`` set).
 Slew and capacitance are repaired first, with margins of 20%, because the moved clock gates and the tree leave long nets to gate enables: on tree p2c an ``OAI21x1`` drove 240 um of wire to a clock gate of the ingress descriptors with 677 ps of slew, on the worst setup path.
 Setup is then repaired with a margin of 10 ps and hold with a margin of 15 ps, at the three corners together.
-The hold margin covers the difference between placement estimates and extracted wires at FF and the 4 to 6 ps that hold loses when the block is timed flat at the top, as the sign-off command's notes on closing (section asap7) report; this block's own difference is measured in the ECO stage.
+The hold margin covers the difference between placement estimates and extracted wires at FF, which the ECO stage measures on the worst 1000 hold endpoints. On the routed database of route-p4-td3 extraction took at most 13.6 ps from an endpoint's hold slack, more than 2.4 ps at 5% of them and 0.1 ps at the median (against the global route's estimate: 23.0, 5.9 and 0.6 ps). The 4 to 6 ps that hold loses when the block is timed flat at the top, which the sign-off command's notes on closing (section asap7) report, is left to the ECO stage's hold margin of 5 ps on extracted wires.
 
 ``test_mode`` is free in the flow constraints, so the timer infers a clock-gating check at each clock mux, whose hold side is missed by several nanoseconds and would be repaired with a long chain of buffers on ``test_mode``.
 ``test_mode`` is static while any clock runs, and each mode's constraints hold it by case analysis, so the flow sets a false path from ``test_mode`` in its own sessions.

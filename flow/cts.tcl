@@ -1315,9 +1315,10 @@ repair_design -slew_margin 20 -cap_margin 20
 
 # timing repair at every corner
 # The hold margin covers the difference between placement estimates and
-# extracted wires at FF, and the 4 to 6 ps that hold loses when the block is
-# timed flat at the top, which the sign-off command's notes on closing (asap7)
-# report. This block's own difference is measured in the ECO stage.
+# extracted wires at FF. On the routed database of route-p4-td3 the worst 1000
+# hold endpoints lost at most 13.6 ps to extraction (5% of them more than
+# 2.4 ps, the median 0.1 ps). The 4 to 6 ps that hold loses when the block is
+# timed flat at the top is left to the ECO stage's margin on extracted wires.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 15 -verbose
 detailed_placement

@@ -65,7 +65,7 @@ The block is one level, so its own timing is its flat timing.
 | `make own-checks-selftest` | feeds each own check a broken copy of a good input and fails if any check passes it (`scripts/README.rst`) |
 | `python3 -m model.make_cases` | writes the test cases in `tests/cases/` |
 
-Between the detailed route and the finish, the ECO stage (`flow/eco.tcl`) repairs slew, capacitance, setup and hold on the routed database's extracted parasitics, lets only new and resized cells move, and routes the touched nets again; `ECO_ROUNDS=0` passes the routed database through. It also prints the hold difference between the global route's estimate and the extraction on the worst 500 endpoints at FF, from which the flow's hold margin is to be taken. It has not yet run on a routed database; only its bookkeeping of changed cells and nets was tried, on a placed database with one inserted buffer.
+Between the detailed route and the finish, the ECO stage (`flow/eco.tcl`) repairs slew, capacitance, setup and hold on the routed database's extracted parasitics, lets only new and resized cells move, and routes the touched nets again; `ECO_ROUNDS=0` passes the routed database through. It also prints the hold difference between each estimate and the extraction on the worst hold endpoints at FF, from which the clock-tree stage's hold margin of 15 ps is taken: on route-p4-td3 extraction took at most 13.6 ps from the placement estimate's hold slack (median 0.1 ps). It has run on a routed database only with `ECO_ROUNDS=0` (route-p4-td3), so its repairs and incremental route have been tried only in their bookkeeping of changed cells and nets, on a placed database with one inserted buffer.
 
 `build/` holds every result and is not committed. A stage is redone when the content of its inputs or its command line changes (`scripts/stage.sh`), and it writes its wall time and peak memory beside its log; the thread count is on the command line, so keep `NUM_CORES` at its default of 4 (7 for the detailed route and the ECO, `DRT_CORES`), or every stage reruns.
 `make signoff ROUTE_DIRTY=1 GRT_CONGESTION_ITERATIONS=5 ROUTE_REPAIR=0 DRT_END_ITERATION=5` ran in a fresh clone of commit 7e40d4a with `build/` linked to the stage cache: it found synthesis through global route up to date and ran the detailed route (3.5 hours and 33 GB on its 8 threads, `DRT_CORES`), the finish, GDS and pictures (`runs/route-a6.rst`), then the sign-off (run signoff-a6, 3 h 16 min, a verdict at every check: SIGNOFF FAIL only on pending rows that predated route-a6, removed since, and OPEN on the rest) and the project's own checks (floorplan, scan shift through all 16 chains, reset unknowns and SLVT share 11.6% and part-2 latency of 5 cycles pass; clock arrival fails, with 6 of 13 SRAM clock pins more than 50 ps late at SS; the leaf loop gave no verdict in 35 minutes on the routed views and fails by time-out). From an empty cache the chain takes about 8 hours here (clock tree about 2 hours at 4 threads).
