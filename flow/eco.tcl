@@ -177,7 +177,11 @@ if {$rounds > 0} {
   read_extracted
   report_state "after the ECO"
 }
-puts "router violations after the ECO: $markers"
+if {$rounds > 0} {
+  puts "router violations after the ECO: $markers"
+} else {
+  puts "the ECO routed nothing (ECO_ROUNDS = 0), so the routed database keeps its own violations"
+}
 write_db $::env(BUILD_DIR)/5_3_eco.odb
 if {$markers} {
   if {!$route_dirty} {
