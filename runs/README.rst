@@ -93,3 +93,4 @@ It ran again in a fresh clone of commit 8369c6a (the RTL with the descriptor sta
 With its parts side by side and the grid's connectivity check beside global placement, it ran twice in fresh clones of commit 47ca833 with an empty ``HOME`` on 26 December (29 min 36 s and 29 min 19 s, beside other flows at a load average of 11 to 17, ``ci-time.rst``) and printed ``ci: 4 passed, 0 failed``: the model check, bench 16 of 16, coverage, mutants 2 of 2 items, the grid check, the floorplan check and the early sign-off's placement, exceptions, constrained and sdc; the lock again not applicable.
 It ran again in a fresh clone of commit 87ff75e with an empty ``HOME`` on 26 December (28 min 6 s, beside two global routes and a clock-tree trial) and printed ``ci: 4 passed, 0 failed``, the lock again not applicable.
 It ran again in a fresh clone of commit 177c998 (the reworked clock tree merged) with an empty ``HOME`` on 26 December (34 min 28 s, beside a detailed route at 11 threads) and printed ``ci: 4 passed, 0 failed``, the lock again not applicable.
+It ran again in a fresh clone of commit a79589b (review fixes of the tree of branch ``clk8`` merged, the violation map added) with an empty ``HOME`` on 27 December (34 min 55 s, beside the ECO pass-through of route-p4-td3 and a global-route trial) and printed ``ci: 4 passed, 0 failed``, the lock again not applicable.
