@@ -78,6 +78,7 @@ cts-p6         d15eb54 clock tree       stopped    stopped        --     --     
 route-p4-td    d81d002 detailed route   --         --             --     --        --    --           ``grt-td.rst``: on grt-p4-td2, 11 threads; 169,321, 87,673, 90,465 and 47,081 violations after passes 0 to 3 (about 35 min each, 30.7 GB); not finished at landing
 grt-p5b-td     db03f15 global route     -47.1      -3,500.9       -14.9  0         --    --           ``grt-td.rst``: cts-p5b's reworked tree; hold -14.9 ps is scan_clk at SS (scan inputs); worst clock-tree slew 91.0 ps; 113.0 min, 10.7 GB
 route-p4-td3   db03f15 detailed route   --         --             --     --        22693 --           ``grt-td.rst``: on grt-p4-td2, bounded at 9 passes, 293.0 min at 11 threads, 29.9 GB; the violations sit in 67 bins around the L's inner corner (``route-p4-td3-violations.png``)
+eco-p4-td3     db03f15 finish           -326.4     -182,799.0     -22.3  --        22693 --           ``grt-td.rst``: ECO pass-through and finish on route-p4-td3, extracted parasitics; hold at FF lost at most 13.6 ps to extraction against placement estimates
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).

@@ -162,3 +162,32 @@ Global route's layer figures give no sign of it (no overflow; M2 60%, M3 43% use
 
 Proposed for the next pass, and not run: spread the entry-select logic of this box before routing, by a partial placement blockage over it with a density cap, or by padding the many-input cells (OA33, OA222) in global and detailed placement, and judge it at global route and by the first detailed passes over this box.
 Either change is a floorplan or placement change, so it needs the plan's review before its first run.
+
+ECO pass-through and finish
+---------------------------
+
+The make went on from route-p4-td3 with ``ECO_ROUNDS=0`` (20.4 min, 11.1 GB), so the ECO stage repaired nothing and only measured hold on the routed database: on the worst 1000 hold endpoints at FF, extraction less each estimate.
+
+.. code-block:: text
+
+   hold at FF, extracted less placement estimate, worst 1000 endpoints: min -13.6 ps, 5% -2.4 ps, median -0.1 ps, max 24.0 ps
+   hold at FF, extracted less global_routing estimate, worst 1004 endpoints: min -23.0 ps, 5% -5.9 ps, median -0.6 ps, max 41.3 ps
+
+The clock-tree stage's hold margin of 15 ps covers the worst of the placement estimate's differences, and its reason now cites this run (``flow/cts.tcl``, ``doc/clock_tree.rst``).
+The stage printed "router violations after the ECO: 0" for the route that it had left untouched; it now says that it routed nothing.
+
+The finish stage's timing on the extracted parasitics, flow figures with the flow SDC and not sign-off figures:
+
+============================== ============ ============
+extracted parasitics           SS           FF
+============================== ============ ============
+setup WNS, ``clk`` (ps)        -326.4       123.1
+setup TNS (ps)                 -182,799.0   --
+hold WNS, ``clk`` (ps)         -2.4         -22.3
+hold WNS, ``scan_clk`` (ps)    -1.4         -22.3
+worst clock-tree slew (ps)     167.7        --
+============================== ============ ============
+
+Setup fell from -62.0 ps on global-route parasitics to -326.4 ps.
+The worst path is the part-1 route's broadcast: ``u_route.routed_address[43]`` through three BUFx2 that drive 31.7, 41.0 and 52.2 fF with up to 350 ps of slew, an OA33x2, an AND4x1 driving 34.1 fF with 380.6 ps of slew and a NAND3x1 with 302.2 ps, into bank 3's entry 4, 1,218 ps of data path.
+These are the nets of the crowded box at the L's corner, which no repair has sized for their routed wires: none ran after the global route on this database.
