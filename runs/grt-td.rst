@@ -191,3 +191,5 @@ worst clock-tree slew (ps)     167.7        --
 Setup fell from -62.0 ps on global-route parasitics to -326.4 ps.
 The worst path is the part-1 route's broadcast: ``u_route.routed_address[43]`` through three BUFx2 that drive 31.7, 41.0 and 52.2 fF with up to 350 ps of slew, an OA33x2, an AND4x1 driving 34.1 fF with 380.6 ps of slew and a NAND3x1 with 302.2 ps, into bank 3's entry 4, 1,218 ps of data path.
 These are the nets of the crowded box at the L's corner, which no repair has sized for their routed wires: none ran after the global route on this database.
+The stage's electrical report lists 7,169 pins over the slew limit (the worst 1,570 ps, at the input of a cell of the part-1 route) and 3 over capacitance, none of them repaired since the global route.
+At landing the finish stage was in its grid analysis, and the GDS, the routed picture and any sign-off check of this database had not run.
