@@ -27,3 +27,14 @@ violation-map:
 	python3 scripts/violation_map.py $(BUILD_DIR)/reports/route_drc.rpt $(BUILD_DIR)/reports/route_layout.txt \
 		$(BUILD_DIR)/reports/route_drc.png --bin $(VIOLATION_BIN) \
 		--title "$(notdir $(BUILD_DIR)), revision $(REVISION), router violations after the detailed route"
+
+# guide usage of clean and failing bins
+# Compares the global route's guides with the detailed router's markers, bin
+# by bin, to set the global route's layer reductions from what the router
+# could finish.
+.PHONY: guide-usage
+guide-usage:
+	@test -f $(BUILD_DIR)/5_2_route.odb || { echo "guide usage: FAIL no routed database in $(BUILD_DIR)"; exit 1; }
+	python3 scripts/guide_usage.py $(BUILD_DIR)/route.guide $(BUILD_DIR)/reports/route_drc.rpt \
+		$(BUILD_DIR)/logs/global_route.log \
+		--dbu $$(awk '/DATABASE MICRONS/ {print $$3}' $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef)
