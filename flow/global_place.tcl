@@ -23,7 +23,19 @@ set_routing_layers -signal M2-[lindex $signal_layers 1] -clock M4-[lindex $signa
 # stays close to its memories instead of spreading over the L.
 # Timing-driven placement is left off: at 260,000 cells its in-loop repair ran
 # for over half an hour a round, and timing is repaired once in the place stage.
-global_placement -density 0.55 -routability_driven -pad_left 1 -pad_right 1
+# The placer judges routability with the global router, at reductions that
+# keep less of M3 to M7 than the bins where route-p4-td3's detailed route
+# failed had used (guide usage at their 10th percentile 0.89, 0.86, 0.82,
+# 0.95 and 0.72 of the tracks), so it inflates the cells there. With its
+# default estimate it saw no such crowding and inflated the cells by 0.8%
+# in all, and the part-1 banks' entry selection packed west of the notch.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.40
+set_global_routing_layer_adjustment M5 0.30
+set_global_routing_layer_adjustment M6 0.25
+set_global_routing_layer_adjustment M7 0.25
+global_placement -density 0.55 -routability_driven -routability_use_grt -pad_left 1 -pad_right 1
 
 # clock muxes
 # Each clock mux and its select inverter are moved to the north pins that feed
