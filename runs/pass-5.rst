@@ -1,0 +1,68 @@
+Pass-5: routability seen by the global placer
+=============================================
+
+Revision A's detailed route of pass-4 (route-p4-td3, ``grt-td.rst``) left 22,693 router violations after nine passes, all in 67 bins of 10 um west of the notch's corner, where the part-1 banks' entry selection stands.
+Pass-5 changes how the global placer judges routability, so that it spreads that logic, and keeps the floorplan of pass-4.
+
+Cause
+-----
+
+``make guide-usage`` (``scripts/guide_usage.py``, commit c72073a) sets route-p4-td3's guides beside the router's markers.
+In each 10 um bin it divides the guides' length along each layer by the length of the bin's tracks, so the figures count the one-gcell patches at pins and vias too and can pass the router's capacity.
+
+.. code-block:: text
+
+   guide usage: 1153 bins of 10 um, 1086 clean, 31 with 100 or more markers
+   layer  capacity  clean   10%   50%   90%   99%  100%   failing   10%   50%   90%   99%  100%
+   M2         0.48         0.00  0.39  0.57  0.66  0.73            0.68  0.75  0.83  0.84  0.84
+   M3         0.81         0.00  0.40  0.63  0.78  0.85            0.89  0.95  1.02  1.07  1.07
+   M4         0.74         0.00  0.30  0.61  0.76  0.89            0.86  0.91  0.99  1.01  1.01
+   M5         0.84         0.01  0.07  0.37  0.64  0.72            0.82  0.90  0.98  0.99  0.99
+   M6         0.89         0.02  0.21  0.56  0.89  1.01            0.95  1.01  1.07  1.13  1.13
+   M7         0.88         0.00  0.02  0.13  0.48  0.78            0.72  0.83  0.88  0.91  0.91
+
+The failing bins use M3 and M5, the vertical layers that every via stack from the pins crosses, well beyond anything that routed clean, and M4 and M6 at the top of the clean range.
+The global route had kept 0.81 of M3 and 0.84 of M5, so it reported no overflow where the detailed router had no room.
+Of the guides' length in the box x 170 to 250 um, y 140 to 180 um, at most 4% on any layer (M7) belongs to nets without a pin in the box, so the box is crowded by its own cells' nets and not by traffic across the L.
+Its hottest nets are eleven-pin select lines, each driving ten OA33x2 over 10 to 70 um, and the box holds no register.
+
+The placed database of pass-4 puts 30 to 40% cell area and 15 to 18 pins per um2 in the box, no denser than elsewhere.
+Global placement runs at its minimum feasible density of 0.61 everywhere, so the entry selection gets the same area for each cell as any other logic although it needs about twice the wiring.
+The placer's routability mode, with its default estimate, found 19.6% of its tiles over capacity but inflated the cells by 0.84% in all (``3_1_global_place`` log of pass-4).
+
+Trials
+------
+
+Each trial ran global placement with a changed copy of ``flow/global_place.tcl`` on pass-4's grid database, then scan stitching, legalization and a global route without rip-up at reductions of 0.50, 0.35, 0.40, 0.30, 0.25 and 0.25 on M2 to M7, four threads, on 27 December from 06:52 UTC.
+That route's model was chosen to keep less of each layer than the failing bins had used (above), and on pass-4's own placement (run base0) its overflow falls where route-p4-td3 failed.
+A trial is judged by that route's overflow and the map of it, before any rip-up, since rip-up at these reductions took about ten minutes a pass on pass-4's placement.
+
+======== =============================================== =========== =========== ============ ===================================
+run      global placement                                inflation   overflow    worst 10 um  where the worst bins lie
+                                                                                 bin
+======== =============================================== =========== =========== ============ ===================================
+base0    pass-4's (default estimate)                     +0.8%       128,831     1,964        x 180-220, y 140-180 (the box)
+C25      hard blockages over a quarter of the box        +0.1%       104,098     1,946        x 190-220, y 130-160
+B46      partial blockage of 46% over the box            +0.5%       107,284     2,403        x 210-250, y 110-140
+A1       routability judged by the global router at      +11.3%      52,611      593          x 220-240, y 110-150; notch corner;
+         the route's reductions                                                               map 3's pins
+======== =============================================== =========== =========== ============ ===================================
+
+A blockage only moves the entry selection: the placer fills the ground next to it at the same density, and the crowding follows (C25 and B46).
+The placer does honour a partial blockage, as a fixed area of (1 - 0.46) of the box in B46's figures, so the floorplan's density cap over the decoder stands.
+With the global router as its estimate and the route's reductions (A1), the placer inflates the cells where the route overflows, by 5,097 um2 in all, and the target density rises from 0.61 to 0.75 for the rest, as the sign-off command's notes on closing warn.
+The worst bin then falls to 593, and the 8,694 cells that pass-4's placement had put in the box (1,011 um2) spread from 29 to 89 bins of 10 um for nine tenths of them.
+
+.. image:: place-p5-base0-congestion.png
+   :width: 100%
+
+.. image:: place-p5-a1-congestion.png
+   :width: 100%
+
+The first four trials of the morning (the global router as estimate, with and without the new reductions, and partial blockages of 25% and 20%) ran pass-4's own placement script by a fault in the trial script, which copied the changed script from the wrong folder; their logs matched pass-4's line for line and they were stopped and not counted.
+
+Kept
+----
+
+A1's setting is the flow's from commit 9bd6067: ``flow/global_place.tcl`` sets the reductions above before global placement and runs it with ``-routability_use_grt``.
+The floorplan, the density target and the padding stay as in pass-4.
