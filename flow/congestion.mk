@@ -38,3 +38,24 @@ guide-usage:
 	python3 scripts/guide_usage.py $(BUILD_DIR)/route.guide $(BUILD_DIR)/reports/route_drc.rpt \
 		$(BUILD_DIR)/logs/global_route.log \
 		--dbu $$(awk '/DATABASE MICRONS/ {print $$3}' $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef)
+
+# route risk
+# The global route's own reductions let it reach no overflow over crowding
+# that the detailed router could not finish (route-p4-td3). The placer's
+# stricter model, routed once without rip-up, marks those places: on pass-4's
+# placement every 10 um bin with 400 or more overflow in both directions got
+# router violations in route-p4-td3 (12 of 12 bins at 1,000 or more, 15 of
+# 15 at 400 to 700, 10 of 12 at 200 to 400). The target fails on any such
+# bin, and is not a prerequisite of the detailed route.
+RISK_LIMIT ?= 400
+
+.PHONY: route-risk
+route-risk:
+	@test -f $(BUILD_DIR)/5_1_global_route.odb || { echo "route risk: FAIL no global-route database in $(BUILD_DIR)"; exit 1; }
+	LAYOUT_DB=$(BUILD_DIR)/3_3_place.odb LAYOUT_FILE=$(BUILD_DIR)/reports/route_layout.txt $(OPENROAD) scripts/congestion_layout.tcl
+	RISK_DB=$(BUILD_DIR)/5_1_global_route.odb RISK_REPORT=$(BUILD_DIR)/reports/route_risk.rpt \
+		$(OPENROAD) flow/route_risk.tcl > $(BUILD_DIR)/logs/route_risk.log 2>&1 || \
+		{ tail -n 20 $(BUILD_DIR)/logs/route_risk.log; echo "route risk: FAIL the route did not run"; exit 1; }
+	python3 scripts/route_risk.py $(BUILD_DIR)/reports/route_risk.rpt $(BUILD_DIR)/reports/route_layout.txt \
+		$(BUILD_DIR)/reports/route_risk.png --limit $(RISK_LIMIT) \
+		--title "$(notdir $(BUILD_DIR)), revision $(REVISION), global route without rip-up at the placer's reductions"

@@ -22,7 +22,8 @@ In each 10 um bin it divides the guides' length along each layer by the length o
    M7         0.88         0.00  0.02  0.13  0.48  0.78            0.72  0.83  0.88  0.91  0.91
 
 The failing bins use M3 and M5, the vertical layers that every via stack from the pins crosses, well beyond anything that routed clean, and M4 and M6 at the top of the clean range.
-The global route had kept 0.81 of M3 and 0.84 of M5, so it reported no overflow where the detailed router had no room.
+The guides overstate the router's demand (their patches are not in the router's units, and the global route reported no overflow where they read over 1.0), and the script divides by the whole bin's tracks, so a bin that is half notch or macro reads low.
+The table therefore ranks bins and does not give the router's capacity; the reductions below were set by the overflow that they give on pass-4's placement.
 Of the guides' length in the box x 170 to 250 um, y 140 to 180 um, at most 4% on any layer (M7) belongs to nets without a pin in the box, so the box is crowded by its own cells' nets and not by traffic across the L.
 Its hottest nets are eleven-pin select lines, each driving ten OA33x2 over 10 to 70 um, and the box holds no register.
 
@@ -39,7 +40,7 @@ A trial is judged by that route's overflow and the map of it, before any rip-up,
 
 ======== =============================================== =========== =========== ============ ===================================
 run      global placement                                inflation   overflow    worst 10 um  where the worst bins lie
-                                                                                 bin
+                                                                                 bin (H)
 ======== =============================================== =========== =========== ============ ===================================
 base0    pass-4's (default estimate)                     +0.8%       128,831     1,964        x 180-220, y 140-180 (the box)
 C25      hard blockages over a quarter of the box        +0.1%       104,098     1,946        x 190-220, y 130-160
@@ -48,9 +49,15 @@ A1       routability judged by the global router at      +11.3%      52,611     
          the route's reductions                                                               map 3's pins
 ======== =============================================== =========== =========== ============ ===================================
 
+The worst bin counts horizontal overflow.
+Counting both directions, as the congestion map ranks its bins, it falls from 1,997 (base0) to 1,099 (A1), and A1's worst bin is then the one at the notch corner (x 270 to 280, y 150 to 160: 558 horizontal and 541 vertical, where base0 had none).
+
 A blockage only moves the entry selection: the placer fills the ground next to it at the same density, and the crowding follows (C25 and B46).
 The placer does honour a partial blockage, as a fixed area of (1 - 0.46) of the box in B46's figures, so the floorplan's density cap over the decoder stands.
-With the global router as its estimate and the route's reductions (A1), the placer inflates the cells where the route overflows, by 5,097 um2 in all, and the target density rises from 0.61 to 0.75 for the rest, as the sign-off command's notes on closing warn.
+With the global router as its estimate and the route's reductions (A1), the placer inflates the cells where the route overflows, by 5,097 um2 in all.
+Its target density for the rest rose to 0.75 by the seventh routability pass, as the sign-off command's notes on closing warn, and it then went back to the pass of least congestion (0.676) and ended with ``GPL-0089 Routability finished. Reverting to minimal observed routing congestion, could not reach target``.
+Legalized, the 10 um bins hold a median of 0.49 and at most 0.66 of their rows in cells (0.45 and 0.62 on pass-4's placement).
+The model acts through the horizontal layers: its vertical overflow was 722 in its first pass and under 16 in the others, and in the judge routes M2, M4 and M6 lose half to two thirds of their overflow while M3 (489 to 515) and M5 (279 to 470) gain a little.
 The worst bin then falls to 593, and the 8,694 cells that pass-4's placement had put in the box (1,011 um2) spread from 29 to 89 bins of 10 um for nine tenths of them.
 
 .. image:: place-p5-base0-congestion.png
@@ -66,3 +73,19 @@ Kept
 
 A1's setting is the flow's from commit 9bd6067: ``flow/global_place.tcl`` sets the reductions above before global placement and runs it with ``-routability_use_grt``.
 The floorplan, the density target and the padding stay as in pass-4.
+
+Global placement now takes 13.7 minutes and 5.8 GB in the flow (pass-5's stage), against about 9 minutes and 3.0 GB without the global router.
+At four threads it repeats exactly: the flow's stage wrote the same database as trial A1.
+The placer's global route takes the unbuffered ``scan_en`` and the core clock as single nets of 45,168 and 13,874 pins.
+
+Weaknesses
+----------
+
+The review of this change (findings PL-1 to PL-12 in ``doc/design_review.rst``) worked these cases through the trial databases:
+
+- A1's wire on the nets of the cells from the box grows by 46% (pin box), and by 52% on the 3,667 eleven-pin select nets of the part-1 route's broadcast, whose path was route-p4-td3's worst on extracted parasitics; total wirelength of the judge route grows by 4.5%. No repaired timing of A1 exists yet.
+- The crowding over map 3's pin edge (x 120 to 140, y 10 to 40, ``map_data`` nets) grows from 2,554 to 2,991 overflow in the judge routes. No cell stands over the macro, so inflation cannot relieve it; it is a floorplan item.
+- Revision B has not been tried with this setting. Its free area is about 6% smaller, so the same inflation would put it near a density of 0.72.
+- By base0's bins set against route-p4-td3's markers, every bin with 400 or more overflow in the judge route failed in the detailed route. A1 keeps nine such bins, the notch corner first, so its detailed route is not expected to be clean.
+
+Not run: the place stage's repair on A1, a clock tree, a global route at the flow's reductions with rip-up (started on A1 as run A1mild), a detailed route, and any run of revision B.
