@@ -9,6 +9,7 @@ Findings FP-6 to FP-14 come from a reading of a first bank-channel keep-out (a p
 Findings FP-15 to FP-24 come from a reading of a centre-channel arrangement of the banks (branch fp-centre) before its trial, in which the reviewer drew its floorplan and ran the floorplan check on it; the trial's global route (run trial-c in ``runs/pass-4.rst``) rejected the arrangement, so only FP-21, which concerns the floorplan check itself, is listed and fixed.
 Findings CK-1 to CK-6 come from a reading of the new clock structure (commit a90d719) before its first run in the flow, with probes on the trial trees cts-t1 and cts-t3 of that structure on pass-2's placement (placement estimates, not sign-off figures).
 Findings CK-7 to CK-18 come from a reading of the reworked clock tree (merged from branch clk6) after its first trial (cts-p5) and before it ran in a pass of the flow, with read-only probes of that trial's database at TT and FF (placement estimates, not sign-off figures); revision B was not built with it. Run cts-p6 took up CK-7 to CK-9 and CK-12 to CK-15, and the findings still open are for a later clock-tree run.
+Findings PL-1 to PL-12 come from a reading of pass-5's placement change (commit 9bd6067, the placer judging routability with the global router) after its trials and before its first pass through the flow, with read-only probes of the trial databases at two threads; no placement, tree or route was run in the reading.
 
 .. list-table::
    :header-rows: 1
@@ -249,3 +250,63 @@ Findings CK-7 to CK-18 come from a reading of the reworked clock tree (merged fr
      - The clock muxes, held ``FIRM``, stood unmoved through the legalization and the repair.
      - None needed.
      - stage check of the muxes
+   * - PL-1
+     - major
+     - The entry selection spills toward the notch corner: trial A1's unripped route overflows the bin x 270 to 280, y 150 to 160 by 1,099 (558 horizontal, 541 vertical; none on pass-4's placement), and the record compared horizontal overflow only (1,964 to 593; 1,997 to 1,099 in both directions).
+     - Record corrected. A density cap over the rows next to the corner was tried (trial D1). The flow's own global route with rip-up on A1 (run A1mild) removes the corner's overflow, and ``make route-risk`` lists any bin of 400 or more after the stage.
+     - ``make route-risk`` and the detailed route's markers at the corner on pass-5
+   * - PL-2
+     - major
+     - The placer's model acts through the horizontal layers (vertical overflow 722 in its first pass, then under 16), while the record named M3 and M5 as the failing layers; in the judge routes M3 and M5 gain a little.
+     - The record says so. The spreading relieves the box on every layer in run A1mild's guides.
+     - run A1mild (no bin over the failing bins' use on M3 to M6)
+   * - PL-3
+     - major
+     - The global-route stage keeps reductions at which pass-4 reached no overflow over crowding that the detailed router could not finish; nothing checks a route before some five hours of detailed routing.
+     - The stage's reductions stay, since the placer's would bring back pass-4's detours. ``make route-risk`` routes the stage's database once without rip-up at the placer's reductions and fails on bins of 400 or more, a limit taken from pass-4's bins against route-p4-td3's markers.
+     - ``make route-risk`` (44 bins on grt-p4-td2)
+   * - PL-4
+     - minor
+     - ``guide_usage.py`` divides by a bin's whole track length, so a bin half in the notch or over a macro reads low; guide patches are not in the router's units; the placer's kept capacities lie inside the clean bins' range on M3, M4 and M6; M7 keeps 0.75 by the reduction alone, above the failing bins' 0.72.
+     - The record states that the table ranks bins and that the reductions were set by the overflow they give on pass-4's placement; the comment in ``flow/global_place.tcl`` counts the grid's share (0.68 of M7 kept). Obstruction-aware track lengths are not done.
+     - open: the metric's weakness is listed in ``scripts/README.rst``
+   * - PL-5
+     - minor
+     - The record said the target density rose to 0.75; the placer went back to 0.676 and ended with GPL-0089 (could not reach target).
+     - Record corrected; the legalized bins reach at most 0.66 of their rows.
+     - run A1 log
+   * - PL-6
+     - note
+     - The legalizer and the place stage's repair still have room; the west bank channel's pocket would reach about 0.76 with pass-4's amount of repair; the decoder's 70% cap holds.
+     - None needed.
+     - pass-5's place stage (check_placement)
+   * - PL-7
+     - minor
+     - Wire on the nets of the box's cells grows by 46% (52% on the eleven-pin select nets of the part-1 broadcast, route-p4-td3's worst extracted path), 4.5% in all.
+     - None before timing figures exist.
+     - pass-5's place, tree and global-route timing against pass-4's
+   * - PL-8
+     - minor
+     - The crowding over map 3's pin edge grows in the unripped route (2,554 to 2,991); inflation cannot act over a macro.
+     - Listed as a weakness in the record. With rip-up (A1mild) the guides' use of M6 there falls below pass-4's.
+     - pass-5's detailed-route markers over map 3
+   * - PL-9
+     - minor
+     - Revision B has not been tried with the setting; its free area is about 6% smaller, so the same inflation would put it near 0.72.
+     - Open.
+     - a revision B trial before its pass-5 run
+   * - PL-10
+     - minor
+     - Global placement takes 13.7 minutes and 5.8 GB instead of about 9 minutes and 3.0 GB, and CI runs it.
+     - Recorded in ``runs/pass-5.rst``.
+     - the next CI run's time
+   * - PL-11
+     - note
+     - The placement repeats exactly at four threads: the flow's stage wrote trial A1's database.
+     - None needed.
+     - pass-5's global placement
+   * - PL-12
+     - minor
+     - The floorplan document, the runs table and the record lagged the change, and the record did not say that the placer's route takes the unbuffered ``scan_en`` and core clock as single nets.
+     - Documents brought up to date.
+     - ``doc/floorplan.rst``, ``runs/README.rst``, ``runs/pass-5.rst``

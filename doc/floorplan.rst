@@ -153,6 +153,11 @@ Placement
 
 ``flow/global_place.tcl`` reads the flow SDC, which leaves ``scan_en`` and ``test_mode`` free, and stops if any name in it matches nothing.
 Global placement is routability-driven, not timing-driven, at a target density of 0.55, above the cells' share of the free rows (43.9% in revision A and 50.0% in revision B on pass-4's floorplan, whose bank channels have no rows), so that each unit stays near its memories instead of spreading evenly over the L.
+With the cells' padding of one site on each side, the placer raises the target to its minimum feasible density (0.61 in revision A).
+The placer judges routability with the global router, at reductions of 0.50, 0.35, 0.40, 0.30, 0.25 and 0.25 on M2 to M7, above the global-route stage's own, and inflates the cells where that route overflows.
+On pass-4 the placer's default estimate saw no crowding, and the part-1 banks' entry selection, about twice as rich in wiring as other logic for its area, packed west of the notch corner, where the detailed route could not finish (route-p4-td3).
+The stricter model spreads that logic (trial A1 in ``runs/pass-5.rst``), at a cost of about 4.5% in wirelength and of five minutes in the stage.
+``make route-risk`` applies the same model to the global route and lists the bins that it still finds crowded.
 ``flow/stitch.tcl`` stops if the SDC leaves an endpoint unconstrained or an input or output without a delay.
 ``flow/place.tcl`` repairs slew, capacitance and setup at the slow and fast corners and legalizes.
 Hold is repaired after the clock tree, once the tree's skew is known.

@@ -24,11 +24,12 @@ set_routing_layers -signal M2-[lindex $signal_layers 1] -clock M4-[lindex $signa
 # Timing-driven placement is left off: at 260,000 cells its in-loop repair ran
 # for over half an hour a round, and timing is repaired once in the place stage.
 # The placer judges routability with the global router, at reductions that
-# keep less of M3 to M7 than the bins where route-p4-td3's detailed route
-# failed had used (guide usage at their 10th percentile 0.89, 0.86, 0.82,
-# 0.95 and 0.72 of the tracks), so it inflates the cells there. With its
-# default estimate it saw no such crowding and inflated the cells by 0.8%
-# in all, and the part-1 banks' entry selection packed west of the notch.
+# keep less of M3 to M7, with the grid's share, than the bins where
+# route-p4-td3's detailed route failed had used (guide usage at their 10th
+# percentile 0.89, 0.86, 0.82, 0.95 and 0.72 of the tracks, against 0.62,
+# 0.58, 0.66, 0.69 and 0.68 kept), so it inflates the cells there. With its
+# default estimate it saw no such crowding and inflated the cells by 0.8% in
+# all, and the part-1 banks' entry selection packed west of the notch.
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4 0.40

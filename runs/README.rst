@@ -79,6 +79,10 @@ route-p4-td    d81d002 detailed route   --         --             --     --     
 grt-p5b-td     db03f15 global route     -47.1      -3,500.9       -14.9  0         --    --           ``grt-td.rst``: cts-p5b's reworked tree; hold -14.9 ps is scan_clk at SS (scan inputs); worst clock-tree slew 91.0 ps; 113.0 min, 10.7 GB
 route-p4-td3   db03f15 detailed route   --         --             --     --        22693 --           ``grt-td.rst``: on grt-p4-td2, bounded at 9 passes, 293.0 min at 11 threads, 29.9 GB; the violations sit in 67 bins around the L's inner corner (``route-p4-td3-violations.png``)
 eco-p4-td3     db03f15 finish           -326.4     -182,799.0     -22.3  --        22693 --           ``grt-td.rst``: ECO pass-through and finish on route-p4-td3, extracted parasitics; hold at FF lost at most 13.6 ps to extraction against placement estimates
+base0          c72073a global route     not timed  not timed      --     128,831   --    --           ``pass-5.rst``: pass-4's placement routed without rip-up at the placer's reductions; worst 10 um bin 1,964, in the box where route-p4-td3 failed
+C25, B46       c72073a global route     not timed  not timed      --     104,098   --    --           ``pass-5.rst``: blockages over a quarter (C25) and 54% (B46, 107,284) of the box; the crowding moved beside them
+A1             9bd6067 global route     not timed  not timed      --     52,611    --    --           ``pass-5.rst``: the placer judges routability with the global router; worst bin 593 (H), 1,099 at the notch corner (H+V); kept
+A1mild         9bd6067 global route     not timed  not timed      --     0         --    --           ``pass-5.rst``: A1 at the stage's reductions with rip-up, 11 passes; no guide bin over route-p4-td3's failing use
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).

@@ -88,4 +88,9 @@ The review of this change (findings PL-1 to PL-12 in ``doc/design_review.rst``) 
 - Revision B has not been tried with this setting. Its free area is about 6% smaller, so the same inflation would put it near a density of 0.72.
 - By base0's bins set against route-p4-td3's markers, every bin with 400 or more overflow in the judge route failed in the detailed route. A1 keeps nine such bins, the notch corner first, so its detailed route is not expected to be clean.
 
-Not run: the place stage's repair on A1, a clock tree, a global route at the flow's reductions with rip-up (started on A1 as run A1mild), a detailed route, and any run of revision B.
+At the global-route stage's own reductions and with rip-up (run A1mild, 50 passes allowed, four threads, no clock tree and no repair), A1's legalized placement reached no overflow after 11 extra passes, 3,418,498 um of wire, in 29.7 minutes and 6.6 GB.
+No 10 um bin of its guides reaches the failing bins' 10th percentile of route-p4-td3 (0.89, 0.86, 0.82 and 0.95 of the tracks on M3 to M6) on any of those layers, where the guides of grt-p4-td2, the global route that route-p4-td3 started from, have 57 such bins, 44 of them on two layers or more.
+Over map 3's pin edge the guides' use of M6 falls from between 0.82 and 0.89 to between 0.67 and 0.72.
+``make route-risk`` on grt-p4-td2's database fails with 44 bins, the worst 2,224 (x 190 to 200, y 160 to 170).
+
+Not run: the place stage's repair on A1, a clock tree, a detailed route, and any run of revision B.
