@@ -82,6 +82,7 @@ eco-p4-td3     db03f15 finish           -326.4     -182,799.0     -22.3  --     
 base0          c72073a global route     not timed  not timed      --     128,831   --    --           ``pass-5.rst``: pass-4's placement routed without rip-up at the placer's reductions; worst 10 um bin 1,964, in the box where route-p4-td3 failed
 C25, B46       c72073a global route     not timed  not timed      --     104,098   --    --           ``pass-5.rst``: blockages over a quarter (C25) and 54% (B46, 107,284) of the box; the crowding moved beside them
 A1             9bd6067 global route     not timed  not timed      --     52,611    --    --           ``pass-5.rst``: the placer judges routability with the global router; worst bin 593 (H), 1,099 at the notch corner (H+V); kept
+D1             9bd6067 global route     not timed  not timed      --     55,185    --    --           ``pass-5.rst``: A1 with a 30% cap beside the notch corner; corner bin 437, ten risk bins against nine; not kept
 A1mild         9bd6067 global route     not timed  not timed      --     0         --    --           ``pass-5.rst``: A1 at the stage's reductions with rip-up, 11 passes; no guide bin over route-p4-td3's failing use
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 

@@ -88,6 +88,8 @@ The review of this change (findings PL-1 to PL-12 in ``doc/design_review.rst``) 
 - Revision B has not been tried with this setting. Its free area is about 6% smaller, so the same inflation would put it near a density of 0.72.
 - By base0's bins set against route-p4-td3's markers, every bin with 400 or more overflow in the judge route failed in the detailed route. A1 keeps nine such bins, the notch corner first, so its detailed route is not expected to be clean.
 
+A density cap of 30% over the rows beside the notch corner (x 250 to 290, y 125 to 165 um) on top of A1's setting (trial D1, after the review's finding PL-1) took the corner bin from 1,099 to 437 overflow in both directions, but the placer then inflated by 15.7%, the total rose to 55,185, the entry selection gathered again at x 200 to 220, y 110 to 160 (up to 486), and ten bins stayed at 400 or more against A1's nine, so the cap was not kept.
+
 At the global-route stage's own reductions and with rip-up (run A1mild, 50 passes allowed, four threads, no clock tree and no repair), A1's legalized placement reached no overflow after 11 extra passes, 3,418,498 um of wire, in 29.7 minutes and 6.6 GB.
 No 10 um bin of its guides reaches the failing bins' 10th percentile of route-p4-td3 (0.89, 0.86, 0.82 and 0.95 of the tracks on M3 to M6) on any of those layers, where the guides of grt-p4-td2, the global route that route-p4-td3 started from, have 57 such bins, 44 of them on two layers or more.
 Over map 3's pin edge the guides' use of M6 falls from between 0.82 and 0.89 to between 0.67 and 0.72.
