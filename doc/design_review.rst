@@ -293,8 +293,8 @@ Findings PL-1 to PL-12 come from a reading of pass-5's placement change (commit 
    * - PL-9
      - minor
      - Revision B has not been tried with the setting; its free area is about 6% smaller, so the same inflation would put it near 0.72.
-     - Open.
-     - a revision B trial before its pass-5 run
+     - Trial BA1 ran revision B with the setting: four bins of 400 or more in the judge route against 39 on its pass-4 placement, at a final density of 0.78.
+     - runs BA1 and Bbase0 in ``runs/pass-5.rst``
    * - PL-10
      - minor
      - Global placement takes 13.7 minutes and 5.8 GB instead of about 9 minutes and 3.0 GB, and CI runs it.

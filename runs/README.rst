@@ -83,6 +83,7 @@ base0          c72073a global route     not timed  not timed      --     128,831
 C25, B46       c72073a global route     not timed  not timed      --     104,098   --    --           ``pass-5.rst``: blockages over a quarter (C25) and 54% (B46, 107,284) of the box; the crowding moved beside them
 A1             9bd6067 global route     not timed  not timed      --     52,611    --    --           ``pass-5.rst``: the placer judges routability with the global router; worst bin 593 (H), 1,099 at the notch corner (H+V); kept
 D1             9bd6067 global route     not timed  not timed      --     55,185    --    --           ``pass-5.rst``: A1 with a 30% cap beside the notch corner; corner bin 437, ten risk bins against nine; not kept
+Bbase0, BA1    9bd6067 global route     not timed  not timed      --     48,871    --    --           ``pass-5.rst``: revision B, pass-4's placement (118,253, 39 risk bins) against the new setting (4 risk bins, worst 512)
 A1mild         9bd6067 global route     not timed  not timed      --     0         --    --           ``pass-5.rst``: A1 at the stage's reductions with rip-up, 11 passes; no guide bin over route-p4-td3's failing use
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 

@@ -85,7 +85,7 @@ The review of this change (findings PL-1 to PL-12 in ``doc/design_review.rst``) 
 
 - A1's wire on the nets of the cells from the box grows by 46% (pin box), and by 52% on the 3,667 eleven-pin select nets of the part-1 route's broadcast, whose path was route-p4-td3's worst on extracted parasitics; total wirelength of the judge route grows by 4.5%. No repaired timing of A1 exists yet.
 - The crowding over map 3's pin edge (x 120 to 140, y 10 to 40, ``map_data`` nets) grows from 2,554 to 2,991 overflow in the judge routes. No cell stands over the macro, so inflation cannot relieve it; it is a floorplan item.
-- Revision B has not been tried with this setting. Its free area is about 6% smaller, so the same inflation would put it near a density of 0.72.
+- Revision B's free area is about 6% smaller, and its placer starts at a density of 0.73; with this setting it inflated by 12.4% and ended at 0.78 (trial BA1, below), the densest placement of the project so far.
 - By base0's bins set against route-p4-td3's markers, every bin with 400 or more overflow in the judge route failed in the detailed route. A1 keeps nine such bins, the notch corner first, so its detailed route is not expected to be clean.
 
 A density cap of 30% over the rows beside the notch corner (x 250 to 290, y 125 to 165 um) on top of A1's setting (trial D1, after the review's finding PL-1) took the corner bin from 1,099 to 437 overflow in both directions, but the placer then inflated by 15.7%, the total rose to 55,185, the entry selection gathered again at x 200 to 220, y 110 to 160 (up to 486), and ten bins stayed at 400 or more against A1's nine, so the cap was not kept.
@@ -95,4 +95,7 @@ No 10 um bin of its guides reaches the failing bins' 10th percentile of route-p4
 Over map 3's pin edge the guides' use of M6 falls from between 0.82 and 0.89 to between 0.67 and 0.72.
 ``make route-risk`` on grt-p4-td2's database fails with 44 bins, the worst 2,224 (x 190 to 200, y 160 to 170).
 
-Not run: the place stage's repair on A1, a clock tree, a detailed route, and any run of revision B.
+Revision B's grid database went through the same trial (run BA1) and its pass-4 placement through the same judge route (run Bbase0).
+Its worst bins were 2,822 (x 210 to 220, y 170 to 180) with 39 bins at 400 or more in both directions, 118,253 in all; with the setting, 512 with four such bins, 48,871 in all, all four on the entry selection at x 200 to 250, y 130 to 150.
+
+Not run: the place stage's repair on A1, a clock tree and a detailed route of it, and any later stage of revision B's trial.
