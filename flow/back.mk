@@ -32,12 +32,19 @@ ROUTE_LOCK := flock $(CURDIR)/build/.route.lock
 # decks (about 19 GB) and the timing (about 17 GB) fit the machine's 47 GB.
 SIGNOFF_CORES := 8
 
-.PHONY: cts global_route detail_route eco finish stream images gds signoff-a own-checks \
+.PHONY: cts-tree cts global_route detail_route eco finish stream images gds signoff-a own-checks \
 	scan-shift reset-unknowns slvt-share leaf-loop p2-latency clock-arrival own-checks-selftest
 
-cts: place
+# clock tree
+# The tree and its repair run in sessions of their own, so a repair that
+# stops or fails starts again from 4_1_tree.odb.
+cts-tree: place
+	@$(STAGE) cts_tree $(BUILD_DIR)/4_1_tree.odb flow/cts.tcl flow/clock_report.tcl flow/settings.tcl flow/corners.tcl \
+		constraints/flow.sdc $(BUILD_DIR)/3_3_place.odb -- env CTS_STEP=tree $(OPENROAD) flow/cts.tcl
+
+cts: cts-tree
 	@$(STAGE) cts $(BUILD_DIR)/4_cts.odb flow/cts.tcl flow/clock_report.tcl flow/settings.tcl flow/corners.tcl constraints/flow.sdc \
-		$(BUILD_DIR)/3_3_place.odb -- $(OPENROAD) flow/cts.tcl
+		$(BUILD_DIR)/4_1_tree.odb -- env CTS_STEP=repair $(OPENROAD) flow/cts.tcl
 
 global_route: cts
 	@$(STAGE) global_route $(BUILD_DIR)/5_1_global_route.odb flow/global_route.tcl flow/clock_report.tcl flow/settings.tcl flow/corners.tcl \

@@ -1,24 +1,40 @@
 source $::env(FLOW_DIR)/settings.tcl
-read_db $::env(BUILD_DIR)/3_3_place.odb
+
+# sessions
+# The stage runs in two sessions. With CTS_STEP set to tree it builds the tree
+# on the placed database and writes 4_1_tree.odb, and with CTS_STEP set to
+# repair it repairs that tree and writes 4_cts.odb, so a repair that is
+# stopped or changed starts again from the tree.
+set session $::env(CTS_STEP)
+if {$session eq "tree"} {
+  read_db $::env(BUILD_DIR)/3_3_place.odb
+} elseif {$session eq "repair"} {
+  read_db $::env(BUILD_DIR)/4_1_tree.odb
+} else {
+  error "CTS_STEP is $session, not tree or repair"
+}
 source $::env(FLOW_DIR)/corners.tcl
 
 # typical corner
-# The sign-off's clocks check judges clock-pin slew at TT, so the stage times
-# a third scene for its reports. It must be defined before any parasitics
-# are set: a scene added later stops the parasitics estimate with an
-# assertion.
-set typical_libraries {}
-foreach vt {LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    lappend typical_libraries [lindex [lsort [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib*]] 0]
+# The sign-off's clocks check judges clock-pin slew at TT, so the tree
+# session times a third scene for its reports. It must be defined before any
+# parasitics are set: a scene added later stops the parasitics estimate with
+# an assertion. The repair session leaves it out, because repair does not
+# change the clock nets and a third scene slows every timing update.
+if {$session eq "tree"} {
+  set typical_libraries {}
+  foreach vt {LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      lappend typical_libraries [lindex [lsort [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib*]] 0]
+    }
   }
-}
-foreach macro $::env(MACRO_NAMES) {
-  lappend typical_libraries $::env(PLATFORM_DIR)/lib/NLDM/$macro.lib
-}
-define_scene typical -mode default -liberty {}
-foreach library $typical_libraries {
-  read_liberty -corner typical $library
+  foreach macro $::env(MACRO_NAMES) {
+    lappend typical_libraries $::env(PLATFORM_DIR)/lib/NLDM/$macro.lib
+  }
+  define_scene typical -mode default -liberty {}
+  foreach library $typical_libraries {
+    read_liberty -corner typical $library
+  }
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_DIR)/clock_report.tcl
@@ -31,12 +47,197 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-[lindex $signal_layers 1] -clock M4-[lindex $signal_layers 1]
 
+# constraints
+# The port budgets count from the registers' mean clock arrival, which is
+# only known once the tree is built, so the repair session reads the SDC with
+# the tree marked as built.
+if {$session eq "repair"} {
+  set ::clock_tree_built 1
+}
 read_sdc constraints/flow.sdc
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # The HB delay cells are the cheapest hold fix at the SRAM inputs, which need
 # about 50 ps of hold at every corner, so they are freed from the platform's
 # bar on *xp* cells.
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# clock muxes
+# On cts-p4 the tree builder moved both muxes from the north pins onto their
+# trees' root buffers, so each clock port drove over 120 um of wire into a
+# repair buffer. They are fixed where global placement put them, and the
+# stage stops if any step moves them.
+set clock_muxes {u_core_clock_mux.u_mux u_ring_clock_mux.u_mux}
+set mux_places {}
+foreach name $clock_muxes {
+  set inst [$block findInst $name]
+  $inst setPlacementStatus FIRM
+  dict set mux_places $name [$inst getLocation]
+}
+
+proc check_muxes {step} {
+  global mux_places
+  dict for {name place} $mux_places {
+    set now [[[ord::get_db_block] findInst $name] getLocation]
+    if {$now ne $place} {
+      error "$step moved $name from $place to $now"
+    }
+  }
+}
+
+# stage reports
+proc report_latch_slews {} {
+  set slews {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match DLL* [[$inst getMaster] getName]]} {
+      lappend slews [list [$inst getName] [sink_slew [$inst findITerm CLK] typical]]
+    }
+  }
+  set slews [lsort -real -index 1 $slews]
+  set values [lmap entry $slews {lindex $entry 1}]
+  puts [format "lockup latches: %d, clock-pin slew at TT %.1f to %.1f ps, median %.1f ps, %d over 60 ps; latest %s" \
+    [llength $slews] [lindex $values 0] [lindex $values end] [median $values] [llength [lmap value $values {if {$value > 60.0} {set value} else continue}]] \
+    [lindex $slews end 0]]
+}
+
+proc sram_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+proc report_sram_clocks {} {
+  set mean [mean [register_arrivals clk clk slow]]
+  set typical [expr {"typical" in [corner_scenes]}]
+  foreach iterm [sram_clock_pins] {
+    set arrival [corner_arrival [pin_name $iterm] clk slow max]
+    set line [format "%s clock arrival at SS %.1f ps, %+.1f ps from the registers' mean of %.1f ps" \
+      [[$iterm getInst] getName] $arrival [expr {$arrival - $mean}] $mean]
+    if {$typical} {
+      append line [format ", slew at TT %.1f ps" [sink_slew $iterm typical]]
+    }
+    puts $line
+  }
+}
+
+proc report_clock_buffers {} {
+  set counts [dict create gate_delay 0 ring_delay 0 port_delay 0 leaf_delay 0 hold 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    dict for {kind count} $counts {
+      if {[string match ${kind}* $name]} {
+        dict incr counts $kind
+      }
+    }
+  }
+  puts [format "buffers in the database: %d at gates, %d on the ring, %d at port registers, %d at far sinks, %d for hold" \
+    {*}[dict values $counts]]
+}
+
+proc report_stage {} {
+  foreach clock {clk cfg_clk} {
+    report_tree_corners $clock
+  }
+  report_clock_slew
+  if {"typical" in [corner_scenes]} {
+    report_sink_slews typical 60
+    report_latch_slews
+  } else {
+    puts "clock-pin slews at TT: not timed in this session"
+  }
+  report_sram_clocks
+  set core [register_arrivals clk scan_clk fast]
+  set ring [register_arrivals cfg_clk scan_clk fast]
+  puts [format "scan_clk at FF: ring median %.1f ps, core median %.1f ps and mean %.1f ps, ring less core median %+.1f ps" \
+    [median $ring] [median $core] [mean $core] [expr {[median $ring] - [median $core]}]]
+  report_clock_buffers
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  lindex $sorted [expr {[llength $sorted] / 2}]
+}
+
+proc pin_name {iterm} {
+  string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+}
+
+proc register_arrivals {domain clock scene} {
+  set times {}
+  foreach register [all_registers -clock $domain -edge_triggered] {
+    set pin [get_pins -of_objects $register -filter "is_clock==1"]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    set time [corner_arrival [get_full_name $pin] $clock $scene max]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  if {![llength $times]} {
+    error "no register of $domain has a $clock arrival at $scene"
+  }
+  return $times
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# repair after the tree
+# The repair session ends here, and the tree session goes on below.
+if {$session eq "repair"} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  puts "before repair"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+
+  # electrical repair
+  # The tree and the moved clock gates leave long nets to gate enables: on tree
+  # p2c an OAI21x1 drove 240 um to a clock gate of the ingress descriptors, with
+  # 677 ps of slew, and it was the worst setup path.
+  repair_design -slew_margin 20 -cap_margin 20
+
+  # timing repair at SS and FF
+  # The setup repair takes every violating endpoint once, worst first. On
+  # cts-p7a that took 9.9 minutes for 1,280 endpoints, and -max_iterations
+  # 600 did not shorten it (1,564 iterations), so no bound is given.
+  # The hold margin covers the difference between placement estimates and
+  # extracted wires at FF. On the routed database of route-p4-td3 the worst 1000
+  # hold endpoints lost at most 13.6 ps to extraction (5% of them more than
+  # 2.4 ps, the median 0.1 ps). The 4 to 6 ps that hold loses when the block is
+  # timed flat at the top is left to the ECO stage's margin on extracted wires.
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin 15 -verbose
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+
+  check_muxes "repair after the tree"
+  write_db $::env(BUILD_DIR)/4_cts.odb
+
+  # results
+  puts "after repair"
+  report_stage
+  foreach corner {slow fast} {
+    puts [format "%s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $corner \
+      [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+      [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
+  }
+  report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1
+  report_checks -path_delay min -scenes fast -digits 1
+  report_design_area
+  exit
+}
 
 # SRAM clock pins
 # The tree builder would put the 13 SRAMs on a macro tree of their own,
@@ -61,29 +262,6 @@ foreach inst [$block getInsts] {
 }
 if {[llength $macro_clocks] != 13} {
   error "expected 13 SRAM clock pins, found [llength $macro_clocks]"
-}
-
-# clock muxes
-# On cts-p4 the tree builder moved both muxes from the north pins onto their
-# trees' root buffers, so each clock port drove over 120 um of wire into a
-# repair buffer. They are fixed where global placement put them, and the
-# stage stops if any step moves them.
-set clock_muxes {u_core_clock_mux.u_mux u_ring_clock_mux.u_mux}
-set mux_places {}
-foreach name $clock_muxes {
-  set inst [$block findInst $name]
-  $inst setPlacementStatus FIRM
-  dict set mux_places $name [$inst getLocation]
-}
-
-proc check_muxes {step} {
-  global mux_places
-  dict for {name place} $mux_places {
-    set now [[[ord::get_db_block] findInst $name] getLocation]
-    if {$now ne $place} {
-      error "$step moved $name from $place to $now"
-    }
-  }
 }
 
 # clock gates
@@ -245,11 +423,6 @@ proc driver_of {net} {
 # The timer does not take the database's backslashes before brackets.
 proc arrival_at {inst pin} {
   get_property [sta::find_pin [string map {\\ {}} "[$inst getName]/$pin"]] arrival_max_rise
-}
-
-proc median {values} {
-  set sorted [lsort -real $values]
-  lindex $sorted [expr {[llength $sorted] / 2}]
 }
 
 proc flop_median {flops} {
@@ -561,10 +734,6 @@ proc far_pins {nets leaf_nets} {
 
 proc pin_arrival {iterm} {
   arrival_at [$iterm getInst] [[$iterm getMTerm] getName]
-}
-
-proc pin_name {iterm} {
-  string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
 }
 
 # Far sinks lie in groups, up to 20 leaves in one pocket, and on trial
@@ -1184,28 +1353,6 @@ foreach entry [lrange [lsort -real -decreasing -index 1 $far_left] 0 4] {
 # cts-p5, balanced at SS before the SRAM lines, port registers and scan
 # order, the ring's median ended 43 ps before the core's at FF, where
 # shift-mode hold is judged.
-proc register_arrivals {domain clock scene} {
-  set times {}
-  foreach register [all_registers -clock $domain -edge_triggered] {
-    set pin [get_pins -of_objects $register -filter "is_clock==1"]
-    if {[llength $pin] != 1} {
-      continue
-    }
-    set time [corner_arrival [get_full_name $pin] $clock $scene max]
-    if {$time ne ""} {
-      lappend times $time
-    }
-  }
-  if {![llength $times]} {
-    error "no register of $domain has a $clock arrival at $scene"
-  }
-  return $times
-}
-
-proc mean {values} {
-  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
-}
-
 set core_times [register_arrivals clk scan_clk fast]
 set core_mean [mean $core_times]
 set ring_before [median [register_arrivals cfg_clk scan_clk fast]]
@@ -1232,111 +1379,7 @@ detailed_placement
 check_muxes "legalization after the tree"
 estimate_parasitics -placement
 
-# stage reports
-proc report_latch_slews {} {
-  set slews {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match DLL* [[$inst getMaster] getName]]} {
-      lappend slews [list [$inst getName] [sink_slew [$inst findITerm CLK] typical]]
-    }
-  }
-  set slews [lsort -real -index 1 $slews]
-  set values [lmap entry $slews {lindex $entry 1}]
-  puts [format "lockup latches: %d, clock-pin slew at TT %.1f to %.1f ps, median %.1f ps, %d over 60 ps; latest %s" \
-    [llength $slews] [lindex $values 0] [lindex $values end] [median $values] [llength [lmap value $values {if {$value > 60.0} {set value} else continue}]] \
-    [lindex $slews end 0]]
-}
-
-proc report_sram_clocks {} {
-  global macro_clocks sram_target
-  set mean [mean [register_arrivals clk clk slow]]
-  foreach entry $macro_clocks {
-    set iterm [lindex $entry 0]
-    set arrival [corner_arrival [pin_name $iterm] clk slow max]
-    puts [format "%s clock arrival at SS %.1f ps (aim %.1f ps), %+.1f ps from the registers' mean of %.1f ps, slew at TT %.1f ps" \
-      [[$iterm getInst] getName] $arrival $sram_target [expr {$arrival - $mean}] $mean [sink_slew $iterm typical]]
-  }
-}
-
-proc report_clock_buffers {} {
-  set counts [dict create gate_delay 0 ring_delay 0 port_delay 0 leaf_delay 0 hold 0]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    dict for {kind count} $counts {
-      if {[string match ${kind}* $name]} {
-        dict incr counts $kind
-      }
-    }
-  }
-  puts [format "buffers in the database: %d at gates, %d on the ring, %d at port registers, %d at far sinks, %d for hold" \
-    {*}[dict values $counts]]
-}
-
-proc report_stage {} {
-  foreach clock {clk cfg_clk} {
-    report_tree_corners $clock
-  }
-  report_clock_slew
-  report_sink_slews typical 60
-  report_latch_slews
-  report_sram_clocks
-  set core [register_arrivals clk scan_clk fast]
-  set ring [register_arrivals cfg_clk scan_clk fast]
-  puts [format "scan_clk at FF: ring median %.1f ps, core median %.1f ps and mean %.1f ps, ring less core median %+.1f ps" \
-    [median $ring] [median $core] [mean $core] [expr {[median $ring] - [median $core]}]]
-  report_clock_buffers
-}
-
 # The tree can be judged before repair, which takes most of the stage.
 write_db $::env(BUILD_DIR)/4_1_tree.odb
 puts "tree before repair"
 report_stage
-if {[info exists ::env(CTS_STOP_AFTER_TREE)]} {
-  exit
-}
-
-# constraints after the tree
-# The port budgets count from the registers' mean clock arrival, which is
-# only known now, so the SDC is read again with the tree marked as built.
-set ::clock_tree_built 1
-read_sdc constraints/flow.sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-puts "before repair"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
-# electrical repair after the tree
-# The tree and the moved clock gates leave long nets to gate enables: on tree
-# p2c an OAI21x1 drove 240 um to a clock gate of the ingress descriptors, with
-# 677 ps of slew, and it was the worst setup path.
-repair_design -slew_margin 20 -cap_margin 20
-
-# timing repair at every corner
-# The hold margin covers the difference between placement estimates and
-# extracted wires at FF. On the routed database of route-p4-td3 the worst 1000
-# hold endpoints lost at most 13.6 ps to extraction (5% of them more than
-# 2.4 ps, the median 0.1 ps). The 4 to 6 ps that hold loses when the block is
-# timed flat at the top is left to the ECO stage's margin on extracted wires.
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 15 -verbose
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-
-check_muxes "repair after the tree"
-write_db $::env(BUILD_DIR)/4_cts.odb
-
-# results
-puts "after repair"
-report_stage
-foreach corner {slow fast} {
-  puts "corner $corner"
-  report_checks -path_delay max -scenes $corner -format slack_only -digits 1
-  report_checks -path_delay min -scenes $corner -format slack_only -digits 1
-}
-report_tns -digits 1
-report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -scenes fast -digits 1
-report_design_area
