@@ -37,14 +37,22 @@ SIGNOFF_CORES := 8
 
 # clock tree
 # The tree and its repair run in sessions of their own, so a repair that
-# stops or fails starts again from 4_1_tree.odb.
+# stops or is retuned starts again from 4_1_tree.odb. The setup repair's
+# bound stands on the repair's command line, so a change of value reruns the
+# repair alone. Past the bound the setup repair gives each endpoint left one
+# pass. On cts-p6's tree a bound of 600 ended it after 1,564 iterations in
+# 9.9 minutes, with TNS -1,782.9 ps at SS after hold repair (cts-p7a), and
+# without a bound it took 2,972 iterations and about 42 minutes for
+# -816.2 ps (cts-p7b). Setup is repaired again by the ECO stage.
+CTS_SETUP_ITERATIONS ?= 600
+
 cts-tree: place
 	@$(STAGE) cts_tree $(BUILD_DIR)/4_1_tree.odb flow/cts.tcl flow/clock_report.tcl flow/settings.tcl flow/corners.tcl \
 		constraints/flow.sdc $(BUILD_DIR)/3_3_place.odb -- env CTS_STEP=tree $(OPENROAD) flow/cts.tcl
 
 cts: cts-tree
 	@$(STAGE) cts $(BUILD_DIR)/4_cts.odb flow/cts.tcl flow/clock_report.tcl flow/settings.tcl flow/corners.tcl constraints/flow.sdc \
-		$(BUILD_DIR)/4_1_tree.odb -- env CTS_STEP=repair $(OPENROAD) flow/cts.tcl
+		$(BUILD_DIR)/4_1_tree.odb -- env CTS_STEP=repair CTS_SETUP_ITERATIONS=$(CTS_SETUP_ITERATIONS) $(OPENROAD) flow/cts.tcl
 
 global_route: cts
 	@$(STAGE) global_route $(BUILD_DIR)/5_1_global_route.odb flow/global_route.tcl flow/clock_report.tcl flow/settings.tcl flow/corners.tcl \

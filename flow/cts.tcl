@@ -208,15 +208,15 @@ if {$session eq "repair"} {
   repair_design -slew_margin 20 -cap_margin 20
 
   # timing repair at SS and FF
-  # The setup repair takes every violating endpoint once, worst first. On
-  # cts-p7a that took 9.9 minutes for 1,280 endpoints, and -max_iterations
-  # 600 did not shorten it (1,564 iterations), so no bound is given.
+  # The setup repair takes the violating endpoints worst first, and once it
+  # has run CTS_SETUP_ITERATIONS iterations in all it gives each endpoint left
+  # a single pass (flow/back.mk).
   # The hold margin covers the difference between placement estimates and
   # extracted wires at FF. On the routed database of route-p4-td3 the worst 1000
   # hold endpoints lost at most 13.6 ps to extraction (5% of them more than
   # 2.4 ps, the median 0.1 ps). The 4 to 6 ps that hold loses when the block is
   # timed flat at the top is left to the ECO stage's margin on extracted wires.
-  repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations $::env(CTS_SETUP_ITERATIONS) -verbose
   repair_timing -hold -hold_margin 15 -verbose
   detailed_placement
   check_placement -verbose
