@@ -7,7 +7,8 @@ The trees start at the mux outputs, the core clock and the ring clock.
 Behind them the core clock feeds the 956 clock gates of the ``clock_gate`` wrapper and their clones.
 The clock muxes stand at the north pins that feed them, where global placement puts them, so no port drives a long wire.
 The clock-tree stage fixes them there, and the tree builder buffers the way from each mux to the root of its tree.
-``flow/cts.tcl`` builds the trees on the placed database and writes ``4_cts.odb``.
+``flow/cts.tcl`` runs in two sessions, the make targets ``cts-tree`` and ``cts``.
+The first builds the trees on the placed database and writes ``4_1_tree.odb``, and the second repairs timing on that database and writes ``4_cts.odb``.
 
 Structure
 ---------
@@ -158,9 +159,9 @@ Where repair had buffered a ``QN`` net, the next scan input is joined to the ``Q
 Timing after the tree
 ---------------------
 
-The port budgets count from the registers' mean clock arrival, so the flow constraints are read again once the tree is built (``::clock_tree_built`` set).
+The port budgets count from the registers' mean clock arrival, so the repair session reads the flow constraints with the tree marked as built (``::clock_tree_built`` set).
 Slew and capacitance are repaired first, with margins of 20%, because the moved clock gates and the tree leave long nets to gate enables: on tree p2c an ``OAI21x1`` drove 240 um of wire to a clock gate of the ingress descriptors with 677 ps of slew, on the worst setup path.
-Setup is then repaired with a margin of 10 ps and hold with a margin of 15 ps, at the three corners together.
+Setup is then repaired with a margin of 10 ps and hold with a margin of 15 ps, at SS and FF together.
 The hold margin covers the difference between placement estimates and extracted wires at FF, which the ECO stage measures on the worst 1000 hold endpoints. On the routed database of route-p4-td3 extraction took at most 13.6 ps from an endpoint's hold slack, more than 2.4 ps at 5% of them and 0.1 ps at the median (against the global route's estimate: 23.0, 5.9 and 0.6 ps). The 4 to 6 ps that hold loses when the block is timed flat at the top, which the sign-off command's notes on closing (section asap7) report, is left to the ECO stage's hold margin of 5 ps on extracted wires.
 
 ``test_mode`` is free in the flow constraints, so the timer infers a clock-gating check at each clock mux, whose hold side is missed by several nanoseconds and would be repaired with a long chain of buffers on ``test_mode``.
@@ -168,6 +169,29 @@ The hold margin covers the difference between placement estimates and extracted 
 This exception is in the flow scripts, not in a constraints file, and it is never seen by sign-off.
 
 In shift mode the ring tree and the core tree both carry ``scan_clk``; with the ring tree delayed to the core's (section Ring tree) a chain hop between them is an ordinary hop, and the lockup latches stay as a margin.
+
+Repair session
+--------------
+
+The repair reads ``4_1_tree.odb`` in a session of its own, so a repair that is stopped, fails or is retuned starts again from the tree without rebuilding it.
+Make records the inputs of each session, so a new value of ``CTS_SETUP_ITERATIONS`` reruns the repair alone, while an edit of ``flow/cts.tcl`` reruns both.
+
+The repair session times SS and FF only.
+Repair does not change the clock nets, and on cts-p7a and cts-p7b the registers' arrivals after repair were those of the tree at both corners, so the clock-pin slews at TT are taken from the tree session's report.
+The third scene also slows the repair: with it, cts-p6 had reached setup iteration 840 at most 31 minutes after writing the tree, and without it cts-p7b, whose repair is otherwise the same, reached that iteration about 9 minutes into its setup repair, on a machine shared with other runs in both cases.
+
+The setup repair takes the violating endpoints worst first and works on each until it stops gaining, which on cts-p6's tree took 2,972 iterations and about 42 minutes (cts-p7b).
+Once it has run as many iterations as ``-max_iterations`` gives, it takes each endpoint left for a single pass, and with a bound of 600 the setup repair of cts-p7a ended after 1,564 iterations in 9.9 minutes.
+The bound left the worst slack at SS at -67.2 ps against -65.7 ps and TNS at -1,782.9 ps against -816.2 ps, after hold repair in both runs, and setup is repaired again by the ECO stage.
+The whole session took 31.6 minutes and 6.3 GB on cts-p7a, against 63.7 minutes on cts-p7b.
+Hold repair took about 8 minutes in both and stopped short of its margin, at 13.1 ps at SS and 8.5 ps at FF with 7,769 hold buffers on cts-p7a.
+
+On cts-p6's tree the worst setup path runs from ``u_p1_report.step`` to ``u_p1_report.truncs[31]``, and the repair leaves it at -65.7 to -67.2 ps at SS (the repair's own message is ``No change possible for endpoint``).
+The register ``step`` enables the three status counters of the part-1 report, which lie along the north edge, but placement put it at (283, 104) um, about 190 um from them.
+Its output therefore crosses three ``BUFx12f`` and 199 ps of buffered wire before it enters the carry chain of ``truncs`` at its first gate, and the chain's 17 ``OR`` gates then take another 673 ps to bit 31.
+Every gate on the path is SLVT, the chain's later gates drive 1 to 3 fF, the scan flops are excluded from sizing, and the resizer neither moves registers nor restructures logic.
+Before repair the path missed by 70.2 ps, of which the 5% derates of the flow constraints took about 73 ps.
+The remedy is in placement or in the RTL (``step`` beside the counters, or the enable kept out of the head of the carry chain), not in the tree.
 
 Checks
 ------
@@ -179,9 +203,10 @@ The port-register skew itself is judged by sign-off and only printed here.
 
 The stage itself reports each clock's registers one corner at a time at SS, TT and FF (minimum, 1st percentile, median, 99th percentile and maximum of the late arrival, and the earliest early arrival), because a report of all corners together pairs the FF minimum with the SS maximum.
 Each arrival is taken with the register's own clock, since every register also sees ``scan_clk`` through its clock mux.
-The TT corner is timed in the stage for these reports only, and it must be defined before any parasitics are set, because a scene added later stops the parasitics estimate with an assertion.
-It is costly: with it the tree of cts-p6 took 53 minutes against about 33 for cts-p5b, and its repair did not finish in the time the run had (``runs/cts-p6.rst``).
-At the end of the stage, and after the tree when the stage is told to stop there (``CTS_STOP_AFTER_TREE``), it also prints the clock-pin slew at TT of every sink (registers, latches, gates and SRAMs), with the worst ten and the count over the 60 ps of sign-off, the lockup latches' slews, each SRAM's arrival against the registers' mean, the medians of ring and core on ``scan_clk`` at FF, and the delay and hold buffers in the database.
+The TT corner is timed in the tree session for these reports only, and it must be defined before any parasitics are set, because a scene added later stops the parasitics estimate with an assertion.
+It is costly: with it the tree of cts-p6 took 53 minutes against about 33 for cts-p5b (``runs/cts-p6.rst``), and the repair session leaves it out.
+At the end of each session the stage also prints each SRAM's arrival against the registers' mean, the medians of ring and core on ``scan_clk`` at FF, and the delay and hold buffers in the database.
+The tree session adds the clock-pin slew at TT of every sink (registers, latches, gates and SRAMs), with the worst ten and the count over the 60 ps of sign-off, and the lockup latches' slews.
 
 Figures
 -------
