@@ -183,7 +183,7 @@ The third scene also slows the repair: with it, cts-p6 had reached setup iterati
 The setup repair takes the violating endpoints worst first and works on each until it stops gaining, which on cts-p6's tree took 2,972 iterations and about 42 minutes (cts-p7b).
 Once it has run as many iterations as ``-max_iterations`` gives, it takes each endpoint left for a single pass, and with a bound of 600 the setup repair of cts-p7a ended after 1,564 iterations in 9.9 minutes.
 The bound left the worst slack at SS at -67.2 ps against -65.7 ps and TNS at -1,782.9 ps against -816.2 ps, after hold repair in both runs, and setup is repaired again by the ECO stage.
-The whole session took 31.6 minutes and 6.3 GB on cts-p7a, against 63.7 minutes on cts-p7b.
+The whole session took 31.6 minutes and 6.0 GB on cts-p7a, against 63.7 minutes on cts-p7b.
 Hold repair took about 8 minutes in both and stopped short of its margin, at 13.1 ps at SS and 8.5 ps at FF with 7,769 hold buffers on cts-p7a.
 
 On cts-p6's tree the worst setup path runs from ``u_p1_report.step`` to ``u_p1_report.truncs[31]``, and the repair leaves it at -65.7 to -67.2 ps at SS (the repair's own message is ``No change possible for endpoint``).

@@ -79,6 +79,7 @@ route-p4-td    d81d002 detailed route   --         --             --     --     
 grt-p5b-td     db03f15 global route     -47.1      -3,500.9       -14.9  0         --    --           ``grt-td.rst``: cts-p5b's reworked tree; hold -14.9 ps is scan_clk at SS (scan inputs); worst clock-tree slew 91.0 ps; 113.0 min, 10.7 GB
 route-p4-td3   db03f15 detailed route   --         --             --     --        22693 --           ``grt-td.rst``: on grt-p4-td2, bounded at 9 passes, 293.0 min at 11 threads, 29.9 GB; the violations sit in 67 bins around the L's inner corner (``route-p4-td3-violations.png``)
 eco-p4-td3     db03f15 finish           -326.4     -182,799.0     -22.3  --        22693 --           ``grt-td.rst``: ECO pass-through and finish on route-p4-td3, extracted parasitics; hold at FF lost at most 13.6 ps to extraction against placement estimates
+cts-p7a        8cdae14 clock tree       -67.2      -1,782.9       8.5    --        --    56,431       ``cts-p7.rst``: repair alone on cts-p6's tree at SS and FF, setup bound 600; 31.6 min, 6.0 GB, 7,769 hold buffers; cts-p7b without the bound -65.7 ps, -816.2 ps in 63.7 min
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).
