@@ -191,3 +191,12 @@ Nothing holds ``count_beat`` at the west edge, and it now drives the 1,024 mask 
 Gate simulation, ``equiv``, ``structure`` and ``.ci/run`` were not run.
 The bench cannot see a commit into slot 3 that comes one cycle early, which the scratch testbench caught.
 Only word 15 would then be stale, and that word holds bits 448 to 511 of ``code_pc_mask``, which are 0 in every descriptor of the interface (parity-check bits exist only for K from 18 to 25, where N is at most 256).
+
+Routed database of pass-4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``rtl`` check ran on pass-4's routed database of the frozen RTL, the final database of route-p4-td3 with its scan chains, clock tree, repair buffers and lockup latches (run signoff-rtl-p4, ``signoff run signoff/ucidmx.toml --only rtl -j 2``, 27 December, 1,837 s).
+Every item passed but the pending row: the same port bits, 418 of 418 outputs, 45,115 of 45,123 register next states, 44,533 of 44,533 clocks and edges and resets and sets, and 1,963 of 1,963 SRAM inputs proved equal to the RTL, and 0 differences in 64 random runs of 20,000 cycles.
+The check compared with ``scan_en`` at 0 and left the 16 ``scan_out`` ports out, and 8 of 136,570 points rest on the random runs (``u_ingress.input_left[0]``, ``u_ingress.pop_lanes[0]``, ``u_ingress.skid_lanes[5]`` and five more).
+The pending row ``ucidmx:rtl`` was removed, since nothing fails under it.
+The route of that database is not clean (22,693 router violations), which the check does not read; the check has not run on a database of pass-5.
