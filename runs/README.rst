@@ -81,6 +81,7 @@ route-p4-td3   db03f15 detailed route   --         --             --     --     
 eco-p4-td3     db03f15 finish           -326.4     -182,799.0     -22.3  --        22693 --           ``grt-td.rst``: ECO pass-through and finish on route-p4-td3, extracted parasitics; hold at FF lost at most 13.6 ps to extraction against placement estimates
 cts-p7a        8cdae14 clock tree       -67.2      -1,782.9       8.5    --        --    56,431       ``cts-p7.rst``: repair alone on cts-p6's tree at SS and FF, setup bound 600; 31.6 min, 6.0 GB, 7,769 hold buffers; cts-p7b without the bound -65.7 ps, -816.2 ps in 63.7 min
 signoff-rtl-p4 227d2e8 sign-off         --         --             --     --        --    --           ``rtl-names.rst``: rtl check on route-p4-td3's final database, every item passes (8 of 136,570 points by random runs); pending row removed
+signoff-ir-p4  227d2e8 sign-off         --         --             --     --        --    --           ``ir-grid.rst``: power and ir on route-p4-td3's database, both pass; 113.5 mW at TT, drop 1.00% VDD and 0.74% VSS on the current grid
 base0          c72073a global route     not timed  not timed      --     128,831   --    --           ``pass-5.rst``: pass-4's placement routed without rip-up at the placer's reductions; worst 10 um bin 1,964, in the box where route-p4-td3 failed
 C25, B46       c72073a global route     not timed  not timed      --     104,098   --    --           ``pass-5.rst``: blockages over a quarter (C25) and 54% (B46, 107,284) of the box; the crowding moved beside them
 A1             9bd6067 global route     not timed  not timed      --     52,611    --    --           ``pass-5.rst``: the placer judges routability with the global router; worst bin 593 (H), 1,099 at the notch corner (H+V); kept

@@ -108,3 +108,19 @@ So its figure for either grid is known only on a routed database.
 The probe's activity is the tool's default, not the workload's, and the placement has no clock tree, whose buffers and their stacks carry the largest currents in a routed block.
 Whether the added overflow turns into shorts was not checked at detailed route.
 A second V5 cut would take 5.9 ohm off every stack without closing a track; how to make the grid generator draw it was not found.
+
+Sign-off on a routed database
+-----------------------------
+
+The sign-off's ``power`` and ``ir`` checks ran on pass-4's routed database (route-p4-td3, with this grid of two cut columns on the rails' stacks) in a run of their own (run signoff-ir-p4, ``signoff run signoff/ucidmx.toml --only power,ir -j 2``, 27 December, 1,647 s and 3,081 s).
+Both passed.
+The workload (``test=workload``, seed 1, 3,620 ns) draws 113.5 mW at TT, of which 53.2 mW in the memories (what their Liberty gives), 28.8 mW in the clock network and 2.4 mW of leakage, with every pin of the netlist annotated.
+
+.. code-block:: text
+
+   drop/VDD pass 0.99786 % (at most 3), 6.98 mV at u_polar_dec.path_memory[0].u_memory.u_macro (311.192, 12.96)
+   drop/VSS pass 0.74371 % (at most 3), 5.21 mV at u_polar_dec.path_memory[3].u_memory.u_macro (342.912, 49.152)
+
+The check takes the supplies as ideal over the 83 pin shapes of each rail on M9, and says that the memories' share comes only from their Liberty, so the figures are estimates of the tool's own kind.
+The worst drops lie at the path memories east of the corner, far from no pin.
+The route of that database is not clean (22,693 router violations around the L's inner corner, away from the worst drops), and the grid has not changed since, so the figure stands for pass-5 until its own route is judged.

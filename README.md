@@ -28,7 +28,7 @@ Each figure names its run; `runs/README.rst` gives the commit of each run.
 | die area | at most 137,000 um2 (revision A), revision B's outline (116,920 um2) | 136,515.5 um2 and 116,919.9 um2, from the fixed outline | stitch-b-1 |
 | utilization | 50% of the L (revision A), 55% (revision B) | 50.35% and 55.33% after stitching, in the chip's fixed outline | place-p4; place-p4b |
 | SLVT share | at most 35% of cells | 12.5% (revision A) and 12.4% (revision B) after placement | place-p4; place-p4b |
-| static IR drop | at most 3% per rail | the sign-off's check with the workload passed on route-a6's old grid (signoff-a6); for the current two-column stacks, scaled from route-a6 to the workload's current, about 1.2% on VDD and 2.0% on VSS (an estimate; the check needs a routed database) | signoff-a6; ir-grid |
+| static IR drop | at most 3% per rail | the sign-off's check with the workload passes on the current grid (two-column stacks): 1.00% on VDD and 0.74% on VSS at 113.5 mW (TT), on pass-4's routed database | signoff-ir-p4; `runs/ir-grid.rst` |
 | port budgets | west 400 ps, south 450 ps, east 500 ps, north 2 ns | in the SDCs, not yet judged after routing | |
 | crossings | every crossing listed with its scheme | 8 of 9 items on pass-3's stitched database standing in for the final one, the ninth the stale pending row (removed) | crossings-s2 |
 | make signoff time | at most 6 hours from a clean checkout | not yet measured end to end; pass-4 stages at four threads, two revisions and other runs side by side: synthesis 10.2 min, grid 4.9 min, global placement 8.6 min, place 62 to 65 min, clock tree 66 to 69 min (the reworked tree 77 min), global route 54 min (83 min with the router's timing options, commit 27546f3); first pass: detailed route 3.5 h, sign-off 3 h 16 min; pass-4's detailed route of revision A bounded at nine passes 4 h 53 min at 11 threads, with the violations at the L's corner not converging | pass-4; route-a6; signoff-a6; route-p4-td3 |
