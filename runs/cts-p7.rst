@@ -10,6 +10,7 @@ run     flow                                    how it was run
 ======= ======================================= ==============================================================================
 cts-p7a repair commands of 8cdae14, bound 600   outside make, with the resizer's ``repair_setup`` debug messages, from 06:52 UTC
 cts-p7b commit 2620803, no setup bound          ``make -o cts-tree cts``, from 07:35 UTC
+cts-p7t commit cfa857b, tree session            ``make -o place cts-tree`` on place-p4's placed database, from 08:57 UTC
 ======= ======================================= ==============================================================================
 
 The flow kept is cts-p7a's, committed as 8cdae14 (``CTS_SETUP_ITERATIONS`` = 600).
@@ -83,6 +84,7 @@ Fix
 
 * The stage runs in two sessions, the make targets ``cts-tree`` (writes ``4_1_tree.odb``) and ``cts`` (reads it and writes ``4_cts.odb``), so a repair that is stopped or retuned starts again from the tree.
   ``make -n`` from this checkout lists the chain from ``synth`` through ``place``, ``cts-tree`` and ``cts``, and ``global_route`` still reads ``4_cts.odb``.
+  The tree session of cts-p7t wrote a ``4_1_tree.odb`` equal byte for byte to cts-p6's, in 53.4 minutes and 8.0 GB, and its reports on the tree were cts-p6's except that an SRAM's line no longer names the aim, which the repair session cannot know.
 * The repair session leaves out the TT scene, which only the tree's reports need.
   The registers' arrivals at SS and FF after repair equalled the tree's in both runs, because repair does not change the clock nets.
 * The setup repair gets ``-max_iterations``, a make variable on the repair's command line (``CTS_SETUP_ITERATIONS``, 600).
@@ -128,9 +130,6 @@ During the hold repair the worst hold stayed at -42.2 ps at ``u_ring_node.ring_o
 What did not run
 ----------------
 
-* The tree session of the new script was not run to its end.
-  A session of it on place-p4's placed database ran through the clock gates, the tree builder and the far sinks' first report, whose lines matched cts-p6's log, and was stopped by its process id after about 8 minutes.
-  The tree's database, its reports at TT and everything after the far sinks' lines were not exercised.
 * The committed flow with the bound (8cdae14) was not run through make.
   cts-p7a ran the same repair commands outside make, with debug messages that do not change the result (cts-p7a and cts-p7b agree to iteration 616), and cts-p7b ran the make rule of 2620803, without the bound.
 * No repair with the TT scene was run on this tree, so how much of cts-p6's time the third scene took was not measured.
