@@ -85,6 +85,7 @@ Fix
 * The stage runs in two sessions, the make targets ``cts-tree`` (writes ``4_1_tree.odb``) and ``cts`` (reads it and writes ``4_cts.odb``), so a repair that is stopped or retuned starts again from the tree.
   ``make -n`` from this checkout lists the chain from ``synth`` through ``place``, ``cts-tree`` and ``cts``, and ``global_route`` still reads ``4_cts.odb``.
   The tree session of cts-p7t wrote a ``4_1_tree.odb`` equal byte for byte to cts-p6's, in 53.4 minutes and 8.0 GB, and its reports on the tree were cts-p6's except that an SRAM's line no longer names the aim, which the repair session cannot know.
+  Run again in the same build folder afterwards, ``make -o place cts-tree`` printed ``cts_tree: up to date`` at once, so ``make cts`` there starts from that tree.
 * The repair session leaves out the TT scene, which only the tree's reports need.
   The registers' arrivals at SS and FF after repair equalled the tree's in both runs, because repair does not change the clock nets.
 * The setup repair gets ``-max_iterations``, a make variable on the repair's command line (``CTS_SETUP_ITERATIONS``, 600).
