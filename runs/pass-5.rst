@@ -74,6 +74,40 @@ Kept
 A1's setting is the flow's from commit 9bd6067: ``flow/global_place.tcl`` sets the reductions above before global placement and runs it with ``-routability_use_grt``.
 The floorplan, the density target and the padding stay as in pass-4.
 
+Flow run
+--------
+
+Pass-5 ran through make from global placement (commit 9bd6067 for global placement, scan stitching and placement; the clock tree and global route at commit 7bdeb70, which splits the clock-tree stage into a tree session and a bounded repair, ``runs/cts-p7.rst``), four threads, beside revision B's run, CI and sign-off checks, on 27 December from 07:20 UTC.
+Its runs are named place-p5, cts-pass5 and grt-pass5 (revision B: place-p5b, cts-pass5b, grt-pass5b), since cts-p5 to cts-p7 were tree trials on pass-4's placement.
+Global placement wrote trial A1's database byte for byte, and revision B's that of trial BA1.
+
+=============================== ============= ============= ============= =============
+placement, SS, placement        place-p4      place-p5      place-p4b     place-p5b
+estimates
+=============================== ============= ============= ============= =============
+setup WNS (ps)                  -28.0         -21.9         -10.5         -97.1
+setup TNS (ps)                  -155.8        -46.2         -22.4         -1,258.9
+cells                           232,826       234,403       --            233,342
+cell area (um2)                 54,391        54,579        54,284        54,430
+stage time                      65.1 min      74.6 min      62.1 min      73.0 min
+=============================== ============= ============= ============= =============
+
+Revision B's worst path is the part-1 report's step into the carry chain of ``truncs[31]``: ``u_p1_report.step`` drives three BUFx12f of wire before the first of 17 OR gates, which the clock-tree repair of cts-p7 also could not shorten (``runs/cts-p7.rst``).
+Revision A's repair ended on the same endpoint.
+
+The tree session of revision A (cts-pass5, 72.2 min, 7.9 GB) gives, before its repair, on placement estimates:
+
+.. code-block:: text
+
+   clk slow: 43998 registers, late arrival 397.7, p1 414.1, median 441.5, p99 488.3, max 493.6 ps, skew 95.9 ps
+   clk typical: 43998 registers, late arrival 313.1, p1 325.3, median 346.6, p99 392.4, max 397.0 ps, skew 83.9 ps
+   worst clock-tree slew 181.6 ps at clkbuf_leaf_160_core_clk/A
+   clock-pin slew at typical: 47357 sinks, 0 over 60 ps
+   lockup latches: 78, clock-pin slew at TT 11.8 to 18.2 ps, median 14.9 ps, 0 over 60 ps
+   scan_clk at FF: ring median 290.6 ps, core median 295.8 ps and mean 299.1 ps, ring less core median -5.1 ps
+
+The 13 SRAM clock pins arrive 10.1 to 34.4 ps before the registers' mean at SS, and the 1,943 port registers' mid arrivals lie between 391.1 and 442.5 ps against a mean of 414.8 ps after nine delay buffers.
+
 Global placement now takes 13.7 minutes and 5.8 GB in the flow (pass-5's stage), against about 9 minutes and 3.0 GB without the global router.
 At four threads it repeats exactly: the flow's stage wrote the same database as trial A1.
 The placer's global route takes the unbuffered ``scan_en`` and the core clock as single nets of 45,168 and 13,874 pins.
