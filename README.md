@@ -9,7 +9,7 @@ Revision A (left) and revision B (right) after global route (runs grt-p4 and grt
 
 <img src="runs/grt-p4.png" width="400" alt="revision A after global route"> <img src="runs/grt-p4b.png" width="400" alt="revision B after global route">
 
-**Status: not signed off.** The first pass (runs place-a-6 to signoff-a6, the RTL of commit d273a11) reached GDS dirty: 1,934 overflow at global route, 7,542 router violations, setup -328.8 ps at SS and shift-mode hold -364.5 ps on extracted parasitics. Pass-2 (`runs/pass-2.rst`) brought the two-cut grid stacks, halved vertical route reductions, SRAM clock lines and the ECO stage; pass-3 (`runs/pass-3.rst`) fixed the outline as the chip's contract, sized the bank channels from their pins, cloned every clock gate to clusters of at most 24 registers, regrouped the scan chains by clock net after the tree and cleared the equivalence check's differences on the synthesized netlist. Pass-4 (`runs/pass-4.rst`, RTL 4b651e8 with the descriptor staging) keeps the bank channels free of cells below a pocket at the north edge and routes globally with up to 50 congestion passes: both revisions reach **no overflow after the clock tree** for the first time (grt-p4, grt-p4b), after the flow SDC stopped timing the reset's test-mode bypass into the clock gates and a repair with it took setup to -18.1 ps (A) and -3.3 ps (B) on placement estimates. The router first reached no overflow by detours, which took setup on global-route parasitics to -695.3 ps (A) and -565.4 ps (B). With its timing options (the worst tenth of the nets kept off detours and on low-resistance layers, `runs/grt-td.rst`) both revisions again route with **no overflow, and setup on global-route parasitics reads -62.0 ps (A) and -39.7 ps (B)** with hold within 6.0 ps (grt-p4-td2, grt-p4b-td2). Revision A's detailed route from that database, bounded at nine passes (route-p4-td3, 4 h 53 min at 11 threads), leaves **22,693 router violations, all of them in 67 bins of 10 um around the L's inner corner**, where the part-1 banks' entry-select cells crowd 19.1 pins per um2 at a third of the area (`runs/grt-td.rst`, section Bounded detailed route, and `runs/route-p4-td3-violations.png`); the rest of the die routes clean, so the next pass spreads that logic before routing. A reworked clock tree (SLVT buffers, gates clustered like registers, muxes held at the pins, lines for far leaves and SRAMs, `runs/cts-p5.rst`) takes the core registers' median at SS from 496.8 to 446.7 ps and the 99th percentile from 557.7 to 479.4 ps on placement estimates; routed globally (grt-p5b-td) it reaches no overflow with setup at -47.1 ps and its worst clock-tree slew at 91.0 ps. Its next version (cts-p6, `runs/cts-p6.rst`) hangs each lockup latch on the nearest leaf and lines far registers, so no clock pin exceeds 60 ps at TT on placement estimates; that stage was stopped in its setup repair, and neither tree is in a detailed route yet. Revision B is built beside revision A from the same synthesized netlist, the pin comparison passes, and `make handoff` writes the hand-off views, whose timing models `write_timing_model` leaves optimistic (`runs/handoff-p3.rst`). Open items are listed in `signoff/pending`.
+**Status: not signed off.** The first pass (runs place-a-6 to signoff-a6, the RTL of commit d273a11) reached GDS dirty: 1,934 overflow at global route, 7,542 router violations, setup -328.8 ps at SS and shift-mode hold -364.5 ps on extracted parasitics. Pass-2 (`runs/pass-2.rst`) brought the two-cut grid stacks, halved vertical route reductions, SRAM clock lines and the ECO stage; pass-3 (`runs/pass-3.rst`) fixed the outline as the chip's contract, sized the bank channels from their pins, cloned every clock gate to clusters of at most 24 registers, regrouped the scan chains by clock net after the tree and cleared the equivalence check's differences on the synthesized netlist. Pass-4 (`runs/pass-4.rst`, RTL 4b651e8 with the descriptor staging) keeps the bank channels free of cells below a pocket at the north edge and routes globally with up to 50 congestion passes: both revisions reach **no overflow after the clock tree** for the first time (grt-p4, grt-p4b), after the flow SDC stopped timing the reset's test-mode bypass into the clock gates and a repair with it took setup to -18.1 ps (A) and -3.3 ps (B) on placement estimates. The router first reached no overflow by detours, which took setup on global-route parasitics to -695.3 ps (A) and -565.4 ps (B). With its timing options (the worst tenth of the nets kept off detours and on low-resistance layers, `runs/grt-td.rst`) both revisions again route with **no overflow, and setup on global-route parasitics reads -62.0 ps (A) and -39.7 ps (B)** with hold within 6.0 ps (grt-p4-td2, grt-p4b-td2). Revision A's detailed route from that database, bounded at nine passes (route-p4-td3, 4 h 53 min at 11 threads), leaves **22,693 router violations, all of them in 67 bins of 10 um around the L's inner corner**, where the part-1 banks' entry selection packs about twice the wiring of other logic into the same area (`runs/grt-td.rst`, section Bounded detailed route, and `runs/route-p4-td3-violations.png`); the rest of the die routes clean. Pass-5 (`runs/pass-5.rst`) lets the global placer judge routability with the global router at reductions below what those failing bins used, so it inflates that logic: a global route without rip-up at those reductions, which puts its overflow where route-p4-td3 failed, falls from 128,831 to 52,611 on revision A (39 to 4 bins of 10 um at 400 or more on revision B), and at the stage's own reductions with rip-up no bin's guides reach the failing bins' use (57 bins on pass-4's global route); `make route-risk` now lists such bins after each global route. Pass-5's clock-tree stage runs as a tree session and a bounded repair, which now ends (`runs/cts-p7.rst`). A reworked clock tree (SLVT buffers, gates clustered like registers, muxes held at the pins, lines for far leaves and SRAMs, `runs/cts-p5.rst`) takes the core registers' median at SS from 496.8 to 446.7 ps and the 99th percentile from 557.7 to 479.4 ps on placement estimates; routed globally (grt-p5b-td) it reaches no overflow with setup at -47.1 ps and its worst clock-tree slew at 91.0 ps. Its next version (cts-p6, `runs/cts-p6.rst`) hangs each lockup latch on the nearest leaf and lines far registers, so no clock pin exceeds 60 ps at TT on placement estimates; that stage was stopped in its setup repair, and neither tree is in a detailed route yet. Revision B is built beside revision A from the same synthesized netlist, the pin comparison passes, and `make handoff` writes the hand-off views, whose timing models `write_timing_model` leaves optimistic (`runs/handoff-p3.rst`). Open items are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -32,7 +32,7 @@ Each figure names its run; `runs/README.rst` gives the commit of each run.
 | port budgets | west 400 ps, south 450 ps, east 500 ps, north 2 ns | in the SDCs, not yet judged after routing | |
 | crossings | every crossing listed with its scheme | 8 of 9 items on pass-3's stitched database standing in for the final one, the ninth the stale pending row (removed) | crossings-s2 |
 | make signoff time | at most 6 hours from a clean checkout | not yet measured end to end; pass-4 stages at four threads, two revisions and other runs side by side: synthesis 10.2 min, grid 4.9 min, global placement 8.6 min, place 62 to 65 min, clock tree 66 to 69 min (the reworked tree 77 min), global route 54 min (83 min with the router's timing options, commit 27546f3); first pass: detailed route 3.5 h, sign-off 3 h 16 min; pass-4's detailed route of revision A bounded at nine passes 4 h 53 min at 11 threads, with the violations at the L's corner not converging | pass-4; route-a6; signoff-a6; route-p4-td3 |
-| sign-off | SIGNOFF PASS | on route-a6 (run signoff-a6): design, bench, coverage (98.9% lines, 97.6% branches) and mutants pass; antenna, structure, placement, equiv, gate simulation, grid, parasitics, corners, power, ir, sdc, constrained, exceptions and macros pass but for pending rows left from before, now removed; rtl, slack, electrical (3,488 slew pins at SS), clocks (port skew 95.3 ps), crossings (112 unlisted, entries added since), lvs (81 shorts) and drc (18,984 M7 width markers at the grid's via stacks) are open, as are routing (the router's violations) and record; goals pass; the workload's power is 104.61 mW | signoff-a6; mut-d273a11; early-a6 |
+| sign-off | SIGNOFF PASS | on route-a6 (run signoff-a6): design, bench, coverage (98.9% lines, 97.6% branches) and mutants pass; antenna, structure, placement, equiv, gate simulation, grid, parasitics, corners, power, ir, sdc, constrained, exceptions and macros pass but for pending rows left from before, now removed; rtl, slack, electrical (3,488 slew pins at SS), clocks (port skew 95.3 ps), crossings (112 unlisted, entries added since), lvs (81 shorts) and drc (18,984 M7 width markers at the grid's via stacks) are open, as are routing (the router's violations) and record; goals pass; the workload's power is 104.61 mW. On pass-4's routed database rtl passes (every output, next state, clock, reset and SRAM input matched, 8 of 136,570 points by random runs; signoff-rtl-p4), and power (113.5 mW) and ir pass (signoff-ir-p4) | signoff-a6; mut-d273a11; early-a6; signoff-rtl-p4; signoff-ir-p4 |
 
 ## RTL freeze
 
