@@ -88,6 +88,9 @@ A1             9bd6067 global route     not timed  not timed      --     52,611 
 D1             9bd6067 global route     not timed  not timed      --     55,185    --    --           ``pass-5.rst``: A1 with a 30% cap beside the notch corner; corner bin 437, ten risk bins against nine; not kept
 Bbase0, BA1    9bd6067 global route     not timed  not timed      --     48,871    --    --           ``pass-5.rst``: revision B, pass-4's placement (118,253, 39 risk bins) against the new setting (4 risk bins, worst 512)
 A1mild         9bd6067 global route     not timed  not timed      --     0         --    --           ``pass-5.rst``: A1 at the stage's reductions with rip-up, 11 passes; no guide bin over route-p4-td3's failing use
+place-p5       9bd6067 placement        -21.9      -46.2          --     --        --    54,579       ``pass-5.rst``: global placer with the global router as its estimate; 234,403 cells; 74.6 min
+place-p5b      9bd6067 placement        -97.1      -1,258.9       --     --        --    54,430       ``pass-5.rst``: revision B; worst path the step into the carry chain of truncs[31]; 73.0 min
+cts-pass5      7bdeb70 clock tree       -97.3      -9,199.5       -65.0  --        --    56,702       ``pass-5.rst``: tree 72.2 min, bounded repair 55.4 min; hold -65.0 ps at SS on a scan hop into the ring, -27.8 ps at FF; 8,008 hold buffers
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).

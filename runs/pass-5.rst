@@ -108,6 +108,21 @@ The tree session of revision A (cts-pass5, 72.2 min, 7.9 GB) gives, before its r
 
 The 13 SRAM clock pins arrive 10.1 to 34.4 ps before the registers' mean at SS, and the 1,943 port registers' mid arrivals lie between 391.1 and 442.5 ps against a mean of 414.8 ps after nine delay buffers.
 
+Its repair session (55.4 min, 6.0 GB) ended both repairs with warnings (RSZ-0062, RSZ-0064), on placement estimates:
+
+============================== ============== ============== ==============
+after the tree's repair        repair-p4      cts-p7a        cts-pass5
+============================== ============== ============== ==============
+placement                      pass-4         pass-4         pass-5
+setup WNS / TNS at SS (ps)     -18.1 / -58.3  -67.2 / -1,783 -97.3 / -9,200
+hold WNS at SS / FF (ps)       -- / 14.9      13.1 / 8.5     -65.0 / -27.8
+hold buffers                   --             7,769          8,008
+============================== ============== ============== ==============
+
+The worst setup path runs from reset tap 0 (``g_reset_tap[0].u_reset_tap.u_flop``) through twelve wire and slew buffers into the enable of a clone of the ingress descriptor's allocation-entry clock gate, launched at 436.6 ps and captured at 338.9 ps, so the gate's early clock costs 97.7 ps. It is the class of pass-2's worst path (a clock-gate enable of ingress's descriptors, the gate clocked ahead of its registers), now fed from a reset tap rather than from ``in_desc_valid``.
+The hold repair stopped at -63.5 ps on ``u_ring_node.ring_out_data[6]/SI``, a scan hop from the core into the ring at SS, where the ring's LVT tree, balanced at FF, lands after the SLVT core (review CK-12); at FF the worst is ``scan_in[0]`` into ingress's ``pack_buffer[234]/SI`` (-27.8 ps).
+Neither was taken further in this pass; the global-route stage does not repair (``ROUTE_REPAIR = 0``), so both go to the ECO stage or to the tree.
+
 Global placement now takes 13.7 minutes and 5.8 GB in the flow (pass-5's stage), against about 9 minutes and 3.0 GB without the global router.
 At four threads it repeats exactly: the flow's stage wrote the same database as trial A1.
 The placer's global route takes the unbuffered ``scan_en`` and the core clock as single nets of 45,168 and 13,874 pins.
