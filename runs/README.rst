@@ -91,6 +91,7 @@ A1mild         9bd6067 global route     not timed  not timed      --     0      
 place-p5       9bd6067 placement        -21.9      -46.2          --     --        --    54,579       ``pass-5.rst``: global placer with the global router as its estimate; 234,403 cells; 74.6 min
 place-p5b      9bd6067 placement        -97.1      -1,258.9       --     --        --    54,430       ``pass-5.rst``: revision B; worst path the step into the carry chain of truncs[31]; 73.0 min
 cts-pass5      7bdeb70 clock tree       -97.3      -9,199.5       -65.0  --        --    56,702       ``pass-5.rst``: tree 72.2 min, bounded repair 55.4 min; hold -65.0 ps at SS on a scan hop into the ring, -27.8 ps at FF; 8,008 hold buffers
+cts-pass5b     7bdeb70 clock tree       -162.2     -3,812.4       10.4   --        --    --           ``pass-5.rst``: revision B; tree 63.8 min, repair 28.8 min; setup on the step into the truncs[31] carry chain; hold met; 7,737 hold buffers
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).

@@ -123,6 +123,10 @@ The worst setup path runs from reset tap 0 (``g_reset_tap[0].u_reset_tap.u_flop`
 The hold repair stopped at -63.5 ps on ``u_ring_node.ring_out_data[6]/SI``, a scan hop from the core into the ring at SS, where the ring's LVT tree, balanced at FF, lands after the SLVT core (review CK-12); at FF the worst is ``scan_in[0]`` into ingress's ``pack_buffer[234]/SI`` (-27.8 ps).
 Neither was taken further in this pass; the global-route stage does not repair (``ROUTE_REPAIR = 0``), so both go to the ECO stage or to the tree.
 
+Revision B's tree (cts-pass5b, tree 63.8 min and 8.2 GB, repair 28.8 min and 6.2 GB) meets hold at both corners (16.7 ps at SS, 10.4 ps at FF, 7,737 hold buffers) and misses setup by 162.2 ps at SS (TNS -3.8 ns), again on the step into the carry chain of ``truncs[31]``.
+Its registers lie at a median of 428.2 ps at SS, one clock pin is over 60 ps at TT, its 95 lockup latches see 12.4 to 18.5 ps, its port registers' mid arrivals lie within 25.4 ps of the registers' mean, and its ring is 4.5 ps ahead of the core on ``scan_clk`` at FF.
+The carry chain's path is not the tree's: ``u_p1_report.step`` stands far from the counters it enables, and synthesis built the increment as a chain of 17 OR gates (``runs/cts-p7.rst``), so its fix is in placement or in synthesis of the frozen RTL, and neither was tried.
+
 Global placement now takes 13.7 minutes and 5.8 GB in the flow (pass-5's stage), against about 9 minutes and 3.0 GB without the global router.
 At four threads it repeats exactly: the flow's stage wrote the same database as trial A1.
 The placer's global route takes the unbuffered ``scan_en`` and the core clock as single nets of 45,168 and 13,874 pins.
