@@ -131,6 +131,34 @@ Global placement now takes 13.7 minutes and 5.8 GB in the flow (pass-5's stage),
 At four threads it repeats exactly: the flow's stage wrote the same database as trial A1.
 The placer's global route takes the unbuffered ``scan_en`` and the core clock as single nets of 45,168 and 13,874 pins.
 
+Revision A's global-route stage (grt-pass5, stage script of the flow with its own reductions, the router's timing options, no repair) reached no overflow after 10 extra passes, 3,648,353 um of wire, in 71.3 minutes with a 10.8 GB peak (36 min 19 s in the router).
+
+============================== ============== ============
+global-route parasitics        grt-p4-td2     grt-pass5
+============================== ============== ============
+extra congestion passes        17             10
+overflow                       0              0
+wirelength (um)                3,642,457      3,648,353
+setup WNS at SS, clk (ps)      -62.0          -59.4
+setup TNS at SS (ps)           -3,628.4       -3,321.4
+hold, clk, SS / FF (ps)        9.9 / -2.1     13.8 / -13.2
+hold, scan_clk, SS / FF (ps)   9.0 / -2.1     -81.5 / -41.7
+worst clock-tree slew (ps)     161.0          178.6
+guide bins at a failing use    57             0
+``make route-risk`` bins       44             18
+============================== ============== ============
+
+No 10 um bin of its guides reaches route-p4-td3's failing use on M3 to M6.
+``make route-risk`` still fails with 18 bins of 400 or more, against 44 on grt-p4-td2, the worst now the notch corner (1,009 in both directions, x 270 to 280, y 150 to 160) against 2,224 in the box before; six of them lie over map 3's pin edge and ten on the spread entry selection between x 200 and 240.
+By pass-4's bins, the detailed route is expected to leave violations in some of them, far fewer than route-p4-td3's 22,693; it has not run.
+The worst setup path is the part-1 report's ``step`` into ``crc_fails[31]``, a carry chain of the same kind as ``truncs[31]``, and the worst hold paths are scan hops on ``scan_clk``, which the ECO stage is to repair on extracted parasitics.
+
+.. image:: grt-pass5-risk.png
+   :width: 100%
+
+.. image:: grt-p4-td2-risk.png
+   :width: 100%
+
 Weaknesses
 ----------
 
@@ -151,4 +179,4 @@ Over map 3's pin edge the guides' use of M6 falls from between 0.82 and 0.89 to 
 Revision B's grid database went through the same trial (run BA1) and its pass-4 placement through the same judge route (run Bbase0).
 Its worst bins were 2,822 (x 210 to 220, y 170 to 180) with 39 bins at 400 or more in both directions, 118,253 in all; with the setting, 512 with four such bins, 48,871 in all, all four on the entry selection at x 200 to 250, y 130 to 150.
 
-Not run: the place stage's repair on A1, a clock tree and a detailed route of it, and any later stage of revision B's trial.
+Not run: a detailed route of pass-5 on either revision, revision B's global route (running at the time of writing), the ECO stage, and any sign-off check of a pass-5 database.
