@@ -93,6 +93,7 @@ place-p5b      9bd6067 placement        -97.1      -1,258.9       --     --     
 cts-pass5      7bdeb70 clock tree       -97.3      -9,199.5       -65.0  --        --    56,702       ``pass-5.rst``: tree 72.2 min, bounded repair 55.4 min; hold -65.0 ps at SS on a scan hop into the ring, -27.8 ps at FF; 8,008 hold buffers
 cts-pass5b     7bdeb70 clock tree       -162.2     -3,812.4       10.4   --        --    --           ``pass-5.rst``: revision B; tree 63.8 min, repair 28.8 min; setup on the step into the truncs[31] carry chain; hold met; 7,737 hold buffers
 grt-pass5      7bdeb70 global route     -59.4      -3,321.4       -81.5  0         --    --           ``pass-5.rst``: 10 extra passes, 71.3 min, 10.8 GB; no guide bin at route-p4-td3's failing use (57 before); route-risk 18 bins (44 before); hold is scan_clk at SS
+grt-pass5b     7bdeb70 global route     -91.0      -1,784.3       -11.3  0         --    --           ``pass-5.rst``: revision B; 10 extra passes, 68.6 min, 10.4 GB; route-risk 7 bins on the entry selection; hold -11.3 ps at FF
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).

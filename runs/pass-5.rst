@@ -159,6 +159,12 @@ The worst setup path is the part-1 report's ``step`` into ``crc_fails[31]``, a c
 .. image:: grt-p4-td2-risk.png
    :width: 100%
 
+Revision B's stage (grt-pass5b, 68.6 minutes, 10.4 GB, 29 min 26 s in the router) also reached no overflow after 10 extra passes, with 3,403,177 um of wire, setup -91.0 ps at SS (TNS -1,784.3 ps) on the step into ``truncs[31]``, hold 15.5 ps (``clk``) and -4.6 ps (``scan_clk``) at SS and -11.3 ps at FF, and its worst clock-tree slew at 123.6 ps.
+Four 10 um bins of its guides reach revision A's failing use on one layer each (none on two), and ``make route-risk`` fails with seven bins, all on the entry selection between x 190 and 250 um, y 130 and 160 um (worst 619).
+
+.. image:: grt-pass5b-risk.png
+   :width: 100%
+
 Weaknesses
 ----------
 
@@ -179,4 +185,4 @@ Over map 3's pin edge the guides' use of M6 falls from between 0.82 and 0.89 to 
 Revision B's grid database went through the same trial (run BA1) and its pass-4 placement through the same judge route (run Bbase0).
 Its worst bins were 2,822 (x 210 to 220, y 170 to 180) with 39 bins at 400 or more in both directions, 118,253 in all; with the setting, 512 with four such bins, 48,871 in all, all four on the entry selection at x 200 to 250, y 130 to 150.
 
-Not run: a detailed route of pass-5 on either revision, revision B's global route (running at the time of writing), the ECO stage, and any sign-off check of a pass-5 database.
+Not run: a detailed route of pass-5 on either revision, the ECO stage, and any sign-off check of a pass-5 database.

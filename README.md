@@ -21,7 +21,7 @@ Each figure names its run; `runs/README.rst` gives the commit of each run.
 | ingress rate | at least 16 LLRs a cycle | 16.0 | bench `test=workload` |
 | verdict to first part-2 LLR | at most 8 cycles | 5 | bench `test=workload`, `test=ulsch_lead` |
 | leaf loop | one cycle | one cycle on pass-3's placed database with estimated wires; not yet run on a routed database of the current RTL (route-a6's run timed out) | place-p3; signoff-a6 |
-| global route | no overflow | pass-5, revision A: no overflow after 10 extra passes, 71.3 min (grt-pass5); no overflow on both revisions after the tree (pass-4, 17 and 18 extra congestion passes); with the router's timing options (commit 27546f3) the detours no longer break timing, 83 min a stage at four threads against 54; the reworked tree of cts-p5b also routes with no overflow (18 extra passes) | grt-pass5; grt-p4-td2; grt-p4b-td2; grt-p5b-td; grt-p4; grt-p4b |
+| global route | no overflow | pass-5: no overflow after 10 extra passes on both revisions, 71.3 and 68.6 min (grt-pass5, grt-pass5b); no overflow on both revisions after the tree (pass-4, 17 and 18 extra congestion passes); with the router's timing options (commit 27546f3) the detours no longer break timing, 83 min a stage at four threads against 54; the reworked tree of cts-p5b also routes with no overflow (18 extra passes) | grt-pass5; grt-pass5b; grt-p4-td2; grt-p4b-td2; grt-p5b-td; grt-p4; grt-p4b |
 | detailed route | no violation | pass-4 with the timing-driven global route, revision A, bounded at nine passes: 22,693 violations (169,321 after the first pass), all in 67 bins of 10 um around the L's inner corner, 4 h 53 min at 11 threads and 29.9 GB; route-p4 (stock global route): 156,352 after its first pass; first pass of the project: 7,542 router violations after 5 passes | route-p4-td3; route-p4; route-a6 |
 | decode of a 512-bit part 1 | about 2,000 cycles after the last part-1 LLR | 2,148 (C = 1,981 in the decoder) | bench `test=sizes` |
 | cells | at most 225,000 synthesized (corrected at RTL freeze) | 224,106 for the RTL of pass-3, 224,809 with the descriptor staging | rtl-2; `runs/rtl-names.rst` |
