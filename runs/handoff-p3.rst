@@ -175,7 +175,10 @@ The files case proves little here, because the SDCs and the GDS were missing fro
 Retry on OpenROAD 26Q2
 ----------------------
 
-The limits of ``write_timing_model`` were tried again on the installed OpenROAD 26Q2 (27 December), on a netlist of three LVT buffers and one register at SS, linked without a database.
+The limits of ``write_timing_model`` were tried twice more on the installed OpenROAD 26Q2, on small netlists of LVT cells at SS, linked without a database.
+In the second try ``openroad -version`` printed ``26Q2`` and no commit, so whether the build changed between the two tries cannot be told.
+
+The first try used a netlist of three buffers and one register.
 One model was written with no derate, one after ``set_timing_derate -late 1.5`` and ``-early 0.5``, and one after ``set_max_delay 50`` to the output as well.
 The three models are identical to the byte, while ``report_checks`` in the same session times the derates (the register's input arrives at 122.52 ps with them):
 
@@ -198,7 +201,57 @@ The three models are identical to the byte, while ``report_checks`` in the same 
    write_timing_model -library_name m0 -cell_name t m2.lib
 
 ``t.v`` holds ``a`` through a ``BUFx2_ASAP7_75t_L`` into a ``DFFHQNx1_ASAP7_75t_L`` and its ``QN`` through two more buffers to ``y``.
+
+The second try started from the command's options in this build.
+``help write_timing_model`` lists ``-scene``, ``-library_name`` and ``-cell_name``, and nothing on derates, exceptions, clock latency or early paths.
+Every session ran with ``-threads 4`` and read the AO cells as well.
+The same netlist was written again under each form of the derate and of ``set_max_delay`` in the table below, one model after each setting in one session.
+A second netlist (``two.v``) drives ``y`` from an ``AND2x2_ASAP7_75t_L`` whose inputs are the register's ``QN`` and the same ``QN`` after four buffers, so that its earliest and latest paths to the output differ.
+All eleven models of each netlist are identical to the byte, and the three-buffer models equal the first try's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - setting
+     - ``report_checks`` on ``t.v`` at SS
+     - model
+   * - none
+     - register input 115.0 ps at the latest, output 89.1 ps
+     - reference
+   * - ``-late 1.5`` and ``-early 0.5``, whole or ``-cell_delay`` or ``-data``
+     - register input 122.5 ps, output 133.7 ps
+     - unchanged
+   * - the same on the instance of the first output buffer only
+     - output 101.0 ps
+     - unchanged
+   * - the same with ``-cell_check``
+     - register required time 4.1 ps instead of 8.1 ps (hold) and 976.7 ps instead of 984.4 ps (setup)
+     - unchanged
+   * - the same with ``-clock`` or ``-net_delay``
+     - no change, because the clock is ideal and the nets have no parasitics
+     - unchanged
+   * - ``set_max_delay 50`` to ``y``, then from ``a``, then from ``a`` with ``-ignore_clock_latency``
+     - output slack -139.1 ps, register input slack -80.6 ps
+     - unchanged
+
+With a load of 1.44 fF on ``y`` (the model's first table index), ``two.v`` gives 75.3 ps on its earliest path and 149.6 ps (rise) and 159.5 ps (fall) on its latest.
+The model holds one ``rising_edge`` arc with exactly the latest values, so the earliest output change reads 74.2 ps (rise) and 84.1 ps (fall) late.
+
+``-scene`` was tried in a session that read the SS and FF libraries and defined a scene on each (``define_scene SS -liberty``, ``define_scene FF -liberty``) under one SDC.
+Without ``-scene`` the command then stops with STA-0103.
+The SS model equals the model of a session with SS alone to the byte, on both netlists, and on ``t.v`` also with the scenes read and defined in the other order.
+The FF model keeps the FF setup, hold and transition values, but its clock-to-output table is close to the slow corner's.
+On ``t.v`` it starts at 87.4 ps (rise) and 91.1 ps (fall), against 48.5 and 47.2 ps from a session with FF alone and 89.6 and 92.8 ps at SS.
+On ``two.v`` it starts at 147.2 and 157.6 ps, against 81.6 ps from a session with FF alone.
+Both models carry the ``nom_voltage`` and ``nom_temperature`` of the corner that was read and defined first.
+On ``t.v`` the derates and a ``set_max_delay`` to ``y`` again left both scene models unchanged to the byte.
+``-scene`` therefore shows the fault of several loaded corners and is not used.
+The hand-off writes each corner's model as a make target and an OpenROAD session of its own, which reads only that corner's cell libraries (``flow/handoff.mk``, ``scripts/handoff_model.tcl``).
+
 The limits above therefore still stand, and the pending row ``handoff-arcs`` stays a row of the tool.
+The form ``-net_delay`` was not judged, since neither netlist has wire parasitics, and no model from either try was timed at a top.
+The scripts and models of both tries stayed outside the repository.
 
 Not run or not checked
 ----------------------
