@@ -32,7 +32,7 @@ ROUTE_LOCK := flock $(CURDIR)/build/.route.lock
 # decks (about 19 GB) and the timing (about 17 GB) fit the machine's 47 GB.
 SIGNOFF_CORES := 8
 
-.PHONY: cts-tree cts global_route detail_route eco finish stream images gds signoff-a own-checks \
+.PHONY: cts-tree cts global_route route_repair detail_route eco finish stream images gds signoff-a own-checks \
 	scan-shift reset-unknowns slvt-share leaf-loop p2-latency clock-arrival own-checks-selftest
 
 # clock tree
@@ -61,9 +61,20 @@ global_route: cts
 		GRT_CRITICAL_NETS=$(GRT_CRITICAL_NETS) GRT_RESISTANCE_AWARE=$(GRT_RESISTANCE_AWARE) \
 		$(OPENROAD) flow/global_route.tcl
 
-detail_route: global_route
+# repair on global-route parasitics
+# A session of its own on the routed guides, so that a change to the repairs
+# does not rerun the hour-long global route (flow/route_repair.tcl). The
+# setup repair is bounded like the clock tree's.
+ROUTE_SETUP_ITERATIONS ?= 600
+
+route_repair: global_route
+	@$(STAGE) route_repair $(BUILD_DIR)/5_1_route_repair.odb flow/route_repair.tcl flow/global_route.tcl flow/settings.tcl \
+		flow/corners.tcl constraints/flow.sdc $(BUILD_DIR)/5_1_global_route.odb -- \
+		env ROUTE_SETUP_ITERATIONS=$(ROUTE_SETUP_ITERATIONS) $(OPENROAD) flow/route_repair.tcl
+
+detail_route: route_repair
 	@$(STAGE) detail_route $(BUILD_DIR)/5_2_route.odb flow/detail_route.tcl flow/settings.tcl \
-		$(BUILD_DIR)/5_1_global_route.odb -- \
+		$(BUILD_DIR)/5_1_route_repair.odb -- \
 		env DRT_END_ITERATION=$(DRT_END_ITERATION) ROUTE_DIRTY=$(ROUTE_DIRTY) \
 		$(ROUTE_LOCK) openroad -threads $(DRT_CORES) -no_init -exit flow/detail_route.tcl
 

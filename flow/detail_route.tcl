@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/settings.tcl
-read_db $::env(BUILD_DIR)/5_1_global_route.odb
+read_db $::env(BUILD_DIR)/5_1_route_repair.odb
 set_routing_layers -signal M2-[lindex $signal_layers 1] -clock M4-[lindex $signal_layers 1]
 
 # Knobs, from the environment:

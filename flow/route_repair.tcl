@@ -1,0 +1,169 @@
+source $::env(FLOW_DIR)/settings.tcl
+read_db $::env(BUILD_DIR)/5_1_global_route.odb
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+set_propagated_clock [all_clocks]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# routing resources
+# The incremental routes below must see the global route's own reductions,
+# so they are read from its script.
+set channel [open $::env(FLOW_DIR)/global_route.tcl]
+set script [read $channel]
+close $channel
+set reductions [regexp -all -inline -line {^set_global_routing_layer_adjustment \S+ \S+$} $script]
+if {[llength $reductions] == 0} {
+  error "no layer reductions in $::env(FLOW_DIR)/global_route.tcl"
+}
+set_routing_layers -signal M2-[lindex $signal_layers 1] -clock M4-[lindex $signal_layers 1]
+foreach line $reductions {
+  eval $line
+}
+
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc report_state {label} {
+  puts $label
+  foreach corner {slow fast} {
+    puts "corner $corner"
+    report_checks -path_delay max -scenes $corner -format slack_only -digits 1
+    report_checks -path_delay min -scenes $corner -format slack_only -digits 1
+  }
+  report_tns -digits 1
+  set count 0
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    incr count
+  }
+  puts "setup endpoints below zero at SS: $count"
+}
+
+# Overflow from an incremental route is counted from its report's markers,
+# as in the global-route stage.
+proc incremental_overflow {report} {
+  file delete $report
+  global_route -end_incremental -congestion_report_file $report
+  if {![file exists $report]} {
+    return 0
+  }
+  set channel [open $report]
+  set markers [regexp -all {<item>} [read $channel]]
+  close $channel
+  return [expr {max($markers, 1)}]
+}
+
+estimate_parasitics -global_routing
+report_state "after global route"
+
+# step register beside its counters
+# On grt-pass5 the report's step register stood about 100 um from the carry
+# chains of the counters that it enables, behind two repeaters, and its path
+# into crc_fails[31] missed setup by 59.4 ps at SS. The repeaters between the
+# register and its loads are removed and the register is moved to the loads'
+# centre, where repair_design buffers it again if needed. Its scan hop and
+# hold buffers stay as they are.
+proc pull_register {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no register $name"
+  }
+  set repeaters {}
+  set loads {}
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal] || [[$load getMTerm] getName] in {SI SE}} {
+        continue
+      }
+      set cell [$load getInst]
+      if {[string match BUF* [[$cell getMaster] getName]] && ![string match hold* [$cell getName]]} {
+        lappend repeaters [$cell getName]
+        foreach output [$cell getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        lappend loads $cell
+      }
+    }
+  }
+  if {[llength $loads] == 0} {
+    error "register $name drives no logic"
+  }
+  if {[llength $repeaters]} {
+    puts "$name: removing repeaters $repeaters"
+    remove_buffers {*}$repeaters
+  }
+  set x 0
+  set y 0
+  foreach load $loads {
+    set box [$load getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set x [expr {int($x / [llength $loads])}]
+  set y [expr {int($y / [llength $loads])}]
+  puts "$name: moved from [$inst getLocation] to $x $y, beside [llength $loads] loads"
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+global_route -start_incremental
+pull_register {u_p1_report.step$_SDFF_PP0_}
+
+# slew, capacitance and fanout
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+set overflow [incremental_overflow $::env(BUILD_DIR)/reports/congestion_route_repair_design.rpt]
+puts "global route overflow after repair_design: $overflow"
+estimate_parasitics -global_routing
+report_state "after repair_design"
+
+# setup and hold
+# The margins are those of the clock-tree stage. On route-p4-td3 extraction
+# took at most 23.0 ps from an endpoint's hold slack against the global
+# route's estimate, and more than 5.9 ps at 5% of the worst 1,004 endpoints,
+# so the 15 ps hold margin covers all but the tail, which the ECO stage
+# repairs on extracted wires. The setup repair is bounded as in the clock-tree
+# stage.
+global_route -start_incremental
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations [env_or ROUTE_SETUP_ITERATIONS 600] -verbose
+repair_timing -hold -hold_margin 15 -verbose
+detailed_placement
+set overflow [incremental_overflow $::env(BUILD_DIR)/reports/congestion_route_repair_timing.rpt]
+puts "global route overflow after repair_timing: $overflow"
+check_placement -verbose
+
+write_guides $::env(BUILD_DIR)/route_repaired.guide
+write_db $::env(BUILD_DIR)/5_1_route_repair.odb
+
+# results
+estimate_parasitics -global_routing
+report_state "after repair_timing"
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -scenes fast -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+if {$overflow > 0} {
+  error "the repaired global route leaves $overflow overflow, see $::env(BUILD_DIR)/reports"
+}
