@@ -64,70 +64,7 @@ proc incremental_overflow {report} {
 estimate_parasitics -global_routing
 report_state "after global route"
 
-# step register beside its counters
-# On grt-pass5 the report's step register stood about 100 um from the carry
-# chains of the counters that it enables, behind two repeaters, and its path
-# into crc_fails[31] missed setup by 59.4 ps at SS. The repeaters between the
-# register and its loads are removed and the register is moved to the loads'
-# centre, where repair_design buffers it again if needed. Its scan hop and
-# hold buffers stay as they are.
-proc pull_register {name} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "no register $name"
-  }
-  set repeaters {}
-  set loads {}
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
-    }
-  }
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach load [$net getITerms] {
-      if {![$load isInputSignal] || [[$load getMTerm] getName] in {SI SE}} {
-        continue
-      }
-      set cell [$load getInst]
-      if {[string match BUF* [[$cell getMaster] getName]] && ![string match hold* [$cell getName]]} {
-        lappend repeaters [$cell getName]
-        foreach output [$cell getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-      } else {
-        lappend loads $cell
-      }
-    }
-  }
-  if {[llength $loads] == 0} {
-    error "register $name drives no logic"
-  }
-  if {[llength $repeaters]} {
-    puts "$name: removing repeaters $repeaters"
-    remove_buffers {*}$repeaters
-  }
-  set x 0
-  set y 0
-  foreach load $loads {
-    set box [$load getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
-  }
-  set x [expr {int($x / [llength $loads])}]
-  set y [expr {int($y / [llength $loads])}]
-  puts "$name: moved from [$inst getLocation] to $x $y, beside [llength $loads] loads"
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
-
 global_route -start_incremental
-pull_register {u_p1_report.step$_SDFF_PP0_}
 
 # slew, capacitance and fanout
 repair_design -slew_margin 10 -cap_margin 10
