@@ -81,8 +81,13 @@ report_state "after repair_design"
 # so the 15 ps hold margin covers all but the tail, which the ECO stage
 # repairs on extracted wires. The setup repair is bounded as in the clock-tree
 # stage.
+# Buffer removal is left out: when the repair undid a removal, the router
+# could not restore the merged nets from the guides read with the database
+# (GRT-0304), and revision B's route then stopped with an edge usage of 65535
+# (GRT-0228) in the setup repair.
 global_route -start_incremental
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations [env_or ROUTE_SETUP_ITERATIONS 600] -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations [env_or ROUTE_SETUP_ITERATIONS 600] \
+  -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 15 -verbose
 detailed_placement
 set overflow [incremental_overflow $::env(BUILD_DIR)/reports/congestion_route_repair_timing.rpt]
