@@ -82,11 +82,12 @@ detail_route: route_repair
 # incremental route of the touched nets (flow/eco.tcl). ECO_ROUNDS = 0 passes
 # the routed database through. It routes, so it takes the router's threads.
 ECO_ROUNDS ?= 1
+ECO_SETUP_ITERATIONS ?= 600
 
 eco: detail_route
 	@$(STAGE) eco $(BUILD_DIR)/5_3_eco.odb flow/eco.tcl flow/settings.tcl flow/corners.tcl constraints/flow.sdc \
 		$(BUILD_DIR)/5_2_route.odb -- \
-		env ECO_ROUNDS=$(ECO_ROUNDS) DRT_END_ITERATION=$(DRT_END_ITERATION) ROUTE_DIRTY=$(ROUTE_DIRTY) \
+		env ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) DRT_END_ITERATION=$(DRT_END_ITERATION) ROUTE_DIRTY=$(ROUTE_DIRTY) \
 		$(ROUTE_LOCK) openroad -threads $(DRT_CORES) -no_init -exit flow/eco.tcl
 
 finish: eco

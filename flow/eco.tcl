@@ -1,6 +1,8 @@
 # Knobs, from the environment:
 # ECO_ROUNDS is the number of repair rounds (default 1); 0 passes the routed
 # database through unchanged.
+# ECO_SETUP_ITERATIONS bounds each round's setup repair, as in the clock-tree
+# stage.
 # DRT_END_ITERATION and ROUTE_DIRTY act as in the detailed-route stage.
 source $::env(FLOW_DIR)/settings.tcl
 read_db $::env(BUILD_DIR)/5_2_route.odb
@@ -22,6 +24,7 @@ proc env_or {name default} {
   return $default
 }
 set rounds [env_or ECO_ROUNDS 1]
+set setup_iterations [env_or ECO_SETUP_ITERATIONS 600]
 set end_iteration [env_or DRT_END_ITERATION 64]
 set route_dirty [env_or ROUTE_DIRTY 0]
 file mkdir $::env(BUILD_DIR)/reports
@@ -106,8 +109,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   # Margins of zero: the parasitics are the extracted ones. Hold keeps 5 ps
   # for the difference between the flow's timing and the sign-off's.
+  # Buffer removal is left out, as in the repair on global-route parasitics
+  # (flow/route_repair.tcl), where an undone removal broke the router's
+  # incremental state.
   repair_design -slew_margin 0 -cap_margin 0
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $setup_iterations \
+    -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin 5 -verbose
 
   # Only new and resized cells move in legalization: the others are locked
