@@ -94,6 +94,10 @@ cts-pass5      7bdeb70 clock tree       -97.3      -9,199.5       -65.0  --     
 cts-pass5b     7bdeb70 clock tree       -162.2     -3,812.4       10.4   --        --    --           ``pass-5.rst``: revision B; tree 63.8 min, repair 28.8 min; setup on the step into the truncs[31] carry chain; hold met; 7,737 hold buffers
 grt-pass5      7bdeb70 global route     -59.4      -3,321.4       -81.5  0         --    --           ``pass-5.rst``: 10 extra passes, 71.3 min, 10.8 GB; no guide bin at route-p4-td3's failing use (57 before); route-risk 18 bins (44 before); hold is scan_clk at SS
 grt-pass5b     7bdeb70 global route     -91.0      -1,784.3       -11.3  0         --    --           ``pass-5.rst``: revision B; 10 extra passes, 68.6 min, 10.4 GB; route-risk 7 bins on the entry selection; hold -11.3 ps at FF
+rr-pull        9039a99 route repair     -51.6      stopped        --     --        --    --           ``pass-5.rst``: step register moved to its loads' centre; setup repair stalled and was stopped
+rr-pullb       9039a99 route repair     -272       stopped        --     --        --    --           ``pass-5.rst``: revision B, the same move; stopped with GRT-0228
+rr-pass5       4940a8f route repair     -42.0      -792.1         0.5    0         --    --           ``pass-5.rst``: on grt-pass5; 50 endpoints below zero; 1,048 hold buffers; 38.0 min, 7.4 GB; hold at FF
+rr-pass5b      c63ed7f route repair     -94.1      -753.5         12.9   0         --    --           ``pass-5.rst``: revision B, no buffer removal; 21 endpoints below zero; 681 hold buffers; 23.0 min
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).

@@ -165,6 +165,40 @@ Four 10 um bins of its guides reach revision A's failing use on one layer each (
 .. image:: grt-pass5b-risk.png
    :width: 100%
 
+Repair on global-route parasitics
+---------------------------------
+
+grt-pass5 and grt-pass5b ran without repair (``ROUTE_REPAIR = 0``, set after pass-4's router stopped inside ``repair_design`` with GRT-0183), so revision A entered the detailed route's gate with 239 setup endpoints below zero at SS (worst -59.4 ps) and 107 hold endpoints below zero at FF.
+Rerunning the hour-long global route with its repairs was not needed: a new stage, ``route_repair`` (``flow/route_repair.tcl``, commit 9039a99), reads the global-route database, repairs slew, capacitance, setup (bounded at 600 iterations, ``ROUTE_SETUP_ITERATIONS``) and hold with the clock tree's margins on global-route parasitics, and routes the touched nets again incrementally with the global route's own reductions.
+The detailed route now starts from its database.
+
+Its first version also moved the part-1 report's ``step`` register to the centre of its loads, with the repeaters between them removed (runs rr-pull and rr-pullb).
+The loads turned out to be nine gates strung along the north edge from x 97 to 228 um, with the gate that drives the register's input 130 um (A) and 205 um (B) south of them, so the move only traded one long wire for another.
+Revision A's setup repair stalled at -51.6 ps on ``allocs[31]`` and was stopped; revision B's reached -272 ps on ``truncs[31]`` and then stopped with GRT-0228 (an edge usage of 65,535).
+The move was dropped (commit 4940a8f).
+
+Without it (run rr-pass5, commit 4940a8f, four threads, 38.0 min, 7.4 GB), revision A's repairs went through: ``repair_design`` added 457 buffers on 246 nets, the setup repair resized 587 cells and added 120 buffers, and the hold repair added 1,048 buffers for 1,211 endpoints under its 15 ps margin.
+Its setup repair reached -32.7 ps at its 200th iteration on ``crc_fails[31]``, but ended at -42.0 ps after the hold buffers and the incremental route.
+The run printed GRT-0304 for three nets (the router could not restore their routing from the guides read with the database, after the setup repair had removed a buffer and then undone the removal), but it ended without error in the repairs and routed with no overflow.
+Its report section stopped at a Tcl error because its script was edited while it ran (the edit of commit c63ed7f), after the database and guides had been written, so the stage has no record, and a rebuild will run it again with the committed script.
+Revision B's second attempt stopped with GRT-0228 in the setup repair after the same GRT-0304 warnings, so buffer removal is now left out of the setup repair (``-skip_buffer_removal``, commit c63ed7f), also in the ECO stage; with it, revision B's stage (run rr-pass5b, 23.0 min, 6.7 GB) printed no GRT-0304 and ended cleanly.
+
+=============================== ============= ============= ============= =============
+SS on global-route parasitics   grt-pass5     rr-pass5      grt-pass5b    rr-pass5b
+=============================== ============= ============= ============= =============
+setup WNS (ps)                  -59.4         -42.0         -91.0         -94.1
+setup TNS (ps)                  -3,321.4      -792.1        -1,784.3      -753.5
+setup endpoints below zero      239           50            121           21
+hold WNS at SS / FF (ps)        -81.5 / -41.7 3.0 / 0.5     -4.6 / -11.3  27.2 / 12.9
+overflow                        0             0             0             0
+hold buffers added              --            1,048         --            681
+=============================== ============= ============= ============= =============
+
+The worst paths of both revisions stay the part-1 report's counters.
+A probe on grt-pass5 (not a stage) found the 32-bit counters ``crc_fails``, ``truncs`` and ``allocs`` spread over 8 to 11 clock leaves along the north edge, with the counters' own paths from bit 0 into bit 31 at only 0.6 ps (``crc_fails``) and 13.5 ps (``allocs``) of slack at SS: the 17-gate carry chain itself fills the cycle, so a later clock on the counters would not help, and ``step`` adds its wire on top.
+Revision A entered the detailed route from rr-pass5 at -42.0 ps, 12 ps outside the entry rule of about 30 ps, with no overflow and hold met; the setup left is for the ECO stage on extracted parasitics, where the sign-off command's notes on closing (section asap7, at 20,000 cells and more) report setup 20 to 45 ps better after the detailed route than at global route.
+Revision B's -94.1 ps is outside the rule, and its detailed route was not started.
+
 Weaknesses
 ----------
 
@@ -185,4 +219,4 @@ Over map 3's pin edge the guides' use of M6 falls from between 0.82 and 0.89 to 
 Revision B's grid database went through the same trial (run BA1) and its pass-4 placement through the same judge route (run Bbase0).
 Its worst bins were 2,822 (x 210 to 220, y 170 to 180) with 39 bins at 400 or more in both directions, 118,253 in all; with the setting, 512 with four such bins, 48,871 in all, all four on the entry selection at x 200 to 250, y 130 to 150.
 
-Not run: a detailed route of pass-5 on either revision, the ECO stage, and any sign-off check of a pass-5 database.
+Not run in that session: a detailed route of pass-5 on either revision, the ECO stage, and any sign-off check of a pass-5 database.
