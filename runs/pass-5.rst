@@ -199,6 +199,43 @@ A probe on grt-pass5 (not a stage) found the 32-bit counters ``crc_fails``, ``tr
 Revision A entered the detailed route from rr-pass5 at -42.0 ps, 12 ps outside the entry rule of about 30 ps, with no overflow and hold met; the setup left is for the ECO stage on extracted parasitics, where the sign-off command's notes on closing (section asap7, at 20,000 cells and more) report setup 20 to 45 ps better after the detailed route than at global route.
 Revision B's -94.1 ps is outside the rule, and its detailed route was not started.
 
+Detailed route
+--------------
+
+Revision A's detailed route started from rr-pass5's database at 14 threads (``DRT_CORES``) with the router's default of 64 passes (run route-pass5u, commit c63ed7f).
+It converged far faster than pass-4's, then stalled on one spot:
+
+=========== ================= ================= ==================
+pass        route-p4-td3      route-pass5u      time (route-pass5u)
+=========== ================= ================= ==================
+0           169,321           135,188           27.3 min
+1           87,673            38,405            23.4 min
+2           90,465            33,423            19.0 min
+3           47,081            2,497             8.7 min
+4           --                850               2.9 min
+5 to 9      --                679 to 535        1.7 to 5.4 min
+=========== ================= ================= ==================
+
+From the fifth pass on every marker but three lay over map 3 (x 110 to 150, y 0 to 90 um), and each pass took longer while removing fewer than 50, so the run was stopped in its eleventh pass and started again bounded at nine (``DRT_END_ITERATION = 9``; the router repeats exactly at a fixed thread count, so the bounded run reproduced the same passes).
+The bounded run (route-pass5, 87.8 min, 30.0 GB) leaves 535 violations, 532 of them over map 3 and three elsewhere (a signal shorted to VSS on M3 below the first bank's south-west corner, and two M2 spacing markers of one net against an obstruction at the notch corner), against route-p4-td3's 22,693 in 67 bins around the L's inner corner.
+The entry selection, which failed there, now routes clean.
+
+.. code-block:: text
+
+   violation map: 535 markers, 3 on M1 to M3 and 532 above, 14 bins of 10 um, worst bin 151
+     M6   Metal Spacing                            231
+     M6   Short                                    171
+     M6   Lef58EolKeepOut                          55
+     V5   Lef58CutSpacingTable                     25
+
+.. image:: route-pass5-violations.png
+   :width: 100%
+
+Of the 535, 232 are between a signal and VDD or VSS.
+The supply shapes are M6 pads 0.168 um wide at x 127.3 and 134.7 um, spread along y over the macro, where the memories' grid joins the SRAM's M4 supply bars to the M9 straps through via stacks (``flow/grid.tcl``, macro grid); the signals are the maps' data words (``map_data`` of all four maps, ``selected_map_data``), which pass east over map 3 on M6 towards the compactors.
+The global route counts these pads only as partial blockages of M6 and M5, so it gives that area more M6 tracks than the detailed router can use; this is the crowding over map 3's pin edge that the review listed as PL-8 (2,554 to 2,991 overflow in the judge routes).
+A lower M5 and M6 capacity over the maps in the global route (a region adjustment), or stacks kept off the maps' east part, would move those words off the pads; neither was tried in this session, because either reruns the global route or the grid, and every later stage.
+
 Weaknesses
 ----------
 
