@@ -9,7 +9,7 @@ Revision A (left) and revision B (right) after global route (runs grt-p4 and grt
 
 <img src="runs/grt-p4.png" width="400" alt="revision A after global route"> <img src="runs/grt-p4b.png" width="400" alt="revision B after global route">
 
-**Status: not signed off.** The first pass (runs place-a-6 to signoff-a6, the RTL of commit d273a11) reached GDS dirty: 1,934 overflow at global route, 7,542 router violations, setup -328.8 ps at SS and shift-mode hold -364.5 ps on extracted parasitics. Pass-2 (`runs/pass-2.rst`) brought the two-cut grid stacks, halved vertical route reductions, SRAM clock lines and the ECO stage; pass-3 (`runs/pass-3.rst`) fixed the outline as the chip's contract, sized the bank channels from their pins, cloned every clock gate to clusters of at most 24 registers, regrouped the scan chains by clock net after the tree and cleared the equivalence check's differences on the synthesized netlist. Pass-4 (`runs/pass-4.rst`, RTL 4b651e8 with the descriptor staging) keeps the bank channels free of cells below a pocket at the north edge and routes globally with up to 50 congestion passes: both revisions reach **no overflow after the clock tree** for the first time (grt-p4, grt-p4b), after the flow SDC stopped timing the reset's test-mode bypass into the clock gates and a repair with it took setup to -18.1 ps (A) and -3.3 ps (B) on placement estimates. The router first reached no overflow by detours, which took setup on global-route parasitics to -695.3 ps (A) and -565.4 ps (B). With its timing options (the worst tenth of the nets kept off detours and on low-resistance layers, `runs/grt-td.rst`) both revisions again route with **no overflow, and setup on global-route parasitics reads -62.0 ps (A) and -39.7 ps (B)** with hold within 6.0 ps (grt-p4-td2, grt-p4b-td2). Revision A's detailed route from that database, bounded at nine passes (route-p4-td3, 4 h 53 min at 11 threads), leaves **22,693 router violations, all of them in 67 bins of 10 um around the L's inner corner**, where the part-1 banks' entry selection packs about twice the wiring of other logic into the same area (`runs/grt-td.rst`, section Bounded detailed route, and `runs/route-p4-td3-violations.png`); the rest of the die routes clean. Pass-5 (`runs/pass-5.rst`) lets the global placer judge routability with the global router at reductions below what those failing bins used, so it inflates that logic: a global route without rip-up at those reductions, which puts its overflow where route-p4-td3 failed, falls from 128,831 to 52,611 on revision A (39 to 4 bins of 10 um at 400 or more on revision B), and at the stage's own reductions with rip-up no bin's guides reach the failing bins' use (57 bins on pass-4's global route); `make route-risk` now lists such bins after each global route. Pass-5's clock-tree stage runs as a tree session and a bounded repair, which now ends (`runs/cts-p7.rst`). Pass-5's own global route of revision A (grt-pass5) reaches **no overflow after 10 passes with setup at -59.4 ps on global-route parasitics, and no bin at the use where route-p4-td3 failed**; route-risk still lists 18 bins (44 on pass-4's route), at the notch corner, over map 3's pins and on the spread entry selection, so its detailed route, not yet run, is not expected to be clean. A reworked clock tree (SLVT buffers, gates clustered like registers, muxes held at the pins, lines for far leaves and SRAMs, `runs/cts-p5.rst`) takes the core registers' median at SS from 496.8 to 446.7 ps and the 99th percentile from 557.7 to 479.4 ps on placement estimates; routed globally (grt-p5b-td) it reaches no overflow with setup at -47.1 ps and its worst clock-tree slew at 91.0 ps. Its next version (cts-p6, `runs/cts-p6.rst`) hangs each lockup latch on the nearest leaf and lines far registers, so no clock pin exceeds 60 ps at TT on placement estimates; that stage was stopped in its setup repair, and neither tree is in a detailed route yet. Revision B is built beside revision A from the same synthesized netlist, the pin comparison passes, and `make handoff` writes the hand-off views, whose timing models `write_timing_model` leaves optimistic (`runs/handoff-p3.rst`). Open items are listed in `signoff/pending`.
+**Status: not signed off.** The first pass (runs place-a-6 to signoff-a6, the RTL of commit d273a11) reached GDS dirty: 1,934 overflow at global route, 7,542 router violations, setup -328.8 ps at SS and shift-mode hold -364.5 ps on extracted parasitics. Pass-2 (`runs/pass-2.rst`) brought the two-cut grid stacks, halved vertical route reductions, SRAM clock lines and the ECO stage; pass-3 (`runs/pass-3.rst`) fixed the outline as the chip's contract, sized the bank channels from their pins, cloned every clock gate to clusters of at most 24 registers, regrouped the scan chains by clock net after the tree and cleared the equivalence check's differences on the synthesized netlist. Pass-4 (`runs/pass-4.rst`, RTL 4b651e8 with the descriptor staging) keeps the bank channels free of cells below a pocket at the north edge and routes globally with up to 50 congestion passes: both revisions reach **no overflow after the clock tree** for the first time (grt-p4, grt-p4b), after the flow SDC stopped timing the reset's test-mode bypass into the clock gates and a repair with it took setup to -18.1 ps (A) and -3.3 ps (B) on placement estimates. The router first reached no overflow by detours, which took setup on global-route parasitics to -695.3 ps (A) and -565.4 ps (B). With its timing options (the worst tenth of the nets kept off detours and on low-resistance layers, `runs/grt-td.rst`) both revisions again route with **no overflow, and setup on global-route parasitics reads -62.0 ps (A) and -39.7 ps (B)** with hold within 6.0 ps (grt-p4-td2, grt-p4b-td2). Revision A's detailed route from that database, bounded at nine passes (route-p4-td3, 4 h 53 min at 11 threads), leaves **22,693 router violations, all of them in 67 bins of 10 um around the L's inner corner**, where the part-1 banks' entry selection packs about twice the wiring of other logic into the same area (`runs/grt-td.rst`, section Bounded detailed route, and `runs/route-p4-td3-violations.png`); the rest of the die routes clean. Pass-5 (`runs/pass-5.rst`) lets the global placer judge routability with the global router at reductions below what those failing bins used, so it inflates that logic: a global route without rip-up at those reductions, which puts its overflow where route-p4-td3 failed, falls from 128,831 to 52,611 on revision A (39 to 4 bins of 10 um at 400 or more on revision B), and at the stage's own reductions with rip-up no bin's guides reach the failing bins' use (57 bins on pass-4's global route); `make route-risk` now lists such bins after each global route. Pass-5's clock-tree stage runs as a tree session and a bounded repair, which now ends (`runs/cts-p7.rst`). Pass-5's own global route of revision A (grt-pass5) reaches **no overflow after 10 passes with setup at -59.4 ps on global-route parasitics, and no bin at the use where route-p4-td3 failed**; route-risk still lists 18 bins (44 on pass-4's route), at the notch corner, over map 3's pins and on the spread entry selection. A repair on global-route parasitics in a stage of its own (`route_repair`, rr-pass5) takes setup there to -42.0 ps with hold met at both corners and no overflow, and **the detailed route of pass-5 then leaves 535 router violations after nine passes (route-pass5, 87.8 min at 14 threads), 532 of them over map 3**, where the four maps' data words cross the memory's grid on M6 between via-stack pads that the global route counts only in part (`runs/pass-5.rst`, section Detailed route, and `runs/route-pass5-violations.png`); the entry selection that failed route-p4-td3 now routes clean. Revision B's repaired global route reads -94.1 ps on the part-1 report's counters (rr-pass5b), outside the detailed route's entry rule, and is not yet routed in detail. A reworked clock tree (SLVT buffers, gates clustered like registers, muxes held at the pins, lines for far leaves and SRAMs, `runs/cts-p5.rst`) takes the core registers' median at SS from 496.8 to 446.7 ps and the 99th percentile from 557.7 to 479.4 ps on placement estimates; routed globally (grt-p5b-td) it reaches no overflow with setup at -47.1 ps and its worst clock-tree slew at 91.0 ps. Its next version (cts-p6, `runs/cts-p6.rst`) hangs each lockup latch on the nearest leaf and lines far registers, so no clock pin exceeds 60 ps at TT on placement estimates; that stage was stopped in its setup repair, and neither tree is in a detailed route yet. Revision B is built beside revision A from the same synthesized netlist, the pin comparison passes, and `make handoff` writes the hand-off views, whose timing models `write_timing_model` leaves optimistic (`runs/handoff-p3.rst`). Open items are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -21,8 +21,8 @@ Each figure names its run; `runs/README.rst` gives the commit of each run.
 | ingress rate | at least 16 LLRs a cycle | 16.0 | bench `test=workload` |
 | verdict to first part-2 LLR | at most 8 cycles | 5 | bench `test=workload`, `test=ulsch_lead` |
 | leaf loop | one cycle | one cycle on pass-3's placed database with estimated wires; not yet run on a routed database of the current RTL (route-a6's run timed out) | place-p3; signoff-a6 |
-| global route | no overflow | pass-5: no overflow after 10 extra passes on both revisions, 71.3 and 68.6 min (grt-pass5, grt-pass5b); no overflow on both revisions after the tree (pass-4, 17 and 18 extra congestion passes); with the router's timing options (commit 27546f3) the detours no longer break timing, 83 min a stage at four threads against 54; the reworked tree of cts-p5b also routes with no overflow (18 extra passes) | grt-pass5; grt-pass5b; grt-p4-td2; grt-p4b-td2; grt-p5b-td; grt-p4; grt-p4b |
-| detailed route | no violation | pass-4 with the timing-driven global route, revision A, bounded at nine passes: 22,693 violations (169,321 after the first pass), all in 67 bins of 10 um around the L's inner corner, 4 h 53 min at 11 threads and 29.9 GB; route-p4 (stock global route): 156,352 after its first pass; first pass of the project: 7,542 router violations after 5 passes | route-p4-td3; route-p4; route-a6 |
+| global route | no overflow | pass-5: a repair on global-route parasitics after the route keeps no overflow and takes setup to -42.0 ps (A) and -94.1 ps (B) with hold met (rr-pass5, rr-pass5b); no overflow after 10 extra passes on both revisions, 71.3 and 68.6 min (grt-pass5, grt-pass5b); no overflow on both revisions after the tree (pass-4, 17 and 18 extra congestion passes); with the router's timing options (commit 27546f3) the detours no longer break timing, 83 min a stage at four threads against 54; the reworked tree of cts-p5b also routes with no overflow (18 extra passes) | grt-pass5; grt-pass5b; grt-p4-td2; grt-p4b-td2; grt-p5b-td; grt-p4; grt-p4b |
+| detailed route | no violation | pass-5, revision A, bounded at nine passes: 535 violations, 532 of them over map 3 (M6 between the memory grid's via-stack pads), 87.8 min at 14 threads and 30.0 GB (route-pass5); pass-4 with the timing-driven global route, revision A, bounded at nine passes: 22,693 violations (169,321 after the first pass), all in 67 bins of 10 um around the L's inner corner, 4 h 53 min at 11 threads and 29.9 GB; route-p4 (stock global route): 156,352 after its first pass; first pass of the project: 7,542 router violations after 5 passes | route-pass5; route-p4-td3; route-p4; route-a6 |
 | decode of a 512-bit part 1 | about 2,000 cycles after the last part-1 LLR | 2,148 (C = 1,981 in the decoder) | bench `test=sizes` |
 | cells | at most 225,000 synthesized (corrected at RTL freeze) | 224,106 for the RTL of pass-3, 224,809 with the descriptor staging | rtl-2; `runs/rtl-names.rst` |
 | die area | at most 137,000 um2 (revision A), revision B's outline (116,920 um2) | 136,515.5 um2 and 116,919.9 um2, from the fixed outline | stitch-b-1 |
@@ -65,9 +65,11 @@ The block is one level, so its own timing is its flat timing.
 | `make own-checks-selftest` | feeds each own check a broken copy of a good input and fails if any check passes it (`scripts/README.rst`) |
 | `python3 -m model.make_cases` | writes the test cases in `tests/cases/` |
 
+Between the global and the detailed route, the `route_repair` stage (`flow/route_repair.tcl`) repairs slew, capacitance, setup and hold on global-route parasitics in a session of its own and routes the touched nets again, so that a change to the repairs does not rerun the hour-long global route. Its setup repair, like the ECO stage's, leaves buffer removal out, because an undone removal left nets that the router could not restore from the guides read with the database (GRT-0304, then GRT-0228, run rr-pass5b's first attempt).
+
 Between the detailed route and the finish, the ECO stage (`flow/eco.tcl`) repairs slew, capacitance, setup and hold on the routed database's extracted parasitics, lets only new and resized cells move, and routes the touched nets again; `ECO_ROUNDS=0` passes the routed database through. It also prints the hold difference between each estimate and the extraction on the worst hold endpoints at FF, from which the clock-tree stage's hold margin of 15 ps is taken: on route-p4-td3 extraction took at most 13.6 ps from the placement estimate's hold slack (median 0.1 ps). It has run on a routed database only with `ECO_ROUNDS=0` (route-p4-td3), so its repairs and incremental route have been tried only in their bookkeeping of changed cells and nets, on a placed database with one inserted buffer.
 
-`build/` holds every result and is not committed. A stage is redone when the content of its inputs or its command line changes (`scripts/stage.sh`), and it writes its wall time and peak memory beside its log; the thread count is on the command line, so keep `NUM_CORES` at its default of 4 (7 for the detailed route and the ECO, `DRT_CORES`), or every stage reruns.
+`build/` holds every result and is not committed. A stage is redone when the content of its inputs or its command line changes (`scripts/stage.sh`), and it writes its wall time and peak memory beside its log; the thread count is on the command line, so keep `NUM_CORES` at its default of 4 (14 for the detailed route and the ECO, `DRT_CORES`, which take turns on a lock), or every stage reruns.
 `make signoff ROUTE_DIRTY=1 GRT_CONGESTION_ITERATIONS=5 ROUTE_REPAIR=0 DRT_END_ITERATION=5` ran in a fresh clone of commit 7e40d4a with `build/` linked to the stage cache: it found synthesis through global route up to date and ran the detailed route (3.5 hours and 33 GB on its 8 threads, `DRT_CORES`), the finish, GDS and pictures (`runs/route-a6.rst`), then the sign-off (run signoff-a6, 3 h 16 min, a verdict at every check: SIGNOFF FAIL only on pending rows that predated route-a6, removed since, and OPEN on the rest) and the project's own checks (floorplan, scan shift through all 16 chains, reset unknowns and SLVT share 11.6% and part-2 latency of 5 cycles pass; clock arrival fails, with 6 of 13 SRAM clock pins more than 50 ps late at SS; the leaf loop gave no verdict in 35 minutes on the routed views and fails by time-out). From an empty cache the chain takes about 8 hours here (clock tree about 2 hours at 4 threads).
 The flow needs OpenROAD, OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, Yosys, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 
