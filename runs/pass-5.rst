@@ -233,8 +233,17 @@ The entry selection, which failed there, now routes clean.
 
 Of the 535, 232 are between a signal and VDD or VSS.
 The supply shapes are M6 pads 0.168 um wide at x 127.3 and 134.7 um, spread along y over the macro, where the memories' grid joins the SRAM's M4 supply bars to the M9 straps through via stacks (``flow/grid.tcl``, macro grid); the signals are the maps' data words (``map_data`` of all four maps, ``selected_map_data``), which pass east over map 3 on M6 towards the compactors.
-The global route counts these pads only as partial blockages of M6 and M5, so it gives that area more M6 tracks than the detailed router can use; this is the crowding over map 3's pin edge that the review listed as PL-8 (2,554 to 2,991 overflow in the judge routes).
+The global route counts these pads only as partial blockages of M6 and M5, so it gives that area more M6 tracks than the detailed router can use: by ``make guide-usage`` on route-pass5, the guides of the three 10 um bins with 100 or more markers take 0.83 to 0.89 of M6's track length, where 99% of the clean bins take at most 0.73 and none more than 0.81; this is the crowding over map 3's pin edge that the review listed as PL-8 (2,554 to 2,991 overflow in the judge routes).
 A lower M5 and M6 capacity over the maps in the global route (a region adjustment), or stacks kept off the maps' east part, would move those words off the pads; neither was tried in this session, because either reruns the global route or the grid, and every later stage.
+
+The ECO stage ran as a pass-through (``ECO_ROUNDS = 0``, 9.7 min), and the finish stage (20.2 min, 16.3 GB) and GDS followed (run route-pass5, ``make gds``).
+On the extracted wires the flow's own reports read setup -100.2 ps at SS (TNS -59,349.3 ps), hold 8.5 ps at SS and -23.6 ps at FF (a scan hop from map 0's ``quota[9]`` into a part-1 bank, its capture clock 88 ps later), and 1,079 pins over the slew limit (worst 398.1 ps against 320 ps).
+The worst setup path is again the part-1 route's broadcast into an entry's ``stored_value``, as on route-p4-td3 (-326.4 ps there): an OR3x1 and a NAND2x1 drive 24.1 and 20.6 fF with 229 and 266 ps of slew, load that the global route's estimate did not show.
+Slew, setup and hold on these parasitics are the ECO stage's repairs, which have not run on this database.
+The ECO stage's comparison of estimates with extraction at FF (worst 1,001 hold endpoints) gives the global route's estimate as at most 20.5 ps, at 5% of them 3.2 ps and at the median 0.4 ps optimistic, close to route-p4-td3's 23.0, 5.9 and 0.6 ps, so the hold margin of 15 ps stands.
+
+.. image:: route-pass5-final.png
+   :width: 80%
 
 Weaknesses
 ----------
