@@ -100,6 +100,7 @@ rr-pass5       4940a8f route repair     -42.0      -792.1         0.5    0      
 rr-pass5b      c63ed7f route repair     -94.1      -753.5         12.9   0         --    --           ``pass-5.rst``: revision B, no buffer removal; 21 endpoints below zero; 681 hold buffers; 23.0 min
 route-pass5u   c63ed7f detailed route   --         --             --     --        535   --           ``pass-5.rst``: from rr-pass5, 14 threads, 64 passes allowed; stalled over map 3 and stopped in its eleventh pass
 route-pass5    c63ed7f detailed route   --         --             --     --        535   --           ``pass-5.rst``: the same bounded at nine; 532 markers over map 3 (M6 against the macro grid's pads), 87.8 min, 30.0 GB
+grt-m6         c63ed7f global route     stopped    stopped        --     --        --    --           ``pass-5.rst``: trial, M6 over the macros reduced by 0.30; stopped after 18 extra passes (grt-pass5: 10) for memory
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).

@@ -234,7 +234,7 @@ The entry selection, which failed there, now routes clean.
 Of the 535, 232 are between a signal and VDD or VSS.
 The supply shapes are M6 pads 0.168 um wide at x 127.3 and 134.7 um, spread along y over the macro, where the memories' grid joins the SRAM's M4 supply bars to the M9 straps through via stacks (``flow/grid.tcl``, macro grid); the signals are the maps' data words (``map_data`` of all four maps, ``selected_map_data``), which pass east over map 3 on M6 towards the compactors.
 The global route counts these pads only as partial blockages of M6 and M5, so it gives that area more M6 tracks than the detailed router can use: by ``make guide-usage`` on route-pass5, the guides of the three 10 um bins with 100 or more markers take 0.83 to 0.89 of M6's track length, where 99% of the clean bins take at most 0.73 and none more than 0.81; this is the crowding over map 3's pin edge that the review listed as PL-8 (2,554 to 2,991 overflow in the judge routes).
-A lower M5 and M6 capacity over the maps in the global route (a region adjustment), or stacks kept off the maps' east part, would move those words off the pads; neither was tried in this session, because either reruns the global route or the grid, and every later stage.
+A lower M5 and M6 capacity over the maps in the global route (a region adjustment), or stacks kept off the maps' east part, would move those words off the pads; the first was started as a trial (run grt-m6: grt-pass5's stage on cts-pass5's database with M6 over every macro reduced by 0.30, leaving 0.70 of its tracks, the clean bins' 99th percentile of use), but it had not reached no overflow after 18 extra passes, where grt-pass5 needed 10, when it was stopped to leave memory to the sign-off runs; its outcome is not known. Either change reruns the global route or the grid, and every later stage.
 
 The ECO stage ran as a pass-through (``ECO_ROUNDS = 0``, 9.7 min), and the finish stage (20.2 min, 16.3 GB) and GDS followed (run route-pass5, ``make gds``).
 On the extracted wires the flow's own reports read setup -100.2 ps at SS (TNS -59,349.3 ps), hold 8.5 ps at SS and -23.6 ps at FF (a scan hop from map 0's ``quota[9]`` into a part-1 bank, its capture clock 88 ps later), and 1,079 pins over the slew limit (worst 398.1 ps against 320 ps).
