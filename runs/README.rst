@@ -101,6 +101,8 @@ rr-pass5b      c63ed7f route repair     -94.1      -753.5         12.9   0      
 route-pass5u   c63ed7f detailed route   --         --             --     --        535   --           ``pass-5.rst``: from rr-pass5, 14 threads, 64 passes allowed; stalled over map 3 and stopped in its eleventh pass
 route-pass5    c63ed7f detailed route   --         --             --     --        535   --           ``pass-5.rst``: the same bounded at nine; 532 markers over map 3 (M6 against the macro grid's pads), 87.8 min, 30.0 GB
 grt-m6         c63ed7f global route     stopped    stopped        --     --        --    --           ``pass-5.rst``: trial, M6 over the macros reduced by 0.30; stopped after 18 extra passes (grt-pass5: 10) for memory
+so-p5-logic    c63ed7f sign-off         --         --             --     --        --    --           ``pass-5.rst``: ``--only logic`` on route-pass5: size, structure, equiv, crossings and rtl pass
+so-p5-layout   c63ed7f sign-off         --         --             --     --        --    --           ``pass-5.rst``: grid, placement and macros pass; lvs 35 shorts at map 3 and 55 M2 shapes missing from the GDS
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).

@@ -245,6 +245,28 @@ The ECO stage's comparison of estimates with extraction at FF (worst 1,001 hold 
 .. image:: route-pass5-final.png
    :width: 80%
 
+Sign-off checks on route-pass5
+------------------------------
+
+The sign-off command ran in three subsets on route-pass5's database and GDS, before any ECO repair, each with its own ``--out`` (runs so-p5-logic, so-p5-layout and so-p5-timing, 27 December from 18:03 UTC, beside each other and the trial grt-m6).
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 49 s
+   PASS  structure    7 of 7 items passed, 77 s
+   PASS  equiv        6 of 6 items passed, 174 s
+   PASS  crossings    8 of 8 items passed, 260 s
+   PASS  rtl          7 of 7 items passed, 1216 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  grid         7 of 7 items passed, 424 s
+   PASS  placement    4 of 4 items passed, 555 s
+   OPEN  lvs          5 of 7 items passed, 836 s
+   PASS  macros       19 of 19 items passed, 1578 s
+
+The logic checks all pass on the routed netlist of pass-5, the first time for ``rtl`` and ``crossings`` on a routed database of the current RTL.
+The LVS check finds 35 shorts, the five that it names between map 3's data words, their neighbours and VSS, where the router left its violations, and 55 wires, vias or pins of the database that are missing from the GDS, all five named ones on M2 (at 152.754 6.057 um and elsewhere); the cause of the second has not been read.
+The DRC deck was not run (it took most of signoff-a6's 2.5 hours), nor were the function checks, power and ir.
+
 Weaknesses
 ----------
 
