@@ -267,6 +267,25 @@ The logic checks all pass on the routed netlist of pass-5, the first time for ``
 The LVS check finds 35 shorts, the five that it names between map 3's data words, their neighbours and VSS, where the router left its violations, and 55 wires, vias or pins of the database that are missing from the GDS, all five named ones on M2 (at 152.754 6.057 um and elsewhere); the cause of the second has not been read.
 The DRC deck was not run (it took most of signoff-a6's 2.5 hours), nor were the function checks, power and ir.
 
+The timing subset (so-p5-timing) gives, on the extracted wires and before any ECO repair:
+
+.. code-block:: text
+
+   OPEN  electrical   6 of 13 items passed, 2810 s
+         slew/func/SS: 1079 pins over; worst _266548_/A1 0.3981 ns (at most 0.32)
+         slew/func/TT: 139 pins over; worst ...allocation_entry[0].entry_gate.u_icg_clone_25/SE 0.379 ns
+         port_buffers: 328 ports meet logic with no buffer or pad between
+   PASS  parasitics   3 of 3 items passed, 2822 s
+   OPEN  slack        29 of 36 items passed, 2827 s
+         setup/func/SS: -0.2139 ns, scan_in[8] to u_ring_node.spare_full/SI; 1667 of 93505 endpoints miss, 59.77 ns in all
+         setup/func/TT: -0.034186 ns, the same path; 2 endpoints
+         hold/func/FF: -0.023559 ns, map 0's quota[9] to a part-1 bank's SI; 72 endpoints
+         hold/shift/SS: -0.10932 ns, cfg_rst_n to u_ring_reset_sync.first_stage/D; 26 endpoints
+   PASS  corners      11 of 11 items passed, 2827 s
+
+Setup at SS (-213.9 ps) is worse than the finish stage's -100.2 ps because the functional mode times the scan input ``scan_in[8]`` into the ring's first chain register against ``clk`` with 500 ps of input delay (``constraints/func.sdc``, section scan ports), while the flow's SDC times ``scan_in`` only on ``scan_clk`` with 2 ns of a 10 ns cycle, so no repair of the flow has seen that path; the other misses are the part-1 route's broadcast seen in the finish stage.
+
+
 Weaknesses
 ----------
 
