@@ -265,7 +265,7 @@ The sign-off command ran in three subsets on route-pass5's database and GDS, bef
 
 The logic checks all pass on the routed netlist of pass-5, the first time for ``rtl`` and ``crossings`` on a routed database of the current RTL.
 The LVS check finds 35 shorts, the five that it names between map 3's data words, their neighbours and VSS, where the router left its violations, and 55 wires, vias or pins of the database that are missing from the GDS, all five named ones on M2 (at 152.754 6.057 um and elsewhere); the cause of the second has not been read.
-The DRC deck was not run (it took most of signoff-a6's 2.5 hours), nor were the function checks, power and ir.
+The layout subset's ``routing`` check had not ended after 57 minutes and was stopped to leave memory to the ECO round; it has no verdict. The DRC deck was not run (it took most of signoff-a6's 2.5 hours), nor were the function checks, power and ir.
 
 The timing subset (so-p5-timing) gives, on the extracted wires and before any ECO repair:
 
