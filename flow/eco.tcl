@@ -74,7 +74,11 @@ proc hold_slacks {} {
   return $slacks
 }
 set estimates [dict create]
-foreach source {placement global_routing} {
+# The placement estimate comes last: the resizer keeps the source of the last
+# estimate for the nets that its repairs add, and with the global route's it
+# builds their trees from routes restored from the database's guides, which
+# on route-pass5 stopped repair_design with RSZ-0074 (a route to 5 of 6 pins).
+foreach source {global_routing placement} {
   if {[catch {estimate_parasitics -$source} message]} {
     puts "MISS: no $source estimate of hold on the routed database: $message"
     continue
