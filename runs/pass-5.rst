@@ -245,6 +245,13 @@ The ECO stage's comparison of estimates with extraction at FF (worst 1,001 hold 
 .. image:: route-pass5-final.png
    :width: 80%
 
+ECO round
+---------
+
+The ECO stage with one round of repairs (``ECO_ROUNDS = 1``, run eco-p5-1, flow of commit c63ed7f) stopped in ``repair_design`` after 15 minutes with RSZ-0074, "Failed to build tree from global routes for pin '_351660_/Y' and net '_163099_': found route to 5 pins, expected 6".
+The stage estimates hold on the global route's parasitics just before it reads the extracted ones, and the resizer keeps the source of the last estimate for the nets that it changes, so it built buffer trees from routes restored from the database's guides, one of which missed a pin, the same weakness as GRT-0304 in the route_repair stage.
+The placement estimate is now taken last (commit 842dc5c, ``flow/eco.tcl``), so that the resizer uses Steiner trees for the nets it adds, and the round was started again (run eco-p5-2).
+
 Sign-off checks on route-pass5
 ------------------------------
 
