@@ -289,8 +289,15 @@ The timing subset (so-p5-timing) gives, on the extracted wires and before any EC
          hold/func/FF: -0.023559 ns, map 0's quota[9] to a part-1 bank's SI; 72 endpoints
          hold/shift/SS: -0.10932 ns, cfg_rst_n to u_ring_reset_sync.first_stage/D; 26 endpoints
    PASS  corners      11 of 11 items passed, 2827 s
+   PASS  exceptions   3 of 3 items passed, 5392 s
+   PASS  constrained  19 of 19 items passed, 5394 s
+   OPEN  clocks       10 of 13 items passed, 5395 s
+         port_skew/func/SS/clk: 0.058005 ns (at most 0.05), u_ingress.pack_buffer[234]/CLK at 0.4716, mean 0.4136; 2 of 1973 port registers over
+         port_skew/func/TT/clk: 0.058799 ns; port_skew/func/FF/clk: 0.060559 ns, the same register
+   PASS  sdc          22 of 22 items passed, 5395 s
 
 Setup at SS (-213.9 ps) is worse than the finish stage's -100.2 ps because the functional mode times the scan input ``scan_in[8]`` into the ring's first chain register against ``clk`` with 500 ps of input delay (``constraints/func.sdc``, section scan ports), while the flow's SDC times ``scan_in`` only on ``scan_clk`` with 2 ns of a 10 ns cycle, so no repair of the flow has seen that path; the other misses are the part-1 route's broadcast seen in the finish stage.
+The tree of pass-5 passes the clock-slew items at every corner, and only 2 of 1,973 port registers of ``clk`` lie more than 50 ps from the mean (the worst ``u_ingress.pack_buffer[234]``, 58.0 ps late at SS), against 95 of 2,959 and 95.3 ps on route-a6.
 
 
 Weaknesses
