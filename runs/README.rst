@@ -105,6 +105,7 @@ so-p5-logic    c63ed7f sign-off         --         --             --     --     
 so-p5-layout   c63ed7f sign-off         --         --             --     --        --    --           ``pass-5.rst``: grid, placement and macros pass; lvs 35 shorts at map 3 and 55 M2 shapes missing from the GDS
 so-p5-timing   c63ed7f sign-off         -213.9     -59,770        -23.6  --        --    --           ``pass-5.rst``: ``--only timing`` on route-pass5, sign-off figures; the worst setup is scan_in[8] against clk; 1,079 slew pins
 eco-p5-1       c63ed7f ECO              stopped    stopped        --     --        535   --           ``pass-5.rst``: one repair round on route-pass5; repair_design stopped with RSZ-0074 (a route restored from the guides)
+eco-p5-2       842dc5c ECO              -31.4      -299.2         5.0    --        --    --           ``pass-5.rst``: repairs on extracted wires before routing (flow SDC; 223 + 40 + 205 buffers); its route in the same session killed for memory at 45.9 GB
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).

@@ -252,6 +252,11 @@ The ECO stage with one round of repairs (``ECO_ROUNDS = 1``, run eco-p5-1, flow 
 The stage estimates hold on the global route's parasitics just before it reads the extracted ones, and the resizer keeps the source of the last estimate for the nets that it changes, so it built buffer trees from routes restored from the database's guides, one of which missed a pin, the same weakness as GRT-0304 in the route_repair stage.
 The placement estimate is now taken last (commit 842dc5c, ``flow/eco.tcl``), so that the resizer uses Steiner trees for the nets it adds, and the round was started again (run eco-p5-2).
 
+In eco-p5-2 the repairs went through on the extracted wires (new nets on placement estimates): ``repair_design`` added 223 buffers on 212 nets, the setup repair (bounded at 600 iterations, then one pass for each endpoint left) resized 491 cells and added 40 buffers, and the hold repair added 205 buffers and ended with 5.0 ps to spare at its 5 ps margin.
+On the flow's SDC, setup went from -100.2 ps (TNS -58,985.2 ps, 1,576 endpoints) to -31.4 ps at a part-1 bank's ``addr_in[6]`` (44 endpoints, TNS -299.2 ps), before routing.
+The incremental detailed route of the 1,937 nets on changed cells (1,468 wires removed) then ran in the same session, beside both corners' extracted parasitics, grew to 45.9 GB within its first pass and was killed by the kernel for memory, so nothing of the round was written.
+The repairs and the route must run in separate sessions at this size (the repaired database written, and the route started from it without parasitics); not done in this session.
+
 Sign-off checks on route-pass5
 ------------------------------
 
