@@ -32,7 +32,7 @@ ROUTE_LOCK := flock $(CURDIR)/build/.route.lock
 # decks (about 19 GB) and the timing (about 17 GB) fit the machine's 47 GB.
 SIGNOFF_CORES := 8
 
-.PHONY: cts-tree cts global_route route_repair detail_route eco finish stream images gds signoff-a own-checks \
+.PHONY: cts-tree cts global_route route_repair detail_route eco_repair eco finish stream images gds signoff-a own-checks \
 	scan-shift reset-unknowns slvt-share leaf-loop p2-latency clock-arrival own-checks-selftest
 
 # clock tree
@@ -79,15 +79,22 @@ detail_route: route_repair
 		$(ROUTE_LOCK) openroad -threads $(DRT_CORES) -no_init -exit flow/detail_route.tcl
 
 # ECO on the routed database: repairs on extracted parasitics and an
-# incremental route of the touched nets (flow/eco.tcl). ECO_ROUNDS = 0 passes
-# the routed database through. It routes, so it takes the router's threads.
+# incremental route of the touched nets (flow/eco.tcl), in two sessions: the
+# repairs with the timer, then the route alone, which on route-pass5 did not
+# fit in 47 GB beside the timer (eco-p5-2). ECO_ROUNDS = 0 passes the routed
+# database through both. The route takes the router's threads and lock.
 ECO_ROUNDS ?= 1
 ECO_SETUP_ITERATIONS ?= 600
 
-eco: detail_route
-	@$(STAGE) eco $(BUILD_DIR)/5_3_eco.odb flow/eco.tcl flow/settings.tcl flow/corners.tcl constraints/flow.sdc \
+eco_repair: detail_route
+	@$(STAGE) eco_repair $(BUILD_DIR)/5_3_eco_repaired.odb flow/eco.tcl flow/settings.tcl flow/corners.tcl constraints/flow.sdc \
 		$(BUILD_DIR)/5_2_route.odb -- \
-		env ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) DRT_END_ITERATION=$(DRT_END_ITERATION) ROUTE_DIRTY=$(ROUTE_DIRTY) \
+		env ECO_STEP=repair ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) \
+		$(OPENROAD) flow/eco.tcl
+
+eco: eco_repair
+	@$(STAGE) eco $(BUILD_DIR)/5_3_eco.odb flow/eco.tcl flow/settings.tcl $(BUILD_DIR)/5_3_eco_repaired.odb -- \
+		env ECO_STEP=route ECO_ROUNDS=$(ECO_ROUNDS) DRT_END_ITERATION=$(DRT_END_ITERATION) ROUTE_DIRTY=$(ROUTE_DIRTY) \
 		$(ROUTE_LOCK) openroad -threads $(DRT_CORES) -no_init -exit flow/eco.tcl
 
 finish: eco

@@ -1,11 +1,86 @@
+# The ECO on the routed database runs in two sessions, so that the router
+# does not share the machine's memory with the timer and both corners'
+# parasitics: on route-pass5 the first version, one session, reached 45.9 GB
+# in its route's first pass and was killed (eco-p5-2).
+# ECO_STEP = repair reads 5_2_route.odb, repairs on extracted parasitics,
+# legalizes, removes the wires of the touched nets, routes them globally and
+# writes 5_3_eco_repaired.odb with the guides.
+# ECO_STEP = route reads that database, routes the touched nets in detail and
+# writes 5_3_eco.odb; the finish stage reports its timing.
 # Knobs, from the environment:
-# ECO_ROUNDS is the number of repair rounds (default 1); 0 passes the routed
-# database through unchanged.
-# ECO_SETUP_ITERATIONS bounds each round's setup repair, as in the clock-tree
-# stage.
+# ECO_ROUNDS is 1 for a repair round (the default) or 0, which passes the
+# routed database through both steps unchanged.
+# ECO_SETUP_ITERATIONS bounds the setup repair, as in the clock-tree stage.
+# ECO_COMPARE_ESTIMATES = 1 times the worst hold endpoints on the placement
+# and global-route estimates and on the extracted wires (repair step).
 # DRT_END_ITERATION and ROUTE_DIRTY act as in the detailed-route stage.
 source $::env(FLOW_DIR)/settings.tcl
+set step $::env(ECO_STEP)
+if {$step ni {repair route}} {
+  error "ECO_STEP is repair or route, not '$step'"
+}
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set rounds [env_or ECO_ROUNDS 1]
+set setup_iterations [env_or ECO_SETUP_ITERATIONS 600]
+set compare_estimates [env_or ECO_COMPARE_ESTIMATES 0]
+set end_iteration [env_or DRT_END_ITERATION 64]
+set route_dirty [env_or ROUTE_DIRTY 0]
+if {$rounds ni {0 1}} {
+  error "ECO_ROUNDS is 0 or 1, not '$rounds': a further round is a further run of both steps"
+}
+file mkdir $::env(BUILD_DIR)/reports
+
+# route step
+# The router needs neither the timer nor the parasitics.
+if {$step eq "route"} {
+  read_db $::env(BUILD_DIR)/5_3_eco_repaired.odb
+  if {!$rounds} {
+    puts "the ECO routed nothing (ECO_ROUNDS = 0), so the routed database keeps its own violations"
+    write_db $::env(BUILD_DIR)/5_3_eco.odb
+    exit
+  }
+  set_routing_layers -signal M2-[lindex $signal_layers 1] -clock M4-[lindex $signal_layers 1]
+  file delete $::env(BUILD_DIR)/reports/eco_drc.rpt
+  detailed_route \
+    -droute_end_iter $end_iteration \
+    -output_drc $::env(BUILD_DIR)/reports/eco_drc.rpt \
+    -verbose 1
+  set unrouted [expr {![design_is_routed]}]
+  if {$unrouted} {
+    if {!$route_dirty} {
+      error "the ECO's route left nets unrouted"
+    }
+    puts "MISS: the ECO's route left nets unrouted, carried on (ROUTE_DIRTY = 1)"
+  }
+  if {![file exists $::env(BUILD_DIR)/reports/eco_drc.rpt]} {
+    error "the ECO's route wrote no violation report"
+  }
+  set channel [open $::env(BUILD_DIR)/reports/eco_drc.rpt]
+  set markers [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  puts "router violations after the ECO: $markers"
+  write_db $::env(BUILD_DIR)/5_3_eco.odb
+  if {$markers} {
+    if {!$route_dirty} {
+      error "the ECO's route leaves $markers violations, see $::env(BUILD_DIR)/reports/eco_drc.rpt"
+    }
+    puts "MISS: the ECO's route leaves $markers violations, carried on (ROUTE_DIRTY = 1)"
+  }
+  exit
+}
+
+# repair step
 read_db $::env(BUILD_DIR)/5_2_route.odb
+if {!$rounds} {
+  puts "no repair (ECO_ROUNDS = 0)"
+  write_db $::env(BUILD_DIR)/5_3_eco_repaired.odb
+  exit
+}
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
@@ -16,18 +91,6 @@ read_sdc constraints/flow.sdc
 set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-
-proc env_or {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-set rounds [env_or ECO_ROUNDS 1]
-set setup_iterations [env_or ECO_SETUP_ITERATIONS 600]
-set end_iteration [env_or DRT_END_ITERATION 64]
-set route_dirty [env_or ROUTE_DIRTY 0]
-file mkdir $::env(BUILD_DIR)/reports
 
 # parasitics of the routed wires, the same for both corners as in the finish
 # stage (ASAP7 has one set of extraction rules)
@@ -62,10 +125,11 @@ proc placement_snapshot {} {
 
 # hold estimate against extraction
 # The clock-tree stage repairs hold on placement estimates and the global-route
-# stage on global-route estimates, each with a margin. The worst 500 hold
-# endpoints at FF are timed on each estimate and again on the extracted wires,
-# and the differences are printed, so that the margins can be taken from this
-# block. An estimate that cannot be made here is printed as a miss.
+# stage on global-route estimates, each with a margin. With
+# ECO_COMPARE_ESTIMATES = 1 the worst 500 hold endpoints at FF are timed on
+# each estimate and again on the extracted wires, and the differences are
+# printed, so that the margins can be taken from this block (route-pass5:
+# runs/pass-5.rst). An estimate that cannot be made here is printed as a miss.
 proc hold_slacks {} {
   set slacks [dict create]
   foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 500 -endpoint_path_count 1] {
@@ -73,130 +137,147 @@ proc hold_slacks {} {
   }
   return $slacks
 }
-set estimates [dict create]
-# The placement estimate comes last: the resizer keeps the source of the last
-# estimate for the nets that its repairs add, and with the global route's it
-# builds their trees from routes restored from the database's guides, which
-# on route-pass5 stopped repair_design with RSZ-0074 (a route to 5 of 6 pins).
-foreach source {global_routing placement} {
-  if {[catch {estimate_parasitics -$source} message]} {
-    puts "MISS: no $source estimate of hold on the routed database: $message"
-    continue
-  }
-  dict set estimates $source [hold_slacks]
-}
-read_extracted
-dict for {source estimated} $estimates {
-  set differences {}
-  dict for {pin slack} $estimated {
-    set path [lindex [find_timing_paths -path_delay min -scenes fast -to [sta::find_pin $pin] -endpoint_path_count 1] 0]
-    if {$path ne ""} {
-      lappend differences [expr {[get_property $path slack] - $slack}]
-    }
-  }
-  if {[llength $differences]} {
-    set sorted [lsort -real $differences]
-    set count [llength $sorted]
-    puts [format "hold at FF, extracted less %s estimate, worst %d endpoints: min %.1f ps, 5%% %.1f ps, median %.1f ps, max %.1f ps" \
-      $source $count [lindex $sorted 0] [lindex $sorted [expr {$count / 20}]] [lindex $sorted [expr {$count / 2}]] \
-      [lindex $sorted end]]
-  }
-}
-
-for {set round 1} {$round <= $rounds} {incr round} {
-  read_extracted
-  report_state "eco round $round: before repair"
-  set before [placement_snapshot]
-
-  # Global routing is rebuilt for the incremental route of the changed nets.
-  global_route -start_incremental
-
-  # Margins of zero: the parasitics are the extracted ones. Hold keeps 5 ps
-  # for the difference between the flow's timing and the sign-off's.
-  # Buffer removal is left out, as in the repair on global-route parasitics
-  # (flow/route_repair.tcl), where an undone removal broke the router's
-  # incremental state.
-  repair_design -slew_margin 0 -cap_margin 0
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $setup_iterations \
-    -skip_buffer_removal -verbose
-  repair_timing -hold -hold_margin 5 -verbose
-
-  # Only new and resized cells move in legalization: the others are locked
-  # around it and placed again after it.
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-
-  # The wires of every net on a new, resized or moved cell are removed, and
-  # the incremental route draws them again.
-  set changed [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+if {$compare_estimates} {
+  set estimates [dict create]
+  # The placement estimate comes last: the resizer keeps the source of the
+  # last estimate for the nets that its repairs add, and with the global
+  # route's it builds their trees from routes restored from the database's
+  # guides, which on route-pass5 stopped repair_design with RSZ-0074 (a route
+  # to 5 of 6 pins).
+  foreach source {global_routing placement} {
+    if {[catch {estimate_parasitics -$source} message]} {
+      puts "MISS: no $source estimate of hold on the routed database: $message"
       continue
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set changed [$net getName] $net
+    dict set estimates $source [hold_slacks]
+  }
+  read_extracted
+  dict for {source estimated} $estimates {
+    set differences {}
+    dict for {pin slack} $estimated {
+      set path [lindex [find_timing_paths -path_delay min -scenes fast -to [sta::find_pin $pin] -endpoint_path_count 1] 0]
+      if {$path ne ""} {
+        lappend differences [expr {[get_property $path slack] - $slack}]
       }
     }
-  }
-  set destroyed 0
-  dict for {name net} $changed {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
+    if {[llength $differences]} {
+      set sorted [lsort -real $differences]
+      set count [llength $sorted]
+      puts [format "hold at FF, extracted less %s estimate, worst %d endpoints: min %.1f ps, 5%% %.1f ps, median %.1f ps, max %.1f ps" \
+        $source $count [lindex $sorted 0] [lindex $sorted [expr {$count / 20}]] [lindex $sorted [expr {$count / 2}]] \
+        [lindex $sorted end]]
     }
   }
-  puts "eco round $round: [dict size $changed] nets on changed cells, $destroyed wires removed"
-  global_route -end_incremental
-  write_guides $::env(BUILD_DIR)/route_eco.guide
-
-  detailed_route \
-    -droute_end_iter $end_iteration \
-    -output_drc $::env(BUILD_DIR)/reports/eco_drc.rpt \
-    -verbose 1
-}
-
-set unrouted [expr {![design_is_routed]}]
-if {$unrouted} {
-  if {!$route_dirty} {
-    error "the ECO's route left nets unrouted"
-  }
-  puts "MISS: the ECO's route left nets unrouted, carried on (ROUTE_DIRTY = 1)"
-}
-set markers 0
-if {$rounds > 0} {
-  if {![file exists $::env(BUILD_DIR)/reports/eco_drc.rpt]} {
-    error "the ECO's route wrote no violation report"
-  }
-  set channel [open $::env(BUILD_DIR)/reports/eco_drc.rpt]
-  set markers [regexp -all -line {^violation type:} [read $channel]]
-  close $channel
-  read_extracted
-  report_state "after the ECO"
-}
-if {$rounds > 0} {
-  puts "router violations after the ECO: $markers"
 } else {
-  puts "the ECO routed nothing (ECO_ROUNDS = 0), so the routed database keeps its own violations"
+  # The resizer takes the placement estimate for the nets that its repairs
+  # add (see above); the extracted parasitics stand for the others.
+  estimate_parasitics -placement
 }
-write_db $::env(BUILD_DIR)/5_3_eco.odb
-if {$markers} {
-  if {!$route_dirty} {
-    error "the ECO's route leaves $markers violations, see $::env(BUILD_DIR)/reports/eco_drc.rpt"
+
+read_extracted
+report_state "eco: before repair"
+set before [placement_snapshot]
+
+# Global routing is rebuilt for the incremental route of the changed nets.
+global_route -start_incremental
+
+# port buffers
+# The sign-off wants a buffer between every port that switches and the logic
+# (electrical: port_buffers); on route-pass5 328 ports met logic directly
+# (so-p5-timing). Each signal port whose net reaches a cell other than a
+# buffer gets one at its pin; the clock inputs, which meet the clock muxes,
+# are left as they are. The repairs below size the new buffers.
+# This belongs before placement; it stands here until the next pass from
+# placement.
+set port_buffer_master BUFx4_ASAP7_75t_L
+set dbu [$block getDbUnitsPerMicron]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
   }
-  puts "MISS: the ECO's route leaves $markers violations, carried on (ROUTE_DIRTY = 1)"
+  if {$name in {clk cfg_clk scan_clk}} {
+    continue
+  }
+  set pins {}
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell $port_buffer_master -load_pins $pins -location $location -buffer_name port_buffer
+  } else {
+    insert_buffer -buffer_cell $port_buffer_master -load_pins [list $name] -location $location -buffer_name port_buffer
+  }
+  incr port_buffers
 }
+puts "eco: $port_buffers port buffers inserted"
+
+# Margins of zero: the parasitics are the extracted ones. Hold keeps 5 ps
+# for the difference between the flow's timing and the sign-off's.
+# Buffer removal is left out, as in the repair on global-route parasitics
+# (flow/route_repair.tcl), where an undone removal broke the router's
+# incremental state.
+repair_design -slew_margin 0 -cap_margin 0
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $setup_iterations \
+  -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 5 -verbose
+
+# Only new and resized cells move in legalization: the others are locked
+# around it and placed again after it.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The wires of every net on a new, resized or moved cell are removed, and
+# the incremental route draws them again.
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+set destroyed 0
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: [dict size $changed] nets on changed cells, $destroyed wires removed"
+global_route -end_incremental
+write_guides $::env(BUILD_DIR)/route_eco.guide
+write_db $::env(BUILD_DIR)/5_3_eco_repaired.odb
+
+# timing of the repaired netlist, new wires estimated from the placement
+report_state "eco: after repair, before the route"
