@@ -75,8 +75,33 @@ set_false_path -hold -from [get_ports cfg_rst_n]
 # scan ports
 # In this mode scan_in only reaches the scan inputs that scan_en ignores, and
 # scan_out is not sampled at clk. Half a clk period keeps both constrained.
-set_input_delay {*}$core -max 500 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+# Each scan_in is timed on the clock of the register that it reaches, as each
+# chain ends on a core register so that scan_out is timed on clk. On clk, a
+# chain that starts on a ring register would be a clk-to-cfg_clk crossing,
+# bounded by one clk period less the port's 500 ps and the core tree's mean
+# arrival (about 440 ps at SS), which left 60 ps for the wire and the hold
+# buffers that shift mode needs on it (so-p5-timing: -213.9 ps, scan_in[8]).
+set core_scan_inputs {}
+set ring_scan_inputs {}
+foreach port [get_ports {scan_in[*]}] {
+  set clocks {}
+  foreach register [get_fanout -from $port -flat -endpoints_only -only_cells] {
+    foreach clock [get_property [get_pins -of_objects $register -filter "is_clock"] clocks] {
+      lappend clocks [get_name $clock]
+    }
+  }
+  if {[lsort -unique $clocks] eq "cfg_clk"} {
+    lappend ring_scan_inputs $port
+  } else {
+    lappend core_scan_inputs $port
+  }
+}
+set_input_delay {*}$core -max 500 $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+if {[llength $ring_scan_inputs]} {
+  set_input_delay {*}$ring -max 500 $ring_scan_inputs
+  set_input_delay {*}$ring -min 0 $ring_scan_inputs
+}
 set_output_delay {*}$core -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # scan_clk reaches only the unselected input of the clock muxes in this mode,

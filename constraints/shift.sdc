@@ -44,6 +44,15 @@ set_input_delay {*}$scan -max 2000 $held_inputs
 set_input_delay {*}$scan -min 0 $held_inputs
 set_output_delay {*}$scan -max 2000 $held_outputs
 set_output_delay {*}$scan -min 0 $held_outputs
+# rst_n and cfg_rst_n are asynchronous inputs. Into the first stage of each
+# reset_sync they keep the bound of the held ports and, as in functional mode
+# and in the flow's SDC, no hold check: the second stage absorbs
+# metastability, and test_mode bypasses the synchronizers in this mode. Their
+# other paths, through the bypass to the synchronous resets, keep theirs. On
+# route-pass5 these first stages were the worst shift-mode hold endpoints
+# (so-p5-timing: -109.3 ps at SS), which no flow repair looks at.
+set first_stages [get_cells {u_core_reset_sync.first_stage* u_ring_reset_sync.first_stage* u_ring_reset_core_sync.first_stage*}]
+set_false_path -hold -from [get_ports {rst_n cfg_rst_n}] -to $first_stages
 # clk and cfg_clk reach only the unselected input of the clock muxes in this
 # mode, and are timed like the held ports
 set_input_delay {*}$scan -max 2000 [get_ports {clk cfg_clk}]
