@@ -30,6 +30,26 @@ set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.10
 
+# M6 over map 3
+# The words of maps 0 to 2 cross the maps on M5 to M7 (doc/floorplan.rst,
+# Placement), and M6 is the only horizontal signal layer above a macro, so
+# all of them run east over map 3 at the height of the maps' pins. The
+# detailed route of pass-5 (route-pass5) left 532 of its 535 violations over
+# map 3, M6 signals against the M6 pads of the memory grid's via stacks, in
+# the 10 um bins whose guides used 0.83 to 0.89 of M6, while every clean bin
+# used at most 0.81 (make guide-usage). A further 0.15 off M6 over map 3
+# (0.89 x 0.85 = 0.76) spreads those words over the macro's height and north
+# of it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set map_3 [$block findInst {g_map\[3\].u_map_builder.map_memory.u_macro}]
+if {$map_3 eq "NULL"} {
+  error "no map 3 macro for the M6 reduction"
+}
+set box [$map_3 getBBox]
+set_global_routing_region_adjustment [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}] \
+  -layer M6 -adjustment 0.15
+
 # global route
 # Overflow stops the flow at the end of this stage, because detailed routing
 # of an overflowing design does not converge. The router runs on with
