@@ -45,6 +45,22 @@ if {$step eq "route"} {
     exit
   }
   set_routing_layers -signal M2-[lindex $signal_layers 1] -clock M4-[lindex $signal_layers 1]
+  # Every signal wire is removed and each net is routed again from its
+  # guides. With the untouched nets' wires kept, the router's first pass on
+  # route-pass5's repaired database counted 3,512,381 violations at 20%
+  # (the full route: 20,377) and was killed at 39.9 GB (eco-p5-3).
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco: $destroyed signal wires removed, every net routed from its guides"
   file delete $::env(BUILD_DIR)/reports/eco_drc.rpt
   detailed_route \
     -droute_end_iter $end_iteration \

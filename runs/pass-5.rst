@@ -305,6 +305,49 @@ Setup at SS (-213.9 ps) is worse than the finish stage's -100.2 ps because the f
 The tree of pass-5 passes the clock-slew items at every corner, and only 2 of 1,973 port registers of ``clk`` lie more than 50 ps from the mean (the worst ``u_ingress.pack_buffer[234]``, 58.0 ps late at SS), against 95 of 2,959 and 95.3 ps on route-a6.
 
 
+ECO in two sessions
+-------------------
+
+The ECO stage now runs as two stages of make (commit eb824a9): ``eco_repair`` reads the routed database, repairs on its extracted wires and writes ``5_3_eco_repaired.odb`` with the guides of an incremental global route of the touched nets, and ``eco`` reads that database in a session of its own, without the timer or the parasitics, and routes it in detail.
+The repair step also puts a ``BUFx4`` at each signal port whose net reaches a cell other than a buffer (the clock inputs aside), for the sign-off's ``port_buffers`` item (328 ports on route-pass5); it found 474 such ports, more than the sign-off's 328, which suggests that the sign-off does not count some of them (outputs driven straight from a register, perhaps); the difference was not read.
+This belongs before placement; it stands in the ECO until the next pass from placement.
+
+On route-pass5 (run eco-p5-3, commit eb824a9, four threads, 24.6 min, 11.5 GB) the repair step gave, on the flow's SDC:
+
+.. code-block:: text
+
+   eco: before repair              setup clk -100.2 ps SS, hold clk -23.6 ps FF, TNS -58,985 ps
+   eco: 474 port buffers inserted
+   repair_design                   231 buffers on 215 nets
+   repair_timing -setup            491 resized, 40 buffers, 1 clone, 22 pin swaps; -31.4 ps, 45 endpoints, TNS -312.5 ps
+   repair_timing -hold             204 buffers, 5.0 ps left at its 5 ps margin
+   eco: 2879 nets on changed cells, 1929 wires removed
+   eco: after repair, before the route   setup clk -31.4 ps SS, hold 5.0 ps FF; 6 pins up to 7.0 ps over the slew limit
+
+Its route step kept the wires of every untouched net and routed the rest from the guides; its first pass counted 3,512,381 violations at 20% (the full route of route-pass5: 20,377) and 6,090,982 at 30%, and the kernel killed it at 39.9 GB after 15 minutes.
+The router does not take a routed database as the start of an incremental route here (the same growth killed eco-p5-2's route in one session), so the route step now removes every signal wire and routes all nets again from the guides, as the sign-off command's notes on closing (section asap7, at 20,000 cells and more) describe for an ECO that stopped with DRT-1231 (run eco-p5-4).
+
+
+M6 over map 3
+-------------
+
+The global-route stage now takes a further 0.15 off M6 over map 3's macro (commit 1ef973e, ``flow/global_route.tcl``): the words of maps 0 to 2 cross the maps on M5 to M7, M6 is the only horizontal signal layer above a macro, and all of them run east over map 3 at the height of the maps' pins, where route-pass5's failing bins had guides at 0.83 to 0.89 of M6 against at most 0.81 in any clean bin, so 0.85 of those tracks (0.89 x 0.85 = 0.76) should bring them under that.
+Run grt-m3 ran the stage with it on cts-pass5's database (a build folder of its own whose earlier stages are links to revision A's, four threads): no overflow after 18 extra passes (grt-pass5: 10), 65.2 min, 10.3 GB, and 3,693,316 um of wire (+1.2%).
+On its guides, ``scripts/guide_usage.py`` with route-pass5's markers gives the three bins that failed there 0.62 to 0.68 of M6 (route-pass5's guides: 0.83 to 0.89):
+
+.. code-block:: text
+
+   guide usage: 1137 bins of 10 um, 1123 clean, 3 with 100 or more markers
+   layer  capacity  clean   10%   50%   90%   99%  100%   failing   10%   50%   90%   99%  100%
+   M5         0.84         0.01  0.10  0.50  0.73  0.78            0.16  0.21  0.22  0.22  0.22
+   M6         0.88         0.03  0.28  0.63  0.73  0.81            0.62  0.64  0.68  0.68  0.68
+   M7         0.88         0.00  0.03  0.17  0.44  0.53            0.17  0.19  0.19  0.19  0.19
+
+("clean" and "failing" are route-pass5's bins; the columns are quantiles of the trial's guides in them.)
+Setup on global-route parasitics stays at -59.9 ps (grt-pass5: -59.4 ps), with TNS -5,101.2 ps against -3,321.4 ps.
+Its repair on global-route parasitics (run rr-m3, 39.3 min, 7.0 GB) added 756 buffers for slew, resized 700 cells and added 120 buffers for setup, and 1,117 hold buffers, and ends with no overflow at -36.0 ps (TNS -539.3 ps, 51 endpoints below zero) with hold met at SS and FF (worst 3.0 ps at SS and 9.0 ps at FF, both on scan_clk), against rr-pass5's -42.0 ps (TNS -792.1 ps).
+
+
 Weaknesses
 ----------
 
