@@ -107,6 +107,7 @@ so-p5-timing   c63ed7f sign-off         -213.9     -59,770        -23.6  --     
 eco-p5-1       c63ed7f ECO              stopped    stopped        --     --        535   --           ``pass-5.rst``: one repair round on route-pass5; repair_design stopped with RSZ-0074 (a route restored from the guides)
 eco-p5-2       842dc5c ECO              -31.4      -299.2         5.0    --        --    --           ``pass-5.rst``: repairs on extracted wires before routing (flow SDC; 223 + 40 + 205 buffers); its route in the same session killed for memory at 45.9 GB
 eco-p5-3       eb824a9 ECO              -31.4      -312.5         5.0    --        --    --           ``pass-5.rst``: repairs in a session of their own (474 port buffers); its route with the untouched wires kept killed for memory at 39.9 GB
+eco-p5-4       6172db4 ECO to GDS       -157.7     -26,638.9      -4.9   --        563   --           ``pass-5.rst``: eco-p5-3's repairs, every net routed again from the guides (114.6 min, 31.1 GB); the repairs did not hold on the new wires (217 slew pins, up to 600.6 ps)
 grt-m3         1ef973e global route     -59.9      -5,101.2       --     0         --    --           ``pass-5.rst``: a further 0.15 off M6 over map 3; 18 extra passes, 65.2 min; the failing bins' guides 0.62 to 0.68 of M6 (route-pass5: 0.83 to 0.89)
 rr-m3          1ef973e route repair     -36.0      -539.3         9.0    0         --    --           ``pass-5.rst``: on grt-m3; 51 endpoints below zero; 1,117 hold buffers; 39.3 min, 7.0 GB; hold at FF
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================

@@ -327,6 +327,12 @@ On route-pass5 (run eco-p5-3, commit eb824a9, four threads, 24.6 min, 11.5 GB) t
 Its route step kept the wires of every untouched net and routed the rest from the guides; its first pass counted 3,512,381 violations at 20% (the full route of route-pass5: 20,377) and 6,090,982 at 30%, and the kernel killed it at 39.9 GB after 15 minutes.
 The router does not take a routed database as the start of an incremental route here (the same growth killed eco-p5-2's route in one session), so the route step now removes every signal wire and routes all nets again from the guides, as the sign-off command's notes on closing (section asap7, at 20,000 cells and more) describe for an ECO that stopped with DRT-1231 (run eco-p5-4).
 
+That route (run eco-p5-4, commit 6172db4, 14 threads, 114.6 min beside other runs, 31.1 GB) removed 250,758 wires and ended its nine passes with 563 violations, 561 of them over map 3 as before (route-pass5: 535).
+But the repairs did not hold: on the new wires the finish stage (28.5 min, 16.4 GB) reads setup -157.7 ps at SS (TNS -26,638.9 ps), hold -4.9 ps at FF, 217 pins over the slew limit (worst 600.6 ps against 320 ps) and the worst clock-tree slew at 226.7 ps at a leaf buffer's input (route-pass5: -100.2 ps, -23.6 ps, 1,079 pins up to 398.1 ps).
+The worst path is again the part-1 route's broadcast, now through a ``BUFx3`` driving 58.0 fF at 189.6 ps of slew and a ``BUFx2`` driving 32.6 fF in 298.5 ps: the repairs were sized for route-pass5's wires, and a route of every net from the incremental global route's guides draws other wires, longer ones on these nets.
+An ECO that reroutes everything is therefore one more pass of repair on estimates, not a repair on the final wires, and would need further rounds of 2.5 hours each; the database of eco-p5-4 is kept only for the sign-off check of the constraints and port buffers below.
+An ECO that needs no new wire, a swap of threshold voltage within one footprint, which the sign-off command's notes on closing (section Power) report needs no new routing, is the next trial (run vt-p5, below).
+
 
 M6 over map 3
 -------------
