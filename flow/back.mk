@@ -85,16 +85,17 @@ detail_route: route_repair
 # database through both. The route takes the router's threads and lock.
 ECO_ROUNDS ?= 1
 ECO_SETUP_ITERATIONS ?= 600
+ECO_MODE ?= route
 
 eco_repair: detail_route
 	@$(STAGE) eco_repair $(BUILD_DIR)/5_3_eco_repaired.odb flow/eco.tcl flow/settings.tcl flow/corners.tcl constraints/flow.sdc \
 		$(BUILD_DIR)/5_2_route.odb -- \
-		env ECO_STEP=repair ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) \
+		env ECO_STEP=repair ECO_ROUNDS=$(ECO_ROUNDS) ECO_MODE=$(ECO_MODE) ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) \
 		$(OPENROAD) flow/eco.tcl
 
 eco: eco_repair
 	@$(STAGE) eco $(BUILD_DIR)/5_3_eco.odb flow/eco.tcl flow/settings.tcl $(BUILD_DIR)/5_3_eco_repaired.odb -- \
-		env ECO_STEP=route ECO_ROUNDS=$(ECO_ROUNDS) DRT_END_ITERATION=$(DRT_END_ITERATION) ROUTE_DIRTY=$(ROUTE_DIRTY) \
+		env ECO_STEP=route ECO_ROUNDS=$(ECO_ROUNDS) ECO_MODE=$(ECO_MODE) DRT_END_ITERATION=$(DRT_END_ITERATION) ROUTE_DIRTY=$(ROUTE_DIRTY) \
 		$(ROUTE_LOCK) openroad -threads $(DRT_CORES) -no_init -exit flow/eco.tcl
 
 finish: eco

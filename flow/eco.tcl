@@ -14,6 +14,12 @@
 # ECO_COMPARE_ESTIMATES = 1 times the worst hold endpoints on the placement
 # and global-route estimates and on the extracted wires (repair step).
 # DRT_END_ITERATION and ROUTE_DIRTY act as in the detailed-route stage.
+# ECO_MODE = route (the default) repairs with new and resized cells and
+# routes every net again; ECO_MODE = vt repairs setup by swapping cells for
+# their faster threshold-voltage flavor alone, which keeps each cell's
+# footprint and pins, so the routed wires stay as they are and the route step
+# passes the database through. On route-pass5 the route mode's repairs did not
+# survive the new wires (eco-p5-4).
 source $::env(FLOW_DIR)/settings.tcl
 set step $::env(ECO_STEP)
 if {$step ni {repair route}} {
@@ -30,6 +36,10 @@ set setup_iterations [env_or ECO_SETUP_ITERATIONS 600]
 set compare_estimates [env_or ECO_COMPARE_ESTIMATES 0]
 set end_iteration [env_or DRT_END_ITERATION 64]
 set route_dirty [env_or ROUTE_DIRTY 0]
+set mode [env_or ECO_MODE route]
+if {$mode ni {route vt}} {
+  error "ECO_MODE is route or vt, not '$mode'"
+}
 if {$rounds ni {0 1}} {
   error "ECO_ROUNDS is 0 or 1, not '$rounds': a further round is a further run of both steps"
 }
@@ -39,8 +49,8 @@ file mkdir $::env(BUILD_DIR)/reports
 # The router needs neither the timer nor the parasitics.
 if {$step eq "route"} {
   read_db $::env(BUILD_DIR)/5_3_eco_repaired.odb
-  if {!$rounds} {
-    puts "the ECO routed nothing (ECO_ROUNDS = 0), so the routed database keeps its own violations"
+  if {!$rounds || $mode eq "vt"} {
+    puts "the ECO routed nothing (ECO_ROUNDS = $rounds, ECO_MODE = $mode), so the routed database keeps its own wires and violations"
     write_db $::env(BUILD_DIR)/5_3_eco.odb
     exit
   }
@@ -193,6 +203,39 @@ if {$compare_estimates} {
 read_extracted
 report_state "eco: before repair"
 set before [placement_snapshot]
+
+# threshold-voltage swaps alone
+# Every swap must keep the cell's footprint and place, which is checked, so
+# that the routed wires still fit; hold is not repaired in this mode.
+if {$mode eq "vt"} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $setup_iterations \
+    -sequence vt_swap -skip_buffer_removal -verbose
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      error "the Vt repair added [$inst getName]"
+    }
+    lassign [dict get $before $name] master x y
+    if {[list $x $y] ne [$inst getLocation]} {
+      error "the Vt repair moved $name"
+    }
+    if {$master ne [[$inst getMaster] getName]} {
+      set old_master [[ord::get_db] findMaster $master]
+      if {[$old_master getWidth] != [[$inst getMaster] getWidth] || [$old_master getHeight] != [[$inst getMaster] getHeight]} {
+        error "the Vt repair changed the footprint of $name ($master to [[$inst getMaster] getName])"
+      }
+      incr swapped
+    }
+  }
+  if {[llength [$block getInsts]] != [dict size $before]} {
+    error "the Vt repair removed cells"
+  }
+  puts "eco: $swapped cells swapped to a faster threshold voltage, no cell added, moved or resized"
+  write_db $::env(BUILD_DIR)/5_3_eco_repaired.odb
+  report_state "eco: after the Vt repair, on the same wires"
+  exit
+}
 
 # Global routing is rebuilt for the incremental route of the changed nets.
 global_route -start_incremental
