@@ -288,8 +288,8 @@ Findings PL-1 to PL-12 come from a reading of pass-5's placement change (commit 
    * - PL-8
      - minor
      - The crowding over map 3's pin edge grows in the unripped route (2,554 to 2,991); inflation cannot act over a macro.
-     - Listed as a weakness in the record. With rip-up (A1mild) the guides' use of M6 there falls below pass-4's. Pass-5's detailed route (route-pass5) leaves 532 of its 535 markers over map 3, mostly M6 signals against the via-stack pads of the memories' grid, in the three 10 um bins whose guides used 0.83 to 0.89 of M6 (clean bins at most 0.81). The global route now takes a further 0.15 off M6 over map 3 (commit 1ef973e): on its trial (grt-m3) those bins' guides use 0.62 to 0.68 of M6, with no overflow; its detailed route decides.
-     - open: route-pass5, grt-m3
+     - Listed as a weakness in the record. With rip-up (A1mild) the guides' use of M6 there falls below pass-4's. Pass-5's detailed route (route-pass5) leaves 532 of its 535 markers over map 3, mostly M6 signals against the via-stack pads of the memories' grid, in the three 10 um bins whose guides used 0.83 to 0.89 of M6 (clean bins at most 0.81). The global route now takes a further 0.15 off M6 over map 3 (commit 1ef973e): on its trial (grt-m3) those bins' guides use 0.62 to 0.68 of M6, with no overflow, and its detailed route (route-m3) leaves nothing over map 3 and 3 markers in all (one M6 signal against VSS over map 0, two M2 at the notch corner).
+     - open until a route has no marker: route-m3 (3 markers)
    * - PL-9
      - minor
      - Revision B has not been tried with the setting; its free area is about 6% smaller, so the same inflation would put it near 0.72.

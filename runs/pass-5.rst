@@ -353,6 +353,34 @@ On its guides, ``scripts/guide_usage.py`` with route-pass5's markers gives the t
 Setup on global-route parasitics stays at -59.9 ps (grt-pass5: -59.4 ps), with TNS -5,101.2 ps against -3,321.4 ps.
 Its repair on global-route parasitics (run rr-m3, 39.3 min, 7.0 GB) added 756 buffers for slew, resized 700 cells and added 120 buffers for setup, and 1,117 hold buffers, and ends with no overflow at -36.0 ps (TNS -539.3 ps, 51 endpoints below zero) with hold met at SS and FF (worst 3.0 ps at SS and 9.0 ps at FF, both on scan_clk), against rr-pass5's -42.0 ps (TNS -792.1 ps).
 
+Its detailed route (run route-m3, 14 threads, nine passes allowed, 90.7 min, 30.1 GB) leaves **3 violations** where route-pass5 left 535:
+
+=========== ================= =================
+pass        route-pass5       route-m3
+=========== ================= =================
+0           135,188           136,089
+1           38,405            38,551
+2           33,423            33,894
+3           2,497             1,607
+4           850               97
+5 to 9      679 to 535        34, 32, 32, 3, 3
+=========== ================= =================
+
+.. code-block:: text
+
+   violation map: 3 markers, 2 on M1 to M3 and 1 above, 2 bins of 10 um, worst bin 2
+     M2   Metal Spacing                            2
+     M6   Metal Spacing                            1
+   bin (um)                M1-M3  V3-M9  largest kinds
+   270-280 x 190-200           2      0  M2 Metal Spacing 2
+   30-40 x 10-20               0      1  M6 Metal Spacing 1
+
+Nothing is left over map 3.
+Two markers are route-pass5's two M2 spacing markers of one net (``net7355``) against an obstruction at the notch corner (272.58, 192.04 um), and one is an M6 signal (``_140925_``) against VSS over map 0 (35.5, 17.6 um), where the memories' grid has the same M6 pads.
+
+.. image:: route-m3-violations.png
+   :width: 100%
+
 
 Weaknesses
 ----------
