@@ -331,14 +331,15 @@ That route (run eco-p5-4, commit 6172db4, 14 threads, 114.6 min beside other run
 But the repairs did not hold: on the new wires the finish stage (28.5 min, 16.4 GB) reads setup -157.7 ps at SS (TNS -26,638.9 ps), hold -4.9 ps at FF, 217 pins over the slew limit (worst 600.6 ps against 320 ps) and the worst clock-tree slew at 226.7 ps at a leaf buffer's input (route-pass5: -100.2 ps, -23.6 ps, 1,079 pins up to 398.1 ps).
 The worst path is again the part-1 route's broadcast, now through a ``BUFx3`` driving 58.0 fF at 189.6 ps of slew and a ``BUFx2`` driving 32.6 fF in 298.5 ps: the repairs were sized for route-pass5's wires, and a route of every net from the incremental global route's guides draws other wires, longer ones on these nets.
 An ECO that reroutes everything is therefore one more pass of repair on estimates, not a repair on the final wires, and would need further rounds of 2.5 hours each; the database of eco-p5-4 is kept only for the sign-off check of the constraints and port buffers below.
-An ECO that needs no new wire, a swap of threshold voltage within one footprint, which the sign-off command's notes on closing (section Power) report needs no new routing, is the next trial (run vt-p5, below).
+An ECO that needs no new wire, a swap of threshold voltage within one footprint, which the sign-off command's notes on closing (section Power) report needs no new routing, is the next trial (``ECO_MODE = vt``, commit 334e516).
+Its first trial on route-pass5's database (vt-p5, a script outside the flow) stopped after the extraction: ``repair_timing -sequence VTSwapSpeed``, the name that the resizer's own log prints for the move, aborts the whole process (an uncaught ``std::invalid_argument``) instead of returning a Tcl error; the stage gives the accepted name, ``vt_swap``.
 
 
 M6 over map 3
 -------------
 
 The global-route stage now takes a further 0.15 off M6 over map 3's macro (commit 1ef973e, ``flow/global_route.tcl``): the words of maps 0 to 2 cross the maps on M5 to M7, M6 is the only horizontal signal layer above a macro, and all of them run east over map 3 at the height of the maps' pins, where route-pass5's failing bins had guides at 0.83 to 0.89 of M6 against at most 0.81 in any clean bin, so 0.85 of those tracks (0.89 x 0.85 = 0.76) should bring them under that.
-Run grt-m3 ran the stage with it on cts-pass5's database (a build folder of its own whose earlier stages are links to revision A's, four threads): no overflow after 18 extra passes (grt-pass5: 10), 65.2 min, 10.3 GB, and 3,693,316 um of wire (+1.2%).
+Its first start stopped at once, because the script named the macro without the escaped brackets that the database keeps in its instance names; run grt-m3 ran the stage with it, corrected, on cts-pass5's database (a build folder of its own whose earlier stages are links to revision A's, four threads): no overflow after 18 extra passes (grt-pass5: 10), 65.2 min, 10.3 GB, and 3,693,316 um of wire (+1.2%).
 On its guides, ``scripts/guide_usage.py`` with route-pass5's markers gives the three bins that failed there 0.62 to 0.68 of M6 (route-pass5's guides: 0.83 to 0.89):
 
 .. code-block:: text
