@@ -207,9 +207,15 @@ set before [placement_snapshot]
 # threshold-voltage swaps alone
 # Every swap must keep the cell's footprint and place, which is checked, so
 # that the routed wires still fit; hold is not repaired in this mode.
+# The global router's callback on each swap stopped the first run on
+# route-m3 with a segmentation fault in GlobalRouter::addDirtyNet, the router
+# not having been started (eco-m3-1), so its incremental state is opened
+# around the repair as in the route mode; the wires are not touched.
 if {$mode eq "vt"} {
+  global_route -start_incremental
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $setup_iterations \
     -sequence vt_swap -skip_buffer_removal -verbose
+  global_route -end_incremental
   set swapped 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
