@@ -108,6 +108,7 @@ eco-p5-1       c63ed7f ECO              stopped    stopped        --     --     
 eco-p5-2       842dc5c ECO              -31.4      -299.2         5.0    --        --    --           ``pass-5.rst``: repairs on extracted wires before routing (flow SDC; 223 + 40 + 205 buffers); its route in the same session killed for memory at 45.9 GB
 eco-p5-3       eb824a9 ECO              -31.4      -312.5         5.0    --        --    --           ``pass-5.rst``: repairs in a session of their own (474 port buffers); its route with the untouched wires kept killed for memory at 39.9 GB
 eco-p5-4       6172db4 ECO to GDS       -157.7     -26,638.9      -4.9   --        563   --           ``pass-5.rst``: eco-p5-3's repairs, every net routed again from the guides (114.6 min, 31.1 GB); the repairs did not hold on the new wires (217 slew pins, up to 600.6 ps)
+so-p5e-timing  334e516 sign-off         -157.7     -26,560        -5.6   --        --    --           ``pass-5.rst``: ``--only timing`` on eco-p5-4 with the changed SDCs: scan_in and the resets' first stages no longer miss; port_buffers 1 port (scan_clk); port skew 62.1 ps
 grt-m3         1ef973e global route     -59.9      -5,101.2       --     0         --    --           ``pass-5.rst``: a further 0.15 off M6 over map 3; 18 extra passes, 65.2 min; the failing bins' guides 0.62 to 0.68 of M6 (route-pass5: 0.83 to 0.89)
 rr-m3          1ef973e route repair     -36.0      -539.3         9.0    0         --    --           ``pass-5.rst``: on grt-m3; 51 endpoints below zero; 1,117 hold buffers; 39.3 min, 7.0 GB; hold at FF
 route-m3       1ef973e detailed route   --         --             --     --        3     --           ``pass-5.rst``: from rr-m3, 14 threads, nine passes, 90.7 min, 30.1 GB; nothing over map 3 (route-pass5: 535); two M2 markers at the notch corner, one M6 over map 0

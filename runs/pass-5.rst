@@ -335,6 +335,26 @@ An ECO that needs no new wire, a swap of threshold voltage within one footprint,
 Its first trial on route-pass5's database (vt-p5, a script outside the flow) stopped after the extraction: ``repair_timing -sequence VTSwapSpeed``, the name that the resizer's own log prints for the move, aborts the whole process (an uncaught ``std::invalid_argument``) instead of returning a Tcl error; the stage gives the accepted name, ``vt_swap``.
 
 
+The sign-off's timing subset ran on eco-p5-4's database with the changed SDCs (run so-p5e-timing, commit 334e516, ``-j 2`` beside route-m3, 121 min):
+
+.. code-block:: text
+
+   OPEN  electrical   6 of 13 items passed
+         slew/func/SS: 215 pins over; worst _270814_/B2 0.6006 ns (at most 0.32)
+         port_buffers: 1 ports meet logic with no buffer or pad between: scan_clk
+   PASS  parasitics, corners, exceptions, constrained, sdc
+   OPEN  slack        31 of 36 items passed
+         setup/func/SS: -0.15768 ns, routed_value[57] to a part-1 bank's stored_value[1]; 965 of 93505 endpoints, 26.56 ns in all
+         hold/func/FF: -0.004861 ns, 5 endpoints
+         hold/shift/SS: -0.005489 ns, ring_in_data[3] to u_ring_node.scratch[3]; 7 endpoints
+         hold/shift/FF: -0.005606 ns, cfg_rst_n to u_status_crossing.u_acknowledge_sync.q (a synchronous reset); 6 endpoints
+   OPEN  clocks       10 of 13 items passed
+         port_skew/func/SS/clk: 0.062142 ns (at most 0.05), u_ingress.pack_buffer[238]; 2 of 1973 port registers over
+
+Against so-p5-timing: the scan input into the ring is no longer a miss (setup/func/TT passes), the resets' hold into the synchronizers' first stages is gone (shift hold -109.3 ps to -5.6 ps), and ``port_buffers`` names one port where it named 328: ``scan_clk``, which the repair step leaves out with the other clock inputs, while ``clk`` and ``cfg_clk`` pass; it gets a buffer in the next pass.
+Setup and slew follow eco-p5-4's new wires (-157.7 ps, 215 pins), and the clock slew items still pass at every corner.
+
+
 M6 over map 3
 -------------
 
