@@ -112,6 +112,8 @@ so-p5e-timing  334e516 sign-off         -157.7     -26,560        -5.6   --     
 grt-m3         1ef973e global route     -59.9      -5,101.2       --     0         --    --           ``pass-5.rst``: a further 0.15 off M6 over map 3; 18 extra passes, 65.2 min; the failing bins' guides 0.62 to 0.68 of M6 (route-pass5: 0.83 to 0.89)
 rr-m3          1ef973e route repair     -36.0      -539.3         9.0    0         --    --           ``pass-5.rst``: on grt-m3; 51 endpoints below zero; 1,117 hold buffers; 39.3 min, 7.0 GB; hold at FF
 route-m3       1ef973e detailed route   --         --             --     --        3     --           ``pass-5.rst``: from rr-m3, 14 threads, nine passes, 90.7 min, 30.1 GB; nothing over map 3 (route-pass5: 535); two M2 markers at the notch corner, one M6 over map 0
+eco-m3-1       334e516 ECO              stopped    stopped        --     --        3     --           ``pass-5.rst``: Vt mode on route-m3; segmentation fault in the global router's callback on the first swap
+eco-m3-2       597ef33 ECO              -92.1      -12,269.4      -10.7  --        3     --           ``pass-5.rst``: Vt mode, router opened around it; 678 swaps, wires kept; before it -111.4 ps, TNS -57,528.6 ps; 23.1 min
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).

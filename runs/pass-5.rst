@@ -402,6 +402,18 @@ Two markers are route-pass5's two M2 spacing markers of one net (``net7355``) ag
 .. image:: route-m3-violations.png
    :width: 100%
 
+The ECO in its threshold-voltage mode ran on route-m3 (``ECO_MODE = vt``).
+Its first run (eco-m3-1, commit 334e516) stopped with a segmentation fault in ``GlobalRouter::addDirtyNet``, called from the global router's callback on the first ``swapMaster``; the router had not been started in that session.
+With the router's incremental state opened around the repair (eco-m3-2, commit 597ef33, four threads, 23.1 min, 11.4 GB), on the extracted wires of route-m3 and the flow's SDC:
+
+.. code-block:: text
+
+   eco: before repair                  setup clk -111.4 ps SS (TNS -57,528.6 ps, 1,680 endpoints); hold clk 8.7 ps SS, -10.7 ps FF
+   repair_timing -sequence vt_swap     678 cells to a faster Vt, no cell added, moved or resized (checked)
+   eco: after the Vt repair            setup clk -92.1 ps SS (TNS -12,269.4 ps, 530 endpoints); hold clk -3.6 ps SS, -10.7 ps FF
+
+The wires stay those of route-m3, so these figures hold after the stage; the setup left is the part-1 route's broadcast and the ingress gate enables, which a swap cannot reach, and on route-m3 extraction reads setup 75 ps worse than rr-m3's global-route estimate (-111.4 against -36.0 ps).
+
 
 Weaknesses
 ----------
