@@ -17,7 +17,7 @@ Each figure names its run; `runs/README.rst` gives the commit of each run.
 
 | target | requirement | result | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS 0.63 V 100 C, hold at FF, 5% OCV | pass-5, revision A, routed (route-pass5) before any ECO repair, sign-off figures: setup -213.9 ps at SS (1,667 endpoints; the worst scan_in[8] against clk, a path the flow SDC does not time) and -34.2 ps at TT, hold -23.6 ps at FF, shift hold -109.3 ps at SS; on global-route parasitics after the repair of rr-pass5 -42.0 ps with hold met; pass-4 (RTL 4b651e8): after the tree and a repair with the corrected flow SDC, -18.1 ps (A) and -3.3 ps (B) setup at SS with hold met at FF on placement estimates; on global-route parasitics -695.3 ps (A) and -565.4 ps (B) with the stock router (detoured nets), and -62.0 ps (A) and -39.7 ps (B), hold -2.1 ps and -6.0 ps at FF, with its timing options (commit 27546f3); the reworked tree of cts-p5b on global-route parasitics -47.1 ps, hold -14.9 ps on scan inputs at SS. Routed: pass-4's tree after a detailed route bounded at nine passes and no repair since the global route, -326.4 ps setup at SS and -22.3 ps hold at FF on extracted parasitics (flow figures, eco-p4-td3); first pass: -328.8 ps setup at SS, -363.9 ps shift-mode hold (signoff-a6) | so-p5-timing; rr-pass5; repair-p4; repair-p4b; grt-p4; grt-p4b; grt-p4-td2; grt-p4b-td2; grt-p5b-td; eco-p4-td3; signoff-a6 |
+| core clock | 1.0 GHz at SS 0.63 V 100 C, hold at FF, 5% OCV | pass-5 with M6 reduced over map 3, routed with 3 router violations and repaired by Vt swaps (fin-m3, flow figures on extracted wires): setup -92.4 ps at SS (TNS -7.3 ns), hold -11.0 ps at FF; sign-off on eco-p5-4 with the corrected SDCs (so-p5e-timing): setup -157.7 ps at SS on its rerouted wires, hold -4.9 ps at FF and -5.6 ps in shift mode, port skew 62.1 ps (2 of 1,973); pass-5, revision A, routed (route-pass5) before any ECO repair, sign-off figures: setup -213.9 ps at SS (1,667 endpoints; the worst scan_in[8] against clk, a path the flow SDC does not time) and -34.2 ps at TT, hold -23.6 ps at FF, shift hold -109.3 ps at SS; on global-route parasitics after the repair of rr-pass5 -42.0 ps with hold met; pass-4 (RTL 4b651e8): after the tree and a repair with the corrected flow SDC, -18.1 ps (A) and -3.3 ps (B) setup at SS with hold met at FF on placement estimates; on global-route parasitics -695.3 ps (A) and -565.4 ps (B) with the stock router (detoured nets), and -62.0 ps (A) and -39.7 ps (B), hold -2.1 ps and -6.0 ps at FF, with its timing options (commit 27546f3); the reworked tree of cts-p5b on global-route parasitics -47.1 ps, hold -14.9 ps on scan inputs at SS. Routed: pass-4's tree after a detailed route bounded at nine passes and no repair since the global route, -326.4 ps setup at SS and -22.3 ps hold at FF on extracted parasitics (flow figures, eco-p4-td3); first pass: -328.8 ps setup at SS, -363.9 ps shift-mode hold (signoff-a6) | fin-m3; so-p5e-timing; so-p5-timing; rr-pass5; repair-p4; repair-p4b; grt-p4; grt-p4b; grt-p4-td2; grt-p4b-td2; grt-p5b-td; eco-p4-td3; signoff-a6 |
 | ingress rate | at least 16 LLRs a cycle | 16.0 | bench `test=workload` |
 | verdict to first part-2 LLR | at most 8 cycles | 5 | bench `test=workload`, `test=ulsch_lead` |
 | leaf loop | one cycle | one cycle on pass-3's placed database with estimated wires; not yet run on a routed database of the current RTL (route-a6's run timed out) | place-p3; signoff-a6 |
