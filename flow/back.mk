@@ -85,7 +85,11 @@ detail_route: route_repair
 # database through both. The route takes the router's threads and lock.
 ECO_ROUNDS ?= 1
 ECO_SETUP_ITERATIONS ?= 600
-ECO_MODE ?= route
+# The Vt mode is the default: the route mode's repairs did not survive the
+# route of every net that this router needs (eco-p5-4: -31.4 ps before the
+# route, -157.7 ps after it), while Vt swaps keep the wires (eco-m3-2: -111.4
+# to -92.1 ps on route-m3).
+ECO_MODE ?= vt
 
 eco_repair: detail_route
 	@$(STAGE) eco_repair $(BUILD_DIR)/5_3_eco_repaired.odb flow/eco.tcl flow/settings.tcl flow/corners.tcl constraints/flow.sdc \
