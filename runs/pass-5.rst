@@ -415,7 +415,9 @@ With the router's incremental state opened around the repair (eco-m3-2, commit 5
 The wires stay those of route-m3, so these figures hold after the stage; the setup left is the part-1 route's broadcast and the ingress gate enables, which a swap cannot reach, and on route-m3 extraction reads setup 75 ps worse than rr-m3's global-route estimate (-111.4 against -36.0 ps).
 
 The finish stage (28.3 min, 16.4 GB) and GDS followed (run fin-m3): on the extracted wires setup -92.4 ps at SS (TNS -7,336.4 ps), hold -2.1 ps at SS and -11.0 ps at FF, 732 pins over the slew limit, the worst clock-tree slew 220.1 ps at a leaf buffer's input, and the flow's own static drop at the tool's default activity 3.11% on VDD and 3.77% on VSS (the sign-off's ir check, with the workload, was not run).
-No sign-off check has run on this database yet.
+Its database and GDS now stand in revision A's build folder in place of route-pass5's (copied; the stage records match, since the committed scripts are those of the run).
+The sign-off's logic subset on it (run so-m3-logic, ``--only logic -j 8``, 25.8 min) passes size, structure, equiv, crossings and rtl, so the 678 swaps and the repairs since pass-5's netlist keep the logic; ``frozen`` is not applicable in revision A's configuration.
+The timing subset (so-m3-timing) was started at the end of the session and has no verdict in this record.
 
 .. image:: route-m3-final.png
    :width: 80%
