@@ -32,7 +32,7 @@ Each figure names its run; `runs/README.rst` gives the commit of each run.
 | port budgets | west 400 ps, south 450 ps, east 500 ps, north 2 ns | in the SDCs, not yet judged after routing | |
 | crossings | every crossing listed with its scheme | 8 of 8 items pass on pass-5's routed database (so-p5-logic); 8 of 9 items on pass-3's stitched database standing in for the final one, the ninth the stale pending row (removed) | so-p5-logic; crossings-s2 |
 | make signoff time | at most 6 hours from a clean checkout | not yet measured end to end; pass-4 stages at four threads, two revisions and other runs side by side: synthesis 10.2 min, grid 4.9 min, global placement 8.6 min, place 62 to 65 min, clock tree 66 to 69 min (the reworked tree 77 min), global route 54 min (83 min with the router's timing options, commit 27546f3); first pass: detailed route 3.5 h, sign-off 3 h 16 min; pass-4's detailed route of revision A bounded at nine passes 4 h 53 min at 11 threads, with the violations at the L's corner not converging; pass-5 (both revisions, CI and sign-off checks side by side): global placement 13.7 min, place 74.6 min, tree 72.2 min and bounded repair 55.4 min (the repair had not been seen to end before) | pass-4; route-a6; signoff-a6; route-p4-td3; place-p5; cts-pass5 |
-| sign-off | SIGNOFF PASS | on pass-5's routed database before any ECO repair (route-pass5, runs so-p5-logic and so-p5-layout): size, structure, equiv, crossings, rtl, grid, placement and macros pass, antenna not applicable, lvs open (35 shorts where the router left its violations over map 3, 55 M2 shapes of the database missing from the GDS), the routing check stopped without a verdict; timing (so-p5-timing): parasitics, corners, sdc, constrained and exceptions pass, clocks open on 2 of 1,973 port registers (58.0 ps against 50 ps, clock slew passes), slack and electrical open (see core clock); DRC, function, power and ir not run; on route-a6 (run signoff-a6): design, bench, coverage (98.9% lines, 97.6% branches) and mutants pass; antenna, structure, placement, equiv, gate simulation, grid, parasitics, corners, power, ir, sdc, constrained, exceptions and macros pass but for pending rows left from before, now removed; rtl, slack, electrical (3,488 slew pins at SS), clocks (port skew 95.3 ps), crossings (112 unlisted, entries added since), lvs (81 shorts) and drc (18,984 M7 width markers at the grid's via stacks) are open, as are routing (the router's violations) and record; goals pass; the workload's power is 104.61 mW. On pass-4's routed database rtl passes (every output, next state, clock, reset and SRAM input matched, 8 of 136,570 points by random runs; signoff-rtl-p4), and power (113.5 mW) and ir pass (signoff-ir-p4) | so-p5-logic, so-p5-layout, so-p5-timing; signoff-a6; mut-d273a11; early-a6; signoff-rtl-p4; signoff-ir-p4 |
+| sign-off | SIGNOFF PASS | on pass-5 with M6 reduced over map 3 after the Vt ECO (fin-m3, run so-m3-logic): size, structure, equiv, crossings and rtl pass; on pass-5's routed database before any ECO repair (route-pass5, runs so-p5-logic and so-p5-layout): size, structure, equiv, crossings, rtl, grid, placement and macros pass, antenna not applicable, lvs open (35 shorts where the router left its violations over map 3, 55 M2 shapes of the database missing from the GDS), the routing check stopped without a verdict; timing (so-p5-timing): parasitics, corners, sdc, constrained and exceptions pass, clocks open on 2 of 1,973 port registers (58.0 ps against 50 ps, clock slew passes), slack and electrical open (see core clock); DRC, function, power and ir not run; on route-a6 (run signoff-a6): design, bench, coverage (98.9% lines, 97.6% branches) and mutants pass; antenna, structure, placement, equiv, gate simulation, grid, parasitics, corners, power, ir, sdc, constrained, exceptions and macros pass but for pending rows left from before, now removed; rtl, slack, electrical (3,488 slew pins at SS), clocks (port skew 95.3 ps), crossings (112 unlisted, entries added since), lvs (81 shorts) and drc (18,984 M7 width markers at the grid's via stacks) are open, as are routing (the router's violations) and record; goals pass; the workload's power is 104.61 mW. On pass-4's routed database rtl passes (every output, next state, clock, reset and SRAM input matched, 8 of 136,570 points by random runs; signoff-rtl-p4), and power (113.5 mW) and ir pass (signoff-ir-p4) | so-m3-logic; so-p5e-timing; so-p5-logic, so-p5-layout, so-p5-timing; signoff-a6; mut-d273a11; early-a6; signoff-rtl-p4; signoff-ir-p4 |
 
 ## RTL freeze
 
