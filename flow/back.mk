@@ -85,11 +85,10 @@ detail_route: route_repair
 # database through both. The route takes the router's threads and lock.
 ECO_ROUNDS ?= 1
 ECO_SETUP_ITERATIONS ?= 600
-# The Vt mode is the default: the route mode's repairs did not survive the
-# route of every net that this router needs (eco-p5-4: -31.4 ps before the
-# route, -157.7 ps after it), while Vt swaps keep the wires (eco-m3-2: -111.4
-# to -92.1 ps on route-m3).
-ECO_MODE ?= vt
+# The Vt mode is not the default: on route-m3 it left 1,914 nets with no or
+# partial wires, the nets of its 678 swapped cells (so-m3-timing, parasitics),
+# most likely dropped by the global router's incremental update around it.
+ECO_MODE ?= route
 
 eco_repair: detail_route
 	@$(STAGE) eco_repair $(BUILD_DIR)/5_3_eco_repaired.odb flow/eco.tcl flow/settings.tcl flow/corners.tcl constraints/flow.sdc \

@@ -417,7 +417,7 @@ The wires stay those of route-m3, so these figures hold after the stage; the set
 The finish stage (28.3 min, 16.4 GB) and GDS followed (run fin-m3): on the extracted wires setup -92.4 ps at SS (TNS -7,336.4 ps), hold -2.1 ps at SS and -11.0 ps at FF, 732 pins over the slew limit, the worst clock-tree slew 220.1 ps at a leaf buffer's input, and the flow's own static drop at the tool's default activity 3.11% on VDD and 3.77% on VSS (the sign-off's ir check, with the workload, was not run).
 Its database and GDS now stand in revision A's build folder in place of route-pass5's (copied; the stage records match, since the committed scripts are those of the run).
 The sign-off's logic subset on it (run so-m3-logic, ``--only logic -j 8``, 25.8 min) passes size, structure, equiv, crossings and rtl, so the 678 swaps and the repairs since pass-5's netlist keep the logic; ``frozen`` is not applicable in revision A's configuration.
-The timing subset (so-m3-timing) was started at the end of the session and has no verdict in this record.
+The timing subset (so-m3-timing, ``-j 6``) then found **1,914 of 253,122 loaded nets with no or partial parasitics** (unrouted or open) at every corner, about the nets of the 678 swapped cells: the Vt mode's ``global_route -start_incremental`` and ``-end_incremental`` around the swaps, added after eco-m3-1, most likely removed those nets' detailed wires, so eco-m3-2's and fin-m3's figures are not those of a complete route and the Vt mode is not the default (``flow/back.mk``); not yet read further. The same run's partial items: setup -92.4 ps at SS (268 endpoints, a reset tap into an ingress gate clone's enable), hold -11.0 ps at FF (84 endpoints), shift hold -36.3 ps at SS (``cfg_rst_n`` into the status crossing's synchronizers through their synchronous reset, 48 endpoints), 732 slew pins at SS, 328 ports without a buffer (this mode adds none); corners pass; its clocks, sdc, constrained and exceptions items had not ended when the session closed.
 
 .. image:: route-m3-final.png
    :width: 80%
