@@ -146,7 +146,8 @@ The west pins lie at x 0.150, the south pins at y 0.150 and the north pins at y 
 
 The budget of an interface is its maximum input delay and its maximum output delay, with a minimum of 0 for both, in functional mode.
 Because it counts from the mean clock arrival at the block's registers and not from the clock port, the top must read it together with the block's insertion delay (see Clocks).
-In functional mode ``scan_in`` and ``scan_out`` are timed at 500 ps on ``clk``, and in shift mode all ports get 2 ns of the 10 ns ``scan_clk`` cycle.
+In functional mode ``scan_out`` is timed at 500 ps on ``clk``, and each ``scan_in`` at 500 ps on the clock of the registers that it reaches, which is ``cfg_clk`` for a chain that starts on a ring register and ``clk`` for the others.
+In shift mode all ports get 2 ns of the 10 ns ``scan_clk`` cycle.
 Each input is assumed to be driven by a ``BUFx4_ASAP7_75t_L``, and each output to see 3 fF, which is one ``BUFx4`` input and about 15 um of wire across the abutment.
 
 Revision B pins
@@ -214,6 +215,7 @@ In shift mode ``test_mode`` is held high and ``scan_en`` is left free, and all r
 
 Each crossing between ``clk`` and ``cfg_clk`` lands on a two-flop synchronizer or on data that a handshake holds steady, and the block's constraints bound these paths.
 At the top the two clocks can therefore be treated as asynchronous.
+They must run at their rated 1.0 GHz and 250 MHz, in any phase relation, and other frequencies are not specified, because the crossings and the reset lengths rely on ``clk`` being the faster clock.
 
 Behind its mux the core tree feeds the 956 clock gates and their clones, each an ``ICGx4`` that drives a cluster of at most 24 registers within 30 um.
 The ring's tree is delayed after its mux until its median arrival lies within 12 ps of the core's, which matters only in shift mode, where ``scan_clk`` drives both trees.
@@ -295,9 +297,14 @@ Starting an allocation
 Software sends a descriptor of 24 beats of 64 bits on ``in_desc_`` and then the allocation's LLRs on ``in_llr_``.
 The LLRs are accepted only after the descriptor has been received completely, and ingress may then hold ``in_llr_ready`` low for up to 16 ``clk`` cycles after the descriptor's last beat while it prepares the placement of the allocation.
 A descriptor whose last beat is accepted at least 16 cycles before the allocation's first LLR is offered therefore costs no cycle, and a descriptor sent while the previous allocation's LLRs still arrive is prepared in that time.
-Up to four allocations can have their descriptor accepted and their part 1 not yet decoded.
-Apart from this window, ingress sustains 16 LLRs a cycle and holds ``in_llr_ready`` low only for the reasons that the interface document gives (section Timing at the ports).
-The report of a 512-bit part 1 with a 53-bit payload comes 2,148 cycles after its last part-1 LLR when the decoder is idle (bench run ``test=sizes``), and the first ``p2_`` beat is offered at most 8 cycles after the report, when ``p2_ready`` is high and the stream is idle.
+Up to four allocations can have their part 1 not yet decoded, and at most three of them can have LLRs still to arrive, so the LLRs of an accepted descriptor must not be held back until a later descriptor is accepted.
+Ingress sustains 16 LLRs a cycle for allocations of about 34 beats or more, and accepts shorter ones at about one every 33 cycles.
+Apart from the preparation window it holds ``in_llr_ready`` low only for the reasons, and for the times, that the interface document gives (section Timing at the ports).
+
+The report of a 512-bit part 1 with a 53-bit payload comes 2,148 cycles after its last part-1 LLR for the code that the reference model builds (bench run ``test=sizes``), when the decoder is idle, the beat does not wait in ingress's input queue, and fewer than eight older allocations still have packets to send (UCIDMX specification, section Decode latency).
+The count depends on the number of even positions among the code's most reliable ones, so the code that TS 38.212 builds has its own count.
+The first ``p2_`` beat is offered at most 8 cycles after the report only when ``p2_ready`` is high, the first 16 part-2 LLRs of the chosen candidate lie in its first part-2 word and the word after it, and the earlier packets have ended and those words' LLRs have been accepted at least 12 cycles before the report (interface document, section Timing at the ports).
+Each further word that the first beat needs adds one or two cycles, so a part 2 spread thinly over the stored LLRs misses the bound.
 
 Power
 -----
@@ -323,10 +330,9 @@ Sign-off measures it with the supply held ideal at the block's M9 pins.
 The 3% is therefore the block's own share, and the drop of the chip's grid up to those pins comes on top of it.
 No figure is set here for the chip's total drop or for its grid's share of it.
 
-The current two-column grid is estimated at about 1.2% on ``VDD`` and 2.0% on ``VSS`` at the workload's current (run ir-grid).
-That estimate scales the flow's analysis of route-a6, which read 3.01% and 3.67% with the tool's default activity of 0.265 W on the earlier grid, and it is not a measurement.
-On that earlier grid the sign-off's ``ir`` check passed at the workload's 104.61 mW (run signoff-a6), and its figure is not in the record.
-The sign-off's ``ir`` check has not yet run on the current grid, because it needs a routed database.
+On the current two-column grid the sign-off's ``ir`` check passed with the workload's 113.5 mW at TT, at 1.00% on ``VDD`` and 0.74% on ``VSS``, both worst at the decoder's path memories (run signoff-ir-p4, on pass-4's routed database).
+The check reports that the memories' share of the power comes only from their Liberty models, so its figures are estimates.
+That route was not clean (22,693 router violations around the L's inner corner, away from the worst drops), and the grid has not changed since.
 
 The abstract obstructs every layer up to ``Pad`` over the whole L, and the M9 straps end at the core edge, 2.16 um inside the die edge.
 How the chip's grid connects to the straps has therefore not been settled, and no top-level tool has tried it.

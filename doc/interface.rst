@@ -3,6 +3,7 @@ UCIDMX interface
 
 UCIDMX is seen from outside through five valid/ready interfaces, a register ring, and the clock, reset and test ports.
 A transfer happens on a rising edge of the interface's clock at which valid and ready are both high.
+On every interface a valid that has been raised stays high, with its data unchanged, until the transfer.
 Every output of an interface comes from a register, and every ``valid`` and ``ready`` output is low while its clock domain is in reset.
 Nothing is accepted or offered in the cycle in which the domain's synchronized reset is asserted, and no output changes when an input changes in the same cycle.
 
@@ -25,6 +26,9 @@ scan_en       in    1     scan shift enable, also the test enable of every clock
 scan_in       in    16    scan chain inputs
 scan_out      out   16    scan chain outputs (driven low until scan chains are stitched)
 ============= ===== ===== ==============================================================
+
+``clk`` and ``cfg_clk`` run at their rated 1.0 GHz and 250 MHz, in any phase relation to each other.
+Other frequencies are not specified, because the crossings and the resets rely on ``clk`` being the faster clock.
 
 LLR input (west edge, ``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -99,7 +103,9 @@ Allocation flow
 ---------------
 
 Software sends one descriptor and then the allocation's LLRs.
-The descriptor of the next allocation can be sent at any time, also while the LLRs of earlier allocations are still arriving, and the block holds up to four allocations whose descriptor has been accepted and whose part 1 has not been decoded.
+The descriptor of the next allocation can be sent at any time, also while the LLRs of earlier allocations are still arriving.
+The block holds up to four allocations whose part 1 has not been decoded, of which at most three have LLRs still to arrive, and beat 0 of a further descriptor waits.
+The LLRs of an accepted descriptor must therefore not be held back until a later descriptor is accepted, because that descriptor can wait for them.
 The LLRs of an allocation are accepted only after its descriptor has been completely received, and ingress may hold them back for up to 16 cycles after the descriptor's last beat while it prepares the placement. A descriptor sent ahead, while earlier LLRs still arrive, is prepared in that time, so back-to-back allocations see no such stall.
 Allocations leave in the order in which their descriptors arrived, one report on ``rpt_`` and one packet on each of ``p2_`` and ``sch_``.
 Reports and stream packets are separate interfaces and their relative order is free.
@@ -163,7 +169,7 @@ LLR stream and classification
 -----------------------------
 
 The LLRs of an allocation arrive in the order of the multiplexed codeword of TS 38.212, section 6.2.7: symbol by symbol, resource element by resource element in increasing order, and R LLRs for each resource element.
-They are packed 16 to a beat, and the last beat of an allocation carries the remaining (S mod 16, or 16) LLRs in its low lanes, where S is the sum over symbols of ``re_count`` times R.
+They are packed 16 to a beat, and the last beat of an allocation carries the remaining (S mod 16, or 16) LLRs in its low lanes, where S is the sum over symbols of ``re_count`` times R, and the lanes above them are ignored.
 ``in_llr_last`` must be high on that beat only.
 The block counts beats itself, and a mismatch of ``last`` sets the sticky ``llr_error`` bit of STATUS.
 
@@ -214,18 +220,55 @@ When part 1 is truncated (see Stall rule), the report has payload 0, ``rpt_lengt
 Timing at the ports
 -------------------
 
-- The first beat of the ``p2_`` packet is offered at most 8 ``clk`` cycles after the CRC verdict of its allocation, where the verdict is the cycle in which the report is first offered, provided that ``p2_ready`` is high and the ``p2_`` compactor has finished every earlier allocation.
-- The decoder's cycle count from the allocation's last part-1 LLR to the verdict is given in the specification as a function of N and ``PE_PER_PATH``.
-- Ingress sustains 16 LLRs a cycle. It holds ``in_llr_ready`` low only when the allocation's descriptor has not been received or is in its preparation window, when the slot buffer is full, or when a part 1 ends while the snapshot register and both channel-memory halves hold codewords (one of them possibly being decoded), so that the decoder is more than two allocations behind.
+The stored LLRs of an allocation are held in words of 32 in stream order, so word k of the allocation holds its stored LLRs 32k to 32k + 31, and each word has a low and a high half of 16.
+A candidate's first part-2 word is the word that holds its first part-2 LLR.
+
+The first beat of the ``p2_`` packet is offered at most 8 ``clk`` cycles after the CRC verdict of its allocation, where the verdict is the cycle in which the report is first offered, when all of the following hold:
+
+- ``p2_ready`` is high from the verdict until that beat.
+- The first 16 part-2 LLRs of the chosen candidate, or all of them if there are fewer, lie in its first part-2 word and the word after it.
+- The ``p2_`` compactor sent the last beat of every earlier allocation, and the allocation's stored LLRs up to the end of the word after the candidate's first part-2 word were accepted, at least 12 cycles before the verdict.
+- The block has classified those two words for the candidate. It does so from the descriptor alone, but early in an allocation it can trail the LLRs while it places the allocation's part 2 (Map builder, section Placement of part 2).
+
+Each further word that the first beat needs adds one cycle, or two when both of its halves hold part-2 LLRs, so a part 2 spread thinly over the stored LLRs misses the bound.
+
+The number of cycles from the beat with an allocation's last part-1 LLR to its verdict is given in the specification (section Decode latency) as a function of N and ``PE_PER_PATH``, with the conditions under which it holds.
+
+Ingress sustains 16 LLRs a cycle for allocations of about 34 beats or more.
+Shorter allocations are accepted at about one every 33 cycles, the time that the block needs to place an allocation's part 2 for every candidate, and descriptors at most at one every 24 cycles.
+Apart from this rate, ingress holds ``in_llr_ready`` low only in the cases below.
+While the descriptor is missing or being prepared, ready is high again at most 16 cycles after the descriptor's last beat, and in every other case ready rises at most 6 cycles after the case has ended, because the space check, the beat pipeline and ready are registered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - case
+     - end of the case
+   * - the allocation's descriptor has not been received completely, or ingress is preparing it (see Allocation flow)
+     - at most 16 cycles after the descriptor's last beat
+   * - the slot buffer is full
+     - the compactors pass the oldest words of the buffer (see Stall rule and truncation)
+   * - a part 1 ends while the snapshot register and both channel-memory halves hold codewords (one of them possibly being decoded), so that the decoder is more than two allocations behind
+     - the decoder has freed a channel-memory half and the snapshot has been copied into it
+   * - eight older allocations still have packets to send and a ninth has begun to arrive, so the first beat of a further allocation waits
+     - the oldest of the eight has sent the last beats of both its packets
+   * - part-1 recovery holds the first part-1 beat of an allocation while the allocation before last is still being copied into the channel memory (Part-1 rate recovery, section Input holds)
+     - at most 33 + N/4 cycles after the beat with that allocation's last part-1 LLR was accepted (N its code length), plus the cycles that beat waited in ingress and one cycle for each decoder read during the copy
+   * - part-1 recovery holds the part 1 of the allocation after a truncated one until the truncated part 1's updates have left its queues
+     - at most 21 cycles after the truncated allocation's report is first offered
 
 Stall rule and truncation
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slot buffer holds 32,768 stored LLRs (1,024 words of 32) and at most 8 allocations.
+The slot buffer holds 32,768 stored LLRs (1,024 words of 32) and the LLRs of at most nine allocations, eight whose packets are not all sent and one more.
+An allocation counts until the last beats of both its packets have been sent.
 Each allocation starts on a word whose address is a multiple of 4.
 Words are freed as both compactors pass them, so an allocation longer than the buffer passes through it once its candidate is known.
 When the buffer is full and the oldest allocation in it is the one arriving, with its part 1 incomplete, no candidate could ever be chosen.
 Ingress then truncates part 1: the allocation is released with its fallback candidate, its report is sent as above, its later part-1 LLRs are accepted and discarded, and its packets carry tag bit 11.
+Ingress decides this in its beat pipeline, where up to four accepted beats can wait behind the decision, so whether a part 1 whose last LLR lies in one of the last four beats accepted before the full buffer stops ingress counts as complete is free.
+Bit 8 of the report's tag says which.
 
 Register ring
 -------------
@@ -268,10 +311,12 @@ Unused bits read as 0.
 STATUS, ALLOCS, CRC_FAILS and TRUNCS are samples of core registers, taken together and carried to ``cfg_clk`` by a handshake that repeats continuously.
 A read returns the most recent sample, which is at most 40 ``clk`` cycles plus 8 ``cfg_clk`` cycles old while both domains run.
 ``idle`` is set when the core holds no allocation.
+An allocation is held from the first accepted beat of its descriptor until its report and both its packets have been sent.
 ``desc_error`` and ``llr_error`` are sticky until the core reset.
 ``core_enable`` is the value of ``enable`` that the core is using.
 
 CTRL is carried to the core by the same kind of handshake.
+A write of CTRL reaches the core, and STATUS.core_enable, within 12 ``clk`` plus 6 ``cfg_clk`` cycles after the node accepts it.
 The core applies ``enable`` between descriptors: a descriptor whose first beat has been accepted is completed, and allocations already accepted go on to their end.
 
 Resets

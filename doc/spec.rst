@@ -206,7 +206,8 @@ The decoder is a successive-cancellation list decoder with four paths on the cod
 Decode latency
 --------------
 
-An allocation's report is first offered 39 + N/4 + C cycles after the cycle in which the beat holding its last part-1 LLR is transferred on ``in_llr_``, when the decoder and the report queue are idle.
+An allocation's report is first offered 39 + N/4 + C cycles after the cycle in which the beat holding its last part-1 LLR is transferred on ``in_llr_``, when the decoder and the report queue are idle, the beat does not wait in ingress's input queue, and fewer than eight older allocations still have packets to send.
+The first two beats of an allocation that ingress starts from idle wait up to 4 cycles in that queue for their class bits, and beats wait there while the slot buffer is full.
 The parts of this count are given by the units' sections.
 
 ============================================= ==================
@@ -220,7 +221,9 @@ selector, to the first cycle of ``rpt_valid`` 4
 ============================================= ==================
 
 C is the decoder's count, 2R + sum of 2\ :sup:`n-s+1` D\ :sub:`s` for s from 2 to n - 1, + N/2 + M + 3K + 4, with the pass lengths R and D\ :sub:`s`, the number M of even information or parity-check positions and the data leaves K as the decoder's section defines them (``model/decode_cycles.py`` computes it).
-At ``PE_PER_PATH`` = 4 a 512-bit code with A = 53 gives C = 1,981 and a report 2,148 cycles after the last part-1 beat (bench run ``test=sizes``), while the slot buffer holds 2,048 cycles of ingress at full rate. An allocation that keeps storing at full rate after a 512-bit part 1 can therefore stall ingress by up to about 100 cycles before its verdict frees words, which is the case the requirements allow, a decode that outlasts the buffer.
+At ``PE_PER_PATH`` = 4 the code that the reference model builds by polarization weight for N = 512, A = 53 and E = 1,024 has M = 25 and gives C = 1,981 and a report 2,148 cycles after the last part-1 beat (bench run ``test=sizes``).
+These figures belong to the model's construction. Here M counts the even positions among the 64 most reliable ones, and each of them adds a cycle to C, so the code that TS 38.212 builds from its reliability sequence has its own figure.
+The slot buffer holds 2,048 cycles of ingress at full rate. An allocation that keeps storing at full rate after a 512-bit part 1 can therefore stall ingress by up to about 100 cycles before its verdict frees words, which is the case the requirements allow, a decode that outlasts the buffer.
 The decoder takes the next codeword two cycles after its verdict is taken (Polar decoder, section Handshake), and each decoder read of the channel memory during a copy adds one cycle to the part-1 recovery step.
 
 Size

@@ -114,7 +114,7 @@ rr-m3          1ef973e route repair     -36.0      -539.3         9.0    0      
 route-m3       1ef973e detailed route   --         --             --     --        3     --           ``pass-5.rst``: from rr-m3, 14 threads, nine passes, 90.7 min, 30.1 GB; nothing over map 3 (route-pass5: 535); two M2 markers at the notch corner, one M6 over map 0
 eco-m3-1       334e516 ECO              stopped    stopped        --     --        3     --           ``pass-5.rst``: Vt mode on route-m3; segmentation fault in the global router's callback on the first swap
 eco-m3-2       597ef33 ECO              -92.1      -12,269.4      -10.7  --        3     --           ``pass-5.rst``: Vt mode, router opened around it; 678 swaps; 1,914 nets left without complete wires (so-m3-timing); 23.1 min
-fin-m3         597ef33 GDS              -92.4      -7,336.4       -11.0  --        3     --           ``pass-5.rst``: finish and GDS of eco-m3-2; 732 slew pins; flow's own drop 3.11% VDD, 3.77% VSS at default activity
+fin-m3         597ef33 GDS              -92.4      -7,336.4       -11.0  --        3     --           ``pass-5.rst``: finish and GDS of eco-m3-2; these figures and eco-m3-2's do not stand, because 1,914 nets of the database had no complete wires (so-m3-timing); 732 slew pins; flow's own drop 3.11% VDD, 3.77% VSS at default activity
 so-m3-logic    597ef33 sign-off         --         --             --     --        --    --           ``pass-5.rst``: ``--only logic`` on fin-m3: size, structure, equiv, crossings and rtl pass (25.8 min)
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 

@@ -153,6 +153,15 @@ The bound of 8 cycles in UCIDMX interface, section Timing at the ports, therefor
 - the first 16 part-2 LLRs of the allocation, or all of them when there are fewer, lie in the first part-2 word and the word after it.
 
 A first beat that needs a third word is offered one or two cycles later for each further word (one for each half that holds selected LLRs), and a part 2 whose first LLRs are spread over many words cannot meet the bound with any beat of 16.
+
+At the ports, the second condition needs the stored LLRs up to the end of the word after the first part-2 word to have been accepted at least 12 cycles before V, for the reasons below.
+Ingress writes a word in the fourth cycle after the cycle in which the beat that completes it is accepted, or in the fifth for the rest of an allocation's final beat (Ingress, section Word packing), and the prefetch can read it from the next cycle.
+Before the verdict the prefetch reads the first words of all four candidates through one port, one a cycle and the lowest candidate first, and an ingress write into the same bank can take one more cycle.
+Consecutive words lie in consecutive banks, so such a write needs the jump of an allocation's first word to a multiple of 4, and only one allocation can start in that time.
+The chosen word is therefore read at most 10 cycles after its beat was accepted, and it is held 2 cycles after the read.
+The map rows are read through each builder's own port once ``map_written`` has passed them, the row of the first word first and, when that word ends its row, the next row in the cycle in which the first is held, and each is held 2 cycles after its read.
+The first row must therefore be written at least 4 cycles before V and the next row at least 2, plus one cycle for each map write that takes the builder's port meanwhile.
+The part-2 compactor's reads win over the prefetch, so the interface also asks for the earlier packets to have ended 12 cycles before V.
 The top-level bench of ``signoff run signoff/ucidmx.toml --only design,bench`` reports the largest verdict-to-first-beat count as figure ``bench_p2_latency_max``.
 
 Compactor

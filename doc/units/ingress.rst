@@ -94,7 +94,8 @@ The entry is complete once word 15 is written, one cycle after beat 23, and an e
 The decoder reads the parameters only when the part 1 of the allocation has been recovered, which is many cycles later.
 ``code_pop`` or a truncation removes the head.
 The two never meet, because a truncated allocation is the oldest one not yet decoded, so the decoder has no verdict to pop.
-Beat 0 of a descriptor is accepted only while at most three earlier descriptors hold an entry, counted from their last beat, so slot 3 has been emptied by the time word 0 is written.
+Beat 0 of a descriptor is accepted only while at most three earlier descriptors hold a code-parameter entry, counted from their last beat, so slot 3 has been emptied by the time word 0 is written.
+Because it also needs empty staging registers, and a prepared descriptor leaves them only for a free allocation entry, at most three descriptors whose entries have not been passed by every reader are held, two in the entries and one staged.
 ``code_head`` and the code index of each allocation count entries modulo 4, and the truncation compares the two.
 The slots and the staging registers are written through clock gates, one for each 64-bit word of each slot.
 
@@ -193,6 +194,9 @@ A beat waits in the input queue, and ``in_llr_ready`` falls once the queue is fu
 - the part-1 output register is full and ``p1_ready`` is low,
 - a word is due and the slot buffer is full.
 
+How long each case lasts at the port is given in the UCIDMX interface, section Timing at the ports.
+When a full buffer frees a word, ``in_llr_ready`` rises up to 6 cycles after the compactors stop needing it, because the release in the selector (up to three registered steps), its copy here, the space check and ready are all registered.
+
 From idle, ``in_llr_ready`` is low for at least 2 cycles after the edge that accepts the descriptor's last beat (load of the allocation entry, then the registered ready), and for up to about 9 cycles when the spaced symbol of the second hop lies late.
 The first two beats then fill the input queue, and ``in_llr_ready`` is low for 4 more cycles until the first class bits arrive (walker start, walker output and the three classifier stages).
 The unit testbench measured exactly this for the first allocation of the short case, 2 cycles before the first beat and 4 after the second, 6 cycles in all.
@@ -210,6 +214,8 @@ Ingress truncates part 1 of the allocation in stage 2 when every condition below
 - Its part 1 is incomplete, every part-1 beat that has arrived has been handed over, and no record is waiting.
 
 In that cycle the code-parameter entry is removed, ``p1_abort`` is pulsed in the next cycle, and ``trunc_valid`` is offered until ``trunc_ready``.
+The decision is made for the beat in stage 2, while up to four later beats that have been accepted wait behind it, two in stage 1 and two in the input queue.
+A part 1 whose last LLR lies in one of them can therefore be truncated although all of it has crossed the port.
 The allocation's later part-1 LLRs are accepted and dropped, and its stored LLRs, records and map chunks go on as before.
 The stall ends when the selector releases words with the fallback candidate.
 

@@ -47,6 +47,8 @@ Placement of part 2
 When ``plan_valid`` is high and one of its two plan slots is free, the builder runs ``symbol_placement`` on the free element counts of the plan and its own part-2 shares of the two hops.
 The free elements of a symbol are those that part 1 did not take, numbered j' as in the interface document, section LLR stream and classification.
 After about 29 cycles the results go into the free slot and ``plan_done`` rises, and it falls again with ``plan_ack``.
+The allocation's chunks are classified only after that, so when an allocation finds the builders idle, its map starts nearly 30 cycles later than ingress can accept its LLRs.
+The map then trails the stored LLRs until the builder has caught up, at 18 or more LLRs a cycle for every full chunk against the 16 that ingress takes.
 A slot holds the full and spaced symbols, d, (q - 1) d, the mark pattern and the step of each hop, R, and whether the candidate has no part 2 in the allocation.
 Two slots let the builder place one allocation while it classifies the previous one.
 

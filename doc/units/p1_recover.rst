@@ -151,10 +151,10 @@ The beat pipeline is empty one edge after ``reset`` rises, so a reset of the spe
 Every clock gate is enabled by ``reset``, so one edge of the synchronized reset clears the unit, and the minimum reset length of the specification covers it.
 The contents of the channel memory are not cleared.
 
-Differences from the specification
-----------------------------------
+Input holds
+-----------
 
-The stall rule of the interface allows a stall only when a part 1 ends while the snapshot register and both channel-memory halves hold codewords.
-This unit also holds the first beat of an allocation while an earlier part 1 has ended and the snapshot still holds the allocation before it, although a half is free.
+Besides the case in which a part 1 ends while the snapshot register and both channel-memory halves hold codewords, this unit holds the first beat of an allocation while an earlier part 1 has ended and the snapshot still holds the allocation before it, although a half is free.
 The hold ends when the copy has read its last word, at most ``QUEUE_DEPTH`` + N/4 + 7 cycles after the earlier allocation's last beat reached the queues, plus one cycle for each decoder read during the copy.
 After ``p1_abort`` it also holds the next allocation until the dropped updates have left the queues, at most ``QUEUE_DEPTH`` + 14 cycles after ``p1_abort``.
+The UCIDMX interface, section Timing at the ports, gives both holds as seen at ``in_llr_ready``.

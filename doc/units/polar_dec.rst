@@ -141,8 +141,9 @@ M is the number of even positions i at which u\ :sub:`i` is an information or pa
 The 4 counts the start cycle and the three cycles of the verdict.
 The function ``decode_cycles`` of the model gives the same count.
 
-For N = 512 and A = 53 (K = 64) the formula gives 1,956 + M cycles at P = 4.
-With the code that TS 38.212, section 5.3.1.2 builds for 1,024 rate-matched bits (M = 25), it gives the counts below.
+For N = 512 and A = 53 (K = 64) the formula gives 1,956 + M cycles at P = 4, where M counts the even positions among the 64 most reliable ones.
+The reference model orders the positions by polarization weight, not by the reliability sequence of TS 38.212, section 5.3.1.2, and its code for 1,024 rate-matched bits has M = 25, which gives the counts below.
+The code that TS 38.212 builds has its own M, and so its own count.
 
 =============== ======== ==================
 ``PE_PER_PATH`` cycles   source
