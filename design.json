@@ -87,7 +87,8 @@
       "+test=reset_core +seed=8",
       "+test=reset_cfg +seed=9",
       "+test=reset_both +seed=10",
-      "+test=ring +seed=11"
+      "+test=ring +seed=11",
+      "+test=release +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -198,7 +198,7 @@ The decoder is a successive-cancellation list decoder with four paths on the cod
 - A node of 2\ :sup:`s` LLRs α gives its left child f(α\ :sub:`i`, α\ :sub:`i+h`) and, once the left child's partial sums β are known, its right child g(α\ :sub:`i`, α\ :sub:`i+h`, β\ :sub:`i`), with h = 2\ :sup:`s-1`. Its own partial sums are the left ones XOR the right ones, followed by the right ones.
 - f(a, b) has magnitude min(\|a\|, \|b\|) and is negative when exactly one of a and b is. g(a, b, 0) = b + a and g(a, b, 1) = b - a, each limited to -127 to 127.
 - At leaf i with LLR λ, the hard decision is 1 when λ is negative. A path's metric grows by \|λ\| when its bit differs from the hard decision. Metrics are exact integers (at most 65,024).
-- Each path has a 5-bit parity-check register, zero at the start, which is rotated at every leaf as in TS 38.212, section 5.3.1.2 (y\ :sub:`0` takes y\ :sub:`1` and y\ :sub:`4` takes the old y\ :sub:`0`). At an information or parity-check leaf the register's y\ :sub:`0` is then XORed with the bit.
+- Each path has a 5-bit parity-check register, zero at the start, which is rotated at every leaf as in TS 38.212, section 5.3.1.2 (y\ :sub:`0` takes y\ :sub:`1` and y\ :sub:`4` takes the old y\ :sub:`0`). At an information leaf that is not a parity-check leaf the register's y\ :sub:`0` is then XORed with the bit, and a parity-check leaf leaves the register unchanged.
 - A frozen leaf sets the bit to 0 and a parity-check leaf to y\ :sub:`0`, on every path.
 - At an information leaf every path p of the P active ones offers bits 0 and 1, as candidates 2p and 2p + 1. The candidates are sorted by metric, then by candidate number, and the first min(2P, 4) survive. The survivor of rank r becomes path r with the state of its parent. Decoding starts with one path.
 - After the last leaf the paths are taken in order of metric, then path number. The bits at information positions that are not parity-check positions, in increasing position, are c\ :sub:`0` to c\ :sub:`K-1`. The first path whose c passes the CRC of TS 38.212, section 5.1 (CRC6 for A up to 19, CRC11 from 20) is chosen, with ``crc_ok`` high. If none passes, the first path is chosen with ``crc_ok`` low. The payload is c\ :sub:`0` to c\ :sub:`A-1`.

@@ -5,10 +5,10 @@ from dataclasses import dataclass
 import numpy as np
 
 from . import descriptor as desc
-from .polar import ListDecoder, decode, f_function, g_function
+from .polar import ListDecoder, decode, f_function, g_function, given_code
 from .rate_matching import LLR_LIMIT, RATE_MATCH_SHORTENING, circular_position, interleaver_order, rate_recover, subblock_index
 from .placement import classify
-from .selection import LANES, lane_word
+from .selection import LANES, lane_word, selecting_value
 from .transmit import AllocationPlan, allocation_llrs, make_descriptor
 from .ucidmx import descriptor_problems, part1_code, run
 
@@ -20,6 +20,9 @@ BANKS = 16
 class Plan(AllocationPlan):
     # faults of part-1 recovery or decoding that must each change the report of a draw with expect "faults"
     faults: tuple = ()
+    # info_mask and pc_mask (bit i for u_i) in place of the model's construction, and a payload with bit i for a_i
+    code: tuple = None
+    payload: int = None
 
 
 # Faults of part-1 recovery that the list decoder corrects in ordinary draws: bit 2 set in the values of lane 6,
@@ -33,6 +36,10 @@ FRAGILE_FAULTS = ((LANE_BIT, 6, 2), (LOST_UPDATE, 2, 15, 3), (OVERWRITTEN, 234))
 # path 1 reads partial sum 3 of the left half as 0. The partial sums that the right half builds on are left correct.
 MISREAD_SUM = "misread sum"
 ROOT_SUM_FAULT = (MISREAD_SUM, 9, 1, 3)
+
+# The code of TS 38.212 for A = 17 and E = 56 (N = 64, puncturing), with its parity-check bits at 44, 49 and 50.
+# Leaves 44 and 49 read the same register cell, which leaf 44 must leave as it is.
+STANDARD_CODE_A17_E56 = (0xfffef880e8800000, 0x0006100000000000)
 
 CASES = {
     "workload": (101, [
@@ -101,6 +108,8 @@ CASES = {
         Plan(prbs=2, symbols=2, dmrs=(), payload_bits=12, e_part1=32, part2=(24, 48, 8, 0), candidate=1, fallback=3),
         Plan(prbs=25, symbols=4, dmrs=(), payload_bits=53, e_part1=600, part2=(200, 400, 600, 800), candidate=1, fallback=0,
              sigma=2.0, expect="faults", faults=(ROOT_SUM_FAULT,)),
+        Plan(prbs=4, payload_bits=17, e_part1=56, part2=(100, 200, 300, 400), candidate=2, fallback=1, sigma=0.0,
+             code=STANDARD_CODE_A17_E56, payload=0x1cfc6),
     ]),
     "overlap": (108, [
         Plan(prbs=4, symbols=4, payload_bits=40, e_part1=96, part2=(48, 96, 144, 0), candidate=1, fallback=0),
@@ -114,6 +123,11 @@ CASES = {
         Plan(prbs=80, qm=8, symbols=7, hopping=True, hop_symbol=6, payload_bits=20, e_part1=400, part2=(4000, 8000, 0, 1600),
              candidate=0, fallback=1, expect="truncated"),
         Plan(prbs=4, payload_bits=12, e_part1=32, part2=(96, 48, 144, 0), candidate=2, fallback=0),
+    ]),
+    "release": (109, [
+        Plan(prbs=4, payload_bits=12, e_part1=32, part2=(200, 400, 100, 300), candidate=0, fallback=1),
+        Plan(prbs=4, payload_bits=12, e_part1=32, part2=(0, 0, 0, 0), candidate=2, fallback=0),
+        Plan(prbs=64, qm=4, dmrs=(2, 11), payload_bits=12, e_part1=64, part2=(1944, 3888, 972, 2916), candidate=0, fallback=2),
     ]),
 }
 
@@ -281,12 +295,25 @@ def write_hex(path, words, digits):
             handle.write("%0*x\n" % (digits, word))
 
 
+def fixed_payload(descriptor, plan):
+    # the candidate table is changed so that the value in the selecting field still gives the planned candidate
+    payload = [(plan.payload >> i) & 1 for i in range(plan.payload_bits)]
+    value = selecting_value(payload, descriptor.select_offset, descriptor.select_width)
+    descriptor.cand_table = (descriptor.cand_table & ~(3 << 2 * value)) | (plan.candidate << 2 * value)
+    return payload
+
+
 def build_case(name, seed, plans, folder):
     rng = np.random.default_rng(seed)
     descriptor_words = []
     llr_words = []
     for index, plan in enumerate(plans):
         descriptor, code, payload = make_descriptor(plan, (seed + index) & 0xff, rng)
+        if plan.code:
+            code = given_code(plan.payload_bits, plan.e_part1, *plan.code)
+            descriptor.info_mask, descriptor.pc_mask = plan.code
+        if plan.payload is not None:
+            payload = fixed_payload(descriptor, plan)
         problems = descriptor_problems(descriptor)
         if problems:
             raise RuntimeError("%s: illegal descriptor %d (%s)" % (name, index, ", ".join(problems)))

@@ -53,13 +53,7 @@ def code_log_for(block_bits, rate_matched_bits):
     return max(min(n1, n2, 10), 5)
 
 
-def construct(payload_bits, rate_matched_bits):
-    block_bits = payload_bits + crc_length(payload_bits)
-    pc_bits = parity_check_bits(payload_bits)
-    code_log = code_log_for(block_bits, rate_matched_bits)
-    size = 1 << code_log
-    mode = rate_match_mode(block_bits, rate_matched_bits, size)
-
+def rate_matching_frozen(size, rate_matched_bits, mode):
     # positions frozen by rate matching, TS 38.212, section 5.3.1.2
     frozen = set()
     if mode == RATE_MATCH_PUNCTURING:
@@ -71,6 +65,16 @@ def construct(payload_bits, rate_matched_bits):
         frozen.update(range(limit))
     elif mode != RATE_MATCH_REPETITION:
         frozen.update(subblock_index(n, size) for n in range(rate_matched_bits, size))
+    return frozen
+
+
+def construct(payload_bits, rate_matched_bits):
+    block_bits = payload_bits + crc_length(payload_bits)
+    pc_bits = parity_check_bits(payload_bits)
+    code_log = code_log_for(block_bits, rate_matched_bits)
+    size = 1 << code_log
+    mode = rate_match_mode(block_bits, rate_matched_bits, size)
+    frozen = rate_matching_frozen(size, rate_matched_bits, mode)
 
     by_reliability = sorted(range(size), key=lambda i: polarization_weight(i, code_log), reverse=True)
     usable = [i for i in by_reliability if i not in frozen]
@@ -93,6 +97,23 @@ def construct(payload_bits, rate_matched_bits):
     pc_mask = np.zeros(size, dtype=bool)
     pc_mask[parity] = True
     return PolarCode(payload_bits, rate_matched_bits, code_log, mode, info_mask, pc_mask)
+
+
+def given_code(payload_bits, rate_matched_bits, info_mask, pc_mask):
+    # masks as integers with bit i for u_i, for a code that the construction above does not build
+    block_bits = payload_bits + crc_length(payload_bits)
+    pc_bits = parity_check_bits(payload_bits)
+    code_log = code_log_for(block_bits, rate_matched_bits)
+    size = 1 << code_log
+    mode = rate_match_mode(block_bits, rate_matched_bits, size)
+    information = [i for i in range(size) if (info_mask >> i) & 1]
+    parity = [i for i in range(size) if (pc_mask >> i) & 1]
+    if info_mask >> size or pc_mask & ~info_mask or len(information) != block_bits + pc_bits or len(parity) != pc_bits:
+        raise ValueError("masks do not fit %d payload bits on N %d" % (payload_bits, size))
+    if rate_matching_frozen(size, rate_matched_bits, mode) & set(information):
+        raise ValueError("masks use positions that rate matching freezes")
+    return PolarCode(payload_bits, rate_matched_bits, code_log, mode,
+                     [i in information for i in range(size)], [i in parity for i in range(size)])
 
 
 class PolarCode:
@@ -132,9 +153,9 @@ def encode(payload, code):
             continue
         if code.pc_mask[i]:
             u[i] = register[0]
-        else:
-            u[i] = block[k]
-            k += 1
+            continue
+        u[i] = block[k]
+        k += 1
         register[0] ^= int(u[i])
     return polar_transform(u)
 
@@ -257,7 +278,7 @@ class ListDecoder:
         llr = int(path.alpha[0][0])
         if bit != (1 if llr < 0 else 0):
             path.metric += abs(llr)
-        if self.code.info_mask[index]:
+        if self.code.info_mask[index] and not self.code.pc_mask[index]:
             path.register[0] ^= bit
         path.bits.append(bit)
         path.beta[0] = np.array([bit], dtype=np.int32)

@@ -202,7 +202,7 @@ def single_path_reference(channel, info_mask, pc_mask):
             bit = 0
         if bit != hard:
             state["metric"] += abs(llr)
-        if info_mask[index]:
+        if info_mask[index] and not pc_mask[index]:
             state["register"][0] ^= bit
         state["bits"].append(bit)
         return [bit]

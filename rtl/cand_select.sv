@@ -686,13 +686,14 @@ module cand_select (
   assign next_start = (record_valid[p2_next + 3'd1] && !record_p2_finished[p2_next + 3'd1]) ? record_start[p2_next + 3'd1] : sb_written;
 
   // each candidate's need is registered before the comparison, which is safe because it only grows
-  // an arriving entry is taken at once, because its word can lie below sb_written
+  // an arriving entry is taken at once, because its word can lie below sb_written, and until then
+  // the allocation's first word stands in for it, so the release cannot pass the entry's word
   always_comb begin
     for (int c = 0; c < CANDIDATES; c++) begin
       if (arriving[c] && owed[c] == 3'd0) begin
         candidate_need[c] = first_empty[c] ? next_start : first_word[11*c +: 11];
       end else if (!slot_arrived[c]) begin
-        candidate_need[c] = sb_written;
+        candidate_need[c] = record_start[p2_next];
       end else if (slot_empty[c]) begin
         candidate_need[c] = next_start;
       end else begin
@@ -714,9 +715,15 @@ module cand_select (
   end
 
   // needs are compared by their distance from the current release, so the comparison is right across the wrap
+  // a need more than a buffer's length ahead lies behind the release, and counts as distance 0 so that it wins
   always_comb begin
     for (int c = 0; c < CANDIDATES; c++) begin
-      candidate_offset[c] = counts_held[c] ? need_held[c] - sb_release : 11'h7ff;
+      candidate_offset[c] = need_held[c] - sb_release;
+      if (!counts_held[c]) begin
+        candidate_offset[c] = 11'h7ff;
+      end else if (candidate_offset[c] > 11'd1024) begin
+        candidate_offset[c] = 11'd0;
+      end
     end
     if (candidate_offset[1] < candidate_offset[0]) begin
       low_pair_need = need_held[1];
@@ -752,8 +759,13 @@ module cand_select (
   end
 
   // the part-2 and UL-SCH needs are registered again, so the release lags by up to three cycles, which only holds words longer
+  // a need behind the release (an empty part-2 job points at its own allocation's first word) holds the release
+  // where it is, because taking the other need would pass words that the compactor reads next
+  logic need_behind;
+
   assign p2_offset = p2_need_held - sb_release;
   assign sch_offset = sch_need_held - sb_release;
+  assign need_behind = p2_offset > 11'd1024 || sch_offset > 11'd1024;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -763,8 +775,34 @@ module cand_select (
     end else begin
       p2_need_held <= p2_need;
       sch_need_held <= sch_need;
-      sb_release <= (p2_offset < sch_offset) ? p2_need_held : sch_need_held;
+      if (!need_behind) begin
+        sb_release <= (p2_offset < sch_offset) ? p2_need_held : sch_need_held;
+      end
     end
+  end
+
+  // release checks
+  // an empty part-2 job reads no word, so its pointer is left out
+  logic p2_job_empty;
+
+  always_ff @(posedge clk) begin
+    if (p2_job_accept) begin
+      p2_job_empty <= p2_target_held == 21'd0;
+    end
+  end
+
+  p2_pointer_kept: assert property (@(posedge clk) disable iff (reset)
+    !p2_busy || p2_job_empty || 11'(p2_pointer - sb_release) <= 11'd1024);
+  sch_pointer_kept: assert property (@(posedge clk) disable iff (reset)
+    !sch_busy || 11'(sch_pointer - sb_release) <= 11'd1024);
+  sch_start_kept: assert property (@(posedge clk) disable iff (reset)
+    sch_busy || !record_valid[sch_next] || record_sch_finished[sch_next]
+    || 11'(record_start[sch_next] - sb_release) <= 11'd1024);
+
+  for (genvar c = 0; c < CANDIDATES; c++) begin : release_checks
+    p2_start_kept: assert property (@(posedge clk) disable iff (reset)
+      !slot_arrived[c] || slot_empty[c] || (slot_decided && !slot_cand_select[c])
+      || 11'(slot_word[c] - sb_release) <= 11'd1024);
   end
 
   assign select_idle = record_valid == '0 && !verdict_busy;

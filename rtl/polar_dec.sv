@@ -248,17 +248,13 @@ module polar_dec #(
   logic [3:0][6:0] magnitude_left;
   logic [3:0][6:0] magnitude_right;
   logic [3:0]      beta_zero;
-  logic            left_set;
   logic            left_parity;
   logic            left_data;
-  logic            right_set;
   logic            right_parity;
   logic            right_data;
 
-  assign left_set = node_type[0];
   assign left_parity = node_type[0] && node_type[1];
   assign left_data = node_type[0] && !node_type[1];
-  assign right_set = node_type[2];
   assign right_parity = node_type[2] && node_type[3];
   assign right_data = node_type[2] && !node_type[3];
 
@@ -1055,16 +1051,16 @@ module polar_dec #(
         pointer_inherited[path] = pointer_inherited[path] | ({16{parent[path][other]}} & pointer[other]);
       end
 
-      // the register turns once for every leaf
+      // the register turns once for every leaf, and only a data bit enters it
       parity_left[path] = parity_inherited[path];
       if (update_left) begin
         parity_left[path] = {parity_inherited[path][0], parity_inherited[path][4:1]};
-        parity_left[path][0] = parity_left[path][0] ^ (left_set & bit_left[path]);
+        parity_left[path][0] = parity_left[path][0] ^ (left_data & bit_left[path]);
       end
       parity_next[path] = parity_left[path];
       if (update_right) begin
         parity_next[path] = {parity_left[path][0], parity_left[path][4:1]};
-        parity_next[path][0] = parity_next[path][0] ^ (right_set & bit_right[path]);
+        parity_next[path][0] = parity_next[path][0] ^ (right_data & bit_right[path]);
       end
     end
   end

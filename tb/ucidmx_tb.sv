@@ -407,6 +407,7 @@ module ucidmx_tb;
   int desc_gap_percent = 0;
   int llr_gap_percent = 0;
   int ready_low_percent [3] = '{0, 0, 0};
+  bit stream_held [2] = '{0, 0};
   bit llr_wait_first_desc = 0;
   bit llr_wait_previous_report = 0;
   bit llr_overlap = 0;
@@ -568,6 +569,18 @@ module ucidmx_tb;
     return s == 0 ? p2_ready : sch_ready;
   endfunction
 
+  function automatic int packet_first_beat(int s, int a);
+    int packets;
+    int i;
+    packets = 0;
+    i = 0;
+    while (packets < a) begin
+      packets += int'(expected_beat(s, i)[133]);
+      i++;
+    end
+    return i;
+  endfunction
+
   task automatic check_stream(int s);
     int packet;
     bit packet_started;
@@ -579,7 +592,7 @@ module ucidmx_tb;
     stream_open[s] = 1;
     while (beat_now[s] < beat_use[s] && !player_abort) begin
       logic [147:0] seen;
-      set_stream_ready(s, !chance(ready_low_percent[s]));
+      set_stream_ready(s, !stream_held[s] && !chance(ready_low_percent[s]));
       seen = stream_beat(s);
       if (stream_valid(s) && packet_first_cycle[s][packet] < 0)
         packet_first_cycle[s][packet] = cycle;
@@ -1254,6 +1267,79 @@ module ucidmx_tb;
       fail("the crc_fail case has no CRC failure or no empty part-2 packet to check");
   endtask
 
+  // Allocation 1 has an empty part-2 packet and allocation 2 is longer than the slot buffer, with its part 2 in its
+  // first words. The empty packet is left waiting at p2_ while ingress runs on with sch_ready high, and the words of
+  // allocation 2's part 2 must stay in the buffer, so ingress has to stall before that allocation's last beat.
+  localparam int SLOT_BUFFER_LLRS = 32768;
+  localparam int RELEASE_EMPTY = 1;
+  localparam int RELEASE_LONG = 2;
+  localparam int RELEASE_STALL_CYCLES = 100;
+
+  // margin for beats that ingress has accepted and not yet written to the slot buffer
+  localparam int INGRESS_HELD_LLRS = 1024;
+
+  task automatic test_release();
+    bit ok;
+    bit completed;
+    int empty_beat;
+    int long_sch_beat;
+    int long_stored;
+    load_case("release", ok);
+    if (!ok)
+      return;
+    empty_beat = packet_first_beat(0, RELEASE_EMPTY);
+    long_sch_beat = packet_first_beat(1, RELEASE_LONG);
+    long_stored = alloc_llrs[RELEASE_LONG] - int'(desc_mem[24 * RELEASE_LONG][49:36]);
+    if (alloc_use <= RELEASE_LONG || !p2_mem[empty_beat][133] || p2_mem[empty_beat][132:128] != 0
+        || long_stored <= SLOT_BUFFER_LLRS + INGRESS_HELD_LLRS) begin
+      fail("the release case needs an empty part-2 packet followed by an allocation longer than the slot buffer");
+      return;
+    end
+    play_limit = 8000 + 8 * llr_use + 2500 * alloc_use;
+    stream_held[0] = 1;
+    @(negedge clk);
+    fork
+      play_case(0, 0, completed);
+      begin
+        int stalled;
+        int waited;
+        int accepted;
+
+        // the part-2 packet before the empty one is sent once the UL-SCH packet of the long allocation has begun
+        wait (beat_now[1] > long_sch_beat || players_done >= 5 || player_abort);
+        if (packet_last_cycle[1][RELEASE_EMPTY] < 0 || beat_now[0] != 0)
+          fail("release: the UL-SCH packet of the empty allocation did not pass the held part-2 packet");
+        stream_held[0] = 0;
+        wait (beat_now[0] >= empty_beat || players_done >= 5 || player_abort);
+        stream_held[0] = 1;
+
+        // p2_ready low until ingress stalls or has taken the whole long allocation
+        stalled = 0;
+        waited = 0;
+        while (stalled < RELEASE_STALL_CYCLES && llr_beat_now <= alloc_last_beat(RELEASE_LONG) && waited < 4 * llr_use
+               && players_done < 5 && !player_abort) begin
+          @(negedge clk);
+          waited++;
+          stalled = (in_llr_valid && !in_llr_ready) ? stalled + 1 : 0;
+        end
+        accepted = 16 * (llr_beat_now - alloc_first_beat(RELEASE_LONG)) - int'(desc_mem[24 * RELEASE_LONG][49:36]);
+        if (accepted > long_stored)
+          accepted = long_stored;
+        $display("release: p2_ready low for %0d cycles, %0d of %0d stored LLRs of allocation %0d accepted", waited, accepted,
+                 long_stored, RELEASE_LONG);
+        if (!(p2_valid && p2_last && p2_count == 0))
+          fail("release: the empty part-2 packet was not waiting at p2_ while p2_ready was low");
+        if (llr_beat_now > alloc_last_beat(RELEASE_LONG))
+          fail($sformatf("release: ingress took all %0d stored LLRs of allocation %0d while its part-2 packet waited, more than the slot buffer holds",
+                         long_stored, RELEASE_LONG));
+        else if (stalled < RELEASE_STALL_CYCLES)
+          fail("release: ingress neither stalled nor finished while p2_ready was low");
+        stream_held[0] = 0;
+      end
+    join
+    stream_held[0] = 0;
+  endtask
+
   task automatic test_full_truncate();
     bit completed;
     int truncated;
@@ -1778,6 +1864,7 @@ module ucidmx_tb;
       "reset_cfg": test_reset_cfg();
       "reset_both": test_reset_both();
       "ring": test_ring();
+      "release": test_release();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20)
