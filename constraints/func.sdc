@@ -6,11 +6,15 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # on-chip variation
 # 5% early and late on every cell and net. The SRAM models have one typical
-# view that every corner reads, so the macros get 10% each way.
+# view that every corner reads, so the macros' delays are scaled as the kit's
+# LVT cells scale from TT (BUFx4 and DFFHQNx1, first table entries, printed
+# by scripts/corner_ratios.py): up to
+# 1.44 at SS and down to 0.747 at FF, with the 5% on top. Every corner takes
+# both bounds, because one SDC serves all of them.
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells {fakeram7_256x256/* fakeram_256x128/* fakeram7_256x32/* fakeram7_128x64/*}]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells {fakeram7_256x256/* fakeram_256x128/* fakeram7_256x32/* fakeram7_128x64/*}]
+set_timing_derate -cell_delay -early 0.71 [get_lib_cells {fakeram7_256x256/* fakeram_256x128/* fakeram7_256x32/* fakeram7_128x64/*}]
+set_timing_derate -cell_delay -late 1.51 [get_lib_cells {fakeram7_256x256/* fakeram_256x128/* fakeram7_256x32/* fakeram7_128x64/*}]
 
 # functional mode
 # test_mode low selects clk and cfg_clk at the clock muxes and enables the reset synchronizers

@@ -247,13 +247,9 @@ if {$mode eq "vt"} {
 global_route -start_incremental
 
 # port buffers
-# The sign-off wants a buffer between every port that switches and the logic
-# (electrical: port_buffers); on route-pass5 328 ports met logic directly
-# (so-p5-timing). Each signal port whose net reaches a cell other than a
-# buffer gets one at its pin; the clock inputs, which meet the clock muxes,
-# are left as they are. The repairs below size the new buffers.
-# This belongs before placement; it stands here until the next pass from
-# placement.
+# The placement stage buffers every signal port that meets logic (electrical:
+# port_buffers in the sign-off). A later repair can remove such a buffer, so
+# the rule is applied again here. The repairs below size any new buffer.
 set port_buffer_master BUFx4_ASAP7_75t_L
 set dbu [$block getDbUnitsPerMicron]
 set port_buffers 0
@@ -263,7 +259,7 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
-  if {$name in {clk cfg_clk scan_clk}} {
+  if {$name in {clk cfg_clk}} {
     continue
   }
   set pins {}

@@ -4,6 +4,46 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 read_sdc constraints/flow.sdc
 estimate_parasitics -placement
 
+# port buffers
+# The sign-off wants a buffer between every port that switches and the logic
+# (electrical: port_buffers). Each signal port whose net reaches a cell other
+# than a buffer gets one at its pin, scan_clk too, which meets its clock muxes
+# directly. clk and cfg_clk are left to the clock-tree stage.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} || $name in {clk cfg_clk}} {
+    continue
+  }
+
+  set pins {}
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+
+  set box [$bterm getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location $location -buffer_name port_buffer
+  } else {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $name] -location $location -buffer_name port_buffer
+  }
+  incr port_buffers
+}
+puts "place: $port_buffers port buffers inserted"
+estimate_parasitics -placement
+
 # electrical repair
 repair_design -slew_margin 20 -cap_margin 20
 
