@@ -67,7 +67,12 @@ report_state "after global route"
 global_route -start_incremental
 
 # slew, capacitance and fanout
-repair_design -slew_margin 10 -cap_margin 10
+# On route-m3 the part-1 route's broadcast nets came out of extraction at 190
+# to 300 ps of slew, under the 320 ps limit but slow enough to cost their
+# paths most of the 75 ps by which extraction read worse than this stage's
+# estimate (rr-m3 -36.0 ps, route-m3 -111.4 ps). The 20% margin resizes or
+# buffers every net above 256 ps here.
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 set overflow [incremental_overflow $::env(BUILD_DIR)/reports/congestion_route_repair_design.rpt]
 puts "global route overflow after repair_design: $overflow"
@@ -75,7 +80,8 @@ estimate_parasitics -global_routing
 report_state "after repair_design"
 
 # setup and hold
-# The margins are those of the clock-tree stage. On route-p4-td3 extraction
+# The setup margin of 40 ps covers about half of route-m3's 75 ps, and the
+# slew margin above is meant for the rest. On route-p4-td3 extraction
 # took at most 23.0 ps from an endpoint's hold slack against the global
 # route's estimate, and more than 5.9 ps at 5% of the worst 1,004 endpoints,
 # so the 15 ps hold margin covers all but the tail, which the ECO stage
@@ -86,7 +92,7 @@ report_state "after repair_design"
 # (GRT-0304), and revision B's route then stopped with an edge usage of 65535
 # (GRT-0228) in the setup repair.
 global_route -start_incremental
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations [env_or ROUTE_SETUP_ITERATIONS 600] \
+repair_timing -setup -setup_margin 40 -repair_tns 100 -max_iterations [env_or ROUTE_SETUP_ITERATIONS 600] \
   -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 15 -verbose
 detailed_placement
