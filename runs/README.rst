@@ -116,6 +116,16 @@ eco-m3-1       334e516 ECO              stopped    stopped        --     --     
 eco-m3-2       597ef33 ECO              -92.1      -12,269.4      -10.7  --        3     --           ``pass-5.rst``: Vt mode, router opened around it; 678 swaps; 1,914 nets left without complete wires (so-m3-timing); 23.1 min
 fin-m3         597ef33 GDS              -92.4      -7,336.4       -11.0  --        3     --           ``pass-5.rst``: finish and GDS of eco-m3-2; these figures and eco-m3-2's do not stand, because 1,914 nets of the database had no complete wires (so-m3-timing); 732 slew pins; flow's own drop 3.11% VDD, 3.77% VSS at default activity
 so-m3-logic    597ef33 sign-off         --         --             --     --        --    --           ``pass-5.rst``: ``--only logic`` on fin-m3: size, structure, equiv, crossings and rtl pass (25.8 min)
+fn-6           71f2707 function         --         --             --     --        --    --           ``pass-6.rst``: lock, design, bench 17 of 17 (new run ``release``), coverage and mutants pass
+pc-before      43940e0 function         --         --             --     --        --    --           ``pass-6.rst``: bench on the decoder before the parity mend with the new cases; 7 of 11 runs fail
+release-before 43940e0 function         --         --             --     --        --    --           ``pass-6.rst``: run ``release`` on the selector before the mend; fails (part 2 overwritten, then a time-out)
+release-nohold 71f2707 function         --         --             --     --        --    --           ``pass-6.rst``: the mend without the release hold; assertion ``p2_start_kept`` fires at 781 ns
+synth-6        71f2707 synthesis        not timed  not timed      --     --        --    --           ``pass-6.rst``: 225,208 cells (20,230 buffers), 10.8 min
+sram-stitch    6d1dd39 stitching        -1,359.3   not read       --     --        --    --           ``pass-6.rst``: new SRAM derate, no repair, ideal clocks; map reads -131.1 to -169.8 ps
+early-6        6d1dd39 early sign-off   --         --             --     --        --    --           ``signoff run --early`` on pass-6's stitched database: lock, placement, sdc, constrained and exceptions pass
+place-6        6d1dd39 placement        -190.5     -5,521.2       --     --        --    54,698       ``pass-6.rst``: 702 port buffers; worst the report counters' carry chain behind the ``step`` wire; 85.0 min
+place-6b       6d1dd39 placement        -49.5      -1,614.5       --     --        --    54,526       ``pass-6.rst``: revision B; worst the compactors' ``head_counts``; 64.9 min
+sram-place     6d1dd39 placement        -190.5     not read       --     --        --    --           ``pass-6.rst``: SRAM paths on place-6: map reads -69.6 to -97.1 ps with the new derate
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).

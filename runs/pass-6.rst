@@ -1,0 +1,140 @@
+Pass-6: two RTL mends and the SRAM derate
+=========================================
+
+Pass-6 lays out the RTL of commit 71f2707, which mends two faults of the frozen RTL, with SDCs that scale the SRAMs' typical views by the kit's own corner ratios (commit 6d1dd39).
+It starts from synthesis, because the mends change the netlist.
+
+Parity-check register
+---------------------
+
+TS 38.212, section 5.3.1.2 rotates the 5-bit register at every position and XORs the bit into y\ :sub:`0` only at an information position that is not a parity-check position; a parity-check position takes y\ :sub:`0` as its bit and leaves the register as it is.
+The decoder's path state (``rtl/polar_dec.sv``) also XORed the bit at parity-check leaves, which sets y\ :sub:`0` to 0 there.
+The specification stated the same rule and the model's encoder applied it, so the project's own cases agreed with the RTL.
+The effect shows only when two parity-check positions lie five leaves apart, as in the code that TS 38.212 builds for A = 17, E = 56 (N = 64, parity-check positions 44, 49 and 50), where u\ :sub:`49` then depends on u\ :sub:`44`.
+
+The XOR now takes data leaves only, in the RTL, the specification (section Part-1 decoding) and the model (encoder, list decoder and the self-check's single-path reference).
+The model takes an explicit code for one allocation, and ``crc_fail`` ends with that standard code (information and parity-check masks as constants in the generator), payload 0x1cfc6 sent as noiseless LLRs.
+Regenerating the cases changed the LLRs of ``crc_fail``, ``short``, ``truncate`` and ``workload``, whose codes also hold parity-check positions five apart; no expected report changed.
+
+In a copy of the tree with the decoder of commit 43940e0 and the new cases (run pc-before), seven of eleven bench runs fail, ``crc_fail`` first at its sixth report (an A = 12, N = 32 code).
+Built with a case of the standard code alone, the old decoder reports payload 0x1cbc6 with ``crc_ok`` low and the fallback candidate, tag 0x569 on both packets; at LLR magnitudes of 43 and more it reports 0x63c6, which a model with the old rule repeats exactly.
+The payload 0x33c6 of the fault's first report was not reproduced with these LLRs.
+
+Slot-buffer release
+-------------------
+
+The selector (``rtl/cand_select.sv``) moves ``sb_release`` to the nearer of the part-2 and UL-SCH compactors' needs, measured as distances from the current release.
+That is right only while no need lies behind the release.
+An empty part-2 job points at its own allocation's first word, which lies behind the release once the next allocation's start has been released to, so its distance read as nearly a whole lap and the release took the UL-SCH compactor's need, past the next allocation's unsent part-2 words.
+With ``p2_ready`` low, ingress then wrote the next lap over them, and the part-2 compactor never launched again.
+
+A need behind the release (a distance over 1,024 words) now holds the release where it is, and a candidate need behind the release wins the candidates' comparison, so it holds the release too.
+A candidate whose first part-2 word has not arrived stood at ``sb_written``, which can lie past that word; it now stands at its allocation's first word.
+Assertions in the selector check that the release never passes either compactor's pointer (an empty part-2 job aside), the first word of the UL-SCH packet not yet started, or the first part-2 word of a candidate still in the running.
+
+The new bench run ``release`` (case ``release``) holds ``p2_ready`` low so that an allocation with an empty part 2 passes on ``sch_`` while the previous part-2 packet waits, and then keeps it low while ingress brings more than 1,024 further words of an allocation whose part 2 lies in its first 61 words.
+
+======================================== ================================================================================
+run (copy of the tree)                   ``release``
+======================================== ================================================================================
+release-before, selector of 43940e0      fails: ingress took all 36,800 stored LLRs of allocation 2 while its part-2 packet waited; then the time-out on ``p2_`` beat 16 of 136
+release-nohold, the mend without the     fails at 781 ns on assertion ``release_checks[0].p2_start_kept``; without assertions it fails as release-before
+hold
+fn-6, commit 71f2707                     passes (3,559 cycles, 0.66 s), with the other 16 items of the bench
+======================================== ================================================================================
+
+The other eleven runs pass on the old selector, so only ``release`` catches the fault.
+The second change (a candidate not yet arrived stands at its allocation's first word) was not reverted on its own, so no run shows what it alone prevents.
+
+Function checks
+---------------
+
+Run fn-6 (``signoff run --only lock,design,bench,coverage,mutants -j 6``, commit 71f2707) passes all five checks: bench 17 of 17 items, coverage, and the mutants' two draws, with 18 mutants set aside by the tool's rule and redrawn.
+The model's self-check (24 of 24) and the part-1 bank sweep pass.
+
+Synthesis
+---------
+
+Run synth-6 gives 225,208 cells (20,230 of them buffers) in 10.8 min, 399 more than the frozen RTL's 224,809 and 208 over the specification's planned 225,000; the sign-off's size check allows 1.5 times the plan in logic cells.
+
+SRAM derate
+-----------
+
+The four fakeram models have one typical view that every corner reads (a 218 ps read, 50 ps setup and hold).
+The SDCs derated them by 1.10 late and 0.90 early with no basis.
+They now scale them as the kit's LVT cells scale from TT (``scripts/corner_ratios.py``, first table entries):
+
+=========================== =========== ===========
+cell and arc                SS / TT     FF / TT
+=========================== =========== ===========
+BUFx4_ASAP7_75t_L rise      1.342       0.793
+BUFx4_ASAP7_75t_L fall      1.434       0.759
+DFFHQNx1_ASAP7_75t_L rise   1.398       0.760
+DFFHQNx1_ASAP7_75t_L fall   1.442       0.747
+=========================== =========== ===========
+
+With the 5% on-chip variation on top, the macros' cell delays get 1.51 late and 0.71 early in every mode and at every corner, since one SDC serves all corners (a read of 329 ps late, against 240 ps before).
+The RVT and SRAM-threshold cells of the kit slow more (up to 1.52 and 1.61 on the same entries), so the choice of LVT is an assumption about the macros' periphery, and the setup and hold times of the macros' inputs are not scaled.
+
+On the stitched database of pass-6 (no repair, ideal clocks, placement parasitics, run sram-stitch), the worst setup at SS of the paths from each macro:
+
+============================ ==========
+from                         slack (ps)
+============================ ==========
+map 0                        -169.8
+map 1                        -144.5
+map 2                        -131.1
+map 3                        -163.9
+channel memory               -23.7
+path memories                217.0 to 297.2
+slot-buffer banks            258.7 to 398.6
+============================ ==========
+
+The maps' reads are the SRAM paths at risk: 20 cells after ``rd_out`` to the UL-SCH compactor's ``head_counts`` with the read at 329 ps.
+
+Placement
+---------
+
+The placement stage now puts a BUFx4 at every signal port whose net meets logic, ``scan_clk`` included (702 ports; the ECO stage put 474 on route-pass5 and left ``scan_clk`` out, which the sign-off's ``port_buffers`` then listed).
+Runs place-6 and place-6b (four threads each, side by side), SS, placement estimates, ideal clocks:
+
+=============================== ============= =============
+                                place-6 (A)   place-6b (B)
+=============================== ============= =============
+setup WNS (ps)                  -190.5        -49.5
+setup TNS (ps)                  -5,521.2      -1,614.5
+violating endpoints after       895           734
+repair
+cells                           235,868       234,626
+cell area (um2)                 54,698        54,526
+SLVT share                      13.0%         13.0%
+stage time                      85.0 min      64.9 min
+=============================== ============= =============
+
+Revision A's worst path is again the part-1 report's ``step`` register into the carry chains of its 32-bit counters (``crc_fails[31]``, ``allocs[31]``, ``truncs[31]``): ``step`` drives four BUFx12f of wire (293.5 ps) before a chain of 20 OR gates (690 ps), so the placer left the register far from the counters; the chain alone fits the cycle.
+In pass-5 that path limited revision B and not revision A; here it is the other way round.
+
+.. code-block:: text
+
+   u_p1_report.step/QN                       49.5
+   wire7672 .. _347474_ (4 x BUFx12f_SL)    293.5
+   rebuffer8449, _350733_ .. _350750_       1082.0   (20 OR2/OR3/OR4)
+   u_p1_report.crc_fails[31]/D             1131.5   required 941.0, slack -190.5
+
+The SRAM reads after the placement's repair, by the same script (run sram-place):
+
+============================ ============ ============
+macros                       from (ps)    into (ps)
+============================ ============ ============
+map 0                        -97.1        21.3
+map 1                        -83.6        -4.9
+map 2                        -69.6        34.8
+map 3                        -75.8        100.6
+channel memory               -23.7        486.0
+path memories                221.2        150.7
+slot-buffer banks            257.4        -25.1
+============================ ============ ============
+
+The maps' reads miss by 70 to 97 ps with the new derate (89 ps more read time than before), on the way from ``rd_out`` through the candidate's word selection into the compactors' ``head_counts``; revision B's worst endpoints are the compactors' ``head_counts`` too (-49.5 ps at ``u_p2_compactor.head_counts[16]``), not traced further.
+Clocking the maps earlier would take the time from their inputs, which have 34.8 ps or less on maps 0 to 2, so the reads cannot close by the tree alone.
+Closing them needs a change to the RTL (for example a register between the map read and the compactors' head), which this pass does not make.
