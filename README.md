@@ -9,7 +9,7 @@ Revision A (left) and revision B (right) after global route (runs grt-p4 and grt
 
 <img src="runs/grt-p4.png" width="400" alt="revision A after global route"> <img src="runs/grt-p4b.png" width="400" alt="revision B after global route">
 
-**Status: not signed off.** The first pass (runs place-a-6 to signoff-a6, the RTL of commit d273a11) reached GDS dirty: 1,934 overflow at global route, 7,542 router violations, setup -328.8 ps at SS and shift-mode hold -364.5 ps on extracted parasitics. Pass-2 (`runs/pass-2.rst`) brought the two-cut grid stacks, halved vertical route reductions, SRAM clock lines and the ECO stage; pass-3 (`runs/pass-3.rst`) fixed the outline as the chip's contract, sized the bank channels from their pins, cloned every clock gate to clusters of at most 24 registers, regrouped the scan chains by clock net after the tree and cleared the equivalence check's differences on the synthesized netlist. Pass-4 (`runs/pass-4.rst`, RTL 4b651e8 with the descriptor staging) keeps the bank channels free of cells below a pocket at the north edge and routes globally with up to 50 congestion passes: both revisions reach **no overflow after the clock tree** for the first time (grt-p4, grt-p4b), after the flow SDC stopped timing the reset's test-mode bypass into the clock gates and a repair with it took setup to -18.1 ps (A) and -3.3 ps (B) on placement estimates. The router first reached no overflow by detours, which took setup on global-route parasitics to -695.3 ps (A) and -565.4 ps (B). With its timing options (the worst tenth of the nets kept off detours and on low-resistance layers, `runs/grt-td.rst`) both revisions again route with **no overflow, and setup on global-route parasitics reads -62.0 ps (A) and -39.7 ps (B)** with hold within 6.0 ps (grt-p4-td2, grt-p4b-td2). Revision A's detailed route from that database, bounded at nine passes (route-p4-td3, 4 h 53 min at 11 threads), leaves **22,693 router violations, all of them in 67 bins of 10 um around the L's inner corner**, where the part-1 banks' entry selection packs about twice the wiring of other logic into the same area (`runs/grt-td.rst`, section Bounded detailed route, and `runs/route-p4-td3-violations.png`); the rest of the die routes clean. Pass-5 (`runs/pass-5.rst`) lets the global placer judge routability with the global router at reductions below what those failing bins used, so it inflates that logic: a global route without rip-up at those reductions, which puts its overflow where route-p4-td3 failed, falls from 128,831 to 52,611 on revision A (39 to 4 bins of 10 um at 400 or more on revision B), and at the stage's own reductions with rip-up no bin's guides reach the failing bins' use (57 bins on pass-4's global route); `make route-risk` now lists such bins after each global route. Pass-5's clock-tree stage runs as a tree session and a bounded repair, which now ends (`runs/cts-p7.rst`). Pass-5's own global route of revision A (grt-pass5) reaches **no overflow after 10 passes with setup at -59.4 ps on global-route parasitics, and no bin at the use where route-p4-td3 failed**; route-risk still lists 18 bins (44 on pass-4's route), at the notch corner, over map 3's pins and on the spread entry selection. A repair on global-route parasitics in a stage of its own (`route_repair`, rr-pass5) takes setup there to -42.0 ps with hold met at both corners and no overflow, and **the detailed route of pass-5 then leaves 535 router violations after nine passes (route-pass5, 87.8 min at 14 threads), 532 of them over map 3**, where the four maps' data words cross the memory's grid on M6 between via-stack pads that the global route counts only in part (`runs/pass-5.rst`, section Detailed route, and `runs/route-pass5-violations.png`); the entry selection that failed route-p4-td3 now routes clean. Its sign-off subsets before any repair pass every logic check (rtl and crossings among them), the grid, placement, macros and the clock slew, with 2 of 1,973 port registers over the port skew; setup misses by 213.9 ps at SS, first on a scan input that the flow's SDC does not time against `clk` (so-p5-timing). An ECO round's repairs on its extracted wires take setup on the flow SDC from -100.2 to -31.4 ps with hold met (eco-p5-2, eco-p5-3), but this OpenROAD does not route a routed database incrementally (3.5 million violations in the first pass, killed for memory), and a route of every net from the guides undoes the repairs (-157.7 ps setup and 217 slew pins after it, eco-p5-4), so the ECO stage does not yet close timing; an ECO by threshold-voltage swaps alone, which needs no new wire (`ECO_MODE=vt`), takes route-m3 from -111.4 to -92.1 ps at SS (TNS -57.5 to -12.3 ns) but left 1,914 nets without complete wires (so-m3-timing), so those figures do not stand (eco-m3-2); the rest is the part-1 route's broadcast, which extraction reads 75 ps worse than the global route's estimate. The sign-off SDCs now time each scan input on the clock of the register it reaches and drop the hold check of the resets into the synchronizers' first stages in shift mode, as the functional and flow SDCs do (the early sign-off's sdc, constrained and exceptions pass with them). The global route now takes a further 0.15 off M6 over map 3: its trial (grt-m3) reaches no overflow, map 3's failing bins' guides fall from 0.83-0.89 to 0.62-0.68 of M6, and after the repair on global-route parasitics setup is -36.0 ps with hold met (rr-m3, against -42.0 ps); **its detailed route leaves 3 router violations where route-pass5 left 535, none over map 3** (route-m3, 90.7 min at 14 threads; two M2 markers at the notch corner, one M6 signal against VSS over map 0, `runs/route-m3-violations.png`). Revision B's repaired global route reads -94.1 ps on the part-1 report's counters (rr-pass5b), outside the detailed route's entry rule, and is not yet routed in detail. A reworked clock tree (SLVT buffers, gates clustered like registers, muxes held at the pins, lines for far leaves and SRAMs, `runs/cts-p5.rst`) takes the core registers' median at SS from 496.8 to 446.7 ps and the 99th percentile from 557.7 to 479.4 ps on placement estimates; routed globally (grt-p5b-td) it reaches no overflow with setup at -47.1 ps and its worst clock-tree slew at 91.0 ps. Its next version (cts-p6, `runs/cts-p6.rst`) hangs each lockup latch on the nearest leaf and lines far registers, so no clock pin exceeds 60 ps at TT on placement estimates; that stage was stopped in its setup repair, and neither tree is in a detailed route yet. Revision B is built beside revision A from the same synthesized netlist, the pin comparison passes, and `make handoff` writes the hand-off views, whose timing models `write_timing_model` leaves optimistic (`runs/handoff-p3.rst`). Open items are listed in `signoff/pending`.
+**Status: not signed off.** Pass-6 (`runs/pass-6.rst`) lays out the RTL of commit 71f2707, which mends two faults of the frozen RTL (the polar decoder's parity-check register and the slot-buffer release after an empty part-2 packet), with SDCs that scale the SRAMs' typical views by the kit's own corner ratios (1.51 late, 0.71 early). It has been synthesized and placed in both revisions: setup at SS on placement estimates is -190.5 ps in revision A, on the part-1 report counters' carry chains behind the `step` register's wire, and -49.5 ps in revision B (place-6, place-6b). **With that derate the maps' SRAM reads miss by 69.6 to 97.1 ps after placement (sram-place)**, which the layout alone cannot close; they are listed in `signoff/pending`. The latest complete route is pass-5's, of the RTL before the mends and with the old derate (`runs/pass-5.rst`): its detailed route leaves 3 router violations (route-m3) and setup reads -111.4 ps at SS on its extracted wires (flow figure); the sign-off's timing on an earlier route of pass-5 read -157.7 ps (so-p5e-timing). An ECO after the detailed route does not close timing with this OpenROAD, which cannot route a routed database incrementally: a route of every net again undid the repairs (eco-p5-4), and swaps of threshold voltage left nets without complete wires (eco-m3-2). Earlier passes are recorded in `runs/pass-2.rst` to `runs/pass-5.rst`, and the open items in `signoff/pending`.
 
 ## Targets and results
 
