@@ -12,7 +12,7 @@ The north-east notch belongs to the channel estimator.
 Revision B is the same netlist in an outline that gives a full-height strip of the east edge to the HARQ soft-combining buffer of the B0 stepping.
 
 The block is not signed off.
-Its last routed database (run route-a6) was built by an earlier flow, and the current flow, with its fixed outline, floorplan and clock structure, has not yet been routed.
+The current flow has routed the RTL before the current one to 3 router violations (run route-m3), and the current RTL is placed and not yet routed.
 Figures below name the run that produced them, and figures that no run has produced yet are stated as not measured.
 Ports, formats and registers are defined in the UCIDMX interface document, which these notes do not repeat.
 
@@ -364,7 +364,7 @@ route-a6, routed (earlier flow)    16 chains of 2,760 to 2,761 flops      151   
 
 Each of these databases holds 44,169 scan flip-flops, with 14 synchronizer flip-flops outside the chains.
 The project's scan shift check passed on route-a6, with 3,223 bits compared through all 16 chains (run signoff-a6).
-The chains of the current flow have not yet been checked on a routed database, and shift-mode hold on route-a6 is an open miss (see Open items).
+The chains of the current flow have not yet been checked on a routed database, and shift-mode hold is not yet met (see Open items).
 
 Hand-off views
 --------------
@@ -420,7 +420,6 @@ Open items
 ----------
 
 Each miss stands in ``signoff/pending`` with its figure and cause, and that file holds the current list.
-Most rows give the figures of route-a6, the earlier flow's routed database.
 
 .. list-table::
    :header-rows: 1
@@ -431,13 +430,10 @@ Most rows give the figures of route-a6, the earlier flow's routed database.
      - state
    * - routing and physical checks
      - ``ucidmx:routing``, ``ucidmx:drc``, ``ucidmx:lvs``
-     - Route-a6 left 7,542 router violations, M7 width markers at the old grid's via stacks and 81 shorts. The current flow routes both revisions globally without overflow after the tree (runs grt-p4 and grt-p4b); no detailed route of it has finished.
+     - The latest detailed route, of the RTL before the current one, left 3 router violations (run route-m3). The sign-off's layout checks have not run on it. The current RTL is placed and not yet routed.
    * - timing and clocks
      - ``ucidmx:slack``, ``ucidmx:clocks``, ``ucidmx:electrical``, ``clock-arrival``, ``scan-lockup``, ``leaf-loop``
-     - Route-a6 missed setup by 328.8 ps at SS and shift-mode hold by 363.9 ps, with 95.3 ps of port-register skew and slew misses. The leaf-loop check gave no verdict there. The current flow meets setup within 18.1 ps (A) and 3.3 ps (B) on placement estimates after the tree, but its global routes' detours take setup to -695.3 and -565.4 ps on their parasitics (runs grt-p4, grt-p4b).
-   * - logic checks
-     - ``ucidmx:rtl``, ``ucidmx:crossings``
-     - The rtl check matches on the synthesized netlist of the current RTL but has not run on a placed or routed database. The crossing entries have been written and not yet run.
+     - Setup is not met. With the SRAM derate from the kit's corner ratios, the maps' reads miss by up to 97.1 ps after placement (run sram-place), which needs a change to the RTL. The latest route read -111.4 ps at SS on its extracted wires (route-m3, flow figure).
    * - hand-off
      - ``handoff-arcs``
      - The timing models are optimistic, as above.
@@ -446,4 +442,4 @@ Most rows give the figures of route-a6, the earlier flow's routed database.
      - No whole sign-off run has passed its figures.
 
 Revision B has no rows because its sign-off (``make signoff-b``) has never run.
-It has been built through global route (run grt-p4b), so its routed timing, IR drop, DRC and LVS are not yet measured.
+It has been placed from the current RTL (run place-6b), so its routed timing, IR drop, DRC and LVS are not yet measured.
