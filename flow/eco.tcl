@@ -17,9 +17,10 @@
 # ECO_MODE = route (the default) repairs with new and resized cells and
 # routes every net again; ECO_MODE = vt repairs setup by swapping cells for
 # their faster threshold-voltage flavor alone, which keeps each cell's
-# footprint and pins, so the routed wires stay as they are and the route step
-# passes the database through. On route-pass5 the route mode's repairs did not
-# survive the new wires (eco-p5-4).
+# footprint and pins. The repair step only lists the swaps, and the route step
+# applies them to the routed database in a session without the timer or the
+# global router, so the routed wires stay as they are. On route-pass5 the
+# route mode's repairs did not survive the new wires (eco-p5-4).
 source $::env(FLOW_DIR)/settings.tcl
 set step $::env(ECO_STEP)
 if {$step ni {repair route}} {
@@ -47,10 +48,37 @@ file mkdir $::env(BUILD_DIR)/reports
 
 # route step
 # The router needs neither the timer nor the parasitics.
+if {$step eq "route" && $rounds && $mode eq "vt"} {
+  # Swaps made in the repair session with the global router's incremental
+  # state open left 1,914 nets without complete wires (eco-m3-2), so they are
+  # made here on the routed database by odb alone.
+  read_db $::env(BUILD_DIR)/5_2_route.odb
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set channel [open $::env(BUILD_DIR)/eco_swaps.txt]
+  set swapped 0
+  foreach line [split [string trim [read $channel]] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line name old_name new_name
+    set inst [$block findInst $name]
+    set new_master [$db findMaster $new_name]
+    if {$inst eq "NULL" || $new_master eq "NULL" || [[$inst getMaster] getName] ne $old_name} {
+      error "the swap list does not fit the routed database: $line"
+    }
+    $inst swapMaster $new_master
+    incr swapped
+  }
+  close $channel
+  puts "eco: $swapped cells swapped on the routed database"
+  write_db $::env(BUILD_DIR)/5_3_eco.odb
+  exit
+}
 if {$step eq "route"} {
   read_db $::env(BUILD_DIR)/5_3_eco_repaired.odb
-  if {!$rounds || $mode eq "vt"} {
-    puts "the ECO routed nothing (ECO_ROUNDS = $rounds, ECO_MODE = $mode), so the routed database keeps its own wires and violations"
+  if {!$rounds} {
+    puts "the ECO routed nothing (ECO_ROUNDS = 0), so the routed database keeps its own wires and violations"
     write_db $::env(BUILD_DIR)/5_3_eco.odb
     exit
   }
@@ -210,13 +238,14 @@ set before [placement_snapshot]
 # The global router's callback on each swap stopped the first run on
 # route-m3 with a segmentation fault in GlobalRouter::addDirtyNet, the router
 # not having been started (eco-m3-1), so its incremental state is opened
-# around the repair as in the route mode; the wires are not touched.
+# around the repair. This session's database is not kept: the swaps go to
+# eco_swaps.txt for the route step.
 if {$mode eq "vt"} {
   global_route -start_incremental
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $setup_iterations \
     -sequence vt_swap -skip_buffer_removal -verbose
-  global_route -end_incremental
   set swapped 0
+  set swaps {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} {
@@ -231,6 +260,7 @@ if {$mode eq "vt"} {
       if {[$old_master getWidth] != [[$inst getMaster] getWidth] || [$old_master getHeight] != [[$inst getMaster] getHeight]} {
         error "the Vt repair changed the footprint of $name ($master to [[$inst getMaster] getName])"
       }
+      lappend swaps [list $name $master [[$inst getMaster] getName]]
       incr swapped
     }
   }
@@ -238,8 +268,13 @@ if {$mode eq "vt"} {
     error "the Vt repair removed cells"
   }
   puts "eco: $swapped cells swapped to a faster threshold voltage, no cell added, moved or resized"
-  write_db $::env(BUILD_DIR)/5_3_eco_repaired.odb
   report_state "eco: after the Vt repair, on the same wires"
+  set channel [open $::env(BUILD_DIR)/eco_swaps.txt w]
+  foreach swap $swaps {
+    puts $channel $swap
+  }
+  close $channel
+  write_db $::env(BUILD_DIR)/5_3_eco_repaired.odb
   exit
 }
 

@@ -70,7 +70,7 @@ The block is one level, so its own timing is its flat timing.
 
 Between the global and the detailed route, the `route_repair` stage (`flow/route_repair.tcl`) repairs slew, capacitance, setup and hold on global-route parasitics in a session of its own and routes the touched nets again, so that a change to the repairs does not rerun the hour-long global route. Its setup repair, like the ECO stage's, leaves buffer removal out, because an undone removal left nets that the router could not restore from the guides read with the database (GRT-0304, then GRT-0228, run rr-pass5b's first attempt).
 
-Between the detailed route and the finish, the ECO runs as two stages (`flow/eco.tcl`): `eco_repair` repairs slew, capacitance, setup and hold on the routed database's extracted parasitics, puts a buffer at each signal port that meets logic directly, lets only new and resized cells move, routes the touched nets again globally and writes the repaired database; `eco` then routes it in detail in a session of its own, since one session with the timer and the router did not fit in 47 GB (eco-p5-2). `ECO_ROUNDS=0` passes the routed database through. The router here does not route a routed database incrementally (3.5 million violations in its first pass, eco-p5-3), so the route step removes every signal wire and routes all nets again from the guides; on route-pass5 that undid the repairs (setup -31.4 ps before the route, -157.7 ps after it, eco-p5-4, `runs/pass-5.rst`, section ECO in two sessions), so the stage does not yet close timing, and `ECO_MODE=vt` repairs setup by threshold-voltage swaps alone, checked to add, move or reshape no cell (eco-m3-2: -111.4 to -92.1 ps on route-m3), but it left 1,914 nets of the swapped cells with no or partial wires (so-m3-timing, parasitics), so it is not the default and its figures are not those of a complete route. With `ECO_COMPARE_ESTIMATES=1` the repair step prints the hold difference between each estimate and the extraction on the worst hold endpoints at FF, from which the clock-tree stage's hold margin of 15 ps is taken (route-pass5: the global route's estimate at most 20.5 ps optimistic, 3.2 ps at 5% of them).
+Between the detailed route and the finish, the ECO runs as two stages (`flow/eco.tcl`): `eco_repair` repairs slew, capacitance, setup and hold on the routed database's extracted parasitics, puts a buffer at each signal port that meets logic directly, lets only new and resized cells move, routes the touched nets again globally and writes the repaired database; `eco` then routes it in detail in a session of its own, since one session with the timer and the router did not fit in 47 GB (eco-p5-2). `ECO_ROUNDS=0` passes the routed database through. The router here does not route a routed database incrementally (3.5 million violations in its first pass, eco-p5-3), so the route step removes every signal wire and routes all nets again from the guides; on route-pass5 that undid the repairs (setup -31.4 ps before the route, -157.7 ps after it, eco-p5-4, `runs/pass-5.rst`, section ECO in two sessions), so the stage does not yet close timing, and `ECO_MODE=vt` repairs setup by threshold-voltage swaps alone, checked to add, move or reshape no cell. Made in the repair session, with the global router's incremental state open, such swaps left 1,914 nets with no or partial wires (eco-m3-2, so-m3-timing), so the repair step now only lists them (`eco_swaps.txt`) and the route step applies them to the routed database by odb in a session without the timer or the router; that version has swapped cells on a placed database without a fault and has not yet run on a routed one, so the mode is not the default. With `ECO_COMPARE_ESTIMATES=1` the repair step prints the hold difference between each estimate and the extraction on the worst hold endpoints at FF, from which the clock-tree stage's hold margin of 15 ps is taken (route-pass5: the global route's estimate at most 20.5 ps optimistic, 3.2 ps at 5% of them).
 
 `build/` holds every result and is not committed. A stage is redone when the content of its inputs or its command line changes (`scripts/stage.sh`), and it writes its wall time and peak memory beside its log; the thread count is on the command line, so keep `NUM_CORES` at its default of 4 (14 for the detailed route and the ECO, `DRT_CORES`, which take turns on a lock), or every stage reruns.
 `make signoff ROUTE_DIRTY=1 GRT_CONGESTION_ITERATIONS=5 ROUTE_REPAIR=0 DRT_END_ITERATION=5` ran in a fresh clone of commit 7e40d4a with `build/` linked to the stage cache: it found synthesis through global route up to date and ran the detailed route (3.5 hours and 33 GB on its 8 threads, `DRT_CORES`), the finish, GDS and pictures (`runs/route-a6.rst`), then the sign-off (run signoff-a6, 3 h 16 min, a verdict at every check: SIGNOFF FAIL only on pending rows that predated route-a6, removed since, and OPEN on the rest) and the project's own checks (floorplan, scan shift through all 16 chains, reset unknowns and SLVT share 11.6% and part-2 latency of 5 cycles pass; clock arrival fails, with 6 of 13 SRAM clock pins more than 50 ps late at SS; the leaf loop gave no verdict in 35 minutes on the routed views and fails by time-out). From an empty cache the chain takes about 8 hours here (clock tree about 2 hours at 4 threads).
