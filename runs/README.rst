@@ -126,6 +126,7 @@ early-6        6d1dd39 early sign-off   --         --             --     --     
 place-6        6d1dd39 placement        -190.5     -5,521.2       --     --        --    54,698       ``pass-6.rst``: 702 port buffers; worst the report counters' carry chain behind the ``step`` wire; 85.0 min
 place-6b       6d1dd39 placement        -49.5      -1,614.5       --     --        --    54,526       ``pass-6.rst``: revision B; worst the compactors' ``head_counts``; 64.9 min
 sram-place     6d1dd39 placement        -190.5     not read       --     --        --    --           ``pass-6.rst``: SRAM paths on place-6: map reads -69.6 to -97.1 ps with the new derate
+sram-place-old 6d1dd39 placement        -190.5     not read       --     --        --    --           ``pass-6.rst``: the same with the SDC's old SRAM derate; map reads -7.7 to 19.8 ps
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).

@@ -121,20 +121,20 @@ In pass-5 that path limited revision B and not revision A; here it is the other 
    rebuffer8449, _350733_ .. _350750_       1082.0   (20 OR2/OR3/OR4)
    u_p1_report.crc_fails[31]/D             1131.5   required 941.0, slack -190.5
 
-The SRAM reads after the placement's repair, by the same script (run sram-place):
+The SRAM paths after the placement's repair, by the same script on place-6's database, with the new SDC (run sram-place) and with the SDC before commit 6d1dd39 (run sram-place-old); the worst path into each macro does not change, since it ends at the macro's pins:
 
-============================ ============ ============
-macros                       from (ps)    into (ps)
-============================ ============ ============
-map 0                        -97.1        21.3
-map 1                        -83.6        -4.9
-map 2                        -69.6        34.8
-map 3                        -75.8        100.6
-channel memory               -23.7        486.0
-path memories                221.2        150.7
-slot-buffer banks            257.4        -25.1
-============================ ============ ============
+============================ ================ ================ ============
+macros                       reads, old (ps)  reads, new (ps)  into (ps)
+============================ ================ ================ ============
+map 0                        -7.7             -97.1            21.3
+map 1                        5.8              -83.6            -4.9
+map 2                        19.8             -69.6            34.8
+map 3                        13.6             -75.8            100.6
+channel memory               65.7             -23.7            486.0
+path memories                310.5 to 387.3   221.2 to 298.0   150.7 to 207.0
+slot-buffer banks            346.7 to 488.0   257.4 to 398.6   -25.1 to 17.6
+============================ ================ ================ ============
 
-The maps' reads miss by 70 to 97 ps with the new derate (89 ps more read time than before), on the way from ``rd_out`` through the candidate's word selection into the compactors' ``head_counts``; revision B's worst endpoints are the compactors' ``head_counts`` too (-49.5 ps at ``u_p2_compactor.head_counts[16]``), not traced further.
+Every read loses 89.4 ps, and the maps' reads miss by 70 to 97 ps with the new derate, on the way from ``rd_out`` through the candidate's word selection into the compactors' ``head_counts``; revision B's worst endpoints are the compactors' ``head_counts`` too (-49.5 ps at ``u_p2_compactor.head_counts[16]``), not traced further.
 Clocking the maps earlier would take the time from their inputs, which have 34.8 ps or less on maps 0 to 2, so the reads cannot close by the tree alone.
 Closing them needs a change to the RTL (for example a register between the map read and the compactors' head), which this pass does not make.
