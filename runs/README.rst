@@ -127,6 +127,8 @@ place-6        6d1dd39 placement        -190.5     -5,521.2       --     --     
 place-6b       6d1dd39 placement        -49.5      -1,614.5       --     --        --    54,526       ``pass-6.rst``: revision B; worst the compactors' ``head_counts``; 64.9 min
 sram-place     6d1dd39 placement        -190.5     not read       --     --        --    --           ``pass-6.rst``: SRAM paths on place-6: map reads -69.6 to -97.1 ps with the new derate
 sram-place-old 6d1dd39 placement        -190.5     not read       --     --        --    --           ``pass-6.rst``: the same with the SDC's old SRAM derate; map reads -7.7 to 19.8 ps
+cts-6          6d1dd39 clock tree       -237.4     -17,060.5      14.7   --        --    56,722       ``pass-6.rst``: tree 36.6 min, repair 22.5 min; 7,260 hold buffers; worst the report counters behind ``step``
+cts-6b         6d1dd39 clock tree       -80.1      -2,433.6       14.8   --        --    56,422       ``pass-6.rst``: revision B; tree 34.4 min, repair 22.2 min; 7,613 hold buffers
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).

@@ -138,3 +138,25 @@ slot-buffer banks            346.7 to 488.0   257.4 to 398.6   -25.1 to 17.6
 Every read loses 89.4 ps, and the maps' reads miss by 70 to 97 ps with the new derate, on the way from ``rd_out`` through the candidate's word selection into the compactors' ``head_counts``; revision B's worst endpoints are the compactors' ``head_counts`` too (-49.5 ps at ``u_p2_compactor.head_counts[16]``), not traced further.
 Clocking the maps earlier would take the time from their inputs, which have 34.8 ps or less on maps 0 to 2, so the reads cannot close by the tree alone.
 Closing them needs a change to the RTL (for example a register between the map read and the compactors' head), which this pass does not make.
+
+Clock tree
+----------
+
+The tree sessions (cts-6 and cts-6b, four threads each, side by side) and their bounded repairs give, on placement estimates with propagated clocks:
+
+=============================== ============= =============
+                                cts-6 (A)     cts-6b (B)
+=============================== ============= =============
+tree session                    36.6 min      34.4 min
+repair session                  22.5 min      22.2 min
+clk skew at SS (registers)      89.3 ps       88.8 ps
+worst clock-tree slew           88.0 ps       125.3 ps
+hold buffers                    7,260         7,613
+setup WNS at SS (ps)            -237.4        -80.1
+setup TNS at SS (ps)            -17,060.5     -2,433.6
+setup WNS at FF (ps)            -15.7         37.0
+hold WNS at SS / FF (ps)        11.5 / 14.7   15.3 / 14.8
+=============================== ============= =============
+
+Revision A's worst endpoint stays ``u_p1_report.crc_fails[31]`` behind the ``step`` wire.
+The tree clocks the thirteen macros 15.4 to 34.2 ps before the registers' mean at SS, which gives the maps' reads about that much back.
