@@ -129,6 +129,8 @@ sram-place     6d1dd39 placement        -190.5     not read       --     --     
 sram-place-old 6d1dd39 placement        -190.5     not read       --     --        --    --           ``pass-6.rst``: the same with the SDC's old SRAM derate; map reads -7.7 to 19.8 ps
 cts-6          6d1dd39 clock tree       -237.4     -17,060.5      14.7   --        --    56,722       ``pass-6.rst``: tree 36.6 min, repair 22.5 min; 7,260 hold buffers; worst the report counters behind ``step``
 cts-6b         6d1dd39 clock tree       -80.1      -2,433.6       14.8   --        --    56,422       ``pass-6.rst``: revision B; tree 34.4 min, repair 22.2 min; 7,613 hold buffers
+grt-6          f82540c global route     -106.0     -9,493.4       -13.6  0         --    --           ``pass-6.rst``: 14 extra passes, 61.3 min, 10.9 GB; the counters and the maps' reads within 8 ps
+grt-6b         f82540c global route     -90.8      -3,536.5       -10.8  0         --    --           ``pass-6.rst``: revision B; 13 extra passes, 55.5 min, 10.5 GB; worst the maps' reads
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).

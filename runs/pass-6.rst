@@ -160,3 +160,23 @@ hold WNS at SS / FF (ps)        11.5 / 14.7   15.3 / 14.8
 
 Revision A's worst endpoint stays ``u_p1_report.crc_fails[31]`` behind the ``step`` wire.
 The tree clocks the thirteen macros 15.4 to 34.2 ps before the registers' mean at SS, which gives the maps' reads about that much back.
+
+Global route
+------------
+
+Both revisions route with no overflow (runs grt-6 and grt-6b, four threads each, side by side, the stage's reductions with M6 reduced over map 3):
+
+=============================== ============= =============
+                                grt-6 (A)     grt-6b (B)
+=============================== ============= =============
+extra passes to no overflow     14            13
+wire length (um)                3,723,486     3,439,834
+setup WNS at SS (ps)            -106.0        -90.8
+setup TNS (ps)                  -9,493.4      -3,536.5
+hold WNS (ps)                   -13.6         -10.8
+stage time, peak memory         61.3 min,     55.5 min,
+                                10.9 GB       10.5 GB
+=============================== ============= =============
+
+On global-route parasitics revision A's counters (``crc_fails[31]`` -106.0 ps) come within 8 ps of the maps' reads into the compactors' ``head_counts`` (-98.9 ps at ``u_p2_compactor.head_counts[16]``), which are revision B's worst (-90.8 ps).
+The repair on global-route parasitics (``route_repair``) now uses a setup margin of 40 ps and slew and capacitance margins of 20%, from route-m3's extraction reading 75 ps worse than rr-m3's estimate on broadcast nets at 190 to 300 ps of slew (commit f82540c).
