@@ -180,3 +180,5 @@ stage time, peak memory         61.3 min,     55.5 min,
 
 On global-route parasitics revision A's counters (``crc_fails[31]`` -106.0 ps) come within 8 ps of the maps' reads into the compactors' ``head_counts`` (-98.9 ps at ``u_p2_compactor.head_counts[16]``), which are revision B's worst (-90.8 ps).
 The repair on global-route parasitics (``route_repair``) now uses a setup margin of 40 ps and slew and capacitance margins of 20%, from route-m3's extraction reading 75 ps worse than rr-m3's estimate on broadcast nets at 190 to 300 ps of slew (commit f82540c).
+
+``runs/grt-6.png`` draws grt-6's database with its placement density (``scripts/layout_image.tcl``): slot-buffer banks under the north edge, the maps in the south-west, the path memories east of the corner, the notch dark.
