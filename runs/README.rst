@@ -131,6 +131,8 @@ cts-6          6d1dd39 clock tree       -237.4     -17,060.5      14.7   --     
 cts-6b         6d1dd39 clock tree       -80.1      -2,433.6       14.8   --        --    56,422       ``pass-6.rst``: revision B; tree 34.4 min, repair 22.2 min; 7,613 hold buffers
 grt-6          f82540c global route     -106.0     -9,493.4       -13.6  0         --    --           ``pass-6.rst``: 14 extra passes, 61.3 min, 10.9 GB; the counters and the maps' reads within 8 ps
 grt-6b         f82540c global route     -90.8      -3,536.5       -10.8  0         --    --           ``pass-6.rst``: revision B; 13 extra passes, 55.5 min, 10.5 GB; worst the maps' reads
+rr-6           f82540c route repair     -109.2     -2,940.2       14.3   0         --    --           ``pass-6.rst``: margins 40 ps and 20%; 127 endpoints, all the worst on the report counters; 28.4 min, 7.1 GB
+rr-6b          f82540c route repair     -55.5      -1,784.0       13.9   0         --    --           ``pass-6.rst``: revision B; 128 endpoints, worst the maps' reads; 22.4 min, 6.8 GB
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).

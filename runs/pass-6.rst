@@ -182,3 +182,27 @@ On global-route parasitics revision A's counters (``crc_fails[31]`` -106.0 ps) c
 The repair on global-route parasitics (``route_repair``) now uses a setup margin of 40 ps and slew and capacitance margins of 20%, from route-m3's extraction reading 75 ps worse than rr-m3's estimate on broadcast nets at 190 to 300 ps of slew (commit f82540c).
 
 ``runs/grt-6.png`` draws grt-6's database with its placement density (``scripts/layout_image.tcl``): slot-buffer banks under the north edge, the maps in the south-west, the path memories east of the corner, the notch dark.
+
+Repair on global-route parasitics
+---------------------------------
+
+With the new margins (runs rr-6 and rr-6b, four threads each, side by side):
+
+=============================== ============= =============
+                                rr-6 (A)      rr-6b (B)
+=============================== ============= =============
+repair_design buffers           1,287         887
+setup resized (of them Vt)      1,834 (1,492) 1,106 (786)
+hold buffers                    465           670
+setup WNS at SS (ps)            -109.2        -55.5
+setup TNS (ps)                  -2,940.2      -1,784.0
+endpoints below zero at SS      127           128
+hold WNS at SS / FF (ps)        25.6 / 14.3   28.3 / 13.9
+overflow                        0             0
+stage time, peak memory         28.4 min,     22.4 min,
+                                7.1 GB        6.8 GB
+=============================== ============= =============
+
+Revision A's ten worst endpoints are all the report counters (``crc_fails``, ``allocs``, ``truncs``, -67.0 to -109.2 ps), so its maps' reads are above -67.0 ps here; revision B's worst are the maps' reads into ``u_sch_compactor.head_counts`` (-55.5 ps).
+Both repairs ended with RSZ-0062 (setup not repaired everywhere).
+Revision A's detailed route (14 threads, nine passes) started from rr-6's database.
