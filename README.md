@@ -9,7 +9,7 @@ Revision A (left) and revision B (right) after global route (runs grt-p4 and grt
 
 <img src="runs/grt-p4.png" width="400" alt="revision A after global route"> <img src="runs/grt-p4b.png" width="400" alt="revision B after global route">
 
-**Status: not signed off.** Pass-6 (`runs/pass-6.rst`) lays out the RTL of commit 71f2707, which mends two faults of the frozen RTL (the polar decoder's parity-check register and the slot-buffer release after an empty part-2 packet), with SDCs that scale the SRAMs' typical views by the kit's own corner ratios (1.51 late, 0.71 early). Both revisions are placed, have their clock trees with hold met at both corners, and route globally with no overflow: setup at SS on global-route parasitics is -106.0 ps in revision A, on the part-1 report counters' carry chains behind the `step` register's wire, and -90.8 ps in revision B (grt-6, grt-6b). **With that derate the maps' SRAM reads into the compactors miss by 69.6 to 97.1 ps after placement (sram-place; 98.9 ps in grt-6)**, each read 89.4 ps later than with the old derate, which the layout alone cannot close; they are listed in `signoff/pending`. The latest complete route is pass-5's, of the RTL before the mends and with the old derate (`runs/pass-5.rst`): its detailed route leaves 3 router violations (route-m3) and setup reads -111.4 ps at SS on its extracted wires (flow figure); the sign-off's timing on an earlier route of pass-5 read -157.7 ps (so-p5e-timing). An ECO after the detailed route does not close timing with this OpenROAD, which cannot route a routed database incrementally: a route of every net again undid the repairs (eco-p5-4), and swaps of threshold voltage left nets without complete wires (eco-m3-2). Earlier passes are recorded in `runs/pass-2.rst` to `runs/pass-5.rst`, and the open items in `signoff/pending`.
+**Status: not signed off.** Pass-6 (`runs/pass-6.rst`) lays out the RTL of commit 71f2707, which mends two faults of the frozen RTL (the polar decoder's parity-check register and the slot-buffer release after an empty part-2 packet), with SDCs that scale the SRAMs' typical views by the kit's own corner ratios (1.51 late, 0.71 early). Both revisions are placed, have their clock trees, route globally with no overflow and are repaired on global-route parasitics with hold met at both corners: setup at SS is then -109.2 ps in revision A, on the part-1 report counters' carry chains behind the `step` register's wire, and -55.5 ps in revision B, on the maps' reads (rr-6, rr-6b). Revision A's detailed route is running. **With that derate the maps' SRAM reads into the compactors miss by 69.6 to 97.1 ps after placement (sram-place; 98.9 ps in grt-6)**, each read 89.4 ps later than with the old derate, which the layout alone cannot close; they are listed in `signoff/pending`. The latest complete route is pass-5's, of the RTL before the mends and with the old derate (`runs/pass-5.rst`): its detailed route leaves 3 router violations (route-m3) and setup reads -111.4 ps at SS on its extracted wires (flow figure); the sign-off's timing on an earlier route of pass-5 read -157.7 ps (so-p5e-timing). An ECO after the detailed route does not close timing with this OpenROAD, which cannot route a routed database incrementally: a route of every net again undid the repairs (eco-p5-4), and swaps of threshold voltage left nets without complete wires (eco-m3-2). Earlier passes are recorded in `runs/pass-2.rst` to `runs/pass-5.rst`, and the open items in `signoff/pending`.
 
 ## Targets and results
 
@@ -19,7 +19,7 @@ From pass-6 on, the SDCs scale those views by the kit's own corner ratios (1.51 
 
 | target | requirement | result | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS 0.63 V 100 C, hold at FF, 5% OCV | estimates on the typical-only SRAM models (see above); pass-6 with the kit-derived SRAM derate, on global-route parasitics before the repair stage: setup -106.0 ps (A) and -90.8 ps (B) at SS, the maps' reads at -98.9 ps in A, hold -13.6 ps (A) and -10.8 ps (B) (grt-6, grt-6b), after the clock tree on placement estimates -237.4 ps (A) and -80.1 ps (B) with hold met (cts-6, cts-6b); before pass-6, with the old SRAM derate: sign-off on eco-p5-4 with the corrected SDCs (so-p5e-timing), on complete rerouted wires: setup -157.7 ps at SS, hold -4.9 ps at FF and -5.6 ps in shift mode, port skew 62.1 ps (2 of 1,973); pass-5 with M6 reduced over map 3, routed with 3 router violations (route-m3), before any ECO: setup -111.4 ps at SS and hold -10.7 ps at FF on its extracted wires (flow figures, read at the start of eco-m3-2), and -36.0 ps with hold met on global-route parasitics after the repair (rr-m3, an estimate); the Vt-swap ECO on it does not stand, because 1,914 of its nets had no complete wires (so-m3-timing), so its -92.4 ps at SS and -11.0 ps hold at FF (eco-m3-2, fin-m3) are not results; pass-5, revision A, routed (route-pass5) before any ECO repair, sign-off figures: setup -213.9 ps at SS (1,667 endpoints; the worst scan_in[8] against clk, a path the flow SDC does not time) and -34.2 ps at TT, hold -23.6 ps at FF, shift hold -109.3 ps at SS; on global-route parasitics after the repair of rr-pass5 -42.0 ps with hold met; pass-4 (RTL 4b651e8): after the tree and a repair with the corrected flow SDC, -18.1 ps (A) and -3.3 ps (B) setup at SS with hold met at FF on placement estimates; on global-route parasitics -695.3 ps (A) and -565.4 ps (B) with the stock router (detoured nets), and -62.0 ps (A) and -39.7 ps (B), hold -2.1 ps and -6.0 ps at FF, with its timing options (commit 27546f3); the reworked tree of cts-p5b on global-route parasitics -47.1 ps, hold -14.9 ps on scan inputs at SS. Routed: pass-4's tree after a detailed route bounded at nine passes and no repair since the global route, -326.4 ps setup at SS and -22.3 ps hold at FF on extracted parasitics (flow figures, eco-p4-td3); first pass: -328.8 ps setup at SS, -363.9 ps shift-mode hold (signoff-a6) | grt-6; grt-6b; cts-6; cts-6b; so-p5e-timing; eco-m3-2; rr-m3; so-m3-timing; fin-m3; so-p5-timing; rr-pass5; repair-p4; repair-p4b; grt-p4; grt-p4b; grt-p4-td2; grt-p4b-td2; grt-p5b-td; eco-p4-td3; signoff-a6 |
+| core clock | 1.0 GHz at SS 0.63 V 100 C, hold at FF, 5% OCV | estimates on the typical-only SRAM models (see above); pass-6 with the kit-derived SRAM derate, on global-route parasitics after the repair stage: setup -109.2 ps (A, the report counters) and -55.5 ps (B, the maps' reads) at SS with hold met at SS and FF (rr-6, rr-6b); before that stage: setup -106.0 ps (A) and -90.8 ps (B) at SS, the maps' reads at -98.9 ps in A, hold -13.6 ps (A) and -10.8 ps (B) (grt-6, grt-6b), after the clock tree on placement estimates -237.4 ps (A) and -80.1 ps (B) with hold met (cts-6, cts-6b); before pass-6, with the old SRAM derate: sign-off on eco-p5-4 with the corrected SDCs (so-p5e-timing), on complete rerouted wires: setup -157.7 ps at SS, hold -4.9 ps at FF and -5.6 ps in shift mode, port skew 62.1 ps (2 of 1,973); pass-5 with M6 reduced over map 3, routed with 3 router violations (route-m3), before any ECO: setup -111.4 ps at SS and hold -10.7 ps at FF on its extracted wires (flow figures, read at the start of eco-m3-2), and -36.0 ps with hold met on global-route parasitics after the repair (rr-m3, an estimate); the Vt-swap ECO on it does not stand, because 1,914 of its nets had no complete wires (so-m3-timing), so its -92.4 ps at SS and -11.0 ps hold at FF (eco-m3-2, fin-m3) are not results; pass-5, revision A, routed (route-pass5) before any ECO repair, sign-off figures: setup -213.9 ps at SS (1,667 endpoints; the worst scan_in[8] against clk, a path the flow SDC does not time) and -34.2 ps at TT, hold -23.6 ps at FF, shift hold -109.3 ps at SS; on global-route parasitics after the repair of rr-pass5 -42.0 ps with hold met; pass-4 (RTL 4b651e8): after the tree and a repair with the corrected flow SDC, -18.1 ps (A) and -3.3 ps (B) setup at SS with hold met at FF on placement estimates; on global-route parasitics -695.3 ps (A) and -565.4 ps (B) with the stock router (detoured nets), and -62.0 ps (A) and -39.7 ps (B), hold -2.1 ps and -6.0 ps at FF, with its timing options (commit 27546f3); the reworked tree of cts-p5b on global-route parasitics -47.1 ps, hold -14.9 ps on scan inputs at SS. Routed: pass-4's tree after a detailed route bounded at nine passes and no repair since the global route, -326.4 ps setup at SS and -22.3 ps hold at FF on extracted parasitics (flow figures, eco-p4-td3); first pass: -328.8 ps setup at SS, -363.9 ps shift-mode hold (signoff-a6) | rr-6; rr-6b; grt-6; grt-6b; cts-6; cts-6b; so-p5e-timing; eco-m3-2; rr-m3; so-m3-timing; fin-m3; so-p5-timing; rr-pass5; repair-p4; repair-p4b; grt-p4; grt-p4b; grt-p4-td2; grt-p4b-td2; grt-p5b-td; eco-p4-td3; signoff-a6 |
 | ingress rate | at least 16 LLRs a cycle | 16.0 for allocations of about 34 beats or more; missed for shorter allocations, which are accepted at about one every 33 cycles (the placement of part 2 for every candidate), and while part-1 recovery holds an allocation's first part-1 beat during the copy of the allocation before last (up to 33 + N/4 cycles after that allocation's last part-1 beat) or after a truncation | bench `test=workload`; the misses as the Ingress document (section Stall conditions) and the Part-1 rate recovery document (section Input holds) give them |
 | verdict to first part-2 LLR | at most 8 cycles | 5 in the workload, met when the first 16 part-2 LLRs lie in the chosen candidate's first part-2 word and the word after it; missed for a spread part 2, because each further word that the first beat needs adds one cycle, or two when both of its halves hold part-2 LLRs (UCIDMX interface, section Timing at the ports); no recorded run measures a spread part 2 | bench `test=workload`, `test=ulsch_lead` |
 | leaf loop | one cycle | one cycle on pass-3's placed database with estimated wires; not yet run on a routed database of the current RTL (route-a6's run timed out) | place-p3; signoff-a6 |
