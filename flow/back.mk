@@ -85,9 +85,10 @@ detail_route: route_repair
 # database through both. The route takes the router's threads and lock.
 ECO_ROUNDS ?= 1
 ECO_SETUP_ITERATIONS ?= 600
-# The Vt mode is not the default: on route-m3 it left 1,914 nets with no or
-# partial wires, the nets of its 678 swapped cells (so-m3-timing, parasitics),
-# most likely dropped by the global router's incremental update around it.
+# The Vt mode is not the default until its swaps, now applied by odb in the
+# route step, have been seen to keep every wire on a routed database; made in
+# the repair session they left 1,914 nets with no or partial wires on route-m3
+# (so-m3-timing, parasitics).
 ECO_MODE ?= route
 
 eco_repair: detail_route
