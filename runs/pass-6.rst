@@ -205,4 +205,4 @@ stage time, peak memory         28.4 min,     22.4 min,
 
 Revision A's ten worst endpoints are all the report counters (``crc_fails``, ``allocs``, ``truncs``, -67.0 to -109.2 ps), so its maps' reads are above -67.0 ps here; revision B's worst are the maps' reads into ``u_sch_compactor.head_counts`` (-55.5 ps).
 Both repairs ended with RSZ-0062 (setup not repaired everywhere).
-Revision A's detailed route (14 threads, nine passes) started from rr-6's database.
+No detailed route of pass-6 is recorded yet.

@@ -9,7 +9,7 @@ Revision A (left) and revision B (right) after global route (runs grt-p4 and grt
 
 <img src="runs/grt-p4.png" width="400" alt="revision A after global route"> <img src="runs/grt-p4b.png" width="400" alt="revision B after global route">
 
-**Status: not signed off.** Pass-6 (`runs/pass-6.rst`) lays out the RTL of commit 71f2707, which mends two faults of the frozen RTL (the polar decoder's parity-check register and the slot-buffer release after an empty part-2 packet), with SDCs that scale the SRAMs' typical views by the kit's own corner ratios (1.51 late, 0.71 early). Both revisions are placed, have their clock trees, route globally with no overflow and are repaired on global-route parasitics with hold met at both corners: setup at SS is then -109.2 ps in revision A, on the part-1 report counters' carry chains behind the `step` register's wire, and -55.5 ps in revision B, on the maps' reads (rr-6, rr-6b). Revision A's detailed route is running. **With that derate the maps' SRAM reads into the compactors miss by 69.6 to 97.1 ps after placement (sram-place; 98.9 ps in grt-6)**, each read 89.4 ps later than with the old derate, which the layout alone cannot close; they are listed in `signoff/pending`. The latest complete route is pass-5's, of the RTL before the mends and with the old derate (`runs/pass-5.rst`): its detailed route leaves 3 router violations (route-m3) and setup reads -111.4 ps at SS on its extracted wires (flow figure); the sign-off's timing on an earlier route of pass-5 read -157.7 ps (so-p5e-timing). An ECO after the detailed route does not close timing with this OpenROAD, which cannot route a routed database incrementally: a route of every net again undid the repairs (eco-p5-4), and swaps of threshold voltage left nets without complete wires (eco-m3-2). Earlier passes are recorded in `runs/pass-2.rst` to `runs/pass-5.rst`, and the open items in `signoff/pending`.
+**Status: not signed off.** Pass-6 (`runs/pass-6.rst`) lays out the RTL of commit 71f2707, which mends two faults of the frozen RTL (the polar decoder's parity-check register and the slot-buffer release after an empty part-2 packet), with SDCs that scale the SRAMs' typical views by the kit's own corner ratios (1.51 late, 0.71 early). Both revisions are placed, have their clock trees, route globally with no overflow and are repaired on global-route parasitics with hold met at both corners: setup at SS is then -109.2 ps in revision A, on the part-1 report counters' carry chains behind the `step` register's wire, and -55.5 ps in revision B, on the maps' reads (rr-6, rr-6b). Neither revision of pass-6 is routed in detail yet. **With that derate the maps' SRAM reads into the compactors miss by 69.6 to 97.1 ps after placement (sram-place; 98.9 ps in grt-6)**, each read 89.4 ps later than with the old derate, which the layout alone cannot close; they are listed in `signoff/pending`. The latest complete route is pass-5's, of the RTL before the mends and with the old derate (`runs/pass-5.rst`): its detailed route leaves 3 router violations (route-m3) and setup reads -111.4 ps at SS on its extracted wires (flow figure); the sign-off's timing on an earlier route of pass-5 read -157.7 ps (so-p5e-timing). An ECO after the detailed route does not close timing with this OpenROAD, which cannot route a routed database incrementally: a route of every net again undid the repairs (eco-p5-4), and swaps of threshold voltage left nets without complete wires (eco-m3-2). Earlier passes are recorded in `runs/pass-2.rst` to `runs/pass-5.rst`, and the open items in `signoff/pending`.
 
 ## Targets and results
 
