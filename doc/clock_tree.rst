@@ -116,7 +116,7 @@ The tree builder puts macros on a tree of their own, and the sign-off command's 
 The 13 SRAM clock pins are therefore disconnected before the tree is built.
 Afterwards each SRAM gets a clock buffer of its own, driven by a net of the free tree, never one behind a clock gate, and placed beside that net's driver, so that it drives the wire to the pin alone.
 The net is chosen by its arrival: the one whose driver's arrival plus the line's estimated delay comes nearest the mean arrival of all registers less 30 ps.
-The lead gives the reads (240 ps from clock to data at SS) a little more of the cycle, and stays inside the clock-arrival check's bound of 50 ps from the registers' mean.
+The lead gives the reads (329 ps from clock to data at SS with the SDCs' SRAM derate) a little more of the cycle, and stays inside the clock-arrival check's bound of 50 ps from the registers' mean.
 The first delay figures, 25 ps for the buffer and 1 ps for each micrometre, were measured on a first try of cts-a7, which took the buffer and wire as 30 ps and missed the aim by up to 138 ps; with them the 13 pins landed between 719.5 and 735.8 ps against an aim of 731.2 ps.
 A line longer than 40 um is cut by further repeaters on the straight line from the driver to the pin, because a wire's share of the slew grows with the square of its length: on cts-a7 the channel memory's single buffer drove 121 um, and its pin had the design's worst clock slew, 253.4 ps at SS against the 60 ps that sign-off allows at typical.
 The last repeater of an SRAM's line stands beside the pin, and the others share the way to it evenly.
