@@ -133,6 +133,7 @@ grt-6          f82540c global route     -106.0     -9,493.4       -13.6  0      
 grt-6b         f82540c global route     -90.8      -3,536.5       -10.8  0         --    --           ``pass-6.rst``: revision B; 13 extra passes, 55.5 min, 10.5 GB; worst the maps' reads
 rr-6           f82540c route repair     -109.2     -2,940.2       14.3   0         --    --           ``pass-6.rst``: margins 40 ps and 20%; 127 endpoints, all the worst on the report counters; 28.4 min, 7.1 GB
 rr-6b          f82540c route repair     -55.5      -1,784.0       13.9   0         --    --           ``pass-6.rst``: revision B; 128 endpoints, worst the maps' reads; 22.4 min, 6.8 GB
+route-6        c3b2081 detailed route   --         --             --     --        2     --           ``pass-6.rst``: from rr-6, 14 threads, nine passes, 87.9 min, 32.0 GB; one M2 spacing marker pair at the notch corner
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).

@@ -205,4 +205,5 @@ stage time, peak memory         28.4 min,     22.4 min,
 
 Revision A's ten worst endpoints are all the report counters (``crc_fails``, ``allocs``, ``truncs``, -67.0 to -109.2 ps), so its maps' reads are above -67.0 ps here; revision B's worst are the maps' reads into ``u_sch_compactor.head_counts`` (-55.5 ps).
 Both repairs ended with RSZ-0062 (setup not repaired everywhere).
-No detailed route of pass-6 is recorded yet.
+Revision A's detailed route from rr-6's database (run route-6, 14 threads, nine passes, 87.9 min, 32.0 GB) leaves **2 router violations**, both one M2 spacing marker of net3703 against an obstruction at the notch corner (x 272.58, y 159.88 um), where route-m3 also left its two M2 markers.
+The stage stops with an error on any violation, so the ECO, finish, GDS and sign-off of pass-6 did not run in this session, and no extracted timing of it exists.

@@ -9,7 +9,7 @@ Revision A (left) and revision B (right) after global route (runs grt-p4 and grt
 
 <img src="runs/grt-p4.png" width="400" alt="revision A after global route"> <img src="runs/grt-p4b.png" width="400" alt="revision B after global route">
 
-**Status: not signed off.** Pass-6 (`runs/pass-6.rst`) lays out the RTL of commit 71f2707, which mends two faults of the frozen RTL (the polar decoder's parity-check register and the slot-buffer release after an empty part-2 packet), with SDCs that scale the SRAMs' typical views by the kit's own corner ratios (1.51 late, 0.71 early). Both revisions are placed, have their clock trees, route globally with no overflow and are repaired on global-route parasitics with hold met at both corners: setup at SS is then -109.2 ps in revision A, on the part-1 report counters' carry chains behind the `step` register's wire, and -55.5 ps in revision B, on the maps' reads (rr-6, rr-6b). Neither revision of pass-6 is routed in detail yet. **With that derate the maps' SRAM reads into the compactors miss by 69.6 to 97.1 ps after placement (sram-place; 98.9 ps in grt-6)**, each read 89.4 ps later than with the old derate, which the layout alone cannot close; they are listed in `signoff/pending`. The latest complete route is pass-5's, of the RTL before the mends and with the old derate (`runs/pass-5.rst`): its detailed route leaves 3 router violations (route-m3) and setup reads -111.4 ps at SS on its extracted wires (flow figure); the sign-off's timing on an earlier route of pass-5 read -157.7 ps (so-p5e-timing). An ECO after the detailed route does not close timing with this OpenROAD, which cannot route a routed database incrementally: a route of every net again undid the repairs (eco-p5-4), and swaps of threshold voltage left nets without complete wires (eco-m3-2). Earlier passes are recorded in `runs/pass-2.rst` to `runs/pass-5.rst`, and the open items in `signoff/pending`.
+**Status: not signed off.** Pass-6 (`runs/pass-6.rst`) lays out the RTL of commit 71f2707, which mends two faults of the frozen RTL (the polar decoder's parity-check register and the slot-buffer release after an empty part-2 packet), with SDCs that scale the SRAMs' typical views by the kit's own corner ratios (1.51 late, 0.71 early). Both revisions are placed, have their clock trees, route globally with no overflow and are repaired on global-route parasitics with hold met at both corners: setup at SS is then -109.2 ps in revision A, on the part-1 report counters' carry chains behind the `step` register's wire, and -55.5 ps in revision B, on the maps' reads (rr-6, rr-6b). Revision A's detailed route leaves 2 router violations, one M2 spacing marker pair at the notch corner (route-6); its ECO, finish and sign-off have not run. **With that derate the maps' SRAM reads into the compactors miss by 69.6 to 97.1 ps after placement (sram-place; 98.9 ps in grt-6)**, each read 89.4 ps later than with the old derate, which the layout alone cannot close; they are listed in `signoff/pending`. The latest complete route is pass-5's, of the RTL before the mends and with the old derate (`runs/pass-5.rst`): its detailed route leaves 3 router violations (route-m3) and setup reads -111.4 ps at SS on its extracted wires (flow figure); the sign-off's timing on an earlier route of pass-5 read -157.7 ps (so-p5e-timing). An ECO after the detailed route does not close timing with this OpenROAD, which cannot route a routed database incrementally: a route of every net again undid the repairs (eco-p5-4), and swaps of threshold voltage left nets without complete wires (eco-m3-2). Earlier passes are recorded in `runs/pass-2.rst` to `runs/pass-5.rst`, and the open items in `signoff/pending`.
 
 ## Targets and results
 
@@ -24,7 +24,7 @@ From pass-6 on, the SDCs scale those views by the kit's own corner ratios (1.51 
 | verdict to first part-2 LLR | at most 8 cycles | 5 in the workload, met when the first 16 part-2 LLRs lie in the chosen candidate's first part-2 word and the word after it; missed for a spread part 2, because each further word that the first beat needs adds one cycle, or two when both of its halves hold part-2 LLRs (UCIDMX interface, section Timing at the ports); no recorded run measures a spread part 2 | bench `test=workload`, `test=ulsch_lead` |
 | leaf loop | one cycle | one cycle on pass-3's placed database with estimated wires; not yet run on a routed database of the current RTL (route-a6's run timed out) | place-p3; signoff-a6 |
 | global route | no overflow | pass-6: no overflow after 14 (A) and 13 (B) extra passes, setup -106.0 ps (A) and -90.8 ps (B) at SS on global-route parasitics before the repair stage (grt-6, grt-6b); pass-5: a repair on global-route parasitics after the route keeps no overflow and takes setup to -42.0 ps (A) and -94.1 ps (B) with hold met (rr-pass5, rr-pass5b); no overflow after 10 extra passes on both revisions, 71.3 and 68.6 min (grt-pass5, grt-pass5b); no overflow on both revisions after the tree (pass-4, 17 and 18 extra congestion passes); with the router's timing options (commit 27546f3) the detours no longer break timing, 83 min a stage at four threads against 54; the reworked tree of cts-p5b also routes with no overflow (18 extra passes) | grt-6; grt-6b; grt-pass5; grt-pass5b; grt-p4-td2; grt-p4b-td2; grt-p5b-td; grt-p4; grt-p4b |
-| detailed route | no violation | pass-5 with M6 reduced by a further 0.15 over map 3, revision A, bounded at nine passes: 3 violations (two M2 markers at the notch corner, one M6 signal against VSS over map 0), 90.7 min at 14 threads and 30.1 GB (route-m3); before that reduction 535 violations, 532 of them over map 3 (M6 between the memory grid's via-stack pads), 87.8 min at 14 threads and 30.0 GB (route-pass5); pass-4 with the timing-driven global route, revision A, bounded at nine passes: 22,693 violations (169,321 after the first pass), all in 67 bins of 10 um around the L's inner corner, 4 h 53 min at 11 threads and 29.9 GB; route-p4 (stock global route): 156,352 after its first pass; first pass of the project: 7,542 router violations after 5 passes | route-m3; route-pass5; route-p4-td3; route-p4; route-a6 |
+| detailed route | no violation | pass-6, revision A, nine passes: 2 violations at the notch corner (M2 spacing), 87.9 min at 14 threads, 32.0 GB (route-6); pass-5 with M6 reduced by a further 0.15 over map 3, revision A, bounded at nine passes: 3 violations (two M2 markers at the notch corner, one M6 signal against VSS over map 0), 90.7 min at 14 threads and 30.1 GB (route-m3); before that reduction 535 violations, 532 of them over map 3 (M6 between the memory grid's via-stack pads), 87.8 min at 14 threads and 30.0 GB (route-pass5); pass-4 with the timing-driven global route, revision A, bounded at nine passes: 22,693 violations (169,321 after the first pass), all in 67 bins of 10 um around the L's inner corner, 4 h 53 min at 11 threads and 29.9 GB; route-p4 (stock global route): 156,352 after its first pass; first pass of the project: 7,542 router violations after 5 passes | route-6; route-m3; route-pass5; route-p4-td3; route-p4; route-a6 |
 | decode of a 512-bit part 1 | about 2,000 cycles after the last part-1 LLR | 2,148 (C = 1,981 in the decoder) for the code that the reference model builds by polarization weight (N 512, A 53, E 1,024), whose 64 most reliable positions hold 25 even ones; C grows by one for each of them, so the code of TS 38.212 has its own count | bench `test=sizes` |
 | cells | the planned 225,000 synthesized (corrected at RTL freeze); the sign-off's size check allows 1.5 times that in logic cells | 225,208 for the RTL of pass-6, 208 over the plan (20,230 of them buffers); 224,809 for pass-4 and pass-5 | synth-6; rtl-2; `runs/rtl-names.rst` |
 | die area | at most 137,000 um2 (revision A), revision B's outline (116,920 um2) | 136,515.5 um2 and 116,919.9 um2, from the fixed outline | stitch-b-1 |
