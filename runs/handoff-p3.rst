@@ -249,6 +249,10 @@ On ``t.v`` the derates and a ``set_max_delay`` to ``y`` again left both scene mo
 ``-scene`` therefore shows the fault of several loaded corners and is not used.
 The hand-off writes each corner's model as a make target and an OpenROAD session of its own, which reads only that corner's cell libraries (``flow/handoff.mk``, ``scripts/handoff_model.tcl``).
 
+A third try, on 2026-12-29, ran the first try's script on ``t.v`` again with one thread, in a session that read only the SS libraries.
+``report_checks`` gave the output 89.13 ps without the derates and 133.69 ps with them, and the three models (none, the derates, the derates with ``set_max_delay 50`` to ``y``) are again identical to the byte.
+The sign-off command's note on closing now says to write each corner's view in a session of its own; the hand-off already does, and this try loaded one corner.
+
 The limits above therefore still stand, and the pending row ``handoff-arcs`` stays a row of the tool.
 The form ``-net_delay`` was not judged, since neither netlist has wire parasitics, and no model from either try was timed at a top.
 The scripts and models of both tries stayed outside the repository.
