@@ -206,4 +206,51 @@ stage time, peak memory         28.4 min,     22.4 min,
 Revision A's ten worst endpoints are all the report counters (``crc_fails``, ``allocs``, ``truncs``, -67.0 to -109.2 ps), so its maps' reads are above -67.0 ps here; revision B's worst are the maps' reads into ``u_sch_compactor.head_counts`` (-55.5 ps).
 Both repairs ended with RSZ-0062 (setup not repaired everywhere).
 Revision A's detailed route from rr-6's database (run route-6, 14 threads, nine passes, 87.9 min, 32.0 GB) leaves **2 router violations**, both one M2 spacing marker of net3703 against an obstruction at the notch corner (x 272.58, y 159.88 um), where route-m3 also left its two M2 markers.
-The stage stops with an error on any violation, so the ECO, finish, GDS and sign-off of pass-6 did not run in this session, and no extracted timing of it exists.
+The stage stops with an error on any violation after it has written the database.
+
+Detailed route of revision B
+----------------------------
+
+Revision B's detailed route from rr-6b's database (run route-6b, ``make detail_route-b DRT_END_ITERATION=9``, 14 threads, 95.6 min, 32.0 GB) leaves **98 router violations** after nine passes: 43 Short, 35 Metal Spacing, 13 end-of-line keep-out, 4 end-of-line spacing and 3 cut-spacing markers.
+By their places in the router's report, 43 lie on M6 and V5 at x 80 to 110, y 10 to 30 um, over map 2 and map 1's east edge, where map 2's data words (``g_map[2].u_map_builder.map_data``) meet other nets, as over pass-5's map 3 before its M6 reduction (revision A's reduction is placed over its own map 3 and does not cover revision B's maps); 55 lie on M2, M3 and V3 at x 170 to 180, y 120 to 140 um, in the logic.
+The places were read from the report, not looked at in a viewer.
+
+ECO by threshold-voltage swaps
+------------------------------
+
+Both routed databases went through the ECO stage in its Vt mode (``ECO_MODE=vt``), started from the detailed route's database with ``make -o detail_route``, since that stage had stopped on its violations after writing it.
+The repair step times the routed database on its extracted parasitics, swaps cells to their SLVT flavour on setup paths alone (``repair_timing -sequence vt_swap``, bound 600) and lists the swaps; the route step applies the list to the routed database by odb, with no timer and no router.
+
+=============================== ============= =============
+                                eco-6 (A)     eco-6b (B)
+=============================== ============= =============
+setup WNS at SS before (ps)     -102.2        -110.1
+setup WNS at SS after (ps)      -102.2        -88.0
+setup TNS before / after (ps)   -36,099.1 /   -40,170.9 /
+                                -7,466.3      -9,376.5
+endpoints below zero            1,353 / 332   1,267 / 402
+hold WNS at FF (ps)             -8.6          -1.9
+pins over the slew limit at SS  307           355
+cells swapped (all LVT to SLVT) 874           505
+repair step time, peak memory   22.3 min,     17.0 min,
+                                11.5 GB       11.1 GB
+=============================== ============= =============
+
+All figures are the flow's, on the routed database's extracted parasitics with the flow SDC.
+Revision B's worst endpoint after the swaps is the maps' read into ``u_sch_compactor.head_counts[10]`` (-88.0 ps). The swaps leave revision A's worst endpoint where it was: ``u_p1_report.crc_fails[31]`` at -102.2 ps, whose carry chain is already on SLVT cells, behind the ``step`` register's wire.
+Hold at FF (-8.6 ps, ``u_cand_select.g_prefetch[3].word_data[84]`` into ``u_p2_compactor.word_data[84]``, in both ``clk`` and ``scan_clk``) and the slew misses (up to 64.3 ps over the 320 ps limit, at the inputs of the scan-enable tree's leaf buffers ``scan_en_leaf_6_*``, and on nets of the logic) are not repaired in this mode, which adds and resizes no cell.
+A scratch script outside the repository counted the signal nets of two or more pins without any wire before and after the swaps: 253,245 nets and none without a wire in revision A, 251,451 and none in revision B; it does not trace the wires, which the sign-off's routing check does.
+
+Finish and GDS
+--------------
+
+The finish stage on eco-6's database (run fin-6, 26.9 min, 16.4 GB) places the fillers, writes the final database, DEF and netlist, extracts the parasitics and times them with the flow SDC: setup -102.2 ps at SS (TNS -6,736.7 ps, ``u_p1_report.step`` into ``crc_fails[31]``), hold 7.8 ps at SS and -8.6 ps at FF (the path above), 307 pins over the slew limit, and the worst clock-tree slew 85.4 ps at a leaf buffer's input.
+Its static drop at the tool's default activity, fed over all the top straps, is 4.80% on VDD and 4.46% on VSS (pass-5's fin-m3: 3.11% and 3.77%); the sign-off's ir check with the workload's power is the judge.
+Standard-cell area is 56,944 um2 (43% of the core).
+The GDS streamed in 0.9 min.
+``runs/route-6-final.png`` draws the final database with its placement density (``scripts/layout_image.tcl``).
+
+Revision B's finish on eco-6b's database (run fin-6b, 26.3 min, 14.9 GB): setup -88.0 ps at SS (TNS -9,344.4 ps, map 3's read into the UL-SCH compactor's ``head_counts``), hold 9.1 ps at SS and -1.9 ps at FF, 355 pins over the slew limit, the worst clock-tree slew 135.0 ps at the input of ``wire7510``, standard-cell area 56,614 um2 (50% of its core).
+Its static drop at the tool's default activity is **7.10% on VDD and 7.24% on VSS**, over the specification's 5%; the sign-off's ir check, with the workload's power, has not been run on it.
+``runs/route-6b-final.png`` draws its final database.
+
