@@ -85,11 +85,13 @@ detail_route: route_repair
 # database through both. The route takes the router's threads and lock.
 ECO_ROUNDS ?= 1
 ECO_SETUP_ITERATIONS ?= 600
-# The Vt mode is not the default until its swaps, now applied by odb in the
-# route step, have been seen to keep every wire on a routed database; made in
-# the repair session they left 1,914 nets with no or partial wires on route-m3
-# (so-m3-timing, parasitics).
-ECO_MODE ?= route
+# The Vt mode is the default: its swaps, applied by odb in the route step,
+# keep every wire on the routed database (pass-6: 874 swaps on route-6, whose
+# GDS then passed the sign-off's lvs trace with no open or short, run
+# so-6-decks). The route mode's new wires undid its repairs on route-pass5
+# (eco-p5-4), and swaps made in the repair session left 1,914 nets with no or
+# partial wires on route-m3 (so-m3-timing).
+ECO_MODE ?= vt
 
 eco_repair: detail_route
 	@$(STAGE) eco_repair $(BUILD_DIR)/5_3_eco_repaired.odb flow/eco.tcl flow/settings.tcl flow/corners.tcl constraints/flow.sdc \

@@ -923,7 +923,8 @@ puts [format "gated branches: %d delay buffers, the latest branch %.1f ps after 
 
 # SRAMs onto the register tree
 # Each SRAM gets a clock line aimed at the registers' mean arrival less a
-# lead: a read takes about 240 ps of the period, and on cts-a6, where each
+# lead: a read takes about 329 ps of the period at SS with the SDCs' SRAM
+# derate (doc/clock_tree.rst), and on cts-a6, where each
 # SRAM hung beside its nearest leaf buffer, map 2's SRAM was clocked 190 ps
 # after the register that takes its read. The clock-arrival check measures
 # from the mean of all registers, which lay about 10 ps above the free

@@ -14,12 +14,12 @@
 # ECO_COMPARE_ESTIMATES = 1 times the worst hold endpoints on the placement
 # and global-route estimates and on the extracted wires (repair step).
 # DRT_END_ITERATION and ROUTE_DIRTY act as in the detailed-route stage.
-# ECO_MODE = route (the default) repairs with new and resized cells and
-# routes every net again; ECO_MODE = vt repairs setup by swapping cells for
-# their faster threshold-voltage flavor alone, which keeps each cell's
-# footprint and pins. The repair step only lists the swaps, and the route step
-# applies them to the routed database in a session without the timer or the
-# global router, so the routed wires stay as they are. On route-pass5 the
+# ECO_MODE = route repairs with new and resized cells and routes every net
+# again; ECO_MODE = vt (the flow's default, flow/back.mk) repairs setup by
+# swapping cells for their faster threshold-voltage flavor alone, which keeps
+# each cell's footprint and pins. The repair step only lists the swaps, and
+# the route step applies them to the routed database in a session without the
+# timer or the global router, so the routed wires stay as they are. On route-pass5 the
 # route mode's repairs did not survive the new wires (eco-p5-4).
 source $::env(FLOW_DIR)/settings.tcl
 set step $::env(ECO_STEP)
