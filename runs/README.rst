@@ -134,6 +134,15 @@ grt-6b         f82540c global route     -90.8      -3,536.5       -10.8  0      
 rr-6           f82540c route repair     -109.2     -2,940.2       14.3   0         --    --           ``pass-6.rst``: margins 40 ps and 20%; 127 endpoints, all the worst on the report counters; 28.4 min, 7.1 GB
 rr-6b          f82540c route repair     -55.5      -1,784.0       13.9   0         --    --           ``pass-6.rst``: revision B; 128 endpoints, worst the maps' reads; 22.4 min, 6.8 GB
 route-6        c3b2081 detailed route   --         --             --     --        2     --           ``pass-6.rst``: from rr-6, 14 threads, nine passes, 87.9 min, 32.0 GB; one M2 spacing marker pair at the notch corner
+route-6b       ee51be2 detailed route   --         --             --     --        98    --           ``pass-6.rst``: revision B from rr-6b, 14 threads, nine passes, 95.6 min, 32.0 GB; 43 on M6 over map 2, 55 on M2 and M3 in the logic
+eco-6          ee51be2 ECO              -102.2     -7,466.3       -8.6   --        2     --           ``pass-6.rst``: Vt mode on route-6, 874 swaps by odb; extracted wires, TNS -36,099.1 before; hold at FF; 307 slew pins
+eco-6b         e392aab ECO              -88.0      -9,376.5       -1.9   --        98    --           ``pass-6.rst``: Vt mode on route-6b, 505 swaps (-110.1 ps, TNS -40,170.9 before); hold at FF; 355 slew pins
+fin-6          346ec5f GDS              -102.2     -6,736.7       -8.6   --        2     56,944       ``pass-6.rst``: finish on eco-6, extracted wires (flow figures); 26.9 min, 16.4 GB; flow's drop 4.80% on VDD at default activity
+fin-6b         e392aab GDS              -88.0      -9,344.4       -1.9   --        98    56,614       ``pass-6.rst``: revision B; 26.3 min, 14.9 GB; flow's drop 7.10% on VDD and 7.24% on VSS at default activity
+so-6-fn        346ec5f sign-off         --         --             --     --        --    --           ``pass-6.rst``: ``--only function`` on fin-6: design, bench 17 of 17, coverage, gatesim 24 of 24 and mutants pass
+so-6-decks     346ec5f sign-off         --         --             --     --        --    --           ``pass-6.rst``: ``--only decks`` on fin-6's GDS: drc (286 of 1,426 windows) and lvs pass but for their stale pending rows
+own-6          346ec5f own checks       --         --             --     --        --    --           ``pass-6.rst``: on fin-6: floorplan, scan shift, reset unknowns, SLVT share 13.8%, leaf loop, part-2 latency 5 and clock arrival pass
+own-6b         e392aab own checks       --         --             --     --        --    --           ``pass-6.rst``: on fin-6b: floorplan, scan shift, SLVT share 13.6%, clock arrival, leaf loop and pin comparison pass
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).
