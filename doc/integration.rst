@@ -205,7 +205,7 @@ Clocks
      - shift
 
 All three clocks have an uncertainty of 30 ps for setup and 8 ps for hold.
-On-chip variation is 5% early and late on cells and nets, and 10% on the SRAM cells, whose models have a single typical view that all corners read.
+On-chip variation is 5% early and late on cells and nets. The SRAM cells, whose models have a single typical view that all corners read, are derated by 1.51 late and 0.71 early: the kit's own ratios of its LVT cells between the corners and the typical one, with the 5% on top (``constraints/func.sdc``, ``scripts/corner_ratios.py``).
 
 ``clk`` and ``cfg_clk`` each pass a ``clock_mux``, an ``AO22x2`` kit cell placed at the north pins, which selects ``scan_clk`` while ``test_mode`` is high.
 The mux is a plain AND-OR without glitch protection.
@@ -219,7 +219,7 @@ They must run at their rated 1.0 GHz and 250 MHz, in any phase relation, and oth
 
 Behind its mux the core tree feeds the 956 clock gates and their clones, each an ``ICGx4`` that drives a cluster of at most 24 registers within 30 um.
 The ring's tree is delayed after its mux until its median arrival lies within 12 ps of the core's, which matters only in shift mode, where ``scan_clk`` drives both trees.
-The insertion delay of this clock structure has been measured only on the tree itself.
+The insertion delay of this clock structure is measured on revision A's routed and extracted database (run fin-6) by the clock-arrival check.
 
 .. list-table::
    :header-rows: 1
@@ -234,8 +234,11 @@ The insertion delay of this clock structure has been measured only on the tree i
    * - route-a6, earlier structure with a tree below every clock gate
      - routed, extracted parasitics, SS, clock-arrival check
      - ``clk`` registers 578.5 to 867.1 ps (mean 673.6 ps), port registers 671.2 ps on average
+   * - fin-6, current structure
+     - revision A routed, extracted parasitics, SS, clock-arrival check (``make clock-arrival``)
+     - ``clk``'s 43,998 registers 362.5 to 465.3 ps (mean 415.1 ps), its 1,943 port registers at most 38.4 ps from that mean, the 13 SRAM clock pins 10.8 to 44.2 ps before it; ``cfg_clk``'s 240 registers 439.6 to 470.1 ps
 
-The routed insertion delay of the current clock structure is not yet measured at any corner, and neither is any clock figure of revision B.
+The check passes at SS, TT and FF on both revisions' routed databases (runs own-6, own-6b); revision B's figures are in its log and not listed here.
 The timing models carry the smallest and largest clock-tree delay as arcs of ``clk`` and ``cfg_clk``, so the top must propagate its clocks into them.
 
 Resets
@@ -429,11 +432,11 @@ Each miss stands in ``signoff/pending`` with its figure and cause, and that file
      - pending rows
      - state
    * - routing and physical checks
-     - ``ucidmx:routing``, ``ucidmx:drc``, ``ucidmx:lvs``
-     - The latest detailed route, of the RTL before the current one, left 3 router violations (run route-m3). The sign-off's layout checks have not run on it. The current RTL is placed and not yet routed.
+     - ``ucidmx:routing`` and, for revision B, ``ucidmx-b:drc`` and ``ucidmx-b:lvs``
+     - The current RTL is routed in both revisions: revision A's detailed route leaves 2 router violations at the notch corner (run route-6), revision B's 98 (route-6b). Revision A's GDS passes the sign-off's DRC deck and LVS trace (so-6-decks).
    * - timing and clocks
-     - ``ucidmx:slack``, ``ucidmx:clocks``, ``ucidmx:electrical``, ``clock-arrival``, ``scan-lockup``, ``leaf-loop``
-     - Setup is not met. With the SRAM derate from the kit's corner ratios, the maps' reads miss by up to 97.1 ps after placement (run sram-place), which needs a change to the RTL. The latest route read -111.4 ps at SS on its extracted wires (route-m3, flow figure).
+     - ``ucidmx:slack``, ``ucidmx:clocks``, ``ucidmx:electrical``
+     - Setup and hold are not met: revision A's sign-off reads -102.2 ps setup at SS, -8.6 ps hold at FF and -10.6 ps shift-mode hold at SS, with 307 pins over the slew limit (so-6-main). The maps' SRAM reads miss by up to 97.1 ps after placement with the SRAM derate from the kit's corner ratios (sram-place), which needs a change to the RTL.
    * - hand-off
      - ``handoff-arcs``
      - The timing models are optimistic, as above.
@@ -441,5 +444,4 @@ Each miss stands in ``signoff/pending`` with its figure and cause, and that file
      - ``ucidmx:record``
      - No whole sign-off run has passed its figures.
 
-Revision B has no rows because its sign-off (``make signoff-b``) has never run.
-It has been placed from the current RTL (run place-6b), so its routed timing, IR drop, DRC and LVS are not yet measured.
+Revision B's sign-off ran as subsets (runs so-6b-main and so-6b-decks, ``runs/pass-6.rst``).

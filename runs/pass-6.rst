@@ -254,3 +254,19 @@ Revision B's finish on eco-6b's database (run fin-6b, 26.3 min, 14.9 GB): setup 
 Its static drop at the tool's default activity is **7.10% on VDD and 7.24% on VSS**, over the specification's 5%; the sign-off's ir check, with the workload's power, has not been run on it.
 ``runs/route-6b-final.png`` draws its final database.
 
+Sign-off of revision A
+----------------------
+
+The sign-off command ran on fin-6's database and GDS in three subsets side by side with their own output folders, not as one whole run: ``--only function`` (run so-6-fn, ``-j 3``), ``--only decks`` (so-6-decks, ``-j 2``) and ``--only logic,layout,timing,project`` (so-6-main, ``-j 5``).
+
+- Function (so-6-fn): design, bench (17 of 17), coverage (98.9% of lines, 97.6% of branches), gatesim (24 of 24: each bench run on the synthesized and the final netlist from three random starts and all ones) and mutants (30 of 30 and 20 of 20 control mutants caught) pass.
+- Decks (so-6-decks): the DRC deck on 286 of the die's 1,426 windows (103 min) and the lvs trace (0 shorts, 0 of 253,248 nets open, every port labelled) pass their items; each check fails only on its stale pending row, which named route-a6's faults and is now removed.
+- Logic (so-6-main): size, structure, equiv and rtl (8 of 136,570 compare points by 20,000 random cycles) and crossings (8 of 8) pass.
+- Layout (so-6-main): placement, grid and power pass; antenna is not applicable (the kit has no antenna rules).
+- Timing (so-6-main): parasitics and corners pass. Slack fails setup at SS in functional mode by 102.2 ps (312 of 93,657 endpoints, 6.7 ns in all; ``u_p1_report.step`` to ``crc_fails[31]``), hold at FF by 8.6 ps (6 endpoints; ``u_cand_select.g_prefetch[3].word_data[84]`` into ``u_p2_compactor.word_data[84]``) and shift-mode hold by 10.6 ps at SS, 1.1 ps at TT and 8.6 ps at FF (``ring_in_data`` inputs into ``u_ring_node.spare_data``, and the path above). Electrical fails on 307 pins over the slew limit at SS, 36 at TT and 34 at FF in both modes (worst ``scan_en_leaf_6_0/A``, 384.3 ps against 320 ps), and on 6 ``scan_out`` ports that meet logic with no buffer.
+
+These agree with the finish stage's own figures on the same parasitics (setup -102.2 ps, hold -8.6 ps at FF, 307 slew pins at SS).
+
+The project's own checks on fin-6 (run own-6) pass: floorplan, scan shift through all 16 chains, reset unknowns, SLVT share (13.8%), leaf loop, part-2 latency (5 cycles, from so-6-fn's report) and the SRAM clock arrivals at SS, TT and FF.
+On fin-6b (run own-6b) floorplan, scan shift, SLVT share (13.6%), clock arrival at the three corners, leaf loop and the pin comparison with revision A pass; part-2 latency and reset unknowns were not run for it (revision B has revision A's RTL and bench).
+
