@@ -444,4 +444,4 @@ Each miss stands in ``signoff/pending`` with its figure and cause, and that file
      - ``ucidmx:record``
      - No whole sign-off run has passed its figures.
 
-Revision B's sign-off ran as subsets (runs so-6b-main and so-6b-decks, ``runs/pass-6.rst``).
+Revision B's sign-off was started as subsets, which the kernel killed for memory before any verdict (runs so-6b-main and so-6b-decks, ``runs/pass-6.rst``), so its timing, DRC and IR drop are known only from the flow's own reports.

@@ -270,3 +270,9 @@ These agree with the finish stage's own figures on the same parasitics (setup -1
 The project's own checks on fin-6 (run own-6) pass: floorplan, scan shift through all 16 chains, reset unknowns, SLVT share (13.8%), leaf loop, part-2 latency (5 cycles, from so-6-fn's report) and the SRAM clock arrivals at SS, TT and FF.
 On fin-6b (run own-6b) floorplan, scan shift, SLVT share (13.6%), clock arrival at the three corners, leaf loop and the pin comparison with revision A pass; part-2 latency and reset unknowns were not run for it (revision B has revision A's RTL and bench).
 
+Sign-off of revision B
+----------------------
+
+Revision B's subsets ``--only decks`` (so-6b-decks, ``-j 2``) and ``--only logic,layout,timing,project`` (so-6b-main, ``-j 3``) started beside revision A's and were killed by the kernel for memory, at about 04:21 and 04:59 UTC on 29 December: each command's own process held 13 to 15 GB, as revision A's did, which the plan of these runs had not counted.
+Neither printed a verdict; so-6b-main had printed lock, size and structure as passing (79 listed latches).
+

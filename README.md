@@ -9,7 +9,7 @@ Revision A (left) and revision B (right) after global route (runs grt-p4 and grt
 
 <img src="runs/grt-p4.png" width="400" alt="revision A after global route"> <img src="runs/grt-p4b.png" width="400" alt="revision B after global route">
 
-**Status: not signed off.** Pass-6 (`runs/pass-6.rst`) lays out the RTL of commit 71f2707, which mends two faults of the frozen RTL (the polar decoder's parity-check register and the slot-buffer release after an empty part-2 packet), with SDCs that scale the SRAMs' typical views by the kit's own corner ratios (1.51 late, 0.71 early). Both revisions are routed to GDS. Revision A's detailed route leaves 2 router violations at the notch corner (route-6) and revision B's 98 (route-6b); an ECO on the routed databases swaps cells to SLVT on setup paths without adding, moving or reshaping any (eco-6, eco-6b). The sign-off of revision A (runs so-6-fn, so-6-main, so-6-decks, on fin-6) passes the function, logic, placement, grid, power, parasitics and corner checks, drc and lvs, and fails setup at SS by 102.2 ps on the part-1 report counters' carry chains behind the `step` register's wire, hold at FF by 8.6 ps and in shift mode by 10.6 ps, and the slew limit at 307 pins, mostly the scan-enable tree's leaf inputs; revision B reads -88.0 ps at SS on its extracted wires (fin-6b, flow figure). **With that derate the maps' SRAM reads into the compactors miss by 69.6 to 97.1 ps after placement (sram-place)**, and are revision B's worst after routing; the layout alone cannot close them, and the register that would (an RTL change) has not been made. Every miss is listed in `signoff/pending`; earlier passes are recorded in `runs/pass-2.rst` to `runs/pass-5.rst`.
+**Status: not signed off.** Pass-6 (`runs/pass-6.rst`) lays out the RTL of commit 71f2707, which mends two faults of the frozen RTL (the polar decoder's parity-check register and the slot-buffer release after an empty part-2 packet), with SDCs that scale the SRAMs' typical views by the kit's own corner ratios (1.51 late, 0.71 early). Both revisions are routed to GDS. Revision A's detailed route leaves 2 router violations at the notch corner (route-6) and revision B's 98 (route-6b); an ECO on the routed databases swaps cells to SLVT on setup paths without adding, moving or reshaping any (eco-6, eco-6b). The sign-off of revision A (runs so-6-fn, so-6-main, so-6-decks, on fin-6) passes the function, logic, placement, grid, power, parasitics and corner checks, drc and lvs, and fails setup at SS by 102.2 ps on the part-1 report counters' carry chains behind the `step` register's wire, hold at FF by 8.6 ps and in shift mode by 10.6 ps, and the slew limit at 307 pins, mostly the scan-enable tree's leaf inputs; revision B has no sign-off verdict (its runs were killed for memory) and reads -88.0 ps at SS on its extracted wires, with a static drop of 7.1% at the flow's default activity (fin-6b, flow figures). **With that derate the maps' SRAM reads into the compactors miss by 69.6 to 97.1 ps after placement (sram-place)**, and are revision B's worst after routing; the layout alone cannot close them, and the register that would (an RTL change) has not been made. Every miss is listed in `signoff/pending`; earlier passes are recorded in `runs/pass-2.rst` to `runs/pass-5.rst`.
 
 ## Targets and results
 
@@ -73,7 +73,7 @@ Between the global and the detailed route, the `route_repair` stage (`flow/route
 Between the detailed route and the finish, the ECO runs as two stages (`flow/eco.tcl`), the repairs with the timer and the route in a session of its own, since one session with the timer and the router did not fit in 47 GB (eco-p5-2). In the default Vt mode (`ECO_MODE=vt`), `eco_repair` times the routed database on its extracted parasitics, swaps cells on setup paths for their SLVT flavour alone, checked to add, move or reshape no cell, and lists the swaps (`eco_swaps.txt`); `eco` applies the list to the routed database by odb, without the timer or the router, so every wire stays. On pass-6 this took setup TNS at SS from -36.1 to -7.5 ns in revision A (874 swaps) and from -40.2 to -9.4 ns in B (505), left the worst endpoints, hold and slew as they were, and the swapped GDS of revision A passed the sign-off's lvs trace with no open or short (eco-6, eco-6b, so-6-decks). `ECO_MODE=route` repairs slew, capacitance, setup and hold with new and resized cells, buffers each signal port that meets logic, and routes every net again from the guides, because the router here does not route a routed database incrementally (3.5 million violations in its first pass, eco-p5-3); on route-pass5 the new wires undid the repairs (setup -31.4 ps before the route, -157.7 ps after it, eco-p5-4, `runs/pass-5.rst`, section ECO in two sessions), so it is not the default. `ECO_ROUNDS=0` passes the routed database through. With `ECO_COMPARE_ESTIMATES=1` the repair step prints the hold difference between each estimate and the extraction on the worst hold endpoints at FF, from which the clock-tree stage's hold margin of 15 ps is taken (route-pass5: the global route's estimate at most 20.5 ps optimistic, 3.2 ps at 5% of them).
 
 `build/` holds every result and is not committed. A stage is redone when the content of its inputs or its command line changes (`scripts/stage.sh`), and it writes its wall time and peak memory beside its log; the thread count is on the command line, so keep `NUM_CORES` at its default of 4 (14 for the detailed route and the ECO, `DRT_CORES`, which take turns on a lock), or every stage reruns.
-Pass-6's databases were made through the detailed route with `make detail_route DRT_END_ITERATION=9` and `make detail_route-b DRT_END_ITERATION=9`; both routes stopped on their violations after writing the routed database, and the ECO, finish and GDS then ran with `make -o detail_route gds ECO_MODE=vt` (for revision B, `make REVISION=b -o synth -o detail_route gds ECO_MODE=vt`; the Vt mode is now the default). From a clean checkout, `make signoff ROUTE_DIRTY=1 DRT_END_ITERATION=9` carries on past those violations; the global routes had no overflow, so `ROUTE_DIRTY` changes only the stage records there. The sign-off of pass-6 ran as `signoff run` subsets side by side (runs so-6-fn, so-6-main, so-6-decks and revision B's so-6b-main and so-6b-decks, `runs/pass-6.rst`), not as the whole `make signoff`.
+Pass-6's databases were made through the detailed route with `make detail_route DRT_END_ITERATION=9` and `make detail_route-b DRT_END_ITERATION=9`; both routes stopped on their violations after writing the routed database, and the ECO, finish and GDS then ran with `make -o detail_route gds ECO_MODE=vt` (for revision B, `make REVISION=b -o synth -o detail_route gds ECO_MODE=vt`; the Vt mode is now the default). From a clean checkout, `make signoff ROUTE_DIRTY=1 DRT_END_ITERATION=9` carries on past those violations; the global routes had no overflow, so `ROUTE_DIRTY` changes only the stage records there. The sign-off of pass-6 ran as `signoff run` subsets side by side (runs so-6-fn, so-6-main and so-6-decks, `runs/pass-6.rst`), not as the whole `make signoff`; revision B's subsets were killed for memory beside them (so-6b-main, so-6b-decks), because each command's own process held 13 to 15 GB.
 `make signoff ROUTE_DIRTY=1 GRT_CONGESTION_ITERATIONS=5 ROUTE_REPAIR=0 DRT_END_ITERATION=5` ran in a fresh clone of commit 7e40d4a with `build/` linked to the stage cache: it found synthesis through global route up to date and ran the detailed route (3.5 hours and 33 GB on its 8 threads, `DRT_CORES`), the finish, GDS and pictures (`runs/route-a6.rst`), then the sign-off (run signoff-a6, 3 h 16 min, a verdict at every check: SIGNOFF FAIL only on pending rows that predated route-a6, removed since, and OPEN on the rest) and the project's own checks (floorplan, scan shift through all 16 chains, reset unknowns and SLVT share 11.6% and part-2 latency of 5 cycles pass; clock arrival fails, with 6 of 13 SRAM clock pins more than 50 ps late at SS; the leaf loop gave no verdict in 35 minutes on the routed views and fails by time-out). From an empty cache the chain takes about 8 hours here (clock tree about 2 hours at 4 threads).
 The flow needs OpenROAD, OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, Yosys, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 
