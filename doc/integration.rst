@@ -307,7 +307,7 @@ Apart from the preparation window it holds ``in_llr_ready`` low only for the rea
 The report of a 512-bit part 1 with a 53-bit payload comes 2,148 cycles after its last part-1 LLR for the code that the reference model builds (bench run ``test=sizes``), when the decoder is idle, the beat does not wait in ingress's input queue, and fewer than eight older allocations still have packets to send (UCIDMX specification, section Decode latency).
 The count depends on the number of even positions among the code's most reliable ones, so the code that TS 38.212 builds has its own count.
 The first ``p2_`` beat is offered at most 8 cycles after the report only when ``p2_ready`` is high, the first 16 part-2 LLRs of the chosen candidate lie in its first part-2 word and the word after it, and the earlier packets have ended and those words' LLRs have been accepted at least 12 cycles before the report (interface document, section Timing at the ports).
-Each further word that the first beat needs adds one or two cycles, so a part 2 spread thinly over the stored LLRs misses the bound.
+A first beat that needs a later word has no stated bound, because the cycles that each such word adds depend on the other traffic in the block.
 
 Power
 -----

@@ -230,7 +230,8 @@ The first beat of the ``p2_`` packet is offered at most 8 ``clk`` cycles after t
 - The ``p2_`` compactor sent the last beat of every earlier allocation, and the allocation's stored LLRs up to the end of the word after the candidate's first part-2 word were accepted, at least 12 cycles before the verdict.
 - The block has classified those two words for the candidate. It does so from the descriptor alone, but early in an allocation it can trail the LLRs while it places the allocation's part 2 (Map builder, section Placement of part 2).
 
-Each further word that the first beat needs adds one cycle, or two when both of its halves hold part-2 LLRs, so a part 2 spread thinly over the stored LLRs misses the bound.
+A first beat that needs a later word has no stated bound.
+The later words are read through slot-buffer banks and map ports that ingress, the map builders and the UL-SCH compactor use at the same time, so the cycles that each adds depend on that traffic, and a part 2 spread thinly over the stored LLRs can miss the 8 cycles.
 
 The number of cycles from the beat with an allocation's last part-1 LLR to its verdict is given in the specification (section Decode latency) as a function of N and ``PE_PER_PATH``, with the conditions under which it holds.
 

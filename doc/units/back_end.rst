@@ -152,7 +152,8 @@ The bound of 8 cycles in UCIDMX interface, section Timing at the ports, therefor
 - before the verdict the selector had read the chosen candidate's first part-2 word and the class bits of that word and of the word after it (both written to the slot buffer and to the map),
 - the first 16 part-2 LLRs of the allocation, or all of them when there are fewer, lie in the first part-2 word and the word after it.
 
-A first beat that needs a third word is offered one or two cycles later for each further word (one for each half that holds selected LLRs), and a part 2 whose first LLRs are spread over many words cannot meet the bound with any beat of 16.
+A first beat that needs a third word has no stated bound.
+Each further word and map row is read through a bank or map port that ingress writes, map writes and the UL-SCH compactor's reads can take in the same cycles, so the delay depends on that traffic as well as on the halves that hold selected LLRs.
 
 At the ports, the second condition needs the stored LLRs up to the end of the word after the first part-2 word to have been accepted at least 12 cycles before V, for the reasons below.
 Ingress writes a word in the fourth cycle after the cycle in which the beat that completes it is accepted, or in the fifth for the rest of an allocation's final beat (Ingress, section Word packing), and the prefetch can read it from the next cycle.

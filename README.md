@@ -21,7 +21,7 @@ From pass-6 on, the SDCs scale those views by the kit's own corner ratios (1.51 
 |---|---|---|---|
 | core clock | 1.0 GHz at SS 0.63 V 100 C, hold at FF, 5% OCV | missed; estimates on the typical-only SRAM models (see above). Pass-6, revision A, sign-off on the routed and extracted layout after the Vt ECO: setup -102.2 ps at SS (312 of 93,657 endpoints, -6.7 ns in all, the report counters), hold -8.6 ps at FF (6 endpoints) and in shift mode -10.6 ps at SS, -1.1 ps at TT, -8.6 ps at FF (so-6-main); revision B, flow figures on its extracted wires: setup -88.0 ps at SS (the maps' reads), hold -1.9 ps at FF (fin-6b); before the ECO -102.2 ps (A) and -110.1 ps (B), TNS -36.1 and -40.2 ns (eco-6, eco-6b); on global-route parasitics after the repair stage -109.2 ps (A) and -55.5 ps (B) with hold met (rr-6, rr-6b). Earlier passes, with the old SRAM derate: `runs/pass-5.rst` (sign-off -157.7 ps at SS on eco-p5-4, so-p5e-timing) | so-6-main; fin-6b; eco-6; eco-6b; rr-6; rr-6b; so-p5e-timing |
 | ingress rate | at least 16 LLRs a cycle | 16.0 for allocations of about 34 beats or more; missed for shorter allocations, which are accepted at about one every 33 cycles (the placement of part 2 for every candidate), and while part-1 recovery holds an allocation's first part-1 beat during the copy of the allocation before last (up to 33 + N/4 cycles after that allocation's last part-1 beat) or after a truncation | bench `test=workload`; the misses as the Ingress document (section Stall conditions) and the Part-1 rate recovery document (section Input holds) give them |
-| verdict to first part-2 LLR | at most 8 cycles | 5 in the workload, met when the first 16 part-2 LLRs lie in the chosen candidate's first part-2 word and the word after it; missed for a spread part 2, because each further word that the first beat needs adds one cycle, or two when both of its halves hold part-2 LLRs (UCIDMX interface, section Timing at the ports); no recorded run measures a spread part 2 | bench `test=workload`, `test=ulsch_lead` |
+| verdict to first part-2 LLR | at most 8 cycles | 5 in the workload, met when the first 16 part-2 LLRs lie in the chosen candidate's first part-2 word and the word after it; missed for a spread part 2: a first beat that needs a later word has no stated bound (UCIDMX interface, section Timing at the ports); no recorded run measures a spread part 2 | bench `test=workload`, `test=ulsch_lead` |
 | leaf loop | one cycle | one cycle on the routed databases of pass-6, both revisions (own check `make leaf-loop`, read with estimated wires) | own-6; own-6b |
 | global route | no overflow | pass-6: no overflow after 14 (A) and 13 (B) extra passes, setup -106.0 ps (A) and -90.8 ps (B) at SS on global-route parasitics before the repair stage (grt-6, grt-6b); pass-5: a repair on global-route parasitics after the route keeps no overflow and takes setup to -42.0 ps (A) and -94.1 ps (B) with hold met (rr-pass5, rr-pass5b); no overflow after 10 extra passes on both revisions, 71.3 and 68.6 min (grt-pass5, grt-pass5b); no overflow on both revisions after the tree (pass-4, 17 and 18 extra congestion passes); with the router's timing options (commit 27546f3) the detours no longer break timing, 83 min a stage at four threads against 54; the reworked tree of cts-p5b also routes with no overflow (18 extra passes) | grt-6; grt-6b; grt-pass5; grt-pass5b; grt-p4-td2; grt-p4b-td2; grt-p5b-td; grt-p4; grt-p4b |
 | detailed route | no violation | missed: pass-6, nine passes at 14 threads: revision A 2 violations, one M2 spacing marker pair of a net against the notch's obstruction (87.9 min, 32.0 GB, route-6); revision B 98, 43 on M6 over map 2 and 55 on M2 and M3 in the logic (95.6 min, 32.0 GB, route-6b). Earlier passes: `runs/pass-5.rst` and before | route-6; route-6b |
