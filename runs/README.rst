@@ -143,9 +143,10 @@ so-6-fn        346ec5f sign-off         --         --             --     --     
 so-6-decks     346ec5f sign-off         --         --             --     --        --    --           ``pass-6.rst``: ``--only decks`` on fin-6's GDS: drc (286 of 1,426 windows) and lvs pass but for their stale pending rows
 own-6          346ec5f own checks       --         --             --     --        --    --           ``pass-6.rst``: on fin-6: floorplan, scan shift, reset unknowns, SLVT share 13.8%, leaf loop, part-2 latency 5 and clock arrival pass
 own-6b         e392aab own checks       --         --             --     --        --    --           ``pass-6.rst``: on fin-6b: floorplan, scan shift, SLVT share 13.6%, clock arrival, leaf loop and pin comparison pass
-so-6-main      346ec5f sign-off         -102.2     -6,679         -8.6   --        --    --           ``pass-6.rst``: logic, layout, timing and project subsets on fin-6, sign-off figures; shift hold -10.6 ps at SS; 307 slew pins at SS
+so-6-main      346ec5f sign-off         -102.2     -6,679         -8.6   --        1     --           ``pass-6.rst``: logic, layout, timing and project subsets on fin-6, sign-off figures; shift hold -10.6 ps at SS; 307 slew pins at SS; IR drop 1.08%; clocks pass; routing 1 marker
 so-6b-decks    e392aab sign-off         --         --             --     --        --    --           ``pass-6.rst``: revision B, killed by the kernel for memory, no verdict
 so-6b-main     e392aab sign-off         --         --             --     --        --    --           ``pass-6.rst``: revision B, killed for memory after lock, size and structure passed
+so-6b-lvs      e392aab sign-off         --         --             --     --        --    --           ``pass-6.rst``: revision B, ``--only lvs``: 22 shorts where route-6b left its violations
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).

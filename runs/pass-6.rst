@@ -262,7 +262,11 @@ The sign-off command ran on fin-6's database and GDS in three subsets side by si
 - Function (so-6-fn): design, bench (17 of 17), coverage (98.9% of lines, 97.6% of branches), gatesim (24 of 24: each bench run on the synthesized and the final netlist from three random starts and all ones) and mutants (30 of 30 and 20 of 20 control mutants caught) pass.
 - Decks (so-6-decks): the DRC deck on 286 of the die's 1,426 windows (103 min) and the lvs trace (0 shorts, 0 of 253,248 nets open, every port labelled) pass their items; each check fails only on its stale pending row, which named route-a6's faults and is now removed.
 - Logic (so-6-main): size, structure, equiv and rtl (8 of 136,570 compare points by 20,000 random cycles) and crossings (8 of 8) pass.
-- Layout (so-6-main): placement, grid and power pass; antenna is not applicable (the kit has no antenna rules).
+- Layout (so-6-main): placement, macros, grid, power and static IR drop pass (1.08% on VDD and 0.97% on VSS against 3%); antenna is not applicable (the kit has no antenna rules).
+  Routing fails on 1 router violation, an M2 spacing marker of ``net3703`` against the notch obstruction at (272.586, 159.885) um.
+- Clocks (so-6-main): every item passes (port-register skew 38.4 ps at SS for ``clk`` against 50 ps, clock-pin slew 50.1 ps at TT against 60 ps), so the check fails only on its stale pending row, now removed.
+- Constraints (so-6-main): sdc, constrained and exceptions pass (12 exceptions over 427 endpoints, each with its reason).
+- Project (so-6-main): goals reports an error because the figure ``bench_ingress_llrs_per_cycle`` comes from the bench, which this subset left out (so-6-fn measured 16); record stays open, as no whole run has passed.
 - Timing (so-6-main): parasitics and corners pass. Slack fails setup at SS in functional mode by 102.2 ps (312 of 93,657 endpoints, 6.7 ns in all; ``u_p1_report.step`` to ``crc_fails[31]``), hold at FF by 8.6 ps (6 endpoints; ``u_cand_select.g_prefetch[3].word_data[84]`` into ``u_p2_compactor.word_data[84]``) and shift-mode hold by 10.6 ps at SS, 1.1 ps at TT and 8.6 ps at FF (``ring_in_data`` inputs into ``u_ring_node.spare_data``, and the path above). Electrical fails on 307 pins over the slew limit at SS, 36 at TT and 34 at FF in both modes (worst ``scan_en_leaf_6_0/A``, 384.3 ps against 320 ps), and on 6 ``scan_out`` ports that meet logic with no buffer.
 
 These agree with the finish stage's own figures on the same parasitics (setup -102.2 ps, hold -8.6 ps at FF, 307 slew pins at SS).
@@ -275,4 +279,7 @@ Sign-off of revision B
 
 Revision B's subsets ``--only decks`` (so-6b-decks, ``-j 2``) and ``--only logic,layout,timing,project`` (so-6b-main, ``-j 3``) started beside revision A's and were killed by the kernel for memory, at about 04:21 and 04:59 UTC on 29 December: each command's own process held 13 to 15 GB, as revision A's did, which the plan of these runs had not counted.
 Neither printed a verdict; so-6b-main had printed lock, size and structure as passing (79 listed latches).
+
+The lvs check alone ran afterwards on fin-6b's GDS (run so-6b-lvs, ``--only lvs -j 1``, 485 s) and fails with 22 shorts, VDD to three signal nets, VSS to three others and signal nets to each other (``g_map[2].u_map_builder.map_data[53]`` to ``u_sch_compactor.selected_map_data[35]`` among them), where route-6b left its router violations; the other six items pass.
+Revision B's DRC and its logic, layout and timing subsets have no verdict.
 

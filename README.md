@@ -30,11 +30,11 @@ From pass-6 on, the SDCs scale those views by the kit's own corner ratios (1.51 
 | die area | at most 137,000 um2 (revision A), revision B's outline (116,920 um2) | 136,515.5 um2 and 116,919.9 um2, from the fixed outline | stitch-b-1 |
 | utilization | 50% of the L (revision A), 55% (revision B) | 50.35% and 55.33% after stitching, in the chip's fixed outline | place-p4; place-p4b |
 | SLVT share | at most 35% of cells | 13.8% (revision A) and 13.6% (revision B) in the final netlists, after the ECO's swaps | own-6; own-6b |
-| static IR drop | at most 3% per rail | the sign-off's check with the workload passes on the current grid (two-column stacks): 1.00% on VDD and 0.74% on VSS at 113.5 mW (TT), on pass-4's routed database | signoff-ir-p4; `runs/ir-grid.rst` |
+| static IR drop | at most 3% per rail | the sign-off's check passes on pass-6's routed revision A: 1.08% on VDD and 0.97% on VSS at 110.9 mW (so-6-main); revision B has no sign-off figure, and the flow's own estimate at its default activity reads 7.10% on VDD and 7.24% on VSS (fin-6b, against 4.80% for revision A on fin-6) | so-6-main; fin-6b |
 | port budgets | west 400 ps, south 450 ps, east 500 ps, north 2 ns | in the SDCs, not yet judged after routing | |
 | crossings | every crossing listed with its scheme | 8 of 8 items pass on revision A's final netlist (so-6-main) | so-6-main |
 | make signoff time | at most 6 hours from a clean checkout | missed, by the sum of pass-6's stage times; not run end to end. Revision A's stages at four threads (the detailed route at 14), beside revision B's: synthesis 10.8 min, scan to stitching 15.8 min, placement 85.0 min, clock tree 36.6 and repair 22.5 min, global route 61.3 min, route repair 28.4 min, detailed route 87.9 min, ECO 22.3 min, finish 26.9 min, GDS 0.9 min, together 6.6 hours before any sign-off check; the sign-off's runs on it took up to 103 min for the decks and over 100 min for timing, side by side | synth-6; place-6; cts-6; grt-6; rr-6; route-6; eco-6; fin-6; so-6-decks; so-6-main |
-| sign-off | SIGNOFF PASS | on pass-5 with M6 reduced over map 3 after the Vt ECO (fin-m3, run so-m3-logic): size, structure, equiv, crossings and rtl pass; on pass-5's routed database before any ECO repair (route-pass5, runs so-p5-logic and so-p5-layout): size, structure, equiv, crossings, rtl, grid, placement and macros pass, antenna not applicable, lvs open (35 shorts where the router left its violations over map 3, 55 M2 shapes of the database missing from the GDS), the routing check stopped without a verdict; timing (so-p5-timing): parasitics, corners, sdc, constrained and exceptions pass, clocks open on 2 of 1,973 port registers (58.0 ps against 50 ps, clock slew passes), slack and electrical open (see core clock); DRC, function, power and ir not run; on route-a6 (run signoff-a6): design, bench, coverage (98.9% lines, 97.6% branches) and mutants pass; antenna, structure, placement, equiv, gate simulation, grid, parasitics, corners, power, ir, sdc, constrained, exceptions and macros pass but for pending rows left from before, now removed; rtl, slack, electrical (3,488 slew pins at SS), clocks (port skew 95.3 ps), crossings (112 unlisted, entries added since), lvs (81 shorts) and drc (18,984 M7 width markers at the grid's via stacks) are open, as are routing (the router's violations) and record; goals pass; the workload's power is 104.61 mW. On pass-4's routed database rtl passes (every output, next state, clock, reset and SRAM input matched, 8 of 136,570 points by random runs; signoff-rtl-p4), and power (113.5 mW) and ir pass (signoff-ir-p4) | so-m3-logic; so-p5e-timing; so-p5-logic, so-p5-layout, so-p5-timing; signoff-a6; mut-d273a11; early-a6; signoff-rtl-p4; signoff-ir-p4 |
+| sign-off | SIGNOFF PASS | not reached; pass-6, revision A, on fin-6 in three subsets (not one whole run): lock, design, bench (17 of 17), coverage (98.9% lines, 97.6% branches), gatesim (24 of 24), mutants, size, structure, equiv, rtl, crossings, placement, macros, grid, power, ir, parasitics, corners, clocks, sdc, constrained, exceptions, drc (286 of 1,426 windows) and lvs pass; antenna, frozen, rebuilt, levels and faults are not applicable; slack and electrical are open (see core clock; 307 slew pins at SS, 6 `scan_out` ports without a buffer), routing is open on 1 router marker at the notch corner, record is open, and goals reports an error in that subset because its figure comes from the bench, which ran in another subset (16 LLRs a cycle, so-6-fn). Revision B: lvs fails with 22 shorts where its detailed route left violations (so-6b-lvs); its other checks have no verdict, because their runs were killed for memory | so-6-fn; so-6-decks; so-6-main; so-6b-lvs |
 
 ## RTL freeze
 
