@@ -147,6 +147,7 @@ so-6-main      346ec5f sign-off         -102.2     -6,679         -8.6   --     
 so-6b-decks    e392aab sign-off         --         --             --     --        --    --           ``pass-6.rst``: revision B, killed by the kernel for memory, no verdict
 so-6b-main     e392aab sign-off         --         --             --     --        --    --           ``pass-6.rst``: revision B, killed for memory after lock, size and structure passed
 so-6b-lvs      e392aab sign-off         --         --             --     --        --    --           ``pass-6.rst``: revision B, ``--only lvs``: 22 shorts where route-6b left its violations
+handoff-p6     104cbfd hand-off views   --         --             --     --        --    --           ``handoff-p6.rst``: models on fin-6 with its extracted SPEF, one corner a session; 26 of 36 figures optimistic at each corner, up to 228.3 ps at SS
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).
