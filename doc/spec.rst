@@ -128,6 +128,15 @@ trunc_valid         1     the oldest allocation is truncated (see the interface'
 trunc_ready         1
 =================== ===== =====================================================================================
 
+The selector sets ``sb_release`` to the lowest of three words, compared by their distance from the current release: ``sb_written``, the UL-SCH compactor's need and the part-2 side's need.
+The UL-SCH compactor needs its read pointer while it is busy, and otherwise the first word of its next allocation.
+The part-2 side needs its read pointer during a job that reads words, which an empty job does not.
+Otherwise it needs the lowest first part-2 word of the candidates still in the running for its next allocation.
+A candidate with no part 2 needs the next allocation's first word.
+For a candidate whose entry has not arrived, the later of the allocation's first word and the first word of its builder's next map word stands in, because the builder queues an entry as it packs the entry's map word.
+While older entries wait in that builder's queue, the allocation's first word stands in alone.
+No need lies behind the release and none more than 1,030 words ahead of it (a first part-2 word in the first map row of an allocation that starts 1,027 words ahead), so the comparison holds across the wrap.
+
 Map builders to selector and compactors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -129,6 +129,16 @@ CASES = {
         Plan(prbs=4, payload_bits=12, e_part1=32, part2=(0, 0, 0, 0), candidate=2, fallback=0),
         Plan(prbs=64, qm=4, dmrs=(2, 11), payload_bits=12, e_part1=64, part2=(1944, 3888, 972, 2916), candidate=0, fallback=2),
     ]),
+    "release_long": (110, [
+        Plan(prbs=0, qm=8, symbols=3, symbol_entries=((40, True), (4095, False), (3990, False)), payload_bits=20, e_part1=64,
+             part2=(32, 32, 32, 32), candidate=0, fallback=1),
+        Plan(prbs=0, symbols=1, symbol_entries=((100, True),), payload_bits=20, e_part1=64, part2=(40, 64, 24, 48),
+             candidate=1, fallback=0),
+    ]),
+    "release_truncate": (111, [
+        Plan(prbs=0, qm=8, layers=4, symbols=2, symbol_entries=((1232, False), (64, True)), payload_bits=25, e_part1=256,
+             part2=(1120, 768, 672, 960), candidate=1, fallback=3, expect="truncated"),
+    ]),
 }
 
 

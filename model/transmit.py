@@ -28,12 +28,19 @@ class AllocationPlan:
     fallback: int = 0
     sigma: float = 0.5
     expect: str = "pass"
+    # (re_count, uci) of each symbol in place of the table that prbs, dmrs and ptrs give
+    symbol_entries: tuple = None
 
 
 def symbol_table(plan):
     # ptrs is (frequency density in PRBs, time density in symbols)
     re_count = [0] * MAX_SYMBOLS
     uci = [False] * MAX_SYMBOLS
+    if plan.symbol_entries:
+        for l, (count, carries_uci) in enumerate(plan.symbol_entries):
+            re_count[l] = count
+            uci[l] = carries_uci
+        return re_count, uci
     for l in range(plan.symbols):
         if l in plan.dmrs:
             re_count[l] = 6 * plan.prbs if plan.dmrs_ulsch else 0

@@ -665,8 +665,13 @@ module cand_select (
   end
 
   // release
+  // every need is a word that a compactor will still read, or a lower bound of it, so none lies behind the release
+  // and each lies at most 1,030 words ahead of it, so the distance from the release orders them
   logic [10:0] next_start;
+  logic [10:0] start_offset;
   logic [10:0] candidate_need [CANDIDATES];
+  logic [10:0] built_word [CANDIDATES];
+  logic [10:0] built_offset [CANDIDATES];
   logic [CANDIDATES-1:0][10:0] need_held;
   logic [CANDIDATES-1:0] counts_held;
   logic [10:0] candidate_offset [CANDIDATES];
@@ -682,18 +687,29 @@ module cand_select (
   logic [10:0] sch_need_held;
   logic [10:0] p2_offset;
   logic [10:0] sch_offset;
+  logic [10:0] written_offset;
+  logic        slot_settled;
+  logic        p2_job_empty;
 
   assign next_start = (record_valid[p2_next + 3'd1] && !record_p2_finished[p2_next + 3'd1]) ? record_start[p2_next + 3'd1] : sb_written;
+  assign start_offset = record_start[p2_next] - sb_release;
 
-  // each candidate's need is registered before the comparison, which is safe because it only grows
-  // an arriving entry is taken at once, because its word can lie below sb_written, and until then
-  // the allocation's first word stands in for it, so the release cannot pass the entry's word
+  // an entry that has not arrived lies at or after its allocation's first word and after every map word that its
+  // builder has written, since the builder queues an entry as it packs the entry's map word; the builder writes
+  // no map word more than 1,020 words ahead of the release, so that bound, at most 1,024 words ahead, is one the release can reach
+  // while older entries wait in the builder's queue, this allocation's entry may be among them, so the first word stands in
   always_comb begin
     for (int c = 0; c < CANDIDATES; c++) begin
+      built_word[c] = {map_written[9*c +: 9], 2'b00};
+      built_offset[c] = built_word[c] - sb_release;
       if (arriving[c] && owed[c] == 3'd0) begin
         candidate_need[c] = first_empty[c] ? next_start : first_word[11*c +: 11];
       end else if (!slot_arrived[c]) begin
-        candidate_need[c] = record_start[p2_next];
+        if (!first_valid[c] && built_offset[c] <= 11'd1024 && built_offset[c] > start_offset) begin
+          candidate_need[c] = built_word[c];
+        end else begin
+          candidate_need[c] = record_start[p2_next];
+        end
       end else if (slot_empty[c]) begin
         candidate_need[c] = next_start;
       end else begin
@@ -703,27 +719,31 @@ module cand_select (
     end
   end
 
+  // each candidate's need is registered before the comparison, so it belongs to the slot of the cycle before;
+  // for one cycle after the slot opens or changes, the allocation's first word stands in for them
   always_ff @(posedge clk) begin
     if (reset) begin
       counts_held <= '0;
+      slot_settled <= 1'b0;
     end else begin
       counts_held <= candidate_counts;
+      slot_settled <= slot_open && !p2_job_accept;
     end
     for (int c = 0; c < CANDIDATES; c++) begin
       need_held[c] <= candidate_need[c];
     end
   end
 
-  // needs are compared by their distance from the current release, so the comparison is right across the wrap
-  // a need more than a buffer's length ahead lies behind the release, and counts as distance 0 so that it wins
+  // an empty part-2 job reads no word, so its start word is no need
+  always_ff @(posedge clk) begin
+    if (p2_job_accept) begin
+      p2_job_empty <= p2_target_held == 21'd0;
+    end
+  end
+
   always_comb begin
     for (int c = 0; c < CANDIDATES; c++) begin
-      candidate_offset[c] = need_held[c] - sb_release;
-      if (!counts_held[c]) begin
-        candidate_offset[c] = 11'h7ff;
-      end else if (candidate_offset[c] > 11'd1024) begin
-        candidate_offset[c] = 11'd0;
-      end
+      candidate_offset[c] = counts_held[c] ? need_held[c] - sb_release : 11'h7ff;
     end
     if (candidate_offset[1] < candidate_offset[0]) begin
       low_pair_need = need_held[1];
@@ -740,10 +760,12 @@ module cand_select (
       high_pair_offset = candidate_offset[2];
     end
     slot_need = (high_pair_offset < low_pair_offset) ? high_pair_need : low_pair_need;
-    if (p2_busy) begin
+    if (p2_busy && !p2_job_empty) begin
       p2_need = p2_pointer;
     end else if (!slot_open) begin
       p2_need = sb_written;
+    end else if (!slot_settled) begin
+      p2_need = record_start[p2_next];
     end else if (slot_decided && record_p2_target[p2_next] == 21'd0) begin
       p2_need = next_start;
     end else begin
@@ -759,13 +781,10 @@ module cand_select (
   end
 
   // the part-2 and UL-SCH needs are registered again, so the release lags by up to three cycles, which only holds words longer
-  // a need behind the release (an empty part-2 job points at its own allocation's first word) holds the release
-  // where it is, because taking the other need would pass words that the compactor reads next
-  logic need_behind;
-
+  // an allocation's first word can lie up to 3 words past sb_written, so sb_written bounds the release too
   assign p2_offset = p2_need_held - sb_release;
   assign sch_offset = sch_need_held - sb_release;
-  assign need_behind = p2_offset > 11'd1024 || sch_offset > 11'd1024;
+  assign written_offset = sb_written - sb_release;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -775,34 +794,33 @@ module cand_select (
     end else begin
       p2_need_held <= p2_need;
       sch_need_held <= sch_need;
-      if (!need_behind) begin
-        sb_release <= (p2_offset < sch_offset) ? p2_need_held : sch_need_held;
+      if (written_offset <= p2_offset && written_offset <= sch_offset) begin
+        sb_release <= sb_written;
+      end else if (p2_offset < sch_offset) begin
+        sb_release <= p2_need_held;
+      end else begin
+        sb_release <= sch_need_held;
       end
     end
   end
 
   // release checks
-  // an empty part-2 job reads no word, so its pointer is left out
-  logic p2_job_empty;
-
-  always_ff @(posedge clk) begin
-    if (p2_job_accept) begin
-      p2_job_empty <= p2_target_held == 21'd0;
-    end
-  end
-
+  // a word still to be read lies between the release and sb_written, or up to 3 words past it for a first word
+  // a candidate's first part-2 word can lie up to 1,030 words ahead, in the first map row of an allocation that starts 1,027 ahead
+  release_kept: assert property (@(posedge clk) disable iff (reset)
+    11'(sb_written - sb_release) <= 11'd1024);
   p2_pointer_kept: assert property (@(posedge clk) disable iff (reset)
-    !p2_busy || p2_job_empty || 11'(p2_pointer - sb_release) <= 11'd1024);
+    !p2_busy || p2_job_empty || 11'(p2_pointer - sb_release) <= 11'(sb_written - sb_release));
   sch_pointer_kept: assert property (@(posedge clk) disable iff (reset)
-    !sch_busy || 11'(sch_pointer - sb_release) <= 11'd1024);
+    !sch_busy || 11'(sch_pointer - sb_release) <= 11'(sb_written - sb_release));
   sch_start_kept: assert property (@(posedge clk) disable iff (reset)
     sch_busy || !record_valid[sch_next] || record_sch_finished[sch_next]
-    || 11'(record_start[sch_next] - sb_release) <= 11'd1024);
+    || 11'(record_start[sch_next] - sb_release) <= 11'(sb_written - sb_release) + 11'd3);
 
   for (genvar c = 0; c < CANDIDATES; c++) begin : release_checks
     p2_start_kept: assert property (@(posedge clk) disable iff (reset)
       !slot_arrived[c] || slot_empty[c] || (slot_decided && !slot_cand_select[c])
-      || 11'(slot_word[c] - sb_release) <= 11'd1024);
+      || 11'(slot_word[c] - sb_release) <= 11'd1030);
   end
 
   assign select_idle = record_valid == '0 && !verdict_busy;

@@ -1338,6 +1338,89 @@ module ucidmx_tb;
       end
     join
     stream_held[0] = 0;
+    if (errors != 0)
+      return;
+
+    // the sign-off allows twelve runs, so these two cases follow in this run
+    test_release_long();
+    if (errors != 0)
+      return;
+    test_release_truncate();
+  endtask
+
+  // Allocation 0 is longer than the slot buffer and ends two words past a multiple of 4, so allocation 1 starts
+  // 3 words after its last word. With sch_ready high in 30% of cycles the buffer is full when allocation 0 ends,
+  // and allocation 1 then starts more than 1,024 words after the oldest word still needed. Once allocation 0 is in,
+  // sch_ready is high in 5% of cycles for a while, so that the release stays at each word long enough for
+  // allocation 1's part-2 words to be found there.
+  localparam int SCH_READY_LOW_PERCENT = 70;
+  localparam int SCH_SLOW_LOW_PERCENT = 95;
+  localparam int SCH_SLOW_CYCLES = 400;
+
+  task automatic test_release_long();
+    bit ok;
+    bit completed;
+    int stored;
+    int words;
+    load_case("release_long", ok);
+    if (!ok)
+      return;
+    stored = alloc_llrs[0] - int'(desc_mem[0][49:36]);
+    words = (stored + 31) / 32;
+    if (alloc_use < 2 || stored <= SLOT_BUFFER_LLRS || words % 4 != 2) begin
+      fail("the release_long case needs an allocation longer than the slot buffer that ends two words past a multiple of 4, and one after it");
+      return;
+    end
+    $display("release_long: allocation 0 stores %0d LLRs in %0d words", stored, words);
+    ready_low_percent = '{0, SCH_READY_LOW_PERCENT, 0};
+    play_limit = 8000 + 8 * llr_use + 2500 * alloc_use;
+    @(negedge clk);
+    fork
+      play_case(0, 0, completed);
+      begin
+        wait (llr_beat_now >= alloc_first_beat(1) || players_done >= 5 || player_abort);
+        ready_low_percent[1] = SCH_SLOW_LOW_PERCENT;
+        repeat (SCH_SLOW_CYCLES)
+          @(negedge clk);
+        ready_low_percent[1] = SCH_READY_LOW_PERCENT;
+      end
+    join
+    ready_low_percent = '{0, 0, 0};
+    if (!completed)
+      return;
+    $display("release_long: in_llr_ready low for %0d cycles of offered beats", stall_cycles);
+    if (stall_cycles == 0)
+      fail("release_long: ingress never waited, so the slot buffer did not fill");
+  endtask
+
+  // The allocation's part 1 and part 2 lie in its last symbol, behind more UL-SCH LLRs than the slot buffer holds, so
+  // part 1 is truncated and the fallback candidate's first part-2 word lies more than 1,024 words after its first word.
+  task automatic test_release_truncate();
+    bit ok;
+    bit completed;
+    int ulsch_ahead;
+    int first_uci;
+    load_case("release_truncate", ok);
+    if (!ok)
+      return;
+
+    // UL-SCH LLRs ahead of the first symbol that can carry part 2
+    ulsch_ahead = 0;
+    first_uci = -1;
+    for (int l = 0; l < 14 && first_uci < 0; l++) begin
+      if (desc_mem[4 + l / 4][16 * (l % 4) + 12])
+        first_uci = l;
+      else
+        ulsch_ahead += int'(desc_mem[4 + l / 4][16 * (l % 4) +: 12]) * int'(desc_mem[0][11:8]) * int'(desc_mem[0][14:12]);
+    end
+    if (!alloc_truncated(0) || ulsch_ahead < SLOT_BUFFER_LLRS + 32) begin
+      fail("the release_truncate case needs a truncated allocation whose part 2 starts more than 1,024 words after its first word");
+      return;
+    end
+    $display("release_truncate: %0d UL-SCH LLRs ahead of the part-2 symbols", ulsch_ahead);
+    play_limit = 8000 + 8 * llr_use + 2500 * alloc_use;
+    @(negedge clk);
+    play_case(0, 0, completed);
   endtask
 
   task automatic test_full_truncate();
@@ -1865,6 +1948,8 @@ module ucidmx_tb;
       "reset_both": test_reset_both();
       "ring": test_ring();
       "release": test_release();
+      "release_long": test_release_long();
+      "release_truncate": test_release_truncate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20)
