@@ -115,35 +115,46 @@ module p1_report (
     counted_truncation <= rpt_tag[8];
   end
 
-  // The count is registered once more beside the counters: the pop's register
-  // sits by the report ports, and its wire to the counters and their 32-bit
-  // carry did not fit one cycle (place-a-5, -51.3 ps).
-  logic step;
+  // Each counter has its own step register, with its condition folded in, so
+  // that it can sit beside that counter: the pop's register sits by the report
+  // ports, and one step register could not reach all three carries in a cycle.
+  logic step_alloc;
   logic step_fail;
   logic step_truncation;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      step <= 1'b0;
+      step_alloc <= 1'b0;
+      step_fail <= 1'b0;
+      step_truncation <= 1'b0;
     end else begin
-      step <= counted;
+      step_alloc <= counted;
+      step_fail <= counted && counted_fail;
+      step_truncation <= counted && counted_truncation;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    step_fail <= counted_fail;
-    step_truncation <= counted_truncation;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       allocs <= '0;
-      crc_fails <= '0;
-      truncs <= '0;
-    end else if (step) begin
+    end else if (step_alloc) begin
       allocs <= allocs + 32'd1;
-      crc_fails <= crc_fails + {31'd0, step_fail};
-      truncs <= truncs + {31'd0, step_truncation};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      crc_fails <= '0;
+    end else if (step_fail) begin
+      crc_fails <= crc_fails + 32'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      truncs <= '0;
+    end else if (step_truncation) begin
+      truncs <= truncs + 32'd1;
     end
   end
 
