@@ -1124,6 +1124,18 @@ proc scan_successor {net {depth 0}} {
 # (scan_out[2] on cts-p4), so the net is renamed.
 proc join_to {kind object net} {
   set old [$object getNet]
+  # a scan_out port keeps the buffer that placement gave it, since the last
+  # QN net also drives logic (6 ports met logic unbuffered on fin-6)
+  if {$kind eq "port" && $old ne "NULL" && [llength [$old getITerms]] == 1} {
+    set driver [lindex [$old getITerms] 0]
+    set inst [$driver getInst]
+    if {[$driver getIoType] eq "OUTPUT" && [string match BUF* [[$inst getMaster] getName]]} {
+      set input [$inst findITerm A]
+      $input disconnect
+      $input connect $net
+      return
+    }
+  }
   $object disconnect
   $object connect $net
   if {$kind eq "port" && $old ne "NULL" && [$old getName] eq [$object getName]} {

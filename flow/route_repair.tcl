@@ -83,10 +83,10 @@ report_state "after repair_design"
 # The setup margin of 40 ps covers about half of route-m3's 75 ps, and the
 # slew margin above is meant for the rest. On route-p4-td3 extraction
 # took at most 23.0 ps from an endpoint's hold slack against the global
-# route's estimate, and more than 5.9 ps at 5% of the worst 1,004 endpoints,
-# so the 15 ps hold margin covers all but the tail, which the ECO stage
-# repairs on extracted wires. The setup repair is bounded as in the clock-tree
-# stage.
+# route's estimate, and on pass-6 the worst hold at FF fell from 14.3 ps
+# (rr-6) to -8.6 ps (fin-6). The ECO stage's Vt mode repairs no hold, so the
+# hold margin is 25 ps.
+# The setup repair is bounded as in the clock-tree stage.
 # Buffer removal is left out: when the repair undid a removal, the router
 # could not restore the merged nets from the guides read with the database
 # (GRT-0304), and revision B's route then stopped with an edge usage of 65535
@@ -94,7 +94,7 @@ report_state "after repair_design"
 global_route -start_incremental
 repair_timing -setup -setup_margin 40 -repair_tns 100 -max_iterations [env_or ROUTE_SETUP_ITERATIONS 600] \
   -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 15 -verbose
+repair_timing -hold -hold_margin 25 -verbose
 detailed_placement
 set overflow [incremental_overflow $::env(BUILD_DIR)/reports/congestion_route_repair_timing.rpt]
 puts "global route overflow after repair_timing: $overflow"
