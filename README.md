@@ -40,7 +40,7 @@ From pass-6 on, the SDCs scale those views by the kit's own corner ratios (1.51 
 
 The RTL was frozen at commit d273a11, and changed since only with a report as its reason: the equivalence check of run signoff-a6 found a register that synthesis had merged and array flops whose names did not pair with the RTL, and a later run of the check found pattern bits that synthesis had made constant (`runs/rtl-names.rst`, merged at commits 57375ed and fb6c60c; the new test case for the mutant that the packed arrays brought is in `tests/cases/crc_fail`).
 The RTL of commit fb6c60c (224,106 cells after synthesis, against the specification's planned size of 225,000) is what pass-3 was laid out from. Its clock-tree run then found the enables of the descriptor queue's code slot 3 fed from the west pins across the L (-192.8 ps at SS, run cts-p3), so slot 3 now loads one cycle later from registers at the port (commit 4b651e8, `runs/rtl-names.rst`, section Descriptor staging; 224,809 cells, bench, coverage, mutants and the rtl check on the synthesized netlist pass). That RTL is the frozen RTL, and pass-4 and pass-5 are laid out from it.
-Two faults found in it are mended at commit 71f2707, each with a test that fails before the mend (`runs/pass-6.rst`): the polar decoder XORed a parity-check bit into its parity register, so codes of TS 38.212 with two parity-check positions five apart decoded wrongly, and the slot-buffer release could pass the part-2 compactor after an empty part-2 packet, which overwrote unsent part-2 LLRs and hung the stream. Pass-6 is laid out from that RTL (225,208 cells after synthesis).
+Two faults found in it are mended at commit 71f2707, each with a test that fails before the mend (`runs/pass-6.rst`): the polar decoder XORed a parity-check bit into its parity register, so codes of TS 38.212 with two parity-check positions five apart decoded wrongly, and the slot-buffer release could pass the part-2 compactor after an empty part-2 packet, which overwrote unsent part-2 LLRs and hung the stream. Pass-6 is laid out from that RTL (225,208 cells after synthesis). Its release mend held the release for good when an allocation began more than 1,024 words past it or a truncated allocation's fallback part 2 lay beyond a buffer's length, so both hung; commit 272a58a mends the release again (UCIDMX specification, section Ingress to slot buffer and selector), with two cases that hang before it (`release_long`, `release_truncate`, played by bench run `release`). Commit 6f156e3 gives each part-1 report counter its own step register, for timing only. Pass-7 lays out the RTL of these commits (`runs/pass-7.rst`).
 Revision B is laid out from revision A's synthesized netlist and has no synthesis of its own.
 The outline is fixed with the chip (`doc/floorplan.rst`, section Outline), and the floorplan check compares the netlist's measured utilization with its targets.
 
