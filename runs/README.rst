@@ -149,7 +149,7 @@ so-6b-main     e392aab sign-off         --         --             --     --     
 so-6b-lvs      e392aab sign-off         --         --             --     --        --    --           ``pass-6.rst``: revision B, ``--only lvs``: 22 shorts where route-6b left its violations
 handoff-p6     104cbfd hand-off views   --         --             --     --        --    --           ``handoff-p6.rst``: models on fin-6 with its extracted SPEF, one corner a session; 26 of 36 figures optimistic at each corner, up to 228.3 ps at SS
 rel-before-7   71f2707 function         --         --             --     --        --    --           ``pass-7.rst``: cases ``release_long`` and ``release_truncate`` on the selector of 71f2707; both time out
-rel-try-7      272a58a function         --         --             --     --        --    --           ``pass-7.rst``: first form of the mend; ``release_truncate`` still hangs, an entry bound of 1,023 fires in ``release_long``
+rel-try-7      --      function         --         --             --     --        --    --           ``pass-7.rst``: first form of the mend (not committed); ``release_truncate`` still hangs, an entry bound of 1,023 fires in ``release_long``
 fn-7           6f156e3 function         --         --             --     --        --    --           ``pass-7.rst``: lock, design, bench 17 of 17 (``release`` with both new cases), coverage and mutants pass
 synth-7        6f156e3 synthesis        not timed  not timed      --     --        --    --           ``pass-7.rst``: 224,282 cells, 11.5 min
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
