@@ -152,6 +152,9 @@ rel-before-7   71f2707 function         --         --             --     --     
 rel-try-7      --      function         --         --             --     --        --    --           ``pass-7.rst``: first form of the mend (not committed); ``release_truncate`` still hangs, an entry bound of 1,023 fires in ``release_long``
 fn-7           6f156e3 function         --         --             --     --        --    --           ``pass-7.rst``: lock, design, bench 17 of 17 (``release`` with both new cases), coverage and mutants pass
 synth-7        6f156e3 synthesis        not timed  not timed      --     --        --    --           ``pass-7.rst``: 224,282 cells, 11.5 min
+early-7        1566322 early sign-off   --         --             --     --        --    --           ``pass-7.rst``: ``signoff run --early`` on the stitched database: lock, placement, sdc, constrained and exceptions pass; floorplan check passes
+place-7        1566322 placement        -88.1      -1,430.2       --     --        --    54,661       ``pass-7.rst``: worst the maps' reads into ``u_p2_compactor.head_counts``; the counters are off the list; 55.8 min
+place-7b       1566322 placement        -198.0     -1,711.5       --     --        --    54,630       ``pass-7.rst``: revision B; worst the carry chain of ``truncs[31]`` behind its step register's wire; 58.0 min
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).
