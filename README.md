@@ -5,11 +5,11 @@ It takes the demapper's LLRs for a PUSCH allocation that carries CSI, decodes CS
 The decoded part 1 selects a candidate, and the stored LLRs leave as two dense 16-LLR streams, CSI part 2 and UL-SCH, beside a part-1 report.
 It is one hardened block in ASAP7 at 1.0 GHz, with 13 SRAM macros in an L-shaped outline, and a revision B whose outline loses a strip off the east edge.
 
-Revision A (left) and revision B (right) after global route (runs grt-p4 and grt-p4b), placement density drawn over the cells: slot-buffer banks under the north edge with their pin channels kept free of cells (hatched), channel memory at the west edge, maps in the south arm, path memories east of the corner, the notch shaded.
+Revision A (left) and revision B (right) of pass-6 after the finish stage (runs fin-6 and fin-6b): slot-buffer banks under the north edge, channel memory at the west edge, maps in the south arm, path memories east of the corner, the notch empty.
 
-<img src="runs/grt-p4.png" width="400" alt="revision A after global route"> <img src="runs/grt-p4b.png" width="400" alt="revision B after global route">
+<img src="runs/route-6-final.png" width="400" alt="revision A of pass-6, routed"> <img src="runs/route-6b-final.png" width="400" alt="revision B of pass-6, routed">
 
-**Status: not signed off.** Pass-6 (`runs/pass-6.rst`) lays out the RTL of commit 71f2707, which mends two faults of the frozen RTL (the polar decoder's parity-check register and the slot-buffer release after an empty part-2 packet), with SDCs that scale the SRAMs' typical views by the kit's own corner ratios (1.51 late, 0.71 early). Both revisions are routed to GDS. Revision A's detailed route leaves 2 router violations at the notch corner (route-6) and revision B's 98 (route-6b); an ECO on the routed databases swaps cells to SLVT on setup paths without adding, moving or reshaping any (eco-6, eco-6b). The sign-off of revision A (runs so-6-fn, so-6-main, so-6-decks, on fin-6) passes the function, logic, placement, grid, power, parasitics and corner checks, drc and lvs, and fails setup at SS by 102.2 ps on the part-1 report counters' carry chains behind the `step` register's wire, hold at FF by 8.6 ps and in shift mode by 10.6 ps, and the slew limit at 307 pins, mostly the scan-enable tree's leaf inputs; revision B has no sign-off verdict (its runs were killed for memory) and reads -88.0 ps at SS on its extracted wires, with a static drop of 7.1% at the flow's default activity (fin-6b, flow figures). **With that derate the maps' SRAM reads into the compactors miss by 69.6 to 97.1 ps after placement (sram-place)**, and are revision B's worst after routing; the layout alone cannot close them, and the register that would (an RTL change) has not been made. Every miss is listed in `signoff/pending`; earlier passes are recorded in `runs/pass-2.rst` to `runs/pass-5.rst`.
+**Status: not signed off.** The current RTL (commit 6f156e3) mends the slot-buffer release a second time and gives each part-1 report counter its own step register. Its layout, pass-7 (`runs/pass-7.rst`), has passed the early sign-off and the floorplan check and is placed (-88.1 ps at SS on revision A, on the maps' SRAM reads, and -198.0 ps on revision B, on a report counter's carry chain, with ideal clocks), and its clock tree, routes and sign-off have not run yet, so no routed or signed-off figure below belongs to the current RTL. The latest routed layout is pass-6's (`runs/pass-6.rst`, RTL 71f2707), whose release hangs on an allocation longer than the buffer and on a truncated allocation whose fallback part 2 lies beyond a buffer's length. Both revisions of pass-6 are routed to GDS after an ECO of SLVT swaps alone; revision A's detailed route leaves 1 router marker at the notch corner and revision B's 98. The sign-off of pass-6's revision A (runs so-6-fn, so-6-main, so-6-decks) passes the function, logic, placement, grid, power, IR drop, clock, constraint, drc and lvs checks, and fails setup at SS by 102.2 ps, hold at FF by 8.6 ps and in shift mode by 10.6 ps, the slew limit at 307 pins, port buffering at 6 `scan_out` ports and routing on that marker; revision B's lvs fails with 22 shorts and its other checks have no verdict. **With the SRAM derate from the kit's corner ratios, the maps' SRAM reads into the compactors miss by about 70 to 100 ps after placement on both passes**, and the layout alone cannot close them; the register that would (an RTL change) has not been made. Every miss is listed in `signoff/pending`; earlier passes are recorded in `runs/pass-2.rst` to `runs/pass-5.rst`.
 
 ## Targets and results
 
