@@ -155,6 +155,8 @@ synth-7        6f156e3 synthesis        not timed  not timed      --     --     
 early-7        1566322 early sign-off   --         --             --     --        --    --           ``pass-7.rst``: ``signoff run --early`` on the stitched database: lock, placement, sdc, constrained and exceptions pass; floorplan check passes
 place-7        1566322 placement        -88.1      -1,430.2       --     --        --    54,661       ``pass-7.rst``: worst the maps' reads into ``u_p2_compactor.head_counts``; the counters are off the list; 55.8 min
 place-7b       1566322 placement        -198.0     -1,711.5       --     --        --    54,630       ``pass-7.rst``: revision B; worst the carry chain of ``truncs[31]`` behind its step register's wire; 58.0 min
+cts-7          ac940fe clock tree       -105.7     -2,960.9       13.5   --        --    56,757       ``pass-7.rst``: tree 40.9 min, repair 33.5 min; 8,476 hold buffers; worst ``in_desc_valid`` into ``u_ingress.descriptors.ready``
+cts-7b         ac940fe clock tree       -196.4     -2,420.7       11.7   --        --    56,564       ``pass-7.rst``: revision B; tree 33.0 min, repair 29.6 min; 7,761 hold buffers; worst the truncation counter
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).
