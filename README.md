@@ -9,7 +9,7 @@ Revision A (left) and revision B (right) of pass-6 after the finish stage (runs 
 
 <img src="runs/route-6-final.png" width="400" alt="revision A of pass-6, routed"> <img src="runs/route-6b-final.png" width="400" alt="revision B of pass-6, routed">
 
-**Status: not signed off.** The current RTL (commit 6f156e3) mends the slot-buffer release a second time and gives each part-1 report counter its own step register. Its layout, pass-7 (`runs/pass-7.rst`), has passed the early sign-off and the floorplan check and is placed (-88.1 ps at SS on revision A, on the maps' SRAM reads, and -198.0 ps on revision B, on a report counter's carry chain, with ideal clocks), and its clock tree, routes and sign-off have not run yet, so no routed or signed-off figure below belongs to the current RTL. The latest routed layout is pass-6's (`runs/pass-6.rst`, RTL 71f2707), whose release hangs on an allocation longer than the buffer and on a truncated allocation whose fallback part 2 lies beyond a buffer's length. Both revisions of pass-6 are routed to GDS after an ECO of SLVT swaps alone; revision A's detailed route leaves 1 router marker at the notch corner and revision B's 98. The sign-off of pass-6's revision A (runs so-6-fn, so-6-main, so-6-decks) passes the function, logic, placement, grid, power, IR drop, clock, constraint, drc and lvs checks, and fails setup at SS by 102.2 ps, hold at FF by 8.6 ps and in shift mode by 10.6 ps, the slew limit at 307 pins, port buffering at 6 `scan_out` ports and routing on that marker; revision B's lvs fails with 22 shorts and its other checks have no verdict. **With the SRAM derate from the kit's corner ratios, the maps' SRAM reads into the compactors miss by about 70 to 100 ps after placement on both passes**, and the layout alone cannot close them; the register that would (an RTL change) has not been made. Every miss is listed in `signoff/pending`; earlier passes are recorded in `runs/pass-2.rst` to `runs/pass-5.rst`.
+**Status: not signed off.** The current RTL (commit 6f156e3) mends the slot-buffer release a second time and gives each part-1 report counter its own step register. Its layout, pass-7 (`runs/pass-7.rst`), has passed the early sign-off and the floorplan check and has its clock tree (-105.7 ps at SS on revision A, on an ingress input, and -196.4 ps on revision B, on a report counter's carry chain, with hold met), and its routes and sign-off have not run yet, so no routed or signed-off figure below belongs to the current RTL. The latest routed layout is pass-6's (`runs/pass-6.rst`, RTL 71f2707), whose release hangs on an allocation longer than the buffer and on a truncated allocation whose fallback part 2 lies beyond a buffer's length. Both revisions of pass-6 are routed to GDS after an ECO of SLVT swaps alone; revision A's detailed route leaves 1 router marker at the notch corner and revision B's 98. The sign-off of pass-6's revision A (runs so-6-fn, so-6-main, so-6-decks) passes the function, logic, placement, grid, power, IR drop, clock, constraint, drc and lvs checks, and fails setup at SS by 102.2 ps, hold at FF by 8.6 ps and in shift mode by 10.6 ps, the slew limit at 307 pins, port buffering at 6 `scan_out` ports and routing on that marker; revision B's lvs fails with 22 shorts and its other checks have no verdict. **With the SRAM derate from the kit's corner ratios, the maps' SRAM reads into the compactors miss by about 70 to 100 ps after placement on both passes**, and the layout alone cannot close them; the register that would (an RTL change) has not been made. Every miss is listed in `signoff/pending`; earlier passes are recorded in `runs/pass-2.rst` to `runs/pass-5.rst`.
 
 ## Targets and results
 
@@ -19,7 +19,7 @@ From pass-6 on, the SDCs scale those views by the kit's own corner ratios (1.51 
 
 | target | requirement | result | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS 0.63 V 100 C, hold at FF, 5% OCV | missed; estimates on the typical-only SRAM models (see above). Pass-6, revision A, sign-off on the routed and extracted layout after the Vt ECO: setup -102.2 ps at SS (312 of 93,657 endpoints, -6.7 ns in all, the report counters), hold -8.6 ps at FF (6 endpoints) and in shift mode -10.6 ps at SS, -1.1 ps at TT, -8.6 ps at FF (so-6-main); revision B, flow figures on its extracted wires: setup -88.0 ps at SS (the maps' reads), hold -1.9 ps at FF (fin-6b); before the ECO -102.2 ps (A) and -110.1 ps (B), TNS -36.1 and -40.2 ns (eco-6, eco-6b); on global-route parasitics after the repair stage -109.2 ps (A) and -55.5 ps (B) with hold met (rr-6, rr-6b). Earlier passes, with the old SRAM derate: `runs/pass-5.rst` (sign-off -157.7 ps at SS on eco-p5-4, so-p5e-timing) | so-6-main; fin-6b; eco-6; eco-6b; rr-6; rr-6b; so-p5e-timing |
+| core clock | 1.0 GHz at SS 0.63 V 100 C, hold at FF, 5% OCV | missed; estimates on the typical-only SRAM models (see above). Pass-6, revision A, sign-off on the routed and extracted layout after the Vt ECO: setup -102.2 ps at SS (312 of 93,657 endpoints, -6.7 ns in all, the report counters), hold -8.6 ps at FF (6 endpoints) and in shift mode -10.6 ps at SS, -1.1 ps at TT, -8.6 ps at FF (so-6-main); revision B, flow figures on its extracted wires: setup -88.0 ps at SS (the maps' reads), hold -1.9 ps at FF (fin-6b); before the ECO -102.2 ps (A) and -110.1 ps (B), TNS -36.1 and -40.2 ns (eco-6, eco-6b); on global-route parasitics after the repair stage -109.2 ps (A) and -55.5 ps (B) with hold met (rr-6, rr-6b). Pass-7 (current RTL), not yet routed: -105.7 ps (A) and -196.4 ps (B) at SS after the clock tree, hold met (cts-7, cts-7b). Earlier passes, with the old SRAM derate: `runs/pass-5.rst` (sign-off -157.7 ps at SS on eco-p5-4, so-p5e-timing) | so-6-main; fin-6b; eco-6; eco-6b; rr-6; rr-6b; so-p5e-timing; cts-7; cts-7b |
 | ingress rate | at least 16 LLRs a cycle | 16.0 for allocations of about 34 beats or more; missed for shorter allocations, which are accepted at about one every 33 cycles (the placement of part 2 for every candidate), and while part-1 recovery holds an allocation's first part-1 beat during the copy of the allocation before last (up to 33 + N/4 cycles after that allocation's last part-1 beat) or after a truncation | bench `test=workload`; the misses as the Ingress document (section Stall conditions) and the Part-1 rate recovery document (section Input holds) give them |
 | verdict to first part-2 LLR | at most 8 cycles | 5 in the workload, met when the first 16 part-2 LLRs lie in the chosen candidate's first part-2 word and the word after it; missed for a spread part 2: a first beat that needs a later word has no stated bound (UCIDMX interface, section Timing at the ports); no recorded run measures a spread part 2 | bench `test=workload`, `test=ulsch_lead` |
 | leaf loop | one cycle | one cycle on the routed databases of pass-6, both revisions (own check `make leaf-loop`, read with estimated wires) | own-6; own-6b |
