@@ -157,6 +157,7 @@ place-7        1566322 placement        -88.1      -1,430.2       --     --     
 place-7b       1566322 placement        -198.0     -1,711.5       --     --        --    54,630       ``pass-7.rst``: revision B; worst the carry chain of ``truncs[31]`` behind its step register's wire; 58.0 min
 cts-7          ac940fe clock tree       -105.7     -2,960.9       13.5   --        --    56,757       ``pass-7.rst``: tree 40.9 min, repair 33.5 min; 8,476 hold buffers; worst ``in_desc_valid`` into ``u_ingress.descriptors.ready``
 cts-7b         ac940fe clock tree       -196.4     -2,420.7       11.7   --        --    56,564       ``pass-7.rst``: revision B; tree 33.0 min, repair 29.6 min; 7,761 hold buffers; worst the truncation counter
+grt-7b         763ec82 global route     -112.3     -4,250.5       -13.1  0         --    --           ``pass-7.rst``: revision B; 12 extra passes, 63.3 min, 10.2 GB; worst map 3's read into ``u_sch_compactor.head_counts``
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).
