@@ -50,6 +50,26 @@ set box [$map_3 getBBox]
 set_global_routing_region_adjustment [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}] \
   -layer M6 -adjustment 0.15
 
+# M6 over map 2 in revision B
+# Revision B's detailed route of pass-6 (route-6b) left 43 of its 98
+# violations on M6 and V5 over map 2, at y 16 to 18 um: the maps' words
+# (g_map[0] to g_map[2] map_data) and the UL-SCH compactor's selected map
+# words against the M6 pads of the memory grid's via stacks, the markers that
+# route-pass5 left over revision A's map 3. Over map 2, revision B's bins
+# used 0.60 to 0.80 of M6, no more than its clean bins, so the crowding lies
+# inside a bin, at the height of the maps' pins, as over map 3. The same
+# further 0.15 spreads those words over map 2's height. Revision A's routes
+# were clean over map 2 (route-6), and its global route is left as it was.
+if {$::env(REVISION) eq "b"} {
+  set map_2 [$block findInst {g_map\[2\].u_map_builder.map_memory.u_macro}]
+  if {$map_2 eq "NULL"} {
+    error "no map 2 macro for the M6 reduction"
+  }
+  set box [$map_2 getBBox]
+  set_global_routing_region_adjustment [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}] \
+    -layer M6 -adjustment 0.15
+}
+
 # global route
 # Overflow stops the flow at the end of this stage, because detailed routing
 # of an overflowing design does not converge. The router runs on with
