@@ -84,8 +84,14 @@ report_state "after repair_design"
 # slew margin above is meant for the rest. On route-p4-td3 extraction
 # took at most 23.0 ps from an endpoint's hold slack against the global
 # route's estimate, and on pass-6 the worst hold at FF fell from 14.3 ps
-# (rr-6) to -8.6 ps (fin-6). The ECO stage's Vt mode repairs no hold, so the
-# hold margin is 25 ps.
+# (rr-6) to -8.6 ps (fin-6). The ECO stage's Vt mode repairs no hold. A hold
+# margin of 25 ps was tried on pass-7 (rr-7-m25): the clock-tree stage's
+# repair leaves most endpoints between its 15 ps margin and 25 ps, so 39,395
+# endpoints of revision A and 40,125 of revision B fell under it, and the
+# repair went on at about 120 endpoints a minute with thousands of buffers,
+# so it was stopped. The margin is 15 ps, as on pass-6 (454 endpoints, 465
+# buffers on rr-6); the paths that lose more than that to extraction are left
+# to the sign-off's figures.
 # The setup repair is bounded as in the clock-tree stage.
 # Buffer removal is left out: when the repair undid a removal, the router
 # could not restore the merged nets from the guides read with the database
@@ -94,7 +100,7 @@ report_state "after repair_design"
 global_route -start_incremental
 repair_timing -setup -setup_margin 40 -repair_tns 100 -max_iterations [env_or ROUTE_SETUP_ITERATIONS 600] \
   -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 25 -verbose
+repair_timing -hold -hold_margin 15 -verbose
 detailed_placement
 set overflow [incremental_overflow $::env(BUILD_DIR)/reports/congestion_route_repair_timing.rpt]
 puts "global route overflow after repair_timing: $overflow"
