@@ -9,7 +9,7 @@ Revision A (left) and revision B (right) of pass-6 after the finish stage (runs 
 
 <img src="runs/route-6-final.png" width="400" alt="revision A of pass-6, routed"> <img src="runs/route-6b-final.png" width="400" alt="revision B of pass-6, routed">
 
-**Status: not signed off.** The current RTL (commit 6f156e3) mends the slot-buffer release a second time and gives each part-1 report counter its own step register. Its layout, pass-7 (`runs/pass-7.rst`), has passed the early sign-off and the floorplan check and has its clock tree (-105.7 ps at SS on revision A, on an ingress input, and -196.4 ps on revision B, on a report counter's carry chain, with hold met) and, on revision B, a global route with no overflow (-112.3 ps on its estimated wires, grt-7b); its detailed routes and sign-off have not run yet, so no routed or signed-off figure below belongs to the current RTL. The latest routed layout is pass-6's (`runs/pass-6.rst`, RTL 71f2707), whose release hangs on an allocation longer than the buffer and on a truncated allocation whose fallback part 2 lies beyond a buffer's length. Both revisions of pass-6 are routed to GDS after an ECO of SLVT swaps alone; revision A's detailed route leaves 1 router marker at the notch corner and revision B's 98. The sign-off of pass-6's revision A (runs so-6-fn, so-6-main, so-6-decks) passes the function, logic, placement, grid, power, IR drop, clock, constraint, drc and lvs checks, and fails setup at SS by 102.2 ps, hold at FF by 8.6 ps and in shift mode by 10.6 ps, the slew limit at 307 pins, port buffering at 6 `scan_out` ports and routing on that marker; revision B's lvs fails with 22 shorts and its other checks have no verdict. **With the SRAM derate from the kit's corner ratios, the maps' SRAM reads into the compactors miss by about 70 to 100 ps after placement on both passes**, and the layout alone cannot close them; the register that would (an RTL change) has not been made. Every miss is listed in `signoff/pending`; earlier passes are recorded in `runs/pass-2.rst` to `runs/pass-5.rst`.
+**Status: not signed off.** The current RTL (commit 6f156e3) mends the slot-buffer release a second time and gives each part-1 report counter its own step register. Its layout, pass-7 (`runs/pass-7.rst`), has passed the early sign-off and the floorplan check; both revisions have a global route with no overflow and a route repair (setup at SS on estimated wires -81.9 ps on revision A, on an ingress input, and -75.1 ps on revision B, on a report counter, with hold met, rr-7 and rr-7b). Revision A's detailed route leaves 59 router violations in two places of the logic (route-7); revision B's has not run. No sign-off figure belongs to the current RTL yet. The latest signed-off layout is pass-6's (`runs/pass-6.rst`, RTL 71f2707), whose release hangs on an allocation longer than the buffer and on a truncated allocation whose fallback part 2 lies beyond a buffer's length. Both revisions of pass-6 are routed to GDS after an ECO of SLVT swaps alone; revision A's detailed route leaves 1 router marker at the notch corner and revision B's 98. The sign-off of pass-6's revision A (runs so-6-fn, so-6-main, so-6-decks) passes the function, logic, placement, grid, power, IR drop, clock, constraint, drc and lvs checks, and fails setup at SS by 102.2 ps, hold at FF by 8.6 ps and in shift mode by 10.6 ps, the slew limit at 307 pins, port buffering at 6 `scan_out` ports and routing on that marker; revision B's lvs fails with 22 shorts and its other checks have no verdict. **With the SRAM derate from the kit's corner ratios, the maps' SRAM reads into the compactors miss by about 70 to 100 ps after placement on both passes**, and the layout alone cannot close them; the register that would (an RTL change) has not been made. Every miss is listed in `signoff/pending`; earlier passes are recorded in `runs/pass-2.rst` to `runs/pass-5.rst`.
 
 ## Targets and results
 
@@ -19,12 +19,12 @@ From pass-6 on, the SDCs scale those views by the kit's own corner ratios (1.51 
 
 | target | requirement | result | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS 0.63 V 100 C, hold at FF, 5% OCV | missed; estimates on the typical-only SRAM models (see above). Pass-6, revision A, sign-off on the routed and extracted layout after the Vt ECO: setup -102.2 ps at SS (312 of 93,657 endpoints, -6.7 ns in all, the report counters), hold -8.6 ps at FF (6 endpoints) and in shift mode -10.6 ps at SS, -1.1 ps at TT, -8.6 ps at FF (so-6-main); revision B, flow figures on its extracted wires: setup -88.0 ps at SS (the maps' reads), hold -1.9 ps at FF (fin-6b); before the ECO -102.2 ps (A) and -110.1 ps (B), TNS -36.1 and -40.2 ns (eco-6, eco-6b); on global-route parasitics after the repair stage -109.2 ps (A) and -55.5 ps (B) with hold met (rr-6, rr-6b). Pass-7 (current RTL), not yet routed: -105.7 ps (A) and -196.4 ps (B) at SS after the clock tree, hold met (cts-7, cts-7b). Earlier passes, with the old SRAM derate: `runs/pass-5.rst` (sign-off -157.7 ps at SS on eco-p5-4, so-p5e-timing) | so-6-main; fin-6b; eco-6; eco-6b; rr-6; rr-6b; so-p5e-timing; cts-7; cts-7b |
+| core clock | 1.0 GHz at SS 0.63 V 100 C, hold at FF, 5% OCV | missed; estimates on the typical-only SRAM models (see above). Pass-6, revision A, sign-off on the routed and extracted layout after the Vt ECO: setup -102.2 ps at SS (312 of 93,657 endpoints, -6.7 ns in all, the report counters), hold -8.6 ps at FF (6 endpoints) and in shift mode -10.6 ps at SS, -1.1 ps at TT, -8.6 ps at FF (so-6-main); revision B, flow figures on its extracted wires: setup -88.0 ps at SS (the maps' reads), hold -1.9 ps at FF (fin-6b); before the ECO -102.2 ps (A) and -110.1 ps (B), TNS -36.1 and -40.2 ns (eco-6, eco-6b); on global-route parasitics after the repair stage -109.2 ps (A) and -55.5 ps (B) with hold met (rr-6, rr-6b). Pass-7 (current RTL), not yet signed off: -105.7 ps (A) and -196.4 ps (B) at SS after the clock tree, hold met (cts-7, cts-7b); on global-route parasitics after the route repair -81.9 ps (A, the input `in_desc_valid`) and -75.1 ps (B, a report counter), hold 14.5 and 14.2 ps at FF (rr-7, rr-7b). Earlier passes, with the old SRAM derate: `runs/pass-5.rst` (sign-off -157.7 ps at SS on eco-p5-4, so-p5e-timing) | so-6-main; fin-6b; eco-6; eco-6b; rr-6; rr-6b; so-p5e-timing; cts-7; cts-7b; rr-7; rr-7b |
 | ingress rate | at least 16 LLRs a cycle | 16.0 for allocations of about 34 beats or more; missed for shorter allocations, which are accepted at about one every 33 cycles (the placement of part 2 for every candidate), and while part-1 recovery holds an allocation's first part-1 beat during the copy of the allocation before last (up to 33 + N/4 cycles after that allocation's last part-1 beat) or after a truncation | bench `test=workload`; the misses as the Ingress document (section Stall conditions) and the Part-1 rate recovery document (section Input holds) give them |
 | verdict to first part-2 LLR | at most 8 cycles | 5 in the workload, met when the first 16 part-2 LLRs lie in the chosen candidate's first part-2 word and the word after it; missed for a spread part 2: a first beat that needs a later word has no stated bound (UCIDMX interface, section Timing at the ports); no recorded run measures a spread part 2 | bench `test=workload`, `test=ulsch_lead` |
 | leaf loop | one cycle | one cycle on the routed databases of pass-6, both revisions (own check `make leaf-loop`, read with estimated wires) | own-6; own-6b |
-| global route | no overflow | pass-6: no overflow after 14 (A) and 13 (B) extra passes, setup -106.0 ps (A) and -90.8 ps (B) at SS on global-route parasitics before the repair stage (grt-6, grt-6b); pass-5: a repair on global-route parasitics after the route keeps no overflow and takes setup to -42.0 ps (A) and -94.1 ps (B) with hold met (rr-pass5, rr-pass5b); no overflow after 10 extra passes on both revisions, 71.3 and 68.6 min (grt-pass5, grt-pass5b); no overflow on both revisions after the tree (pass-4, 17 and 18 extra congestion passes); with the router's timing options (commit 27546f3) the detours no longer break timing, 83 min a stage at four threads against 54; the reworked tree of cts-p5b also routes with no overflow (18 extra passes) | grt-6; grt-6b; grt-pass5; grt-pass5b; grt-p4-td2; grt-p4b-td2; grt-p5b-td; grt-p4; grt-p4b |
-| detailed route | no violation | missed: pass-6, nine passes at 14 threads: revision A 2 violations, one M2 spacing marker pair of a net against the notch's obstruction (87.9 min, 32.0 GB, route-6); revision B 98, 43 on M6 over map 2 and 55 on M2 and M3 in the logic (95.6 min, 32.0 GB, route-6b). Earlier passes: `runs/pass-5.rst` and before | route-6; route-6b |
+| global route | no overflow | pass-7: no overflow after 17 (A) and 11 (B) extra passes, setup -91.4 ps (A) and -107.6 ps (B) at SS on global-route parasitics before the repair stage, revision B with a further 0.15 off M6 over map 2 (grt-7, grt-7b-m2); pass-6: no overflow after 14 (A) and 13 (B) extra passes, setup -106.0 ps (A) and -90.8 ps (B) at SS on global-route parasitics before the repair stage (grt-6, grt-6b); pass-5: a repair on global-route parasitics after the route keeps no overflow and takes setup to -42.0 ps (A) and -94.1 ps (B) with hold met (rr-pass5, rr-pass5b); no overflow after 10 extra passes on both revisions, 71.3 and 68.6 min (grt-pass5, grt-pass5b); no overflow on both revisions after the tree (pass-4, 17 and 18 extra congestion passes); with the router's timing options (commit 27546f3) the detours no longer break timing, 83 min a stage at four threads against 54; the reworked tree of cts-p5b also routes with no overflow (18 extra passes) | grt-7; grt-7b-m2; grt-6; grt-6b; grt-pass5; grt-pass5b; grt-p4-td2; grt-p4b-td2; grt-p5b-td; grt-p4; grt-p4b |
+| detailed route | no violation | missed: pass-7, revision A, passes 0 to 9 at 14 threads: 59 violations, 28 at x 190 to 200 um, y 110 to 130 um in the logic, 20 north-east of map 3 and 2 at the notch corner (104.2 min, 30.9 GB, route-7); revision B not yet routed. Pass-6, nine passes at 14 threads: revision A 2 violations, one M2 spacing marker pair of a net against the notch's obstruction (87.9 min, 32.0 GB, route-6); revision B 98, 43 on M6 over map 2 and 55 on M2 and M3 in the logic (95.6 min, 32.0 GB, route-6b). Earlier passes: `runs/pass-5.rst` and before | route-7; route-6; route-6b |
 | decode of a 512-bit part 1 | about 2,000 cycles after the last part-1 LLR | 2,148 (C = 1,981 in the decoder) for the code that the reference model builds by polarization weight (N 512, A 53, E 1,024), whose 64 most reliable positions hold 25 even ones; C grows by one for each of them, so the code of TS 38.212 has its own count | bench `test=sizes` |
 | cells | the planned 225,000 synthesized (corrected at RTL freeze); the sign-off's size check allows 1.5 times that in logic cells | 225,208 for the RTL of pass-6, 208 over the plan (20,230 of them buffers); 224,809 for pass-4 and pass-5 | synth-6; rtl-2; `runs/rtl-names.rst` |
 | die area | at most 137,000 um2 (revision A), revision B's outline (116,920 um2) | 136,515.5 um2 and 116,919.9 um2, from the fixed outline | stitch-b-1 |
