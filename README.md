@@ -5,11 +5,11 @@ It takes the demapper's LLRs for a PUSCH allocation that carries CSI, decodes CS
 The decoded part 1 selects a candidate, and the stored LLRs leave as two dense 16-LLR streams, CSI part 2 and UL-SCH, beside a part-1 report.
 It is one hardened block in ASAP7 at 1.0 GHz, with 13 SRAM macros in an L-shaped outline, and a revision B whose outline loses a strip off the east edge.
 
-Revision A (left) and revision B (right) of pass-6 after the finish stage (runs fin-6 and fin-6b): slot-buffer banks under the north edge, channel memory at the west edge, maps in the south arm, path memories east of the corner, the notch empty.
+Revision A of pass-7 after the finish stage (run fin-7, current RTL): slot-buffer banks under the north edge, channel memory at the west edge, maps in the south arm, path memories east of the corner, the notch empty. Revision B of pass-7 is not yet routed.
 
-<img src="runs/route-6-final.png" width="400" alt="revision A of pass-6, routed"> <img src="runs/route-6b-final.png" width="400" alt="revision B of pass-6, routed">
+<img src="runs/route-7-final.png" width="400" alt="revision A of pass-7, routed">
 
-**Status: not signed off.** The current RTL (commit 6f156e3) mends the slot-buffer release a second time and gives each part-1 report counter its own step register. Its layout, pass-7 (`runs/pass-7.rst`), has passed the early sign-off and the floorplan check; both revisions have a global route with no overflow and a route repair (setup at SS on estimated wires -81.9 ps on revision A, on an ingress input, and -75.1 ps on revision B, on a report counter, with hold met, rr-7 and rr-7b). Revision A's detailed route leaves 59 router violations in two places of the logic (route-7); revision B's has not run. No sign-off figure belongs to the current RTL yet. The latest signed-off layout is pass-6's (`runs/pass-6.rst`, RTL 71f2707), whose release hangs on an allocation longer than the buffer and on a truncated allocation whose fallback part 2 lies beyond a buffer's length. Both revisions of pass-6 are routed to GDS after an ECO of SLVT swaps alone; revision A's detailed route leaves 1 router marker at the notch corner and revision B's 98. The sign-off of pass-6's revision A (runs so-6-fn, so-6-main, so-6-decks) passes the function, logic, placement, grid, power, IR drop, clock, constraint, drc and lvs checks, and fails setup at SS by 102.2 ps, hold at FF by 8.6 ps and in shift mode by 10.6 ps, the slew limit at 307 pins, port buffering at 6 `scan_out` ports and routing on that marker; revision B's lvs fails with 22 shorts and its other checks have no verdict. **With the SRAM derate from the kit's corner ratios, the maps' SRAM reads into the compactors miss by about 70 to 100 ps after placement on both passes**, and the layout alone cannot close them; the register that would (an RTL change) has not been made. Every miss is listed in `signoff/pending`; earlier passes are recorded in `runs/pass-2.rst` to `runs/pass-5.rst`.
+**Status: not signed off.** The current RTL (commit 6f156e3) mends the slot-buffer release a second time and gives each part-1 report counter its own step register. Its layout, pass-7 (`runs/pass-7.rst`), has passed the early sign-off and the floorplan check; both revisions have a global route with no overflow and a route repair (setup at SS on estimated wires -81.9 ps on revision A, on an ingress input, and -75.1 ps on revision B, on a report counter, with hold met, rr-7 and rr-7b). Revision A is routed to GDS (route-7, eco-7, fin-7): its detailed route leaves 59 router violations in two places of the logic, 26 of them shorts, and the finish stage's own figures on extracted wires are setup -105.0 ps at SS (the input `in_desc_valid` into `u_ingress.descriptors.ready`), hold -30.1 ps at FF (a scan input) and 405 pins over the slew limit at SS. Revision B's detailed route has not run. The sign-off of revision A's pass-7 was started and had not ended when this was written, so no sign-off figure belongs to the current RTL yet. The latest layout with sign-off figures is pass-6's (`runs/pass-6.rst`, RTL 71f2707), whose release hangs on an allocation longer than the buffer and on a truncated allocation whose fallback part 2 lies beyond a buffer's length. Both revisions of pass-6 are routed to GDS after an ECO of SLVT swaps alone; revision A's detailed route leaves 1 router marker at the notch corner and revision B's 98. The sign-off of pass-6's revision A (runs so-6-fn, so-6-main, so-6-decks) passes the function, logic, placement, grid, power, IR drop, clock, constraint, drc and lvs checks, and fails setup at SS by 102.2 ps, hold at FF by 8.6 ps and in shift mode by 10.6 ps, the slew limit at 307 pins, port buffering at 6 `scan_out` ports and routing on that marker; revision B's lvs fails with 22 shorts and its other checks have no verdict. **With the SRAM derate from the kit's corner ratios, the maps' SRAM reads into the compactors miss by about 70 to 100 ps after placement on both passes**, and the layout alone cannot close them; the register that would (an RTL change) has not been made. Every miss is listed in `signoff/pending`; earlier passes are recorded in `runs/pass-2.rst` to `runs/pass-5.rst`.
 
 ## Targets and results
 
@@ -73,7 +73,7 @@ Between the global and the detailed route, the `route_repair` stage (`flow/route
 Between the detailed route and the finish, the ECO runs as two stages (`flow/eco.tcl`), the repairs with the timer and the route in a session of its own, since one session with the timer and the router did not fit in 47 GB (eco-p5-2). In the default Vt mode (`ECO_MODE=vt`), `eco_repair` times the routed database on its extracted parasitics, swaps cells on setup paths for their SLVT flavour alone, checked to add, move or reshape no cell, and lists the swaps (`eco_swaps.txt`); `eco` applies the list to the routed database by odb, without the timer or the router, so every wire stays. On pass-6 this took setup TNS at SS from -36.1 to -7.5 ns in revision A (874 swaps) and from -40.2 to -9.4 ns in B (505), left the worst endpoints, hold and slew as they were, and the swapped GDS of revision A passed the sign-off's lvs trace with no open or short (eco-6, eco-6b, so-6-decks). `ECO_MODE=route` repairs slew, capacitance, setup and hold with new and resized cells, buffers each signal port that meets logic, and routes every net again from the guides, because the router here does not route a routed database incrementally (3.5 million violations in its first pass, eco-p5-3); on route-pass5 the new wires undid the repairs (setup -31.4 ps before the route, -157.7 ps after it, eco-p5-4, `runs/pass-5.rst`, section ECO in two sessions), so it is not the default. `ECO_ROUNDS=0` passes the routed database through. With `ECO_COMPARE_ESTIMATES=1` the repair step prints the hold difference between each estimate and the extraction on the worst hold endpoints at FF, from which the clock-tree stage's hold margin of 15 ps is taken (route-pass5: the global route's estimate at most 20.5 ps optimistic, 3.2 ps at 5% of them).
 
 `build/` holds every result and is not committed. A stage is redone when the content of its inputs or its command line changes (`scripts/stage.sh`), and it writes its wall time and peak memory beside its log; the thread count is on the command line, so keep `NUM_CORES` at its default of 4 (14 for the detailed route and the ECO, `DRT_CORES`, which take turns on a lock), or every stage reruns.
-Pass-6's databases were made through the detailed route with `make detail_route DRT_END_ITERATION=9` and `make detail_route-b DRT_END_ITERATION=9`; both routes stopped on their violations after writing the routed database, and the ECO, finish and GDS then ran with `make -o detail_route gds ECO_MODE=vt` (for revision B, `make REVISION=b -o synth -o detail_route gds ECO_MODE=vt`; the Vt mode is now the default). From a clean checkout, `make signoff ROUTE_DIRTY=1 DRT_END_ITERATION=9` carries on past those violations; the global routes had no overflow, so `ROUTE_DIRTY` changes only the stage records there. The sign-off of pass-6 ran as `signoff run` subsets side by side (runs so-6-fn, so-6-main and so-6-decks, `runs/pass-6.rst`), not as the whole `make signoff`; revision B's subsets were killed for memory beside them (so-6b-main, so-6b-decks), because each command's own process held 13 to 15 GB.
+Pass-7's revision A was made with `make route_repair`, `make detail_route DRT_END_ITERATION=9` (which stops on its violations after writing the routed database) and `make -o detail_route gds`; revision B with `make REVISION=b -o synth route_repair`. Pass-6's databases were made through the detailed route with `make detail_route DRT_END_ITERATION=9` and `make detail_route-b DRT_END_ITERATION=9`; both routes stopped on their violations after writing the routed database, and the ECO, finish and GDS then ran with `make -o detail_route gds ECO_MODE=vt` (for revision B, `make REVISION=b -o synth -o detail_route gds ECO_MODE=vt`; the Vt mode is now the default). From a clean checkout, `make signoff ROUTE_DIRTY=1 DRT_END_ITERATION=9` carries on past those violations; the global routes had no overflow, so `ROUTE_DIRTY` changes only the stage records there. The sign-off of pass-6 ran as `signoff run` subsets side by side (runs so-6-fn, so-6-main and so-6-decks, `runs/pass-6.rst`), not as the whole `make signoff`; revision B's subsets were killed for memory beside them (so-6b-main, so-6b-decks), because each command's own process held 13 to 15 GB.
 `make signoff ROUTE_DIRTY=1 GRT_CONGESTION_ITERATIONS=5 ROUTE_REPAIR=0 DRT_END_ITERATION=5` ran in a fresh clone of commit 7e40d4a with `build/` linked to the stage cache: it found synthesis through global route up to date and ran the detailed route (3.5 hours and 33 GB on its 8 threads, `DRT_CORES`), the finish, GDS and pictures (`runs/route-a6.rst`), then the sign-off (run signoff-a6, 3 h 16 min, a verdict at every check: SIGNOFF FAIL only on pending rows that predated route-a6, removed since, and OPEN on the rest) and the project's own checks (floorplan, scan shift through all 16 chains, reset unknowns and SLVT share 11.6% and part-2 latency of 5 cycles pass; clock arrival fails, with 6 of 13 SRAM clock pins more than 50 ps late at SS; the leaf loop gave no verdict in 35 minutes on the routed views and fails by time-out). From an empty cache the chain takes about 8 hours here (clock tree about 2 hours at 4 threads).
 The flow needs OpenROAD, OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, Yosys, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 
