@@ -29,7 +29,7 @@ From pass-6 on, the SDCs scale those views by the kit's own corner ratios (1.51 
 | cells | the planned 225,000 synthesized (corrected at RTL freeze); the sign-off's size check allows 1.5 times that in logic cells | 225,208 for the RTL of pass-6, 208 over the plan (20,230 of them buffers); 224,809 for pass-4 and pass-5 | synth-6; rtl-2; `runs/rtl-names.rst` |
 | die area | at most 137,000 um2 (revision A), revision B's outline (116,920 um2) | 136,515.5 um2 and 116,919.9 um2, from the fixed outline | stitch-b-1 |
 | utilization | 50% of the L (revision A), 55% (revision B) | 50.35% and 55.33% after stitching, in the chip's fixed outline | place-p4; place-p4b |
-| SLVT share | at most 35% of cells | 13.8% (revision A) and 13.6% (revision B) in the final netlists, after the ECO's swaps | own-6; own-6b |
+| SLVT share | at most 35% of cells | pass-7, revision A: 13.8% (34,822 of 252,199 cells) in fin-7's netlist after the ECO's 1,162 swaps (own-7-slvt); pass-6: 13.8% (revision A) and 13.6% (revision B) | own-7-slvt; own-6; own-6b |
 | static IR drop | at most 3% per rail | the sign-off's check passes on pass-6's routed revision A: 1.08% on VDD and 0.97% on VSS at 110.9 mW (so-6-main); revision B has no sign-off figure, and the flow's own estimate at its default activity reads 7.10% on VDD and 7.24% on VSS (fin-6b, against 4.80% for revision A on fin-6) | so-6-main; fin-6b |
 | port budgets | west 400 ps, south 450 ps, east 500 ps, north 2 ns | in the SDCs, not yet judged after routing | |
 | crossings | every crossing listed with its scheme | 8 of 8 items pass on revision A's final netlist (so-6-main) | so-6-main |
