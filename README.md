@@ -9,7 +9,7 @@ Revision A of pass-7 after the finish stage (run fin-7, current RTL): slot-buffe
 
 <img src="runs/route-7-final.png" width="400" alt="revision A of pass-7, routed">
 
-**Status: not signed off.** The current RTL (commit 6f156e3) mends the slot-buffer release a second time and gives each part-1 report counter its own step register. Its layout, pass-7 (`runs/pass-7.rst`), has passed the early sign-off and the floorplan check; both revisions have a global route with no overflow and a route repair (setup at SS on estimated wires -81.9 ps on revision A, on an ingress input, and -75.1 ps on revision B, on a report counter, with hold met, rr-7 and rr-7b). Revision A is routed to GDS (route-7, eco-7, fin-7): its detailed route leaves 59 router violations in two places of the logic, 26 of them shorts, and the finish stage's own figures on extracted wires are setup -105.0 ps at SS (the input `in_desc_valid` into `u_ingress.descriptors.ready`), hold -30.1 ps at FF (a scan input) and 405 pins over the slew limit at SS. Revision B's detailed route has not run. The sign-off of revision A's pass-7 was started and had not ended when this was written: design, bench (17 of 17), coverage, lock, size, structure, placement, equiv and crossings had passed, and lvs had failed with 7 shorts where the route left its violations (so-7-decks); no timing figure of the sign-off belongs to the current RTL yet. The latest layout with sign-off figures is pass-6's (`runs/pass-6.rst`, RTL 71f2707), whose release hangs on an allocation longer than the buffer and on a truncated allocation whose fallback part 2 lies beyond a buffer's length. Both revisions of pass-6 are routed to GDS after an ECO of SLVT swaps alone; revision A's detailed route leaves 1 router marker at the notch corner and revision B's 98. The sign-off of pass-6's revision A (runs so-6-fn, so-6-main, so-6-decks) passes the function, logic, placement, grid, power, IR drop, clock, constraint, drc and lvs checks, and fails setup at SS by 102.2 ps, hold at FF by 8.6 ps and in shift mode by 10.6 ps, the slew limit at 307 pins, port buffering at 6 `scan_out` ports and routing on that marker; revision B's lvs fails with 22 shorts and its other checks have no verdict. **With the SRAM derate from the kit's corner ratios, the maps' SRAM reads into the compactors miss by about 70 to 100 ps after placement on both passes**, and the layout alone cannot close them; the register that would (an RTL change) has not been made. Every miss is listed in `signoff/pending`; earlier passes are recorded in `runs/pass-2.rst` to `runs/pass-5.rst`.
+**Status: not signed off.** The current RTL (commit 6f156e3) mends the slot-buffer release a second time and gives each part-1 report counter its own step register. Its layout, pass-7 (`runs/pass-7.rst`), has passed the early sign-off and the floorplan check; both revisions have a global route with no overflow and a route repair (setup at SS on estimated wires -81.9 ps on revision A, on an ingress input, and -75.1 ps on revision B, on a report counter, with hold met, rr-7 and rr-7b). Revision A is routed to GDS (route-7, eco-7, fin-7): its detailed route leaves 59 router violations in two places of the logic, 26 of them shorts, and the finish stage's own figures on extracted wires are setup -105.0 ps at SS (the input `in_desc_valid` into `u_ingress.descriptors.ready`), hold -30.1 ps at FF (a scan input) and 405 pins over the slew limit at SS. Revision B's detailed route has not run. The sign-off of revision A's pass-7 was started and had not ended when this was written: design, bench (17 of 17), coverage, lock, size, structure, placement, equiv and crossings had passed, and lvs had failed with 7 shorts where the route left its violations (runs so-7-fn, so-7-main, so-7-decks, `runs/pass-7.rst`); no timing figure of the sign-off belongs to the current RTL yet. The latest layout with sign-off figures is pass-6's (`runs/pass-6.rst`, RTL 71f2707), whose release hangs on an allocation longer than the buffer and on a truncated allocation whose fallback part 2 lies beyond a buffer's length. Both revisions of pass-6 are routed to GDS after an ECO of SLVT swaps alone; revision A's detailed route leaves 1 router marker at the notch corner and revision B's 98. The sign-off of pass-6's revision A (runs so-6-fn, so-6-main, so-6-decks) passes the function, logic, placement, grid, power, IR drop, clock, constraint, drc and lvs checks, and fails setup at SS by 102.2 ps, hold at FF by 8.6 ps and in shift mode by 10.6 ps, the slew limit at 307 pins, port buffering at 6 `scan_out` ports and routing on that marker; revision B's lvs fails with 22 shorts and its other checks have no verdict. **With the SRAM derate from the kit's corner ratios, the maps' SRAM reads into the compactors miss by about 70 to 100 ps after placement on both passes**, and the layout alone cannot close them; the register that would (an RTL change) has not been made. Every miss is listed in `signoff/pending`; earlier passes are recorded in `runs/pass-2.rst` to `runs/pass-5.rst`.
 
 ## Targets and results
 
