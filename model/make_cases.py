@@ -139,6 +139,10 @@ CASES = {
         Plan(prbs=0, qm=8, layers=4, symbols=2, symbol_entries=((1232, False), (64, True)), payload_bits=25, e_part1=256,
              part2=(1120, 768, 672, 960), candidate=1, fallback=3, expect="truncated"),
     ]),
+    "release_empty": (112, [
+        Plan(prbs=0, symbols=1, symbol_entries=((40, True),), payload_bits=20, e_part1=64, candidate=1, fallback=0),
+        Plan(prbs=0, symbols=1, symbol_entries=((32, True),), payload_bits=20, e_part1=64, candidate=2, fallback=3),
+    ]),
 }
 
 

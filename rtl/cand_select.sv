@@ -804,15 +804,15 @@ module cand_select (
     end
   end
 
-  // release checks
-  // a word still to be read lies between the release and sb_written, or up to 3 words past it for a first word
+  // a word still to be read lies from the release to sb_written, or up to 3 words past it at an allocation's unwritten first word
   // a candidate's first part-2 word can lie up to 1,030 words ahead, in the first map row of an allocation that starts 1,027 ahead
   release_kept: assert property (@(posedge clk) disable iff (reset)
     11'(sb_written - sb_release) <= 11'd1024);
   p2_pointer_kept: assert property (@(posedge clk) disable iff (reset)
     !p2_busy || p2_job_empty || 11'(p2_pointer - sb_release) <= 11'(sb_written - sb_release));
   sch_pointer_kept: assert property (@(posedge clk) disable iff (reset)
-    !sch_busy || 11'(sch_pointer - sb_release) <= 11'(sb_written - sb_release));
+    !sch_busy || 11'(sch_pointer - sb_release) <= 11'(sb_written - sb_release)
+    || (sch_pointer == record_start[sch_active] && 11'(sch_pointer - sb_release) <= 11'(sb_written - sb_release) + 11'd3));
   sch_start_kept: assert property (@(posedge clk) disable iff (reset)
     sch_busy || !record_valid[sch_next] || record_sch_finished[sch_next]
     || 11'(record_start[sch_next] - sb_release) <= 11'(sb_written - sb_release) + 11'd3);

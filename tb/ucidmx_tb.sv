@@ -1341,11 +1341,14 @@ module ucidmx_tb;
     if (errors != 0)
       return;
 
-    // the sign-off allows twelve runs, so these two cases follow in this run
+    // the sign-off allows twelve runs, so these three cases follow in this run
     test_release_long();
     if (errors != 0)
       return;
     test_release_truncate();
+    if (errors != 0)
+      return;
+    test_release_empty();
   endtask
 
   // Allocation 0 is longer than the slot buffer and ends two words past a multiple of 4, so allocation 1 starts
@@ -1421,6 +1424,49 @@ module ucidmx_tb;
     play_limit = 8000 + 8 * llr_use + 2500 * alloc_use;
     @(negedge clk);
     play_case(0, 0, completed);
+  endtask
+
+  // Every resource element of allocation 1 is part 1, so it stores no LLR, and allocation 0's stored words do not end
+  // on a multiple of 4. Allocation 1's first word then lies up to 3 words past the next word to be written, and the UL-SCH
+  // compactor can take its job before that word is ever written. Its report must still be followed by two empty packets.
+  localparam int RELEASE_NO_STORE = 1;
+
+  task automatic test_release_empty();
+    bit ok;
+    bit completed;
+    int stored [2];
+    int words;
+    bit shaped;
+    load_case("release_empty", ok);
+    if (!ok)
+      return;
+
+    shaped = alloc_use >= 2;
+    for (int a = 0; a < 2 && shaped; a++)
+      stored[a] = alloc_llrs[a] - int'(desc_mem[24 * a][49:36]);
+    words = shaped ? (stored[0] + 31) / 32 : 0;
+    for (int s = 0; s < 2 && shaped; s++) begin
+      int beat;
+      beat = packet_first_beat(s, RELEASE_NO_STORE);
+      shaped &= expected_beat(s, beat)[133] && expected_beat(s, beat)[132:128] == 0;
+    end
+    if (!shaped || words % 4 == 0 || stored[RELEASE_NO_STORE] != 0) begin
+      fail("the release_empty case needs an allocation whose stored words do not end on a multiple of 4, then one that stores no LLR and has two empty packets");
+      return;
+    end
+    $display("release_empty: allocation 0 stores %0d LLRs, word count %0d, and allocation 1 stores none", stored[0], words);
+    play_limit = 8000 + 8 * llr_use + 2500 * alloc_use;
+    @(negedge clk);
+    play_case(0, 0, completed);
+    if (!completed)
+      return;
+
+    // the streams matched p2.hex and sch.hex, so these are the empty packets
+    for (int s = 0; s < 2; s++)
+      if (rpt_accept_cycle[RELEASE_NO_STORE] < 0 || packet_last_cycle[s][RELEASE_NO_STORE] < 0)
+        fail($sformatf("release_empty: allocation %0d has no report or no %s packet", RELEASE_NO_STORE, port_labels[s]));
+    $display("release_empty: allocation %0d report at cycle %0d, empty p2 packet at %0d, empty sch packet at %0d", RELEASE_NO_STORE,
+             rpt_accept_cycle[RELEASE_NO_STORE], packet_last_cycle[0][RELEASE_NO_STORE], packet_last_cycle[1][RELEASE_NO_STORE]);
   endtask
 
   task automatic test_full_truncate();
@@ -1950,6 +1996,7 @@ module ucidmx_tb;
       "release": test_release();
       "release_long": test_release_long();
       "release_truncate": test_release_truncate();
+      "release_empty": test_release_empty();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20)
