@@ -167,9 +167,10 @@ route-7        9155ea9 detailed route   --         --             --     --     
 eco-7          9155ea9 ECO              -81.9      -3,871.1       -30.1  --        59    --           ``pass-7.rst``: Vt mode on route-7, 1,162 swaps by odb; extracted wires, -97.2 ps and TNS -35,596.9 before; hold at FF; 402 slew pins at SS
 fin-7          9155ea9 GDS              -105.0     -4,709.4       -30.1  --        59    57,088       ``pass-7.rst``: finish on eco-7, extracted wires (flow figures); 23.2 min, 16.5 GB; 405 slew pins at SS; flow's drop 6.52% on VDD, 6.72% on VSS
 own-7-slvt     961fc4f own check        --         --             --     --        --    --           ``pass-7.rst``: ``make slvt-share`` on fin-7's netlist: 13.8% SLVT, passes
-so-7-decks     961fc4f sign-off         --         --             --     --        --    --           ``pass-7.rst``: ``--only decks`` on fin-7's GDS; lvs fails with 7 shorts where route-7 left violations; drc still running at landing
-so-7-fn        961fc4f sign-off         --         --             --     --        --    --           ``pass-7.rst``: ``--only function`` on fin-7; design, bench 17 of 17 and coverage pass; gatesim and mutants still running at landing
-so-7-main      961fc4f sign-off         --         --             --     --        --    --           ``pass-7.rst``: logic, layout, timing and project subsets on fin-7; lock, size, structure, placement, equiv and crossings pass; the rest still running at landing
+so-7-decks     961fc4f sign-off         --         --             --     --        --    --           ``pass-7.rst``: ``--only decks`` on fin-7's GDS; lvs fails with 7 shorts where route-7 left violations; drc stopped with the session, no verdict
+so-7-fn        961fc4f sign-off         --         --             --     --        --    --           ``pass-7.rst``: ``--only function`` on fin-7; design, bench 17 of 17 and coverage pass; gatesim and mutants stopped with the session, no verdict
+so-7-main      961fc4f sign-off         --         --             --     --        --    --           ``pass-7.rst``: logic, layout, timing and project subsets on fin-7; lock, size, structure, placement, equiv and crossings pass; the rest stopped with the session, no verdict
+bench-34       624920f function         --         --             --     --        --    --           ``pass-7.rst``: bench built as the sign-off does, selector of 6f156e3 against 624920f: run ``release`` stops on ``sch_pointer_kept`` in ``release_empty`` before, passes after; ``--only bench`` 17 of 17 on 624920f
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).
