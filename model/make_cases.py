@@ -143,6 +143,12 @@ CASES = {
         Plan(prbs=0, symbols=1, symbol_entries=((40, True),), payload_bits=20, e_part1=64, candidate=1, fallback=0),
         Plan(prbs=0, symbols=1, symbol_entries=((32, True),), payload_bits=20, e_part1=64, candidate=2, fallback=3),
     ]),
+    "stream_rate": (113, [
+        Plan(prbs=0, symbols=1, symbol_entries=((256, True),), payload_bits=20, e_part1=64, part2=(0, 448, 224, 96),
+             candidate=0, fallback=1),
+        Plan(prbs=0, symbols=1, symbol_entries=((256, True),), payload_bits=20, e_part1=64, part2=(0, 448, 224, 96),
+             candidate=1, fallback=0),
+    ]),
 }
 
 

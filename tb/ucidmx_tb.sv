@@ -1210,6 +1210,59 @@ module ucidmx_tb;
     $display("FIGURE p2_latency_max %0d", p2_latency_max);
     if (completed && p2_latency_checked == 0)
       fail("no allocation of ulsch_lead met the conditions of the p2 latency rule");
+    if (completed)
+      test_stream_rate();
+  endtask
+
+  // Stream rate (Back end, section Compactor): when every stored LLR of an allocation leaves on one stream, every half
+  // word holds 16 selected lanes, and the compactor sends one beat a cycle while the stream's ready is high. The rule is
+  // checked where no other reader can take a slot-buffer bank or a map port from that compactor: on the last allocation
+  // of a play, with every LLR of the play accepted before the packet's first beat, the stream's ready always high, and for
+  // sch_ the allocation's part-2 packet ended before the first sch_ beat (part-2 reads win over UL-SCH reads).
+  // Returns a bit for each stream whose packet met these conditions.
+  function automatic bit [1:0] check_stream_rate(int a);
+    bit [1:0] checked;
+    checked = '0;
+    for (int s = 0; s < 2; s++) begin
+      int beats;
+      logic [147:0] other;
+      longint span;
+      beats = packet_first_beat(s, a + 1) - packet_first_beat(s, a);
+      other = expected_beat(1 - s, packet_first_beat(1 - s, a));
+      if (!other[133] || other[132:128] != 0 || beats < 4)
+        continue;
+      if (a != alloc_use - 1 || ready_low_percent[s] != 0 || stream_held[s] || packet_first_cycle[s][a] < 0
+          || last_llr_accept_cycle >= packet_first_cycle[s][a])
+        continue;
+      if (s == 1 && packet_last_cycle[0][a] >= packet_first_cycle[1][a])
+        continue;
+      checked[s] = 1;
+      span = packet_last_cycle[s][a] - packet_first_cycle[s][a] + 1;
+      $display("%s allocation %0d: %0d %s beats in %0d cycles, every stored LLR on that stream", case_name, a, beats,
+               port_labels[s], span);
+      if (span != beats)
+        fail($sformatf("%s allocation %0d: %0d %s beats took %0d cycles with ready high, one a cycle expected when every stored LLR is on that stream",
+                       case_name, a, beats, port_labels[s], span));
+    end
+    return checked;
+  endfunction
+
+  // stream_rate allocation 0 sends every stored LLR on sch_, allocation 1 every one on p2_; each is played as the last
+  task automatic test_stream_rate();
+    bit completed;
+    bit [1:0] checked;
+    ready_low_percent = '{0, 0, 0};
+    run_case("stream_rate", 1, 0, 1, completed);
+    if (!completed)
+      return;
+    checked = check_stream_rate(0);
+    run_case("stream_rate", 2, 0, 1, completed);
+    if (!completed)
+      return;
+    checked |= check_stream_rate(1);
+    if (checked != 2'b11)
+      fail($sformatf("stream_rate: the rate rule applied to the p2 stream %0d times and to the sch stream %0d times, once each expected",
+                     checked[0], checked[1]));
   endtask
 
   task automatic test_short();

@@ -187,6 +187,7 @@ A lane of a half moves down by the number of unselected lanes below it, in steps
 Lanes never collide in this order, because two selected lanes keep their order and the difference of their shifts is smaller than their distance.
 A half with no selected lane is skipped, and the high half of the last word is dropped when the low half completes the count, so a word takes one cycle when one half holds selected lanes and two when both do.
 Each half scanned yields up to 16 LLRs, so the stream runs at 16 LLRs a cycle when the selected lanes fill whole halves, while the compactor scans at most 16 lanes a cycle when both halves of a word hold selected lanes.
+The top-level bench checks this rate in run ``ulsch_lead`` with case ``stream_rate``, one allocation whose stored LLRs all leave on ``sch_`` and one whose stored LLRs all leave on ``p2_``, each with its ready high and no other reader of the buffer or the maps.
 
 The packed half enters the ring when the ring holds at most 48 lanes after it, counted before this cycle's beat leaves.
 A word is read only when the word stage is certain to be free when its data return, which is when the word stage holds at most one half after this cycle and the packed stage will be empty or able to enter the ring in the next cycle.
