@@ -171,6 +171,8 @@ so-7-decks     961fc4f sign-off         --         --             --     --     
 so-7-fn        961fc4f sign-off         --         --             --     --        --    --           ``pass-7.rst``: ``--only function`` on fin-7; design, bench 17 of 17 and coverage pass; gatesim and mutants stopped with the session, no verdict
 so-7-main      961fc4f sign-off         --         --             --     --        --    --           ``pass-7.rst``: logic, layout, timing and project subsets on fin-7; lock, size, structure, placement, equiv and crossings pass; the rest stopped with the session, no verdict
 bench-34       624920f function         --         --             --     --        --    --           ``pass-7.rst``: bench built as the sign-off does, selector of 6f156e3 against 624920f: run ``release`` stops on ``sch_pointer_kept`` in ``release_empty`` before, passes after; ``--only bench`` 17 of 17 on 624920f
+rate-37        bcdbf06 function         --         --             --     --        --    --           ``stream-rate.rst``: case ``stream_rate`` in run ``ulsch_lead``, 28 beats in 28 cycles on each stream; the compactor fault at line 432 gives 41 and fails, and two further faults fail only there
+fn-37          bcdbf06 function         --         --             --     --        --    --           ``stream-rate.rst``: lock, design, bench 17 of 17, coverage and mutants pass
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).
