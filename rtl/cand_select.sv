@@ -137,9 +137,20 @@ module cand_select (
   logic       retire;
   logic       decide_write;
 
-  assign rec_ready = !record_valid[tail];
   assign record_push = rec_valid && rec_ready;
   assign retire = record_valid[head] && record_p2_finished[head] && record_sch_finished[head];
+
+  // rec_ready comes from a register, set from the entry that tail points to next, because ingress enables its
+  // allocation registers with it
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rec_ready <= 1'b1;
+    end else if (record_push) begin
+      rec_ready <= !record_valid[tail + 3'd1] || (retire && head == tail + 3'd1);
+    end else begin
+      rec_ready <= !record_valid[tail] || (retire && head == tail);
+    end
+  end
 
   // record fields and decisions
   logic [1:0]  chosen;
@@ -379,15 +390,53 @@ module cand_select (
   logic [CANDIDATES-1:0] arriving;
   logic                  p2_job_accept;
 
-  // a record that the part-2 compactor has finished is one that the UL-SCH compactor still holds, not the next allocation
-  assign slot_open = record_valid[p2_next] && !record_p2_finished[p2_next];
-  assign slot_decided = slot_open && record_decided[p2_next];
-  assign slot_cand = record_cand[p2_next];
   assign p2_job_accept = p2_job_valid && p2_job_ready;
+
+  // The slot's flags and candidate are registered from the next values of the record at p2_next, or of the record
+  // after it when a job is accepted, so that the record select by p2_next stays out of the prefetch requests.
+  // A record that the part-2 compactor has finished is one that the UL-SCH compactor still holds, not the next allocation.
+  logic [2:0] slot_index [2];
+  logic [1:0] record_renewed;
+  logic [1:0] record_kept;
+  logic [1:0] record_open_next;
+  logic [1:0] record_decided_next;
+  logic [1:0] record_cand_next [2];
+  logic [1:0] slot_cand_next;
+
+  assign slot_index[0] = p2_next;
+  assign slot_index[1] = p2_next + 3'd1;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      record_renewed[i] = record_push && tail == slot_index[i];
+      record_kept[i] = record_valid[slot_index[i]] && !(retire && head == slot_index[i])
+                       && !record_p2_finished[slot_index[i]] && !(p2_job_done && p2_active == slot_index[i]);
+      record_open_next[i] = record_renewed[i] || record_kept[i];
+      record_decided_next[i] = !record_renewed[i] && record_kept[i]
+                               && (record_decided[slot_index[i]] || (decide_write && decide_index == slot_index[i]));
+      record_cand_next[i] = (decide_write && decide_index == slot_index[i]) ? chosen : record_cand[slot_index[i]];
+    end
+  end
+
+  // every record's candidate loads chosen in a reset
+  assign slot_cand_next = reset ? chosen : p2_job_accept ? record_cand_next[1] : record_cand_next[0];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_open <= 1'b0;
+      slot_decided <= 1'b0;
+    end else begin
+      slot_open <= p2_job_accept ? record_open_next[1] : record_open_next[0];
+      slot_decided <= p2_job_accept ? record_decided_next[1] : record_decided_next[0];
+    end
+    slot_cand <= slot_cand_next;
+    for (int c = 0; c < CANDIDATES; c++) begin
+      slot_cand_select[c] <= slot_cand_next == c[1:0];
+    end
+  end
 
   always_comb begin
     for (int c = 0; c < CANDIDATES; c++) begin
-      slot_cand_select[c] = slot_cand == c[1:0];
       first_ready[c] = owed[c] != 3'd0 || (slot_open && !slot_arrived[c]);
       arriving[c] = first_valid[c] && first_ready[c];
     end
@@ -433,26 +482,29 @@ module cand_select (
   logic [CANDIDATES-1:0] map_pending;
   logic [CANDIDATES-1:0] next_pending;
   logic [CANDIDATES-1:0] row_end;
-  logic [10:0]           written_lead [CANDIDATES];
+  logic [CANDIDATES-1:0] word_written;
   logic [8:0]            map_lead [CANDIDATES];
   logic [8:0]            map_row [CANDIDATES];
 
   always_comb begin
     for (int c = 0; c < CANDIDATES; c++) begin
       row_end[c] = slot_word[c][1:0] == 2'd3;
-      written_lead[c] = sb_written - slot_word[c];
+      // sb_written - slot_word lies in 1 to 1,024 exactly when bit 10 of sb_written + ~slot_word is clear
+      word_written[c] = (sb_written[10] ^ slot_word[c][10]) ^ (sb_written[9:0] > slot_word[c][9:0]);
       map_row[c] = slot_word[c][10:2] + {8'd0, slot_map_done[c]};
       map_lead[c] = map_written[9*c +: 9] - map_row[c];
       word_wanted[c] = slot_arrived[c] && !slot_empty[c] && !slot_word_done[c] && !word_pending[c]
-                       && (!slot_decided || slot_cand_select[c])
-                       && written_lead[c] != 11'd0 && written_lead[c] <= 11'd1024;
+                       && (!slot_decided || slot_cand_select[c]) && word_written[c];
       row_wanted[c] = !slot_map_done[c] || (row_end[c] && !slot_next_done[c]);
       map_wanted[c] = slot_arrived[c] && !slot_empty[c] && row_wanted[c] && !map_pending[c] && !next_pending[c]
                       && (!slot_decided || slot_cand_select[c])
                       && map_lead[c] != 9'd0 && map_lead[c] <= 9'd256;
       next_wanted[c] = map_wanted[c] && slot_map_done[c];
     end
-    word_pick = word_wanted & ~(word_wanted - 4'd1);
+    word_pick[0] = word_wanted[0];
+    word_pick[1] = word_wanted[1] && !word_wanted[0];
+    word_pick[2] = word_wanted[2] && word_wanted[1:0] == 2'd0;
+    word_pick[3] = word_wanted[3] && word_wanted[2:0] == 3'd0;
   end
 
   always_comb begin

@@ -44,30 +44,24 @@ module compactor #(
   localparam int HALF = 16;
   localparam int SLOTS = 3;
 
-  function automatic logic [4:0] count_ones(input logic [15:0] bits);
-    logic [1:0] pairs [8];
-    logic [2:0] quads [4];
-    logic [3:0] octets [2];
-    for (int i = 0; i < 8; i++) begin
-      pairs[i] = {1'b0, bits[2*i]} + {1'b0, bits[2*i+1]};
-    end
-    for (int i = 0; i < 4; i++) begin
-      quads[i] = {1'b0, pairs[2*i]} + {1'b0, pairs[2*i+1]};
-    end
-    for (int i = 0; i < 2; i++) begin
-      octets[i] = {1'b0, quads[2*i]} + {1'b0, quads[2*i+1]};
-    end
-    return {1'b0, octets[0]} + {1'b0, octets[1]};
+  // each nibble as a full adder plus one bit, which maps to fewer levels than a tree of pair sums
+  function automatic logic [3:0] count_byte(input logic [7:0] bits);
+    logic [2:0] low;
+    logic [2:0] high;
+    low = {1'b0, (bits[0] & bits[1]) | (bits[2] & (bits[0] ^ bits[1])), ^bits[2:0]} + {2'd0, bits[3]};
+    high = {1'b0, (bits[4] & bits[5]) | (bits[6] & (bits[4] ^ bits[5])), ^bits[6:4]} + {2'd0, bits[7]};
+    return {1'b0, low} + {1'b0, high};
   endfunction
 
-  function automatic logic [5:0] count_word(input logic [31:0] bits);
-    return {1'b0, count_ones(bits[15:0])} + {1'b0, count_ones(bits[31:16])};
+  function automatic logic [4:0] count_ones(input logic [15:0] bits);
+    return {1'b0, count_byte(bits[7:0])} + {1'b0, count_byte(bits[15:8])};
   endfunction
 
   logic         job_accept;
   logic         preload;
   logic [10:0]  after_start;
   logic [3:0]   cand_select;
+  logic [3:0]   map_select;
   logic [1:0]   cand;
   logic [11:0]  tag;
 
@@ -99,23 +93,40 @@ module compactor #(
     end
   end
 
+  // A one-hot copy of the candidate drives the 512-bit map data select, so that the tag register keeps a small
+  // load for the written count select on the map read path. Its encoding differs from the tag's, so synthesis
+  // keeps the two apart.
+  always_ff @(posedge clk) begin
+    if (job_accept) begin
+      for (int c = 0; c < 4; c++) begin
+        map_select[c] <= job_cand == c[1:0];
+      end
+    end
+  end
+
   always_comb begin
     selected_map_written = '0;
     selected_map_data = '0;
     for (int c = 0; c < 4; c++) begin
       selected_map_written = selected_map_written | ({9{cand_select[c]}} & map_written[9*c +: 9]);
-      selected_map_data = selected_map_data | ({128{cand_select[c]}} & map_data[128*c +: 128]);
+      selected_map_data = selected_map_data | ({128{map_select[c]}} & map_data[128*c +: 128]);
     end
   end
 
   // map rows
   // a preloaded job brings only the class bits of its second word, so that row is used for one word and fetched again
   logic [127:0] head_row;
-  logic [23:0]  head_counts;
+  logic [63:0]  head_bytes;
+  logic [3:0]   head_any;
   logic [127:0] next_row;
-  logic [23:0]  next_counts;
-  logic [23:0]  arrive_counts;
-  logic [5:0]   job_row_count;
+  logic [63:0]  next_bytes;
+  logic [3:0]   next_any;
+  logic [127:0] arrive_lanes;
+  logic [63:0]  arrive_bytes;
+  logic [3:0]   arrive_any;
+  logic [127:0] job_lanes;
+  logic [63:0]  job_bytes;
+  logic [3:0]   job_any;
   logic [1:0]   row_filled;
   logic         row_pending;
   logic         head_single;
@@ -125,17 +136,25 @@ module compactor #(
   logic         row_arrive;
   logic         launch_done;
 
-  assign map_lead = selected_map_written - fetch_row;
-  assign map_read = busy && !launch_done && !row_filled[1] && !(row_filled[0] && row_pending)
-                    && map_lead != 9'd0 && map_lead <= 9'd256;
+  // the row is written when map_written - fetch_row lies in 1 to 256, so map_written - fetch_row - 1 is below 256
+  assign map_lead = selected_map_written + ~fetch_row;
+  assign map_read = busy && !launch_done && !row_filled[1] && !(row_filled[0] && row_pending) && !map_lead[8];
   assign map_address = fetch_row[7:0];
   assign row_arrive = row_pending;
-  assign job_row_count = count_word(SELECT_CLASS ? job_row[32*after_start[1:0] +: 32] : ~job_row[32*after_start[1:0] +: 32]);
 
-  // selected lanes of each word, counted as the row arrives so the launch only subtracts
+  // selected lanes of each byte, and whether a word has any, found as the row arrives
+  // the launch adds the four byte counts of its word, so the map read returns through one byte count only
+  assign arrive_lanes = SELECT_CLASS ? selected_map_data : ~selected_map_data;
+  assign job_lanes = SELECT_CLASS ? job_row : ~job_row;
+
   always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      arrive_bytes[4*i +: 4] = count_byte(arrive_lanes[8*i +: 8]);
+      job_bytes[4*i +: 4] = count_byte(job_lanes[8*i +: 8]);
+    end
     for (int i = 0; i < 4; i++) begin
-      arrive_counts[6*i +: 6] = count_word(SELECT_CLASS ? selected_map_data[32*i +: 32] : ~selected_map_data[32*i +: 32]);
+      arrive_any[i] = arrive_lanes[32*i +: 32] != 32'd0;
+      job_any[i] = job_lanes[32*i +: 32] != 32'd0;
     end
   end
 
@@ -199,29 +218,39 @@ module compactor #(
   always_ff @(posedge head_row_clk) begin
     if (job_accept) begin
       head_row <= job_row;
-      head_counts <= {4{job_row_count}};
+      head_bytes <= job_bytes;
+      head_any <= job_any;
     end else if (row_pop && row_filled[1]) begin
       head_row <= next_row;
-      head_counts <= next_counts;
+      head_bytes <= next_bytes;
+      head_any <= next_any;
     end else begin
       head_row <= selected_map_data;
-      head_counts <= arrive_counts;
+      head_bytes <= arrive_bytes;
+      head_any <= arrive_any;
     end
   end
 
   always_ff @(posedge next_row_clk) begin
     next_row <= selected_map_data;
-    next_counts <= arrive_counts;
+    next_bytes <= arrive_bytes;
+    next_any <= arrive_any;
   end
 
   // word launch
+  // word_position is pointer[1:0] one-hot, so that the word selects leave the pointer's load small
   logic [10:0]  pointer;
+  logic [3:0]   word_position;
+  logic [3:0]   start_position;
   logic [20:0]  remaining;
   logic [10:0]  written_lead;
   logic         word_written;
   logic [31:0]  word_classes;
   logic [31:0]  word_select;
+  logic [15:0]  word_bytes;
+  logic         word_any;
   logic [4:0]   word_low_count;
+  logic [4:0]   word_high_count;
   logic [5:0]   word_count;
   logic         word_final;
   logic         keep_high;
@@ -230,28 +259,48 @@ module compactor #(
   logic         skip;
   logic         launch;
 
-  assign written_lead = sb_written - pointer;
-  assign word_written = written_lead != 11'd0 && written_lead <= 11'd1024;
-  assign word_classes = head_row[32*pointer[1:0] +: 32];
+  // the word is written when sb_written - pointer lies in 1 to 1024, so sb_written - pointer - 1 is below 1024
+  assign written_lead = sb_written + ~pointer;
+  assign word_written = !written_lead[10];
+
+  always_comb begin
+    word_classes = '0;
+    word_bytes = '0;
+    for (int w = 0; w < 4; w++) begin
+      word_classes = word_classes | ({32{word_position[w]}} & head_row[32*w +: 32]);
+      word_bytes = word_bytes | ({16{word_position[w]}} & head_bytes[16*w +: 16]);
+    end
+  end
+
   assign word_select = SELECT_CLASS ? word_classes : ~word_classes;
-  assign word_low_count = count_ones(word_select[15:0]);
-  assign word_count = head_counts[6*pointer[1:0] +: 6];
+  assign word_any = (word_position & head_any) != 4'd0;
+  assign word_low_count = {1'b0, word_bytes[3:0]} + {1'b0, word_bytes[7:4]};
+  assign word_high_count = {1'b0, word_bytes[11:8]} + {1'b0, word_bytes[15:12]};
+  assign word_count = {1'b0, word_low_count} + {1'b0, word_high_count};
   assign word_final = remaining <= {15'd0, word_count};
-  assign keep_high = !(word_final && remaining <= {16'd0, word_low_count});
+  assign keep_high = remaining > {16'd0, word_low_count};
   assign launch_ready = busy && !launch_done && row_filled[0] && word_written;
-  assign skip = launch_ready && word_select == 32'd0;
-  assign sb_read = launch_ready && word_select != 32'd0 && word_free;
+  assign skip = launch_ready && !word_any;
+  assign sb_read = launch_ready && word_any && word_free;
   assign sb_read_address = pointer[9:0];
   assign launch = sb_read && sb_read_grant;
-  assign row_pop = (skip || launch) && (pointer[1:0] == 2'd3 || head_single);
+  assign row_pop = (skip || launch) && (word_position[3] || head_single);
   assign read_pointer = pointer;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      start_position[w] = (preload ? after_start[1:0] : job_start[1:0]) == w[1:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (job_accept) begin
       pointer <= preload ? after_start : job_start;
+      word_position <= start_position;
       remaining <= preload ? job_target - {15'd0, job_first_count} : job_target;
     end else if (skip || launch) begin
       pointer <= pointer + 11'd1;
+      word_position <= {word_position[2:0], word_position[3]};
       remaining <= remaining - {15'd0, word_count};
     end
   end
@@ -294,7 +343,6 @@ module compactor #(
   logic [31:0]  job_select;
   logic [1:0]   job_halves;
   logic         word_clk;
-  logic         half;
   logic         half_take;
   logic [1:0]   halves_after;
 
@@ -302,7 +350,6 @@ module compactor #(
   assign job_halves = {job_select[31:16] != 16'd0 && job_target > {16'd0, count_ones(job_select[15:0])},
                        job_select[15:0] != 16'd0};
   assign word_load = read_pending || (job_accept && preload);
-  assign half = !word_halves[0];
   assign halves_after = half_take ? {word_halves[1] && word_halves[0], 1'b0} : word_halves;
 
   clock_gate u_word_gate (
@@ -327,9 +374,55 @@ module compactor #(
     end
   end
 
+  // half registers
+  // upper_half is !word_halves[0], held apart to drive the 128-bit half select alone
+  // half_lanes holds the select bits of the half compacted next
+  logic         upper_half;
+  logic         first_upper;
+  logic [31:0]  lanes_in;
+  logic [15:0]  next_lanes;
+  logic [15:0]  half_lanes;
+  logic         half_load;
+  logic         half_clk;
+
+  assign lanes_in = read_pending ? pending_select : job_select;
+  assign first_upper = !(read_pending ? pending_halves[0] : job_halves[0]);
+  assign half_load = word_load || half_take;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      upper_half <= 1'b1;
+    end else if (word_load) begin
+      upper_half <= first_upper;
+    end else if (half_take) begin
+      upper_half <= 1'b1;
+    end
+  end
+
+  // the word register loads in reset as well, and the half that follows it is then the upper one
+  always_comb begin
+    if (reset) begin
+      next_lanes = lanes_in[31:16];
+    end else if (word_load) begin
+      next_lanes = first_upper ? lanes_in[31:16] : lanes_in[15:0];
+    end else begin
+      next_lanes = word_lanes[31:16];
+    end
+  end
+
+  clock_gate u_half_gate (
+    .clk         (clk),
+    .enable      (half_load | reset),
+    .test_enable (scan_en),
+    .gated_clk   (half_clk)
+  );
+
+  always_ff @(posedge half_clk) begin
+    half_lanes <= next_lanes;
+  end
+
   // compaction of one half
   // lane k moves down by the unselected lanes below it, in steps of 1, 2, 4 and 8, so no two lanes meet
-  logic [15:0]  half_select;
   logic [127:0] half_data;
   logic [3:0]   unselected_below [HALF];
   logic [1:0]   scan_two [HALF];
@@ -341,13 +434,12 @@ module compactor #(
   logic [127:0] packed_data;
   logic [4:0]   packed_count;
 
-  assign half_select = half ? word_lanes[31:16] : word_lanes[15:0];
-  assign half_data = half ? word_data[255:128] : word_data[127:0];
-  assign packed_count = count_ones(half_select);
+  assign half_data = upper_half ? word_data[255:128] : word_data[127:0];
+  assign packed_count = count_ones(half_lanes);
 
   always_comb begin
     for (int k = 0; k < HALF; k++) begin
-      scan_two[k] = {1'b0, k >= 1 && !half_select[k-1]} + {1'b0, k >= 2 && !half_select[k-2]};
+      scan_two[k] = {1'b0, k >= 1 && !half_lanes[k-1]} + {1'b0, k >= 2 && !half_lanes[k-2]};
     end
     for (int k = 0; k < HALF; k++) begin
       scan_four[k] = {1'b0, scan_two[k]} + ((k >= 2) ? {1'b0, scan_two[k-2]} : 3'd0);
@@ -363,7 +455,7 @@ module compactor #(
   always_comb begin
     for (int k = 0; k < HALF; k++) begin
       step_lane[0][k] = half_data[8*k +: 8];
-      step_present[0][k] = half_select[k];
+      step_present[0][k] = half_lanes[k];
       step_shift[0][k] = unselected_below[k];
     end
     for (int b = 0; b < 4; b++) begin

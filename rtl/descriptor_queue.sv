@@ -551,19 +551,30 @@ module descriptor_queue (
   assign code_pc_mask = slot_masks[0][15:8];
 
   // ready for the next beat
-  logic receiving_next;
-  logic [2:0] reserved_next;
+  // Ready stays high while a descriptor is being received, and rises between
+  // descriptors when enabled and fewer than four code entries are held. Its
+  // next value is found for both values of accept from registered state, and
+  // accept selects between them last, so that the input port in_desc_valid
+  // reaches the register through a few gates and not through the beat count's
+  // increment and the code count's adder.
+  function automatic logic ready_after(input logic [4:0] beats, input logic [2:0] codes, input logic enabled);
+    logic receiving;
+    receiving = (beats != 5'd0) && (beats != 5'd24);
+    return receiving || ((beats == 5'd0) && enabled && (codes < 3'd4));
+  endfunction
 
-  assign receiving_next = (received_next != 5'd0) && (received_next != 5'd24);
-  assign reserved_next = code_count_next + {2'd0, receiving_next};
+  logic ready_held;
+  logic ready_taken;
+
+  assign ready_held = ready_after(load ? 5'd0 : received, code_count - {2'd0, code_release}, enable);
+  assign ready_taken = ready_after(load ? 5'd0 : received + 5'd1,
+                                   code_count + {2'd0, received == 5'd23} - {2'd0, code_release}, enable);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       ready <= 1'b0;
-    end else if (receiving_next) begin
-      ready <= 1'b1;
     end else begin
-      ready <= (received_next == 5'd0) && enable && (reserved_next < 3'd4);
+      ready <= accept ? ready_taken : ready_held;
     end
   end
 

@@ -84,6 +84,8 @@ module p1_bank #(
   logic [4:0] head_address;
   logic [7:0] head_value;
   logic [1:0] head_gen;
+  logic [1:0] head_gen_next;
+  logic [DEPTH-1:0] head_next;
   logic [DEPTH-1:0] tail_next;
 
   // the fetch and add stages never wait, so the queue gives up one update every cycle
@@ -93,12 +95,23 @@ module p1_bank #(
   always_comb begin
     head_address = 5'd0;
     head_value = 8'd0;
-    head_gen = 2'd0;
     for (int entry = 0; entry < DEPTH; entry++) begin
       if (head[entry]) begin
         head_address = head_address | entry_address[entry];
         head_value = head_value | entry_value[entry];
-        head_gen = head_gen | entry_gen[entry];
+      end
+    end
+    if (reset) begin
+      head_next = DEPTH'(1);
+    end else if (pop) begin
+      head_next = {head[DEPTH-2:0], head[DEPTH-1]};
+    end else begin
+      head_next = head;
+    end
+    head_gen_next = 2'd0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (head_next[entry]) begin
+        head_gen_next = head_gen_next | ((entry_write[entry] || reset) ? write_gen : entry_gen[entry]);
       end
     end
     tail_next = tail;
@@ -109,17 +122,16 @@ module p1_bank #(
     end
   end
 
+  // the head entry's generation has its own register, which follows the entry writes, so the close does not wait for the entry select
   always_ff @(posedge clk) begin
+    head <= head_next;
+    head_gen <= head_gen_next;
     if (reset) begin
-      head <= DEPTH'(1);
       tail <= DEPTH'(1);
       occupancy <= 5'd0;
       fetch_valid <= 1'b0;
     end else begin
       tail <= tail_next;
-      if (pop) begin
-        head <= {head[DEPTH-2:0], head[DEPTH-1]};
-      end
       occupancy <= occupancy_next;
       fetch_valid <= pop;
     end

@@ -16,8 +16,8 @@ module p1_deinterleave (
   input  logic [1:0]   beat_mode,
   input  logic [12:0]  beat_position,
 
-  output logic         lane_valid [16],
-  output logic [3:0]   lane_bank [16],
+  output logic [3:0]   lane_bank_low [16],
+  output logic [3:0]   lane_bank_high [16],
   output logic [4:0]   lane_address [16],
   output logic [7:0]   lane_value [16],
   output logic         group_slot,
@@ -379,8 +379,8 @@ module p1_deinterleave (
       .repetition          (mode[8] == MODE_REPETITION),
       .code_log            (code_log[8]),
       .shift_offset        (shift_offset[8]),
-      .lane_valid          (lane_valid[lane]),
-      .lane_bank           (lane_bank[lane]),
+      .lane_bank_low       (lane_bank_low[lane]),
+      .lane_bank_high      (lane_bank_high[lane]),
       .lane_address        (lane_address[lane]),
       .lane_value          (lane_value[lane])
     );

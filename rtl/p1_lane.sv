@@ -23,8 +23,8 @@ module p1_lane #(
   input  logic [3:0]   code_log,
   input  logic [8:0]   shift_offset,
 
-  output logic         lane_valid,
-  output logic [3:0]   lane_bank,
+  output logic [3:0]   lane_bank_low,
+  output logic [3:0]   lane_bank_high,
   output logic [4:0]   lane_address,
   output logic [7:0]   lane_value
 );
@@ -167,15 +167,15 @@ module p1_lane #(
     end
   end
 
-  // circular-buffer position n, bank n mod 16
+  // circular-buffer position n, with bank n mod 16 as one-hot low and high halves, both zero for an invalid lane
   logic [8:0] buffer_position;
 
   assign buffer_position = repetition ? 9'(index_7 & ((13'd1 << code_log) - 13'd1)) : 9'(index_7 + {4'd0, shift_offset});
 
   always_ff @(posedge stage_clk[3]) begin
-    lane_valid <= valid_7;
+    lane_bank_low <= valid_7 ? 4'd1 << buffer_position[1:0] : 4'd0;
+    lane_bank_high <= valid_7 ? 4'd1 << buffer_position[3:2] : 4'd0;
     lane_value <= value_7;
-    lane_bank <= buffer_position[3:0];
     lane_address <= buffer_position[8:4];
   end
 

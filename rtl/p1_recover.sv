@@ -43,20 +43,22 @@ module p1_recover (
   logic [1:0][1:0] pending_gen;
   logic [1:0]      pending_drop;
   logic        pending_done;
-  logic        drop_pending;
+  logic [1:0]  pending_count_next;
+  logic [1:0][1:0] pending_gen_next;
+  logic [1:0]      pending_drop_next;
 
   logic [15:0] bank_moved;
   logic [1:0]  bank_generation [16];
 
   logic [15:0] saved_mask;
   logic [15:0] saved_pulse;
+  logic [15:0] saved_mask_next;
   logic        snapshot_full;
   logic        copying;
+  logic        copying_next;
   logic        accepting;
+  logic        accepting_next;
 
-  assign accepting = !copying && !snapshot_full;
-  assign drop_pending = (pending_count != 2'd0 && pending_drop[0]) || (pending_count == 2'd2 && pending_drop[1]);
-  assign new_allowed = !drop_pending && (pending_count == 2'd0 || (pending_count == 2'd1 && (pending_drop[0] || accepting)));
   assign p1_ready = !reset && (open ? !p1_abort : new_allowed);
   assign accept = p1_valid && p1_ready;
   assign dropping = p1_abort && open;
@@ -94,24 +96,45 @@ module p1_recover (
 
   assign pending_done = pending_count != 2'd0 && (&bank_moved);
 
+  always_comb begin
+    pending_gen_next = pending_gen;
+    pending_drop_next = pending_drop;
+    if (pending_done) begin
+      pending_gen_next[0] = pending_gen[1];
+      pending_drop_next[0] = pending_drop[1];
+    end
+    if (dropping || closing) begin
+      if (pending_count - {1'b0, pending_done} == 2'd0) begin
+        pending_gen_next[0] = input_gen;
+        pending_drop_next[0] = dropping;
+      end else begin
+        pending_gen_next[1] = input_gen;
+        pending_drop_next[1] = dropping;
+      end
+    end
+    pending_count_next = pending_count + {1'b0, dropping || closing} - {1'b0, pending_done};
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       pending_count <= 2'd0;
     end else begin
-      if (pending_done) begin
-        pending_gen[0] <= pending_gen[1];
-        pending_drop[0] <= pending_drop[1];
-      end
-      if (dropping || closing) begin
-        if (pending_count - {1'b0, pending_done} == 2'd0) begin
-          pending_gen[0] <= input_gen;
-          pending_drop[0] <= dropping;
-        end else begin
-          pending_gen[1] <= input_gen;
-          pending_drop[1] <= dropping;
-        end
-      end
-      pending_count <= pending_count + {1'b0, dropping || closing} - {1'b0, pending_done};
+      pending_count <= pending_count_next;
+      pending_gen <= pending_gen_next;
+      pending_drop <= pending_drop_next;
+    end
+  end
+
+  // decided a cycle ahead from the next state, so the bank saves stay off the path to ingress
+  assign accepting_next = !copying_next && !(&saved_mask_next);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      accepting <= 1'b1;
+      new_allowed <= 1'b1;
+    end else begin
+      accepting <= accepting_next;
+      new_allowed <= pending_count_next == 2'd0 || (pending_count_next == 2'd1 && !pending_drop_next[0] && accepting_next);
     end
   end
 
@@ -165,8 +188,8 @@ module p1_recover (
   end
 
   // index pipeline
-  logic              lane_valid [16];
-  logic [3:0]        lane_bank [16];
+  logic [3:0]        lane_bank_low [16];
+  logic [3:0]        lane_bank_high [16];
   logic [4:0]        lane_address [16];
   logic [7:0]        lane_value [16];
   logic              group_slot;
@@ -193,8 +216,8 @@ module p1_recover (
     .beat_code_log   (beat_code_log),
     .beat_mode       (beat_mode),
     .beat_position   (beat_position),
-    .lane_valid      (lane_valid),
-    .lane_bank       (lane_bank),
+    .lane_bank_low   (lane_bank_low),
+    .lane_bank_high  (lane_bank_high),
     .lane_address    (lane_address),
     .lane_value      (lane_value),
     .group_slot      (group_slot),
@@ -222,8 +245,8 @@ module p1_recover (
   ) u_route (
     .clk             (clk),
     .reset           (reset),
-    .lane_valid      (lane_valid),
-    .lane_bank       (lane_bank),
+    .lane_bank_low   (lane_bank_low),
+    .lane_bank_high  (lane_bank_high),
     .lane_address    (lane_address),
     .lane_value      (lane_value),
     .group_slot      (group_slot),
@@ -297,6 +320,9 @@ module p1_recover (
   assign snapshot_full = &saved_mask;
   assign copy_due = snapshot_full && !copying && !copy_start && copy_ready && settle_count != 2'd0 && settle[0] == 4'd0;
 
+  assign saved_mask_next = copy_start ? 16'd0 : saved_mask | saved_pulse;
+  assign copying_next = copy_start || (copying && !copy_released);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       saved_mask <= 16'd0;
@@ -304,16 +330,8 @@ module p1_recover (
       copy_start <= 1'b0;
     end else begin
       copy_start <= copy_due;
-      if (copy_start) begin
-        saved_mask <= 16'd0;
-      end else begin
-        saved_mask <= saved_mask | saved_pulse;
-      end
-      if (copy_start) begin
-        copying <= 1'b1;
-      end else if (copy_released) begin
-        copying <= 1'b0;
-      end
+      saved_mask <= saved_mask_next;
+      copying <= copying_next;
     end
   end
 

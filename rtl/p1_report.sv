@@ -134,28 +134,47 @@ module p1_report (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      allocs <= '0;
-    end else if (step_alloc) begin
-      allocs <= allocs + 32'd1;
+  // A count steps by bytes. Byte k steps when the count steps and every byte below it is all ones, which a register
+  // beside each byte holds, so no carry runs through more than one byte in a cycle. The count stays exact in every
+  // cycle, since the status sample can take it in any cycle.
+  logic [2:0]  count_step;
+  logic [31:0] count [3];
+
+  assign count_step = {step_truncation, step_fail, step_alloc};
+
+  for (genvar i = 0; i < 3; i++) begin : g_count
+    logic [31:0] value;
+    logic [2:0]  byte_full;
+    logic [3:0]  byte_step;
+
+    always_comb begin
+      byte_step[0] = count_step[i];
+      for (int k = 1; k < 4; k++) begin
+        byte_step[k] = byte_step[k-1] && byte_full[k-1];
+      end
     end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        value <= '0;
+        byte_full <= '0;
+      end else begin
+        for (int k = 0; k < 4; k++) begin
+          if (byte_step[k]) begin
+            value[8*k +: 8] <= value[8*k +: 8] + 8'd1;
+          end
+        end
+        for (int k = 0; k < 3; k++) begin
+          byte_full[k] <= byte_step[k] ? value[8*k +: 8] == 8'hfe : value[8*k +: 8] == 8'hff;
+        end
+      end
+    end
+
+    assign count[i] = value;
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      crc_fails <= '0;
-    end else if (step_fail) begin
-      crc_fails <= crc_fails + 32'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      truncs <= '0;
-    end else if (step_truncation) begin
-      truncs <= truncs + 32'd1;
-    end
-  end
+  assign allocs = count[0];
+  assign crc_fails = count[1];
+  assign truncs = count[2];
 
 endmodule

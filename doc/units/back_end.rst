@@ -193,7 +193,7 @@ The packed half enters the ring when the ring holds at most 48 lanes after it, c
 A word is read only when the word stage is certain to be free when its data return, which is when the word stage holds at most one half after this cycle and the packed stage will be empty or able to enter the ring in the next cycle.
 That check assumes that no beat leaves in the current cycle, so the ready inputs never reach the read request.
 Map rows are read ahead into a queue of two rows, so a word whose row is at the head can be launched in every cycle.
-The selected lanes of each word are counted as its row arrives and kept with the row, so the launch stage only selects and subtracts a count.
+The selected lanes of each byte, and whether each word has any, are found as its row arrives and kept with the row, so the launch stage only adds the four byte counts of its word and subtracts the sum.
 A preloaded job brings only the class bits of the word after the first, and its row is fetched again for the words after that.
 The launch stage subtracts each word's selected count from the job's count and stops after the word that reaches zero, so no word beyond the packet is read.
 
