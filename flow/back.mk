@@ -32,7 +32,7 @@ ROUTE_LOCK := flock $(CURDIR)/build/.route.lock
 # decks (about 19 GB) and the timing (about 17 GB) fit the machine's 47 GB.
 SIGNOFF_CORES := 8
 
-.PHONY: cts-tree cts global_route route_repair detail_route eco_repair eco finish stream images gds signoff-a own-checks \
+.PHONY: cts-tree cts global_route route_repair detail_route eco_repair eco eco_hold_repair eco_hold finish stream images gds signoff-a own-checks \
 	scan-shift reset-unknowns slvt-share leaf-loop p2-latency clock-arrival own-checks-selftest
 
 # clock tree
@@ -104,9 +104,29 @@ eco: eco_repair
 		env ECO_STEP=route ECO_ROUNDS=$(ECO_ROUNDS) ECO_MODE=$(ECO_MODE) DRT_END_ITERATION=$(DRT_END_ITERATION) ROUTE_DIRTY=$(ROUTE_DIRTY) \
 		$(ROUTE_LOCK) openroad -threads $(DRT_CORES) -no_init -exit flow/eco.tcl
 
-finish: eco
+# hold and slew ECO on the Vt ECO's database
+# The Vt mode adds no cell, so it leaves hold and slew as the route gave
+# them (fin-7: hold -30.1 ps at FF, 405 pins over the slew limit at SS).
+# This ECO repairs both on extracted wires with new and resized cells and
+# routes only the nets of those cells again, in its own pair of sessions
+# (flow/eco_hold.tcl). The hold margin covers the difference between the
+# flow's timing and the sign-off's, and the estimate of the new wires.
+ECO_HOLD_ROUNDS ?= 1
+ECO_HOLD_MARGIN ?= 10
+
+eco_hold_repair: eco
+	@$(STAGE) eco_hold_repair $(BUILD_DIR)/5_4_hold_repaired.odb flow/eco_hold.tcl flow/global_route.tcl flow/settings.tcl \
+		flow/corners.tcl constraints/flow.sdc $(BUILD_DIR)/5_3_eco.odb -- \
+		env ECO_STEP=repair ECO_HOLD_ROUNDS=$(ECO_HOLD_ROUNDS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(OPENROAD) flow/eco_hold.tcl
+
+eco_hold: eco_hold_repair
+	@$(STAGE) eco_hold $(BUILD_DIR)/5_4_hold.odb flow/eco_hold.tcl flow/settings.tcl $(BUILD_DIR)/5_4_hold_repaired.odb -- \
+		env ECO_STEP=route ECO_HOLD_ROUNDS=$(ECO_HOLD_ROUNDS) DRT_END_ITERATION=$(DRT_END_ITERATION) ROUTE_DIRTY=$(ROUTE_DIRTY) \
+		$(ROUTE_LOCK) openroad -threads $(DRT_CORES) -no_init -exit flow/eco_hold.tcl
+
+finish: eco_hold
 	@$(STAGE) finish $(BUILD_DIR)/6_final.odb flow/finish.tcl flow/clock_report.tcl flow/corners.tcl constraints/flow.sdc \
-		$(BUILD_DIR)/5_3_eco.odb -- $(OPENROAD) flow/finish.tcl
+		$(BUILD_DIR)/5_4_hold.odb -- $(OPENROAD) flow/finish.tcl
 
 # GDS
 # The technology file is written next to the DEF, because KLayout finds the

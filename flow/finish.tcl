@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/settings.tcl
-read_db $::env(BUILD_DIR)/5_3_eco.odb
+read_db $::env(BUILD_DIR)/5_4_hold.odb
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_DIR)/clock_report.tcl

@@ -3,7 +3,7 @@
 # revision B is built in build/ucidmx-b beside revision A. Revision B reads
 # revision A's synthesized netlist, which the synth prerequisite brings up to
 # date here, and the inner make takes synth as made (-o synth).
-REVISION_B_STAGES := scan floorplan pdn grid-check global_place stitch place check-floorplan cts global_route route_repair detail_route eco_repair eco \
+REVISION_B_STAGES := scan floorplan pdn grid-check global_place stitch place check-floorplan cts global_route route_repair detail_route eco_repair eco eco_hold_repair eco_hold \
 	finish stream images gds
 REVISION_B_BUILD := build/ucidmx-b
 REVISION_B_MAKE = $(MAKE) --no-print-directory REVISION=b -o synth
