@@ -113,6 +113,7 @@ eco: eco_repair
 # flow's timing and the sign-off's, and the estimate of the new wires.
 ECO_HOLD_ROUNDS ?= 1
 ECO_HOLD_MARGIN ?= 10
+ECO_HOLD_REROUTE ?= changed
 
 eco_hold_repair: eco
 	@$(STAGE) eco_hold_repair $(BUILD_DIR)/5_4_hold_repaired.odb flow/eco_hold.tcl flow/global_route.tcl flow/settings.tcl \
@@ -121,7 +122,7 @@ eco_hold_repair: eco
 
 eco_hold: eco_hold_repair
 	@$(STAGE) eco_hold $(BUILD_DIR)/5_4_hold.odb flow/eco_hold.tcl flow/settings.tcl $(BUILD_DIR)/5_4_hold_repaired.odb -- \
-		env ECO_STEP=route ECO_HOLD_ROUNDS=$(ECO_HOLD_ROUNDS) DRT_END_ITERATION=$(DRT_END_ITERATION) ROUTE_DIRTY=$(ROUTE_DIRTY) \
+		env ECO_STEP=route ECO_HOLD_ROUNDS=$(ECO_HOLD_ROUNDS) ECO_HOLD_REROUTE=$(ECO_HOLD_REROUTE) DRT_END_ITERATION=$(DRT_END_ITERATION) ROUTE_DIRTY=$(ROUTE_DIRTY) \
 		$(ROUTE_LOCK) openroad -threads $(DRT_CORES) -no_init -exit flow/eco_hold.tcl
 
 finish: eco_hold

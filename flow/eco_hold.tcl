@@ -4,6 +4,10 @@
 # wire. ECO_STEP = repair writes 5_4_hold_repaired.odb with the guides of the
 # touched nets, ECO_STEP = route routes them in detail beside the kept wires
 # and writes 5_4_hold.odb. ECO_HOLD_ROUNDS = 0 passes the database through.
+# ECO_HOLD_REROUTE = all removes every signal wire before the route step, as
+# the ECO's route mode does, for a database on which the route beside the
+# kept wires fails: the route mode's first try of that (eco-p5-3) counted
+# 3.5 million violations in its first pass and was killed at 39.9 GB.
 source $::env(FLOW_DIR)/settings.tcl
 set step $::env(ECO_STEP)
 if {$step ni {repair route}} {
@@ -22,6 +26,10 @@ if {$rounds ni {0 1}} {
 set hold_margin [env_or ECO_HOLD_MARGIN 10]
 set end_iteration [env_or DRT_END_ITERATION 64]
 set route_dirty [env_or ROUTE_DIRTY 0]
+set reroute [env_or ECO_HOLD_REROUTE changed]
+if {$reroute ni {changed all}} {
+  error "ECO_HOLD_REROUTE is changed or all, not '$reroute'"
+}
 file mkdir $::env(BUILD_DIR)/reports
 
 # route step
@@ -35,6 +43,16 @@ if {$step eq "route"} {
   set_routing_layers -signal M2-[lindex $signal_layers 1] -clock M4-[lindex $signal_layers 1]
   set block [ord::get_db_block]
   set report $::env(BUILD_DIR)/reports/eco_hold_drc.rpt
+  if {$reroute eq "all"} {
+    set destroyed 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    puts "hold ECO: $destroyed signal wires removed, every net routed from its guides"
+  }
 
   # A pin of an untouched net can be left without an access point (DRT-1231),
   # which stops the route. Such a net's wire is removed and the route run
