@@ -186,12 +186,8 @@ The bound left the worst slack at SS at -67.2 ps against -65.7 ps and TNS at -1,
 The whole session took 31.6 minutes and 6.0 GB on cts-p7a, against 63.7 minutes on cts-p7b.
 Hold repair took about 8 minutes in both and stopped short of its margin, at 13.1 ps at SS and 8.5 ps at FF with 7,769 hold buffers on cts-p7a.
 
-On cts-p6's tree the worst setup path runs from ``u_p1_report.step`` to ``u_p1_report.truncs[31]``, and the repair leaves it at -65.7 to -67.2 ps at SS (the repair's own message is ``No change possible for endpoint``).
-The register ``step`` enables the three status counters of the part-1 report, which lie along the north edge, but placement put it at (283, 104) um, about 190 um from them.
-Its output therefore crosses three ``BUFx12f`` and 199 ps of buffered wire before it enters the carry chain of ``truncs`` at its first gate, and the chain's 17 ``OR`` gates then take another 673 ps to bit 31.
-Every gate on the path is SLVT, the chain's later gates drive 1 to 3 fF, the scan flops are excluded from sizing, and the resizer neither moves registers nor restructures logic.
-Before repair the path missed by 70.2 ps, of which the 5% derates of the flow constraints took about 73 ps.
-The remedy is in placement or in the RTL (``step`` beside the counters, or the enable kept out of the head of the carry chain), not in the tree.
+The repair neither moves registers nor restructures logic, so a path whose register lies far from its logic must be mended in the RTL.
+The part-1 report's three status counters are such a case: each has its own step register with its condition folded in, and each steps by bytes, a register beside each byte holding whether the byte is all ones, so that no carry runs through more than one byte in a cycle.
 
 Checks
 ------

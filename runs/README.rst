@@ -173,6 +173,12 @@ so-7-main      961fc4f sign-off         --         --             --     --     
 bench-34       624920f function         --         --             --     --        --    --           ``pass-7.rst``: bench built as the sign-off does, selector of 6f156e3 against 624920f: run ``release`` stops on ``sch_pointer_kept`` in ``release_empty`` before, passes after; ``--only bench`` 17 of 17 on 624920f
 rate-37        bcdbf06 function         --         --             --     --        --    --           ``stream-rate.rst``: case ``stream_rate`` in run ``ulsch_lead``, 28 beats in 28 cycles on each stream; the compactor fault at line 432 gives 41 and fails, and two further faults fail only there
 fn-37          bcdbf06 function         --         --             --     --        --    --           ``stream-rate.rst``: lock, design, bench 17 of 17, coverage and mutants pass
+fn-40          c6b920c function         --         --             --     --        --    --           ``pass-8.rst``: lock, design, bench 17 of 17, coverage and mutants pass on pass-8's RTL; 3 survivors, none catchable by the bench
+synth-8        c6b920c synthesis        not timed  not timed      --     --        --    49,653       ``pass-8.rst``: 225,255 cells, 17.0 min, 1.7 GB
+syn-8          c6b920c sign-off         --         --             --     --        --    --           ``pass-8.rst``: size passes, gatesim 12 runs pass on the synthesized netlist; the final-netlist items have no database
+early-8        3904a82 early sign-off   --         --             --     --        --    --           ``pass-8.rst``: on place-8's stitched database: lock, placement, exceptions, constrained and sdc pass; floorplan check passes
+place-8        c6b920c placement        -95.9      -979.5         --     --        --    54,578       ``pass-8.rst``: worst the report's reset tap into its counters; 67.3 min
+place-8b       c6b920c placement        -17.5      -117.1         --     --        --    54,454       ``pass-8.rst``: revision B; worst the same reset tap; 51.9 min
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).
