@@ -198,3 +198,4 @@ It ran again in a fresh clone of commit a79589b (review fixes of the tree of bra
 In a fresh clone of commit d987bcf (pass-5's global placement with the global router as its estimate, the clock-tree stage split in two) with an empty ``HOME`` it took 38 min 16 s, beside pass-5's clock-tree sessions of both revisions, and again printed ``ci: 4 passed, 0 failed``; synthesis took 13.0 min and global placement 14.1 min of it.
 In a fresh clone of commit 9ec4386 (pass-6's RTL mends, new bench run and SRAM derate) with an empty ``HOME`` on 28 December it took 22 min 39 s, beside both revisions' clock-tree stages, and printed ``ci: 4 passed, 0 failed``: bench 17 of 17, coverage, mutants, the floorplan check and the early sign-off, the lock not applicable.
 In a fresh clone of commit c578e92 (the stream-rate check) with an empty ``HOME`` on 30 December it took 48 min 29 s, on an otherwise idle machine with no flow results, and printed ``ci: 4 passed, 0 failed``: bench 17 of 17 with case ``stream_rate``, coverage, mutants, the floorplan check and the early sign-off, the lock not applicable.
+In a fresh clone of commit 3904a82 (pass-8's RTL) with an empty ``HOME`` on 31 December it took 45 min 16 s, beside both revisions' clock-tree stages, and printed ``ci: 4 passed, 0 failed``: bench 17 of 17, coverage, mutants (with the three survivors of fn-40), the floorplan check and the early sign-off, the lock not applicable.
