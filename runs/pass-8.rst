@@ -69,3 +69,25 @@ On both revisions the worst paths now run from the report's reset tap (``g_reset
 
 The report's queue lies by its east ports (``filled[0]`` at x 426.0, y 93.2 um on revision A) and its counters by the status crossing under the north edge (``crc_fails[13]`` at x 155.7, y 278.6 um), and the one tap register between them (x 212.2, y 100.2 um) reaches both.
 The taps are copies of one register, so a tap of their own for the counters would change no cycle and remove this wire; that is an RTL change, not made in this pass.
+
+Clock tree
+----------
+
+=============================== ============= =============
+figure (clock tree and repair)  cts-8 (A)     cts-8b (B)
+=============================== ============= =============
+setup at SS, worst              -79.7 ps      -28.7 ps
+setup at SS, total              -4,192.7 ps   -438.7 ps
+setup at FF, worst              -34.2 ps      0.5 ps
+hold at SS, FF                  15.7, 11.4 ps 17.9, 14.6 ps
+hold buffers                    8,484         7,306
+standard-cell area              56,737 um2    56,332 um2
+tree session                    65.7 min,     54.1 min,
+                                7.8 GB        7.6 GB
+repair session                  39.1 min,     36.1 min,
+                                5.9 GB        5.9 GB
+=============================== ============= =============
+
+Revision B's worst path is still the report's reset tap into ``truncs[23]``; every other path of revision B meets setup at SS.
+Revision A's worst is the input ``in_desc_valid``, now into the descriptor queue's ``shifted_valid``: the port's 400 ps input delay is counted from the clock's 428.8 ps latency at SS and the register is clocked at 375.8 ps, and between them the port buffer, the accept gate and about 430 ps of buffered wire carry the bit to the queue (fin-7's path into ``ready`` took the same wire).
+The late accept select of c6b920c removed the adders from that path but not the wire, which a register at the port would remove at the cost of a cycle of the handshake.
