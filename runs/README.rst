@@ -181,6 +181,8 @@ place-8        c6b920c placement        -95.9      -979.5         --     --     
 place-8b       c6b920c placement        -17.5      -117.1         --     --        --    54,454       ``pass-8.rst``: revision B; worst the same reset tap; 51.9 min
 cts-8          c6b920c clock tree       -79.7      -4,192.7       11.4   --        --    56,737       ``pass-8.rst``: tree 65.7 min, repair 39.1 min; 8,484 hold buffers; worst ``in_desc_valid`` into ``u_ingress.descriptors.shifted_valid``
 cts-8b         c6b920c clock tree       -28.7      -438.7         14.6   --        --    56,332       ``pass-8.rst``: revision B; tree 54.1 min, repair 36.1 min; 7,306 hold buffers; worst the report's reset tap into ``truncs[23]``
+fn-8r          095b688 function         --         --             --     --        --    --           ``pass-8.rst``: branch ``pass-8r``, the report's counters on their own reset tap: lock, design, bench 17 of 17, coverage and mutants pass
+place-8r       095b688 placement        4.9        0.0            --     --        --    54,505       ``pass-8.rst``: branch ``pass-8r``, revision A; setup met with ideal clocks; 64.5 min
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).

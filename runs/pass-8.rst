@@ -91,3 +91,34 @@ repair session                  39.1 min,     36.1 min,
 Revision B's worst path is still the report's reset tap into ``truncs[23]``; every other path of revision B meets setup at SS.
 Revision A's worst is the input ``in_desc_valid``, now into the descriptor queue's ``shifted_valid``: the port's 400 ps input delay is counted from the clock's 428.8 ps latency at SS and the register is clocked at 375.8 ps, and between them the port buffer, the accept gate and about 430 ps of buffered wire carry the bit to the queue (fin-7's path into ``ready`` took the same wire).
 The late accept select of c6b920c removed the adders from that path but not the wire, which a register at the port would remove at the cost of a cycle of the handshake.
+
+Trial: the report's counters on a reset tap of their own
+--------------------------------------------------------
+
+Branch ``pass-8r`` (commit 095b688) gives the report's step registers and counters a reset tap of their own, the seventeenth, which the placer is free to put beside them.
+The taps are copies of one register, so no cycle changes. The change, whole:
+
+.. code-block:: text
+
+   rtl/ucidmx.sv:    localparam int TAPS = 17;  ...  localparam int TAP_COUNTERS = 16;
+                     p1_report u_p1_report (... .counter_reset (unit_reset[TAP_COUNTERS]), ...)
+   rtl/p1_report.sv: input logic counter_reset;
+                     the step registers and each g_count byte reset on counter_reset, not reset
+
+Run fn-8r (``--only lock,design,bench,coverage,mutants -j 4`` on the branch) passes all five, bench 17 of 17, with the same three surviving mutants as fn-40.
+Synthesis gives 224,748 cells (13.2 min).
+Revision A's placement of the branch (run place-8r, 64.5 min, 3.3 GB) meets setup at SS with ideal clocks, where place-8 missed by 95.9 ps:
+
+============================ ============= =============
+figure (revision A, placed)  place-8       place-8r
+============================ ============= =============
+setup at SS, worst           -95.9 ps      4.9 ps
+setup at SS, total           -979.5 ps     0.0 ps
+standard-cell area           54,578 um2    54,505 um2
+cells, SLVT share            233,535,      232,920,
+                             12.6%         12.8%
+============================ ============= =============
+
+Its worst paths are part-1 bank registers and the slot-buffer bank 0's address pins, 4.9 to 20 ps over.
+The branch is not merged: the layout of the current RTL, pass-8, was past its clock tree when this result came, and the branch's own layout has only its placement and the start of its clock tree.
+The input ``in_desc_valid`` of revision A, which the clock tree's port latency makes the worst path of cts-8, is not changed by it.
