@@ -92,6 +92,12 @@ Revision B's worst path is still the report's reset tap into ``truncs[23]``; eve
 Revision A's worst is the input ``in_desc_valid``, now into the descriptor queue's ``shifted_valid``: the port's 400 ps input delay is counted from the clock's 428.8 ps latency at SS and the register is clocked at 375.8 ps, and between them the port buffer, the accept gate and about 430 ps of buffered wire carry the bit to the queue (fin-7's path into ``ready`` took the same wire).
 The late accept select of c6b920c removed the adders from that path but not the wire, which a register at the port would remove at the cost of a cycle of the handshake.
 
+Global route
+------------
+
+Revision B's global route (run grt-8b) reaches no overflow after 12 extra passes (94.8 min, 9.6 GB) and finds no antenna violation.
+On its global-route parasitics setup is -25.1 ps at SS (TNS -539.2 ps), the part-2 compactor's ``half_lanes[2]`` into ``dense_data[0]``, whose capture clock arrives 99.4 ps before the launch clock (444.2 ps against 344.8 ps at SS), and hold is -17.3 ps in ``scan_clk`` (``pending_select[15]`` into ``half_lanes[15]``), before the route-repair stage.
+
 Trial: the report's counters on a reset tap of their own
 --------------------------------------------------------
 
