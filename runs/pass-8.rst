@@ -88,6 +88,8 @@ repair session                  39.1 min,     36.1 min,
                                 5.9 GB        5.9 GB
 =============================== ============= =============
 
+``runs/cts-8-density.png`` draws revision A's database after the tree repair (cts-8) with its placement density, made by ``scripts/layout_image.tcl``.
+
 Revision B's worst path is still the report's reset tap into ``truncs[23]``; every other path of revision B meets setup at SS.
 Revision A's worst is the input ``in_desc_valid``, now into the descriptor queue's ``shifted_valid``: the port's 400 ps input delay is counted from the clock's 428.8 ps latency at SS and the register is clocked at 375.8 ps, and between them the port buffer, the accept gate and about 430 ps of buffered wire carry the bit to the queue (fin-7's path into ``ready`` took the same wire).
 The late accept select of c6b920c removed the adders from that path but not the wire, which a register at the port would remove at the cost of a cycle of the handshake.
