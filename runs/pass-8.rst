@@ -97,6 +97,8 @@ The late accept select of c6b920c removed the adders from that path but not the 
 Global route
 ------------
 
+Revision A's global route (run grt-8) reaches no overflow after 11 extra passes (86.1 min, 10.0 GB) and finds no antenna violation. On its global-route parasitics setup is -64.9 ps at SS (TNS -1,540.2 ps), now the input ``rpt_ready`` into the enable of the report queue's entry gate ``g_entry[0]``, and hold is -25.4 ps at FF inside part-1 bank 4 (``accumulator_valid[12]`` into ``g_accumulator[9].stored[6]``), before the route-repair stage; the input ``in_desc_valid`` of cts-8 no longer heads the list.
+
 Revision B's global route (run grt-8b) reaches no overflow after 12 extra passes (94.8 min, 9.6 GB) and finds no antenna violation.
 On its global-route parasitics setup is -25.1 ps at SS (TNS -539.2 ps), the part-2 compactor's ``half_lanes[2]`` into ``dense_data[0]``, whose capture clock arrives 99.4 ps before the launch clock (444.2 ps against 344.8 ps at SS), and hold is -17.3 ps in ``scan_clk`` (``pending_select[15]`` into ``half_lanes[15]``), before the route-repair stage.
 

@@ -12,7 +12,7 @@ Revision A of pass-7 after the finish stage (run fin-7, RTL 624920f), the last l
 **Status: not signed off.**
 The current RTL is that of commit c6b920c.
 It holds the mends of the parity-check register and of the slot-buffer release (commits 71f2707, 272a58a and 624920f, each with its test in the testbench) and pass-8's changes for timing, and run fn-40 passes lock, design, bench (17 of 17), coverage and mutants on it.
-Its layout is pass-8 (`runs/pass-8.rst`), which has reached the clock tree and its repair on both revisions and the global route on revision B; it has no detailed route, GDS or sign-off verdict yet.
+Its layout is pass-8 (`runs/pass-8.rst`), which has reached the global route with no overflow on both revisions; it has no detailed route, GDS or sign-off verdict yet.
 The last layout finished to GDS is pass-7's revision A (RTL 624920f, runs route-7, eco-7 and fin-7, `runs/pass-7.rst`). It leaves 59 router violations, and on its extracted wires the flow reads setup -105.0 ps at SS, hold -30.1 ps at FF and 405 pins over the slew limit at SS; its sign-off stopped before a verdict on drc, timing, clocks, power, IR drop, gatesim and mutants, and lvs failed with 7 shorts. Pass-7's revision B was not routed.
 The last layout with sign-off figures is pass-6 (RTL 71f2707, `runs/pass-6.rst`).
 **Pass-6's RTL still holds a serious bug**: its slot-buffer release is held for good when an allocation starts more than 1,024 words past the release or a truncated allocation's fallback part 2 lies beyond a buffer's length, and every port then stops. It must not be used, and its figures describe a layout of that RTL only.
@@ -30,7 +30,7 @@ From pass-6 on, the SDCs scale those views by the kit's own corner ratios (1.51 
 | ingress rate | at least 16 LLRs a cycle | 16.0 for allocations of about 34 beats or more; missed for shorter allocations, which are accepted at about one every 33 cycles (the placement of part 2 for every candidate), and while part-1 recovery holds an allocation's first part-1 beat during the copy of the allocation before last (up to 33 + N/4 cycles after that allocation's last part-1 beat) or after a truncation | bench `test=workload`; the misses as the Ingress document (section Stall conditions) and the Part-1 rate recovery document (section Input holds) give them |
 | verdict to first part-2 LLR | at most 8 cycles | 5 in the workload, met when the first 16 part-2 LLRs lie in the chosen candidate's first part-2 word and the word after it; missed for a spread part 2: a first beat that needs a later word has no stated bound (UCIDMX interface, section Timing at the ports); no recorded run measures a spread part 2 | bench `test=workload`, `test=ulsch_lead` |
 | leaf loop | one cycle | one cycle on the routed databases of pass-6, both revisions (own check `make leaf-loop`, read with estimated wires); not run on a later layout | own-6; own-6b |
-| global route | no overflow | Pass-8: revision B has no overflow after 12 extra passes, setup -25.1 ps at SS on global-route parasitics before the repair stage (grt-8b); revision A's global route had not ended when this was written. Pass-7: no overflow after 17 (A) and 11 (B) extra passes, revision B with a further 0.15 off M6 over map 2 (grt-7, grt-7b-m2) | grt-8b; grt-7; grt-7b-m2 |
+| global route | no overflow | Pass-8: revision B has no overflow after 12 extra passes, setup -25.1 ps at SS on global-route parasitics before the repair stage (grt-8b); revision A has no overflow after 11 extra passes, setup -64.9 ps at SS (grt-8). Pass-7: no overflow after 17 (A) and 11 (B) extra passes, revision B with a further 0.15 off M6 over map 2 (grt-7, grt-7b-m2) | grt-8; grt-8b; grt-7; grt-7b-m2 |
 | detailed route | no violation | missed. Pass-8 is not yet routed. Pass-7, revision A, passes 0 to 9 at 14 threads: 59 violations, 28 at x 190 to 200 um, y 110 to 130 um in the logic, 20 north-east of map 3 and 2 at the notch corner (104.2 min, 30.9 GB); revision B not routed | route-7 |
 | decode of a 512-bit part 1 | about 2,000 cycles after the last part-1 LLR | 2,148 (C = 1,981 in the decoder) for the code that the reference model builds by polarization weight (N 512, A 53, E 1,024), whose 64 most reliable positions hold 25 even ones; C grows by one for each of them, so the code of TS 38.212 has its own count | bench `test=sizes` |
 | cells | the planned 225,000 synthesized (corrected at RTL freeze); the sign-off's size check allows 1.5 times that in logic cells | 225,255 for the current RTL, 255 over the plan (19,842 of them buffers); the size check passes | synth-8; syn-8 |
@@ -40,7 +40,7 @@ From pass-6 on, the SDCs scale those views by the kit's own corner ratios (1.51 
 | static IR drop | at most 3% per rail | the sign-off's check passes only on pass-6's revision A: 1.08% on VDD and 0.97% on VSS at 110.9 mW (so-6-main); the flow's own estimate at its default activity reads 6.52% on VDD and 6.72% on VSS on pass-7's revision A (fin-7) | so-6-main; fin-7 |
 | port budgets | west 400 ps, south 450 ps, east 500 ps, north 2 ns | in the SDCs, not yet judged after routing | |
 | crossings | every crossing listed with its scheme | 8 of 8 items pass on pass-7's revision A (so-7-main) | so-7-main |
-| make signoff time | at most 6 hours from a clean checkout | missed; not run end to end. Pass-8's stages at four threads, beside revision B's: synthesis 17.0 min, scan to the grid 1.5 min, global placement 32.3 min, stitching 2.5 min, placement 67.3 min, clock tree 65.7 min and its repair 39.1 min on revision A (51.9, 54.1 and 36.1 min on B). Pass-6's later stages took 61.3 min (global route), 28.4 (route repair), 87.9 (detailed route at 14 threads), 22.3 (ECO), 26.9 (finish) and 0.9 (GDS), and its sign-off runs up to 103 min side by side, so the chain takes about 8 hours here | synth-8; place-8; place-8b; cts-8; cts-8b; grt-6; rr-6; route-6; eco-6; fin-6; so-6-decks |
+| make signoff time | at most 6 hours from a clean checkout | missed; not run end to end. Pass-8's stages at four threads, beside revision B's: synthesis 17.0 min, scan to the grid 1.5 min, global placement 32.3 min, stitching 2.5 min, placement 67.3 min, clock tree 65.7 min, its repair 39.1 min and global route 86.1 min on revision A (51.9, 54.1, 36.1 and 94.8 min on B). Pass-6's later stages took 28.4 min (route repair), 87.9 (detailed route at 14 threads), 22.3 (ECO), 26.9 (finish) and 0.9 (GDS), and its sign-off runs up to 103 min side by side, so the chain takes about 8 hours here | synth-8; place-8; place-8b; cts-8; cts-8b; grt-8; grt-8b; rr-6; route-6; eco-6; fin-6; so-6-decks |
 | sign-off | SIGNOFF PASS | not reached. Pass-8: lock, design, bench (17 of 17), coverage and mutants pass (fn-40), size passes and gatesim passes its 12 runs on the synthesized netlist (syn-8), and the early run on the stitched database passes lock, placement, exceptions, constrained and sdc (early-8); the checks of the final layout wait for its GDS. Pass-7, revision A, in subsets that the end of a session stopped: design, bench, coverage, lock, size, structure, placement, equiv and crossings pass, lvs fails with 7 shorts, and the rest has no verdict (so-7-fn, so-7-main, so-7-decks). Pass-6 (RTL with the release bug), revision A: every check passes or does not apply but slack, electrical (307 slew pins, 6 `scan_out` ports without a buffer), routing (1 marker), record, and goals, which reported an error because its figure comes from the bench, run in another subset (so-6-fn, so-6-main, so-6-decks) | fn-40; syn-8; early-8; so-7-fn; so-7-main; so-7-decks; so-6-fn; so-6-main; so-6-decks |
 
 ## RTL changes
