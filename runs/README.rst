@@ -183,6 +183,7 @@ cts-8          c6b920c clock tree       -79.7      -4,192.7       11.4   --     
 cts-8b         c6b920c clock tree       -28.7      -438.7         14.6   --        --    56,332       ``pass-8.rst``: revision B; tree 54.1 min, repair 36.1 min; 7,306 hold buffers; worst the report's reset tap into ``truncs[23]``
 grt-8          c6b920c global route     -64.9      -1,540.2       -25.4  0         --    56,737       ``pass-8.rst``: 11 extra passes, 86.1 min, 10.0 GB; worst the input ``rpt_ready`` into the report queue's entry gate
 grt-8b         c6b920c global route     -25.1      -539.2         -17.3  0         --    56,332       ``pass-8.rst``: revision B; 12 extra passes, 94.8 min, 9.6 GB; worst ``u_p2_compactor.half_lanes[2]`` into ``dense_data[0]``
+rr-8b          c6b920c route repair     -0.2       -0.2           14.3   0         --    56,500       ``pass-8.rst``: revision B; 578 hold buffers; one endpoint under zero, slot-buffer bank 0's ``addr_in[2]``; 38.7 min, 6.7 GB
 fn-8r          095b688 function         --         --             --     --        --    --           ``pass-8.rst``: branch ``pass-8r``, the report's counters on their own reset tap: lock, design, bench 17 of 17, coverage and mutants pass
 place-8r       095b688 placement        4.9        0.0            --     --        --    54,505       ``pass-8.rst``: branch ``pass-8r``, revision A; setup met with ideal clocks; 64.5 min
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================

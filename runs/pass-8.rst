@@ -102,6 +102,12 @@ Revision A's global route (run grt-8) reaches no overflow after 11 extra passes 
 Revision B's global route (run grt-8b) reaches no overflow after 12 extra passes (94.8 min, 9.6 GB) and finds no antenna violation.
 On its global-route parasitics setup is -25.1 ps at SS (TNS -539.2 ps), the part-2 compactor's ``half_lanes[2]`` into ``dense_data[0]``, whose capture clock arrives 99.4 ps before the launch clock (444.2 ps against 344.8 ps at SS), and hold is -17.3 ps in ``scan_clk`` (``pending_select[15]`` into ``half_lanes[15]``), before the route-repair stage.
 
+Route repair
+------------
+
+Revision B's route repair (run rr-8b, 38.7 min, 6.7 GB) leaves no overflow, setup at -0.2 ps at SS on global-route parasitics (one endpoint, the address pin ``addr_in[2]`` of slot-buffer bank 0), and hold at 14.3 ps at FF and 17.6 ps in ``scan_clk`` at SS, with 578 hold buffers (1,183 endpoints under the 15 ps margin before) and 56,500 um2 of standard cells.
+Revision A's route repair was running when this record was written and has no figures here.
+
 Trial: the report's counters on a reset tap of their own
 --------------------------------------------------------
 

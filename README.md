@@ -12,7 +12,7 @@ Revision A of pass-7 after the finish stage (run fin-7, RTL 624920f), the last l
 **Status: not signed off.**
 The current RTL is that of commit c6b920c.
 It holds the mends of the parity-check register and of the slot-buffer release (commits 71f2707, 272a58a and 624920f, each with its test in the testbench) and pass-8's changes for timing, and run fn-40 passes lock, design, bench (17 of 17), coverage and mutants on it.
-Its layout is pass-8 (`runs/pass-8.rst`), which has reached the global route with no overflow on both revisions; it has no detailed route, GDS or sign-off verdict yet.
+Its layout is pass-8 (`runs/pass-8.rst`), which has reached the global route with no overflow on both revisions and, on revision B, the route repair (setup -0.2 ps at SS and hold 14.3 ps at FF on estimated wires, rr-8b); it has no detailed route, GDS or sign-off verdict yet.
 The last layout finished to GDS is pass-7's revision A (RTL 624920f, runs route-7, eco-7 and fin-7, `runs/pass-7.rst`). It leaves 59 router violations, and on its extracted wires the flow reads setup -105.0 ps at SS, hold -30.1 ps at FF and 405 pins over the slew limit at SS; its sign-off stopped before a verdict on drc, timing, clocks, power, IR drop, gatesim and mutants, and lvs failed with 7 shorts. Pass-7's revision B was not routed.
 The last layout with sign-off figures is pass-6 (RTL 71f2707, `runs/pass-6.rst`).
 **Pass-6's RTL still holds a serious bug**: its slot-buffer release is held for good when an allocation starts more than 1,024 words past the release or a truncated allocation's fallback part 2 lies beyond a buffer's length, and every port then stops. It must not be used, and its figures describe a layout of that RTL only.
@@ -26,7 +26,7 @@ From pass-6 on, the SDCs scale those views by the kit's own corner ratios (1.51 
 
 | target | requirement | result | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS 0.63 V 100 C, hold at FF, 5% OCV | missed. Pass-8 (current RTL): after the clock tree and its repair -79.7 ps at SS (A, the input `in_desc_valid` across about 430 ps of wire from the west pins) and -28.7 ps (B, the report's reset tap into the report's status counters), hold met at SS and FF (cts-8, cts-8b); after placement -95.9 ps (A) and -17.5 ps (B), both on that reset tap (place-8, place-8b); the maps' SRAM reads and the truncation counter, pass-7's worst paths, are no longer among the worst. Pass-7, revision A, flow figures on fin-7's extracted wires after the Vt ECO: setup -105.0 ps at SS (the input `in_desc_valid`), hold -30.1 ps at FF, with no hold repair after routing (fin-7). Sign-off figures exist only for pass-6, whose RTL holds the release bug: setup -102.2 ps at SS, hold -8.6 ps at FF and -10.6 ps in shift mode at SS (so-6-main) | cts-8; cts-8b; place-8; place-8b; fin-7; so-6-main |
+| core clock | 1.0 GHz at SS 0.63 V 100 C, hold at FF, 5% OCV | missed. Pass-8 (current RTL): after the clock tree and its repair -79.7 ps at SS (A, the input `in_desc_valid` across about 430 ps of wire from the west pins) and -28.7 ps (B, the report's reset tap into the report's status counters), hold met at SS and FF (cts-8, cts-8b); after revision B's route repair -0.2 ps at SS on global-route parasitics, one SRAM address pin, with hold 14.3 ps at FF (rr-8b); after placement -95.9 ps (A) and -17.5 ps (B), both on that reset tap (place-8, place-8b); the maps' SRAM reads and the truncation counter, pass-7's worst paths, are no longer among the worst. Pass-7, revision A, flow figures on fin-7's extracted wires after the Vt ECO: setup -105.0 ps at SS (the input `in_desc_valid`), hold -30.1 ps at FF, with no hold repair after routing (fin-7). Sign-off figures exist only for pass-6, whose RTL holds the release bug: setup -102.2 ps at SS, hold -8.6 ps at FF and -10.6 ps in shift mode at SS (so-6-main) | rr-8b; cts-8; cts-8b; place-8; place-8b; fin-7; so-6-main |
 | ingress rate | at least 16 LLRs a cycle | 16.0 for allocations of about 34 beats or more; missed for shorter allocations, which are accepted at about one every 33 cycles (the placement of part 2 for every candidate), and while part-1 recovery holds an allocation's first part-1 beat during the copy of the allocation before last (up to 33 + N/4 cycles after that allocation's last part-1 beat) or after a truncation | bench `test=workload`; the misses as the Ingress document (section Stall conditions) and the Part-1 rate recovery document (section Input holds) give them |
 | verdict to first part-2 LLR | at most 8 cycles | 5 in the workload, met when the first 16 part-2 LLRs lie in the chosen candidate's first part-2 word and the word after it; missed for a spread part 2: a first beat that needs a later word has no stated bound (UCIDMX interface, section Timing at the ports); no recorded run measures a spread part 2 | bench `test=workload`, `test=ulsch_lead` |
 | leaf loop | one cycle | one cycle on the routed databases of pass-6, both revisions (own check `make leaf-loop`, read with estimated wires); not run on a later layout | own-6; own-6b |
