@@ -13,6 +13,7 @@ Revision A of pass-7 after the finish stage (run fin-7, RTL 624920f), the last l
 The current RTL is that of commit c6b920c.
 It holds the mends of the parity-check register and of the slot-buffer release (commits 71f2707, 272a58a and 624920f, each with its test in the testbench) and pass-8's changes for timing, and run fn-40 passes lock, design, bench (17 of 17), coverage and mutants on it.
 Its layout is pass-8 (`runs/pass-8.rst`), which has reached the global route with no overflow on both revisions and, on revision B, the route repair (setup -0.2 ps at SS and hold 14.3 ps at FF on estimated wires, rr-8b); it has no detailed route, GDS or sign-off verdict yet.
+Branch `pass-8r` (commit 095b688, not merged) gives the report's counters a reset tap of their own, which changes no cycle and takes revision A's placement from -95.9 ps to +4.9 ps at SS (place-8r).
 The last layout finished to GDS is pass-7's revision A (RTL 624920f, runs route-7, eco-7 and fin-7, `runs/pass-7.rst`). It leaves 59 router violations, and on its extracted wires the flow reads setup -105.0 ps at SS, hold -30.1 ps at FF and 405 pins over the slew limit at SS; its sign-off stopped before a verdict on drc, timing, clocks, power, IR drop, gatesim and mutants, and lvs failed with 7 shorts. Pass-7's revision B was not routed.
 The last layout with sign-off figures is pass-6 (RTL 71f2707, `runs/pass-6.rst`).
 **Pass-6's RTL still holds a serious bug**: its slot-buffer release is held for good when an allocation starts more than 1,024 words past the release or a truncated allocation's fallback part 2 lies beyond a buffer's length, and every port then stops. It must not be used, and its figures describe a layout of that RTL only.
