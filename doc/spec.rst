@@ -285,6 +285,6 @@ Reset and clocks
 
 The core clock ``clk`` and the ring clock ``cfg_clk`` each pass a ``clock_mux`` that selects ``scan_clk`` while ``test_mode`` is high.
 Each reset passes a ``reset_sync`` in its own domain, two flip-flops for assertion and release, which ``test_mode`` bypasses.
-The core reset is registered once more in a ``reset_tap`` beside each unit (13 taps: ingress, each map builder, part-1 recovery, decoder, slot buffer, selector, each compactor, report, and the status sample), and in three more taps that gate the valid and ready outputs of the west, south and east edges.
+The core reset is registered once more in a ``reset_tap`` beside each unit (14 taps: ingress, each map builder, part-1 recovery, decoder, slot buffer, selector, each compactor, the report's queue, the report's counters, and the status sample), and in three more taps that gate the valid and ready outputs of the west, south and east edges.
 On place-a-3 one register drove the reset of the whole die through about 25 buffers, and the reset paths to the ports and the far units missed by up to 485 ps at SS; a tap is a kit flip-flop, so synthesis keeps the copies apart. On place-a-4 the report's tap, placed among the report's registers, still missed the ``rpt_valid`` budget by 272 ps, so the ports got taps of their own.
 The synchronized reset is synchronous everywhere, and the minimum length of 8 cycles covers the two synchronizer stages, the tap, the clock gate's latch, one resetting edge and the handshake between the domains, with margin.

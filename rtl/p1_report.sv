@@ -1,6 +1,8 @@
 module p1_report (
   input  logic        clk,
   input  logic        reset,
+  // a copy of reset from a tap beside the counters, for the step registers and counters
+  input  logic        counter_reset,
   input  logic        scan_en,
 
   input  logic        push_valid,
@@ -123,7 +125,7 @@ module p1_report (
   logic step_truncation;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (counter_reset) begin
       step_alloc <= 1'b0;
       step_fail <= 1'b0;
       step_truncation <= 1'b0;
@@ -155,7 +157,7 @@ module p1_report (
     end
 
     always_ff @(posedge clk) begin
-      if (reset) begin
+      if (counter_reset) begin
         value <= '0;
         byte_full <= '0;
       end else begin

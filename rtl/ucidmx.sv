@@ -87,7 +87,10 @@ module ucidmx #(
   // The synchronized reset is registered once more beside each unit, so no
   // single register drives the reset of the whole die. The port gating has
   // taps of its own, one an edge, which the placer keeps beside the pins.
-  localparam int TAPS = 16;
+  // The report's counters have a tap of their own: the report's queue sits by
+  // the east ports and its counters by the status crossing, and one tap could
+  // not reach both in a cycle.
+  localparam int TAPS = 17;
   localparam int TAP_INGRESS = 0;
   localparam int TAP_MAP = 1;
   localparam int TAP_RECOVER = 5;
@@ -101,6 +104,7 @@ module ucidmx #(
   localparam int TAP_WEST_PORTS = 13;
   localparam int TAP_SOUTH_PORTS = 14;
   localparam int TAP_EAST_PORTS = 15;
+  localparam int TAP_COUNTERS = 16;
   logic [TAPS-1:0] unit_reset;
 
   for (genvar t = 0; t < TAPS; t++) begin : g_reset_tap
@@ -603,6 +607,7 @@ module ucidmx #(
   p1_report u_p1_report (
     .clk          (core_clk),
     .reset        (unit_reset[TAP_REPORT]),
+    .counter_reset (unit_reset[TAP_COUNTERS]),
     .scan_en      (scan_en),
     .push_valid   (report_push),
     .push_payload (report_payload),
