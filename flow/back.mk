@@ -107,13 +107,14 @@ eco: eco_repair
 # hold and slew ECO on the Vt ECO's database
 # The Vt mode adds no cell, so it leaves hold and slew as the route gave
 # them (fin-7: hold -30.1 ps at FF, 405 pins over the slew limit at SS).
-# This ECO repairs both on extracted wires with new and resized cells and
-# routes only the nets of those cells again, in its own pair of sessions
-# (flow/eco_hold.tcl). The hold margin covers the difference between the
-# flow's timing and the sign-off's, and the estimate of the new wires.
+# This ECO repairs both on extracted wires with new and resized cells, in
+# its own pair of sessions (flow/eco_hold.tcl), and where it changes a cell
+# the route step routes the whole design again from its guides, which takes
+# as long as the detailed route. The hold margin covers the difference
+# between the flow's timing and the sign-off's, and the estimate of the new
+# wires.
 ECO_HOLD_ROUNDS ?= 1
 ECO_HOLD_MARGIN ?= 10
-ECO_HOLD_REROUTE ?= changed
 
 eco_hold_repair: eco
 	@$(STAGE) eco_hold_repair $(BUILD_DIR)/5_4_hold_repaired.odb flow/eco_hold.tcl flow/global_route.tcl flow/settings.tcl \
@@ -122,7 +123,7 @@ eco_hold_repair: eco
 
 eco_hold: eco_hold_repair
 	@$(STAGE) eco_hold $(BUILD_DIR)/5_4_hold.odb flow/eco_hold.tcl flow/settings.tcl $(BUILD_DIR)/5_4_hold_repaired.odb -- \
-		env ECO_STEP=route ECO_HOLD_ROUNDS=$(ECO_HOLD_ROUNDS) ECO_HOLD_REROUTE=$(ECO_HOLD_REROUTE) DRT_END_ITERATION=$(DRT_END_ITERATION) ROUTE_DIRTY=$(ROUTE_DIRTY) \
+		env ECO_STEP=route ECO_HOLD_ROUNDS=$(ECO_HOLD_ROUNDS) DRT_END_ITERATION=$(DRT_END_ITERATION) ROUTE_DIRTY=$(ROUTE_DIRTY) \
 		$(ROUTE_LOCK) openroad -threads $(DRT_CORES) -no_init -exit flow/eco_hold.tcl
 
 finish: eco_hold

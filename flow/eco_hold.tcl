@@ -1,13 +1,18 @@
 # Hold and slew are repaired on the extracted wires of the Vt ECO's
-# database with new and resized cells, and only the nets of those cells are
-# routed again. Setup is left to the Vt ECO before it, whose swaps keep every
-# wire. ECO_STEP = repair writes 5_4_hold_repaired.odb with the guides of the
-# touched nets, ECO_STEP = route routes them in detail beside the kept wires
-# and writes 5_4_hold.odb. ECO_HOLD_ROUNDS = 0 passes the database through.
-# ECO_HOLD_REROUTE = all removes every signal wire before the route step, as
-# the ECO's route mode does, for a database on which the route beside the
-# kept wires fails: the route mode's first try of that (eco-p5-3) counted
-# 3.5 million violations in its first pass and was killed at 39.9 GB.
+# database with new and resized cells. Setup is left to the Vt ECO before it,
+# whose swaps keep every wire. ECO_STEP = repair writes 5_4_hold_repaired.odb
+# with the guides of the touched nets, ECO_STEP = route routes the design
+# again from its guides and writes 5_4_hold.odb. ECO_HOLD_ROUNDS = 0, or a
+# repair that changes no cell, passes the database through.
+# The route step removes every signal wire first. A detailed route in a
+# session of its own routes every net from its guides anyway, and on a
+# database where only the repaired nets had lost their wires it stopped:
+# probe eco-gcd (scripts/eco_route_probe.sh, on the flow's example design
+# gcd) found unrouted pins on untouched nets and ended in a segmentation
+# fault, and on pass-5 the same kind of route counted 3.5 million
+# violations in its first pass and was killed at 39.9 GB (eco-p5-3). With
+# every wire removed first, the probe's route ended with no violation. The
+# route step therefore costs a whole detailed route.
 source $::env(FLOW_DIR)/settings.tcl
 set step $::env(ECO_STEP)
 if {$step ni {repair route}} {
@@ -26,55 +31,32 @@ if {$rounds ni {0 1}} {
 set hold_margin [env_or ECO_HOLD_MARGIN 10]
 set end_iteration [env_or DRT_END_ITERATION 64]
 set route_dirty [env_or ROUTE_DIRTY 0]
-set reroute [env_or ECO_HOLD_REROUTE changed]
-if {$reroute ni {changed all}} {
-  error "ECO_HOLD_REROUTE is changed or all, not '$reroute'"
-}
 file mkdir $::env(BUILD_DIR)/reports
+# written by a repair that changed no cell
+set unchanged_flag $::env(BUILD_DIR)/5_4_hold_repaired.unchanged
 
 # route step
 if {$step eq "route"} {
   read_db $::env(BUILD_DIR)/5_4_hold_repaired.odb
-  if {!$rounds} {
-    puts "no hold ECO (ECO_HOLD_ROUNDS = 0)"
+  if {!$rounds || [file exists $unchanged_flag]} {
+    puts "no hold ECO route: [expr {$rounds ? {the repair changed no cell} : {ECO_HOLD_ROUNDS = 0}}]"
     write_db $::env(BUILD_DIR)/5_4_hold.odb
     exit
   }
   set_routing_layers -signal M2-[lindex $signal_layers 1] -clock M4-[lindex $signal_layers 1]
   set block [ord::get_db_block]
   set report $::env(BUILD_DIR)/reports/eco_hold_drc.rpt
-  if {$reroute eq "all"} {
-    set destroyed 0
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-      }
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
     }
-    puts "hold ECO: $destroyed signal wires removed, every net routed from its guides"
   }
+  puts "hold ECO: $destroyed signal wires removed, every net routed from its guides"
 
-  # A pin of an untouched net can be left without an access point (DRT-1231),
-  # which stops the route. Such a net's wire is removed and the route run
-  # again, at most three times.
-  for {set attempt 1} {1} {incr attempt} {
-    file delete $report
-    if {![catch {detailed_route -droute_end_iter $end_iteration -output_drc $report -verbose 1} message]} {
-      break
-    }
-    set names [lsort -unique [regexp -all -inline {DRT-1231[^\n]*?net (\S+)} $message]]
-    if {$attempt >= 3 || ![llength $names]} {
-      error "the hold ECO's route stopped: $message"
-    }
-    puts "hold ECO route attempt $attempt stopped on DRT-1231: $message"
-    foreach {match name} $names {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        puts "wire of $name removed"
-      }
-    }
-  }
+  file delete $report
+  detailed_route -droute_end_iter $end_iteration -output_drc $report -verbose 1
   if {![design_is_routed]} {
     if {!$route_dirty} {
       error "the hold ECO's route left nets unrouted"
@@ -99,6 +81,7 @@ if {$step eq "route"} {
 }
 
 # repair step
+file delete $unchanged_flag
 read_db $::env(BUILD_DIR)/5_3_eco.odb
 if {!$rounds} {
   puts "no hold ECO (ECO_HOLD_ROUNDS = 0)"
@@ -182,8 +165,8 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# The wires of every net on a new, resized or moved cell are removed, and
-# the incremental global route gives them guides.
+# The incremental global route gives guides to every net on a new, resized
+# or moved cell.
 set changed [dict create]
 set added 0
 foreach inst [$block getInsts] {
@@ -200,16 +183,14 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set destroyed 0
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "hold ECO: $added cells added, [dict size $changed] nets on changed cells, $destroyed wires removed"
+puts "hold ECO: $added cells added, [dict size $changed] nets on new, resized or moved cells"
 global_route -end_incremental
+if {![dict size $changed]} {
+  set channel [open $unchanged_flag w]
+  puts $channel "the hold ECO's repair changed no cell"
+  close $channel
+  puts "hold ECO: no cell changed, the route step passes the database through"
+}
 write_guides $::env(BUILD_DIR)/route_hold.guide
 write_db $::env(BUILD_DIR)/5_4_hold_repaired.odb
 

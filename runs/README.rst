@@ -186,6 +186,9 @@ grt-8b         c6b920c global route     -25.1      -539.2         -17.3  0      
 rr-8b          c6b920c route repair     -0.2       -0.2           14.3   0         --    56,500       ``pass-8.rst``: revision B; 578 hold buffers; one endpoint under zero, slot-buffer bank 0's ``addr_in[2]``; 38.7 min, 6.7 GB
 fn-8r          095b688 function         --         --             --     --        --    --           ``pass-8.rst``: branch ``pass-8r``, the report's counters on their own reset tap: lock, design, bench 17 of 17, coverage and mutants pass
 place-8r       095b688 placement        4.9        0.0            --     --        --    54,505       ``pass-8.rst``: branch ``pass-8r``, revision A; setup met with ideal clocks; 64.5 min
+fn-9           ab67c84 function         --         --             --     --        --    --           ``pass-9.rst``: the report's counters on their own reset tap: lock, design, bench 17 of 17, coverage and mutants pass
+synth-9        ab67c84 synthesis        not timed  not timed      --     --        --    --           ``pass-9.rst``: 224,748 cells, 9.5 min
+eco-gcd        ab67c84 probe            --         --             --     --        --    --           ``pass-9.rst``: the hold ECO on the flow's example design gcd; its route beside kept wires stopped with a segmentation fault, the route of every net from its guides ended clean
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).

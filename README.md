@@ -88,8 +88,9 @@ The block is one level, so its own timing is its flat timing.
 The flow's stages after placement are the clock tree and its repair, the global route, a repair on global-route parasitics (`flow/route_repair.tcl`), the detailed route, two ECOs on the routed database, the finish and the GDS.
 The route repair runs in a session of its own, so that a change to the repairs does not rerun the hour-long global route, and like every later setup repair it leaves buffer removal out, because an undone removal left nets that the router could not restore from the guides (GRT-0304, then GRT-0228).
 The first ECO (`flow/eco.tcl`, stages `eco_repair` and `eco`) times the routed database on its extracted parasitics and swaps cells on setup paths for their SLVT flavour alone, which keeps every cell's footprint and place; the swaps are applied to the routed database by odb, so every wire stays.
-The second (`flow/eco_hold.tcl`, stages `eco_hold_repair` and `eco_hold`) repairs slew, capacitance and hold on the extracted wires with new and resized cells, moves only those cells, and routes only their nets again beside the kept wires; `ECO_HOLD_REROUTE=all` routes every net again from its guides instead, and `ECO_HOLD_ROUNDS=0` passes the database through.
-The second ECO is new in pass-8 and has not yet run on any routed database.
+The second (`flow/eco_hold.tcl`, stages `eco_hold_repair` and `eco_hold`) repairs slew, capacitance and hold on the extracted wires with new and resized cells and moves only those cells; where it changes a cell, its route step removes every signal wire and routes the design again from its guides, which takes as long as the detailed route, and `ECO_HOLD_ROUNDS=0` passes the database through.
+A route that kept the other wires stopped with a segmentation fault on the flow's example design (probe eco-gcd, `scripts/eco_route_probe.sh`, `runs/pass-9.rst`); the form of the script that tried it is that of commit ab67c84, and it is not kept as an option.
+The second ECO has not yet run on a routed database of this design.
 `ECO_MODE=route` in the first ECO, which repairs with new cells and routes every net again, is not used by pass-8; it last ran at commit 6172db4 (eco-p5-4, `runs/pass-5.rst`), where its repairs did not hold on the new wires.
 `flow/regrid_trial.tcl` redraws the power grid of a placed database for a trial at global route and is not a flow stage; it last ran on pass-2 (`runs/ir-grid.rst`).
 
