@@ -189,6 +189,12 @@ place-8r       095b688 placement        4.9        0.0            --     --     
 fn-9           ab67c84 function         --         --             --     --        --    --           ``pass-9.rst``: the report's counters on their own reset tap: lock, design, bench 17 of 17, coverage and mutants pass
 synth-9        ab67c84 synthesis        not timed  not timed      --     --        --    --           ``pass-9.rst``: 224,748 cells, 9.5 min
 eco-gcd        ab67c84 probe            --         --             --     --        --    --           ``pass-9.rst``: the hold ECO on the flow's example design gcd; its route beside kept wires stopped with a segmentation fault, the route of every net from its guides ended clean
+syn-9          ab67c84 synthesis        --         --             --     --        --    --           ``pass-9.rst``: size passes, gatesim passes its 12 runs on the synthesized netlist; its final-netlist item fails, no final database
+early-9        ab67c84 early sign-off   --         --             --     --        --    --           ``pass-9.rst``: lock, placement, exceptions, constrained and sdc pass on revision A's stitched database; the floorplan check passes
+place-9        ab67c84 placement        4.9        0.0            --     --        --    54,505       ``pass-9.rst``: revision A, as place-8r; 38.4 min
+place-9b       ab67c84 placement        -6.3       -20.1          --     --        --    54,419       ``pass-9.rst``: revision B; ingress ``class_fifo``; 33.6 min
+cts-9          ab67c84 clock tree       -45.3      -2,264.1       14.5   --        --    56,584       ``pass-9.rst``: revision A; a clock-gate enable in the UL-SCH compactor; tree 45.7 min, repair 25.2 min
+cts-9b         ab67c84 clock tree       -40.3      -273.5         14.8   --        --    56,374       ``pass-9.rst``: revision B; part-2 ``dense_count`` into slot-buffer bank 0's address; tree 46.9 min, repair 21.1 min
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).

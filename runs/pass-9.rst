@@ -29,3 +29,52 @@ To try that on a design that routes in minutes, the committed script of ab67c84 
 The route step now removes every signal wire and routes the whole design from its guides, which costs as long as a detailed route, and it is skipped where the repair changed no cell.
 ``scripts/eco_route_probe.sh`` runs the probe again on the script as it stands.
 With a hold margin of 0 ps the repair step finds nothing to repair on the example, changes no cell, and the route step passes the database through.
+
+Placement
+---------
+
+Early-9 (``signoff run --early -j 4`` on revision A's stitched database) passes lock, placement (taps, all 226,688 cells on a row), exceptions, constrained and sdc, and the floorplan check (``make check-floorplan``) passes with 16 chains of 2,791 to 2,792 flops and 44,663 scan flops.
+Syn-9 (``--only size,gatesim -j 3``) passes size, and gatesim passes its 12 runs on the synthesized netlist; its item on the final netlist fails, because no final database exists yet.
+
+================================ ============= =============
+figure (placement, ideal clocks) place-9 (A)   place-9b (B)
+================================ ============= =============
+setup at SS, worst               +4.9 ps       -6.3 ps
+setup at SS, total               0.0 ps        -20.1 ps
+cells, SLVT share                232,920,      232,439,
+                                 12.8%         12.7%
+standard-cell area               54,505 um2    54,419 um2
+port buffers                     702           702
+global placement                 14.3 min      16.3 min
+placement stage, peak memory     38.4 min,     33.6 min,
+                                 3.4 GB        3.4 GB
+================================ ============= =============
+
+Revision A's placement is place-8r's to the picosecond, as the same netlist and flow should give: the report's reset tap no longer heads either revision.
+Revision B's worst paths now end in ingress's ``class_fifo`` (-6.3 ps) and at slot-buffer bank 2's address (-1.9 ps).
+Global placement took 14.3 and 16.3 min here, against 32.3 and 32.7 min on pass-8 at the same thread count, beside fn-9, syn-9 and early-9 at a load average of 3 to 7; pass-8 recorded no load.
+
+Clock tree
+----------
+
+=============================== ============= =============
+figure (clock tree and repair)  cts-9 (A)     cts-9b (B)
+=============================== ============= =============
+register skew at SS (tree)      80.8 ps       104.4 ps
+setup at SS, worst              -45.3 ps      -40.3 ps
+setup at SS, total              -2,264.1 ps   -273.5 ps
+setup at FF, worst              62.1 ps       18.7 ps
+hold at SS, FF                  15.3, 14.5 ps 15.1, 14.8 ps
+hold buffers                    7,751         7,496
+standard-cell area              56,584 um2    56,374 um2
+tree session                    45.7 min,     46.9 min,
+                                8.0 GB        7.6 GB
+repair session                  25.2 min,     21.1 min,
+                                6.0 GB        5.8 GB
+=============================== ============= =============
+
+Revision A's worst path is no longer the input ``in_desc_valid`` (cts-8: -79.7 ps) but the UL-SCH compactor's ``dense_count[2]`` into the enable of clone 3 of its next-row clock gate, whose clock arrives 106.0 ps before the launching register's (357.2 ps against 463.2 ps at SS), through 26 cells.
+Revision B's worst is the part-2 compactor's ``dense_count[0]`` into slot-buffer bank 0's ``addr_in[3]``, whose clock arrives 74.7 ps before the launch (364.2 ps against 438.9 ps), the last 250 ps of it eight buffers of wire.
+
+The tree session's own steps, read off the log's growth once a minute: the tree builder itself took about 3 minutes (16:25 to 16:28 UTC on revision A), and the project's steps after it the rest: the far sinks' lines about 11 minutes, the SRAM clock lines about 6, the four rounds of gated branches about 4, the port registers about 4, the scan order about 2, and the legalization and the reports about 8.
+Each of those steps times the design again at three corners, which is where a shorter tree session would have to save.
