@@ -195,6 +195,10 @@ place-9        ab67c84 placement        4.9        0.0            --     --     
 place-9b       ab67c84 placement        -6.3       -20.1          --     --        --    54,419       ``pass-9.rst``: revision B; ingress ``class_fifo``; 33.6 min
 cts-9          ab67c84 clock tree       -45.3      -2,264.1       14.5   --        --    56,584       ``pass-9.rst``: revision A; a clock-gate enable in the UL-SCH compactor; tree 45.7 min, repair 25.2 min
 cts-9b         ab67c84 clock tree       -40.3      -273.5         14.8   --        --    56,374       ``pass-9.rst``: revision B; part-2 ``dense_count`` into slot-buffer bank 0's address; tree 46.9 min, repair 21.1 min
+grt-9          ab67c84 global route     -46.0      -1,346.9       -16.4  0         --    56,584       ``pass-9.rst``: revision A; 12 extra passes, 49.8 min, 9.9 GB; worst ingress ``dense_stored[86]``
+grt-9b         ab67c84 global route     -38.5      -828.6         -8.2   0         --    56,374       ``pass-9.rst``: revision B; 12 extra passes, 53.0 min, 9.6 GB; worst part-2 ``remaining[7]``
+rr-9           ab67c84 route repair     -18.0      -182.6         14.9   0         --    56,711       ``pass-9.rst``: revision A; 446 hold buffers, 15 endpoints under zero, part-2 ``dense_count[0]`` into slot-buffer bank 0's address; 20.0 min
+rr-9b          ab67c84 route repair     -12.4      -24.2          9.1    0         --    56,512       ``pass-9.rst``: revision B; 567 hold buffers, 5 endpoints under zero, the same path; 18.4 min
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).

@@ -78,3 +78,45 @@ Revision B's worst is the part-2 compactor's ``dense_count[0]`` into slot-buffer
 
 The tree session's own steps, read off the log's growth once a minute: the tree builder itself took about 3 minutes (16:25 to 16:28 UTC on revision A), and the project's steps after it the rest: the far sinks' lines about 11 minutes, the SRAM clock lines about 6, the four rounds of gated branches about 4, the port registers about 4, the scan order about 2, and the legalization and the reports about 8.
 Each of those steps times the design again at three corners, which is where a shorter tree session would have to save.
+
+Global route
+------------
+
+============================== ============= =============
+figure (global route)          grt-9 (A)     grt-9b (B)
+============================== ============= =============
+overflow, extra passes         0, 12         0, 12
+antenna violations             0             0
+setup at SS, worst             -46.0 ps      -38.5 ps
+setup at SS, total             -1,346.9 ps   -828.6 ps
+hold, worst                    -16.4 ps      -8.2 ps
+pin access                     16.0 min      20.3 min
+router                         26.3 min      25.3 min
+stage time, peak memory        49.8 min,     53.0 min,
+                               9.9 GB        9.6 GB
+============================== ============= =============
+
+Figures are on global-route parasitics, before the route-repair stage; both worst holds are in ``scan_clk`` (revision A from ``scan_in[3]`` into part-1 bank 6's ``add_value[5]``, revision B into the status crossing's ``target_data[57]``).
+Revision A's worst setup path ends in ingress's ``dense_stored[86]``, and the UL-SCH compactor's clock-gate enables of cts-9 follow at -33.9 ps; revision B's ends in the part-2 compactor's ``remaining[7]``.
+Pin access took 64 and 81 CPU minutes in 16.0 and 20.3 minutes at four threads, so it is the part of the stage that more threads would shorten.
+
+Route repair
+------------
+
+============================== ============= =============
+figure (route repair)          rr-9 (A)      rr-9b (B)
+============================== ============= =============
+overflow                       0             0
+setup at SS, worst             -18.0 ps      -12.4 ps
+setup at SS, total             -182.6 ps     -24.2 ps
+endpoints under zero at SS     15            5
+hold at FF, worst              14.9 ps       9.1 ps
+hold buffers added             446           567
+standard-cell area             56,711 um2    56,512 um2
+stage time, peak memory        20.0 min,     18.4 min,
+                               6.9 GB        6.7 GB
+============================== ============= =============
+
+Figures are on global-route parasitics.
+On both revisions the worst path is the part-2 compactor's ``dense_count[0]`` into slot-buffer bank 0's address, timed with the macro's clock at 347.4 ps (early, with the on-chip derate) against the launching register's 417.4 ps (late) at SS on revision A, and 338.9 ps against 408.2 ps on B.
+After the tree the macro's late clock arrival at SS was 429.2 ps on revision A, 19.2 ps before the registers' mean, as the tree's SRAM clock lines aim (``flow/cts.tcl``, section SRAM clock pins).
