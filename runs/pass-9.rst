@@ -120,3 +120,5 @@ stage time, peak memory        20.0 min,     18.4 min,
 Figures are on global-route parasitics.
 On both revisions the worst path is the part-2 compactor's ``dense_count[0]`` into slot-buffer bank 0's address, timed with the macro's clock at 347.4 ps (early, with the on-chip derate) against the launching register's 417.4 ps (late) at SS on revision A, and 338.9 ps against 408.2 ps on B.
 After the tree the macro's late clock arrival at SS was 429.2 ps on revision A, 19.2 ps before the registers' mean, as the tree's SRAM clock lines aim (``flow/cts.tcl``, section SRAM clock pins).
+
+``runs/rr-9-density.png`` draws revision A's database after the route repair (rr-9) with its placement density, made by ``scripts/layout_image.tcl``: slot-buffer banks under the north edge, the channel memory at the west edge, the maps in the south arm, the path memories east of the corner, and the notch empty.
