@@ -199,6 +199,7 @@ grt-9          ab67c84 global route     -46.0      -1,346.9       -16.4  0      
 grt-9b         ab67c84 global route     -38.5      -828.6         -8.2   0         --    56,374       ``pass-9.rst``: revision B; 12 extra passes, 53.0 min, 9.6 GB; worst part-2 ``remaining[7]``
 rr-9           ab67c84 route repair     -18.0      -182.6         14.9   0         --    56,711       ``pass-9.rst``: revision A; 446 hold buffers, 15 endpoints under zero, part-2 ``dense_count[0]`` into slot-buffer bank 0's address; 20.0 min
 rr-9b          ab67c84 route repair     -12.4      -24.2          9.1    0         --    56,512       ``pass-9.rst``: revision B; 567 hold buffers, 5 endpoints under zero, the same path; 18.4 min
+route-9b       ab67c84 detailed route   --         --             --     --        2     56,512       ``pass-9.rst``: revision B from rr-9b, 14 threads; 2 markers on M6 over map 3 from pass 37 to 53, stopped in pass 53 after 2 h 15 min, no database written
 ============== ======= ================ ========== ============== ====== ========= ===== ============ ===========================================
 
 The survivor of mut-d273a11 is the one argued equivalent in ``tb/README.rst`` (``convert < 4'd6`` in the descriptor queue).

@@ -122,3 +122,13 @@ On both revisions the worst path is the part-2 compactor's ``dense_count[0]`` in
 After the tree the macro's late clock arrival at SS was 429.2 ps on revision A, 19.2 ps before the registers' mean, as the tree's SRAM clock lines aim (``flow/cts.tcl``, section SRAM clock pins).
 
 ``runs/rr-9-density.png`` draws revision A's database after the route repair (rr-9) with its placement density, made by ``scripts/layout_image.tcl``: slot-buffer banks under the north edge, the channel memory at the west edge, the maps in the south arm, the path memories east of the corner, and the notch empty.
+
+Detailed route of revision B
+----------------------------
+
+Revision B's detailed route (run route-9b, ``make detail_route-b``, 14 threads, ``DRT_END_ITERATION`` 64) started from rr-9b at 18:43 UTC, alone on the route lock; revision A's waits for the lock, and about 100 minutes more did not fit in this pass.
+Its passes left 118,385, 32,074, then 1,447 after pass 3, 185, 121 and 105 after passes 4 to 6, 53 after passes 10 and 11, and 29, 28, 28 and 28 after passes 12 to 15, about 90 minutes after its start, with the first three passes taking about 17, 19 and 15 minutes and each later pass 1 to 3 minutes at 26 to 30 GB.
+The router's report after pass 15 holds 28 markers (10 shorts, 11 metal spacing, 3 cut spacing, 3 end-of-line keep-out, 1 end-of-line spacing), every one on M5, M6 or their vias at x 125.4 to 137.9 um and y 30.8 to 36.0 um, over map 3 (x 121.4 to 138.1 um, y 2.2 to 86.2 um).
+They are the kind that pass-5 left over revision A's map 3 and pass-6 over revision B's map 2: M6 wires over a map among the M6 pads of the memory grid's via stacks, in a corner of the macro that the global route's further 0.15 off M6 over maps 2 and 3 did not clear.
+The later passes took the count to 2 by pass 37 (about 20:30 UTC), and it stayed at 2 to pass 53: a short between nets ``_191825_`` and ``_199586_`` on M6 at x 134.5 um, y 33.0 um, and a spacing marker between VSS and ``net16011`` on M6 at x 127.3 um, y 33.7 um, both over map 3.
+Pass 53, a stubborn-tiles pass, had run over 10 minutes at 50% when the route was stopped at 20:58 UTC, 2 h 15 min after its start, because the eleven passes left could not end before the pass had to be recorded; the stage writes its database only at its end, so no routed database of pass-9 exists and the ECOs, finish and sign-off did not run.

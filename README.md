@@ -12,7 +12,7 @@ Revision A of pass-7 after the finish stage (run fin-7, RTL 624920f), the last l
 **Status: not signed off.**
 The current RTL is that of commit ab67c84.
 It holds the mends of the parity-check register and of the slot-buffer release (commits 71f2707, 272a58a and 624920f, each with its test in the testbench), pass-8's changes for timing and a reset tap of their own for the report's counters, and run fn-9 passes lock, design, bench (17 of 17), coverage and mutants on it.
-Its layout is pass-9 (`runs/pass-9.rst`), which has reached the route repair on both revisions with no overflow (setup -18.0 ps at SS and hold 14.9 ps at FF on revision A, -12.4 ps and 9.1 ps on revision B, on estimated wires; rr-9, rr-9b); revision B's detailed route was started from rr-9b and has no recorded result; it has no GDS or sign-off verdict yet.
+Its layout is pass-9 (`runs/pass-9.rst`), which has reached the route repair on both revisions with no overflow (setup -18.0 ps at SS and hold 14.9 ps at FF on revision A, -12.4 ps and 9.1 ps on revision B, on estimated wires; rr-9, rr-9b); revision B's detailed route (route-9b) came down to 2 violations, both on M6 over map 3, and was stopped in its pass 53 with no database written; it has no routed database, GDS or sign-off verdict yet.
 The last layout finished to GDS is pass-7's revision A (RTL 624920f, runs route-7, eco-7 and fin-7, `runs/pass-7.rst`). It leaves 59 router violations, and on its extracted wires the flow reads setup -105.0 ps at SS, hold -30.1 ps at FF and 405 pins over the slew limit at SS; its sign-off stopped before a verdict on drc, timing, clocks, power, IR drop, gatesim and mutants, and lvs failed with 7 shorts. Pass-7's revision B was not routed.
 The last layout with sign-off figures is pass-6 (RTL 71f2707, `runs/pass-6.rst`).
 **Pass-6's RTL still holds a serious bug**: its slot-buffer release is held for good when an allocation starts more than 1,024 words past the release or a truncated allocation's fallback part 2 lies beyond a buffer's length, and every port then stops. It must not be used, and its figures describe a layout of that RTL only.
@@ -31,7 +31,7 @@ From pass-6 on, the SDCs scale those views by the kit's own corner ratios (1.51 
 | verdict to first part-2 LLR | at most 8 cycles | 5 in the workload, met when the first 16 part-2 LLRs lie in the chosen candidate's first part-2 word and the word after it; missed for a spread part 2: a first beat that needs a later word has no stated bound (UCIDMX interface, section Timing at the ports); no recorded run measures a spread part 2 | bench `test=workload`, `test=ulsch_lead` |
 | leaf loop | one cycle | one cycle on the routed databases of pass-6, both revisions (own check `make leaf-loop`, read with estimated wires); not run on a later layout | own-6; own-6b |
 | global route | no overflow | met on pass-9: no overflow after 12 extra passes on both revisions, setup -46.0 ps (A) and -38.5 ps (B) at SS on global-route parasitics before the repair stage, and none after it (grt-9, grt-9b, rr-9, rr-9b) | grt-9; grt-9b; rr-9; rr-9b |
-| detailed route | no violation | missed. Pass-9 has no finished detailed route yet (revision B's was started from rr-9b). Pass-7, revision A, passes 0 to 9 at 14 threads: 59 violations, 28 at x 190 to 200 um, y 110 to 130 um in the logic, 20 north-east of map 3 and 2 at the notch corner (104.2 min, 30.9 GB); revision B not routed | route-7 |
+| detailed route | no violation | missed. Pass-9, revision B at 14 threads: 2 violations on M6 over map 3 (a short and a spacing marker) from pass 37 to 53, where the route was stopped with no database written (route-9b); revision A not routed. Pass-7, revision A, passes 0 to 9 at 14 threads: 59 violations, 28 at x 190 to 200 um, y 110 to 130 um in the logic, 20 north-east of map 3 and 2 at the notch corner (104.2 min, 30.9 GB); revision B not routed | route-9b; route-7 |
 | decode of a 512-bit part 1 | about 2,000 cycles after the last part-1 LLR | 2,148 (C = 1,981 in the decoder) for the code that the reference model builds by polarization weight (N 512, A 53, E 1,024), whose 64 most reliable positions hold 25 even ones; C grows by one for each of them, so the code of TS 38.212 has its own count | bench `test=sizes` |
 | cells | the planned 225,000 synthesized (corrected at RTL freeze); the sign-off's size check allows 1.5 times that in logic cells | 224,748 for the current RTL, under the plan; the size check passes | synth-9; syn-9 |
 | die area | at most 137,000 um2 (revision A), revision B's outline (116,920 um2) | 136,515.5 um2 and 116,919.9 um2, from the fixed outline | stitch-b-1 |
